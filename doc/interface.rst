@@ -1,0 +1,233 @@
+ssbd interface
+==============
+
+The block takes candidates from the PSS searcher on the north edge, samples
+from the front end on the west edge, and returns result packets on the east
+edge. This note gives what is seen at every port, closely enough to verify the
+block from it. The frame schedule and the arithmetic are in the specification
+(doc/spec.rst).
+
+Ports
+-----
+
+Every input is sampled by a register at the pin and every output comes from a
+register, with no logic between the pin and its flop.
+
+============== ===== ===== ======== ===== ==================================================
+Port           Dir   Width Clock    Edge  Function
+============== ===== ===== ======== ===== ==================================================
+fe_clk         in    1              west  front-end clock, 245.76 MHz
+fe_rst_n       in    1              west  front-end reset, active low
+smp_data       in    64    fe_clk   west  two complex samples
+smp_valid      in    1     fe_clk   west  smp_data holds samples
+smp_window     in    1     fe_clk   west  first beat of an SSB window
+smp_accept     out   1     fe_clk   west  a window marker was accepted
+clk            in    1              north core clock, 1.0 GHz
+rst_n          in    1              north core reset, active low
+cand_data      in    48    clk      north candidate or configuration packet
+cand_valid     in    1     clk      north one packet this cycle
+cand_credit    out   1     clk      north one packet slot freed
+res_data       out   64    clk      east  result beat
+res_valid      out   1     clk      east  res_data holds a beat
+res_ready      in    1     clk      east  the controller takes the beat
+scan_en        in    1              south scan shift when high
+scan_in        in    8              south chain inputs (bit 0 fe_clk, bits 1 to 7 clk)
+scan_out       out   8              south chain outputs
+============== ===== ===== ======== ===== ==================================================
+
+The scan ports are inactive in functional mode (scan_en low). Until the chains
+are stitched in the layout, scan_out is tied low in the RTL.
+
+Sample bus
+----------
+
+A beat is a rising edge of fe_clk with smp_valid high. smp_data holds two
+consecutive samples, the earlier in the low half:
+
+=========== ==========================================
+Bits        Field
+=========== ==========================================
+15:0        I of sample 2k, two's complement
+31:16       Q of sample 2k
+47:32       I of sample 2k+1
+63:48       Q of sample 2k+1
+=========== ==========================================
+
+A window is 768 beats (1,536 samples at 7.68 Msps). It starts at a beat with
+smp_window high, and beats are counted from that one. smp_window without
+smp_valid is ignored. The block accepts a marker only when the previous window
+has been written in full and 255 further fe_clk cycles have passed, or when it
+is the first marker after fe_rst_n. An accepted marker makes smp_accept high for
+exactly one fe_clk cycle, in the cycle after the edge that sampled the marker
+(the edge after that lowers it again). A marker that is not accepted is ignored
+with its beat, and so are beats after the 768th beat of a window until the next
+accepted marker.
+
+Windows are numbered by accepted markers, modulo 16. The first window accepted
+after fe_rst_n is window 0, and the searcher restarts its own count at zero
+when it resets the front end. A searcher that counts smp_accept pulses always
+agrees with the block.
+
+Candidate link
+--------------
+
+A packet is a rising edge of clk with cand_valid high. The searcher keeps a
+credit count, which is zero while rst_n is low, rises by one for each clock
+cycle with cand_credit high, and falls by one for each packet sent. The
+candidate FIFO holds four packets. After rst_n rises, the block raises
+cand_credit for four consecutive cycles, then once for each packet that leaves
+the FIFO. A packet sent without a credit, or while rst_n is low, is dropped and
+counted as an overflow.
+
+Candidate packet (cand_data[47:46] = 0):
+
+=========== ================= =====================================================
+Bits        Field             Meaning
+=========== ================= =====================================================
+47:46       type              0
+45:42       window            window number, as counted by accepted markers
+41:33       timing            first sample of symbol 0's FFT window (after the CP),
+                              0 to 458 within the window
+32:19       cfo               signed CFO, in units of 2 pi 2^-20 rad per sample
+                              (7.324 Hz), applied by the block's rotator
+18:17       sector            N_ID(2), 0 to 2 (3 is treated as bad timing)
+16          new_combination   start a new combination with this candidate
+15          want_result       return a result for this candidate
+14          detect_only       detect on this candidate's own tones; the track is
+                              neither read nor written
+13          half_frame        half-frame bit n_hf of this SSB
+12:8        reserved          zero
+7:0         tag               returned in the result
+=========== ================= =====================================================
+
+Configuration packet (cand_data[47:46] = 1):
+
+=========== ================= =====================================================
+Bits        Field             Meaning
+=========== ================= =====================================================
+47:46       type              1
+45:44       command           0: write, 1: read status, 2 and 3: no effect
+43          lmax8             1: L_max = 8; 0: L_max = 4 (reset value 0)
+42:40       track_shift       residual-CFO tracker gain 2^-track_shift (reset 2)
+39:8        reserved          zero
+7:0         tag               returned in a status result
+=========== ================= =====================================================
+
+A write takes effect for every candidate that enters the FIFO after it. Each
+candidate carries the configuration in force when it entered, so a write never
+changes a candidate already queued or in flight. Packets of type 2 and 3 are
+ignored. Every packet, of any type, takes a FIFO slot and returns its credit
+when it leaves the FIFO head. A configuration packet leaves as soon as it
+reaches the head; a status read then queues a status result.
+
+Results
+-------
+
+A result is two beats on res_data, beat 0 first. A beat is an edge of clk with
+res_valid and res_ready both high. res_data and res_valid hold until the beat
+is taken, and the two beats of a result are never separated by a beat of
+another result. res_valid is low while rst_n is low.
+
+Candidate result, beat 0:
+
+=========== ================= =====================================================
+Bits        Field             Meaning
+=========== ================= =====================================================
+63:62       kind              0
+61:54       tag               the candidate's tag
+53:45       nid1              decided N_ID(1), 0 to 335
+44:42       ssb_index         decided SSB index: i_SSB with L_max = 8; with L_max =
+                              4, bits 43:42 give i_SSB and bit 44 is zero
+41:40       sector            the candidate's N_ID(2)
+39:36       window            the candidate's window
+35          lost              the window was overwritten or the front end reset
+34          bad               timing above 458 or sector 3
+33          detect_only       the candidate's flag
+32          new_combination   the SSS sums restarted with this candidate
+31          dmrs_restart      the DMRS sums restarted with this candidate
+30:24       occasions         occasions in the SSS sums, saturating at 127
+23:0        reserved          zero
+=========== ================= =====================================================
+
+Candidate result, beat 1:
+
+=========== ================= =====================================================
+Bits        Field             Meaning
+=========== ================= =====================================================
+63:40       sss_metric        squared magnitude of the SSS peak, scaled as the
+                              specification states
+39:16       dmrs_metric       squared magnitude of the best DMRS correlation
+15:0        cfo_residual      signed residual CFO after this candidate, in units of
+                              2 pi 2^-20 rad per sample
+=========== ================= =====================================================
+
+A lost or bad result has nid1, ssb_index, both metrics and cfo_residual zero,
+and occasions as before the candidate. Lost and bad candidates always return a
+result. Other candidates return one only with want_result or detect_only.
+
+Status result (after a status read):
+
+=========== ================= =====================================================
+Bits        Field
+=========== ================= =====================================================
+63:62       kind, 1
+61:54       the configuration packet's tag
+53:38       candidates accepted into the FIFO since rst_n, modulo 2^16
+37:22       lost results since rst_n, modulo 2^16
+21:6        overflows (packets dropped for lack of a credit) since rst_n, modulo 2^16
+5:0         zero
+=========== ================= =====================================================
+
+Beat 1 of a status result holds lmax8 in bit 63, track_shift in bits 62:60,
+the synchronized window number in bits 59:56, a 1 in bit 55 when the core has
+a valid window, and zeros below.
+
+Order of results
+----------------
+
+Results leave in the order in which their packets left the FIFO. A result for a
+lost or bad candidate is queued when that candidate leaves the FIFO, so it can
+pass results of earlier candidates still in the back end only if none is in
+flight: the block holds it until every earlier result is queued.
+
+Where requests meet
+-------------------
+
+========================================= ===================================================
+Case                                      Outcome
+========================================= ===================================================
+cand_valid with the FIFO full             packet dropped, overflow counted, no credit
+push and pop in one cycle                 both take place
+window marker before the idle steps end   ignored, no smp_accept, the window goes on
+candidate for a window not current        lost result, nothing processed
+window overwritten while queued           lost result when it leaves the FIFO
+window overwritten during its read        processed with no write-back, lost result
+fe_rst_n while candidates are queued      each queued or in-flight candidate is lost
+configuration between two candidates      the first keeps the old, the second the new
+tone-buffer halves                        a candidate takes the half that the back end
+                                          released last; no two candidates share one
+accumulator banks                         used by one back-end candidate at a time
+result FIFO full                          the back end stops, then frames stop at a
+                                          frame boundary, then credits stop
+rst_n during traffic                      see Resets
+========================================= ===================================================
+
+Resets
+------
+
+Both resets are synchronous inside the block, through two-flop synchronizers,
+and must be held low for at least four fe_clk cycles.
+
+rst_n alone empties the candidate FIFO, the result FIFO and every back-end
+stage, clears the counters, restores the configuration's reset values and
+ends the track, so the next candidate starts a new combination whatever its
+flags. The write side runs on. The core takes no candidate for the window in
+progress at reset: a candidate for it is lost, until the next accepted marker
+starts a new window. cand_credit restarts with four pulses on consecutive cycles,
+the first within four clk cycles after rst_n rises.
+
+fe_rst_n alone stops the write side and restarts window numbering. The first
+beat that the write side takes is the one sampled at the second rising edge of
+fe_clk at which fe_rst_n is high. In the core, every queued or in-flight
+candidate is marked lost, and no candidate is started until the synchronized
+pointer shows the reset value and a new window has begun.

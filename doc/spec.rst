@@ -1,0 +1,125 @@
+ssbd specification
+==================
+
+ssbd is the SSS and PBCH-DMRS hypothesis detector of a 5G handset modem. The
+PSS searcher hands it a candidate timing, CFO and PSS sector N_ID(2) inside a
+captured window of samples. For each candidate the block returns the cell-ID
+group N_ID(1), the SSB index, their metrics and the residual CFO. The block is
+one flat ASAP7 macro, closed at 1.0 GHz at the SS corner (0.63 V, 100 C).
+
+The ports, packet formats and reset behaviour seen from outside are in
+doc/interface.rst. This document covers the inside: the frame schedule, each
+unit's pipeline and word widths, the clocks and resets, and the floorplan.
+
+Sequences and cell-ID mapping follow 3GPP TS 38.211, "NR; Physical channels
+and modulation": the PSS in section 7.4.2.2, the SSS in section 7.4.2.3, the
+PBCH DMRS in section 7.4.1.4 and the SS/PBCH block's resource mapping in
+section 7.4.3.1. The SSS correlator replaces the matched filter of the
+reference design ("Implementation of 5G NR Secondary Synchronization on FPGA")
+with a fast Hadamard transform.
+
+Units
+-----
+
+============================ =================== ===========================================
+Unit (instance)              Clock               Macros
+============================ =================== ===========================================
+capture (u_capture)          fe_clk, clk         cap_ram0 to cap_ram5 (fakeregfile_128x64)
+FFT (u_fft)                  clk, gated          fft_line128, fft_line64, fft_line32
+channel estimate (u_chest)   clk, gated          tone_ram0 to tone_ram3 (fakeram7_128x64)
+combiner (u_combiner)        clk, gated          acc_ram0 to acc_ram3 (fakeregfile_128x64)
+SSS detector (u_sss)         clk, gated          wht_line64, wht_line32
+DMRS tester (u_dmrs)         clk, gated          none
+control (u_ctrl)             clk                 none
+============================ =================== ===========================================
+
+Frame schedule
+--------------
+
+The core runs a free-running frame counter of 1,152 cycles. A candidate is
+started only at frame cycle 0, so every unit sees the same fixed grid. The
+capture read feeds the FFT one sample a cycle:
+
+============ ===================== ===========================
+Frame cycle  FFT input             Note
+============ ===================== ===========================
+0 to 255     symbol 0 (PSS)
+256 to 383   none                  channel estimate is formed
+384 to 639   symbol 1 (PBCH)
+640 to 895   symbol 2 (SSS, PBCH)
+896 to 1151  symbol 3 (PBCH)
+============ ===================== ===========================
+
+The 128 idle cycles after symbol 0 let the channel estimate finish before the
+first PBCH tone reaches the equalizer. The FFT therefore sees 256-sample blocks
+that either follow each other directly or are separated by 128 cycles or more.
+It runs on every enabled cycle, and its output lags its input by a fixed
+latency, so the symbol-3 tones of candidate n leave it during frame n+1. The
+tone-buffer half travels with each sample as a tag, and the FFT's clock gate
+stays open while any tagged sample is inside it.
+
+A candidate takes the frame counter's next cycle 0 when it is at the FIFO head,
+its window holds every word that its four symbols need, a tone-buffer half is
+free and the result FIFO can take its result. The back end of candidate n runs
+during frame n+1 on the half that candidate n wrote, and releases the half when
+it finishes. One candidate is therefore accepted every 1,152 cycles in steady
+state.
+
+Unit interfaces
+---------------
+
+The units are joined at the top level only. A stream is qualified by its valid
+signal, and a tag of {half, symbol} travels with samples and tones.
+
+===================== ========================= ===================================================
+From, to              Signals                   Meaning
+===================== ========================= ===================================================
+capture, control      ptr_valid, ptr_window,    the write pointer in the core domain: window
+                      ptr_count                 number and words written (768 and above: idle)
+control, capture      frame_start, frame_half,  start the window read at frame cycle 0
+                      frame_timing, frame_cfo
+capture, FFT          fft_valid, fft_first,     derotated samples, 16-bit I and Q, on the frame
+                      fft_tag, fft_re, fft_im   grid above
+FFT, channel estimate out_valid, out_bin,       bins in bit-reversed order, 18-bit I and Q
+                      out_tag, out_re, out_im
+control, estimate     desc0, desc1              the candidate descriptor of each half
+estimate, combiner    sss_ready, pbch_ready,    tone words of a half are written; the half is
+                      half_release              released by the back end
+combiner, estimate    tb_rd_*                   tone-buffer read port
+control, combiner     be_start, be_half,        start the back end of one candidate; be_lost
+                      be_lost, be_cand          disables write-back
+combiner, control     be_done and result fields the candidate's decisions
+combiner, SSS         sss_*                     combined SSS tones in transform input order,
+                                                21-bit I and Q, one pass for each m0
+SSS, combiner         sss_done, sss_nid1,       decision, metric and the complex peak
+                      sss_metric, sss_peak_*
+combiner, DMRS        dmrs_*                    combined DMRS tones m = 0 to 143, 16-bit I and Q
+DMRS, combiner        dmrs_done, dmrs_hyp,      best hypothesis i_SSB-bar and its metric
+                      dmrs_metric
+===================== ========================= ===================================================
+
+.. include:: spec/capture.rst
+.. include:: spec/fft.rst
+.. include:: spec/chest.rst
+.. include:: spec/combiner.rst
+.. include:: spec/sss.rst
+.. include:: spec/dmrs.rst
+.. include:: spec/ctrl.rst
+
+Clocks and resets
+-----------------
+
+clk (1.0 GHz) and fe_clk (245.76 MHz) are asynchronous. The only signals that
+cross are the capture macros' read data, the write pointer as a Gray count
+through a two-flop synchronizer, and the two resets. Every flip-flop has a
+synchronous reset or none, because the kit's scan flip-flops have no
+asynchronous reset. Each reset goes through a two-flop synchronizer in each
+domain that uses it: fe_rst_n into fe_clk and clk, rst_n into clk.
+
+Each gated unit has one integrated clock gate (ICGx1, test enable on scan_en).
+Its enable is the unit's own busy flag, or the start pulse that wakes it, or
+the synchronized reset, so gated registers see clock edges during reset.
+
+In scan shift mode both clocks run at 100 MHz from the tester and scan_en is
+high. There is one chain on fe_clk and seven on clk, stitched by location, with
+no chain ending on a synchronizer's first stage.
