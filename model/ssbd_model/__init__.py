@@ -1,0 +1,1 @@
+"""Packet-level reference model of the SSS and PBCH-DMRS detector."""
