@@ -1,0 +1,199 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and the locked limits, in three passes: normal operation, limits
+and mode changes, and budgets. A second reading of the plan added six cases
+(S1 to S6). Each row gives the failing case, its severity, the fix or the
+reason for none, and the run or check that covers it. Bench runs are named as
+in doc/verification.rst; assertions live in the RTL.
+
+Budgets that were recomputed and held: macro area (5,207 um2) and the first
+outline (191 x 128 um at 52%, 1.5:1), capture capacity (768 words of two
+samples), the tone-buffer half (240 of 256 words), the back-end schedule (696
+cycles with eight correlators, 846 with four, of 1,152), the result and sample
+port budgets, and the combiner loop (6 or 7 stages against 8).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The last symbol of a candidate leaves the FFT in the next frame, so a
+       tone-buffer half swapped at the frame boundary, a gated FFT or a result
+       stall loses the symbol-3 DMRS tones (N_ID mod 4 = 1 or 3).
+     - serious
+     - The half is chosen per candidate and travels with each sample as a tag.
+       Bank A of a half holds SSS and symbol 1, bank B symbols 2 and 3. The
+       FFT's gate stays open while a tagged sample is inside.
+     - bench run nid_mod4 (back-to-back candidates with N_ID mod 4 = 1 and 3,
+       a lone candidate then idle), run backpressure (stall across a frame
+       boundary)
+   * - R2
+     - The phasor compared occasions that are each equalized by their own PSS
+       estimate, so the residual CFO read 0 Hz.
+     - serious
+     - The phase step per symbol comes from half the SSS peak phase. Each bank
+       is rotated by the change of its phasor since its last update.
+     - bench run cfo (+300 Hz and -5 kHz), model check
+   * - R3
+     - A one-shot candidate of another cell overwrote the track.
+     - serious
+     - A detect-only flag: the candidate detects on its own tones, and nothing
+       is written back. One track combines at a time.
+     - bench run track_oneshot
+   * - R4
+     - The 32-deep transform line wrapped at full scale with saturated
+       accumulators.
+     - serious
+     - The transform input is rounded to 21 bits, so the lines hold 22 and 23
+       bits.
+     - bench run levels (full scale, many occasions), assertion in the SSS
+       detector that no transform stage wraps
+   * - R5
+     - Clock gates stayed closed through the synchronous reset, so a valid
+       flag stayed unknown after reset.
+     - serious
+     - The synchronized reset forces every gate open (rtl/ssbd.sv).
+     - four-state reset run (no control output unknown after reset), bench
+       runs rst_mid and fe_rst_mid
+   * - R6
+     - Equalized tones scale with the square of the input level, so small
+       inputs rounded to zero.
+     - serious
+     - A per-candidate exponent from the PSS estimate's power, held for the
+       whole combination.
+     - bench run levels (full scale and -24 dBFS)
+   * - R7
+     - A window number alone cannot show that a queued candidate's window was
+       overwritten after the count wrapped.
+     - serious
+     - A lost bit per queued candidate, set when the synchronized pointer
+       leaves its window or a front-end reset is seen.
+     - bench run backpressure (res_ready low across more than 16 windows),
+       run fe_rst_mid
+   * - R8
+     - The cell estimate was about half of what the arithmetic needs.
+     - serious
+     - Three-multiplier complex products, narrow twiddles and phasors, each
+       multiplier trial-synthesized, the planned size corrected from the first
+       synthesis with DMRS_CORRELATORS set.
+     - cells per unit at the first synthesis, runs/
+   * - R9
+     - The locked size limit (100,000 cells) lets a far larger netlist pass.
+     - serious
+     - None to the limit, which is a ceiling. The placed-cell count is held
+       against the planned 50,000 by our own count.
+     - placed-cell count in the README's target table
+   * - R10
+     - The drop budget did not hold as sign-off counts it, because the
+       platform's macro views state about 5.5 mW of their own.
+     - serious
+     - Macro views with the power groups removed and timing unchanged, built
+       by the flow. Feed points on M9 25 um apart or closer. A drop estimate
+       on the grid alone sets the strap pitch.
+     - floorplan drop estimate, sign-off ir
+   * - R11
+     - The candidate link's early clock branch fails the port-skew check.
+     - minor
+     - The cand_ registers are listed under timing offsets with the reason,
+       and hold into the FIFO is padded.
+     - sign-off clocks and slack
+   * - R12
+     - Capture macros facing away from the write side sent 140 nets over both
+       columns.
+     - minor
+     - The two columns face each other across one channel.
+     - congestion at global route of the first floorplan
+   * - R13
+     - DMRS tones outside the PSS span lost 2 dB with a one-sample timing
+       error.
+     - minor
+     - The phase slope across the sub-bands is fitted and extended.
+     - model case with one and two samples of timing error
+   * - R14
+     - Occasions alternating the half-frame bit add two hypotheses together.
+     - minor
+     - Occasions of one track share a half frame, and a change restarts the
+       DMRS banks.
+     - bench run halfframe
+   * - R15
+     - A window marker in the first cycles after fe_rst_n is dropped without
+       notice.
+     - minor
+     - The first beat taken after release is specified, and smp_accept shows
+       every accepted marker.
+     - bench run fe_rst_mid
+   * - R16
+     - Short reset pulses gave five credits for four slots, or ended the
+       core's invalidation early.
+     - minor
+     - Resets of at least four fe_clk cycles. The invalidation holds until the
+       synchronized pointer shows its reset value.
+     - bench runs rst_mid and fe_rst_mid (minimum-width resets)
+   * - R17
+     - rst_n during a combine left acc_ram0 partly updated.
+     - minor
+     - The first candidate after a reset starts a new combination.
+     - bench run rst_mid
+   * - R18
+     - A configuration packet changed registers under the candidate ahead of
+       it.
+     - minor
+     - Each candidate carries the configuration in force when it entered the
+       FIFO.
+     - bench run config
+   * - S1
+     - The pointer's 256th idle step reached the next window's count, so
+       intact windows were declared lost 1.04 us after they filled.
+     - serious
+     - The pointer stops after 255 idle steps and takes the last step only
+       when the next marker is accepted. That window's first word is written
+       one fe_clk cycle later.
+     - bench run markers (a candidate more than 1.04 us after its window)
+   * - S2
+     - Detect-only candidates were searched against the old track in the
+       second and third m0 passes.
+     - serious
+     - Every pass and every sweep recomputes the combine from the tone buffer.
+       Write-back happens in the last pass and sweep only, and never for
+       detect-only or lost candidates.
+     - bench run track_oneshot (one-shot cell with N_ID(1) of 112 or more)
+   * - S3
+     - The CFO tracker settled at half the true offset and ignored changes of
+       the packet CFO.
+     - serious
+     - The tracker keeps the total offset and corrects it by half the SSS peak
+       phase. Banks rotate by the change of the total, and each candidate's
+       tones are derotated by the total less its own packet CFO.
+     - bench run cfo (settling over several occasions, a packet CFO change)
+   * - S4
+     - A candidate started in a partly filled window starves the FFT, which
+       cannot stall.
+     - serious
+     - A frame starts only when the synchronized pointer has passed the last
+       word of the candidate's four symbols.
+     - bench run markers (a candidate for a window that is still filling)
+   * - S5
+     - The block and the searcher disagreed on window numbers after an
+       ignored marker or a front-end reset.
+     - serious
+     - smp_accept on the west edge pulses for each accepted marker, windows
+       are numbered by accepted markers, and both sides restart at zero after
+       fe_rst_n.
+     - bench runs markers and fe_rst_mid
+   * - S6
+     - Symbol 1 reached the equalizer before the PSS estimate existed.
+     - serious
+     - The 128 spare cycles of the frame sit between symbols 0 and 1, and the
+       SSS combine starts only after the SSS words are written.
+     - frame schedule in the specification, unit test of the channel
+       estimate, every bench run
