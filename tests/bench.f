@@ -1,0 +1,9 @@
+sim/models/ICGx1_ASAP7_75t_R.sv
+sim/models/fakeram7_128x64.sv
+sim/models/fakeregfile_128x64.sv
+sim/models/fakeregfile_32x46.sv
+sim/models/fakeregfile_64x64.sv
+tb/ssbd_tb_credits.sv
+tb/ssbd_tb_markers.sv
+tb/ssbd_tb_results.sv
+tb/ssbd_tb.sv
