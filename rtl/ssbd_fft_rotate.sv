@@ -1,0 +1,105 @@
+// Complex twiddle multiplier with three real products and rounding.
+module ssbd_fft_rotate #(
+  parameter int WIDTH = 18,
+  parameter int OUT_WIDTH = 18,
+  parameter int SHIFT = 13                 // twiddle fraction plus the stage scaling
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic                        in_valid,
+  input  logic                        in_first,
+  input  logic [2:0]                  in_tag,
+  input  logic signed [WIDTH-1:0]     in_re,
+  input  logic signed [WIDTH-1:0]     in_im,
+
+  // one cycle after the sample they belong to
+  input  logic signed [13:0]          twiddle_re,
+  input  logic signed [13:0]          twiddle_sum,
+  input  logic signed [13:0]          twiddle_difference,
+
+  output logic                        out_valid,
+  output logic                        out_first,
+  output logic [2:0]                  out_tag,
+  output logic signed [OUT_WIDTH-1:0] out_re,
+  output logic signed [OUT_WIDTH-1:0] out_im
+);
+
+  localparam int PRODUCT_WIDTH = WIDTH + 15;
+  localparam int TOTAL_WIDTH = PRODUCT_WIDTH + 1;
+  localparam logic signed [TOTAL_WIDTH-1:0] HALF = TOTAL_WIDTH'(1) <<< (SHIFT - 1);
+
+  // PRE-ADD
+  logic signed [WIDTH-1:0] a;
+  logic signed [WIDTH-1:0] b;
+  logic signed [WIDTH:0]   a_plus_b;
+
+  always_ff @(posedge clk) begin
+    a <= in_re;
+    b <= in_im;
+    a_plus_b <= (WIDTH+1)'(in_re) + (WIDTH+1)'(in_im);
+  end
+
+  // PRODUCTS
+  // re = wr (a + b) - b (wr + wi), im = wr (a + b) + a (wi - wr)
+  logic signed [PRODUCT_WIDTH-1:0] k1;
+  logic signed [PRODUCT_WIDTH-1:0] k2;
+  logic signed [PRODUCT_WIDTH-1:0] k3;
+
+  always_ff @(posedge clk) begin
+    k1 <= PRODUCT_WIDTH'(a_plus_b) * PRODUCT_WIDTH'(twiddle_re);
+    k2 <= PRODUCT_WIDTH'(a) * PRODUCT_WIDTH'(twiddle_difference);
+    k3 <= PRODUCT_WIDTH'(b) * PRODUCT_WIDTH'(twiddle_sum);
+  end
+
+  // SUMS AND ROUNDING
+  logic signed [TOTAL_WIDTH-1:0] total_re;
+  logic signed [TOTAL_WIDTH-1:0] total_im;
+
+  assign total_re = TOTAL_WIDTH'(k1) - TOTAL_WIDTH'(k3) + HALF;
+  assign total_im = TOTAL_WIDTH'(k1) + TOTAL_WIDTH'(k2) + HALF;
+
+  always_ff @(posedge clk) begin
+    out_re <= total_re[SHIFT +: OUT_WIDTH];
+    out_im <= total_im[SHIFT +: OUT_WIDTH];
+  end
+
+  // FLAGS
+  logic [2:0] valid_pipe;
+  logic [2:0] first_pipe;
+  logic [2:0] tag_pipe [3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_pipe <= 3'b000;
+      first_pipe <= 3'b000;
+    end else begin
+      valid_pipe <= {valid_pipe[1:0], in_valid};
+      first_pipe <= {first_pipe[1:0], in_first};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_pipe[0] <= in_tag;
+    tag_pipe[1] <= tag_pipe[0];
+    tag_pipe[2] <= tag_pipe[1];
+  end
+
+  assign out_valid = valid_pipe[2];
+  assign out_first = first_pipe[2];
+  assign out_tag = tag_pipe[2];
+
+  // CHECKS
+  // The stage widths leave about half a bit of headroom here, so the dropped
+  // high bits must always be copies of the sign.
+  logic signed [OUT_WIDTH-1:0] rounded_re;
+  logic signed [OUT_WIDTH-1:0] rounded_im;
+
+  assign rounded_re = total_re[SHIFT +: OUT_WIDTH];
+  assign rounded_im = total_im[SHIFT +: OUT_WIDTH];
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    valid_pipe[1] |-> (TOTAL_WIDTH'(rounded_re) == (total_re >>> SHIFT) && TOTAL_WIDTH'(rounded_im) == (total_im >>> SHIFT)))
+    else $error("ssbd_fft_rotate: rounded product overflows %0d bits", OUT_WIDTH);
+
+endmodule

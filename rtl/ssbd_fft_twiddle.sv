@@ -1,0 +1,90 @@
+// Twiddle word generator for one rotation between radix-2^2 stage pairs.
+module ssbd_fft_twiddle #(
+  parameter int SPAN = 256,                // transform size at this rotation
+  parameter int DELAY = 64                 // delay of the butterfly ahead of the rotation
+) (
+  input  logic               clk,
+  input  logic [7:0]         position,     // position counter of that butterfly
+  output logic signed [13:0] twiddle_re,   // wr
+  output logic signed [13:0] twiddle_sum,  // wr + wi
+  output logic signed [13:0] twiddle_difference   // wi - wr
+);
+
+  localparam logic [7:0] QUARTER_MASK = 8'(SPAN / 4 - 1);
+  localparam logic [7:0] FIRST_BIT = 8'(SPAN / 2);
+  localparam logic [7:0] SECOND_BIT = 8'(SPAN / 4);
+  localparam int STEP_SHIFT = (SPAN == 256) ? 0 : (SPAN == 64) ? 2 : 4;
+
+  // EXPONENT
+  // The word leaves three cycles after the index is formed, when its sample
+  // has passed the butterfly register and the rotator's first register, so the
+  // index is taken one position ahead. A restart of the counter mistimes only
+  // the sample at position 0, which is never a valid output.
+  logic [7:0] element;
+  logic [7:0] n;
+  logic [7:0] product;
+  logic [7:0] exponent;
+
+  assign element = position + 8'd1 - 8'(DELAY);
+  assign n = element & QUARTER_MASK;
+  assign product = (|(element & FIRST_BIT) ? n : 8'd0) + (|(element & SECOND_BIT) ? (n << 1) : 8'd0);
+
+  always_ff @(posedge clk) begin
+    exponent <= product << STEP_SHIFT;
+  end
+
+  // QUARTER-WAVE TABLE
+  logic signed [13:0] cosine;
+  logic signed [13:0] sine;
+  logic signed [13:0] sum;
+  logic signed [13:0] difference;
+  logic signed [13:0] cosine_q;
+  logic signed [13:0] sine_q;
+  logic signed [13:0] sum_q;
+  logic signed [13:0] difference_q;
+  logic [1:0]         quadrant;
+
+  ssbd_fft_cosine u_cosine (
+    .r          (exponent[5:0]),
+    .cosine     (cosine),
+    .sine       (sine),
+    .sum        (sum),
+    .difference (difference)
+  );
+
+  always_ff @(posedge clk) begin
+    cosine_q <= cosine;
+    sine_q <= sine;
+    sum_q <= sum;
+    difference_q <= difference;
+    quadrant <= exponent[7:6];
+  end
+
+  // QUADRANT
+  // exp(-j 2 pi (64 q + r) / 256) = (-j)^q (C - jS)
+  always_ff @(posedge clk) begin
+    case (quadrant)
+      2'd0: begin
+        twiddle_re <= cosine_q;
+        twiddle_sum <= difference_q;
+        twiddle_difference <= -sum_q;
+      end
+      2'd1: begin
+        twiddle_re <= -sine_q;
+        twiddle_sum <= -sum_q;
+        twiddle_difference <= -difference_q;
+      end
+      2'd2: begin
+        twiddle_re <= -cosine_q;
+        twiddle_sum <= -difference_q;
+        twiddle_difference <= sum_q;
+      end
+      default: begin
+        twiddle_re <= sine_q;
+        twiddle_sum <= sum_q;
+        twiddle_difference <= difference_q;
+      end
+    endcase
+  end
+
+endmodule
