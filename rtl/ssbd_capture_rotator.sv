@@ -1,0 +1,190 @@
+// CFO rotator: sine and cosine from a quarter-wave table and a three-multiplier complex product.
+module ssbd_capture_rotator (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               in_valid,
+  input  logic               in_first,
+  input  logic [2:0]         in_tag,
+  input  logic signed [15:0] in_re,
+  input  logic signed [15:0] in_im,
+  input  logic [9:0]         in_phase,
+
+  output logic               out_valid,
+  output logic               out_first,
+  output logic [2:0]         out_tag,
+  output logic signed [15:0] out_re,
+  output logic signed [15:0] out_im,
+
+  output logic               busy
+);
+
+  // VALID AND TAG PIPELINE
+  localparam int STAGES = 7;
+
+  logic [STAGES-1:0] valid;
+  logic [3:0]        control [STAGES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[STAGES-2:0], in_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    control[0] <= {in_first, in_tag};
+    for (int i = 1; i < STAGES; i++) begin
+      control[i] <= control[i - 1];
+    end
+  end
+
+  assign out_valid = valid[STAGES-1];
+  assign out_first = control[STAGES-1][3];
+  assign out_tag = control[STAGES-1][2:0];
+  assign busy = |valid;
+
+  // TABLE LOOKUP
+  logic [12:0]        sine_value;
+  logic [12:0]        cosine_value;
+  logic [12:0]        sine3;
+  logic [12:0]        cosine3;
+  logic [1:0]         quadrant3;
+  logic signed [15:0] re3;
+  logic signed [15:0] im3;
+
+  ssbd_capture_sine u_sine (
+    .index (9'(in_phase[7:0])),
+    .value (sine_value)
+  );
+
+  ssbd_capture_sine u_cosine (
+    .index (9'd256 - 9'(in_phase[7:0])),
+    .value (cosine_value)
+  );
+
+  always_ff @(posedge clk) begin
+    sine3 <= sine_value;
+    cosine3 <= cosine_value;
+    quadrant3 <= in_phase[9:8];
+    re3 <= in_re;
+    im3 <= in_im;
+  end
+
+  // QUADRANT
+  // The coefficient is exp(-j theta): real part cos(theta), imaginary part -sin(theta).
+  logic signed [13:0] sine_signed;
+  logic signed [13:0] cosine_signed;
+  logic signed [13:0] coef_re4;
+  logic signed [13:0] coef_im4;
+  logic signed [15:0] re4;
+  logic signed [15:0] im4;
+
+  assign sine_signed = $signed({1'b0, sine3});
+  assign cosine_signed = $signed({1'b0, cosine3});
+
+  always_ff @(posedge clk) begin
+    case (quadrant3)
+      2'd0: begin
+        coef_re4 <= cosine_signed;
+        coef_im4 <= -sine_signed;
+      end
+      2'd1: begin
+        coef_re4 <= -sine_signed;
+        coef_im4 <= -cosine_signed;
+      end
+      2'd2: begin
+        coef_re4 <= -cosine_signed;
+        coef_im4 <= sine_signed;
+      end
+      default: begin
+        coef_re4 <= sine_signed;
+        coef_im4 <= cosine_signed;
+      end
+    endcase
+    re4 <= re3;
+    im4 <= im3;
+  end
+
+  // PRE-ADDERS
+  // k1 = c_re (x_re + x_im), k2 = x_re (c_im - c_re), k3 = x_im (c_re + c_im)
+  logic signed [16:0] sample_sum5;
+  logic signed [14:0] coef_difference5;
+  logic signed [14:0] coef_sum5;
+  logic signed [13:0] coef_re5;
+  logic signed [15:0] re5;
+  logic signed [15:0] im5;
+
+  always_ff @(posedge clk) begin
+    sample_sum5 <= 17'(re4) + 17'(im4);
+    coef_difference5 <= 15'(coef_im4) - 15'(coef_re4);
+    coef_sum5 <= 15'(coef_re4) + 15'(coef_im4);
+    coef_re5 <= coef_re4;
+    re5 <= re4;
+    im5 <= im4;
+  end
+
+  // PARTIAL PRODUCTS
+  // Each product is split on bit 7 of its coefficient operand to halve the multiplier depth.
+  logic signed [23:0] k1_low6;
+  logic signed [23:0] k1_high6;
+  logic signed [23:0] k2_low6;
+  logic signed [23:0] k2_high6;
+  logic signed [23:0] k3_low6;
+  logic signed [23:0] k3_high6;
+
+  always_ff @(posedge clk) begin
+    k1_low6 <= sample_sum5 * $signed({1'b0, coef_re5[6:0]});
+    k1_high6 <= sample_sum5 * $signed(coef_re5[13:7]);
+    k2_low6 <= re5 * $signed({1'b0, coef_difference5[6:0]});
+    k2_high6 <= re5 * $signed(coef_difference5[14:7]);
+    k3_low6 <= im5 * $signed({1'b0, coef_sum5[6:0]});
+    k3_high6 <= im5 * $signed(coef_sum5[14:7]);
+  end
+
+  // PRODUCTS
+  logic signed [31:0] k1_7;
+  logic signed [31:0] k2_7;
+  logic signed [31:0] k3_7;
+
+  always_ff @(posedge clk) begin
+    k1_7 <= (32'(k1_high6) <<< 7) + 32'(k1_low6);
+    k2_7 <= (32'(k2_high6) <<< 7) + 32'(k2_low6);
+    k3_7 <= (32'(k3_high6) <<< 7) + 32'(k3_low6);
+  end
+
+  // SUMS WITH ROUNDING
+  logic signed [31:0] sum_re8;
+  logic signed [31:0] sum_im8;
+
+  always_ff @(posedge clk) begin
+    sum_re8 <= k1_7 - k3_7 + 32'sd2048;
+    sum_im8 <= k1_7 + k2_7 + 32'sd2048;
+  end
+
+  // SCALE AND SATURATE
+  logic signed [19:0] scaled_re;
+  logic signed [19:0] scaled_im;
+
+  assign scaled_re = sum_re8[31:12];
+  assign scaled_im = sum_im8[31:12];
+
+  always_ff @(posedge clk) begin
+    if (scaled_re > 20'sd32767) begin
+      out_re <= 16'sh7fff;
+    end else if (scaled_re < -20'sd32768) begin
+      out_re <= 16'sh8000;
+    end else begin
+      out_re <= scaled_re[15:0];
+    end
+    if (scaled_im > 20'sd32767) begin
+      out_im <= 16'sh7fff;
+    end else if (scaled_im < -20'sd32768) begin
+      out_im <= 16'sh8000;
+    end else begin
+      out_im <= scaled_im[15:0];
+    end
+  end
+
+endmodule
