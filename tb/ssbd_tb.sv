@@ -214,7 +214,7 @@ module ssbd_tb;
 
   // SCRIPT
   command_t    command [0:MAX_COMMANDS-1];
-  int          argument [0:MAX_COMMANDS-1][0:2];
+  int          argument [0:MAX_COMMANDS-1][0:3];
   logic [47:0] packet [0:MAX_COMMANDS-1];
   int          command_line [0:MAX_COMMANDS-1];
   int          commands;
@@ -289,12 +289,17 @@ module ssbd_tb;
       argument[commands][0] = 0;
       argument[commands][1] = 0;
       argument[commands][2] = 0;
+      argument[commands][3] = 0;
       packet[commands] = '0;
       command_line[commands] = number;
       case (words[0])
         "window": begin
           command[commands] = CMD_WINDOW;
           expected_words = 4;
+          if (words.size() == 5 && words[4] == "nowait") begin
+            argument[commands][3] = 1;
+            words.delete(4);
+          end
         end
         "cand": command[commands] = CMD_CAND;
         "idle": command[commands] = CMD_IDLE;
@@ -339,13 +344,15 @@ module ssbd_tb;
   longint first_sent;
   longint last_sent;
 
+  bit window_busy;
+  int markers_sent;
+
   task automatic send_window(int index, int gap, bit accept);
-    if ((index + 1) * WINDOW_BEATS > sample_beats) begin
-      fail($sformatf("window %0d is not in the sample file", index));
-      return;
-    end
     for (int beat = 0; beat < WINDOW_BEATS; beat++) begin
       @(negedge fe_clk);
+      if (beat == 0) begin
+        markers_sent = markers_sent + 1;
+      end
       smp_data <= samples[index*WINDOW_BEATS + beat];
       smp_valid <= 1'b1;
       smp_window <= beat == 0;
@@ -361,6 +368,33 @@ module ssbd_tb;
     smp_valid <= 1'b0;
     smp_window <= 1'b0;
     accept_expected <= 1'b0;
+  endtask
+
+  // A window sent with nowait goes on while the script runs on, once its
+  // marker has been sampled. The next window, fe_rst or end waits for it.
+  task automatic start_window(int index, int gap, bit accept, bit background);
+    int markers;
+
+    wait (!window_busy);
+    if ((index + 1) * WINDOW_BEATS > sample_beats) begin
+      fail($sformatf("window %0d is not in the sample file", index));
+      return;
+    end
+    if (!background) begin
+      send_window(index, gap, accept);
+      return;
+    end
+
+    markers = markers_sent;
+    window_busy = 1'b1;
+    fork
+      begin
+        send_window(index, gap, accept);
+        window_busy = 1'b0;
+      end
+    join_none
+    wait (markers_sent != markers);
+    @(posedge fe_clk);
   endtask
 
   // The packet is left on the link, so that consecutive cand commands give
@@ -429,6 +463,7 @@ module ssbd_tb;
   // with fe_rst_n high, so the task returns after the first one. A window
   // that follows then puts its marker on exactly that beat.
   task automatic front_end_reset(int count);
+    wait (!window_busy);
     @(negedge fe_clk);
     fe_rst_n <= 1'b0;
     smp_valid <= 1'b0;
@@ -454,6 +489,7 @@ module ssbd_tb;
     int waited;
 
     end_packet();
+    wait (!window_busy);
     limit = RESULT_TIMEOUT + RESULT_TIMEOUT_EACH * (expected_count > received ? expected_count - received : 0);
     waited = 0;
     while (received < expected_count && waited <= limit) begin
@@ -474,6 +510,8 @@ module ssbd_tb;
 
     quiet = 1'b0;
     script_errors = 0;
+    window_busy = 1'b0;
+    markers_sent = 0;
     measuring = 1'b0;
     measured = 0;
     first_sent = 0;
@@ -518,7 +556,7 @@ module ssbd_tb;
         end_packet();
       end
       case (command[step])
-        CMD_WINDOW: send_window(argument[step][0], argument[step][1], argument[step][2] != 0);
+        CMD_WINDOW: start_window(argument[step][0], argument[step][1], argument[step][2] != 0, argument[step][3] != 0);
         CMD_CAND: send_packet(packet[step]);
         CMD_IDLE: wait_cycles(argument[step][0]);
         CMD_READY: ready_percent = argument[step][0];
