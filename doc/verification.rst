@@ -1,0 +1,223 @@
+ssbd verification
+=================
+
+The top-level testbench (``ssbd_tb``) drives the block only through its ports
+and checks only what the interface note defines at them. It was written from
+the interface note and the specification, not from the RTL. Every run reads
+one folder of vectors made by the reference model, so the bench itself holds no
+arithmetic: it sends samples and packets as a script says, keeps the searcher's
+credit count, checks the port protocols cycle by cycle, and compares each
+result with the model's under a mask.
+
+Structure
+---------
+
+=========================== ===========================================================
+File                        Contents
+=========================== ===========================================================
+tb/ssbd_tb.sv               clocks, resets, the block (``dut``), the script reader,
+                            the sample and candidate drivers, the watchdog and the
+                            verdict
+tb/ssbd_tb_credits.sv       the searcher's credit count and the credit checks
+tb/ssbd_tb_markers.sv       the smp_accept check
+tb/ssbd_tb_results.sv       res_ready, the result port checks and the comparison
+                            with the expected results
+tests/bench.f               bench and behavioural macro files for our own builds
+=========================== ===========================================================
+
+The bench sets no parameter of the block. The four-correlator variant is the
+same bench built with ``+define+SSBD_DMRS_CORRELATORS=4``.
+
+Clocks and stimulus
+-------------------
+
+clk runs at the period given by ``+period_ns`` (1.0 ns by default) and fe_clk
+at 4.069 ns, started 0.7 ns after clk so that their edges do not line up.
+Inputs change at the falling edge of their own clock, and the checkers read the
+ports at the rising edge, so every check sees the values that the block's pin
+registers sample. scan_en and scan_in are held low.
+
+At the start both resets are held low for eight fe_clk cycles. fe_rst_n is
+released first, and rst_n at the next falling edge of clk after the first
+rising edge of fe_clk with fe_rst_n high.
+
+Vectors
+-------
+
+A run is chosen with ``+test=NAME`` and reads ``tests/cases/NAME/`` (another
+root can be given with ``+cases=DIR``):
+
+=============== ==============================================================
+File            Contents
+=============== ==============================================================
+windows.hex     768 lines per window, one 16-digit hex sample beat a line,
+                windows in index order, at most 64 windows
+script.txt      one command a line, ``#`` starts a comment
+expected.txt    one line per result in order: beat 0, beat 1, mask 0, mask 1
+                as 16-digit hex words, a mask bit of 1 meaning the bit is
+                compared
+=============== ==============================================================
+
+The script runs in order, and each command finishes before the next starts:
+
+=============================== ===================================================
+Command                         Action
+=============================== ===================================================
+``window I GAP ACCEPT``         send window I as 768 beats, smp_window with the
+                                first, GAP idle fe_clk cycles after each beat and
+                                one after the window; ACCEPT 1 means the marker
+                                must give one smp_accept pulse, 0 that it must
+                                give none
+``window I GAP ACCEPT nowait``  as above, but the script goes on once the marker
+                                has been sampled; the next window, ``fe_rst`` or
+                                ``end`` waits for the window to finish
+``cand HEX``                    wait for a credit, then send the 48-bit packet for
+                                one cycle; consecutive ``cand`` lines give packets
+                                on consecutive cycles while credits last
+``idle N``                      wait N clk cycles
+``ready P``                     from now on res_ready is high with probability P
+                                percent in each cycle
+``wait_results N``              wait until N results have arrived in all
+``rst N``                       rst_n low for N clk cycles
+``fe_rst N``                    fe_rst_n low for N fe_clk cycles; the command
+                                ends after the first rising edge with fe_rst_n
+                                high, so a window that follows puts its marker on
+                                the first beat that the write side takes
+``measure start``, ``stop``     print the mean number of clk cycles between the
+                                candidate packets (type 0) sent between the marks
+``end``                         wait for every expected result, then 2,500 cycles
+                                more, and check that none is missing and no other
+                                came
+=============================== ===================================================
+
+A script without ``end`` ends as if it had one. A script, sample or expected
+file that cannot be read fails the run before the resets are released.
+
+Checks
+------
+
+All checks start only once the reset of their domain has been low for six
+edges, because gate-level runs start from random states.
+
+=================== ======================================================================
+Port                Check
+=================== ======================================================================
+smp_accept          A marker sent with ACCEPT 1 and sampled at rising edge k gives
+                    smp_accept high at edge k+2 (set by edge k+1, cleared by edge k+2).
+                    smp_accept is never high at any other edge, including markers sent
+                    with ACCEPT 0. It must be low from the sixth edge of fe_rst_n low.
+cand_credit         The searcher's count is zero while rst_n is low, and cand_credit must
+                    be low from the sixth edge of rst_n low. After rst_n rises the first
+                    credit must be seen within four cycles (by the fifth rising edge, as
+                    seen from a register at the pin), and the next three on the
+                    following cycles. The count, credits received less packets sent,
+                    must never exceed four. The bench never sends without a credit.
+res_valid, res_data A beat is an edge with res_valid and res_ready high. While res_valid
+                    is high and res_ready low, both must hold to the next edge.
+                    res_valid must be low from the sixth edge of rst_n low. Beats pair
+                    up as beat 0 and beat 1; a reset between them drops the half result
+                    with a note.
+results             Each result is compared with the next expected line under its mask.
+                    A mismatch prints the result number, the beat and every differing
+                    field by the interface note's name, with the value seen and the
+                    value expected. A result beyond the expected list is an error.
+run                 Each wait has a time-out: 30,000 cycles for a credit, and 10,000
+                    cycles plus 3,000 for each missing result in ``wait_results`` and
+                    ``end``. The watchdog fails any run that passes 1,500,000 cycles.
+=================== ======================================================================
+
+A run stops after ten errors. It prints ``BENCH PASS`` as its last line only
+when no check failed, and ``BENCH FAIL`` otherwise.
+
+Runs
+----
+
+Each run is one folder of the model's vectors. The design review's findings
+that a bench run covers are listed against it.
+
+=============== =========================================================== ===============
+Run             Contents                                                    Findings
+=============== =========================================================== ===============
+workload        sustained candidates on one window, with the throughput     R1, S6
+                figure; also the activity for power
+rst_mid         rst_n of minimum width in mid-traffic and during a          R5, R16, R17
+                combine, a packet on the first credit afterwards
+fe_rst_mid      fe_rst_n of minimum width with candidates queued and in     R5, R7, R15,
+                flight, a marker on the first beat taken after it           R16, S5
+backpressure    res_ready low across a frame boundary and across more than  R1, R7
+                16 windows, random res_ready
+config          a configuration write between two queued candidates,        R18
+                status reads
+track_oneshot   a three-occasion track interleaved with detect-only         R3, S2
+                candidates of another sector
+nid_mod4        back-to-back candidates with N_ID mod 4 of 1 and 3, a lone  R1
+                candidate followed by idle
+cfo             residual CFO of +300 Hz and -5 kHz, settling over           R2, S3
+                occasions, a change of the packet CFO
+levels          full scale with many combined occasions, and -24 dBFS       R4, R6
+halfframe       a change of the half-frame bit within a track               R14
+markers         markers before the idle steps end, a candidate more than    S1, S4, S5
+                1.04 us after its window, a candidate for a window that is
+                still filling (``nowait``)
+=============== =========================================================== ===============
+
+The sign-off configuration runs the same list with the four-correlator build
+as an extra bench. The runs together must stay under 40 s in Verilator.
+
+Figure
+------
+
+``measure stop`` prints ``FIGURE cycles_per_candidate N``, the rounded mean
+spacing of the candidate packets sent since ``measure start``. Because a packet
+is sent as soon as a credit arrives and a credit returns when a packet leaves
+the FIFO, the spacing in steady state is the block's rate of taking
+candidates. The goal is at most 1,152 cycles. The workload script should start
+the measurement only after the four credits of the reset are spent, or the
+first packets lower the mean.
+
+Readings of the interface note
+------------------------------
+
+Where the note leaves room, the bench takes these readings:
+
+- smp_accept is high in the cycle that starts at the edge after the one at
+  which the block's pin register samples the marker.
+- "res_valid is low while rst_n is low" is checked from the sixth edge of the
+  reset, because the reset reaches the port register through a two-flop
+  synchronizer.
+- The credit count is a register on the searcher's side, so a credit seen in
+  one cycle is first used for a packet two edges later.
+- The first credit after reset may be seen at up to the fifth rising edge with
+  rst_n high, which is four cycles after rst_n rises for a port register that
+  changes on the fourth.
+- res_ready is held low while rst_n is low, as the search controller is reset
+  with the block.
+
+Not checked
+-----------
+
+- The bench reads no internal signal, so the combiner loop bound (8 cycles) and
+  the transform overflow are left to assertions in the RTL and the unit benches.
+- scan_out is not checked in functional mode, and scan shift is checked by its
+  own run.
+- The overflow count (a packet without a credit) cannot be reached, because the
+  bench never sends without one. Overflows are seen only through a status read
+  if a script adds one.
+- Verilator runs two-state, so an unknown output after reset is left to the
+  four-state reset run.
+- Results are checked in order and under the model's masks only. A field that
+  the model masks out is not checked.
+
+Running
+-------
+
+The bench is built and run from the project's root. For our own builds:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 2 -Wno-fatal --top-module ssbd_tb \
+       -Mdir build/bench/dmrs8 -o ssbd_tb \
+       rtl/ssbd_pkg.sv rtl/lib/*.sv $(ls rtl/*.sv | grep -v ssbd_pkg) -f tests/bench.f
+   build/bench/dmrs8/ssbd_tb +test=workload +period_ns=1
+
+``make sim`` builds both correlator counts and runs every listed run.
