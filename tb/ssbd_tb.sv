@@ -346,6 +346,7 @@ module ssbd_tb;
 
   bit window_busy;
   int markers_sent;
+  bit packet_on_link;
 
   task automatic send_window(int index, int gap, bit accept);
     for (int beat = 0; beat < WINDOW_BEATS; beat++) begin
@@ -415,6 +416,7 @@ module ssbd_tb;
     end
     cand_data <= data;
     cand_valid <= 1'b1;
+    packet_on_link = 1'b1;
 
     if (measuring && data[47:46] == 2'd0) begin
       if (measured == 0) begin
@@ -426,9 +428,10 @@ module ssbd_tb;
   endtask
 
   task automatic end_packet();
-    if (cand_valid) begin
+    if (packet_on_link) begin
       @(negedge clk);
       cand_valid <= 1'b0;
+      packet_on_link = 1'b0;
     end
   endtask
 
@@ -512,6 +515,7 @@ module ssbd_tb;
     script_errors = 0;
     window_busy = 1'b0;
     markers_sent = 0;
+    packet_on_link = 1'b0;
     measuring = 1'b0;
     measured = 0;
     first_sent = 0;
