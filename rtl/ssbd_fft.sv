@@ -79,7 +79,7 @@ module ssbd_fft (
   // exactly one line length. Read and write addresses therefore always differ.
   logic [6:0]  line128_waddr;
   logic [6:0]  line128_raddr;
-  logic [63:0] line128_wdata;
+  logic [33:0] line128_payload;
   logic [63:0] line128_rdata;
   logic [33:0] line128_q;
 
@@ -94,7 +94,7 @@ module ssbd_fft (
   end
 
   always_ff @(posedge clk) begin
-    line128_wdata <= {30'd0, line1_in_im, line1_in_re};
+    line128_payload <= {line1_in_im, line1_in_re};
     line128_q <= line128_rdata[33:0];
   end
 
@@ -102,7 +102,7 @@ module ssbd_fft (
     .wclk  (clk),
     .we    (1'b1),
     .waddr (line128_waddr),
-    .wdata (line128_wdata),
+    .wdata ({30'd0, line128_payload}),
     .rclk  (clk),
     .re    (1'b1),
     .raddr (line128_raddr),
@@ -146,7 +146,7 @@ module ssbd_fft (
 
   logic [5:0]  line64_waddr;
   logic [5:0]  line64_raddr;
-  logic [63:0] line64_wdata;
+  logic [35:0] line64_payload;
   logic [63:0] line64_rdata;
   logic [35:0] line64_q;
 
@@ -161,7 +161,7 @@ module ssbd_fft (
   end
 
   always_ff @(posedge clk) begin
-    line64_wdata <= {28'd0, line2_in_im, line2_in_re};
+    line64_payload <= {line2_in_im, line2_in_re};
     line64_q <= line64_rdata[35:0];
   end
 
@@ -169,7 +169,7 @@ module ssbd_fft (
     .wclk  (clk),
     .we    (1'b1),
     .waddr (line64_waddr),
-    .wdata (line64_wdata),
+    .wdata ({28'd0, line64_payload}),
     .rclk  (clk),
     .re    (1'b1),
     .raddr (line64_raddr),
@@ -248,7 +248,7 @@ module ssbd_fft (
 
   logic [4:0]  line32_waddr;
   logic [4:0]  line32_raddr;
-  logic [45:0] line32_wdata;
+  logic [37:0] line32_payload;
   logic [45:0] line32_rdata;
   logic [37:0] line32_q;
 
@@ -263,7 +263,7 @@ module ssbd_fft (
   end
 
   always_ff @(posedge clk) begin
-    line32_wdata <= {8'd0, line3_in_im, line3_in_re};
+    line32_payload <= {line3_in_im, line3_in_re};
     line32_q <= line32_rdata[37:0];
   end
 
@@ -271,7 +271,7 @@ module ssbd_fft (
     .wclk  (clk),
     .we    (1'b1),
     .waddr (line32_waddr),
-    .wdata (line32_wdata),
+    .wdata ({8'd0, line32_payload}),
     .rclk  (clk),
     .re    (1'b1),
     .raddr (line32_raddr),

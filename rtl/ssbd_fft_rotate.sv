@@ -25,8 +25,9 @@ module ssbd_fft_rotate #(
   output logic signed [OUT_WIDTH-1:0] out_im
 );
 
-  localparam int PRODUCT_WIDTH = WIDTH + 15;
-  localparam int TOTAL_WIDTH = PRODUCT_WIDTH + 1;
+  localparam int LOW_WIDTH = WIDTH + 9;
+  localparam int HIGH_WIDTH = WIDTH + 8;
+  localparam int TOTAL_WIDTH = WIDTH + 16;
   localparam logic signed [TOTAL_WIDTH-1:0] HALF = TOTAL_WIDTH'(1) <<< (SHIFT - 1);
 
   // PRE-ADD
@@ -40,24 +41,44 @@ module ssbd_fft_rotate #(
     a_plus_b <= (WIDTH+1)'(in_re) + (WIDTH+1)'(in_im);
   end
 
-  // PRODUCTS
-  // re = wr (a + b) - b (wr + wi), im = wr (a + b) + a (wi - wr)
-  logic signed [PRODUCT_WIDTH-1:0] k1;
-  logic signed [PRODUCT_WIDTH-1:0] k2;
-  logic signed [PRODUCT_WIDTH-1:0] k3;
+  // PARTIAL PRODUCTS
+  // re = wr (a + b) - b (wr + wi), im = wr (a + b) + a (wi - wr). Each product
+  // is split at twiddle bit 7 so that the multiply takes two cycles.
+  logic signed [7:0]            re_low;
+  logic signed [6:0]            re_high;
+  logic signed [7:0]            difference_low;
+  logic signed [6:0]            difference_high;
+  logic signed [7:0]            sum_low;
+  logic signed [6:0]            sum_high;
+  logic signed [LOW_WIDTH-1:0]  k1_low;
+  logic signed [HIGH_WIDTH-1:0] k1_high;
+  logic signed [LOW_WIDTH-1:0]  k2_low;
+  logic signed [HIGH_WIDTH-1:0] k2_high;
+  logic signed [LOW_WIDTH-1:0]  k3_low;
+  logic signed [HIGH_WIDTH-1:0] k3_high;
+
+  assign re_low = {1'b0, twiddle_re[6:0]};
+  assign re_high = twiddle_re[13:7];
+  assign difference_low = {1'b0, twiddle_difference[6:0]};
+  assign difference_high = twiddle_difference[13:7];
+  assign sum_low = {1'b0, twiddle_sum[6:0]};
+  assign sum_high = twiddle_sum[13:7];
 
   always_ff @(posedge clk) begin
-    k1 <= PRODUCT_WIDTH'(a_plus_b) * PRODUCT_WIDTH'(twiddle_re);
-    k2 <= PRODUCT_WIDTH'(a) * PRODUCT_WIDTH'(twiddle_difference);
-    k3 <= PRODUCT_WIDTH'(b) * PRODUCT_WIDTH'(twiddle_sum);
+    k1_low <= LOW_WIDTH'(a_plus_b) * LOW_WIDTH'(re_low);
+    k1_high <= HIGH_WIDTH'(a_plus_b) * HIGH_WIDTH'(re_high);
+    k2_low <= LOW_WIDTH'(a) * LOW_WIDTH'(difference_low);
+    k2_high <= HIGH_WIDTH'(a) * HIGH_WIDTH'(difference_high);
+    k3_low <= LOW_WIDTH'(b) * LOW_WIDTH'(sum_low);
+    k3_high <= HIGH_WIDTH'(b) * HIGH_WIDTH'(sum_high);
   end
 
   // SUMS AND ROUNDING
   logic signed [TOTAL_WIDTH-1:0] total_re;
   logic signed [TOTAL_WIDTH-1:0] total_im;
 
-  assign total_re = TOTAL_WIDTH'(k1) - TOTAL_WIDTH'(k3) + HALF;
-  assign total_im = TOTAL_WIDTH'(k1) + TOTAL_WIDTH'(k2) + HALF;
+  assign total_re = TOTAL_WIDTH'(k1_low) + (TOTAL_WIDTH'(k1_high) <<< 7) - TOTAL_WIDTH'(k3_low) - (TOTAL_WIDTH'(k3_high) <<< 7) + HALF;
+  assign total_im = TOTAL_WIDTH'(k1_low) + (TOTAL_WIDTH'(k1_high) <<< 7) + TOTAL_WIDTH'(k2_low) + (TOTAL_WIDTH'(k2_high) <<< 7) + HALF;
 
   always_ff @(posedge clk) begin
     out_re <= total_re[SHIFT +: OUT_WIDTH];

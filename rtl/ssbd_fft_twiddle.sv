@@ -14,24 +14,28 @@ module ssbd_fft_twiddle #(
   localparam logic [7:0] FIRST_BIT = 8'(SPAN / 2);
   localparam logic [7:0] SECOND_BIT = 8'(SPAN / 4);
   localparam int STEP_SHIFT = (SPAN == 256) ? 0 : (SPAN == 64) ? 2 : 4;
+  localparam int INDEX_BITS = 8 - STEP_SHIFT;   // n q is at most 3 (SPAN / 4 - 1)
 
   // EXPONENT
   // The word leaves three cycles after the index is formed, when its sample
   // has passed the butterfly register and the rotator's first register, so the
   // index is taken one position ahead. A restart of the counter mistimes only
   // the sample at position 0, which is never a valid output.
-  logic [7:0] element;
-  logic [7:0] n;
-  logic [7:0] product;
-  logic [7:0] exponent;
+  logic [7:0]            element;
+  logic [7:0]            n;
+  logic [7:0]            product;
+  logic [INDEX_BITS-1:0] index;
+  logic [7:0]            exponent;
 
   assign element = position + 8'd1 - 8'(DELAY);
   assign n = element & QUARTER_MASK;
   assign product = (|(element & FIRST_BIT) ? n : 8'd0) + (|(element & SECOND_BIT) ? (n << 1) : 8'd0);
 
   always_ff @(posedge clk) begin
-    exponent <= product << STEP_SHIFT;
+    index <= product[INDEX_BITS-1:0];
   end
+
+  assign exponent = 8'(index) << STEP_SHIFT;
 
   // QUARTER-WAVE TABLE
   logic signed [13:0] cosine;
