@@ -166,7 +166,7 @@ module ssbd_tb;
   endtask
 
   function automatic void fail(string message);
-    $display("ERROR %0t ns script: %s", $time, message);
+    $display("ERROR %0t script: %s", $realtime, message);
     script_errors = script_errors + 1;
   endfunction
 
@@ -511,6 +511,7 @@ module ssbd_tb;
     string cases;
     string folder;
 
+    $timeformat(-9, 1, " ns", 0);
     quiet = 1'b0;
     script_errors = 0;
     window_busy = 1'b0;

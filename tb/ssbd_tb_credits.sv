@@ -31,7 +31,7 @@ module ssbd_tb_credits (
 
   function automatic void fail(string message);
     if (!quiet) begin
-      $display("ERROR %0t ns credit: %s", $time, message);
+      $display("ERROR %0t credit: %s", $realtime, message);
     end
     errors = errors + 1;
   endfunction

@@ -29,7 +29,7 @@ module ssbd_tb_markers (
 
   function automatic void fail(string message);
     if (!quiet) begin
-      $display("ERROR %0t ns marker: %s", $time, message);
+      $display("ERROR %0t marker: %s", $realtime, message);
     end
     errors = errors + 1;
   endfunction

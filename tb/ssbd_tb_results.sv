@@ -29,7 +29,7 @@ module ssbd_tb_results (
 
   function automatic void fail(string message);
     if (!quiet) begin
-      $display("ERROR %0t ns result: %s", $time, message);
+      $display("ERROR %0t result: %s", $realtime, message);
     end
     errors = errors + 1;
   endfunction
@@ -174,7 +174,7 @@ module ssbd_tb_results (
         checking <= 1'b1;
       end
       if (half_result && checking) begin
-        $display("NOTE %0t ns result: rst_n dropped result %0d after its beat 0", $time, received);
+        $display("NOTE %0t result: rst_n dropped result %0d after its beat 0", $realtime, received);
       end
       half_result <= 1'b0;
     end else begin
