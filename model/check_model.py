@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+"""Check that the model decides what the generator sent, and that tests/cases is current."""
+
+import argparse
+import sys
+
+import gen_cases
+from ssbd_model import block, channel, packets
+
+CFO_TOLERANCE_HZ = 75.0
+CFO_TOLERANCE_SHARE = 0.15
+
+
+def check_run(run):
+    errors = []
+    seen = {}
+    for kind, beat0, beat1 in run.truth:
+        result = packets.decode_result(beat0, beat1)
+        check = run.checks.get(result.tag)
+        if check is None:
+            errors.append(f"result with unknown tag {result.tag}")
+            continue
+        seen[result.tag] = seen.get(result.tag, 0) + 1
+        if kind != check["expect"]:
+            errors.append(f"tag {result.tag}: {kind} result, {check['expect']} expected")
+            continue
+        if kind != "result":
+            continue
+
+        ssb = check["ssb"]
+        bar = ssb.issb_bar
+        index = bar if check["lmax8"] else bar & 3
+        if (result.nid1, result.ssb_index) != (ssb.nid1, index):
+            errors.append(f"tag {result.tag}: N_ID(1) {result.nid1} SSB {result.ssb_index}, "
+                          f"sent {ssb.nid1} and {index}")
+        if check["cfo_check"] is not None:
+            hz = result.cfo_residual * channel.HZ_PER_CFO_UNIT
+            limit = max(CFO_TOLERANCE_HZ, CFO_TOLERANCE_SHARE * abs(check["cfo_check"]))
+            if abs(hz - check["cfo_check"]) > limit:
+                errors.append(f"tag {result.tag}: residual CFO {hz:.0f} Hz, true {check['cfo_check']:.0f} Hz")
+
+    for tag, check in run.checks.items():
+        wanted = 0 if check["expect"] in ("none", "dropped") else 1
+        if seen.get(tag, 0) != wanted:
+            errors.append(f"tag {tag}: {seen.get(tag, 0)} results, {wanted} expected")
+    return errors
+
+
+def stale(run, folder):
+    fresh = "".join(" ".join(f"{w:016x}" for w in row) + "\n" for row in run.expected)
+    path = folder / run.name / "expected.txt"
+    return not path.exists() or path.read_text() != fresh
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--stand-in", default="", help="units to replace by their stand-ins, comma separated")
+    args = parser.parse_args()
+
+    units = block.Units(stand_in=tuple(n for n in args.stand_in.split(",") if n))
+    print("unit models:", "all bit-accurate" if units.bit_accurate else "stand-ins for " + ", ".join(units.stand_ins))
+    failures = 0
+    for run in gen_cases.build(units):
+        errors = check_run(run)
+        kinds = [kind for kind, _, _ in run.truth]
+        summary = ", ".join(f"{kinds.count(k)} {k}" for k in ("result", "lost", "bad", "status") if k in kinds)
+        if not args.stand_in and stale(run, gen_cases.CASES):
+            errors.append("tests/cases differs from the model: run gen_cases.py")
+        print(f"{'PASS' if not errors else 'FAIL'}  {run.name:13s} {summary}")
+        for error in errors:
+            print(f"      {error}")
+        failures += bool(errors)
+    print(f"{failures} of {len(gen_cases.RUNS)} runs failed" if failures else "every decision is right")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
