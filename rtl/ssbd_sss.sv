@@ -20,8 +20,8 @@ module ssbd_sss (
   output logic               busy
 );
 
-  // x0(i) for i = 0..126, bit i
-  localparam logic [126:0] X0_SEQUENCE = 127'h098bad833539ed0abe946e3f87796481;
+  // x0(i) for i = 0..126 in bit i, bit 127 unused
+  localparam logic [127:0] X0_SEQUENCE = 128'h098bad833539ed0abe946e3f87796481;
 
   // Zero samples appended after the third pass, so that its last transform
   // output leaves the 127-sample delay of the lines.
