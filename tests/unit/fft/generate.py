@@ -53,7 +53,8 @@ def constant(re_value, im_value):
 
 
 def build(rng):
-    """The block list as (gap before, kind, re, im)."""
+    """Blocks as (gap before, kind, re, im) and resets as ("reset", cycles after
+    the previous block's first sample, length)."""
     blocks = []
 
     for _ in range(4):
@@ -83,6 +84,18 @@ def build(rng):
 
     # lone block, then idle until the pipeline has drained
     blocks.append((700, "lone tone 3", *tone(3, 12000, 0.7)))
+
+    # resets in mid-output and mid-input, each followed by a block in the
+    # first cycle after the reset ends
+    for reset_offset, reset_length in ((300, 4), (100, 6)):
+        re = [rng.randint(-32768, 32767) for _ in range(POINTS)]
+        im = [rng.randint(-32768, 32767) for _ in range(POINTS)]
+        blocks.append((400, "random, cut by reset", re, im))
+        blocks.append(("reset", reset_offset, reset_length))
+        blocks.append((0, "tone 90 after reset", *tone(90, 20000, 2.0)))
+        re = [rng.randint(-32768, 32767) for _ in range(POINTS)]
+        im = [rng.randint(-32768, 32767) for _ in range(POINTS)]
+        blocks.append((0, "random", re, im))
     return blocks
 
 
@@ -105,7 +118,21 @@ def main():
     for _ in range(4):
         stimulus.append((1, 0, 0, 0, 0, 0))
 
-    for number, (gap, kind, re, im) in enumerate(blocks):
+    first_cycle = 0
+    number = 0
+    for item in blocks:
+        if item[0] == "reset":
+            _, offset, length = item
+            start = first_cycle + offset
+            del stimulus[start:]
+            while len(stimulus) < start:
+                stimulus.append((1, 0, 0, 0, 0, 0))
+            for _ in range(length):
+                stimulus.append((0, 0, 0, 0, 0, 0))
+            expected = [entry for entry in expected if entry[0] <= start]
+            listing.append("     reset in cycles %d to %d" % (start, start + length - 1))
+            continue
+        gap, kind, re, im = item
         for _ in range(gap):
             stimulus.append((1, 0, 0, 0, 0, 0))
         tag = number % 8
@@ -116,6 +143,7 @@ def main():
         for t in range(POINTS):
             expected.append((first_cycle + LATENCY + t, bitrev8(t), tag, out_re[t], out_im[t]))
         listing.append("%3d  tag %d  first cycle %6d  gap %4d  %s" % (number, tag, first_cycle, gap, kind))
+        number += 1
 
     for _ in range(LATENCY + 100):
         stimulus.append((1, 0, 0, 0, 0, 0))
@@ -133,7 +161,7 @@ def main():
             handle.write("%018x\n" % word)
     with open(os.path.join(args.out, "blocks.txt"), "w") as handle:
         handle.write("\n".join(listing) + "\n")
-    print("%d cycles, %d blocks, %d outputs" % (len(stimulus), len(blocks), len(expected)))
+    print("%d cycles, %d blocks, %d outputs" % (len(stimulus), number, len(expected)))
 
 
 if __name__ == "__main__":
