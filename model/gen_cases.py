@@ -230,7 +230,7 @@ def run_core_reset(units):
 
     run.comment("rst_n with the candidate FIFO full and results held by res_ready")
     run.ready(0)
-    for _ in range(6):
+    for _ in range(5):
         run.cand()
     run.idle(4000)
     run.rst(40)

@@ -254,9 +254,13 @@ class Units:
 
     def _dmrs_detector(self):
         dmrs = self.modules["dmrs"]
-        if dmrs is not None:
-            return dmrs.Tester(self.correlators).sweep
         best = {}
+        if dmrs is not None:
+            def sweep(nid, base, count, first, stream):
+                hyp, metric, best["state"], _ = dmrs.sweep(stream, nid, base, count, self.correlators,
+                                                           best.get("state"), first)
+                return hyp, metric
+            return sweep
 
         def sweep(nid, base, count, first, stream):
             tones = np.array([complex(re, im) for re, im in stream])
