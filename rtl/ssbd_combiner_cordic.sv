@@ -20,6 +20,7 @@ module ssbd_combiner_cordic (
   localparam logic signed [17:0] HALF_TURN = 18'sh20000;
 
   logic               running;
+  logic               second_half;   // each step takes two cycles: shift, then add
   logic [3:0]         step;
   logic               mode_vector;
   logic               zero_input;
@@ -63,21 +64,32 @@ module ssbd_combiner_cordic (
   assign y_start = {{2{y_in[15]}}, y_in};
 
   // ONE STEP
-  assign x_shifted = x >>> step;
-  assign y_shifted = y >>> step;
+  // The shifted operands are registered first to keep the barrel shifter and the adders in separate cycles.
   assign turn_down = mode_vector ? !y[17] : z[17];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
+      second_half <= 1'b0;
       done <= 1'b0;
     end else begin
-      done <= running && (step == STEPS - 1);
+      done <= running && second_half && (step == STEPS - 1);
       if (start) begin
         running <= 1'b1;
-      end else if (step == STEPS - 1) begin
-        running <= 1'b0;
+        second_half <= 1'b0;
+      end else if (running) begin
+        second_half <= !second_half;
+        if (second_half && (step == STEPS - 1)) begin
+          running <= 1'b0;
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (running && !second_half) begin
+      x_shifted <= x >>> step;
+      y_shifted <= y >>> step;
     end
   end
 
@@ -96,7 +108,7 @@ module ssbd_combiner_cordic (
         y <= 18'sd0;
         z <= far_half ? {~angle_in[17], angle_in[16:0]} : angle_in;
       end
-    end else if (running) begin
+    end else if (running && second_half) begin
       step <= step + 4'd1;
       if (turn_down) begin
         x <= x + y_shifted;

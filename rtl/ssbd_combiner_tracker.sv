@@ -52,9 +52,11 @@ module ssbd_combiner_tracker (
   logic               restart_now;
 
   // MEASUREMENT PIPELINE
-  logic [5:0]         measure_valid;
+  logic [6:0]         measure_valid;
   logic signed [17:0] angle;
   logic signed [31:0] angle_wide;
+  logic signed [31:0] product_high;
+  logic signed [31:0] product_low;
   logic signed [31:0] product;
   logic signed [31:0] product_rounded;
   logic signed [19:0] per_sample;
@@ -89,7 +91,7 @@ module ssbd_combiner_tracker (
     if (!rst_n) begin
       measure_valid <= '0;
     end else begin
-      measure_valid <= {measure_valid[4:0], measure_start};
+      measure_valid <= {measure_valid[5:0], measure_start};
     end
   end
 
@@ -100,14 +102,18 @@ module ssbd_combiner_tracker (
       angle <= measure_angle;
     end
     if (measure_valid[0]) begin
-      product <= (angle_wide <<< 12) - (angle_wide <<< 8) - (angle_wide <<< 3) - (angle_wide <<< 2) - angle_wide;
+      product_high <= (angle_wide <<< 12) - (angle_wide <<< 8);
+      product_low <= (angle_wide <<< 3) + (angle_wide <<< 2) + angle_wide;
+    end
+    if (measure_valid[1]) begin
+      product <= product_high - product_low;
     end
   end
 
   assign product_rounded = product + 32'sd2048;
 
   always_ff @(posedge clk) begin
-    if (measure_valid[1]) begin
+    if (measure_valid[2]) begin
       per_sample <= product_rounded[31:12];
     end
   end
@@ -129,7 +135,7 @@ module ssbd_combiner_tracker (
   assign per_sample_biased = per_sample + shift_bias;
 
   always_ff @(posedge clk) begin
-    if (measure_valid[2]) begin
+    if (measure_valid[3]) begin
       correction <= per_sample_biased >>> cand_shift;
     end
   end
@@ -137,7 +143,7 @@ module ssbd_combiner_tracker (
   assign total_sum = 24'(total0) + 24'(correction);
 
   always_ff @(posedge clk) begin
-    if (measure_valid[3]) begin
+    if (measure_valid[4]) begin
       if (total_sum > 24'(TOTAL_MAX)) begin
         total1 <= TOTAL_MAX;
       end else if (total_sum < 24'(TOTAL_MIN)) begin
@@ -153,7 +159,7 @@ module ssbd_combiner_tracker (
   assign total_units = total_rounded[23:7];
 
   always_ff @(posedge clk) begin
-    if (measure_valid[4]) begin
+    if (measure_valid[5]) begin
       residual <= 18'(total_units) - 18'(cand_cfo);
     end
   end
@@ -168,7 +174,7 @@ module ssbd_combiner_tracker (
     end
   end
 
-  assign measure_done = measure_valid[5];
+  assign measure_done = measure_valid[6];
 
   // DMRS RESTART
   always_ff @(posedge clk) begin
