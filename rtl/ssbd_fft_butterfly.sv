@@ -83,16 +83,21 @@ module ssbd_fft_butterfly #(
 
   // BLOCK FLAGS
   // The output stream is the input stream DELAY cycles later, so the stage's
-  // first output leaves when the position counter reaches DELAY.
+  // first output leaves when the position counter reaches DELAY. A block that
+  // follows directly restarts the counter where it wraps anyway. After a gap
+  // the restart ends the previous output run, whose last word left at most
+  // one cycle before.
   logic       armed;
+  logic       restart;
   logic [2:0] held_tag;
   logic       emit_first;
   logic       emit_valid;
   logic [7:0] emit_index;
 
+  assign restart = in_first && (count != 8'd0);
   assign emit_index = position - DELAY_BIT;
   assign emit_first = armed && (position == DELAY_BIT);
-  assign emit_valid = emit_first || (out_valid && (emit_index != 8'd0));
+  assign emit_valid = emit_first || (out_valid && (emit_index != 8'd0) && !restart);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,5 +133,10 @@ module ssbd_fft_butterfly #(
   assert property (@(posedge clk) disable iff (!rst_n)
     in_first |-> !armed)
     else $error("ssbd_fft_butterfly: block started before the previous one left");
+
+  // A gap shorter than DELAY would restart the counter while the previous block is still leaving.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    restart |-> !(out_valid && (count != DELAY_BIT)))
+    else $error("ssbd_fft_butterfly: gap between blocks shorter than the line");
 
 endmodule

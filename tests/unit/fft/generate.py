@@ -77,7 +77,7 @@ def build(rng):
         blocks.append((0, "corner %d" % bin_index, *corner(bin_index, phase)))
 
     # frame grid of two candidates, then irregular gaps
-    for gap in (200, 128, 0, 0, 0, 128, 0, 0, 129, 131, 500, 0):
+    for gap in (200, 128, 0, 0, 0, 128, 0, 0, 129, 131, 257, 258, 260, 264, 272, 500, 0):
         re = [rng.randint(-32768, 32767) for _ in range(POINTS)]
         im = [rng.randint(-32768, 32767) for _ in range(POINTS)]
         blocks.append((gap, "random", re, im))
