@@ -193,8 +193,12 @@ module ssbd_chest
     .p_im (product_im)
   );
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(est_running && eq_tone.valid))
-    else $error("equalizer tone during the channel estimate");
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(est_running && eq_tone.valid))
+        else $error("equalizer tone during the channel estimate");
+    end
+  end
 
   tone_t product_tone [3];
 
@@ -377,8 +381,12 @@ module ssbd_chest
   );
 
   // A single-port macro cannot read and write in one cycle, and the schedule keeps them apart.
-  assert property (@(posedge clk) disable iff (!rst_n) (ram_write & ram_read) == 4'd0)
-    else $error("tone buffer read and write on one macro in the same cycle");
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((ram_write & ram_read) == 4'd0)
+        else $error("tone buffer read and write on one macro in the same cycle");
+    end
+  end
 
   // READ PORT
   always_ff @(posedge clk) begin

@@ -294,8 +294,12 @@ module ssbd_chest_estimate (
   assign band_im = bands_im[band_index];
 
   // The estimate owns the sums and the multiplier only between symbols 0 and 1.
-  assert property (@(posedge clk) disable iff (!rst_n) !(running && pss_valid))
-    else $error("PSS tone during the channel estimate");
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(running && pss_valid))
+        else $error("PSS tone during the channel estimate");
+    end
+  end
 
   // EXPONENT
   logic [4:0]         power_lead;

@@ -1,0 +1,53 @@
+// One DMRS correlator: x2 generator and the complex sum of conj(r(m)) times the tone.
+module ssbd_dmrs_correlator (
+  input  logic               clk,
+
+  input  logic               load,
+  input  logic [30:0]        x2_start,
+
+  input  logic               tone_valid,
+  input  logic [1:0]         x1_bits,
+  input  logic signed [15:0] tone_re,
+  input  logic signed [15:0] tone_im,
+
+  output logic signed [24:0] sum_re,
+  output logic signed [24:0] sum_im
+);
+
+  logic [30:0] x2;
+  logic [1:0]  c;
+  logic signed [16:0] re_term;
+  logic signed [16:0] im_term;
+  logic signed [16:0] re_cross;
+  logic signed [16:0] im_cross;
+
+  // GOLD SEQUENCE
+  // Bit i of x2 is x2(n + i), and a tone takes c(n) and c(n + 1), so the register moves two steps.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      x2 <= x2_start;
+    end else if (tone_valid) begin
+      x2 <= {x2[4] ^ x2[3] ^ x2[2] ^ x2[1], x2[3] ^ x2[2] ^ x2[1] ^ x2[0], x2[30:2]};
+    end
+  end
+
+  assign c = x1_bits ^ x2[1:0];
+
+  // CORRELATION
+  // conj(r) y with r = (1 - 2 c(2m)) + j (1 - 2 c(2m+1)), without the 1/sqrt(2)
+  assign re_term = c[0] ? -17'(tone_re) : 17'(tone_re);
+  assign im_term = c[0] ? -17'(tone_im) : 17'(tone_im);
+  assign re_cross = c[1] ? -17'(tone_re) : 17'(tone_re);
+  assign im_cross = c[1] ? -17'(tone_im) : 17'(tone_im);
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      sum_re <= '0;
+      sum_im <= '0;
+    end else if (tone_valid) begin
+      sum_re <= sum_re + 25'(re_term) + 25'(im_cross);
+      sum_im <= sum_im + 25'(im_term) - 25'(re_cross);
+    end
+  end
+
+endmodule
