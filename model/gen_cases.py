@@ -76,14 +76,14 @@ class Run:
         self.windows.append((channel.noise_window(self.rng), None))
         return len(self.windows) - 1
 
-    def send_window(self, index, accept=True, gap=0, overwrite=False):
+    def send_window(self, index, accept=True, gap=0, overwrite=False, nowait=False):
         if accept and self.block.pending() and not overwrite:
             raise RuntimeError(f"{self.name}: window {index} would overwrite queued candidates")
         if accept and self.since_window < IDLE_STEP_CYCLES:
             self.idle(IDLE_STEP_CYCLES - self.since_window)
-        self.lines.append(f"window {index} {gap} {int(accept)}")
+        self.lines.append(f"window {index} {gap} {int(accept)}" + (" nowait" if nowait else ""))
         self.cycles += WINDOW_CYCLES * (gap + 1)
-        self.since_window = 0
+        self.since_window = -WINDOW_CYCLES * (gap + 1) if nowait else 0
         if not accept:
             return None
         iq, ssb = self.windows[index]
@@ -202,8 +202,8 @@ def run_workload(units):
     return run
 
 
-def run_core_reset(units):
-    run = Run("core_reset", 102, units, "rst_n alone in mid-traffic and in mid-combine")
+def run_rst_mid(units):
+    run = Run("rst_mid", 102, units, "rst_n alone in mid-traffic and in mid-combine")
     a = run.cell()
     run.window(a)
     run.cand(new_combination=1)
@@ -242,8 +242,8 @@ def run_core_reset(units):
     return run
 
 
-def run_fe_reset(units):
-    run = Run("fe_reset", 103, units, "fe_rst_n alone in mid-traffic, minimum-width resets, a marker right after fe_rst_n")
+def run_fe_rst_mid(units):
+    run = Run("fe_rst_mid", 103, units, "fe_rst_n alone in mid-traffic, minimum-width resets, a marker right after fe_rst_n")
     a = run.cell()
     run.window(a)
     run.cand(new_combination=1)
@@ -347,8 +347,8 @@ def run_config(units):
     return run
 
 
-def run_track(units):
-    run = Run("track", 106, units, "a three-occasion track interleaved with detect-only candidates of another sector")
+def run_track_oneshot(units):
+    run = Run("track_oneshot", 106, units, "a three-occasion track interleaved with detect-only candidates of another sector")
     a = run.cell(group_high=112, sector=0)
     one_shots = (run.cell(group_low=224, sector=2), run.cell(group_low=112, group_high=224, sector=1))
     for occasion in range(3):
@@ -411,8 +411,8 @@ def run_cfo(units):
     return run
 
 
-def run_level(units):
-    run = Run("level", 109, units, "full-scale input over many occasions, and a -24 dBFS input")
+def run_levels(units):
+    run = Run("levels", 109, units, "full-scale input over many occasions, and a -24 dBFS input")
     a = run.cell(level_dbfs=-3.0, snr_db=20.0)
     for occasion in range(2):
         run.window(run.occasion(a))
@@ -430,8 +430,8 @@ def run_level(units):
     return run
 
 
-def run_half_frame(units):
-    run = Run("half_frame", 110, units, "a half-frame change inside a track, and L_max = 8")
+def run_halfframe(units):
+    run = Run("halfframe", 110, units, "a half-frame change inside a track, and L_max = 8")
     a = run.cell(ssb_index=1)
     for occasion, half in enumerate((0, 0, 1, 1)):
         run.window(run.occasion(a, half_frame=half))
@@ -466,15 +466,16 @@ def run_markers(units):
     run.cand(detect_only=1)
     run.settle()
 
-    run.comment("candidate sent as the last beat of its window is written, with timing 458")
-    run.window(run.cell(timing=channel.TIMING_MAX), gap=1, settle=False)
+    run.comment("candidate with timing 458 for a window that is still filling: it starts once the last words are in")
+    run.send_window(run.new_window(run.cell(timing=channel.TIMING_MAX)), gap=1, nowait=True)
+    run.idle(300)
     run.cand(detect_only=1)
     run.settle()
     return run
 
 
-RUNS = (run_workload, run_core_reset, run_fe_reset, run_backpressure, run_config, run_track,
-        run_nid_mod4, run_cfo, run_level, run_half_frame, run_markers)
+RUNS = (run_workload, run_rst_mid, run_fe_rst_mid, run_backpressure, run_config, run_track_oneshot,
+        run_nid_mod4, run_cfo, run_levels, run_halfframe, run_markers)
 
 
 def build(units=None, only=None):
