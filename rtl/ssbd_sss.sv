@@ -352,14 +352,14 @@ module ssbd_sss (
   // GROUP AND MAGNITUDE PIPELINE
   logic [6:0]         group_m1;
   logic               group_valid;
-  logic               candidate_valid[5];
-  logic               candidate_start[5];
-  logic               candidate_last[5];
+  logic               candidate_valid[6];
+  logic               candidate_start[6];
+  logic               candidate_last[6];
   logic [6:0]         candidate_m1;
   logic [1:0]         candidate_pass;
-  logic [8:0]         candidate_nid1[1:4];
-  logic signed [27:0] candidate_re[5];
-  logic signed [27:0] candidate_im[5];
+  logic [8:0]         candidate_nid1[1:5];
+  logic signed [27:0] candidate_re[6];
+  logic signed [27:0] candidate_im[6];
   logic [55:0]        square_re;
   logic [55:0]        square_im;
   logic [56:0]        power;
@@ -372,7 +372,7 @@ module ssbd_sss (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < 5; i++) begin
+      for (int i = 0; i < 6; i++) begin
         candidate_valid[i] <= 1'b0;
         candidate_start[i] <= 1'b0;
         candidate_last[i] <= 1'b0;
@@ -381,7 +381,7 @@ module ssbd_sss (
       candidate_valid[0] <= stage7_valid && group_valid && (output_t[8:7] != 2'd0);
       candidate_start[0] <= stage7_valid && stage7_start;
       candidate_last[0] <= stage7_valid && (output_slot == LAST_OUTPUT);
-      for (int i = 1; i < 5; i++) begin
+      for (int i = 1; i < 6; i++) begin
         candidate_valid[i] <= candidate_valid[i-1];
         candidate_start[i] <= candidate_start[i-1];
         candidate_last[i] <= candidate_last[i-1];
@@ -397,12 +397,12 @@ module ssbd_sss (
       2'd1:    candidate_nid1[1] <= 9'(candidate_m1) + 9'd112;
       default: candidate_nid1[1] <= 9'(candidate_m1) + 9'd224;
     endcase
-    for (int i = 2; i < 5; i++) begin
+    for (int i = 2; i < 6; i++) begin
       candidate_nid1[i] <= candidate_nid1[i-1];
     end
     candidate_re[0] <= stage7_re;
     candidate_im[0] <= stage7_im;
-    for (int i = 1; i < 5; i++) begin
+    for (int i = 1; i < 6; i++) begin
       candidate_re[i] <= candidate_re[i-1];
       candidate_im[i] <= candidate_im[i-1];
     end
@@ -434,17 +434,17 @@ module ssbd_sss (
   logic               better;
   logic               search_end;
 
-  assign better = (power > best_power) || ((power == best_power) && (candidate_nid1[4] < best_nid1));
+  assign better = (power > best_power) || ((power == best_power) && (candidate_nid1[5] < best_nid1));
 
   always_ff @(posedge clk) begin
-    if (candidate_start[4]) begin
+    if (candidate_start[5]) begin
       best_power <= 57'd0;
       best_nid1 <= 9'h1ff;
-    end else if (candidate_valid[4] && better) begin
+    end else if (candidate_valid[5] && better) begin
       best_power <= power;
-      best_nid1 <= candidate_nid1[4];
-      best_re <= candidate_re[4];
-      best_im <= candidate_im[4];
+      best_nid1 <= candidate_nid1[5];
+      best_re <= candidate_re[5];
+      best_im <= candidate_im[5];
     end
   end
 
@@ -452,7 +452,7 @@ module ssbd_sss (
     if (!rst_n) begin
       search_end <= 1'b0;
     end else begin
-      search_end <= candidate_last[4];
+      search_end <= candidate_last[5];
     end
   end
 

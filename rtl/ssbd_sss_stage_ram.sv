@@ -124,10 +124,19 @@ module ssbd_sss_stage_ram #(
   logic signed [WIDTH+1:0] difference_re;
   logic signed [WIDTH+1:0] difference_im;
 
-  assign sum_re = head_re + b_re;
-  assign sum_im = head_im + b_im;
-  assign difference_re = head_re - b_re;
-  assign difference_im = head_im - b_im;
+  ssbd_sss_butterfly #(.WIDTH(WIDTH)) u_butterfly_re (
+    .a          (head_re),
+    .b          (b_re),
+    .sum        (sum_re),
+    .difference (difference_re)
+  );
+
+  ssbd_sss_butterfly #(.WIDTH(WIDTH)) u_butterfly_im (
+    .a          (head_im),
+    .b          (b_im),
+    .sum        (sum_im),
+    .difference (difference_im)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

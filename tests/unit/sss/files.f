@@ -6,6 +6,7 @@ rtl/lib/ssbd_rf_64x64.sv
 rtl/lib/ssbd_rf_32x46.sv
 rtl/ssbd_sss_order.sv
 rtl/ssbd_sss_group.sv
+rtl/ssbd_sss_butterfly.sv
 rtl/ssbd_sss_stage_ram.sv
 rtl/ssbd_sss_stage_flop.sv
 rtl/ssbd_sss_square.sv
