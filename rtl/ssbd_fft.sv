@@ -74,9 +74,9 @@ module ssbd_fft (
     .out_im      (stage1_im)
   );
 
-  // Every line macro writes the word of three cycles ago and reads three
-  // addresses ahead, which the write register and the read register make
-  // exactly one line length. Read and write addresses therefore always differ.
+  // Each line macro is written from a register and read three addresses ahead
+  // of the write. With the read register after the macro this makes exactly one
+  // line length, and the read never meets the write address.
   logic [6:0]  line128_waddr;
   logic [6:0]  line128_raddr;
   logic [33:0] line128_payload;

@@ -1,5 +1,3 @@
-"""Bit-accurate model of the 256-point FFT unit (u_fft)."""
-
 import math
 
 POINTS = 256

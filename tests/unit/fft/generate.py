@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Write the FFT unit bench vectors from the bit-accurate model."""
-
 import argparse
 import math
 import os
@@ -100,7 +98,7 @@ def build(rng):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write the FFT unit bench vectors from the bit-accurate model.")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
                                                       "..", "..", "cases", "unit_fft"))
     parser.add_argument("--seed", type=int, default=1)

@@ -1,5 +1,4 @@
 #!/bin/bash
-# Model checks, vector check and the unit bench of the FFT, in Verilator.
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 

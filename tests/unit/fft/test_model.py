@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Checks of the FFT model against a floating-point transform."""
-
 import math
 import os
 import random
