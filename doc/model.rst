@@ -1,0 +1,107 @@
+Reference model
+===============
+
+The reference model (model/ssbd_model/) gives the block's results for a
+sequence of windows, packets and resets, as seen at the ports. It works at the
+level of transactions. Each candidate is taken from the FIFO in order and runs
+through one function per unit: the capture read and rotator, the FFT for each
+symbol, the channel estimate with equalization into the tone buffer, and the
+combiner's back end with the SSS detector and the DMRS tester. The model is not
+cycle-accurate, so a test fixes the order of events by its script, and the
+model applies them in that order.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Contents
+   * - nr.py
+     - PSS, SSS, the Gold sequence, PBCH DMRS and the SS/PBCH block mapping,
+       after 3GPP TS 38.211 "NR; Physical channels and modulation" (sections
+       5.2.1, 7.4.1.4, 7.4.2.2, 7.4.2.3, 7.4.3.1)
+   * - channel.py
+     - received windows: the SSB at 30 kHz spacing in a 256-point FFT at 7.68
+       Msps, multipath within the CP, noise, CFO, level, 16-bit quantization
+       and the sample-bus beats
+   * - packets.py
+     - candidate and configuration packets, candidate and status results
+   * - block.py
+     - candidate FIFO, configuration copies, window numbering, lost and bad
+       rules, the track, and the datapath calls
+   * - capture.py, fft.py, chest.py, combiner.py, sss.py, dmrs.py
+     - the bit-accurate unit models, each kept with its unit's RTL
+   * - gen_cases.py
+     - the bench runs in tests/cases/
+   * - check_model.py
+     - the decision check
+
+Running
+-------
+
+``make model`` runs both scripts from the project's root:
+
+.. code-block:: sh
+
+   PYTHONPATH=model python3 model/gen_cases.py
+   PYTHONPATH=model python3 model/check_model.py
+
+The generator rewrites every run folder in tests/cases/ and prints which unit
+models it used. The check rebuilds the runs in memory and fails if a result's
+N_ID(1) or SSB index differs from the cell and beam that the generator sent, if
+a candidate returns a different kind of result than the script intends (result,
+lost, bad or none), if a tracked residual CFO misses the true offset by more
+than 75 Hz (or 15% of the offset, where that is larger) on the occasions marked
+for it, or if a folder in tests/cases/
+differs from what the model gives now. ``--stand-in capture,fft`` (any list of
+units) runs either script with stand-ins in place of those units.
+
+What is bit-accurate
+--------------------
+
+Every unit model is bit-accurate with its RTL, and block.py adds no arithmetic
+of its own, so every field of every result is exact when all six are present.
+A unit whose model is missing is replaced by a floating-point stand-in behind
+the same call. The stand-ins reach the same decisions at the SNRs that the runs
+use, but not the same metrics or residual CFO, so the generator then masks
+those fields (beat 1 of a candidate result) and writes them as zero. Beat 0
+holds only decisions, flags and counts, and is always compared.
+
+The sequence generators in nr.py and the window generator in channel.py are
+floating-point references of the standard and of the air interface. Their only
+fixed-point step is the final rounding of each sample to 16 bits with
+saturation.
+
+Windows
+-------
+
+A window holds one SSB, placed so that symbol 0's FFT window (after its CP)
+starts at the chosen timing, with noise over the whole 1,536 samples. The SNR
+is set per resource element. The level is the RMS of the SSB span against a
+full scale of 32,768, so peaks of a -3 dBFS window clip. The CFO is applied
+with a random start phase, and each window gets its own channel of three
+Rayleigh taps within 8 samples.
+
+Readings of the interface note
+------------------------------
+
+Where the interface note leaves room, the model takes these readings, and the
+runs depend on them:
+
+- A detect-only result has new_combination and dmrs_restart set and one
+  occasion, because its sums start from its own tones.
+- A lost or bad result has occasions as the track had them before the
+  candidate, zero after rst_n.
+- The status count of accepted candidates counts candidate packets (type 0)
+  only, not configuration packets or packets of types 2 and 3.
+- After rst_n, a candidate for the window in progress is lost until the next
+  accepted marker. The runs send the next window before waiting for that lost
+  result, so they do not depend on whether it leaves the FIFO before then.
+- The track is not ended by fe_rst_n alone. The runs start a new combination
+  after every fe_rst_n, so they do not depend on this reading.
+- A candidate that is lost during its read gives the same result as one lost in
+  the FIFO. The runs make such candidates only without new_combination, so the
+  channel estimate's held exponent is the same either way.
