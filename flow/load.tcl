@@ -1,0 +1,55 @@
+# LIBRARIES
+proc corner_libs {corner} {
+  set libs {}
+  foreach vt $::env(VT_TAGS) {
+    foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+      lassign [split $group _] name date
+      lappend libs $::env(LIB_DIR)/asap7sc7p5t_${name}_${vt}VT_${corner}_nldm_${date}.lib.gz
+    }
+    lappend libs $::env(LIB_DIR)/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  }
+  foreach macro $::env(MACROS) {
+    lappend libs $::env(VIEW_DIR)/$macro.lib
+  }
+  return $libs
+}
+
+read_lef $::env(TECH_LEF)
+foreach vt $::env(VT_TAGS) {
+  read_lef [glob $::env(LEF_DIR)/asap7sc7p5t_28_${vt}_1x_*.lef]
+}
+foreach macro $::env(MACROS) {
+  read_lef $::env(LEF_DIR)/$macro.lef
+}
+
+if {[info exists ::env(LOAD_CORNERS)] && $::env(LOAD_CORNERS) eq "slow fast"} {
+  define_corners slow fast
+  foreach lib [corner_libs SS] { read_liberty -corner slow $lib }
+  foreach lib [corner_libs FF] { read_liberty -corner fast $lib }
+} else {
+  foreach lib [corner_libs SS] { read_liberty $lib }
+}
+
+# DESIGN
+if {[info exists ::env(STAGE_INPUT)] && [string match *.odb $::env(STAGE_INPUT)]} {
+  read_db $::env(STAGE_INPUT)
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN)
+}
+
+# CONSTRAINTS
+# Stages that rebuild registers skip the constraints, which would otherwise
+# drop the exceptions on the pins they remove.
+if {[info exists ::env(LOAD_SDC)] && !$::env(LOAD_SDC)} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_dont_use $::env(DONT_USE_CELLS)
+  return
+}
+set sdc_file $::env(SDC_FUNC)
+if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
+  set sdc_file $::env(SDC_SHIFT)
+}
+read_sdc $sdc_file
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
