@@ -1,0 +1,76 @@
+# Synthesis and layout through placement: make -f tools/flow.mk place
+# Each stage reruns only when its scripts, settings or the stage before it changed.
+
+include flow/settings.mk
+
+FLOW_DIR ?= build/flow
+VIEW_DIR ?= $(FLOW_DIR)/views
+NETLIST ?= $(FLOW_DIR)/synth/$(DESIGN).v
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+PYTHON ?= python3
+RUN = tools/run_stage.sh
+
+export DESIGN RTL_FILES UNITS SDC_FUNC SDC_SHIFT THREADS PLATFORM_DIR LIB_DIR LEF_DIR TECH_LEF VT_TAGS MACROS SITE TAP_CELL \
+	DONT_USE_CELLS SYNTH_EFFORT CORE_UTILIZATION ASPECT_RATIO CORE_WIDTH CORE_HEIGHT CORE_MARGIN \
+	MACRO_HALO CAPTURE_CHANNEL FFT_CHANNEL TONE_CHANNEL COMBINER_CHANNEL TRANSFORM_CHANNEL MACRO_ROW_GAP GROUP_GAP \
+	PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL PIN_CORNER_AVOIDANCE TAP_DISTANCE RAIL_WIDTH \
+	M5_STRAP_WIDTH M5_STRAP_PITCH M6_STRAP_WIDTH M8_STRAP_WIDTH M8_STRAP_PITCH M9_STRAP_WIDTH M9_STRAP_PITCH \
+	M6_M8_CUT_PITCH M8_M9_CUT_PITCH MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED SCAN_CHAINS_CORE \
+	SETUP_MARGIN HOLD_MARGIN VIEW_DIR NETLIST
+
+KIT_SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(MACROS) $(DONT_USE_CELLS) $(SITE)
+LAYOUT_INPUTS = flow/load.tcl $(SDC_FUNC)
+
+.PHONY: views synth floorplan macros pins grid scan gplace stitch place timing all
+all: place
+
+# MACRO VIEWS
+views:
+	@STAGE_SETTINGS="$(LIB_DIR) $(MACROS)" $(RUN) views $(VIEW_DIR) flow/macro_views.py -- \
+		$(PYTHON) flow/macro_views.py --lib-dir $(LIB_DIR) --out $(VIEW_DIR) $(MACROS)
+
+# SYNTHESIS
+SYNTH_LIBS = $(foreach vt,$(VT_TAGS),$(foreach group,AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120,\
+	$(LIB_DIR)/asap7sc7p5t_$(word 1,$(subst _, ,$(group)))_$(vt)VT_SS_nldm_$(word 2,$(subst _, ,$(group))).lib.gz) \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export SYNTH_LIBS MACRO_LIBS
+synth: views
+	@STAGE_SETTINGS="$(KIT_SETTINGS) $(SYNTH_EFFORT) $(DMRS_CORRELATORS) $(UNITS)" \
+	SYNTH_DEFINES="SSBD_DMRS_CORRELATORS=$(DMRS_CORRELATORS)" SYNTH_SDC=$(SDC_FUNC) SYNTH_NETLIST=$(NETLIST) SYNTH_UNITS="$(UNITS)" \
+	$(RUN) synth $(FLOW_DIR)/synth $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl -- \
+		sh -c '$(GATESYN) tools/synth.tcl && $(PYTHON) flow/cell_report.py $(NETLIST) --macros $(MACROS) --slvt-max $(SLVT_MAX_PCT)'
+	@sed -n '/^unit/,$$p' $(FLOW_DIR)/synth/synth.log
+
+# LAYOUT STAGES
+# stage NAME, SCRIPT, PREVIOUS, INPUT, SETTINGS, ENVIRONMENT
+define stage
+$(1): $(3)
+	@$(6) STAGE_INPUT=$(4) STAGE_OUTPUT=$(FLOW_DIR)/$(1)/$(DESIGN).odb STAGE_SETTINGS="$(KIT_SETTINGS) $(5)" \
+	$(RUN) $(1) $(FLOW_DIR)/$(1) $(FLOW_DIR)/$(3)/stamp flow/$(2).tcl $(LAYOUT_INPUTS) -- \
+		$(LAYPNR) -threads $(THREADS) -exit flow/$(2).tcl
+endef
+
+$(eval $(call stage,floorplan,floorplan,synth,$(NETLIST),$(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call stage,macros,macros,floorplan,$(FLOW_DIR)/floorplan/$(DESIGN).odb,$(MACRO_HALO) $(CAPTURE_CHANNEL) $(FFT_CHANNEL) $(TONE_CHANNEL) $(COMBINER_CHANNEL) $(TRANSFORM_CHANNEL) $(MACRO_ROW_GAP) $(GROUP_GAP)))
+$(eval $(call stage,pins,pins,macros,$(FLOW_DIR)/macros/$(DESIGN).odb,$(PIN_LAYERS_HORIZONTAL) $(PIN_LAYERS_VERTICAL) $(PIN_CORNER_AVOIDANCE)))
+$(eval $(call stage,grid,grid,pins,$(FLOW_DIR)/pins/$(DESIGN).odb,$(TAP_DISTANCE) $(MACRO_HALO) $(RAIL_WIDTH) $(M5_STRAP_WIDTH) $(M5_STRAP_PITCH) $(M6_STRAP_WIDTH) $(M8_STRAP_WIDTH) $(M8_STRAP_PITCH) $(M9_STRAP_WIDTH) $(M9_STRAP_PITCH) $(M6_M8_CUT_PITCH) $(M8_M9_CUT_PITCH)))
+$(eval $(call stage,scan,scan_swap,grid,$(FLOW_DIR)/grid/$(DESIGN).odb,,LOAD_SDC=0))
+$(eval $(call stage,gplace,global_place,scan,$(FLOW_DIR)/scan/$(DESIGN).odb,$(PLACE_DENSITY) $(PLACE_SEED)))
+$(eval $(call stage,stitch,stitch,gplace,$(FLOW_DIR)/gplace/$(DESIGN).odb,$(SCAN_CHAINS_CORE),LOAD_SDC=0))
+$(eval $(call stage,place,repair,stitch,$(FLOW_DIR)/stitch/$(DESIGN).odb,$(SETUP_MARGIN) $(HOLD_MARGIN),LOAD_CORNERS="slow fast"))
+
+# TIMING BY MODE
+timing: place
+	@for mode in func shift; do \
+		MODE=$$mode STAGE_INPUT=$(FLOW_DIR)/place/$(DESIGN).odb $(LAYPNR) -threads $(THREADS) -exit flow/report_timing.tcl \
+			> $(FLOW_DIR)/place/timing_$$mode.rpt 2>&1 || exit 1; \
+		echo "$$mode: $(FLOW_DIR)/place/timing_$$mode.rpt"; \
+		grep -E '^(worst slack|tns)' $(FLOW_DIR)/place/timing_$$mode.rpt; \
+	done
+
+# FLOORPLAN CHECK
+check: place
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --lef-dir $(LEF_DIR) \
+		--floorplan $(FLOW_DIR)/floorplan/$(DESIGN).def --placed $(FLOW_DIR)/place/$(DESIGN).def

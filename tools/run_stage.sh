@@ -1,0 +1,33 @@
+#!/bin/bash
+# run_stage.sh STAGE DIR [input files..] -- command..
+# Runs a stage only when the content of its inputs changed since its last
+# good run; the previous stage's stamp is one of the inputs, so a change
+# reruns every stage after it.
+set -euo pipefail
+stage=$1
+dir=$2
+shift 2
+inputs=()
+while [ "$1" != "--" ]; do
+  inputs+=("$1")
+  shift
+done
+shift
+
+mkdir -p "$dir"
+sum=$( { for file in "${inputs[@]}"; do echo "== $file"; cat "$file"; done; echo "== settings"; echo "${STAGE_SETTINGS:-}"; } | sha256sum | cut -c1-32)
+if [ -f "$dir/stamp" ] && [ "$(cat "$dir/stamp")" = "$sum" ]; then
+  echo "$stage: up to date"
+  exit 0
+fi
+
+rm -f "$dir/stamp"
+echo "$stage: running, log in $dir/$stage.log"
+start=$(date +%s)
+if ! "$@" > "$dir/$stage.log" 2>&1; then
+  tail -30 "$dir/$stage.log"
+  echo "$stage: failed"
+  exit 1
+fi
+echo "$sum" > "$dir/stamp"
+echo "$stage: done in $(( $(date +%s) - start )) s"
