@@ -128,7 +128,16 @@ module ssbd_capture_read
   logic [63:0] word1;
   logic [19:0] phase1;
 
-  assign word1 = read_data[bank1];
+  always_comb begin
+    case (bank1)
+      3'd0: word1 = read_data[0];
+      3'd1: word1 = read_data[1];
+      3'd2: word1 = read_data[2];
+      3'd3: word1 = read_data[3];
+      3'd4: word1 = read_data[4];
+      default: word1 = read_data[5];
+    endcase
+  end
   assign phase1 = 20'(phase_low1) + (20'(phase_high1) << 6) + 20'd512;
 
   always_ff @(posedge clk) begin
