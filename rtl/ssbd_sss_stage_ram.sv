@@ -35,10 +35,8 @@ module ssbd_sss_stage_ram #(
   end
 
   // READ PIPELINE
-  // The line word of a sample is read when the sample enters and meets it two
-  // cycles later. It is written back one cycle after the butterfly, so the
-  // write of sample t lands three cycles after its read, and the word read in
-  // the same cycle belongs to sample t+3, at another address.
+  // A sample's line word is read as the sample enters and written back three
+  // cycles later, so the word read in that cycle belongs to another address.
   logic                    a_valid;
   logic                    a_start;
   logic                    a_second_half;
