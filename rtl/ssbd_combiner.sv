@@ -148,10 +148,12 @@ module ssbd_combiner
   logic        begin_candidate;
   logic [1:0]  phasor_bank;
   logic        phasor_we;
+  logic        chain_start;
+  logic [3:0]  phasor_ready;
   logic        finish;
 
   assign begin_candidate = (state == IDLE) && be_start;
-  assign pair_start = (state == SSS_PHASOR) || (state == DMRS_PHASOR);
+  assign pair_start = (state == SSS_PHASOR) || (state == DMRS_PHASOR) || chain_start;
   assign phasor_we = pair_done;
   assign vector_start = (state == SSS_DECISION) && sss_done_seen;
   assign measure_start = (state == MEASURE_ANGLE) && vector_done;
@@ -220,7 +222,7 @@ module ssbd_combiner
         end
         DMRS_PHASOR_WAIT: begin
           if (pair_done) begin
-            state <= (phasor_bank == 2'd3) ? DMRS_WAIT_READY : DMRS_PHASOR;
+            state <= DMRS_WAIT_READY;
           end
         end
         DMRS_WAIT_READY: begin
@@ -246,13 +248,23 @@ module ssbd_combiner
   end
 
   // Phasor bank 0 is the SSS bank; banks 1 to 3 follow the DMRS symbols.
+  // The DMRS stream starts once bank 1 is written. Banks 2 and 3 follow during the stream, 32 cycles
+  // each, and are written before tones 60 and 84 reach the rotate stage.
   always_ff @(posedge clk) begin
     if (state == IDLE) begin
       phasor_bank <= 2'd0;
     end else if (state == MEASURE_UPDATE) begin
       phasor_bank <= 2'd1;
-    end else if (state == DMRS_PHASOR_WAIT && pair_done) begin
+    end else if (pair_done && phasor_bank != 2'd0) begin
       phasor_bank <= phasor_bank + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_start <= 1'b0;
+    end else begin
+      chain_start <= pair_done && (phasor_bank == 2'd1 || phasor_bank == 2'd2);
     end
   end
 
@@ -427,6 +439,21 @@ module ssbd_combiner
 
   assign busy = (state != IDLE) || be_done || (|half_release);
 
+  // PHASOR ORDER
+  always_ff @(posedge clk) begin
+    if (!rst_n || begin_candidate) begin
+      phasor_ready <= 4'd0;
+    end else if (phasor_we) begin
+      phasor_ready[phasor_bank] <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !((state == DMRS_STREAM) && !phasor_ready[symbol]))
+    else $error("DMRS step issued before its phasor bank was written");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !((state == SSS_STREAM) && !phasor_ready[0]))
+    else $error("SSS step issued before its phasor bank was written");
+
   // TRACKER AND PHASORS
   logic signed [23:0] delta_old;
   logic signed [23:0] delta_tone;
@@ -445,7 +472,7 @@ module ssbd_combiner
     .track_shift     (be_cand.track_shift),
     .half_frame      (be_cand.half_frame),
     .sss_restart     (sss_restart),
-    .dmrs_phase      (state == DMRS_PHASOR),
+    .dmrs_phase      (phasor_bank != 2'd0),
     .delta_old       (delta_old),
     .delta_tone      (delta_tone),
     .measure_start   (measure_start),
@@ -464,7 +491,7 @@ module ssbd_combiner
     .clk          (clk),
     .rst_n        (rst_n),
     .pair_start   (pair_start),
-    .symbol       ((state == DMRS_PHASOR) ? phasor_bank : 2'd2),
+    .symbol       ((phasor_bank == 2'd0) ? 2'd2 : phasor_bank),
     .delta_old    (delta_old),
     .delta_tone   (delta_tone),
     .pair_done    (pair_done),

@@ -131,7 +131,7 @@ def scenario():
     steps = []
     # first candidate after reset, no new_combination flag
     for k in range(3):
-        steps.append(dict(cell=a, offset=410, cfo=0, half=k & 1))
+        steps.append(dict(cell=a, offset=410, cfo=0, half=k & 1, timed=int(k == 1)))
     steps.append(dict(cell=b, offset=-600, cfo=-250, half=1, detect_only=1))
     steps.append(dict(cell=a, offset=410, cfo=0, half=0))
     steps.append(dict(cell=a, offset=410, cfo=0, half=1, lost=1))
@@ -140,7 +140,7 @@ def scenario():
     steps.append(dict(cell=c, offset=410, cfo=300, half=1, decision=201))
     steps.append(dict(cell=c, offset=410, cfo=300, half=0, half_frame=1, decision=201))
     steps.append(dict(cell=c, offset=410, cfo=300, half=1, half_frame=1, lmax8=1, issb=5,
-                      decision=201))
+                      decision=201, timed=1))
     steps.append(dict(cell=a, offset=-900, cfo=-1000, half=0, new_combination=1, track_shift=0))
     steps.append(dict(cell=a, offset=-900, cfo=-1000, half=1, track_shift=0, preload=1, full=1))
     steps.append(dict(cell=a, offset=-900, cfo=-1000, half=0, full=1, abort=200))
@@ -203,10 +203,14 @@ def main():
         header[HALF] = item["half"]
         header[ABORT] = abort
         header[PRELOAD] = item.get("preload", 0)
-        header[SSS_READY] = int(rng.integers(0, 40))
-        header[PBCH_READY] = int(rng.integers(0, 700))
-        header[SSS_LATENCY] = int(rng.integers(20, 150))
-        header[DMRS_LATENCY] = int(rng.integers(1, 12))
+        if item.get("timed"):
+            # tone buffer ready at the start, the SSS detector's own latency of 151 cycles
+            header[SSS_READY], header[PBCH_READY], header[SSS_LATENCY], header[DMRS_LATENCY] = 0, 0, 150, 4
+        else:
+            header[SSS_READY] = int(rng.integers(0, 40))
+            header[PBCH_READY] = int(rng.integers(0, 700))
+            header[SSS_LATENCY] = int(rng.integers(20, 150))
+            header[DMRS_LATENCY] = int(rng.integers(1, 12))
         header[CAND] = pack_cand(cand, tag=index)
         nid1, metric, peak_re, peak_im = trace["sss_response"]
         header[SSS_NID1] = nid1

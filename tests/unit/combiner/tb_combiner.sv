@@ -287,12 +287,21 @@ module tb_combiner;
   end
 
   // READY FLAGS
+  // The flags of a candidate's half are armed by be_start and cleared by half_release.
   int sss_ready_at;
   int pbch_ready_at;
   logic half_now;
+  logic armed = 1'b0;
 
   always @(posedge clk) begin
-    if (checking) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (be_start) begin
+      armed <= 1'b1;
+    end else if (|half_release) begin
+      armed <= 1'b0;
+    end
+    if (armed && !(|half_release)) begin
       if (cycle >= sss_ready_at) begin
         sss_ready[half_now] <= 1'b1;
       end
