@@ -32,7 +32,7 @@ def run(binary, plusargs, period_ns, log):
     with open(log, "w") as handle:
         result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT, timeout=300)
     seconds = time.time() - start
-    lines = [line.strip() for line in open(log) if line.strip()]
+    lines = [line.strip() for line in open(log) if line.strip() and not line.startswith("- ")]
     passed = result.returncode == 0 and bool(lines) and lines[-1] == "BENCH PASS" and not any("BENCH FAIL" in line for line in lines)
     figures = [line for line in lines if line.startswith("FIGURE")]
     return passed, seconds, figures
