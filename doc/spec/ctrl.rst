@@ -1,0 +1,198 @@
+Control
+-------
+
+The control unit (u_ctrl) runs on the free-running clk. It takes packets from
+the candidate link into a four-entry FIFO, starts candidates on the frame grid,
+hands them to the back end in order and returns their results through a result
+FIFO.
+
+===================== ==========================================================
+Module                Function
+===================== ==========================================================
+ssbd_ctrl_candidates  link pin registers, credits, configuration registers,
+                      candidate FIFO with lost and bad bits, accepted and
+                      overflow counters
+ssbd_ctrl_sequencer   frame counter, start decision, tone-buffer halves, read
+                      watch, back-end dispatch, result assembly, lost counter
+ssbd_ctrl_results     result FIFO of four results and the result port registers
+===================== ==========================================================
+
+Candidate link and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+cand_data and cand_valid are registered at the pins and cand_credit comes from
+a register. The unit keeps two counts:
+
+- owed, the credits still to be returned. It is four after rst_n and rises by
+  one for each packet that leaves the FIFO head. cand_credit is high in every
+  cycle with a credit owed or a packet leaving, so the four credits after reset
+  come on consecutive cycles, the first at the third clk edge after the pin
+  rst_n rises.
+- balance, the credits that the searcher can have spent by the packet in the
+  pin register. A credit pulse counts from the cycle after it. A packet that
+  finds the balance at zero is dropped and counted as an overflow, even if the
+  FIFO has room.
+
+Packets that reach the pin register while the synchronized reset is low are
+dropped without being counted, since the counters are held at zero.
+
+Every packet is decoded on entry. A candidate gets a descriptor (cand_t) with
+lmax8 and track_shift as they stand, a bad bit (timing above 458 or sector 3)
+and a lost bit. A configuration write updates lmax8 and track_shift at entry,
+so it applies to every packet that enters after it. Packets of type 2 and 3
+and configuration commands 2 and 3 take a slot and do nothing else.
+
+Lost bits
+~~~~~~~~~
+
+A queued candidate's lost bit is set at entry, and in any later cycle, when
+ptr_valid is low, ptr_window differs from the candidate's window or
+fe_reset_seen is high. Because the window number only changes when a marker is
+accepted, a complete window stays current, and its candidates are processed
+however long they waited, until the next window begins.
+
+A started candidate is watched in the same way for 1,158 cycles from its
+frame_start, which covers its last macro read in frame cycle 1,152 and the
+pointer's crossing delay. If its window changes in that time, it goes to the
+back end with be_lost, which disables write-back, and its result is lost. Once
+the watch ends, the tones are in the tone buffer and a later window change or
+front-end reset does not affect the candidate.
+
+Frame sequencer
+~~~~~~~~~~~~~~~
+
+The frame counter runs from 0 to 1,151 from rst_n on. In cycle 1,151 the head
+candidate is started, with frame_start high in cycle 0, when all of these hold:
+
+- its lost and bad bits are clear;
+- ptr_valid is high, ptr_window is its window and ptr_count is above
+  (timing + 1,077) / 2, the last word of symbol 3, so the read never waits
+  for the front end;
+- a tone-buffer half is free;
+- the results already queued plus the candidates in flight are fewer than four,
+  so the result of every started candidate has a place.
+
+When both halves are free, the candidate takes the one released last.
+frame_half, frame_cand and the half's descriptor (desc0 or desc1) are set with
+frame_start. A half is owned from frame_start until be_done of its candidate.
+
+Head packets that need no frame leave at once, in any cycle:
+
+=================================== ==============================================
+Head packet                         Leaves the FIFO
+=================================== ==============================================
+configuration write, types 2 and 3  at once
+status read                         when no candidate is in flight and the result
+                                    FIFO has room; the status result is queued
+lost or bad candidate               under the same condition; its result is queued
+=================================== ==============================================
+
+Holding these until nothing is in flight keeps results in packet order with a
+single write port into the result FIFO. A status result reads the counters and
+the pointer when it is queued, so it counts every packet that entered before
+that cycle.
+
+Back end
+~~~~~~~~
+
+The oldest owned half whose read watch has ended is dispatched when the back
+end is idle: be_start pulses for one cycle, and be_half, be_lost and be_cand
+hold until the next dispatch. be_done frees the half and, with the result
+fields, gives the result:
+
+======================= ===========================================================
+Candidate               Result
+======================= ===========================================================
+processed               returned with want_result or detect_only; fields from the
+                        back end, ssb_index bit 2 cleared when lmax8 is 0
+processed with be_lost  always returned, lost set, nid1, ssb_index, metrics and
+                        cfo_residual zero, occasions as before the candidate
+lost or bad in the FIFO as above, queued when it leaves the FIFO
+======================= ===========================================================
+
+The unit keeps the track's occasions from be_occasions of the last candidate
+that was neither lost nor detect-only, and uses it in lost and bad results.
+The lost counter rises with each lost result queued.
+
+With res_ready high, be_start for candidate n is high in cycle 7 of frame
+n + 1. The back end must return be_done by cycle 1,150 of that frame, or
+candidate n + 2 waits a frame for its half. One candidate is then started
+every 1,152 cycles.
+
+Result FIFO and port
+~~~~~~~~~~~~~~~~~~~~
+
+The FIFO holds four results of two beats. It feeds the res_data and res_valid
+registers through a skid register, so a full stop of the port holds up to five
+results. The two beats of a result are read one after the other from a single
+FIFO, so they are never split.
+
+res_ready is the one input that is not taken through a pin register. A beat is
+taken at the edge where res_valid and res_ready are both high, so res_data and
+res_valid must load the next beat at that same edge. res_ready therefore drives
+the load enables of the port and skid registers directly (about 130 flops,
+three gate levels). The FIFO read side sees only the skid register's state.
+This path has the 600 ps left by the 400 ps input delay.
+
+With the result port stalled, the FIFO fills, then no frame starts, then no
+packet leaves the FIFO, and credits stop. The back end never waits for the
+FIFO, because each started candidate has its place.
+
+Resets
+~~~~~~
+
+rst_n empties the candidate FIFO, the result FIFO, the halves and the back-end
+state, clears the counters and restores lmax8 = 0 and track_shift = 2.
+res_valid, cand_credit, frame_start and be_start are low in reset. After the
+reset the pointer's ptr_valid stays low until a new window starts, so
+candidates for the window in progress return lost results.
+
+fe_reset_seen sets the lost bit of every queued candidate and of any candidate
+under the read watch.
+
+Synthesis
+~~~~~~~~~
+
+Trial synthesis of the unit alone at the SS corner with RVT, LVT and SLVT
+cells, 1.0 GHz, 30 ps setup uncertainty, 650 ps delays on the candidate link
+and 400 ps on the result port:
+
+=============================== ===========================================
+Figure                          Value
+=============================== ===========================================
+cells                           3,879 (1,288 registers)
+SLVT share                      2%
+clock                           met by the layout estimate, 8 ps to spare
+latest path                     credit balance to the accepted counter
+=============================== ===========================================
+
+Most registers are the result FIFO (512 bits), the port and skid registers
+(128), the candidate FIFO (4 by 48) and the two half descriptors.
+
+Verification
+~~~~~~~~~~~~
+
+The unit testbench (tests/unit/ctrl) drives the candidate link as a searcher
+that counts credits, the write pointer as the capture unit presents it, and a
+back end that answers each be_start after 760 cycles with fields taken from
+the tag. Expected results are built in packet order and compared field by
+field. It checks:
+
+- back-to-back candidates 1,152 cycles apart once the window is complete, and
+  no start before the window holds the candidate's last word;
+- frame starts only on the frame grid, no half used twice, be_start in start
+  order with the half that holds the candidate;
+- a configuration write between two candidates, bad candidates, detect-only and
+  no-result candidates, and status results;
+- a stalled result port: credits stop, then every result arrives in order with
+  a random res_ready, and beats hold until taken;
+- candidates for a window that is not current, a window overwritten while
+  candidates wait, and one overwritten during a read;
+- fe_reset_seen with one candidate reading and two queued;
+- a packet beyond the four credits dropped and counted;
+- rst_n in mid-traffic, four fe_clk cycles wide, a packet without credit in the
+  first cycle after it, and the four credits.
+
+``tests/unit/ctrl/run.sh`` builds and runs it in Verilator. It prints the
+measured cycles per candidate and one PASS or FAIL line, with a non-zero exit
+on failure.
