@@ -55,8 +55,9 @@ N_ID(1) or SSB index differs from the cell and beam that the generator sent, if
 a candidate returns a different kind of result than the script intends (result,
 lost, bad or none), if a tracked residual CFO misses the true offset by more
 than 75 Hz (or 15% of the offset, where that is larger) on the occasions marked
-for it, or if a folder in tests/cases/
-differs from what the model gives now. ``--stand-in capture,fft`` (any list of
+for it, if the levels run does not drive the combiner's accumulators into
+saturation, or if a folder in tests/cases/ differs from what the model gives
+now. ``--stand-in capture,fft`` (any list of
 units) runs either script with stand-ins in place of those units.
 
 What is bit-accurate

@@ -12,15 +12,17 @@ CFO_TOLERANCE_SHARE = 0.15
 
 
 def check_run(run):
+    """Match results to packets in FIFO order; packets that return nothing are skipped."""
     errors = []
-    seen = {}
+    pending = iter(run.checks)
     for kind, beat0, beat1 in run.truth:
         result = packets.decode_result(beat0, beat1)
-        check = run.checks.get(result.tag)
-        if check is None:
-            errors.append(f"result with unknown tag {result.tag}")
-            continue
-        seen[result.tag] = seen.get(result.tag, 0) + 1
+        check = next(pending, None)
+        while check is not None and check["expect"] in ("none", "dropped"):
+            check = next(pending, None)
+        if check is None or check["tag"] != result.tag:
+            errors.append(f"result with tag {result.tag} out of order or not expected")
+            break
         if kind != check["expect"]:
             errors.append(f"tag {result.tag}: {kind} result, {check['expect']} expected")
             continue
@@ -39,10 +41,11 @@ def check_run(run):
             if abs(hz - check["cfo_check"]) > limit:
                 errors.append(f"tag {result.tag}: residual CFO {hz:.0f} Hz, true {check['cfo_check']:.0f} Hz")
 
-    for tag, check in run.checks.items():
-        wanted = 0 if check["expect"] in ("none", "dropped") else 1
-        if seen.get(tag, 0) != wanted:
-            errors.append(f"tag {tag}: {seen.get(tag, 0)} results, {wanted} expected")
+    for check in pending:
+        if check["expect"] not in ("none", "dropped"):
+            errors.append(f"tag {check['tag']}: the {check['expect']} result is missing")
+    if run.peak is not None and run.peak < 1.0:
+        errors.append(f"accumulators reached {run.peak:.0%} of full scale, not saturation")
     return errors
 
 

@@ -24,6 +24,7 @@ FE_RST_MIN_CYCLES = 4
 FIRST_RESULT_CYCLES = 1800         # no result leaves sooner after its candidate is sent
 
 SNR_DB = 10.0
+SATURATING_OCCASIONS = 260        # 24-bit sums of 16-bit tones clipped at the equalizer
 
 
 class Run:
@@ -38,11 +39,12 @@ class Run:
         self.lines = []
         self.expected = []
         self.truth = []
-        self.checks = {}
+        self.checks = []
         self.tag = 0
         self.since_window = 10 ** 9
         self.current = None
         self.cycles = 0
+        self.peak = None
         self.lines.append("ready 100")
 
     # windows
@@ -127,14 +129,14 @@ class Run:
         packet.update(fields)
         cand = packets.Candidate(**packet)
         self.packet(cand.encode())
-        self.checks[self.tag] = dict(expect=expect, ssb=ssb, cand=cand, cfo_check=cfo_check,
-                                     lmax8=self.block.lmax8)
+        self.checks.append(dict(tag=self.tag, expect=expect, ssb=ssb, cfo_check=cfo_check,
+                                lmax8=self.block.lmax8))
         self.tag = (self.tag + 1) % 256
         return cand
 
     def config(self, command=packets.COMMAND_WRITE, **fields):
         self.packet(packets.Config(command=command, tag=self.tag, **fields).encode())
-        self.checks[self.tag] = dict(expect="status" if command == packets.COMMAND_STATUS else "none")
+        self.checks.append(dict(tag=self.tag, expect="status" if command == packets.COMMAND_STATUS else "none"))
         self.tag = (self.tag + 1) % 256
 
     def settle(self, limit=None, wait=True):
@@ -151,9 +153,10 @@ class Run:
 
     def rst(self, cycles=RST_MIN_CYCLES):
         self.lines.append(f"rst {cycles}")
-        for entry in self.block.queue:
-            if isinstance(entry.packet, packets.Candidate):
-                self.checks[entry.packet.tag]["expect"] = "dropped"
+        queued = sum(isinstance(entry.packet, packets.Candidate) for entry in self.block.queue)
+        candidates = [check for check in self.checks if "ssb" in check]
+        for check in candidates[len(candidates) - queued:]:
+            check["expect"] = "dropped"
         self.block.reset()
         self.cycles += cycles
 
@@ -162,6 +165,13 @@ class Run:
         self.block.fe_reset()
         self.current = None
         self.since_window = 10 ** 9
+
+    def accumulator_peak(self):
+        """Largest accumulator magnitude of the track, as a fraction of full scale."""
+        banks = getattr(self.block.track, "acc", None)
+        if banks is None:
+            return None
+        return max(int(np.abs(bank).max()) for bank in banks) / (2 ** 23 - 1)
 
     def measure(self, start):
         self.lines.append(f"measure {'start' if start else 'stop'}")
@@ -412,14 +422,19 @@ def run_cfo(units):
 
 
 def run_levels(units):
-    run = Run("levels", 109, units, "full-scale input over many occasions, and a -24 dBFS input")
-    a = run.cell(level_dbfs=-3.0, snr_db=20.0)
+    run = Run("levels", 109, units, "full-scale input until the accumulators saturate, and a -24 dBFS input")
+    a = run.cell(snr_db=20.0)
+    run.comment("the first occasion at -27 dBFS sets the held exponent, so the full-scale ones clip at the equalizer")
+    run.window(run.occasion(a, level_dbfs=-27.0))
+    run.cand(new_combination=1)
+    run.settle()
     for occasion in range(2):
-        run.window(run.occasion(a))
-        for i in range(12):
-            run.cand(new_combination=int(occasion == 0 and i == 0), want_result=int(i % 4 == 3),
-                     expect="result" if i % 4 == 3 else "none")
+        run.window(run.occasion(a, level_dbfs=-3.0))
+        for i in range(SATURATING_OCCASIONS // 2):
+            wanted = i % 26 == 25
+            run.cand(want_result=int(wanted), expect="result" if wanted else "none")
         run.settle()
+    run.peak = run.accumulator_peak()
 
     b = run.cell(level_dbfs=-24.0)
     for occasion in range(2):
