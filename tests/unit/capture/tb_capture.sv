@@ -126,13 +126,19 @@ module tb;
   // smp_accept is one cycle wide, and low in reset.
   logic accept_last = 1'b0;
 
+  // Before the first reset edge the registers hold their power-up values, so counting starts after it.
+  logic fe_reset_done = 1'b0;
+
   always @(posedge fe_clk) begin
-    if (smp_accept) begin
+    if (fe_rst_n === 1'b0) begin
+      fe_reset_done <= 1'b1;
+    end
+    if (smp_accept && fe_reset_done) begin
       accepts_seen++;
       if (accept_last) begin
         fail("smp_accept high for two cycles");
       end
-      if (!fe_rst_n) begin
+      if (fe_rst_n !== 1'b1) begin
         fail("smp_accept high in reset");
       end
     end
@@ -209,7 +215,7 @@ module tb;
   int active_slot = 0;
 
   always @(posedge clk) begin
-    if (fft_valid) begin
+    if (fft_valid && rst_n === 1'b1) begin
       int slot;
       int offset;
       int symbol;
