@@ -35,12 +35,14 @@ module ssbd_chest_estimate (
   localparam int NORM_FIRST = 17;
   localparam int NORM_LAST = 48;
   localparam int LEAD_STEP = 52;
-  localparam int EXPONENT_STEP = 53;
-  localparam int CORDIC_FIRST = 54;
-  localparam int CORDIC_LAST = 65;
-  localparam int EXTEND_FIRST = 66;
-  localparam int EXTEND_LAST = 85;
-  localparam int LAST_STEP = 88;
+  localparam int OWN_STEP = 53;
+  localparam int EXPONENT_STEP = 54;
+  localparam int SSS_STEP = 55;
+  localparam int CORDIC_FIRST = 55;
+  localparam int CORDIC_LAST = 66;
+  localparam int EXTEND_FIRST = 67;
+  localparam int EXTEND_LAST = 86;
+  localparam int LAST_STEP = 89;
 
   localparam logic [1:0] TAG_NONE = 2'd0;
   localparam logic [1:0] TAG_POWER = 2'd1;
@@ -49,10 +51,16 @@ module ssbd_chest_estimate (
 
   logic [6:0] step;
   logic [3:0] norm_band;
+  logic       norm_phase;
+  logic       norm_even;
+  logic signed [11:0] norm_re;
+  logic signed [11:0] norm_im;
   logic       flag_new;
   logic       flag_detect;
 
   // SUB-BAND SUMS
+  // The sums turn into the mantissas of bands 7 to 22 in place, and the
+  // equalizer reads them through the same index until the next PSS.
   logic signed [21:0] sum_re [16];
   logic signed [21:0] sum_im [16];
   logic [3:0]         read_index;
@@ -61,7 +69,7 @@ module ssbd_chest_estimate (
   logic signed [21:0] base_re;
   logic signed [21:0] base_im;
 
-  assign read_index = !running ? pss_band : (step <= 7'(OR_LAST) ? step[3:0] : norm_band);
+  assign read_index = running ? (step <= 7'(OR_LAST) ? step[3:0] : norm_band) : (pss_valid ? pss_band : 4'(band_index - 5'd7));
   assign read_re = sum_re[read_index];
   assign read_im = sum_im[read_index];
   assign base_re = pss_first ? '0 : read_re;
@@ -75,6 +83,9 @@ module ssbd_chest_estimate (
       end else if (pss_valid && pss_first) begin
         sum_re[j] <= '0;
         sum_im[j] <= '0;
+      end else if (norm_phase && norm_even && norm_band == 4'(j)) begin
+        sum_re[j] <= 22'(norm_re);
+        sum_im[j] <= 22'(norm_im);
       end
     end
   end
@@ -128,12 +139,8 @@ module ssbd_chest_estimate (
 
   // MANTISSAS, POWER AND SLOPE PRODUCTS
   logic [4:0]         norm_count;
-  logic               norm_phase;
-  logic               norm_even;
   logic signed [21:0] norm_re_full;
   logic signed [21:0] norm_im_full;
-  logic signed [11:0] norm_re;
-  logic signed [11:0] norm_im;
   logic signed [11:0] last_re;
   logic signed [11:0] last_im;
   logic signed [11:0] prev_re;
@@ -168,8 +175,8 @@ module ssbd_chest_estimate (
   logic signed [11:0] rounded_im;
   logic signed [12:0] phasor_re;
   logic signed [12:0] phasor_im;
-  logic signed [11:0] bands_re [30];
-  logic signed [11:0] bands_im [30];
+  logic signed [11:0] outer_re [14];                  // bands 0 to 6, then 23 to 29
+  logic signed [11:0] outer_im [14];
 
   assign extend_count = 5'(step - 7'(EXTEND_FIRST));
   assign extend_phase = running && step >= 7'(EXTEND_FIRST) && step <= 7'(EXTEND_LAST);
@@ -202,13 +209,13 @@ module ssbd_chest_estimate (
     end else if (extend_phase && extend_slot != 3'd2) begin
       mul_request = 1'b1;
       if (extend_slot == 3'd0) begin
-        mul_a_re = extend_turn == 3'd0 ? 18'(bands_re[7]) : 18'(rounded_re);
-        mul_a_im = extend_turn == 3'd0 ? 18'(bands_im[7]) : 18'(rounded_im);
+        mul_a_re = extend_turn == 3'd0 ? 18'($signed(sum_re[0][11:0])) : 18'(rounded_re);
+        mul_a_im = extend_turn == 3'd0 ? 18'($signed(sum_im[0][11:0])) : 18'(rounded_im);
         mul_b_re = phasor_re[11:0];
         mul_b_im = phasor_im[11:0];
       end else begin
-        mul_a_re = extend_turn == 3'd0 ? 18'(bands_re[22]) : 18'(rounded_re);
-        mul_a_im = extend_turn == 3'd0 ? 18'(bands_im[22]) : 18'(rounded_im);
+        mul_a_re = extend_turn == 3'd0 ? 18'($signed(sum_re[15][11:0])) : 18'(rounded_re);
+        mul_a_im = extend_turn == 3'd0 ? 18'($signed(sum_im[15][11:0])) : 18'(rounded_im);
         mul_b_re = phasor_re[11:0];
         mul_b_im = -phasor_im[11:0];
       end
@@ -270,28 +277,27 @@ module ssbd_chest_estimate (
     end
   end
 
-  // BANDS
+  // OUTER BANDS
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 16; j++) begin
-      if (norm_phase && norm_even && norm_band == 4'(j)) begin
-        bands_re[7 + j] <= norm_re;
-        bands_im[7 + j] <= norm_im;
-      end
-    end
     for (int j = 0; j < 7; j++) begin
       if (tag[2] == TAG_BAND && destination[2] == 5'(j)) begin
-        bands_re[j] <= rounded_re;
-        bands_im[j] <= rounded_im;
+        outer_re[j] <= rounded_re;
+        outer_im[j] <= rounded_im;
       end
       if (tag[2] == TAG_BAND && destination[2] == 5'(23 + j)) begin
-        bands_re[23 + j] <= rounded_re;
-        bands_im[23 + j] <= rounded_im;
+        outer_re[7 + j] <= rounded_re;
+        outer_im[7 + j] <= rounded_im;
       end
     end
   end
 
-  assign band_re = bands_re[band_index];
-  assign band_im = bands_im[band_index];
+  logic       band_inner;
+  logic [3:0] outer_index;
+
+  assign band_inner = band_index >= 5'd7 && band_index <= 5'd22;
+  assign outer_index = band_index < 5'd7 ? 4'(band_index) : 4'(band_index - 5'd16);
+  assign band_re = band_inner ? read_re[11:0] : outer_re[outer_index];
+  assign band_im = band_inner ? read_im[11:0] : outer_im[outer_index];
 
   // The estimate owns the sums and the multiplier only between symbols 0 and 1.
   always_ff @(posedge clk) begin
@@ -308,6 +314,7 @@ module ssbd_chest_estimate (
   logic [4:0]         power_lead_q;
   logic [4:0]         delta_lead_q;
   logic signed [7:0]  own_exponent;
+  logic signed [7:0]  own_exponent_q;
   logic signed [7:0]  used_exponent;
   logic signed [7:0]  tone_exponent;
   logic [4:0]         tone_clamped;
@@ -337,7 +344,13 @@ module ssbd_chest_estimate (
   end
 
   assign own_exponent = 8'(power_lead_q) + 8'({shift, 1'b0}) - 8'sd11;
-  assign used_exponent = (flag_detect || flag_new || !held_valid) ? own_exponent : held_exponent;
+  assign used_exponent = (flag_detect || flag_new || !held_valid) ? own_exponent_q : held_exponent;
+
+  always_ff @(posedge clk) begin
+    if (running && step == 7'(OWN_STEP)) begin
+      own_exponent_q <= own_exponent;
+    end
+  end
   assign tone_exponent = used_exponent - 8'(shift);
   assign tone_clamped = tone_exponent < 0 ? 5'd0 : (tone_exponent > 8'sd31 ? 5'd31 : 5'(tone_exponent));
 
@@ -352,10 +365,12 @@ module ssbd_chest_estimate (
   always_ff @(posedge clk) begin
     if (running && step == 7'(EXPONENT_STEP)) begin
       if (!flag_detect && (flag_new || !held_valid)) begin
-        held_exponent <= own_exponent;
+        held_exponent <= own_exponent_q;
       end
       tone_shift <= tone_clamped;
-      sss_shift <= tone_clamped < 5'd8 ? 5'd0 : tone_clamped - 5'd8;
+    end
+    if (running && step == 7'(SSS_STEP)) begin
+      sss_shift <= tone_shift < 5'd8 ? 5'd0 : tone_shift - 5'd8;
     end
   end
 
@@ -363,16 +378,25 @@ module ssbd_chest_estimate (
   logic [3:0]         delta_down;
   logic signed [27:0] delta_re_down;
   logic signed [27:0] delta_im_down;
+  logic signed [16:0] start_re;
+  logic signed [16:0] start_im;
 
   assign delta_down = delta_lead_q > 5'd15 ? 4'(delta_lead_q - 5'd15) : 4'd0;
   assign delta_re_down = delta_re >>> delta_down;
   assign delta_im_down = delta_im >>> delta_down;
 
+  always_ff @(posedge clk) begin
+    if (running && step == 7'(OWN_STEP)) begin
+      start_re <= delta_re_down[16:0];
+      start_im <= delta_im_down[16:0];
+    end
+  end
+
   ssbd_chest_cordic u_cordic (
     .clk       (clk),
     .load      (running && step == 7'(EXPONENT_STEP)),
-    .start_re  (delta_re_down[16:0]),
-    .start_im  (delta_im_down[16:0]),
+    .start_re  (start_re),
+    .start_im  (start_im),
     .step      (running && step >= 7'(CORDIC_FIRST) && step <= 7'(CORDIC_LAST)),
     .iteration (4'(step - 7'(CORDIC_FIRST))),
     .phasor_re (phasor_re),

@@ -53,13 +53,18 @@ module ssbd_dmrs #(
 
   // SEQUENCE LOAD
   // One correlator a cycle takes its advanced x2 register, and the tone line
-  // below delays correlator i by i cycles so that each starts once loaded.
+  // below delays correlator i by i cycles so that each starts once loaded,
+  // even when the first tone follows dmrs_start at once.
   logic       loading;
   logic [3:0] load_index;
   logic [3:0] hypothesis_plus;
   logic [10:0] group_product;
+  logic [10:0] group_product_q;
+  logic [3:0]  hypothesis_plus_q;
   logic [30:0] c_init;
   logic [30:0] x2_start;
+  logic        load_valid;
+  logic [3:0]  load_target;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -76,7 +81,23 @@ module ssbd_dmrs #(
 
   assign hypothesis_plus = 4'(base) + load_index + 4'd1;
   assign group_product = 11'(hypothesis_plus) * 11'(group_plus);
-  assign c_init = {9'd0, group_product, 1'b0, hypothesis_plus, 4'b0000, nid_low};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_valid <= 1'b0;
+    end else begin
+      load_valid <= loading;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_product_q <= group_product;
+    hypothesis_plus_q <= hypothesis_plus;
+    load_target <= load_index;
+  end
+
+  // c_init = 2^11 (i + 1)(floor(N_ID / 4) + 1) + 2^6 (i + 1) + N_ID mod 4, whose terms never overlap
+  assign c_init = {9'd0, group_product_q, 1'b0, hypothesis_plus_q, 4'b0000, nid_low};
 
   ssbd_dmrs_advance u_advance (
     .c_init (c_init),
@@ -88,12 +109,17 @@ module ssbd_dmrs #(
     logic               valid;
     logic               last;
     logic [1:0]         x1_bits;
-    logic signed [15:0] re;
-    logic signed [15:0] im;
+    logic signed [16:0] sum;
+    logic signed [16:0] difference;
   } tone_t;
 
-  tone_t       line [CORRELATORS];
-  logic [30:0] x1;
+  tone_t              line [CORRELATORS];
+  logic [30:0]        x1;
+  logic               in_valid;
+  logic               in_last;
+  logic [1:0]         in_x1_bits;
+  logic signed [15:0] in_re;
+  logic signed [15:0] in_im;
 
   always_ff @(posedge clk) begin
     if (dmrs_start) begin
@@ -105,11 +131,26 @@ module ssbd_dmrs #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= dmrs_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_last <= dmrs_index == 8'(LAST_TONE);
+    in_x1_bits <= x1[1:0];
+    in_re <= dmrs_re;
+    in_im <= dmrs_im;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       for (int i = 0; i < CORRELATORS; i++) begin
         line[i].valid <= 1'b0;
       end
     end else begin
-      line[0].valid <= dmrs_valid;
+      line[0].valid <= in_valid;
       for (int i = 1; i < CORRELATORS; i++) begin
         line[i].valid <= line[i - 1].valid;
       end
@@ -117,12 +158,12 @@ module ssbd_dmrs #(
   end
 
   always_ff @(posedge clk) begin
-    line[0].last <= dmrs_index == 8'(LAST_TONE);
-    line[0].x1_bits <= x1[1:0];
-    line[0].re <= dmrs_re;
-    line[0].im <= dmrs_im;
+    line[0].last <= in_last;
+    line[0].x1_bits <= in_x1_bits;
+    line[0].sum <= 17'(in_re) + 17'(in_im);
+    line[0].difference <= 17'(in_re) - 17'(in_im);
     for (int i = 1; i < CORRELATORS; i++) begin
-      line[i][33:0] <= line[i - 1][33:0];
+      line[i][35:0] <= line[i - 1][35:0];
     end
   end
 
@@ -132,15 +173,15 @@ module ssbd_dmrs #(
 
   for (genvar i = 0; i < CORRELATORS; i++) begin : g_correlator
     ssbd_dmrs_correlator u_correlator (
-      .clk        (clk),
-      .load       (loading && load_index == 4'(i)),
-      .x2_start   (x2_start),
-      .tone_valid (line[i].valid),
-      .x1_bits    (line[i].x1_bits),
-      .tone_re    (line[i].re),
-      .tone_im    (line[i].im),
-      .sum_re     (sum_re[i]),
-      .sum_im     (sum_im[i])
+      .clk             (clk),
+      .load            (load_valid && load_target == 4'(i)),
+      .x2_start        (x2_start),
+      .tone_valid      (line[i].valid),
+      .x1_bits         (line[i].x1_bits),
+      .tone_sum        (line[i].sum),
+      .tone_difference (line[i].difference),
+      .sum_re          (sum_re[i]),
+      .sum_im          (sum_im[i])
     );
   end
 

@@ -7,8 +7,8 @@ module ssbd_dmrs_correlator (
 
   input  logic               tone_valid,
   input  logic [1:0]         x1_bits,
-  input  logic signed [15:0] tone_re,
-  input  logic signed [15:0] tone_im,
+  input  logic signed [16:0] tone_sum,
+  input  logic signed [16:0] tone_difference,
 
   output logic signed [24:0] sum_re,
   output logic signed [24:0] sum_im
@@ -18,8 +18,8 @@ module ssbd_dmrs_correlator (
   logic [1:0]  c;
   logic signed [16:0] re_term;
   logic signed [16:0] im_term;
-  logic signed [16:0] re_cross;
-  logic signed [16:0] im_cross;
+  logic               re_negative;
+  logic               im_negative;
 
   // GOLD SEQUENCE
   // Bit i of x2 is x2(n + i), and a tone takes c(n) and c(n + 1), so the register moves two steps.
@@ -34,19 +34,21 @@ module ssbd_dmrs_correlator (
   assign c = x1_bits ^ x2[1:0];
 
   // CORRELATION
-  // conj(r) y with r = (1 - 2 c(2m)) + j (1 - 2 c(2m+1)), without the 1/sqrt(2)
-  assign re_term = c[0] ? -17'(tone_re) : 17'(tone_re);
-  assign im_term = c[0] ? -17'(tone_im) : 17'(tone_im);
-  assign re_cross = c[1] ? -17'(tone_re) : 17'(tone_re);
-  assign im_cross = c[1] ? -17'(tone_im) : 17'(tone_im);
+  // conj(r) y with r = a + j b, a = 1 - 2 c(2m), b = 1 - 2 c(2m+1), without
+  // the 1/sqrt(2). With s = y_re + y_im and d = y_re - y_im this is a s - j a d
+  // where a = b, and a d + j a s where a = -b.
+  assign re_term = c[0] == c[1] ? tone_sum : tone_difference;
+  assign im_term = c[0] == c[1] ? tone_difference : tone_sum;
+  assign re_negative = c[0];
+  assign im_negative = c[0] == c[1] ? !c[0] : c[0];
 
   always_ff @(posedge clk) begin
     if (load) begin
       sum_re <= '0;
       sum_im <= '0;
     end else if (tone_valid) begin
-      sum_re <= sum_re + 25'(re_term) + 25'(im_cross);
-      sum_im <= sum_im + 25'(im_term) - 25'(re_cross);
+      sum_re <= re_negative ? sum_re - 25'(re_term) : sum_re + 25'(re_term);
+      sum_im <= im_negative ? sum_im - 25'(im_term) : sum_im + 25'(im_term);
     end
   end
 
