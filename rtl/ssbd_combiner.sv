@@ -85,7 +85,9 @@ module ssbd_combiner
   logic        half;
   logic        lost;
   logic        scratch;
-  cand_t       cand;
+  logic [1:0]  sector;
+  logic        lmax8;
+  logic        half_frame;
   logic        sss_restart;
   logic        dmrs_restart;
 
@@ -94,11 +96,13 @@ module ssbd_combiner
       half <= be_half;
       lost <= be_lost;
       scratch <= be_lost || be_cand.detect_only;
-      cand <= be_cand;
+      sector <= be_cand.sector;
+      lmax8 <= be_cand.lmax8;
+      half_frame <= be_cand.half_frame;
     end
   end
 
-  assign sss_sector = cand.sector;
+  assign sss_sector = sector;
 
   // STEP COUNTERS
   logic [6:0] step;
@@ -123,7 +127,7 @@ module ssbd_combiner
 
   assign sss_final_step = (pass == 2'd2) && (step == 7'd127);
   assign dmrs_final_step = (tone_m == 8'd143);
-  assign last_sweep = !(TWO_SWEEPS && cand.lmax8) || sweep;
+  assign last_sweep = !(TWO_SWEEPS && lmax8) || sweep;
   assign group_offset = subcarrier + 8'd8;
 
   // SEQUENCER
@@ -371,7 +375,7 @@ module ssbd_combiner
   always_ff @(posedge clk) begin
     if (sss_done && state == SSS_DECISION) begin
       nid1 <= sss_nid1;
-      nid <= 10'(sss_nid1) * 10'd3 + 10'(cand.sector);
+      nid <= 10'(sss_nid1) * 10'd3 + 10'(sector);
       sss_metric_held <= sss_metric;
       peak_re <= sss_peak_re;
       peak_im <= sss_peak_im;
@@ -396,8 +400,8 @@ module ssbd_combiner
     if (state == DMRS_WAIT_READY) begin
       dmrs_nid <= nid;
       dmrs_first_sweep <= 1'b1;
-      if (!cand.lmax8) begin
-        dmrs_hyp_base <= {cand.half_frame, 2'b00};
+      if (!lmax8) begin
+        dmrs_hyp_base <= {half_frame, 2'b00};
         dmrs_hyp_count <= 4'd4;
       end else begin
         dmrs_hyp_base <= 3'd0;
@@ -427,7 +431,7 @@ module ssbd_combiner
   always_ff @(posedge clk) begin
     if (finish) begin
       be_nid1 <= lost ? 9'd0 : nid1;
-      be_ssb <= lost ? 3'd0 : (cand.lmax8 ? hyp : {1'b0, hyp[1:0]});
+      be_ssb <= lost ? 3'd0 : (lmax8 ? hyp : {1'b0, hyp[1:0]});
       be_sss_metric <= lost ? 24'd0 : sss_metric_held;
       be_dmrs_metric <= lost ? 24'd0 : dmrs_metric_held;
       be_cfo <= lost ? 16'sd0 : cfo_residual;

@@ -73,13 +73,13 @@ module ssbd_combiner_cordic (
       second_half <= 1'b0;
       done <= 1'b0;
     end else begin
-      done <= running && second_half && (step == STEPS - 1);
+      done <= running && second_half && (step == 4'(STEPS - 1));
       if (start) begin
         running <= 1'b1;
         second_half <= 1'b0;
       end else if (running) begin
         second_half <= !second_half;
-        if (second_half && (step == STEPS - 1)) begin
+        if (second_half && (step == 4'(STEPS - 1))) begin
           running <= 1'b0;
         end
       end

@@ -252,11 +252,11 @@ estimate until the block is placed.
 ============================== =========
 Part                           Cells
 ============================== =========
-rotate-and-add loop            8,507
+rotate-and-add loop            8,486
 phasor generator and CORDICs   2,421
-tracker                        1,613
-sequencer                      1,220
-total (2,517 registers)        13,761
+tracker                        1,620
+sequencer                      1,221
+total (2,517 registers)        13,748
 ============================== =========
 
 The loop's six multipliers hold most of the cells, which is about twice the
