@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Build and run the combiner unit bench for both correlator counts, and the model checks."""
+"""Model checks, a check of the committed vectors, and the combiner unit bench for both correlator counts."""
 
 import argparse
 import pathlib
@@ -8,10 +8,6 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 HERE = pathlib.Path(__file__).resolve().parent
-RTL = ["rtl/ssbd_pkg.sv", "rtl/lib/ssbd_rf_128x64.sv", "rtl/ssbd_sss_order.sv",
-       "rtl/ssbd_combiner_cordic.sv", "rtl/ssbd_combiner_phasor.sv", "rtl/ssbd_combiner_tracker.sv",
-       "rtl/ssbd_combiner_rotate.sv", "rtl/ssbd_combiner.sv", "sim/models/fakeregfile_128x64.sv"]
-BENCH = ["tests/unit/combiner/tb_combiner.sv"]
 
 
 def run_bench(build, correlators, cases):
@@ -19,7 +15,7 @@ def run_bench(build, correlators, cases):
     out.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "4", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "--top-module", "tb_combiner", "-Mdir", str(out), "-o", "bench",
-               f"+define+SSBD_DMRS_CORRELATORS={correlators}"] + RTL + BENCH
+               f"+define+SSBD_DMRS_CORRELATORS={correlators}", "-f", str(HERE / "files.f")]
     with open(out / "build.log", "w") as log:
         if subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode:
             print(f"FAIL dmrs{correlators}: build, see {out / 'build.log'}")
@@ -46,6 +42,21 @@ def main():
     results = []
     model = subprocess.run([sys.executable, str(HERE / "test_model.py")], cwd=ROOT)
     results.append(model.returncode == 0)
+
+    # the committed vectors must be what the generator writes now
+    fresh = build / "cases"
+    same = True
+    for correlators in (8, 4):
+        subprocess.run([sys.executable, str(HERE / "gen_vectors.py"), "--out", str(fresh),
+                        "--correlators", str(correlators)], cwd=ROOT, stdout=subprocess.DEVNULL, check=True)
+        for path in sorted((fresh / f"dmrs{correlators}").iterdir()):
+            committed = ROOT / args.cases / f"dmrs{correlators}" / path.name
+            if not committed.exists() or committed.read_bytes() != path.read_bytes():
+                print(f"FAIL vectors: {committed} differs from the generator")
+                same = False
+    if same:
+        print("PASS vectors match the generator")
+    results.append(same)
     for correlators in (8, 4):
         results.append(run_bench(build, correlators, args.cases))
     passed = sum(results)

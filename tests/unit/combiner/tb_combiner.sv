@@ -441,7 +441,8 @@ module tb_combiner;
         end
       end
       done_at = cycle - start_cycle;
-      if (done_at > max_cycles) begin
+      // back-end time, counted on candidates whose tone buffer is ready at be_start
+      if (head(SSS_READY) == 0 && head(PBCH_READY) == 0 && done_at > max_cycles) begin
         max_cycles = done_at;
       end
 
