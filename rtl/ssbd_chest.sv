@@ -107,7 +107,6 @@ module ssbd_chest
 
   // EQUALIZER TONES
   typedef struct packed {
-    logic       valid;
     logic       use_tone;
     logic       sss;
     logic [1:0] position;
@@ -117,15 +116,16 @@ module ssbd_chest
   } tone_t;
 
   tone_t              eq_tone;
+  logic               eq_valid;
   logic [4:0]         eq_band;
   logic signed [17:0] eq_re;
   logic signed [17:0] eq_im;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      eq_tone.valid <= 1'b0;
+      eq_valid <= 1'b0;
     end else begin
-      eq_tone.valid <= in_valid && symbol != 2'd0;
+      eq_valid <= in_valid && symbol != 2'd0;
     end
   end
 
@@ -195,34 +195,32 @@ module ssbd_chest
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(est_running && eq_tone.valid))
+      assert (!(est_running && eq_valid))
         else $error("equalizer tone during the channel estimate");
     end
   end
 
-  tone_t product_tone [3];
+  tone_t      product_tone [3];
+  logic [2:0] product_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < 3; i++) begin
-        product_tone[i].valid <= 1'b0;
-      end
+      product_valid <= '0;
     end else begin
-      product_tone[0].valid <= eq_tone.valid;
-      product_tone[1].valid <= product_tone[0].valid;
-      product_tone[2].valid <= product_tone[1].valid;
+      product_valid <= {product_valid[1:0], eq_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    product_tone[0][12:0] <= eq_tone[12:0];
-    product_tone[1][12:0] <= product_tone[0][12:0];
-    product_tone[2][12:0] <= product_tone[1][12:0];
+    product_tone[0] <= eq_tone;
+    product_tone[1] <= product_tone[0];
+    product_tone[2] <= product_tone[1];
   end
 
   // SCALING
   // A tone is shifted with one spare fraction bit, then rounded half up and saturated.
   tone_t              shift_tone;
+  logic               shift_valid;
   logic signed [31:0] halves_re;
   logic signed [31:0] halves_im;
   logic [4:0]         product_shift;
@@ -231,14 +229,14 @@ module ssbd_chest
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      shift_tone.valid <= 1'b0;
+      shift_valid <= 1'b0;
     end else begin
-      shift_tone.valid <= product_tone[2].valid;
+      shift_valid <= product_valid[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    shift_tone[12:0] <= product_tone[2][12:0];
+    shift_tone <= product_tone[2];
     halves_re <= $signed({product_re, 1'b0}) >>> product_shift;
     halves_im <= $signed({product_im, 1'b0}) >>> product_shift;
   end
@@ -258,19 +256,20 @@ module ssbd_chest
   assign narrow_im = rounded_im > 31'sd127 ? 8'sd127 : (rounded_im < -31'sd128 ? -8'sd128 : rounded_im[7:0]);
 
   tone_t       out_tone;
+  logic        out_valid;
   logic [31:0] out_sss;
   logic [15:0] out_pbch;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_tone.valid <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      out_tone.valid <= shift_tone.valid;
+      out_valid <= shift_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_tone[12:0] <= shift_tone[12:0];
+    out_tone <= shift_tone;
     out_sss <= shift_tone.use_tone && shift_tone.sss ? {wide_im, wide_re} : 32'd0;
     out_pbch <= shift_tone.use_tone && !shift_tone.sss ? {narrow_im, narrow_re} : 16'd0;
   end
@@ -293,18 +292,18 @@ module ssbd_chest
   logic        group_end;
   logic        pbch_middle;
 
-  assign group_end = out_tone.valid && out_tone.position == 2'b11;
+  assign group_end = out_valid && out_tone.position == 2'b11;
   assign pbch_middle = out_tone.group >= 6'd8 && out_tone.group <= 6'd55;
 
   always_ff @(posedge clk) begin
-    if (out_tone.valid && out_tone.position == 2'b00) begin
+    if (out_valid && out_tone.position == 2'b00) begin
       slot2 <= out_pbch;
       sss_high <= out_sss;
     end
-    if (out_tone.valid && out_tone.position == 2'b10) begin
+    if (out_valid && out_tone.position == 2'b10) begin
       slot0 <= out_pbch;
     end
-    if (out_tone.valid && out_tone.position == 2'b01) begin
+    if (out_valid && out_tone.position == 2'b01) begin
       slot3 <= out_pbch;
     end
     if (group_end) begin
@@ -439,6 +438,6 @@ module ssbd_chest
     end
   end
 
-  assign busy = in_valid || pss_valid || eq_tone.valid || open_count != 2'd0;
+  assign busy = in_valid || pss_valid || eq_valid || open_count != 2'd0;
 
 endmodule

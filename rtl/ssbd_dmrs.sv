@@ -106,7 +106,6 @@ module ssbd_dmrs #(
 
   // TONE LINE
   typedef struct packed {
-    logic               valid;
     logic               last;
     logic [1:0]         x1_bits;
     logic signed [16:0] sum;
@@ -114,6 +113,7 @@ module ssbd_dmrs #(
   } tone_t;
 
   tone_t              line [CORRELATORS];
+  logic [CORRELATORS-1:0] line_valid;
   logic [30:0]        x1;
   logic               in_valid;
   logic               in_last;
@@ -146,14 +146,9 @@ module ssbd_dmrs #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int i = 0; i < CORRELATORS; i++) begin
-        line[i].valid <= 1'b0;
-      end
+      line_valid <= '0;
     end else begin
-      line[0].valid <= in_valid;
-      for (int i = 1; i < CORRELATORS; i++) begin
-        line[i].valid <= line[i - 1].valid;
-      end
+      line_valid <= {line_valid[CORRELATORS-2:0], in_valid};
     end
   end
 
@@ -163,7 +158,7 @@ module ssbd_dmrs #(
     line[0].sum <= 17'(in_re) + 17'(in_im);
     line[0].difference <= 17'(in_re) - 17'(in_im);
     for (int i = 1; i < CORRELATORS; i++) begin
-      line[i][35:0] <= line[i - 1][35:0];
+      line[i] <= line[i - 1];
     end
   end
 
@@ -176,7 +171,7 @@ module ssbd_dmrs #(
       .clk             (clk),
       .load            (load_valid && load_target == 4'(i)),
       .x2_start        (x2_start),
-      .tone_valid      (line[i].valid),
+      .tone_valid      (line_valid[i]),
       .x1_bits         (line[i].x1_bits),
       .tone_sum        (line[i].sum),
       .tone_difference (line[i].difference),
@@ -203,7 +198,7 @@ module ssbd_dmrs #(
     if (!rst_n) begin
       reading <= 1'b0;
       read_index <= '0;
-    end else if (line[0].valid && line[0].last) begin
+    end else if (line_valid[0] && line[0].last) begin
       reading <= 1'b1;
       read_index <= '0;
     end else if (reading) begin

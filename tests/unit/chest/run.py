@@ -7,17 +7,7 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
-SOURCES = [
-    "rtl/ssbd_pkg.sv",
-    "rtl/lib/ssbd_sp_128x64.sv",
-    "sim/models/fakeram7_128x64.sv",
-    "rtl/ssbd_chest_pss.sv",
-    "rtl/ssbd_chest_cmul.sv",
-    "rtl/ssbd_chest_cordic.sv",
-    "rtl/ssbd_chest_estimate.sv",
-    "rtl/ssbd_chest.sv",
-    "tests/unit/chest/tb_chest.sv",
-]
+SOURCES = (ROOT / "tests" / "unit" / "chest" / "files.f").read_text().split()
 
 
 def main():

@@ -7,13 +7,7 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
-SOURCES = [
-    "rtl/ssbd_dmrs_advance.sv",
-    "rtl/ssbd_dmrs_correlator.sv",
-    "rtl/ssbd_dmrs_power.sv",
-    "rtl/ssbd_dmrs.sv",
-    "tests/unit/dmrs/tb_dmrs.sv",
-]
+SOURCES = (ROOT / "tests" / "unit" / "dmrs" / "files.f").read_text().split()
 
 
 def main():

@@ -61,7 +61,18 @@ module tb_dmrs;
   int last_tone_to_done = 0;
   logic in_sweep = 1'b0;
 
+  // Cycle count from the last tone to dmrs_done, sampled at the clock
+  int cycle = 0;
+  int last_tone_cycle = 0;
+
   always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (dmrs_valid && dmrs_index == 8'd143) begin
+      last_tone_cycle <= cycle;
+    end
+    if (dmrs_done) begin
+      last_tone_to_done <= cycle - last_tone_cycle;
+    end
     if (in_sweep) begin
       sweep_cycles <= sweep_cycles + 1;
       if (!busy) begin
@@ -74,7 +85,6 @@ module tb_dmrs;
   initial begin
     int sweeps_total;
     int t;
-    int tone_cycle;
     if (!$value$plusargs("case=%s", folder)) begin
       $fatal(1, "BENCH FAIL: no +case=FOLDER");
     end
@@ -119,7 +129,6 @@ module tb_dmrs;
         @(posedge clk);
       end
       dmrs_valid <= 1'b0;
-      tone_cycle = 0;
       t = 0;
       while (!dmrs_done && t < 400) begin
         @(posedge clk);
@@ -134,7 +143,6 @@ module tb_dmrs;
         if (sweep_cycles > longest) begin
           longest = sweep_cycles;
         end
-        last_tone_to_done = t;
         if ({1'b0, dmrs_hyp, dmrs_metric} !== expected[s]) begin
           errors++;
           $display("sweep %0d: got hypothesis %0d metric %0d, expected %0d metric %0d",
