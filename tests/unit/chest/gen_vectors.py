@@ -13,8 +13,9 @@ from ssbd_model import chest, nr  # noqa: E402
 
 OUT = ROOT / "tests" / "cases" / "unit_chest"
 
-# Tone magnitude of a full-scale SSB at the FFT output, with 6 dB left for fading and noise.
-FULL_SCALE = 2.0 ** 16
+# Tone magnitude at the FFT output (scale 2^-7) when the 240 subcarriers carry the
+# power of a full-scale 16-bit sine at the input: 2 x 32768 / sqrt(240).
+FULL_SCALE = 2 * 32768 / np.sqrt(240)
 LIMIT = 2 ** 17 - 1
 
 
@@ -48,6 +49,7 @@ def bins_of(rng, spec):
 
 
 CASES = {
+    # The last one drives the FFT output near its 18-bit limit.
     "levels": [
         dict(nid1=0, nid2=0, issb=0, dbfs=0, new=1),
         dict(nid1=335, nid2=1, issb=3, dbfs=-6, new=1),
@@ -55,11 +57,14 @@ CASES = {
         dict(nid1=201, nid2=0, issb=7, dbfs=-18, new=1),
         dict(nid1=150, nid2=1, issb=1, dbfs=-24, new=1),
         dict(nid1=9, nid2=2, issb=2, dbfs=-24, new=1, delay=1),
+        dict(nid1=33, nid2=0, issb=4, dbfs=-36, new=1, delay=2),
+        dict(nid1=280, nid2=1, issb=6, dbfs=24, new=1, taps=2),
     ],
     "noisy": [
         dict(nid1=12, nid2=0, issb=0, dbfs=-3, new=1, snr=20, taps=3, delay=1),
         dict(nid1=44, nid2=1, issb=4, dbfs=-10, new=1, snr=10, taps=2, delay=-2),
         dict(nid1=300, nid2=2, issb=6, dbfs=-24, new=1, snr=3, taps=3),
+        dict(nid1=301, nid2=2, issb=5, dbfs=-30, new=1, snr=6, taps=2, delay=1),
         dict(nid1=5, nid2=0, issb=2, dbfs=-15, new=1, snr=0, delay=2),
         dict(nid1=111, nid2=1, issb=1, dbfs=0, new=1, snr=15, taps=4, delay=0.5),
         dict(nid1=222, nid2=2, issb=3, dbfs=-20, new=1, snr=-3, taps=2),
