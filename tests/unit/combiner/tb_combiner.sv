@@ -353,6 +353,7 @@ module tb_combiner;
   int    abort_at;
   int    done_at;
   logic  released;
+  logic  release_reset = 1'b0;
 
   initial begin
     if (!$value$plusargs("cases=%s", cases)) begin
@@ -403,6 +404,10 @@ module tb_combiner;
       sss_ready_at = cycle + int'(head(SSS_READY));
       pbch_ready_at = cycle + int'(head(PBCH_READY));
       checking <= 1'b1;
+      if (release_reset) begin
+        rst_n <= 1'b1;
+        release_reset = 1'b0;
+      end
       be_start <= 1'b1;
       be_half <= half_now;
       be_lost <= head(LOST)[0];
@@ -413,19 +418,21 @@ module tb_combiner;
 
       if (abort_at != 0) begin
         // reset in mid-combine: the next candidate must start a new combination
+        // and is started in the first cycle after rst_n rises.
         repeat (abort_at) @(posedge clk);
         rst_n <= 1'b0;
         checking <= 1'b0;
         repeat (4) @(posedge clk);
-        rst_n <= 1'b1;
         sss_ready <= 2'b00;
         pbch_ready <= 2'b00;
         sss_answer_due <= 1'b0;
         dmrs_answer_due <= 1'b0;
         @(posedge clk);
-        if (busy !== 1'b0) begin
-          fail("busy after reset");
+        if (busy !== 1'b0 || be_done !== 1'b0 || half_release !== 2'b00 || tb_rd_en !== 1'b0 ||
+            sss_valid !== 1'b0 || dmrs_valid !== 1'b0 || dmrs_start !== 1'b0) begin
+          fail("control output active or unknown in reset");
         end
+        release_reset = 1'b1;
         continue;
       end
 
