@@ -15,8 +15,9 @@ CASES = ROOT / "tests" / "cases"
 
 FE_PERIOD_NS = 4.069
 CLK_PERIOD_NS = 1.0
+FASTEST_CLK_NS = 0.8               # window spacing still holds when the bench runs clk this fast
 FRAME_CYCLES = 1152
-IDLE_STEP_CYCLES = math.ceil(256 * FE_PERIOD_NS / CLK_PERIOD_NS) + 60   # 255 idle steps and the synchronizer
+IDLE_STEP_CYCLES = math.ceil(256 * FE_PERIOD_NS / FASTEST_CLK_NS) + 60   # 255 idle steps and the synchronizer
 WINDOW_CYCLES = math.ceil(768 * FE_PERIOD_NS / CLK_PERIOD_NS)
 SETTLE_CYCLES = 40                 # pointer synchronizer after the last beat
 RST_MIN_CYCLES = math.ceil(4 * FE_PERIOD_NS / CLK_PERIOD_NS)             # four fe_clk cycles
@@ -307,6 +308,8 @@ def run_backpressure(units):
     b = run.cell()
     number = run.window(b)
     run.ready(0)
+    run.comment("the first window follows the fifth packet at once, so the first candidate is still in its read")
+    run.idle(IDLE_STEP_CYCLES)
     for _ in range(5):
         run.cand(expect="lost")
     filler = run.noise_window()
@@ -468,7 +471,7 @@ def run_markers(units):
     first = run.window(a, settle=False)
     run.comment("marker straight after the 768th beat, inside the idle steps: ignored with its window")
     run.send_window(run.new_window(run.cell(sector=a.nid2)), accept=False)
-    run.idle(1100)
+    run.idle(IDLE_STEP_CYCLES)
     run.comment("candidate more than 1.04 us after its window filled: processed")
     run.cand(new_combination=1, window=first, ssb=a)
     run.settle()
