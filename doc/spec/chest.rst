@@ -33,7 +33,7 @@ fft_valid      in    1     a bin this cycle
 fft_bin        in    8     natural bin index
 fft_tag        in    3     {half, symbol}
 fft_re, fft_im in    18    bin value
-tb_rd_*        in/out      read port, see below
+tb_rd_*        both  79    read port, see below
 sss_ready      out   2     see below
 pbch_ready     out   2     see below
 half_release   in    2     see below
