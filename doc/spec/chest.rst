@@ -90,7 +90,7 @@ Steps   Action
         leading one
 17-48   band j: mantissa M_j = S_j >> sh (12 bits), written over S_j; the
         multiplier forms M_j conj(M_j) and M_j conj(M_(j-1))
-52      power P = sum of |M_j|^2 (28 bits) and the slope sum
+52      power P = sum of M_j conj(M_j) (28 bits) and the slope sum
         D = sum over j = 1..15 of M_j conj(M_(j-1)) (28 bits) are complete
 53-55   own exponent, tone shift, CORDIC start
 55-66   twelve CORDIC steps turn D into the unit phasor w of its angle
@@ -110,7 +110,7 @@ magnitudes. A vector with a negative real part is turned by 90 degrees, and
 the phasor starts at (0, 622) or (0, -622) instead of (622, 0). In step i
 (0 to 11) the vector is turned towards the real axis by atan(2^-i) and the
 phasor the other way, with arithmetic right shifts. 622 is 2^10 divided by
-the gain of twelve steps, so |w| is about 1,024.
+the gain of twelve steps, so the phasor's magnitude is about 1,024.
 
 Exponent
 ~~~~~~~~
