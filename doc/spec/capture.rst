@@ -201,4 +201,8 @@ complete. It also checks:
   numbering continues, and a read started in the first cycle after the reset.
 
 ``tests/unit/capture/run.sh`` builds and runs it in Verilator and prints one
-PASS or FAIL line, with a non-zero exit on failure.
+PASS or FAIL line, with a non-zero exit on failure. We also ran it in the
+four-state simulator and with random power-up values in the unit (five
+seeds), and it passes in both. The netlist of the trial synthesis was proved
+equivalent to the RTL, with the six macros compared at their pins and no
+check of glitches across the three clocks.

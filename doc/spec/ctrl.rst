@@ -194,5 +194,13 @@ field. It checks:
   first cycle after it, and the four credits.
 
 ``tests/unit/ctrl/run.sh`` builds and runs it in Verilator. It prints the
-measured cycles per candidate and one PASS or FAIL line, with a non-zero exit
-on failure.
+measured cycles per candidate (1,152) and one PASS or FAIL line, with a
+non-zero exit on failure. We also ran it in the four-state simulator and with
+random power-up values in the unit, and the trial netlist was proved
+equivalent to the RTL.
+
+The unit testbench does not cover the timing of the pointer crossing itself
+(the back-end responder and the pointer are ideal), a back end slower than a
+frame, or two candidates whose reads overlap in the first six cycles of a
+frame while the window changes. The top-level runs cover the crossing with
+the real capture unit.
