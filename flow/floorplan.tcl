@@ -15,17 +15,23 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# The aspect ratio holds for the die. The core, inside a fixed margin,
+# takes the cells and macros at the starting utilization.
+set margin $::env(CORE_MARGIN)
+set aspect $::env(ASPECT_RATIO)
 if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
   set core_width $::env(CORE_WIDTH)
   set core_height $::env(CORE_HEIGHT)
 } else {
   set core_area [expr {($macro_area + $cell_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-  set core_width [expr {sqrt($core_area * $::env(ASPECT_RATIO))}]
-  set core_height [expr {$core_width / $::env(ASPECT_RATIO)}]
+  set b [expr {-2 * $margin * (1 + $aspect)}]
+  set c [expr {4 * $margin * $margin - $core_area * $aspect}]
+  set die_width [expr {(-$b + sqrt($b * $b - 4 * $c)) / 2}]
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_width / $aspect - 2 * $margin}]
 }
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
-set margin $::env(CORE_MARGIN)
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
