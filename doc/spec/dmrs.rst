@@ -114,9 +114,9 @@ lower bases. The metric is
 
   dmrs_metric = min(power >> 16, 2^24 - 1)
 
-which is about the squared magnitude of the sum of conj(r(m)) y(m), divided by 2^23. Sixteen-bit tones at
-full scale give at most about 2.7 x 10^6, so the limit is not reached. The
-comparison uses the 41-bit power, not the metric.
+which is about the squared magnitude of the sum of conj(r(m)) y(m), divided
+by 2^23. Sixteen-bit tones at full scale give at most about 2.7 x 10^6, so the
+limit is not reached. The comparison uses the 41-bit power, not the metric.
 
 Reset
 ~~~~~
