@@ -156,10 +156,12 @@ module ssbd_tb;
   // VERDICT
   task automatic finish_run();
     quiet = 1'b1;
+    $display("%0d of %0d results compared, %0d markers accepted, %0d packets sent, cycle %0d",
+             received, expected_count, markers_accepted, packets_sent, cycle);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("%0d errors at cycle %0d", total_errors(), cycle);
+      $display("%0d errors", total_errors());
       $display("BENCH FAIL");
     end
     $finish(0);
@@ -347,6 +349,7 @@ module ssbd_tb;
   bit window_busy;
   int markers_sent;
   bit packet_on_link;
+  int packets_sent;
 
   task automatic send_window(int index, int gap, bit accept);
     for (int beat = 0; beat < WINDOW_BEATS; beat++) begin
@@ -417,6 +420,7 @@ module ssbd_tb;
     cand_data <= data;
     cand_valid <= 1'b1;
     packet_on_link = 1'b1;
+    packets_sent = packets_sent + 1;
 
     if (measuring && data[47:46] == 2'd0) begin
       if (measured == 0) begin
@@ -517,6 +521,7 @@ module ssbd_tb;
     window_busy = 1'b0;
     markers_sent = 0;
     packet_on_link = 1'b0;
+    packets_sent = 0;
     measuring = 1'b0;
     measured = 0;
     first_sent = 0;
