@@ -245,9 +245,11 @@ Trial synthesis
 
 The unit alone, at the SS corner with the project's cell list and three Vt
 flavours, a 1.0 ns clock with 30 ps of uncertainty and 300 ps at every port,
-meets the clock by synthesis' layout estimate. Without wires and before
-repair the worst path misses by about 100 ps, so the figures below are an
-estimate until the block is placed.
+meets the clock by synthesis' layout estimate. The same run at 0.8 ns also
+meets it with 4% more cells, so the stages have about 200 ps in hand at
+1.0 GHz. Synthesis sizes cells only as far as the clock needs, and before
+repair, without wires, the worst path misses by about 100 ps, so the figures
+below are estimates until the block is placed.
 
 ============================== =========
 Part                           Cells
