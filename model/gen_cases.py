@@ -22,7 +22,10 @@ WINDOW_CYCLES = math.ceil(768 * FE_PERIOD_NS / CLK_PERIOD_NS)
 SETTLE_CYCLES = 40                 # pointer synchronizer after the last beat
 RST_MIN_CYCLES = math.ceil(4 * FE_PERIOD_NS / CLK_PERIOD_NS)             # four fe_clk cycles
 FE_RST_MIN_CYCLES = 4
-FIRST_RESULT_CYCLES = 1800         # no result leaves sooner after its candidate is sent
+# A result leaves about 825 cycles into the frame after its candidate's read, and
+# the next candidate's third SSS pass writes the sums back from about cycle 297
+# to 432 of the frame after that.
+MID_COMBINE_CYCLES = 1152 - 825 + 365
 
 SNR_DB = 10.0
 SATURATING_OCCASIONS = 260        # 24-bit sums of 16-bit tones clipped at the equalizer
@@ -223,11 +226,12 @@ def run_rst_mid(units):
     run.cand()
     run.settle()
 
-    run.comment("third occasion and three more candidates queued, then rst_n in the back end of the first")
+    run.comment("four back-to-back occasions; rst_n while the second writes its SSS sums back")
     run.window(run.occasion(a))
     for _ in range(4):
         run.cand()
-    run.idle(1300)
+    run.settle(limit=1)
+    run.idle(MID_COMBINE_CYCLES)
     run.rst()
 
     run.comment("first packet after reset: its window was in progress at reset, so it is lost")
