@@ -69,10 +69,13 @@ CASES = {
         dict(nid1=111, nid2=1, issb=1, dbfs=0, new=1, snr=15, taps=4, delay=0.5),
         dict(nid1=222, nid2=2, issb=3, dbfs=-20, new=1, snr=-3, taps=2),
     ],
-    # The first candidate after reset has no start flag and still sets the held exponent.
+    # The first candidate after reset has no start flag and still sets the held
+    # exponent. The second is cut by rst_n during its symbol 3.
     "held": [
         dict(nid1=60, nid2=1, issb=0, dbfs=-6, new=0, snr=20),
         dict(nid1=60, nid2=1, issb=0, dbfs=-12, new=0, snr=20),
+        dict(nid1=61, nid2=1, issb=2, dbfs=-18, new=0, snr=20, reset=1),
+        dict(nid1=60, nid2=1, issb=0, dbfs=-6, new=0, snr=20),
         dict(nid1=90, nid2=2, issb=1, dbfs=-24, new=0, detect=1, snr=20),
         dict(nid1=60, nid2=1, issb=0, dbfs=0, new=0, snr=20),
         dict(nid1=60, nid2=1, issb=0, dbfs=-24, new=1, snr=20, delay=1),
@@ -101,7 +104,9 @@ def main():
                     re, im = (int(v) for v in bins[symbol][fft_bin])
                     word = (half << 46) | (symbol << 44) | (fft_bin << 36) | ((re & 0x3FFFF) << 18) | (im & 0x3FFFF)
                     stimulus.append(hex_word(word, 12))
-            flags = (spec["nid2"] << 3) | (spec["new"] << 2) | (spec.get("detect", 0) << 1) | half
+            if spec.get("reset"):
+                held = chest.HeldState()
+            flags = (spec.get("reset", 0) << 5) | (spec["nid2"] << 3) | (spec["new"] << 2) | (spec.get("detect", 0) << 1) | half
             descriptors.append(hex_word(flags, 2))
             for word in result.bank_a + result.bank_b:
                 expected.append(hex_word(0 if word is None else word, 16))

@@ -7,6 +7,7 @@ module tb_chest;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic started = 1'b0;
 
   always #0.5 clk = ~clk;
 
@@ -58,6 +59,10 @@ module tb_chest;
   );
 
   // STIMULUS ON THE FRAME GRID
+  // A candidate with flag bit 5 is cut by rst_n in the last four cycles of its
+  // frame, so the next candidate's first bin comes in the first cycle after reset.
+  localparam int RESET_CYCLE = FRAME_CYCLES - 4;
+
   int cycle;
   int errors;
   int checked;
@@ -78,10 +83,13 @@ module tb_chest;
     int index;
     logic [47:0] word;
     fft_valid <= 1'b0;
-    if (rst_n) begin
+    rst_n <= started;
+    if (started) begin
       candidate = cycle / FRAME_CYCLES;
       frame = cycle % FRAME_CYCLES;
-      if (candidate < candidates) begin
+      if (candidate < candidates && descriptors[candidate][5] && frame >= RESET_CYCLE) begin
+        rst_n <= 1'b0;
+      end else if (candidate < candidates) begin
         if (frame == 0) begin
           if (descriptors[candidate][0]) begin
             desc1 <= descriptor(descriptors[candidate]);
@@ -112,7 +120,6 @@ module tb_chest;
   logic       reading;
   int         pending_word [3];
   logic       pending_valid [3];
-  logic [1:0] sss_seen;
 
   always @(posedge clk) begin
     int h;
@@ -124,13 +131,22 @@ module tb_chest;
     pending_valid[2] <= pending_valid[1];
     pending_word[1] <= pending_word[0];
     pending_word[2] <= pending_word[1];
-    if (!rst_n) begin
+    if (!started) begin
       read_candidate <= 0;
       reading <= 1'b0;
-      sss_seen <= 2'b00;
     end else if (read_candidate < candidates) begin
       h = read_candidate % 2;
-      if (!reading && read_bank == 0 && sss_ready[h]) begin
+      if (!reading && read_bank == 1 && descriptors[read_candidate][5]) begin
+        // cut by reset: bank B is never complete, and both flags must be clear after it
+        if (cycle % FRAME_CYCLES == 2 && cycle / FRAME_CYCLES == read_candidate + 1) begin
+          if (sss_ready[h] || pbch_ready[h]) begin
+            errors <= errors + 1;
+            $display("ready flags of half %0d still set after reset", h);
+          end
+          read_bank <= 0;
+          read_candidate <= read_candidate + 1;
+        end
+      end else if (!reading && read_bank == 0 && sss_ready[h]) begin
         reading <= 1'b1;
         read_address <= 0;
       end else if (!reading && read_bank == 1 && pbch_ready[h]) begin
@@ -186,6 +202,7 @@ module tb_chest;
   // RUN
   initial begin
     int timeout;
+    int expected_words;
     if (!$value$plusargs("case=%s", folder)) begin
       $fatal(1, "BENCH FAIL: no +case=FOLDER");
     end
@@ -202,8 +219,12 @@ module tb_chest;
     desc0 = '0;
     desc1 = '0;
     half_release = '0;
+    expected_words = 0;
+    for (int i = 0; i < candidates; i++) begin
+      expected_words += descriptors[i][5] ? 128 : 240;
+    end
     repeat (10) @(posedge clk);
-    rst_n <= 1'b1;
+    started <= 1'b1;
     timeout = (candidates + 2) * FRAME_CYCLES;
     while (read_candidate < candidates && timeout > 0) begin
       @(posedge clk);
@@ -216,7 +237,7 @@ module tb_chest;
     end
     $display("chest %s: %0d candidates, %0d words checked, %0d mismatches, %0d busy errors",
              folder, candidates, checked, errors, busy_errors);
-    if (timeout == 0 || errors != 0 || busy_errors != 0 || checked != candidates * 240) begin
+    if (timeout == 0 || errors != 0 || busy_errors != 0 || checked != expected_words) begin
       $display("BENCH FAIL");
       $fatal(1, "chest unit bench failed");
     end
