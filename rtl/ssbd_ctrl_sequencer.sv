@@ -81,12 +81,15 @@ module ssbd_ctrl_sequencer
   logic        older;                 // the half started first, when both are owned
   logic        last_released;
   logic [1:0]  in_flight;
+  logic [2:0]  queued;
   logic [2:0]  committed;
 
   assign desc0 = descriptor[0];
   assign desc1 = descriptor[1];
   assign in_flight = 2'(owned[0]) + 2'(owned[1]);
-  assign committed = result_count + 3'(in_flight);
+  // A result written in this cycle is not yet in the FIFO count, and its half may already be free.
+  assign queued = result_count + 3'(result_write);
+  assign committed = queued + 3'(in_flight);
 
   // START DECISION
   // A candidate starts only when its window holds every word of its four symbols, so the read
@@ -111,7 +114,7 @@ module ssbd_ctrl_sequencer
                  & (committed < 3'(RESULT_SLOTS));
 
   // Results that need no back end wait until every earlier result is queued, to keep the order.
-  assign retire = head_result_only & (owned == 2'b00) & (result_count < 3'(RESULT_SLOTS));
+  assign retire = head_result_only & (owned == 2'b00) & (queued < 3'(RESULT_SLOTS));
 
   always_comb begin
     if (!head_valid) begin

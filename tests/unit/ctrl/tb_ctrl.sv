@@ -133,8 +133,11 @@ module tb;
     end
   end
 
+  // Packets change at falling edges, and follow each other on consecutive cycles when credits allow.
   task automatic send_raw(input logic [47:0] packet);
-    @(negedge clk);
+    if (clk !== 1'b0) begin
+      @(negedge clk);
+    end
     cand_data = packet;
     cand_valid = 1'b1;
     @(negedge clk);
@@ -143,7 +146,9 @@ module tb;
   endtask
 
   task automatic send(input logic [47:0] packet);
-    @(negedge clk);
+    if (clk !== 1'b0) begin
+      @(negedge clk);
+    end
     while (credits == 0) begin
       @(negedge clk);
     end
@@ -495,6 +500,15 @@ module tb;
 
     // candidate for a window that is not current
     candidate(7, 10, 0, 1'b0, 1'b1, 1'b0, 1'b1, tag);
+    wait_results(5000);
+
+    // lost candidates back to back into a stalled result port
+    res_ready = 1'b0;
+    for (int i = 0; i < 7; i++) begin
+      candidate(8, i, 0, 1'b0, 1'b0, 1'b0, 1'b1, tag);
+    end
+    wait_cycles(200);
+    res_ready = 1'b1;
     wait_results(5000);
 
     // window overwritten while the candidates wait for it
