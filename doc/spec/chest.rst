@@ -277,16 +277,18 @@ levels    clean, 0 to -36 dBFS, one near the 18-bit FFT limit, timing errors
 noisy     SNR -3 to 20 dB, one to four paths, timing errors of -2 to 2
           samples, down to -30 dBFS
 held      the first candidate after reset without new_combination, held
-          exponents over level changes of +12 and -12 dB, a detect_only
-          candidate between them, a new combination
+          exponents over level changes of +12 and -12 dB, a candidate cut
+          by rst_n during its symbol 3 (its bank A is checked, its ready
+          flags must be clear after the reset, and the next candidate's
+          first bin comes in the first cycle after it), a detect_only
+          candidate, a new combination
 ========= =================================================================
 
 Here 0 dBFS is a tone magnitude of 2 x 32,768 / sqrt(240) (about 4,230) at
 the FFT output, the level of an SSB whose 240 subcarriers carry the power of a
 full-scale sine at the FFT's input. A model check holds the mean 8-bit PBCH
 magnitude at 16 to 17 LSB from 0 to -36 dBFS, and the DMRS sum within 0.1 dB
-for timing errors of one and two samples. The testbench does not test a reset
-in mid-candidate.
+for timing errors of one and two samples.
 
 Synthesis
 ~~~~~~~~~

@@ -132,14 +132,16 @@ Verification
 The model (ssbd_model.dmrs) runs the sequences through the advanced registers
 as the RTL does, and its sequences equal those of the reference generator for
 every hypothesis. The unit testbench is built for four and for eight
-correlators. Each set has 12 detections: N_ID mod 4 = 0 to 3, L_max of 4 and 8,
+correlators. Each set has 13 detections: N_ID mod 4 = 0 to 3, L_max of 4 and 8,
 true hypotheses 0 to 7, tone magnitudes from 0 (a tie of all hypotheses) to
 full scale, SNR per tone from -8 dB to none, phase ramps, a first tone in the
 cycle after dmrs_start or up to 14 cycles later, and random idle cycles
 between tones. With four correlators the 8-hypothesis detections run as two
 sweeps. Every dmrs_done is checked for hypothesis and metric against the
-model, for being one cycle long, and busy is checked through each sweep. A
-reset in mid-sweep is not tested.
+model, for being one cycle long, and busy is checked through each sweep. One
+more sweep is cut by rst_n after tone 70, must give neither busy nor
+dmrs_done in reset, and the next detection starts in the first cycle after
+the reset.
 
 Synthesis
 ~~~~~~~~~

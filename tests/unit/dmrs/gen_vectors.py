@@ -27,7 +27,9 @@ def tones_of(rng, nid, issb, amplitude, snr=None, slope=0.0):
     return list(zip(re.tolist(), im.tolist()))
 
 
-# N_ID, true i_SSB-bar, hypotheses, tone amplitude, SNR per tone (dB), phase slope per tone
+# N_ID, true i_SSB-bar, hypotheses, tone amplitude, SNR per tone (dB), phase slope per
+# tone. A detection without hypotheses is a sweep cut by rst_n, and the next one
+# starts in the first cycle after the reset.
 DETECTIONS = [
     (0, 0, 8, 20000, None, 0.0),
     (1, 5, 8, 3000, 10, 0.01),
@@ -41,6 +43,8 @@ DETECTIONS = [
     (822, 7, 8, 9000, 20, -0.03),
     (333, 6, 8, 700, -8, 0.0),
     (46, 1, 4, 64, 0, 0.0),
+    (710, 3, 0, 5000, None, 0.0),
+    (711, 2, 8, 5000, 10, 0.0),
 ]
 
 
@@ -54,6 +58,12 @@ def main():
         sweeps, tone_lines, expected = [], [], []
         for nid, issb, count, amplitude, snr, slope in DETECTIONS:
             tones = tones_of(rng, nid, issb, amplitude, snr, slope)
+            if count == 0:
+                sweeps.append(hex_word((1 << 31) | (nid << 20) | (8 << 13) | (1 << 12) | 1, 8))
+                tone_lines += [hex_word(((re & 0xFFFF) << 16) | (im & 0xFFFF), 9) for re, im in tones]
+                expected.append(hex_word(0, 7))
+                print(f"correlators {correlators} N_ID {nid}: cut by reset")
+                continue
             best = None
             for base in range(0, count, correlators):
                 hypothesis, metric, best, _ = dmrs.sweep(tones, nid, base, count, correlators, best,

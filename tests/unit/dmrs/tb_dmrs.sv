@@ -4,6 +4,7 @@ module tb_dmrs;
   parameter int CORRELATORS = 8;
 
   localparam int MAX_SWEEPS = 64;
+  localparam int CUT_TONE = 70;
   localparam int TONES = 144;
 
   logic clk = 1'b0;
@@ -55,6 +56,7 @@ module tb_dmrs;
 
   // CHECKS
   int errors = 0;
+  int cut = 0;
   int done_count = 0;
   int sweep_cycles = 0;
   int longest = 0;
@@ -120,6 +122,10 @@ module tb_dmrs;
       dmrs_start <= 1'b0;
       repeat (int'(sweeps[s][7:0]) - 1) @(posedge clk);
       for (int m = 0; m < TONES; m++) begin
+        // a sweep with bit 31 set is cut by rst_n after tone CUT_TONE
+        if (sweeps[s][31] && m > CUT_TONE) begin
+          break;
+        end
         dmrs_valid <= 1'b0;
         repeat (int'(tones[s * TONES + m][35:32])) @(posedge clk);
         dmrs_valid <= 1'b1;
@@ -129,6 +135,18 @@ module tb_dmrs;
         @(posedge clk);
       end
       dmrs_valid <= 1'b0;
+      if (sweeps[s][31]) begin
+        in_sweep <= 1'b0;
+        rst_n <= 1'b0;
+        repeat (4) @(posedge clk);
+        if (busy || dmrs_done) begin
+          errors++;
+          $display("sweep %0d: busy or dmrs_done during reset", s);
+        end
+        rst_n <= 1'b1;
+        cut++;
+        continue;
+      end
       t = 0;
       while (!dmrs_done && t < 400) begin
         @(posedge clk);
@@ -156,9 +174,9 @@ module tb_dmrs;
       end
     end
 
-    $display("dmrs correlators %0d: %0d sweeps, %0d done, %0d errors, last tone to done %0d cycles",
-             CORRELATORS, sweeps_total, done_count, errors, last_tone_to_done);
-    if (errors != 0 || done_count != sweeps_total) begin
+    $display("dmrs correlators %0d: %0d sweeps, %0d done, %0d cut by reset, %0d errors, last tone to done %0d cycles",
+             CORRELATORS, sweeps_total, done_count, cut, errors, last_tone_to_done);
+    if (errors != 0 || done_count + cut != sweeps_total) begin
       $display("BENCH FAIL");
       $fatal(1, "dmrs unit bench failed");
     end
