@@ -69,8 +69,9 @@ candidate is started, with frame_start high in cycle 0, when all of these hold:
   (timing + 1,077) / 2, the last word of symbol 3, so the read never waits
   for the front end;
 - a tone-buffer half is free;
-- the results already queued plus the candidates in flight are fewer than four,
-  so the result of every started candidate has a place.
+- the results already queued (including one written in this cycle) plus the
+  candidates in flight are fewer than four, so the result of every started
+  candidate has a place.
 
 When both halves are free, the candidate takes the one released last.
 frame_half, frame_cand and the half's descriptor (desc0 or desc1) are set with
@@ -160,10 +161,10 @@ and 400 ps on the result port:
 =============================== ===========================================
 Figure                          Value
 =============================== ===========================================
-cells                           3,879 (1,288 registers)
-SLVT share                      2%
-clock                           met by the layout estimate, 8 ps to spare
-latest path                     credit balance to the accepted counter
+cells                           3,860 (1,288 registers)
+SLVT share                      1%
+clock                           met by the layout estimate, 6 ps to spare
+latest path                     FIFO read index to the result beat
 =============================== ===========================================
 
 Most registers are the result FIFO (512 bits), the port and skid registers
@@ -186,6 +187,8 @@ field. It checks:
   no-result candidates, and status results;
 - a stalled result port: credits stop, then every result arrives in order with
   a random res_ready, and beats hold until taken;
+- seven lost candidates on consecutive cycles into a stalled port, which
+  fills the result FIFO without overrun;
 - candidates for a window that is not current, a window overwritten while
   candidates wait, and one overwritten during a read;
 - fe_reset_seen with one candidate reading and two queued;
