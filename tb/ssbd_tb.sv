@@ -12,6 +12,8 @@ module ssbd_tb;
   localparam int RESULT_TIMEOUT = 10_000;
   localparam int RESULT_TIMEOUT_EACH = 3_000;
   localparam int TAIL_CYCLES = 2_500;      // time for a stray result to show after the last one
+  localparam int DRAIN_CYCLES = 5_000;
+  localparam int FIFO_DEPTH = 4;
   localparam int RESET_CYCLES_FE = 8;
 
   localparam real FE_HIGH_NS = 2.034;      // 4.069 ns, 245.76 MHz
@@ -506,6 +508,17 @@ module ssbd_tb;
     wait_cycles(TAIL_CYCLES);
     if (received < expected_count) begin
       fail($sformatf("%0d of %0d expected results arrived", received, expected_count));
+    end
+
+    // Every packet has left the FIFO by now, or will within four frames,
+    // so the searcher must hold all four credits again.
+    waited = 0;
+    while (credits != FIFO_DEPTH && waited <= DRAIN_CYCLES) begin
+      @(negedge clk);
+      waited = waited + 1;
+    end
+    if (credits != FIFO_DEPTH) begin
+      fail($sformatf("the searcher holds %0d credits at the end, not %0d", credits, FIFO_DEPTH));
     end
   endtask
 
