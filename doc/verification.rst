@@ -86,8 +86,8 @@ Command                         Action
 ``measure start``, ``stop``     print the mean number of clk cycles between the
                                 candidate packets (type 0) sent between the marks
 ``end``                         wait for every expected result, then 2,500 cycles
-                                more, and check that none is missing and no other
-                                came
+                                more, and check that none is missing, that no other
+                                came, and that all four credits have come back
 =============================== ===================================================
 
 A script without ``end`` ends as if it had one. A script, sample or expected
@@ -141,7 +141,8 @@ Run             Contents                                                    Find
 workload        sustained candidates on one window, with the throughput     R1, S6
                 figure; also the activity for power
 rst_mid         rst_n of minimum width in mid-traffic and during a          R5, R16, R17
-                combine, a packet on the first credit afterwards
+                combine, a packet on the first credit afterwards, rst_n
+                with results held by res_ready
 fe_rst_mid      fe_rst_n of minimum width with candidates queued and in     R5, R7, R15,
                 flight, a marker on the first beat taken after it           R16, S5
 backpressure    res_ready low across a frame boundary and across more than  R1, R7
@@ -150,8 +151,8 @@ config          a configuration write between two queued candidates,        R18
                 status reads
 track_oneshot   a three-occasion track interleaved with detect-only         R3, S2
                 candidates of another sector
-nid_mod4        back-to-back candidates with N_ID mod 4 of 1 and 3, a lone  R1
-                candidate followed by idle
+nid_mod4        back-to-back candidates with N_ID mod 4 of 1 and 3 and      R1, R13
+                timing off by one sample, a lone candidate followed by idle
 cfo             residual CFO of +300 Hz and -5 kHz, settling over           R2, S3
                 occasions, a change of the packet CFO
 levels          full scale with many combined occasions, and -24 dBFS       R4, R6
@@ -174,6 +175,40 @@ the FIFO, the spacing in steady state is the block's rate of taking
 candidates. The goal is at most 1,152 cycles. The workload script should start
 the measurement only after the four credits of the reset are spent, or the
 first packets lower the mean.
+
+Results
+-------
+
+All eleven runs pass on the RTL at commit 3c07434, in both builds. Times are
+wall-clock seconds of the simulator on one thread, and cycles are clk cycles to
+the verdict.
+
+=============== ========= ======= ============ =========== ===========
+Run             Cycles    Results Packets sent 8 corr. (s) 4 corr. (s)
+=============== ========= ======= ============ =========== ===========
+workload        63,272    44      44           0.44        0.41
+rst_mid         41,211    8       16           0.24        0.24
+fe_rst_mid      27,258    10      10           0.15        0.12
+backpressure    95,528    12      12           0.42        0.38
+config          17,192    10      15           0.08        0.10
+track_oneshot   54,056    10      11           0.22        0.18
+nid_mod4        48,418    13      13           0.26        0.21
+cfo             79,400    18      19           0.35        0.37
+levels          335,144   15      265          2.06        2.29
+halfframe       42,536    6       7            0.18        0.14
+markers         31,016    5       5            0.12        0.14
+total           835,000                        4.5         4.6
+=============== ========= ======= ============ =========== ===========
+
+The workload run gives ``FIGURE cycles_per_candidate 1152`` in both builds.
+A build of the bench with the RTL takes about 22 s on two threads.
+
+We checked that the bench fails when it should by running it against the RTL
+with one bit of an expected result changed (the field is named in the error)
+and with a rejected marker marked as accepted, and against a stand-in block
+with five credits after reset, three credits after reset, a changed metric,
+res_data changing while stalled and an extra result. Each of these failed the
+run.
 
 Readings of the interface note
 ------------------------------
@@ -200,9 +235,8 @@ Not checked
   the transform overflow are left to assertions in the RTL and the unit benches.
 - scan_out is not checked in functional mode, and scan shift is checked by its
   own run.
-- The overflow count (a packet without a credit) cannot be reached, because the
-  bench never sends without one. Overflows are seen only through a status read
-  if a script adds one.
+- The overflow counter of the status result is only seen at zero, because
+  the bench never sends without a credit.
 - Verilator runs two-state, so an unknown output after reset is left to the
   four-state reset run.
 - Results are checked in order and under the model's masks only. A field that
