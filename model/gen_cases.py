@@ -264,10 +264,10 @@ def run_fe_rst_mid(units):
     run.cand(new_combination=1)
     run.settle()
 
-    run.comment("fe_rst_n of four fe_clk cycles with four candidates queued or in flight: all lost")
+    run.comment("fe_rst_n of four fe_clk cycles with one candidate in its read and three queued: all lost")
     for _ in range(4):
         run.cand(expect="lost")
-    run.idle(300)
+    run.idle(FRAME_CYCLES + 150)
     run.fe_rst(FE_RST_MIN_CYCLES)
     run.comment("the marker falls on the first beat the write side takes, so it is accepted as window 0")
     b = run.cell(sector=a.nid2)
