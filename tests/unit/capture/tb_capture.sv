@@ -127,7 +127,12 @@ module tb;
   logic accept_last = 1'b0;
 
   // Before the first reset edge the registers hold their power-up values, so counting starts after it.
+  // An accepted marker raises smp_accept at the edge after the one that sampled it.
   logic fe_reset_done = 1'b0;
+  int   fe_edges = 0;
+  int   marker_edge = -10;
+
+  always @(posedge fe_clk) fe_edges <= fe_edges + 1;
 
   always @(posedge fe_clk) begin
     if (fe_rst_n === 1'b0) begin
@@ -140,6 +145,9 @@ module tb;
       end
       if (fe_rst_n !== 1'b1) begin
         fail("smp_accept high in reset");
+      end
+      if (fe_edges != marker_edge + 1) begin
+        fail($sformatf("smp_accept %0d edges after its marker", fe_edges - marker_edge));
       end
     end
     accept_last <= smp_accept;
@@ -164,6 +172,7 @@ module tb;
   // One window from data set `set`: a stray marker and gaps inside, and optionally cut short.
   task automatic send_window(input int set, input int words);
     beat(windows[set * 768], 1'b1);
+    marker_edge = fe_edges;
     accepts_expected++;
     for (int w = 1; w < words; w++) begin
       if (w == 100) begin
