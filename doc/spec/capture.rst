@@ -188,8 +188,8 @@ reads cover timing 0, 1, 137, 250, 457 and 458, the extreme CFO values and
 saturation, two frames back to back and a read long after its window was
 complete. It also checks:
 
-- a marker in the first beat after fe_rst_n, and smp_accept one cycle wide for
-  each accepted marker and for none else;
+- a marker in the first beat after fe_rst_n, and smp_accept one cycle wide,
+  from the edge after the marker's, for each accepted marker and for none else;
 - a marker one cycle before the last idle step ignored, and the next cycle's
   accepted;
 - a stray marker inside a window ignored with its beat;
