@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 """Write the channel-estimate unit vectors into tests/cases/unit_chest."""
 
+import argparse
+import filecmp
 import pathlib
 import sys
+import tempfile
 
 import numpy as np
 
@@ -88,7 +91,7 @@ def hex_word(value, digits):
     return format(value & ((1 << (4 * digits)) - 1), f"0{digits}x")
 
 
-def main():
+def write(out):
     order = chest.fft_order()
     for seed, (name, specs) in enumerate(CASES.items()):
         rng = np.random.default_rng(1000 + seed)
@@ -113,7 +116,7 @@ def main():
             est = result.estimate
             print(f"{name} {index}: shift {est.shift} exponent {est.own_exponent}/{est.exponent} "
                   f"tone shift {est.tone_shift} phasor {est.phasor}")
-        folder = OUT / name
+        folder = out / name
         folder.mkdir(parents=True, exist_ok=True)
         (folder / "stimulus.hex").write_text("\n".join(stimulus) + "\n")
         (folder / "descriptors.hex").write_text("\n".join(descriptors) + "\n")
@@ -121,5 +124,20 @@ def main():
         (folder / "count.hex").write_text(f"{len(specs):02x}\n")
 
 
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--check", action="store_true", help="compare with the committed vectors")
+    args = parser.parse_args()
+    if not args.check:
+        write(OUT)
+        return 0
+    with tempfile.TemporaryDirectory() as scratch:
+        write(pathlib.Path(scratch))
+        fresh = sorted(p.relative_to(scratch) for p in pathlib.Path(scratch).rglob("*") if p.is_file())
+        stale = [str(p) for p in fresh if not (OUT / p).exists() or not filecmp.cmp(OUT / p, pathlib.Path(scratch) / p, shallow=False)]
+    print(f"VECTORS {'FAIL' if stale else 'PASS'} {OUT.name}" + (": " + " ".join(stale) if stale else ""))
+    return 1 if stale else 0
+
+
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -17,6 +17,11 @@ def main():
     parser.add_argument("--jobs", default="4")
     args = parser.parse_args()
 
+    generator = ROOT / "tests" / "unit" / "chest" / "gen_vectors.py"
+    if subprocess.run([sys.executable, str(generator), "--check"], stdout=subprocess.DEVNULL).returncode != 0:
+        print("UNIT FAIL chest: the committed vectors differ from the generator")
+        return 1
+
     build = pathlib.Path(args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "--assert", "-j", args.jobs,

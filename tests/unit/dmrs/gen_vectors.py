@@ -1,8 +1,11 @@
 #!/usr/bin/env python3
 """Write the DMRS tester unit vectors into tests/cases/unit_dmrs, one folder per correlator count."""
 
+import argparse
+import filecmp
 import pathlib
 import sys
+import tempfile
 
 import numpy as np
 
@@ -52,7 +55,7 @@ def hex_word(value, digits):
     return format(value & ((1 << (4 * digits)) - 1), f"0{digits}x")
 
 
-def main():
+def write(out):
     for correlators in (4, 8):
         rng = np.random.default_rng(2000 + correlators)
         sweeps, tone_lines, expected = [], [], []
@@ -76,7 +79,7 @@ def main():
                     tone_lines.append(hex_word((idle << 32) | ((re & 0xFFFF) << 16) | (im & 0xFFFF), 9))
                 expected.append(hex_word((hypothesis << 24) | metric, 7))
             print(f"correlators {correlators} N_ID {nid} true {issb}: decided {hypothesis}, metric {metric}")
-        folder = OUT / f"correlators{correlators}"
+        folder = out / f"correlators{correlators}"
         folder.mkdir(parents=True, exist_ok=True)
         (folder / "sweeps.hex").write_text("\n".join(sweeps) + "\n")
         (folder / "tones.hex").write_text("\n".join(tone_lines) + "\n")
@@ -84,5 +87,20 @@ def main():
         (folder / "count.hex").write_text(f"{len(sweeps):02x}\n")
 
 
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--check", action="store_true", help="compare with the committed vectors")
+    args = parser.parse_args()
+    if not args.check:
+        write(OUT)
+        return 0
+    with tempfile.TemporaryDirectory() as scratch:
+        write(pathlib.Path(scratch))
+        fresh = sorted(p.relative_to(scratch) for p in pathlib.Path(scratch).rglob("*") if p.is_file())
+        stale = [str(p) for p in fresh if not (OUT / p).exists() or not filecmp.cmp(OUT / p, pathlib.Path(scratch) / p, shallow=False)]
+    print(f"VECTORS {'FAIL' if stale else 'PASS'} {OUT.name}" + (": " + " ".join(stale) if stale else ""))
+    return 1 if stale else 0
+
+
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

@@ -17,6 +17,11 @@ def main():
     parser.add_argument("--jobs", default="4")
     args = parser.parse_args()
 
+    generator = ROOT / "tests" / "unit" / "dmrs" / "gen_vectors.py"
+    if subprocess.run([sys.executable, str(generator), "--check"], stdout=subprocess.DEVNULL).returncode != 0:
+        print("UNIT FAIL dmrs: the committed vectors differ from the generator")
+        return 1
+
     failures = 0
     runs = 0
     for correlators in (4, 8):
