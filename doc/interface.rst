@@ -11,7 +11,9 @@ Ports
 -----
 
 Every input is sampled by a register at the pin and every output comes from a
-register, with no logic between the pin and its flop.
+register, with no logic between the pin and its flop. The one exception is
+res_ready, which drives the load enables of the result port registers directly,
+because a registered copy could not hold a beat until it is taken.
 
 ============== ===== ===== ======== ===== ==================================================
 Port           Dir   Width Clock    Edge  Function
@@ -58,8 +60,8 @@ smp_window high, and beats are counted from that one. smp_window without
 smp_valid is ignored. The block accepts a marker only when the previous window
 has been written in full and 255 further fe_clk cycles have passed, or when it
 is the first marker after fe_rst_n. An accepted marker makes smp_accept high for
-exactly one fe_clk cycle, in the cycle after the edge that sampled the marker
-(the edge after that lowers it again). A marker that is not accepted is ignored
+exactly one fe_clk cycle: it rises at the first fe_clk edge after the edge that
+sampled the marker beat, and falls at the next edge. A marker that is not accepted is ignored
 with its beat, and so are beats after the 768th beat of a window until the next
 accepted marker.
 
@@ -76,8 +78,9 @@ credit count, which is zero while rst_n is low, rises by one for each clock
 cycle with cand_credit high, and falls by one for each packet sent. The
 candidate FIFO holds four packets. After rst_n rises, the block raises
 cand_credit for four consecutive cycles, then once for each packet that leaves
-the FIFO. A packet sent without a credit, or while rst_n is low, is dropped and
-counted as an overflow.
+the FIFO. A packet sent without a credit is dropped and counted as an overflow. A
+packet that arrives while the synchronized rst_n is low is dropped without
+being counted.
 
 Candidate packet (cand_data[47:46] = 0):
 
@@ -117,8 +120,11 @@ A write takes effect for every candidate that enters the FIFO after it. Each
 candidate carries the configuration in force when it entered, so a write never
 changes a candidate already queued or in flight. Packets of type 2 and 3 are
 ignored. Every packet, of any type, takes a FIFO slot and returns its credit
-when it leaves the FIFO head. A configuration packet leaves as soon as it
-reaches the head; a status read then queues a status result.
+when it leaves the FIFO head. A configuration write leaves as soon as it
+reaches the head. A status read leaves the head only when no candidate is in
+flight and the result FIFO has room, so results stay in order. Its counters are
+read when the status result is queued, so packets already behind it in the
+FIFO are counted.
 
 Results
 -------
@@ -202,7 +208,8 @@ window marker before the idle steps end   ignored, no smp_accept, the window goe
 candidate for a window not current        lost result, nothing processed
 window overwritten while queued           lost result when it leaves the FIFO
 window overwritten during its read        processed with no write-back, lost result
-fe_rst_n while candidates are queued      each queued or in-flight candidate is lost
+fe_rst_n while candidates are queued      each queued candidate, and each whose read
+                                          has not ended, is lost
 configuration between two candidates      the first keeps the old, the second the new
 tone-buffer halves                        a candidate takes the half that the back end
                                           released last; no two candidates share one
@@ -228,6 +235,7 @@ the first within four clk cycles after rst_n rises.
 
 fe_rst_n alone stops the write side and restarts window numbering. The first
 beat that the write side takes is the one sampled at the second rising edge of
-fe_clk at which fe_rst_n is high. In the core, every queued or in-flight
-candidate is marked lost, and no candidate is started until the synchronized
+fe_clk at which fe_rst_n is high. In the core, every queued candidate, and every started one whose window read
+has not ended, is marked lost. A candidate whose tones are already in the tone
+buffer returns a normal result. No candidate is started until the synchronized
 pointer shows the reset value and a new window has begun.
