@@ -50,9 +50,9 @@ def check_run(run):
 
 
 def stale(run, folder):
-    fresh = "".join(" ".join(f"{w:016x}" for w in row) + "\n" for row in run.expected)
-    path = folder / run.name / "expected.txt"
-    return not path.exists() or path.read_text() != fresh
+    """Names of the run's files that differ from what the model gives now."""
+    return [name for name, text in run.files().items()
+            if not (folder / run.name / name).exists() or (folder / run.name / name).read_text() != text]
 
 
 def main():
@@ -67,8 +67,9 @@ def main():
         errors = check_run(run)
         kinds = [kind for kind, _, _ in run.truth]
         summary = ", ".join(f"{kinds.count(k)} {k}" for k in ("result", "lost", "bad", "status") if k in kinds)
-        if not args.stand_in and stale(run, gen_cases.CASES):
-            errors.append("tests/cases differs from the model: run gen_cases.py")
+        changed = [] if args.stand_in else stale(run, gen_cases.CASES)
+        if changed:
+            errors.append(f"{', '.join(changed)} in tests/cases/{run.name} differ from the model: run gen_cases.py")
         print(f"{'PASS' if not errors else 'FAIL'}  {run.name:13s} {summary}")
         for error in errors:
             print(f"      {error}")

@@ -181,16 +181,16 @@ class Run:
         self.lines.append(f"measure {'start' if start else 'stop'}")
 
     # output
+    def files(self):
+        windows = "".join(f"{word:016x}\n" for iq, _ in self.windows for word in channel.beats(iq))
+        script = f"# {self.purpose}\n" + "".join(line + "\n" for line in self.lines + ["end"])
+        expected = "".join(" ".join(f"{w:016x}" for w in row) + "\n" for row in self.expected)
+        return {"windows.hex": windows, "script.txt": script, "expected.txt": expected}
+
     def write(self, folder):
         folder.mkdir(parents=True, exist_ok=True)
-        with open(folder / "windows.hex", "w") as handle:
-            for iq, _ in self.windows:
-                handle.writelines(f"{word:016x}\n" for word in channel.beats(iq))
-        with open(folder / "script.txt", "w") as handle:
-            handle.write(f"# {self.purpose}\n")
-            handle.writelines(line + "\n" for line in self.lines + ["end"])
-        with open(folder / "expected.txt", "w") as handle:
-            handle.writelines(" ".join(f"{w:016x}" for w in row) + "\n" for row in self.expected)
+        for name, text in self.files().items():
+            (folder / name).write_text(text)
 
 
 # RUNS

@@ -1,12 +1,3 @@
-"""The block at transaction level: candidate FIFO, configuration, windows, track and results.
-
-The model is not cycle-accurate. It keeps the order of events that a test
-fixes by construction: windows accepted, packets queued, candidates processed
-and the two resets. The datapath calls one function per unit. Where a unit's
-bit-accurate model is present it is used; otherwise a floating-point stand-in
-with the same call takes its place, and Units.stand_ins names it.
-"""
-
 import importlib
 from dataclasses import dataclass, field
 
@@ -15,7 +6,6 @@ import numpy as np
 from . import channel, nr, packets
 
 WINDOWS = 16
-FIFO_PACKETS = 4
 OCCASIONS_MAX = 127
 TIMING_MAX = channel.TIMING_MAX
 SYMBOL_SAMPLES = nr.FFT_SIZE
@@ -169,6 +159,8 @@ class Units:
         self.modules = {}
         for name in ("capture", "fft", "chest", "combiner", "sss", "dmrs"):
             self.modules[name] = None if name in stand_in else _optional(name)
+        # The combiner's model takes the channel estimate's tone format and the SSS detector's
+        # decision, so it falls back to its stand-in when either of them is a stand-in.
         if self.modules["combiner"] is not None and (self.modules["sss"] is None
                                                      or self.modules["chest"] is None):
             self.modules["combiner"] = None

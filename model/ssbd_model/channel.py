@@ -1,5 +1,3 @@
-"""Received SSB windows: OFDM modulation, multipath, noise, CFO and the sample bus."""
-
 from dataclasses import dataclass, field
 
 import numpy as np

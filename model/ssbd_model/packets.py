@@ -1,5 +1,3 @@
-"""Candidate-link packets and result beats of the block's interface."""
-
 from dataclasses import dataclass
 
 CANDIDATE = 0
