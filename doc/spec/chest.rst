@@ -294,9 +294,9 @@ Synthesis
 ~~~~~~~~~
 
 Trial synthesis at the SS corner (all three Vt, the flow's cell exclusions,
-every register kept) gives 11,719 cells, 2,303 of them registers, and meets
-1.0 GHz by the synthesis layout estimate with 5 ps to spare. Timed with ideal
-clocks before repair, the first product stage of the multiplier misses by up
-to 41 ps. The registers dominate: the sub-band sums (704 bits, which also hold
+every register kept) gives 11,727 cells with the four macros, 2,303 of them
+registers and 9% of them SLVT, and meets 1.0 GHz by the synthesis layout
+estimate with 2 ps to spare. Timed with ideal clocks before repair, the first
+product stage of the multiplier misses by up to 58 ps. The registers dominate: the sub-band sums (704 bits, which also hold
 bands 7 to 22), the 14 outer bands (336 bits) and the 128-bit staging words
 each cost a load multiplexer, because the kit has no enable flip-flop.
