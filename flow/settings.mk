@@ -28,12 +28,13 @@ SYNTH_EFFORT = medium
 SLVT_MAX_PCT = 35
 
 # FLOORPLAN
-# CORE_WIDTH and CORE_HEIGHT fix the outline once it is derived from the
-# first synthesis; left empty, they follow from the utilization and aspect.
+# The outline is fixed from the first synthesis (10,643 um2 of cells and
+# 5,207 um2 of macros at 52%); emptied, the core follows from the netlist's
+# area, the utilization and the die's aspect again.
 CORE_UTILIZATION = 52
 ASPECT_RATIO = 1.5
-CORE_WIDTH =
-CORE_HEIGHT =
+CORE_WIDTH = 214.92
+CORE_HEIGHT = 141.75
 CORE_MARGIN = 2.16
 
 # MACRO PLACEMENT
