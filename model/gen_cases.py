@@ -25,7 +25,7 @@ FE_RST_MIN_CYCLES = 4
 # A result leaves about 825 cycles into the frame after its candidate's read, and
 # the next candidate's third SSS pass writes the sums back from about cycle 297
 # to 432 of the frame after that.
-MID_COMBINE_CYCLES = 1152 - 825 + 365
+MID_COMBINE_CYCLES = FRAME_CYCLES - 825 + 365
 
 SNR_DB = 10.0
 SATURATING_OCCASIONS = 260        # 24-bit sums of 16-bit tones clipped at the equalizer
@@ -143,7 +143,7 @@ class Run:
         self.checks.append(dict(tag=self.tag, expect="status" if command == packets.COMMAND_STATUS else "none"))
         self.tag = (self.tag + 1) % 256
 
-    def settle(self, limit=None, wait=True):
+    def settle(self, limit=None):
         """The block works off the queue; the script waits for every result so far."""
         for beat0, beat1, kind in self.block.run(limit):
             if kind == "result" and not self.block.units.bit_accurate:
@@ -152,8 +152,7 @@ class Run:
                 mask0, mask1 = packets.BEAT0_ALL, packets.BEAT1_ALL
             self.expected.append((beat0 & mask0, beat1 & mask1, mask0, mask1))
             self.truth.append((kind, beat0, beat1))
-        if wait:
-            self.lines.append(f"wait_results {len(self.expected)}")
+        self.lines.append(f"wait_results {len(self.expected)}")
 
     def rst(self, cycles=RST_MIN_CYCLES):
         self.lines.append(f"rst {cycles}")
@@ -379,6 +378,11 @@ def run_track_oneshot(units):
     run.comment("a track occasion without a result, then one with")
     run.window(run.occasion(a))
     run.cand(want_result=0, expect="none")
+    run.cand()
+    run.settle()
+
+    run.comment("same group in another sector inside the track: N_ID changes, so only the DMRS sums restart")
+    run.window(run.occasion(a, nid2=1, ssb_index=(a.ssb_index + 1) % 4))
     run.cand()
     run.settle()
     return run
