@@ -56,9 +56,12 @@ a candidate returns a different kind of result than the script intends (result,
 lost, bad or none), if a tracked residual CFO misses the true offset by more
 than 75 Hz (or 15% of the offset, where that is larger) on the occasions marked
 for it, if the levels run does not drive the combiner's accumulators into
-saturation, or if a folder in tests/cases/ differs from what the model gives
-now. ``--stand-in capture,fft`` (any list of
-units) runs either script with stand-ins in place of those units.
+saturation, or if any file in a run folder differs from what the model gives
+now. Either script takes ``--stand-in`` with a list of units (for example
+``--stand-in capture,fft``) to run with stand-ins in place of those units.
+
+The rules by which the scripts fix the order of events, and the coverage of
+each run, are in the note in tests/cases/.
 
 What is bit-accurate
 --------------------
@@ -82,15 +85,15 @@ Windows
 A window holds one SSB, placed so that symbol 0's FFT window (after its CP)
 starts at the chosen timing, with noise over the whole 1,536 samples. The SNR
 is set per resource element. The level is the RMS of the SSB span against a
-full scale of 32,768, so peaks of a -3 dBFS window clip. The CFO is applied
+full scale of 32,768, so peaks of a -3 dBFS window clip. PBCH data elements
+are random QPSK. The CFO is applied
 with a random start phase, and each window gets its own channel of three
 Rayleigh taps within 8 samples.
 
 Readings of the interface note
 ------------------------------
 
-Where the interface note leaves room, the model takes these readings, and the
-runs depend on them:
+Where the interface note leaves room, the model takes these readings:
 
 - A detect-only result has new_combination and dmrs_restart set and one
   occasion, because its sums start from its own tones.
