@@ -71,6 +71,17 @@ timing: place
 	done
 
 # FLOORPLAN CHECK
+# check-case passes only if the check rejects the small bad layout.
+.PHONY: check check-case
 check: place
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --lef-dir $(LEF_DIR) \
 		--floorplan $(FLOW_DIR)/floorplan/$(DESIGN).def --placed $(FLOW_DIR)/place/$(DESIGN).def
+
+check-case:
+	@mkdir -p $(FLOW_DIR)
+	@if $(PYTHON) scripts/check_floorplan.py --settings tests/cases/floorplan_bad/settings.mk --lef-dir $(LEF_DIR) \
+		--placed tests/cases/floorplan_bad/placed.def > $(FLOW_DIR)/check_case.log; then \
+		echo "floorplan check passed a bad layout"; exit 1; \
+	else \
+		echo "floorplan check rejects the bad layout: $$(tail -1 $(FLOW_DIR)/check_case.log)"; \
+	fi
