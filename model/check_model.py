@@ -4,11 +4,15 @@
 import argparse
 import sys
 
+import numpy as np
+
 import gen_cases
-from ssbd_model import block, channel, packets
+from ssbd_model import block, channel, nr, packets
 
 CFO_TOLERANCE_HZ = 75.0
 CFO_TOLERANCE_SHARE = 0.15
+TIMING_ERRORS = (-2, -1, 1, 2)
+TIMING_LOSS_DB = 0.5              # DMRS sum lost outside the PSS span, against no timing error
 
 
 def check_run(run):
@@ -49,6 +53,26 @@ def check_run(run):
     return errors
 
 
+def timing_loss(units, cells=12):
+    """Mean DMRS sum outside the PSS span for each timing error, in dB against none."""
+    rng = np.random.default_rng(13)
+    sums = {error: 0.0 for error in (0,) + TIMING_ERRORS}
+    for _ in range(cells):
+        ssb = channel.Ssb(nid1=int(rng.integers(336)), nid2=int(rng.integers(3)),
+                          ssb_index=int(rng.integers(4)), timing=int(rng.integers(20, 456)),
+                          snr_db=40.0, cfo_hz=0.0)
+        iq, _ = channel.window(ssb, rng)
+        positions = nr.dmrs_positions(ssb.nid)
+        outside = (positions[:, 1] < nr.SYNC_FIRST) | (positions[:, 1] >= nr.SYNC_FIRST + nr.SYNC_LENGTH)
+        reference = np.conj(nr.dmrs(ssb.nid, ssb.issb_bar))[outside]
+        for error in sums:
+            bins = units.transform(units.read(iq, ssb.timing + error, 0))
+            _, pbch, _ = units.equalize(bins, ssb.nid2, 1, 1, units.new_held())
+            tones = pbch[positions[outside, 0], positions[outside, 1]]
+            sums[error] += abs(np.sum(reference * (tones[:, 0] + 1j * tones[:, 1])))
+    return {error: 20 * np.log10(sums[error] / sums[0]) for error in TIMING_ERRORS}
+
+
 def stale(run, folder):
     """Names of the run's files that differ from what the model gives now."""
     return [name for name, text in run.files().items()
@@ -74,7 +98,13 @@ def main():
         for error in errors:
             print(f"      {error}")
         failures += bool(errors)
-    print(f"{failures} of {len(gen_cases.RUNS)} runs failed" if failures else "every decision is right")
+
+    loss = timing_loss(units)
+    worst = min(loss.values())
+    print(f"{'PASS' if worst > -TIMING_LOSS_DB else 'FAIL'}  timing error  DMRS sum outside the PSS span: "
+          + ", ".join(f"{error:+d}: {value:.2f} dB" for error, value in loss.items()))
+    failures += worst <= -TIMING_LOSS_DB
+    print(f"{failures} checks failed" if failures else "every check passed")
     return 1 if failures else 0
 
 
