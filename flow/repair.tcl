@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] load.tcl]
 # without sizing that breaks hold at the fast one. scan_en is under case
 # analysis in this mode, so its net is buffered explicitly.
 set_thread_count $::env(THREADS)
+check_setup -verbose
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

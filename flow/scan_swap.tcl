@@ -2,8 +2,9 @@ source [file join [file dirname [info script]] load.tcl]
 
 # SCAN SWAP
 # Each DFFHQNx1-3 becomes the SDFH of the same drive and threshold, under
-# the register's own name. The scan input stays open until the chains are
-# stitched after global placement.
+# the register's own name. Until the chains are stitched after global
+# placement, each scan input loops back from its own output, so that no
+# input floats and every endpoint stays timed.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -32,6 +33,12 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_inst findITerm SE] connect $scan_enable
+  set output [dict get $nets QN]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "${name}_qn"]
+    [$scan_inst findITerm QN] connect $output
+  }
+  [$scan_inst findITerm SI] connect $output
   odb::dbInst_destroy $inst
   $scan_inst rename $name
   incr swapped

@@ -137,6 +137,7 @@ foreach chain $chains {
   set previous [port_net "scan_in\[$index\]"]
   foreach inst $chain {
     set scan_input [$inst findITerm SI]
+    $scan_input disconnect
     $scan_input connect $previous
     set previous [output_net $inst]
   }
