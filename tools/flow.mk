@@ -20,6 +20,11 @@ export DESIGN RTL_FILES UNITS SDC_FUNC SDC_SHIFT THREADS PLATFORM_DIR LIB_DIR LE
 	SETUP_MARGIN HOLD_MARGIN VIEW_DIR NETLIST
 
 KIT_SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(MACROS) $(DONT_USE_CELLS) $(SITE)
+
+# Warnings that fail a layout stage: objects not found, exceptions that match
+# nothing, unconstrained endpoints or inputs, and supplies left unconnected.
+STAGE_FATAL = \[WARNING STA-036[0-9]\]|\[WARNING STA-047[0-9]\]|unconstrained endpoints|missing set_input_delay|PSM-0039|PSM-9098|PDN-0179
+export STAGE_FATAL
 LAYOUT_INPUTS = flow/load.tcl $(SDC_FUNC)
 
 .PHONY: views synth floorplan macros pins grid scan gplace stitch place timing all

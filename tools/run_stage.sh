@@ -29,5 +29,12 @@ if ! "$@" > "$dir/$stage.log" 2>&1; then
   echo "$stage: failed"
   exit 1
 fi
+# A stage also fails on what the tools only warn about: a constraint that
+# matches nothing, an unconstrained endpoint or an unconnected supply.
+if [ -n "${STAGE_FATAL:-}" ] && grep -E "$STAGE_FATAL" "$dir/$stage.log" > "$dir/fatal.txt"; then
+  head -20 "$dir/fatal.txt"
+  echo "$stage: failed on the lines above"
+  exit 1
+fi
 echo "$sum" > "$dir/stamp"
 echo "$stage: done in $(( $(date +%s) - start )) s"
