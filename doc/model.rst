@@ -63,8 +63,8 @@ now. Either script takes ``--stand-in`` with a list of units (for example
 The check also measures the DMRS sum outside the PSS span (80 of the 144
 tones, which rely on the extended phase slope of the channel estimate) with a
 timing error of -2, -1, +1 and +2 samples on twelve clean windows. It fails if
-any of them loses 0.5 dB or more against no timing error. Without the slope
-extension the loss is about 4 dB at one sample.
+any of them loses 0.5 dB or more against no timing error. With the slope
+extension taken out of the stand-in, the loss is about 4 dB at one sample.
 
 The rules by which the scripts fix the order of events, and the coverage of
 each run, are in the note in tests/cases/.

@@ -212,9 +212,6 @@ class Units:
         combiner = self.modules["combiner"]
         return StandinTrack() if combiner is None else combiner.Track()
 
-    def occasions(self, track):
-        return track.occasions
-
     def back_end(self, cand, config, sss_tones, pbch, track):
         combiner = self.modules["combiner"]
         if combiner is None:
@@ -357,7 +354,7 @@ class Block:
         cand = packet
         result = packets.Result(tag=cand.tag, sector=cand.sector, window=cand.window,
                                 detect_only=cand.detect_only,
-                                occasions=self.units.occasions(self.track))
+                                occasions=self.track.occasions)
         if cand.timing > TIMING_MAX or cand.sector == 3:
             result.bad = 1
             return [(*result.encode(), "bad")]
