@@ -62,8 +62,8 @@ def standin_equalize(bins, sector, new_combination, detect_only, held):
     # estimate on every subcarrier
     k = np.arange(nr.SSB_SUBCARRIERS)
     band = np.clip((k - nr.SYNC_FIRST) // 8, 0, 15)
-    centre = nr.SYNC_FIRST + 8 * band + 3.5
-    estimate = bands[band] * np.exp(1j * slope * np.where((k < nr.SYNC_FIRST) | (k > 182), k - centre, 0))
+    center = nr.SYNC_FIRST + 8 * band + 3.5
+    estimate = bands[band] * np.exp(1j * slope * np.where((k < nr.SYNC_FIRST) | (k >= nr.SYNC_FIRST + nr.SYNC_LENGTH), k - center, 0))
 
     power = float(np.mean(np.abs(bands) ** 2)) or 1.0
     if detect_only:
@@ -120,7 +120,7 @@ def standin_back_end(cand, sss_tones, pbch, track, track_shift, lmax8):
     # SSS combine and detection
     old = 0 if restart else track.sss
     sums = old + y * np.exp(-2j * SYMBOL_STRIDE * (total0 - cfo))
-    nid1, metric, peak = standin_sss_detect(sums, cand.sector)
+    nid1, _, peak = standin_sss_detect(sums, cand.sector)
 
     # tracker
     total1 = total0 + 2.0 ** -track_shift * np.angle(peak) / (2 * SYMBOL_STRIDE)
@@ -136,7 +136,7 @@ def standin_back_end(cand, sss_tones, pbch, track, track_shift, lmax8):
     old = 0 if dmrs_restart else track.dmrs * np.exp(-1j * symbols * SYMBOL_STRIDE * (total1 - track.total_dmrs))
     dmrs_sums = old + tones * np.exp(-1j * symbols * SYMBOL_STRIDE * (total1 - cfo))
     hypotheses = list(range(8)) if lmax8 else [4 * cand.half_frame + i for i in range(4)]
-    hyp, dmrs_metric = standin_dmrs_detect(dmrs_sums, nid, hypotheses)
+    hyp, _ = standin_dmrs_detect(dmrs_sums, nid, hypotheses)
 
     occasions = 1 if restart else min(track.occasions + 1, OCCASIONS_MAX)
     fields = dict(nid1=nid1, ssb_index=hyp if lmax8 else hyp & 3, sss_metric=0, dmrs_metric=0,
