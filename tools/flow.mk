@@ -40,7 +40,8 @@ SYNTH_LIBS = $(foreach vt,$(VT_TAGS),$(foreach group,AO_211120 INVBUF_220122 OA_
 	$(LIB_DIR)/asap7sc7p5t_$(word 1,$(subst _, ,$(group)))_$(vt)VT_SS_nldm_$(word 2,$(subst _, ,$(group))).lib.gz) \
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
 MACRO_LIBS = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
-export SYNTH_LIBS MACRO_LIBS
+SYNTH_STAGES = $(FLOW_DIR)/synth/stages
+export SYNTH_LIBS MACRO_LIBS SYNTH_STAGES DMRS_CORRELATORS
 synth: views
 	@STAGE_SETTINGS="$(KIT_SETTINGS) $(SYNTH_EFFORT) $(DMRS_CORRELATORS) $(UNITS)" \
 	SYNTH_DEFINES="SSBD_DMRS_CORRELATORS=$(DMRS_CORRELATORS)" SYNTH_SDC=$(SDC_FUNC) SYNTH_NETLIST=$(NETLIST) SYNTH_UNITS="$(UNITS)" \
@@ -74,6 +75,17 @@ timing: place
 		echo "$$mode: $(FLOW_DIR)/place/timing_$$mode.rpt"; \
 		grep -E '^(worst slack|tns)' $(FLOW_DIR)/place/timing_$$mode.rpt; \
 	done
+
+# EQUIVALENCE
+# Proves the netlist of a layout stage, global placement by default, equal to the RTL.
+EQ_STAGE ?= gplace
+.PHONY: eqcheck
+eqcheck: $(EQ_STAGE)
+	@STAGE_INPUT=$(FLOW_DIR)/$(EQ_STAGE)/$(DESIGN).odb STAGE_OUTPUT=$(FLOW_DIR)/eq_$(EQ_STAGE)/$(DESIGN).v LOAD_SDC=0 \
+	STAGE_SETTINGS="$(EQ_STAGE)" STAGE_FATAL= \
+	$(RUN) eqcheck $(FLOW_DIR)/eq_$(EQ_STAGE) $(FLOW_DIR)/$(EQ_STAGE)/stamp flow/write_netlist.tcl tools/eqcheck.sh -- \
+		sh -c '$(LAYPNR) -exit flow/write_netlist.tcl && tools/eqcheck.sh $(FLOW_DIR)/eq_$(EQ_STAGE)/$(DESIGN).v $(FLOW_DIR)/eq_$(EQ_STAGE)/proof'
+	@grep -h "Verdict" $(FLOW_DIR)/eq_$(EQ_STAGE)/eqcheck.log | sed 's/.*Verdict/Verdict/' | cut -c1-120
 
 # FLOORPLAN CHECK
 # check-case passes only if the check rejects the small bad layout.

@@ -26,7 +26,8 @@ set_keep_hierarchy -across {*}$::env(SYNTH_UNITS)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # SYNTHESIS
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 # REPORTS
 report_results
