@@ -26,6 +26,8 @@ SCAN_CELL = re.compile(r'^SDFH')
 THROUGH_CELL = re.compile(r'^(BUF|HB|INV|CKINV)')
 CLOCK_GATE = re.compile(r'^ICG')
 FIRST_STAGE = re.compile(r'sync[^.]*\.stage1')
+SLVT_MAX = 35.0
+VT = re.compile(r'_ASAP7_75t_(SL|L|R)$')
 
 
 class Failures:
@@ -206,6 +208,18 @@ def check_utilization(failures, start, placed, settings, masters):
         failures.check(abs(value - 52) <= UTILIZATION_TOLERANCE, f'starting utilization {value:.1f} %')
     value = utilization(placed, masters)
     failures.check(value <= PLACED_UTILIZATION_MAX, f'placed utilization {value:.1f} % (at most {PLACED_UTILIZATION_MAX:.0f} %)')
+
+
+def check_threshold_mix(failures, design):
+    counts = collections.Counter()
+    for component in design['components'].values():
+        match = VT.search(component['master'])
+        if match and not component['master'].startswith('TAPCELL'):
+            counts[match.group(1)] += 1
+    total = max(sum(counts.values()), 1)
+    share = 100.0 * counts['SL'] / total
+    failures.check(share <= SLVT_MAX, f'SLVT {share:.1f} % of {total} placed cells (at most {SLVT_MAX:.0f} %), '
+                   f'LVT {100.0 * counts["L"] / total:.1f} %, RVT {100.0 * counts["R"] / total:.1f} %')
 
 
 def check_macros(failures, design, settings, masters):
@@ -431,6 +445,7 @@ def main():
     failures = Failures()
     check_outline(failures, placed, settings)
     check_utilization(failures, start, placed, settings, masters)
+    check_threshold_mix(failures, placed)
     check_macros(failures, placed, settings, masters)
     check_pins(failures, placed, settings)
     check_layers(failures, placed, settings)
