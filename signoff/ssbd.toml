@@ -34,7 +34,7 @@ model = ["sim/models/fakeram7_128x64.sv"]
 top = "ssbd_tb"
 files = ["tb/ssbd_tb.sv"]
 defines = ["SSBD_DMRS_CORRELATORS=4"]
-plusargs = ["+test=workload"]
+plusargs = ["+test=workload", "+test=track_oneshot", "+test=halfframe", "+test=cfo"]
 
 [[inserted]]
 hold = { scan_en = 0 }
