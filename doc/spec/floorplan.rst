@@ -239,15 +239,24 @@ small bad layout in tests/cases/floorplan_bad fails 38 of its checks.
 After placement repair at SS, on the RTL as committed when the outline was
 fixed:
 
-================ =========== =========== =============================================
-Mode             WNS (ps)    TNS (ps)    Worst register path
-================ =========== =========== =============================================
-func             +13.6       0           u_fft.u_rotate3 adder to k1_high product
-shift            +782.7      0           Gray pointer into its synchronizer
-================ =========== =========== =============================================
+================ =========== =========== ==================================================
+Mode             WNS (ps)    TNS (ps)    Worst path
+================ =========== =========== ==================================================
+func             +5.9        0           u_capture.u_rotator sample_sum5 to k1_high6
+shift            +850.9      0           Gray pointer into its synchronizer (bound 1 ns)
+================ =========== =========== ==================================================
 
-The placed design holds 78,232 cells (utilization 57.3%), 4.7% of them SLVT.
-Hold is not repaired before the clock tree, and reads -8.5 ps with ideal
-clocks. Clock tree, routing, extraction and the drop analysis of sign-off
-have not been run on this floorplan yet, so every figure here rests on
-placement estimates and on the macros' typical-only views.
+In func the next paths are of the same kind: the products of the FFT's third
+twiddle (u_fft.u_rotate3) and of the combiner's rotation (u_combiner.u_rotate)
+meet by 13 to 21 ps. Synthesis estimates these multipliers 195 ps short of the
+clock before repair, so they are the first to watch once the tree and the wires
+are in. In shift the worst register path has 5.6 ns of slack.
+
+The placed design holds 78,285 cells at 57.3% utilization, 6.2% of them SLVT.
+A global route of it leaves 2 overflowing edges (on M3 and M5) at 16.6% mean
+use. The netlists of global placement and of placement repair are proved equal
+to the RTL with scan_en held low. Hold is not repaired before the clock tree
+and reads -8.5 ps with ideal clocks. Clock tree, detailed routing, extraction
+and sign-off's drop analysis have not been run on this floorplan, so every
+figure here rests on placement estimates and on the macros' typical-only
+views.
