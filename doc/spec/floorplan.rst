@@ -246,14 +246,15 @@ func             +5.9        0           u_capture.u_rotator sample_sum5 to k1_h
 shift            +850.9      0           Gray pointer into its synchronizer (bound 1 ns)
 ================ =========== =========== ==================================================
 
-In func the next paths are of the same kind: the products of the FFT's third
-twiddle (u_fft.u_rotate3) and of the combiner's rotation (u_combiner.u_rotate)
-meet by 13 to 21 ps. Synthesis estimates these multipliers 195 ps short of the
+In func the next paths are a DMRS correlator's sum (+18.4 ps) and the same
+rotator product. On the netlist before the scan inputs were looped back, the
+FFT's third twiddle (u_fft.u_rotate3) and the combiner's rotation
+(u_combiner.u_rotate) were worst, at +13.6 and +14.2 ps. Synthesis estimates these multipliers 195 ps short of the
 clock before repair, so they are the first to watch once the tree and the wires
 are in. In shift the worst register path has 5.6 ns of slack.
 
 The placed design holds 78,285 cells at 57.3% utilization, 6.2% of them SLVT.
-A global route of it leaves 2 overflowing edges (on M3 and M5) at 16.6% mean
+A global route of it (at a 0.3 layer adjustment) leaves 2 overflowing edges at 16.7% mean
 use. The netlists of global placement and of placement repair are proved equal
 to the RTL with scan_en held low. Hold is not repaired before the clock tree
 and reads -8.5 ps with ideal clocks. Clock tree, detailed routing, extraction
