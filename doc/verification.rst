@@ -203,6 +203,11 @@ total           835,000                        4.5         4.6
 The workload run gives ``FIGURE cycles_per_candidate 1152`` in both builds.
 A build of the bench with the RTL takes about 22 s on two threads.
 
+Sign-off's bench check passed all eleven runs (4.5 s of simulation), and its
+gate-level check passed all eleven on the first synthesized netlist from three
+random starts and from all ones. The gate-level check of the final netlist has
+not run, because no routed netlist exists yet.
+
 We checked that the bench fails when it should by running it against the RTL
 with one bit of an expected result changed (the field is named in the error)
 and with a rejected marker marked as accepted, and against a stand-in block
