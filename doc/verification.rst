@@ -208,6 +208,22 @@ gate-level check passed all eleven on the first synthesized netlist from three
 random starts and from all ones. The gate-level check of the final netlist has
 not run, because no routed netlist exists yet.
 
+Sign-off's mutant check caught 28 of 30 drawn mutants (bar 26) and 15 of 20 in
+control logic (bar 14). The runs reach 98.7% of the RTL's lines and 98.2% of
+its branches. The survivors are internal to the back end, and each leaves the
+compared results unchanged in these runs:
+
+- u_sss.despread_valid stuck high after reset, and u_sss.candidate_start never
+  cleared
+- bit 14 of the negated start value in the channel estimate's CORDIC
+- the load conditions of u_combiner.scratch and u_combiner.be_ssb inverted
+- the count of the fourth transform stage advancing on a stuck valid
+- the load condition of u_sss.sss_metric inverted
+
+A survivor of this kind needs a run whose neighbouring candidates give
+different values of the field, so that a register loaded at the wrong time
+shows a stale value.
+
 We checked that the bench fails when it should by running it against the RTL
 with one bit of an expected result changed (the field is named in the error)
 and with a rejected marker marked as accepted, and against a stand-in block
