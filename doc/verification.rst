@@ -220,9 +220,9 @@ compared results unchanged in these runs:
 - the count of the fourth transform stage advancing on a stuck valid
 - the load condition of u_sss.sss_metric inverted
 
-A survivor of this kind needs a run whose neighbouring candidates give
-different values of the field, so that a register loaded at the wrong time
-shows a stale value.
+The load-condition survivors may be caught by a run in which consecutive
+candidates give different values of the same field, so that a register loaded
+at the wrong time shows a stale value. This has not been tried.
 
 We checked that the bench fails when it should by running it against the RTL
 with one bit of an expected result changed (the field is named in the error)
