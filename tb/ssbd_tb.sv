@@ -170,7 +170,11 @@ module ssbd_tb;
   endtask
 
   function automatic void fail(string message);
-    $display("ERROR %0t script: %s", $realtime, message);
+    if (script_line > 0) begin
+      $display("ERROR %0t script line %0d: %s", $realtime, script_line, message);
+    end else begin
+      $display("ERROR %0t script: %s", $realtime, message);
+    end
     script_errors = script_errors + 1;
   endfunction
 
@@ -222,6 +226,7 @@ module ssbd_tb;
   logic [47:0] packet [0:MAX_COMMANDS-1];
   int          command_line [0:MAX_COMMANDS-1];
   int          commands;
+  int          script_line;        // line of the command running, for messages
 
   function automatic void split(string line, ref string words [$]);
     string word;
@@ -344,7 +349,7 @@ module ssbd_tb;
 
   // STIMULUS
   bit     measuring;
-  int     measured;
+  longint measured;
   longint first_sent;
   longint last_sent;
 
@@ -489,7 +494,7 @@ module ssbd_tb;
       fail($sformatf("%0d candidates sent between the measure marks, two are needed", measured));
       return;
     end
-    mean = ((last_sent - first_sent) * 2 + longint'(measured - 1)) / (longint'(measured - 1) * 2);
+    mean = ((last_sent - first_sent) * 2 + measured - 1) / ((measured - 1) * 2);
     $display("FIGURE cycles_per_candidate %0d", mean);
   endtask
 
@@ -529,6 +534,7 @@ module ssbd_tb;
     string folder;
 
     $timeformat(-9, 1, " ns", 0);
+    script_line = 0;
     quiet = 1'b0;
     script_errors = 0;
     window_busy = 1'b0;
@@ -575,6 +581,7 @@ module ssbd_tb;
 
     // RUN THE SCRIPT
     for (int step = 0; step < commands; step++) begin
+      script_line = command_line[step];
       if (command[step] != CMD_CAND) begin
         end_packet();
       end
@@ -599,6 +606,7 @@ module ssbd_tb;
       endcase
     end
 
+    script_line = 0;
     finish_script();
     finish_run();
   end
