@@ -241,11 +241,12 @@ Where the note leaves room, the bench takes these readings:
 - "res_valid is low while rst_n is low" is checked from the sixth edge of the
   reset, because the reset reaches the port register through a two-flop
   synchronizer.
-- The credit count is a register on the searcher's side, so a credit seen in
-  one cycle is first used for a packet two edges later.
-- The first credit after reset may be seen at up to the fifth rising edge with
-  rst_n high, which is four cycles after rst_n rises for a port register that
-  changes on the fourth.
+- The credit count is a register on the searcher's side. A credit that
+  cand_credit shows after edge k is counted at edge k+1, and the first packet
+  that uses it is sampled at edge k+2.
+- "The first within four clk cycles after rst_n rises" allows a cand_credit
+  register that rises at the fourth edge with rst_n high, so the bench must
+  see the first credit by the fifth edge.
 - res_ready is held low while rst_n is low, as the search controller is reset
   with the block.
 
