@@ -132,8 +132,9 @@ when no check failed, and ``BENCH FAIL`` otherwise.
 Runs
 ----
 
-Each run is one folder of the model's vectors. The design review's findings
-that a bench run covers are listed against it.
+Each run is one folder of the model's vectors, described in full in the note
+on the top-level bench runs that is kept with them. The design review's
+findings that a bench run covers are listed against it.
 
 =============== =========================================================== ===============
 Run             Contents                                                    Findings
