@@ -180,29 +180,29 @@ first packets lower the mean.
 Results
 -------
 
-All eleven runs pass on the RTL at commit 3c07434, in both builds. Times are
+All eleven runs pass on the RTL at commit a95080d, in both builds. Times are
 wall-clock seconds of the simulator on one thread, and cycles are clk cycles to
-the verdict.
+the verdict in the eight-correlator build.
 
 =============== ========= ======= ============ =========== ===========
 Run             Cycles    Results Packets sent 8 corr. (s) 4 corr. (s)
 =============== ========= ======= ============ =========== ===========
-workload        63,272    44      44           0.44        0.41
-rst_mid         41,211    8       16           0.24        0.24
-fe_rst_mid      27,258    10      10           0.15        0.12
-backpressure    95,528    12      12           0.42        0.38
-config          17,192    10      15           0.08        0.10
-track_oneshot   54,056    10      11           0.22        0.18
-nid_mod4        48,418    13      13           0.26        0.21
-cfo             79,400    18      19           0.35        0.37
-levels          335,144   15      265          2.06        2.29
-halfframe       42,536    6       7            0.18        0.14
-markers         31,016    5       5            0.12        0.14
-total           835,000                        4.5         4.6
+workload        63,272    44      44           0.28        0.37
+rst_mid         41,211    8       16           0.21        0.23
+fe_rst_mid      28,410    10      10           0.14        0.14
+backpressure    95,528    12      12           0.39        0.35
+config          17,192    10      15           0.16        0.11
+track_oneshot   60,968    11      12           0.29        0.28
+nid_mod4        48,418    13      13           0.25        0.22
+cfo             79,400    18      19           0.39        0.32
+levels          335,144   15      265          2.11        1.71
+halfframe       42,536    6       7            0.19        0.14
+markers         31,016    5       5            0.15        0.15
+total           843,095                        4.6         4.0
 =============== ========= ======= ============ =========== ===========
 
 The workload run gives ``FIGURE cycles_per_candidate 1152`` in both builds.
-A build of the bench with the RTL takes about 22 s on two threads.
+A build of the bench with the RTL takes 17 to 23 s on two threads.
 
 Sign-off's bench check passed all eleven runs (4.5 s of simulation), and its
 gate-level check passed all eleven on the first synthesized netlist from three
