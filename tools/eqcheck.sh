@@ -1,8 +1,4 @@
 #!/bin/bash
-# eqcheck.sh NETLIST WORK: proves a layout netlist equal to the RTL in functional mode.
-# The scan outputs are taken off both sides and scan_en is held low. The
-# checker refuses paths through links and inputs in its own folder, so it runs
-# in the real work folder with its inputs one folder below.
 set -euo pipefail
 netlist=$1
 work=$(realpath -m "$2")
@@ -18,6 +14,8 @@ gatesyn ref --top "$DESIGN" $(printf -- '--lib %s ' "${libs[@]}") --remove-port 
   -D "SSBD_DMRS_CORRELATORS=$DMRS_CORRELATORS" -o "$work/in/ref.v" --findings "$work/in/ref.found" $RTL_FILES \
   > "$work/ref.log" 2>&1
 
+# The check is made in functional mode: scan_en is held low and the scan
+# outputs are taken off both sides.
 sed -e '/^ *scan_out,$/d' -e 's/^ *output \[7:0\] scan_out;/ wire [7:0] scan_out;/' "$netlist" > "$work/in/netlist.v"
 cp -r "$SYNTH_STAGES" "$work/in/stages"
 
@@ -40,5 +38,7 @@ cp -r "$SYNTH_STAGES" "$work/in/stages"
   echo "report_json: report.json"
 } > "$work/job.yaml"
 
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real work folder with its inputs one folder below.
 cd "$work"
 eqcheck --config job.yaml

@@ -1,6 +1,3 @@
-# Synthesis and layout through placement: make -f tools/flow.mk place
-# Each stage reruns only when its scripts, settings or the stage before it changed.
-
 include flow/settings.mk
 
 FLOW_DIR ?= build/flow
@@ -17,7 +14,7 @@ export DESIGN RTL_FILES UNITS SDC_FUNC SDC_SHIFT THREADS PLATFORM_DIR LIB_DIR LE
 	PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL PIN_CORNER_AVOIDANCE TAP_DISTANCE RAIL_WIDTH \
 	M5_STRAP_WIDTH M5_STRAP_PITCH M6_STRAP_WIDTH M8_STRAP_WIDTH M8_STRAP_PITCH M9_STRAP_WIDTH M9_STRAP_PITCH \
 	M6_M8_CUT_PITCH M8_M9_CUT_PITCH MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED SCAN_CHAINS_CORE \
-	SETUP_MARGIN HOLD_MARGIN VIEW_DIR NETLIST
+	SETUP_MARGIN VIEW_DIR NETLIST
 
 KIT_SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(MACROS) $(DONT_USE_CELLS) $(SITE)
 
@@ -25,7 +22,7 @@ KIT_SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(MACROS) $(DONT_USE_CELLS) $(SITE)
 # nothing, unconstrained endpoints or inputs, and supplies left unconnected.
 STAGE_FATAL = \[WARNING STA-036[0-9]\]|\[WARNING STA-047[0-9]\]|unconstrained endpoints|missing set_input_delay|PSM-0039|PSM-9098|PDN-0179
 export STAGE_FATAL
-LAYOUT_INPUTS = flow/load.tcl $(SDC_FUNC)
+LAYOUT_INPUTS = flow/load.tcl $(SDC_FUNC) $(VIEW_DIR)/stamp
 
 .PHONY: views synth floorplan macros pins grid scan gplace stitch place timing all
 all: place
@@ -65,7 +62,7 @@ $(eval $(call stage,grid,grid,pins,$(FLOW_DIR)/pins/$(DESIGN).odb,$(TAP_DISTANCE
 $(eval $(call stage,scan,scan_swap,grid,$(FLOW_DIR)/grid/$(DESIGN).odb,,LOAD_SDC=0))
 $(eval $(call stage,gplace,global_place,scan,$(FLOW_DIR)/scan/$(DESIGN).odb,$(PLACE_DENSITY) $(PLACE_SEED)))
 $(eval $(call stage,stitch,stitch,gplace,$(FLOW_DIR)/gplace/$(DESIGN).odb,$(SCAN_CHAINS_CORE),LOAD_SDC=0))
-$(eval $(call stage,place,repair,stitch,$(FLOW_DIR)/stitch/$(DESIGN).odb,$(SETUP_MARGIN) $(HOLD_MARGIN),LOAD_CORNERS="slow fast"))
+$(eval $(call stage,place,repair,stitch,$(FLOW_DIR)/stitch/$(DESIGN).odb,$(SETUP_MARGIN),LOAD_CORNERS="slow fast"))
 
 # TIMING BY MODE
 timing: place

@@ -1,8 +1,4 @@
 #!/bin/bash
-# run_stage.sh STAGE DIR [input files..] -- command..
-# Runs a stage only when the content of its inputs changed since its last
-# good run; the previous stage's stamp is one of the inputs, so a change
-# reruns every stage after it.
 set -euo pipefail
 stage=$1
 dir=$2
@@ -14,6 +10,9 @@ while [ "$1" != "--" ]; do
 done
 shift
 
+# The stamp is a digest of the inputs' content and the stage's settings. The
+# previous stage's stamp is one of the inputs, so a change reruns every stage
+# after it, and a stage whose digest matches its stamp is skipped.
 mkdir -p "$dir"
 sum=$( { for file in "${inputs[@]}"; do echo "== $file"; cat "$file"; done; echo "== settings"; echo "${STAGE_SETTINGS:-}"; } | sha256sum | cut -c1-32)
 if [ -f "$dir/stamp" ] && [ "$(cat "$dir/stamp")" = "$sum" ]; then

@@ -1,5 +1,3 @@
-# Runs under gatesyn: gatesyn tools/synth.tcl, with the settings in the environment.
-
 # LIBRARIES
 foreach lib $::env(SYNTH_LIBS) {
   read_liberty $lib
