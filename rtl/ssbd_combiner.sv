@@ -452,10 +452,10 @@ module ssbd_combiner
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !((state == DMRS_STREAM) && !phasor_ready[symbol]))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !((state == DMRS_STREAM) && !phasor_ready[symbol]))
     else $error("DMRS step issued before its phasor bank was written");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !((state == SSS_STREAM) && !phasor_ready[0]))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !((state == SSS_STREAM) && !phasor_ready[0]))
     else $error("SSS step issued before its phasor bank was written");
 
   // TRACKER AND PHASORS

@@ -391,10 +391,10 @@ module ssbd_combiner_rotate (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(pending[7] && !pending_met[7]))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pending[7] && !pending_met[7]))
     else $error("accumulator read not written back within 8 cycles");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(|(acc_re & acc_we) && (acc_raddr == acc_waddr)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(|(acc_re & acc_we) && (acc_raddr == acc_waddr)))
     else $error("accumulator bank read and written at one address in one cycle");
 
 endmodule

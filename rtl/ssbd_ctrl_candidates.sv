@@ -185,6 +185,6 @@ module ssbd_ctrl_candidates
     end
   end
 
-  no_overrun : assert property (@(posedge clk) disable iff (!rst_n) push |-> !entry_valid[write_index] || pop && read_index == write_index);
+  no_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> !entry_valid[write_index] || pop && read_index == write_index);
 
 endmodule

@@ -91,6 +91,6 @@ module ssbd_ctrl_results (
     end
   end
 
-  no_overrun : assert property (@(posedge clk) disable iff (!rst_n) write |-> count < 3'(DEPTH) || up_pop);
+  no_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write |-> count < 3'(DEPTH) || up_pop);
 
 endmodule

@@ -280,7 +280,7 @@ module ssbd_ctrl_sequencer
     end
   end
 
-  one_write : assert property (@(posedge clk) disable iff (!rst_n) !(be_done && retire));
-  done_expected : assert property (@(posedge clk) disable iff (!rst_n) be_done |-> be_busy);
+  one_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(be_done && retire));
+  done_expected : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) be_done |-> be_busy);
 
 endmodule

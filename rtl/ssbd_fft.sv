@@ -584,15 +584,15 @@ module ssbd_fft (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     stage8_valid |-> (rounding_re[21:20] == {2{rounding_re[20]}} && rounding_im[21:20] == {2{rounding_im[20]}}))
     else $error("ssbd_fft: output rounding overflows 18 bits");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     stage8_first |-> (!out_valid || out_index == 8'd255))
     else $error("ssbd_fft: output block started inside another");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (line128_raddr != line128_waddr) && (line64_raddr != line64_waddr) && (line32_raddr != line32_waddr))
     else $error("ssbd_fft: line macro read and write on one address");
 

@@ -122,20 +122,20 @@ module ssbd_fft_butterfly #(
 
   // CHECKS
   // In the second half the line holds an input word, so the sum cannot wrap.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (emit_valid && combine) |-> (line_out_re[WIDTH] == line_out_re[WIDTH-1] && line_out_im[WIDTH] == line_out_im[WIDTH-1]))
     else $error("ssbd_fft_butterfly: line word wider than the stage input");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_first |-> in_valid)
     else $error("ssbd_fft_butterfly: first sample without valid");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_first |-> !armed)
     else $error("ssbd_fft_butterfly: block started before the previous one left");
 
   // A gap shorter than DELAY would restart the counter while the previous block is still leaving.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     restart |-> !(out_valid && (count != DELAY_BIT)))
     else $error("ssbd_fft_butterfly: gap between blocks shorter than the line");
 

@@ -119,7 +119,7 @@ module ssbd_fft_rotate #(
   assign rounded_re = total_re[SHIFT +: OUT_WIDTH];
   assign rounded_im = total_im[SHIFT +: OUT_WIDTH];
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     valid_pipe[1] |-> (TOTAL_WIDTH'(rounded_re) == (total_re >>> SHIFT) && TOTAL_WIDTH'(rounded_im) == (total_im >>> SHIFT)))
     else $error("ssbd_fft_rotate: rounded product overflows %0d bits", OUT_WIDTH);
 

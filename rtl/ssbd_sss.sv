@@ -516,13 +516,13 @@ module ssbd_sss (
   end
 
   // PROTOCOL
-  a_pass_inside_busy: assert property (@(posedge clk) disable iff (!rst_n)
+  a_pass_inside_busy: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     sss_valid && !busy |-> sss_first && sss_pass == 2'd0);
 
-  a_no_restart: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_restart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     sss_valid && sss_first && sss_pass == 2'd0 |-> !busy);
 
-  a_no_input_while_flushing: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_input_while_flushing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(despread_valid && flushing));
 
 endmodule

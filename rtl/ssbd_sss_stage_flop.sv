@@ -93,11 +93,11 @@ module ssbd_sss_stage_flop #(
   // NO WRAP
   // In the second half the head holds an input of this block, so it fits the
   // input width, and the sum and difference must fit one bit more.
-  a_head_fits: assert property (@(posedge clk) disable iff (!rst_n)
+  a_head_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_valid && second_half && !$isunknown({head_re, head_im})
     |-> head_re[WIDTH] == head_re[WIDTH-1] && head_im[WIDTH] == head_im[WIDTH-1]);
 
-  a_no_wrap: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_wrap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_valid && second_half && !$isunknown({sum_re, sum_im, difference_re, difference_im})
     |-> sum_re[WIDTH+1] == sum_re[WIDTH] && sum_im[WIDTH+1] == sum_im[WIDTH]
         && difference_re[WIDTH+1] == difference_re[WIDTH] && difference_im[WIDTH+1] == difference_im[WIDTH]);

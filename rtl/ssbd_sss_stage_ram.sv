@@ -162,17 +162,17 @@ module ssbd_sss_stage_ram #(
   end
 
   // NO WRAP
-  a_head_fits: assert property (@(posedge clk) disable iff (!rst_n)
+  a_head_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     b_valid && b_second_half && !$isunknown({head_re, head_im})
     |-> head_re[WIDTH] == head_re[WIDTH-1] && head_im[WIDTH] == head_im[WIDTH-1]);
 
-  a_no_wrap: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_wrap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     b_valid && b_second_half && !$isunknown({sum_re, sum_im, difference_re, difference_im})
     |-> sum_re[WIDTH+1] == sum_re[WIDTH] && sum_im[WIDTH+1] == sum_im[WIDTH]
         && difference_re[WIDTH+1] == difference_re[WIDTH] && difference_im[WIDTH+1] == difference_im[WIDTH]);
 
   // The macro model leaves a read of the address written in the same cycle undefined
-  a_read_write_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_write_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(in_valid && write_enable && position[ADDR_BITS-1:0] == write_address));
 
 endmodule
