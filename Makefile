@@ -9,12 +9,13 @@ THREADS ?= 8
 # Synthesis, layout and equivalence rules live with the tool set
 -include tools/flow.mk
 
-.PHONY: help model sim unit ci signoff early check-floorplan clean
+.PHONY: help model sim unit ci signoff early check-floorplan clean xcheck
 
 help:
 	@echo "make model            reference model: test vectors into tests/cases and the decision check"
 	@echo "make sim              top-level bench, every run, in Verilator"
 	@echo "make unit             unit benches"
+	@echo "make xcheck           four-state reset run: no control output unknown after reset"
 	@echo "make synth            synthesis at the slow corner"
 	@echo "make floorplan        floorplan, macros, pins, power grid, scan swap"
 	@echo "make place            global placement, chain stitching, placement repair"
@@ -47,3 +48,7 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# FOUR-STATE RESET RUN
+xcheck:
+	tools/xcheck.sh $(BUILD)/xcheck

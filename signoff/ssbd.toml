@@ -46,3 +46,8 @@ reason = "scan flip-flops are swapped in and stitched after the floorplan"
 scheme = "synchroniser"
 from = ["rst_n", "fe_rst_n"]
 reason = "reset inputs from outside, each through a two-flop synchronizer in every domain that uses it"
+
+[[fault]]
+patch = "tests/faults/credit_no_reset.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
