@@ -17,5 +17,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+global_connect
 write_db $::env(STAGE_OUTPUT)
 write_def [file rootname $::env(STAGE_OUTPUT)].def

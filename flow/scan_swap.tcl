@@ -45,6 +45,7 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan swap: $swapped flip-flops"
+global_connect
 if {[llength $others]} {
   error "registers without a scan twin: [lrange $others 0 9]"
 }
