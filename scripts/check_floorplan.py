@@ -91,7 +91,8 @@ def statements(lines):
 
 
 def read_def(path):
-    design = {'rows': [], 'components': {}, 'pins': {}, 'nets': {}, 'special': collections.Counter()}
+    design = {'rows': [], 'components': {}, 'pins': {}, 'nets': {}, 'special': collections.Counter(),
+              'supply_pins': set()}
     section = None
     lines = []
     for line in open(path):
@@ -150,6 +151,10 @@ def parse_section(design, section, lines):
                 index += 4
             design['nets'][name] = connections
         elif section == 'SPECIALNETS':
+            index = 2
+            while index < len(words) and words[index] == '(':
+                design['supply_pins'].add((words[index + 1].replace('\\', ''), words[index + 2], name))
+                index += 4
             # A segment with two points or more is a wire; one point and a via name is a via.
             starts = [index for index, word in enumerate(words) if word in ('ROUTED', 'NEW', 'FIXED', 'COVER')]
             for begin, end in zip(starts, starts[1:] + [len(words)]):
@@ -306,7 +311,7 @@ def check_pins(failures, design, settings):
     failures.check(not wrong, f'supply pins on {SUPPLY_PIN_LAYER} only' + (f': {wrong}' if wrong else ''))
 
 
-def check_layers(failures, design, settings):
+def check_layers(failures, design, settings, masters):
     low = settings.get('MIN_ROUTING_LAYER')
     high = settings.get('MAX_ROUTING_LAYER')
     failures.check(low == 'M2' and high == 'M7', f'settings signal routing layers {low} to {high} (M2 to M7)')
@@ -314,6 +319,13 @@ def check_layers(failures, design, settings):
     failures.check('M7' not in layers, 'no supply wire on M7')
     missing = SUPPLY_LAYERS - layers
     failures.check(not missing, 'supply wires on M1, M2, M5, M6, M8 and M9' + (f': {sorted(missing)} missing' if missing else ''))
+    open_pins = []
+    for name, component in design['components'].items():
+        for pin in ('VDD', 'VSS'):
+            listed = (name, pin, pin) in design['supply_pins'] or ('*', pin, pin) in design['supply_pins']
+            if pin in masters[component['master']]['pins'] and not listed:
+                open_pins.append(f'{name}/{pin}')
+    failures.check(not open_pins, 'every supply pin on VDD or VSS' + (f': {len(open_pins)} open, {open_pins[:3]}' if open_pins else ''))
     extra = layers - SUPPLY_LAYERS - {'M3', 'M4'}
     failures.check(not extra, 'no supply wire beyond the grid layers' + (f': {sorted(extra)}' if extra else ''))
 
@@ -448,7 +460,7 @@ def main():
     check_threshold_mix(failures, placed)
     check_macros(failures, placed, settings, masters)
     check_pins(failures, placed, settings)
-    check_layers(failures, placed, settings)
+    check_layers(failures, placed, settings, masters)
     check_scan(failures, placed, settings, masters)
     print(f'{len(failures.items)} failed')
     sys.exit(1 if failures.items else 0)

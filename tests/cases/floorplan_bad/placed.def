@@ -38,7 +38,7 @@ SPECIALNETS 2 ;
     - VDD ( * VDD )
       + ROUTED M1 18 + SHAPE FOLLOWPIN ( 2160 2160 ) ( 83160 2160 )
       NEW M7 800 + SHAPE STRIPE ( 20000 2160 ) ( 20000 48000 ) + USE POWER ;
-    - VSS ( * VSS )
+    - VSS ( u_ctrl.credit_q VSS )
       + ROUTED M1 18 + SHAPE FOLLOWPIN ( 2160 2430 ) ( 83160 2430 ) + USE GROUND ;
 END SPECIALNETS
 NETS 3 ;
