@@ -13,6 +13,7 @@ ASPECT_TOLERANCE = 0.01
 UTILIZATION_TOLERANCE = 1.0
 PLACED_UTILIZATION_MAX = 70.0
 MACRO_ORIENTATIONS = {'N', 'FN'}
+CHANNEL_MIN = 8.0
 PIN_SIDES = [
     (re.compile(r'^(smp_|fe_)'), 'west'),
     (re.compile(r'^(cand_|clk$|rst_n$)'), 'north'),
@@ -246,6 +247,23 @@ def check_macros(failures, design, settings, masters):
             outside.append(name)
         keepouts.append((name, (box[0] - halo + 1, box[1] - halo + 1, box[2] + halo - 1, box[3] + halo - 1)))
     failures.check(not outside, 'macros inside the core' + (f': {outside[:4]}' if outside else ''))
+
+    # The pins are on the macro's left edge, which MY turns to the east.
+    boxes = {name: component_box(c, masters, dbu) for name, c in macros.items()}
+    channel = round(CHANNEL_MIN * dbu)
+    blocked = []
+    for name, component in macros.items():
+        box = boxes[name]
+        if component['orient'] == 'FN':
+            front = (box[2], box[1], box[2] + channel, box[3])
+        else:
+            front = (box[0] - channel, box[1], box[0], box[3])
+        if front[0] < core[0] or front[2] > core[2]:
+            blocked.append(f'{name} faces the core edge')
+        blocked += [f'{name} faces {other}' for other, other_box in boxes.items()
+                    if other != name and overlaps(front, other_box)]
+    failures.check(not blocked, f'every macro pin edge faces a channel of {CHANNEL_MIN:.0f} um or more'
+                   + (f': {blocked[:3]}' if blocked else ''))
 
     rows_in = [name for name, keepout in keepouts
                for row in design['rows'] if overlaps(keepout, (row[0], row[1], row[2], row[1] + 270))]

@@ -231,11 +231,11 @@ Checks and results
 
 The floorplan check (scripts/check_floorplan.py) reads the floorplan and
 placed DEF and the flow's settings. It checks the die's aspect, the starting
-and placed utilization, the macros' count, orientation, fixing and keep-outs,
+and placed utilization, the macros' count, orientation, fixing, keep-outs and the channel in front of each pin edge,
 the pin sides and layers, the supply layers and pins (none on M7), that every
 cell's supply pins are on VDD and VSS, the SLVT share, and traces
 every chain through buffers for its clock domain and its last flip-flop. A
-small bad layout in tests/cases/floorplan_bad fails 39 of its checks.
+small bad layout in tests/cases/floorplan_bad fails 40 of its checks.
 
 After placement repair at SS, on the RTL as committed when the outline was
 fixed:
