@@ -230,12 +230,19 @@ Checks and results
 ~~~~~~~~~~~~~~~~~~
 
 The floorplan check (scripts/check_floorplan.py) reads the floorplan and
-placed DEF and the flow's settings. It checks the die's aspect, the starting
-and placed utilization, the macros' count, orientation, fixing, keep-outs and the channel in front of each pin edge,
-the pin sides and layers, the supply layers and pins (none on M7), that every
-cell's supply pins are on VDD and VSS, the SLVT share, and traces
-every chain through buffers for its clock domain and its last flip-flop. A
-small bad layout in tests/cases/floorplan_bad fails 40 of its checks.
+placed DEF and the flow's settings. It checks:
+
+* the die's aspect and the starting and placed utilization
+* the macros' count, orientation and fixing, their keep-outs, and a channel of
+  8 um or more in front of each pin edge
+* the pin sides and layers, the supply pins on M9, the supply layers (none on
+  M7), and every cell's supply pins on VDD and VSS
+* the SLVT share of the placed cells
+* every chain, traced through buffers, for its clock domain and its last
+  flip-flop
+
+A small bad layout in tests/cases/floorplan_bad fails 40 of its checks (make
+-f tools/flow.mk check-case passes only if it does).
 
 After placement repair at SS, on the RTL as committed when the outline was
 fixed:
