@@ -22,6 +22,7 @@ module ssbd_tb;
   typedef enum int {
     CMD_WINDOW,
     CMD_CAND,
+    CMD_CAND_FORCE,
     CMD_IDLE,
     CMD_READY,
     CMD_WAIT_RESULTS,
@@ -75,6 +76,7 @@ module ssbd_tb;
   logic        rst_n;
   logic [47:0] cand_data;
   logic        cand_valid;
+  logic        cand_forced;        // the packet on the link was sent without waiting for a credit
   logic        cand_credit;
   logic [63:0] res_data;
   logic        res_valid;
@@ -120,6 +122,7 @@ module ssbd_tb;
     .clk        (clk),
     .rst_n      (rst_n),
     .cand_valid (cand_valid),
+    .cand_forced(cand_forced),
     .cand_credit(cand_credit),
     .quiet      (quiet),
     .credits    (credits),
@@ -311,11 +314,18 @@ module ssbd_tb;
           end
         end
         "cand": command[commands] = CMD_CAND;
+        "cand_force": command[commands] = CMD_CAND_FORCE;
         "idle": command[commands] = CMD_IDLE;
         "ready": command[commands] = CMD_READY;
         "wait_results": command[commands] = CMD_WAIT_RESULTS;
         "rst": command[commands] = CMD_RST;
-        "fe_rst": command[commands] = CMD_FE_RST;
+        "fe_rst": begin
+          command[commands] = CMD_FE_RST;
+          if (words.size() == 3 && words[2] == "marker") begin
+            argument[commands][1] = 1;
+            words.delete(2);
+          end
+        end
         "measure": begin
           good = words.size() == 2 && (words[1] == "start" || words[1] == "stop");
           if (good) begin
@@ -329,7 +339,7 @@ module ssbd_tb;
         default: good = 1'b0;
       endcase
 
-      if (good && command[commands] == CMD_CAND) begin
+      if (good && (command[commands] == CMD_CAND || command[commands] == CMD_CAND_FORCE)) begin
         good = words.size() == 2 && words[1].len() <= 12 && $sscanf(words[1], "%h", packet[commands]) == 1;
       end else if (good && command[commands] != CMD_MEASURE_START && command[commands] != CMD_MEASURE_STOP) begin
         good = words.size() == expected_words;
@@ -409,13 +419,14 @@ module ssbd_tb;
   endtask
 
   // The packet is left on the link, so that consecutive cand commands give
-  // packets on consecutive cycles. end_packet takes it off.
-  task automatic send_packet(logic [47:0] data);
+  // packets on consecutive cycles. end_packet takes it off. A forced packet
+  // goes out at the next falling edge whatever the credit count.
+  task automatic send_packet(logic [47:0] data, bit forced);
     int waited;
 
     waited = 0;
     @(negedge clk);
-    while (credits == 0) begin
+    while (credits == 0 && !forced) begin
       cand_valid <= 1'b0;
       waited = waited + 1;
       if (waited > CREDIT_TIMEOUT) begin
@@ -426,6 +437,7 @@ module ssbd_tb;
     end
     cand_data <= data;
     cand_valid <= 1'b1;
+    cand_forced <= forced;
     packet_on_link = 1'b1;
     packets_sent = packets_sent + 1;
 
@@ -442,6 +454,7 @@ module ssbd_tb;
     if (packet_on_link) begin
       @(negedge clk);
       cand_valid <= 1'b0;
+      cand_forced <= 1'b0;
       packet_on_link = 1'b0;
     end
   endtask
@@ -476,7 +489,9 @@ module ssbd_tb;
   // The write side takes its first beat at the second rising edge of fe_clk
   // with fe_rst_n high, so the task returns after the first one. A window
   // that follows then puts its marker on exactly that beat.
-  task automatic front_end_reset(int count);
+  // With a marker, a marker beat is sampled at the first edge instead, where
+  // the block must ignore it, and the task returns at the next falling edge.
+  task automatic front_end_reset(int count, bit marker);
     wait (!window_busy);
     @(negedge fe_clk);
     fe_rst_n <= 1'b0;
@@ -484,7 +499,17 @@ module ssbd_tb;
     smp_window <= 1'b0;
     repeat (count) @(negedge fe_clk);
     fe_rst_n <= 1'b1;
-    @(posedge fe_clk);
+    if (marker) begin
+      smp_data <= '0;
+      smp_valid <= 1'b1;
+      smp_window <= 1'b1;
+      accept_expected <= 1'b0;
+      @(negedge fe_clk);
+      smp_valid <= 1'b0;
+      smp_window <= 1'b0;
+    end else begin
+      @(posedge fe_clk);
+    end
   endtask
 
   task automatic print_figure();
@@ -554,6 +579,7 @@ module ssbd_tb;
     smp_window = 1'b0;
     cand_data = '0;
     cand_valid = 1'b0;
+    cand_forced = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
 
@@ -582,17 +608,18 @@ module ssbd_tb;
     // RUN THE SCRIPT
     for (int step = 0; step < commands; step++) begin
       script_line = command_line[step];
-      if (command[step] != CMD_CAND) begin
+      if (command[step] != CMD_CAND && command[step] != CMD_CAND_FORCE) begin
         end_packet();
       end
       case (command[step])
         CMD_WINDOW: start_window(argument[step][0], argument[step][1], argument[step][2] != 0, argument[step][3] != 0);
-        CMD_CAND: send_packet(packet[step]);
+        CMD_CAND: send_packet(packet[step], 1'b0);
+        CMD_CAND_FORCE: send_packet(packet[step], 1'b1);
         CMD_IDLE: wait_cycles(argument[step][0]);
         CMD_READY: ready_percent = argument[step][0];
         CMD_WAIT_RESULTS: wait_for_results(argument[step][0]);
         CMD_RST: core_reset(argument[step][0]);
-        CMD_FE_RST: front_end_reset(argument[step][0]);
+        CMD_FE_RST: front_end_reset(argument[step][0], argument[step][1] != 0);
         CMD_MEASURE_START: begin
           measuring = 1'b1;
           measured = 0;

@@ -5,6 +5,7 @@ module ssbd_tb_credits (
   input  logic clk,
   input  logic rst_n,
   input  logic cand_valid,
+  input  logic cand_forced,       // sent without waiting for a credit
   input  logic cand_credit,
   input  logic quiet,
   output int   credits,
@@ -19,6 +20,7 @@ module ssbd_tb_credits (
   int high_edges;                 // edges with rst_n high since the last reset
   int first_credit;               // edge of the first credit after reset, 0 before it
   bit checking;
+  bit dropped;                    // the packet at this edge finds no credit and must be dropped
 
   initial begin
     credits = 0;
@@ -70,14 +72,20 @@ module ssbd_tb_credits (
         end
 
         // COUNT
-        if (cand_valid && credits == 0) begin
+        // A forced packet that finds the count at zero is dropped by the block
+        // and spends nothing, so no credit may come back for it.
+        dropped = cand_valid && credits == 0;
+        if (dropped && !cand_forced) begin
           fail("packet sent without a credit");
         end
-        if (credits + int'(cand_credit) - int'(cand_valid) > FIFO_DEPTH) begin
-          fail($sformatf("credit count %0d is above the FIFO depth",
-                         credits + int'(cand_credit) - int'(cand_valid)));
+        if (dropped && cand_forced && !quiet) begin
+          $display("NOTE %0t credit: packet sent without a credit, to be dropped", $realtime);
         end
-        credits <= credits + int'(cand_credit) - int'(cand_valid);
+        if (credits + int'(cand_credit) - int'(cand_valid && !dropped) > FIFO_DEPTH) begin
+          fail($sformatf("credit count %0d is above the FIFO depth",
+                         credits + int'(cand_credit) - int'(cand_valid && !dropped)));
+        end
+        credits <= credits + int'(cand_credit) - int'(cand_valid && !dropped);
       end
     end
   end
