@@ -50,6 +50,9 @@ def check_run(run):
             errors.append(f"tag {check['tag']}: the {check['expect']} result is missing")
     if run.peak is not None and run.peak < 1.0:
         errors.append(f"accumulators reached {run.peak:.0%} of full scale, not saturation")
+    if run.block.units.modules["chest"] is not None and not run.quadrants <= run.block.slope_quadrants:
+        missing = ", ".join(str(q) for q in sorted(run.quadrants - run.block.slope_quadrants))
+        errors.append(f"no phase-slope sum in quadrant {missing}")
     return errors
 
 

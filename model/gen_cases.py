@@ -28,6 +28,9 @@ FE_RST_MIN_CYCLES = 4
 MID_COMBINE_CYCLES = FRAME_CYCLES - 825 + 365
 
 SNR_DB = 10.0
+EARLY_TIMING = (-10, -11, -12)    # samples; with taps within 4 samples the window stays inside the CP
+EARLY_TAP_SPREAD = 4
+WRAPPED_TIMING = -17              # one path only, so the window still starts inside the 18-sample CP
 SATURATING_OCCASIONS = 260        # 24-bit sums of 16-bit tones clipped at the equalizer
 
 
@@ -49,6 +52,7 @@ class Run:
         self.current = None
         self.cycles = 0
         self.peak = None
+        self.quadrants = set()            # phase-slope quadrants that the run must reach
         self.lines.append("ready 100")
 
     # windows
@@ -122,6 +126,12 @@ class Run:
         self.block.push(word)
         self.cycles += FRAME_CYCLES
 
+    def force(self, word):
+        """A packet sent without waiting for a credit, into a full FIFO, so the block drops it."""
+        if not self.block.force(word):
+            raise RuntimeError(f"{self.name}: a forced packet would find room in the FIFO")
+        self.lines.append(f"cand_force {word:012x}")
+
     def cand(self, expect="result", ssb=None, window=None, cfo_error_hz=0.0, cfo_check=None, **fields):
         """A candidate for the current window, true timing and sector unless given."""
         number, current = self.current if self.current else (0, None)
@@ -143,7 +153,7 @@ class Run:
         self.checks.append(dict(tag=self.tag, expect="status" if command == packets.COMMAND_STATUS else "none"))
         self.tag = (self.tag + 1) % 256
 
-    def settle(self, limit=None):
+    def settle(self, limit=None, wait=True):
         """The block works off the queue; the script waits for every result so far."""
         for beat0, beat1, kind in self.block.run(limit):
             if kind == "result" and not self.block.units.bit_accurate:
@@ -152,7 +162,8 @@ class Run:
                 mask0, mask1 = packets.BEAT0_ALL, packets.BEAT1_ALL
             self.expected.append((beat0 & mask0, beat1 & mask1, mask0, mask1))
             self.truth.append((kind, beat0, beat1))
-        self.lines.append(f"wait_results {len(self.expected)}")
+        if wait:
+            self.lines.append(f"wait_results {len(self.expected)}")
 
     def rst(self, cycles=RST_MIN_CYCLES):
         self.lines.append(f"rst {cycles}")
@@ -163,8 +174,8 @@ class Run:
         self.block.reset()
         self.cycles += cycles
 
-    def fe_rst(self, cycles=FE_RST_MIN_CYCLES):
-        self.lines.append(f"fe_rst {cycles}")
+    def fe_rst(self, cycles=FE_RST_MIN_CYCLES, marker=False):
+        self.lines.append(f"fe_rst {cycles}" + (" marker" if marker else ""))
         self.block.fe_reset()
         self.current = None
         self.since_window = 10 ** 9
@@ -284,8 +295,9 @@ def run_fe_rst_mid(units):
     run.cand()
     run.settle()
 
-    run.comment("a longer fe_rst_n with nothing queued, then a new window 0")
-    run.fe_rst(12)
+    run.comment("a longer fe_rst_n with nothing queued and a marker on the first edge after it, which is ignored;")
+    run.comment("the next window becomes window 0")
+    run.fe_rst(12, marker=True)
     assert run.window(run.cell()) == 0
     run.cand(new_combination=1)
     run.settle()
@@ -331,7 +343,7 @@ def run_backpressure(units):
 
 
 def run_config(units):
-    run = Run("config", 105, units, "configuration packets between candidates, ignored packets and a status read")
+    run = Run("config", 105, units, "configuration packets between candidates, ignored packets, status reads and an overflow")
     a = run.cell(ssb_index=2, half_frame=1)
     run.window(a)
     run.comment("the same SSB (i_SSB-bar 6) seen with L_max = 4 as index 2 and with L_max = 8 as index 6")
@@ -359,6 +371,24 @@ def run_config(units):
     run.cand(expect="bad", timing=459)
     run.cand(expect="bad", sector=3)
     run.cand(detect_only=1, half_frame=1)
+    run.settle()
+
+    run.comment("tracker gains 2^-4 to 2^-7 inside one track, written before each occasion")
+    for shift in (4, 5, 6, 7):
+        run.config(track_shift=shift)
+        run.cand(new_combination=int(shift == 4), half_frame=1)
+    run.settle()
+
+    run.comment("five results held by res_ready, then four status reads that cannot leave fill the FIFO")
+    run.ready(0)
+    for _ in range(5):
+        run.cand(detect_only=1, half_frame=1)
+    run.settle(wait=False)
+    for _ in range(4):
+        run.config(command=packets.COMMAND_STATUS)
+    run.comment("a packet without a credit is dropped, returns no credit and shows in the status results")
+    run.force(packets.Candidate(window=run.current[0], timing=a.timing, sector=a.nid2, tag=run.tag).encode())
+    run.ready(100)
     run.settle()
     return run
 
@@ -389,7 +419,7 @@ def run_track_oneshot(units):
 
 
 def run_nid_mod4(units):
-    run = Run("nid_mod4", 107, units, "N_ID mod 4 = 1 and 3 back to back, and a lone candidate followed by idle")
+    run = Run("nid_mod4", 107, units, "N_ID mod 4 = 1 and 3 back to back, a lone candidate followed by idle, early timing")
     for v in (1, 3, 1, 3):
         run.window(run.cell(nid_mod4=v, timing=int(run.rng.integers(18, channel.TIMING_MAX))))
         for offset in (0, -1, 1):
@@ -401,6 +431,19 @@ def run_nid_mod4(units):
     run.cand(new_combination=1)
     run.idle(6000)
     run.settle()
+
+    run.comment("timing early by 10 to 12 samples, inside the CP: the phase step between PSS sub-bands passes -90 degrees")
+    for _ in range(2):
+        run.window(run.cell(timing=int(run.rng.integers(40, channel.TIMING_MAX)),
+                            taps=channel.random_taps(run.rng, spread=EARLY_TAP_SPREAD)))
+        for offset in EARLY_TIMING:
+            run.cand(detect_only=1, timing=run.current[1].timing + offset)
+        run.settle()
+    run.comment("one path and timing early by 17 samples: the step wraps past -180 degrees")
+    run.window(run.cell(timing=int(run.rng.integers(40, channel.TIMING_MAX)), taps=[(0, 1.0)]))
+    run.cand(detect_only=1, timing=run.current[1].timing + WRAPPED_TIMING)
+    run.settle()
+    run.quadrants = {2, 3}
     return run
 
 

@@ -6,6 +6,7 @@ import numpy as np
 from . import channel, nr, packets
 
 WINDOWS = 16
+FIFO_DEPTH = 4
 OCCASIONS_MAX = 127
 TIMING_MAX = channel.TIMING_MAX
 SYMBOL_SAMPLES = nr.FFT_SIZE
@@ -156,6 +157,7 @@ class Units:
 
     def __init__(self, correlators=8, stand_in=()):
         self.correlators = correlators
+        self.slope = None                 # phase-slope sum of the last bit-accurate estimate
         self.modules = {}
         for name in ("capture", "fft", "chest", "combiner", "sss", "dmrs"):
             self.modules[name] = None if name in stand_in else _optional(name)
@@ -201,6 +203,7 @@ class Units:
         if chest is None:
             return standin_equalize(bins, sector, new_combination, detect_only, held)
         result, held = chest.candidate(bins, sector, bool(new_combination), bool(detect_only), held)
+        self.slope = result.estimate.delta
         sss = np.array(result.sss, dtype=np.int64)
         pbch = np.zeros((4, nr.SSB_SUBCARRIERS, 2), dtype=np.int64)
         for (symbol, k), value in result.pbch.items():
@@ -262,6 +265,13 @@ class Units:
 
 # BLOCK
 
+def quadrant(re, im):
+    """Quadrant 1 to 4 as the channel estimate's CORDIC sorts its start vector."""
+    if re < 0:
+        return 2 if im >= 0 else 3
+    return 1 if im >= 0 else 4
+
+
 @dataclass
 class Entry:
     packet: object
@@ -277,6 +287,7 @@ class Block:
         self.units = units if units is not None else Units(correlators)
         self.window_number = None         # last accepted window, None after fe_rst_n
         self.buffer = None
+        self.slope_quadrants = set()      # quadrants of the phase-slope sums, where the estimate is bit-accurate
         self.reset()
 
     # resets
@@ -322,6 +333,14 @@ class Block:
             self.accepted = (self.accepted + 1) & 0xFFFF
         self.queue.append(Entry(packet, self.lmax8, self.track_shift))
 
+    def force(self, word):
+        """A packet sent without a credit. It is dropped and counted when the FIFO is full."""
+        if len(self.queue) < FIFO_DEPTH:
+            self.push(word)
+            return False
+        self.overflows = (self.overflows + 1) & 0xFFFF
+        return True
+
     def pending(self):
         """Queued packets whose outcome depends on when they leave: candidates and status reads."""
         return sum(1 for entry in self.queue
@@ -366,8 +385,11 @@ class Block:
         config = {"lmax8": entry.lmax8, "track_shift": entry.track_shift}
         samples = self.units.read(self.buffer, cand.timing, cand.cfo)
         bins = self.units.transform(samples)
+        self.units.slope = None
         sss, pbch, held = self.units.equalize(bins, cand.sector, cand.new_combination, cand.detect_only,
                                               self.held)
+        if self.units.slope is not None:
+            self.slope_quadrants.add(quadrant(*self.units.slope))
         fields, track = self.units.back_end(cand, config, sss, pbch, self.track)
         self.held, self.track = held, track
         if not (cand.want_result or cand.detect_only):
