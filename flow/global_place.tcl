@@ -7,3 +7,4 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 
 global_connect
 write_db $::env(STAGE_OUTPUT)
+write_def [file rootname $::env(STAGE_OUTPUT)].def
