@@ -73,6 +73,13 @@ timing: place
 		grep -E '^(worst slack|tns)' $(FLOW_DIR)/place/timing_$$mode.rpt; \
 	done
 
+# PICTURE
+OPENROAD ?= openroad
+.PHONY: picture
+picture: place
+	PICTURE_DEF=$(FLOW_DIR)/place/$(DESIGN).def PICTURE_PNG=$(FLOW_DIR)/place/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1
+
 # EQUIVALENCE
 # Proves the netlist of a layout stage, global placement by default, equal to the RTL.
 EQ_STAGE ?= gplace
