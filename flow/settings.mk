@@ -1,6 +1,6 @@
 # DESIGN
 DESIGN = ssbd
-DMRS_CORRELATORS = 8
+DMRS_CORRELATORS = 4
 # The RTL list is design.json's.
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 UNITS = ssbd_capture ssbd_fft ssbd_chest ssbd_combiner ssbd_sss ssbd_dmrs ssbd_ctrl

@@ -2,7 +2,7 @@
 package ssbd_pkg;
 
 `ifndef SSBD_DMRS_CORRELATORS
-`define SSBD_DMRS_CORRELATORS 8
+`define SSBD_DMRS_CORRELATORS 4
 `endif
 
   // FRAME SCHEDULE

@@ -47,7 +47,7 @@ def main():
     design = json.loads((ROOT / "design.json").read_text())
     period = design["clocks"][0]["period_ns"]
     out = ROOT / args.build
-    variants = [("dmrs8", []), ("dmrs4", ["SSBD_DMRS_CORRELATORS=4"])]
+    variants = [("dmrs4", []), ("dmrs8", ["SSBD_DMRS_CORRELATORS=8"])]
     failures = 0
     total = 0.0
     for name, defines in variants:
@@ -61,7 +61,7 @@ def main():
             label = plusargs.replace("+", "").replace(" ", ",")
             log = out / f"{name}.{label}.log"
             passed, seconds, figures = run(binary, plusargs, period, log)
-            total += seconds if name == "dmrs8" else 0.0
+            total += seconds if name == "dmrs4" else 0.0
             failures += 0 if passed else 1
             print(f"{'PASS' if passed else 'FAIL'}  {name:6s} {label:28s} {seconds:6.1f} s  {' '.join(figures)}")
     print(f"bench runs of the main variant: {total:.1f} s in all")

@@ -33,7 +33,7 @@ model = ["sim/models/fakeram7_128x64.sv"]
 [[extra_bench]]
 top = "ssbd_tb"
 files = ["tb/ssbd_tb_credits.sv", "tb/ssbd_tb_markers.sv", "tb/ssbd_tb_results.sv", "tb/ssbd_tb.sv"]
-defines = ["SSBD_DMRS_CORRELATORS=4"]
+defines = ["SSBD_DMRS_CORRELATORS=8"]
 plusargs = ["+test=workload", "+test=track_oneshot", "+test=halfframe", "+test=cfo"]
 
 [[inserted]]
