@@ -7,9 +7,9 @@ SIGNOFF ?= signoff
 THREADS ?= 8
 
 # Synthesis, layout and equivalence rules live with the tool set
--include tools/flow.mk
+FLOW = $(MAKE) --no-print-directory -f tools/flow.mk
 
-.PHONY: help model sim unit ci signoff early check-floorplan clean xcheck
+.PHONY: help model sim unit ci signoff early check-floorplan clean xcheck synth floorplan place timing equivalence picture
 
 help:
 	@echo "make model            reference model: test vectors into tests/cases and the decision check"
@@ -39,15 +39,29 @@ unit:
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/unit
 
+# LAYOUT
+synth floorplan place timing picture:
+	$(FLOW) $@
+
+equivalence:
+	$(FLOW) eqcheck EQ_STAGE=place
+
+check-floorplan:
+	$(FLOW) check check-case
+
+early: place
+	$(SIGNOFF) run signoff/ssbd.toml --early $(BUILD)/flow/place/ssbd.def --out $(BUILD)/signoff_early
+
 # CHECKS
 SIGNOFF_CI_ONLY ?= lock,design,bench,mutants
 
 ci:
-	$(SIGNOFF) run signoff/ssbd.toml --only $(SIGNOFF_CI_ONLY)
+	$(SIGNOFF) run signoff/ssbd.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff_ci
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) xcheck
 
 # FOUR-STATE RESET RUN
 xcheck:
