@@ -1,0 +1,33 @@
+Layout runs
+===========
+
+One row for each layout run that decided something. WNS and TNS are setup at
+the SS corner in the func mode, hold is the worst hold slack, overflow is the
+global router's overflowing edges, and DRC is the detailed router's violation
+count. Area is the standard-cell area over the core, with macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Utilization
+     - Record
+   * - r01
+     - 6a0948b
+     - placement repair
+     - +5.9
+     - 0
+     - -8.5 (ideal clocks)
+     - 2 edges (trial global route)
+     - not run
+     - 78,285
+     - 57.3%
+     - r01_first_placement.rst
