@@ -44,7 +44,7 @@ module ssbd_combiner_rotate (
   output logic signed [15:0] dmrs_im
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 9;
 
   // STEP TAGS
   typedef struct packed {
@@ -186,60 +186,84 @@ module ssbd_combiner_rotate (
   end
 
   // PARTIAL PRODUCTS
-  // Each product is split on the phasor operand into a signed high part and an unsigned low part.
-  logic signed [7:0]  old_c_low;
-  logic signed [8:0]  old_e_low;
-  logic signed [8:0]  old_f_low;
-  logic signed [7:0]  tone_c_low;
-  logic signed [8:0]  tone_e_low;
-  logic signed [8:0]  tone_f_low;
+  // Each product is split on the phasor operand into two unsigned 5-bit parts and a signed high part,
+  // which keeps every multiplier to three rows of partial products.
+  logic signed [5:0]  old_c_low;
+  logic signed [5:0]  old_c_mid;
+  logic signed [3:0]  old_c_high;
+  logic signed [5:0]  old_e_low;
+  logic signed [5:0]  old_e_mid;
+  logic signed [4:0]  old_e_high;
+  logic signed [5:0]  old_f_low;
+  logic signed [5:0]  old_f_mid;
+  logic signed [4:0]  old_f_high;
+  logic signed [5:0]  tone_c_low;
+  logic signed [5:0]  tone_c_mid;
+  logic signed [3:0]  tone_c_high;
+  logic signed [5:0]  tone_e_low;
+  logic signed [5:0]  tone_e_mid;
+  logic signed [4:0]  tone_e_high;
+  logic signed [5:0]  tone_f_low;
+  logic signed [5:0]  tone_f_mid;
+  logic signed [4:0]  tone_f_high;
 
-  assign old_c_low = {1'b0, old_c[6:0]};
-  assign old_e_low = {1'b0, old_e[7:0]};
-  assign old_f_low = {1'b0, old_f[7:0]};
-  assign tone_c_low = {1'b0, tone_c[6:0]};
-  assign tone_e_low = {1'b0, tone_e[7:0]};
-  assign tone_f_low = {1'b0, tone_f[7:0]};
+  assign old_c_low = {1'b0, old_c[4:0]};
+  assign old_c_mid = {1'b0, old_c[9:5]};
+  assign old_c_high = old_c[13:10];
+  assign old_e_low = {1'b0, old_e[4:0]};
+  assign old_e_mid = {1'b0, old_e[9:5]};
+  assign old_e_high = old_e[14:10];
+  assign old_f_low = {1'b0, old_f[4:0]};
+  assign old_f_mid = {1'b0, old_f[9:5]};
+  assign old_f_high = old_f[14:10];
+  assign tone_c_low = {1'b0, tone_c[4:0]};
+  assign tone_c_mid = {1'b0, tone_c[9:5]};
+  assign tone_c_high = tone_c[13:10];
+  assign tone_e_low = {1'b0, tone_e[4:0]};
+  assign tone_e_mid = {1'b0, tone_e[9:5]};
+  assign tone_e_high = tone_e[14:10];
+  assign tone_f_low = {1'b0, tone_f[4:0]};
+  assign tone_f_mid = {1'b0, tone_f[9:5]};
+  assign tone_f_high = tone_f[14:10];
 
-  logic signed [32:0] a_k1_low;
-  logic signed [31:0] a_k1_high;
-  logic signed [32:0] a_k2_low;
-  logic signed [30:0] a_k2_high;
-  logic signed [32:0] a_k3_low;
-  logic signed [30:0] a_k3_high;
-  logic signed [24:0] y_k1_low;
-  logic signed [23:0] y_k1_high;
-  logic signed [24:0] y_k2_low;
-  logic signed [22:0] y_k2_high;
-  logic signed [24:0] y_k3_low;
-  logic signed [22:0] y_k3_high;
-  logic signed [6:0]  old_c_high;
-  logic signed [6:0]  old_e_high;
-  logic signed [6:0]  old_f_high;
-  logic signed [6:0]  tone_c_high;
-  logic signed [6:0]  tone_e_high;
-  logic signed [6:0]  tone_f_high;
-
-  assign old_c_high = old_c[13:7];
-  assign old_e_high = old_e[14:8];
-  assign old_f_high = old_f[14:8];
-  assign tone_c_high = tone_c[13:7];
-  assign tone_e_high = tone_e[14:8];
-  assign tone_f_high = tone_f[14:8];
+  logic signed [30:0] a_k1_low;
+  logic signed [30:0] a_k1_mid;
+  logic signed [28:0] a_k1_high;
+  logic signed [29:0] a_k2_low;
+  logic signed [29:0] a_k2_mid;
+  logic signed [28:0] a_k2_high;
+  logic signed [29:0] a_k3_low;
+  logic signed [29:0] a_k3_mid;
+  logic signed [28:0] a_k3_high;
+  logic signed [22:0] y_k1_low;
+  logic signed [22:0] y_k1_mid;
+  logic signed [20:0] y_k1_high;
+  logic signed [21:0] y_k2_low;
+  logic signed [21:0] y_k2_mid;
+  logic signed [20:0] y_k2_high;
+  logic signed [21:0] y_k3_low;
+  logic signed [21:0] y_k3_mid;
+  logic signed [20:0] y_k3_high;
 
   always_ff @(posedge clk) begin
-    a_k1_low <= 33'(a_sum) * 33'(old_c_low);
-    a_k1_high <= 32'(a_sum) * 32'(old_c_high);
-    a_k2_low <= 33'(a_re2) * 33'(old_e_low);
-    a_k2_high <= 31'(a_re2) * 31'(old_e_high);
-    a_k3_low <= 33'(a_im2) * 33'(old_f_low);
-    a_k3_high <= 31'(a_im2) * 31'(old_f_high);
-    y_k1_low <= 25'(y_sum) * 25'(tone_c_low);
-    y_k1_high <= 24'(y_sum) * 24'(tone_c_high);
-    y_k2_low <= 25'(y_re2) * 25'(tone_e_low);
-    y_k2_high <= 23'(y_re2) * 23'(tone_e_high);
-    y_k3_low <= 25'(y_im2) * 25'(tone_f_low);
-    y_k3_high <= 23'(y_im2) * 23'(tone_f_high);
+    a_k1_low <= 31'(a_sum) * 31'(old_c_low);
+    a_k1_mid <= 31'(a_sum) * 31'(old_c_mid);
+    a_k1_high <= 29'(a_sum) * 29'(old_c_high);
+    a_k2_low <= 30'(a_re2) * 30'(old_e_low);
+    a_k2_mid <= 30'(a_re2) * 30'(old_e_mid);
+    a_k2_high <= 29'(a_re2) * 29'(old_e_high);
+    a_k3_low <= 30'(a_im2) * 30'(old_f_low);
+    a_k3_mid <= 30'(a_im2) * 30'(old_f_mid);
+    a_k3_high <= 29'(a_im2) * 29'(old_f_high);
+    y_k1_low <= 23'(y_sum) * 23'(tone_c_low);
+    y_k1_mid <= 23'(y_sum) * 23'(tone_c_mid);
+    y_k1_high <= 21'(y_sum) * 21'(tone_c_high);
+    y_k2_low <= 22'(y_re2) * 22'(tone_e_low);
+    y_k2_mid <= 22'(y_re2) * 22'(tone_e_mid);
+    y_k2_high <= 21'(y_re2) * 21'(tone_e_high);
+    y_k3_low <= 22'(y_im2) * 22'(tone_f_low);
+    y_k3_mid <= 22'(y_im2) * 22'(tone_f_mid);
+    y_k3_high <= 21'(y_im2) * 21'(tone_f_high);
   end
 
   // PRODUCTS
@@ -251,12 +275,12 @@ module ssbd_combiner_rotate (
   logic signed [31:0] y_k3;
 
   always_ff @(posedge clk) begin
-    a_k1 <= (40'(a_k1_high) <<< 7) + 40'(a_k1_low);
-    a_k2 <= (40'(a_k2_high) <<< 8) + 40'(a_k2_low);
-    a_k3 <= (40'(a_k3_high) <<< 8) + 40'(a_k3_low);
-    y_k1 <= (32'(y_k1_high) <<< 7) + 32'(y_k1_low);
-    y_k2 <= (32'(y_k2_high) <<< 8) + 32'(y_k2_low);
-    y_k3 <= (32'(y_k3_high) <<< 8) + 32'(y_k3_low);
+    a_k1 <= (40'(a_k1_high) <<< 10) + (40'(a_k1_mid) <<< 5) + 40'(a_k1_low);
+    a_k2 <= (40'(a_k2_high) <<< 10) + (40'(a_k2_mid) <<< 5) + 40'(a_k2_low);
+    a_k3 <= (40'(a_k3_high) <<< 10) + (40'(a_k3_mid) <<< 5) + 40'(a_k3_low);
+    y_k1 <= (32'(y_k1_high) <<< 10) + (32'(y_k1_mid) <<< 5) + 32'(y_k1_low);
+    y_k2 <= (32'(y_k2_high) <<< 10) + (32'(y_k2_mid) <<< 5) + 32'(y_k2_low);
+    y_k3 <= (32'(y_k3_high) <<< 10) + (32'(y_k3_mid) <<< 5) + 32'(y_k3_low);
   end
 
   // ROTATED VALUES, ROUNDED TO THE ACCUMULATOR SCALE
@@ -281,14 +305,18 @@ module ssbd_combiner_rotate (
     y_rot_im <= y_rot_im_full[31:12];
   end
 
-  // SUM AND SATURATION
+  // SUM
   logic signed [28:0] sum_re;
   logic signed [28:0] sum_im;
+
+  always_ff @(posedge clk) begin
+    sum_re <= 29'(a_rot_re) + 29'(y_rot_re);
+    sum_im <= 29'(a_rot_im) + 29'(y_rot_im);
+  end
+
+  // SATURATION
   logic signed [23:0] new_re;
   logic signed [23:0] new_im;
-
-  assign sum_re = 29'(a_rot_re) + 29'(y_rot_re);
-  assign sum_im = 29'(a_rot_im) + 29'(y_rot_im);
 
   function automatic logic signed [23:0] saturate24(input logic signed [28:0] value);
     if (value > 29'sd8388607) begin
@@ -307,11 +335,11 @@ module ssbd_combiner_rotate (
   // WRITE-BACK
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      acc_we[b] = live[7] && tag[7].write && !tag[7].pad && (tag[7].bank == 2'(b));
+      acc_we[b] = live[8] && tag[8].write && !tag[8].pad && (tag[8].bank == 2'(b));
     end
   end
 
-  assign acc_waddr = tag[7].addr;
+  assign acc_waddr = tag[8].addr;
   assign acc_wdata = {16'd0, new_im, new_re};
 
   // DETECTOR STREAMS
@@ -348,18 +376,18 @@ module ssbd_combiner_rotate (
       sss_valid <= 1'b0;
       dmrs_valid <= 1'b0;
     end else begin
-      sss_valid <= live[7] && !tag[7].dmrs;
-      dmrs_valid <= live[7] && tag[7].dmrs;
+      sss_valid <= live[8] && !tag[8].dmrs;
+      dmrs_valid <= live[8] && tag[8].dmrs;
     end
   end
 
   always_ff @(posedge clk) begin
-    sss_first <= tag[7].first;
-    sss_last <= tag[7].last;
-    sss_pass <= tag[7].pass;
+    sss_first <= tag[8].first;
+    sss_last <= tag[8].last;
+    sss_pass <= tag[8].pass;
     sss_re <= saturate21(sss_round_re[24:3]);
     sss_im <= saturate21(sss_round_im[24:3]);
-    dmrs_index <= tag[7].index;
+    dmrs_index <= tag[8].index;
     dmrs_re <= saturate16(dmrs_round_re[24:8]);
     dmrs_im <= saturate16(dmrs_round_im[24:8]);
   end
@@ -375,7 +403,7 @@ module ssbd_combiner_rotate (
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      pending_met[i] = pending[i] && (|acc_we) && (pending_slot[i] == {tag[7].bank, acc_waddr});
+      pending_met[i] = pending[i] && (|acc_we) && (pending_slot[i] == {tag[8].bank, acc_waddr});
     end
   end
 

@@ -149,7 +149,7 @@ Pipeline
 ~~~~~~~~
 
 A step is issued in cycle 0 with its tone-buffer read. The loop from the bank
-read to the write-back takes 7 cycles, against the bound of 8.
+read to the write-back takes 8 cycles, which is the bound.
 
 ===== ======================================================================
 Cycle Stage
@@ -158,13 +158,19 @@ Cycle Stage
 1     bank read (acc_re)
 2     bank and tone-buffer data registered, A_old masked, PBCH lane selected
 3     pre-adds a + b and y_re + y_im, phasor of the step's bank selected
-4     partial products, phasor split into a signed high and unsigned low part
+4     partial products, phasor split into two unsigned 5-bit parts and a
+      signed high part
 5     products k1, k2, k3
 6     rotated values, rounded
-7     sum, saturated to 24 bits
-8     write-back (acc_we), detector outputs registered
-9     sss_valid or dmrs_valid
+7     sum
+8     saturated to 24 bits
+9     write-back (acc_we), detector outputs registered
+10    sss_valid or dmrs_valid
 ===== ======================================================================
+
+The loop has no spare cycle left. Further stages can only go where they do
+not delay A_old, for example in the P_tone Y branch, which is added at cycle
+7, or in the phasor pre-adds, which could be held in the phasor banks.
 
 Within a pass the addresses differ, so a read never meets a write of the same
 word. Two assertions in ssbd_combiner_rotate check the loop: every bank read
@@ -184,16 +190,16 @@ Step                                                 Cycles
 ==================================================== ===========
 SSS phasor pair (waits for sss_ready in parallel)    34
 SSS stream, passes 0, 1, 2 back to back              384
-pipeline and SSS detector, last step to sss_done     162
+pipeline and SSS detector, last step to sss_done     163
 peak angle and tracker update                        37
 symbol-1 phasor pair (banks 2 and 3 during the DMRS) 32
-DMRS sweep, 144 tones, pipeline, tester (4 cycles)   161
-second sweep (L_max = 8 with four correlators)       161
+DMRS sweep, 144 tones, pipeline, tester (4 cycles)   162
+second sweep (L_max = 8 with four correlators)       162
 result                                               2
-total, one sweep / two sweeps                        810 / 971
+total, one sweep / two sweeps                        812 / 974
 ==================================================== ===========
 
-Both fit the 1,152-cycle frame, but the two-sweep case leaves 181 cycles and
+Both fit the 1,152-cycle frame, but the two-sweep case leaves 178 cycles and
 grows with the DMRS tester's latency.
 
 DMRS sweeps
