@@ -126,21 +126,28 @@ module ssbd_capture_rotator (
   end
 
   // PARTIAL PRODUCTS
-  // Each product is split on bit 7 of its coefficient operand to halve the multiplier depth.
-  logic signed [23:0] k1_low6;
-  logic signed [23:0] k1_high6;
-  logic signed [23:0] k2_low6;
-  logic signed [23:0] k2_high6;
-  logic signed [23:0] k3_low6;
-  logic signed [23:0] k3_high6;
+  // Each product is split on its coefficient operand into two unsigned 5-bit parts and a signed
+  // high part, so that every multiplier has three rows of partial products.
+  logic signed [21:0] k1_low6;
+  logic signed [21:0] k1_mid6;
+  logic signed [20:0] k1_high6;
+  logic signed [20:0] k2_low6;
+  logic signed [20:0] k2_mid6;
+  logic signed [20:0] k2_high6;
+  logic signed [20:0] k3_low6;
+  logic signed [20:0] k3_mid6;
+  logic signed [20:0] k3_high6;
 
   always_ff @(posedge clk) begin
-    k1_low6 <= sample_sum5 * $signed({1'b0, coef_re5[6:0]});
-    k1_high6 <= sample_sum5 * $signed(coef_re5[13:7]);
-    k2_low6 <= re5 * $signed({1'b0, coef_difference5[6:0]});
-    k2_high6 <= re5 * $signed(coef_difference5[14:7]);
-    k3_low6 <= im5 * $signed({1'b0, coef_sum5[6:0]});
-    k3_high6 <= im5 * $signed(coef_sum5[14:7]);
+    k1_low6 <= sample_sum5 * $signed({1'b0, coef_re5[4:0]});
+    k1_mid6 <= sample_sum5 * $signed({1'b0, coef_re5[9:5]});
+    k1_high6 <= sample_sum5 * $signed(coef_re5[13:10]);
+    k2_low6 <= re5 * $signed({1'b0, coef_difference5[4:0]});
+    k2_mid6 <= re5 * $signed({1'b0, coef_difference5[9:5]});
+    k2_high6 <= re5 * $signed(coef_difference5[14:10]);
+    k3_low6 <= im5 * $signed({1'b0, coef_sum5[4:0]});
+    k3_mid6 <= im5 * $signed({1'b0, coef_sum5[9:5]});
+    k3_high6 <= im5 * $signed(coef_sum5[14:10]);
   end
 
   // PRODUCTS
@@ -149,9 +156,9 @@ module ssbd_capture_rotator (
   logic signed [31:0] k3_7;
 
   always_ff @(posedge clk) begin
-    k1_7 <= (32'(k1_high6) <<< 7) + 32'(k1_low6);
-    k2_7 <= (32'(k2_high6) <<< 7) + 32'(k2_low6);
-    k3_7 <= (32'(k3_high6) <<< 7) + 32'(k3_low6);
+    k1_7 <= (32'(k1_high6) <<< 10) + (32'(k1_mid6) <<< 5) + 32'(k1_low6);
+    k2_7 <= (32'(k2_high6) <<< 10) + (32'(k2_mid6) <<< 5) + 32'(k2_low6);
+    k3_7 <= (32'(k3_high6) <<< 10) + (32'(k3_mid6) <<< 5) + 32'(k3_low6);
   end
 
   // SUMS WITH ROUNDING

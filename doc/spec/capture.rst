@@ -125,8 +125,9 @@ signed parts with 4,096 for one. The product uses three multipliers:
 - k3 = x_im (c_re + c_im), 16 by 15 bits
 - y_re = k1 - k3 and y_im = k1 + k2
 
-Each product is formed from two partial products split on bit 7 of the
-coefficient operand and added in the next stage. y is rounded half up at
+Each product is formed from three partial products, split on bits 5 and 10
+of the coefficient operand into two unsigned 5-bit parts and a signed high
+part, and added in the next stage. y is rounded half up at
 2^-12 and saturated to 16 bits. A full-scale input at 45 degrees (for example
 -32,768 - 32,768i) saturates. The error against exact derotation is about
 -55 dB of the signal for random full-scale samples, set by the 10-bit angle.
@@ -148,7 +149,7 @@ Stage Registers
 3     sine and cosine table outputs, quadrant
 4     coefficient c_re, c_im
 5     x_re + x_im, c_im - c_re, c_re + c_im
-6     partial products
+6     partial products, three for each product
 7     k1, k2, k3
 8     sums with rounding constant
 9     fft_valid, fft_first, fft_tag, fft_re, fft_im
