@@ -18,7 +18,7 @@ module ssbd_fft (
   output logic               busy
 );
 
-  localparam logic [8:0] LATENCY = 9'd274;   // in_first to the first out_valid
+  localparam logic [8:0] LATENCY = 9'd277;   // in_first to the first out_valid
 
   // INPUT REGISTER
   logic               in_valid_q;

@@ -25,8 +25,8 @@ module ssbd_fft_rotate #(
   output logic signed [OUT_WIDTH-1:0] out_im
 );
 
-  localparam int LOW_WIDTH = WIDTH + 9;
-  localparam int HIGH_WIDTH = WIDTH + 8;
+  localparam int PART_WIDTH = WIDTH + 6;
+  localparam int PRODUCT_WIDTH = WIDTH + 15;
   localparam int TOTAL_WIDTH = WIDTH + 16;
   localparam logic signed [TOTAL_WIDTH-1:0] HALF = TOTAL_WIDTH'(1) <<< (SHIFT - 1);
 
@@ -43,42 +43,66 @@ module ssbd_fft_rotate #(
 
   // PARTIAL PRODUCTS
   // re = wr (a + b) - b (wr + wi), im = wr (a + b) + a (wi - wr). Each product
-  // is split at twiddle bit 7 so that the multiply takes two cycles.
-  logic signed [7:0]            re_low;
-  logic signed [6:0]            re_high;
-  logic signed [7:0]            difference_low;
-  logic signed [6:0]            difference_high;
-  logic signed [7:0]            sum_low;
-  logic signed [6:0]            sum_high;
-  logic signed [LOW_WIDTH-1:0]  k1_low;
-  logic signed [HIGH_WIDTH-1:0] k1_high;
-  logic signed [LOW_WIDTH-1:0]  k2_low;
-  logic signed [HIGH_WIDTH-1:0] k2_high;
-  logic signed [LOW_WIDTH-1:0]  k3_low;
-  logic signed [HIGH_WIDTH-1:0] k3_high;
+  // is split on the twiddle into two unsigned 5-bit parts and a signed high
+  // part, so that each multiplier has three rows of partial products.
+  logic signed [5:0]            re_low;
+  logic signed [5:0]            re_mid;
+  logic signed [3:0]            re_high;
+  logic signed [5:0]            difference_low;
+  logic signed [5:0]            difference_mid;
+  logic signed [3:0]            difference_high;
+  logic signed [5:0]            sum_low;
+  logic signed [5:0]            sum_mid;
+  logic signed [3:0]            sum_high;
+  logic signed [PART_WIDTH-1:0] k1_low;
+  logic signed [PART_WIDTH-1:0] k1_mid;
+  logic signed [PART_WIDTH-1:0] k1_high;
+  logic signed [PART_WIDTH-1:0] k2_low;
+  logic signed [PART_WIDTH-1:0] k2_mid;
+  logic signed [PART_WIDTH-1:0] k2_high;
+  logic signed [PART_WIDTH-1:0] k3_low;
+  logic signed [PART_WIDTH-1:0] k3_mid;
+  logic signed [PART_WIDTH-1:0] k3_high;
 
-  assign re_low = {1'b0, twiddle_re[6:0]};
-  assign re_high = twiddle_re[13:7];
-  assign difference_low = {1'b0, twiddle_difference[6:0]};
-  assign difference_high = twiddle_difference[13:7];
-  assign sum_low = {1'b0, twiddle_sum[6:0]};
-  assign sum_high = twiddle_sum[13:7];
+  assign re_low = {1'b0, twiddle_re[4:0]};
+  assign re_mid = {1'b0, twiddle_re[9:5]};
+  assign re_high = twiddle_re[13:10];
+  assign difference_low = {1'b0, twiddle_difference[4:0]};
+  assign difference_mid = {1'b0, twiddle_difference[9:5]};
+  assign difference_high = twiddle_difference[13:10];
+  assign sum_low = {1'b0, twiddle_sum[4:0]};
+  assign sum_mid = {1'b0, twiddle_sum[9:5]};
+  assign sum_high = twiddle_sum[13:10];
 
   always_ff @(posedge clk) begin
-    k1_low <= LOW_WIDTH'(a_plus_b) * LOW_WIDTH'(re_low);
-    k1_high <= HIGH_WIDTH'(a_plus_b) * HIGH_WIDTH'(re_high);
-    k2_low <= LOW_WIDTH'(a) * LOW_WIDTH'(difference_low);
-    k2_high <= HIGH_WIDTH'(a) * HIGH_WIDTH'(difference_high);
-    k3_low <= LOW_WIDTH'(b) * LOW_WIDTH'(sum_low);
-    k3_high <= HIGH_WIDTH'(b) * HIGH_WIDTH'(sum_high);
+    k1_low <= PART_WIDTH'(a_plus_b) * PART_WIDTH'(re_low);
+    k1_mid <= PART_WIDTH'(a_plus_b) * PART_WIDTH'(re_mid);
+    k1_high <= PART_WIDTH'(a_plus_b) * PART_WIDTH'(re_high);
+    k2_low <= PART_WIDTH'(a) * PART_WIDTH'(difference_low);
+    k2_mid <= PART_WIDTH'(a) * PART_WIDTH'(difference_mid);
+    k2_high <= PART_WIDTH'(a) * PART_WIDTH'(difference_high);
+    k3_low <= PART_WIDTH'(b) * PART_WIDTH'(sum_low);
+    k3_mid <= PART_WIDTH'(b) * PART_WIDTH'(sum_mid);
+    k3_high <= PART_WIDTH'(b) * PART_WIDTH'(sum_high);
+  end
+
+  // PRODUCTS
+  logic signed [PRODUCT_WIDTH-1:0] k1;
+  logic signed [PRODUCT_WIDTH-1:0] k2;
+  logic signed [PRODUCT_WIDTH-1:0] k3;
+
+  always_ff @(posedge clk) begin
+    k1 <= (PRODUCT_WIDTH'(k1_high) <<< 10) + (PRODUCT_WIDTH'(k1_mid) <<< 5) + PRODUCT_WIDTH'(k1_low);
+    k2 <= (PRODUCT_WIDTH'(k2_high) <<< 10) + (PRODUCT_WIDTH'(k2_mid) <<< 5) + PRODUCT_WIDTH'(k2_low);
+    k3 <= (PRODUCT_WIDTH'(k3_high) <<< 10) + (PRODUCT_WIDTH'(k3_mid) <<< 5) + PRODUCT_WIDTH'(k3_low);
   end
 
   // SUMS AND ROUNDING
   logic signed [TOTAL_WIDTH-1:0] total_re;
   logic signed [TOTAL_WIDTH-1:0] total_im;
 
-  assign total_re = TOTAL_WIDTH'(k1_low) + (TOTAL_WIDTH'(k1_high) <<< 7) - TOTAL_WIDTH'(k3_low) - (TOTAL_WIDTH'(k3_high) <<< 7) + HALF;
-  assign total_im = TOTAL_WIDTH'(k1_low) + (TOTAL_WIDTH'(k1_high) <<< 7) + TOTAL_WIDTH'(k2_low) + (TOTAL_WIDTH'(k2_high) <<< 7) + HALF;
+  assign total_re = TOTAL_WIDTH'(k1) - TOTAL_WIDTH'(k3) + HALF;
+  assign total_im = TOTAL_WIDTH'(k1) + TOTAL_WIDTH'(k2) + HALF;
 
   always_ff @(posedge clk) begin
     out_re <= total_re[SHIFT +: OUT_WIDTH];
@@ -86,29 +110,30 @@ module ssbd_fft_rotate #(
   end
 
   // FLAGS
-  logic [2:0] valid_pipe;
-  logic [2:0] first_pipe;
-  logic [2:0] tag_pipe [3];
+  logic [3:0] valid_pipe;
+  logic [3:0] first_pipe;
+  logic [2:0] tag_pipe [4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_pipe <= 3'b000;
-      first_pipe <= 3'b000;
+      valid_pipe <= 4'b0000;
+      first_pipe <= 4'b0000;
     end else begin
-      valid_pipe <= {valid_pipe[1:0], in_valid};
-      first_pipe <= {first_pipe[1:0], in_first};
+      valid_pipe <= {valid_pipe[2:0], in_valid};
+      first_pipe <= {first_pipe[2:0], in_first};
     end
   end
 
   always_ff @(posedge clk) begin
     tag_pipe[0] <= in_tag;
-    tag_pipe[1] <= tag_pipe[0];
-    tag_pipe[2] <= tag_pipe[1];
+    for (int i = 1; i < 4; i++) begin
+      tag_pipe[i] <= tag_pipe[i-1];
+    end
   end
 
-  assign out_valid = valid_pipe[2];
-  assign out_first = first_pipe[2];
-  assign out_tag = tag_pipe[2];
+  assign out_valid = valid_pipe[3];
+  assign out_first = first_pipe[3];
+  assign out_tag = tag_pipe[3];
 
   // CHECKS
   // The stage widths leave about half a bit of headroom here, so the dropped
@@ -120,7 +145,7 @@ module ssbd_fft_rotate #(
   assign rounded_im = total_im[SHIFT +: OUT_WIDTH];
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    valid_pipe[1] |-> (TOTAL_WIDTH'(rounded_re) == (total_re >>> SHIFT) && TOTAL_WIDTH'(rounded_im) == (total_im >>> SHIFT)))
+    valid_pipe[2] |-> (TOTAL_WIDTH'(rounded_re) == (total_re >>> SHIFT) && TOTAL_WIDTH'(rounded_im) == (total_im >>> SHIFT)))
     else $error("ssbd_fft_rotate: rounded product overflows %0d bits", OUT_WIDTH);
 
 endmodule

@@ -140,7 +140,9 @@ The product (a + jb)(wr + j wi) uses three real multipliers:
   re = k1 - k3,  im = k1 + k2
 
 These are exact, so the unit computes a wr - b wi and a wi + b wr without
-error before rounding. wr + wi and wi - wr come from the table (at most 5,792
+error before rounding. Each product is formed in two cycles: three partial
+products, on the twiddle's unsigned bits 4 to 0 and 9 to 5 and its signed bits
+13 to 10, then their sum. wr + wi and wi - wr come from the table (at most 5,792
 in magnitude) and fit the 14-bit word.
 
 Every rounding adds half an LSB of the result and shifts right (round half
@@ -177,14 +179,15 @@ is gated when the unit idles.
 Latency, tag and busy
 ~~~~~~~~~~~~~~~~~~~~~
 
-The first out_valid of a block comes exactly 274 cycles after the cycle in
+The first out_valid of a block comes exactly 277 cycles after the cycle in
 which its in_first is at the input, and the block's output t comes t cycles
 later. This is the model's LATENCY. It is made of:
 
 - the input register, 1 cycle
 - the line delays, 128 + 64 + ... + 1 = 255 cycles
 - a register after each butterfly, 8 cycles
-- three cycles in each rotation (pre-add, products, sums and rounding), 9 cycles
+- four cycles in each rotation (pre-add, partial products, products, sums
+  and rounding), 12 cycles
 - the output rounding register, 1 cycle
 
 Each stage takes the tag with in_first and passes it on with its first
@@ -192,7 +195,7 @@ output, so the tag travels with its block through every stage.
 
 busy rises in the cycle after the first valid input and falls in the cycle
 after the last output of the last block. It is held by a counter that
-restarts at 274 on every valid input. The top level opens the unit's clock
+restarts at 277 on every valid input. The top level opens the unit's clock
 gate with busy or the capture unit's fft_valid (and during reset), so the
 clock runs from a block's first sample to the edge that clears out_valid after
 its last bin, and the last block always leaves. When the gate closes, every

@@ -1,7 +1,7 @@
 import math
 
 POINTS = 256
-LATENCY = 274                 # in_first cycle to the first out_valid cycle
+LATENCY = 277                 # in_first cycle to the first out_valid cycle
 TWIDDLE_FRACTION = 12         # 1.0 is 4096 in a 14-bit twiddle word
 OUTPUT_SHIFT = 3
 OUTPUT_WIDTH = 18
