@@ -30,8 +30,8 @@ Files
    * - packets.py
      - candidate and configuration packets, candidate and status results
    * - block.py
-     - candidate FIFO, configuration copies, window numbering, lost and bad
-       rules, the track, and the datapath calls
+     - candidate FIFO and its overflow, configuration copies, window
+       numbering, lost and bad rules, the track, and the datapath calls
    * - capture.py, fft.py, chest.py, combiner.py, sss.py, dmrs.py
      - the bit-accurate unit models, each kept with its unit's RTL
    * - gen_cases.py
@@ -56,9 +56,12 @@ a candidate returns a different kind of result than the script intends (result,
 lost, bad or none), if a tracked residual CFO misses the true offset by more
 than 75 Hz (or 15% of the offset, where that is larger) on the occasions marked
 for it, if the levels run does not drive the combiner's accumulators into
-saturation, or if any file in a run folder differs from what the model gives
-now. Either script takes ``--stand-in`` with a list of units (for example
-``--stand-in capture,fft``) to run with stand-ins in place of those units.
+saturation, if the nid_mod4 run does not put the channel estimate's phase-slope
+sum into the second and the third quadrant, or if any file in a run folder
+differs from what the model gives now. The quadrant check needs the
+bit-accurate channel estimate and is skipped while it is a stand-in. Either
+script takes ``--stand-in`` with a list of units (for example ``--stand-in
+capture,fft``) to run with stand-ins in place of those units.
 
 The check also measures the DMRS sum outside the PSS span (80 of the 144
 tones, which rely on the extended phase slope of the channel estimate) with a
@@ -112,6 +115,9 @@ Where the interface note leaves room, the model takes these readings:
   result, so they do not depend on whether it leaves the FIFO before then.
 - The track is not ended by fe_rst_n alone. The runs start a new combination
   after every fe_rst_n, so they do not depend on this reading.
+- The model keeps no credit count, so it drops a packet sent without a credit
+  when its FIFO holds four packets. The runs send one only into a FIFO that
+  nothing can leave, where the two rules agree.
 - A candidate that is lost during its read gives the same result as one lost in
   the FIFO. The runs make such candidates only without new_combination, so the
   channel estimate's held exponent is the same either way.
