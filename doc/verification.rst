@@ -74,6 +74,9 @@ Command                         Action
 ``cand HEX``                    wait for a credit, then send the 48-bit packet for
                                 one cycle; consecutive ``cand`` lines give packets
                                 on consecutive cycles while credits last
+``cand_force HEX``              send the packet at the next falling edge of clk
+                                without waiting for a credit; with the count at
+                                zero the block must drop it and return no credit
 ``idle N``                      wait N clk cycles
 ``ready P``                     from now on res_ready is high with probability P
                                 percent in each cycle
@@ -83,6 +86,11 @@ Command                         Action
                                 ends after the first rising edge with fe_rst_n
                                 high, so a window that follows puts its marker on
                                 the first beat that the write side takes
+``fe_rst N marker``             as above, but a marker beat is sampled at the first
+                                rising edge with fe_rst_n high and must give no
+                                smp_accept; the command ends at the next falling
+                                edge, so a window that follows puts its marker on
+                                the third edge
 ``measure start``, ``stop``     print the mean number of clk cycles between the
                                 candidate packets (type 0) sent between the marks
 ``end``                         wait for every expected result, then 2,500 cycles
@@ -111,7 +119,10 @@ cand_credit         The searcher's count is zero while rst_n is low, and cand_cr
                     credit must be seen within four cycles (by the fifth rising edge, as
                     seen from a register at the pin), and the next three on the
                     following cycles. The count, credits received less packets sent,
-                    must never exceed four. The bench never sends without a credit.
+                    must never exceed four. A packet sent with the count at zero is an
+                    error, unless ``cand_force`` sent it. Such a packet is dropped by the
+                    block and spends nothing, so a credit returned for it takes the
+                    count above four.
 res_valid, res_data A beat is an edge with res_valid and res_ready high. While res_valid
                     is high and res_ready low, both must hold to the next edge.
                     res_valid must be low from the sixth edge of rst_n low. Beats pair
@@ -145,15 +156,20 @@ rst_mid         rst_n of minimum width in mid-traffic and during a          R5, 
                 combine, a packet on the first credit afterwards, rst_n
                 with results held by res_ready
 fe_rst_mid      fe_rst_n of minimum width with candidates queued and in     R5, R7, R15,
-                flight, a marker on the first beat taken after it           R16, S5
+                flight, a marker on the first beat taken after it, and one  R16, S5
+                on the edge before that beat, which is ignored
 backpressure    res_ready low across a frame boundary and across more than  R1, R7
                 16 windows, random res_ready
 config          a configuration write between two queued candidates,        R18
-                status reads
+                status reads, tracker gains 2^-4 to 2^-7, and a packet
+                without a credit into a FIFO held full by status reads,
+                dropped and counted
 track_oneshot   a three-occasion track interleaved with detect-only         R3, S2
                 candidates of another sector
 nid_mod4        back-to-back candidates with N_ID mod 4 of 1 and 3 and      R1, R13
-                timing off by one sample, a lone candidate followed by idle
+                timing off by one sample, a lone candidate followed by
+                idle, and timing 10 to 17 samples early, which puts the
+                phase-slope sum in the left half-plane
 cfo             residual CFO of +300 Hz and -5 kHz, settling over           R2, S3
                 occasions, a change of the packet CFO
 levels          full scale with many combined occasions, and -24 dBFS       R4, R6
@@ -163,8 +179,9 @@ markers         markers before the idle steps end, a candidate more than    S1, 
                 still filling (``nowait``)
 =============== =========================================================== ===============
 
-The sign-off configuration runs the same list with the four-correlator build
-as an extra bench. The runs together must stay under 40 s in Verilator.
+The sign-off configuration also runs workload, track_oneshot, cfo and
+halfframe with the four-correlator build as an extra bench. The runs together
+must stay under 40 s in Verilator.
 
 Figure
 ------
@@ -180,57 +197,104 @@ first packets lower the mean.
 Results
 -------
 
-All eleven runs pass on the RTL at commit a95080d, in both builds. Times are
+All eleven runs pass on the RTL at commit c102470, in both builds. Times are
 wall-clock seconds of the simulator on one thread, and cycles are clk cycles to
 the verdict in the eight-correlator build.
 
 =============== ========= ======= ============ =========== ===========
 Run             Cycles    Results Packets sent 8 corr. (s) 4 corr. (s)
 =============== ========= ======= ============ =========== ===========
-workload        63,272    44      44           0.28        0.37
-rst_mid         41,211    8       16           0.21        0.23
-fe_rst_mid      28,410    10      10           0.14        0.14
-backpressure    95,528    12      12           0.39        0.35
-config          17,192    10      15           0.16        0.11
-track_oneshot   60,968    11      12           0.29        0.28
-nid_mod4        48,418    13      13           0.25        0.22
-cfo             79,400    18      19           0.39        0.32
-levels          335,144   15      265          2.11        1.71
-halfframe       42,536    6       7            0.19        0.14
-markers         31,016    5       5            0.15        0.15
-total           843,095                        4.6         4.0
+workload        63,274    44      44           0.43        0.36
+rst_mid         41,215    8       16           0.23        0.16
+fe_rst_mid      28,414    10      10           0.14        0.14
+backpressure    95,530    12      12           0.35        0.36
+config          29,874    23      33           0.16        0.20
+track_oneshot   60,970    11      12           0.33        0.20
+nid_mod4        72,490    20      20           0.40        0.32
+cfo             79,402    18      19           0.38        0.37
+levels          335,146   15      265          2.41        2.38
+halfframe       42,538    6       7            0.20        0.18
+markers         31,018    5       5            0.13        0.08
+total           879,871                        5.1         4.8
 =============== ========= ======= ============ =========== ===========
 
 The workload run gives ``FIGURE cycles_per_candidate 1152`` in both builds.
-A build of the bench with the RTL takes 17 to 23 s on two threads.
+The config run sends one packet more than it has credits for, and the block
+drops it. A build of the bench with the RTL takes 17 to 23 s on two threads.
 
-Sign-off's bench check passed all eleven runs (4.5 s of simulation), and its
+Sign-off's bench check passed all eleven runs (4.6 s of simulation). Its
 gate-level check passed all eleven on the first synthesized netlist from three
-random starts and from all ones. The gate-level check of the final netlist has
-not run, because no routed netlist exists yet.
+random starts and from all ones, with the runs as they stood at commit
+a95080d. It has not been repeated with the present runs, and the gate-level
+check of the final netlist has not run, because no routed netlist exists yet.
 
-Sign-off's mutant check caught 28 of 30 drawn mutants (bar 26) and 15 of 20 in
-control logic (bar 14). The runs reach 98.7% of the RTL's lines and 98.2% of
-its branches. The survivors are internal to the back end, and each leaves the
-compared results unchanged in these runs:
+Mutants and coverage
+--------------------
 
-- u_sss.despread_valid stuck high after reset, and u_sss.candidate_start never
-  cleared
-- bit 14 of the negated start value in the channel estimate's CORDIC
-- the load conditions of u_combiner.scratch and u_combiner.be_ssb inverted
-- the count of the fourth transform stage advancing on a stuck valid
-- the load condition of u_sss.sss_metric inverted
+==================== =============== ===============
+Figure               Runs at a95080d Runs at c102470
+==================== =============== ===============
+mutants, all         28 of 30        29 of 30
+mutants, control     15 of 20        15 of 20
+lines reached        98.7%           99.4%
+branches reached     98.2%           98.8%
+==================== =============== ===============
 
-The load-condition survivors may be caught by a run in which consecutive
-candidates give different values of the same field, so that a register loaded
-at the wrong time shows a stale value. This has not been tried.
+The bars are 26 of 30 and 14 of 20 mutants, and 90% of lines and branches.
+
+Before, no run turned the phase slope between PSS sub-bands past 90 degrees,
+so the channel estimate's CORDIC never started from the left half-plane, and
+bit 14 of its negated start value (ssbd_chest_cordic.sv, line 39) could be
+stuck without effect. The early-timing candidates of nid_mod4 start it from
+the second and the third quadrant. With the bit stuck, two of them return the
+wrong SSB index and DMRS metric. The overflow, the fourth to seventh tracker
+gains and both CORDIC branches account for the new lines and branches.
+
+Six mutants survive. We simulated each of them in a copy of the RTL on all
+eleven runs in both builds, and none failed. Each changes a register only in
+cycles in which nothing reads it, so we take them as equivalent. The sign-off
+proof stops at its time limit on them, because each needs an argument over
+several cycles of the schedule and the clock gates.
+
+- u_combiner.scratch with its load condition inverted (ssbd_combiner.sv, line
+  95). The register then loads in every clocked cycle but the one of be_start,
+  so it takes the new candidate's flags one cycle late. be_lost and be_cand
+  hold from the dispatch to the next one, and in the cycle after be_start the
+  combiner is in SSS_PHASOR, where no step is issued. scratch only matters
+  once the SSS stream issues steps.
+- u_combiner.be_ssb with its load condition inverted (line 432). It loads on
+  the edge that enters FINISH instead of the one that leaves it. hyp is loaded
+  with dmrs_done, which comes at least one edge before that, and lost and
+  lmax8 are fixed for the candidate, so the value is the same. The sequencer
+  reads be_ssb only with be_done, after FINISH.
+- u_sss.sss_metric with its load condition inverted (ssbd_sss.sv, line 495).
+  Its last load before the read is then on the edge that sets scale_valid,
+  one edge early. best_power takes its last value with candidate_last[5], one
+  edge before that, so the value is the same. The combiner reads sss_metric
+  only with sss_done, after scale_valid.
+- u_sss.u_stage4.count advancing without a valid sample
+  (ssbd_sss_stage_flop.sv, line 34). The count can only differ after a gap in
+  the stage's input inside a transform. The combiner sends the three passes
+  from SSS_STREAM without a pause, the flush follows the last pass directly,
+  and every transform start clears the count.
+- u_sss.despread_valid high in reset (ssbd_sss.sv, line 167) and
+  u_sss.candidate_start without its reset (line 377). After rst_n the unit's
+  clock gate closes, so each can leave one stray valid or start pulse, which
+  moves on when the next SSS stream opens the gate. Both pass before that
+  stream's first transform start, which clears every stage count and the peak
+  search. The stray sample is overwritten in the delay lines before it is
+  read, and its outputs fall in the first 128 transform slots, which hold no
+  group.
 
 We checked that the bench fails when it should by running it against the RTL
 with one bit of an expected result changed (the field is named in the error)
 and with a rejected marker marked as accepted, and against a stand-in block
 with five credits after reset, three credits after reset, a changed metric,
-res_data changing while stalled and an extra result. Each of these failed the
-run.
+res_data changing while stalled and an extra result. For the new commands we
+ran it against copies of the RTL that return a credit for a dropped packet
+(config fails, the count exceeds four) and whose write side leaves reset one
+fe_clk cycle early (fe_rst_mid fails, the marker on the first edge is taken).
+Each of these failed the run.
 
 Readings of the interface note
 ------------------------------
@@ -250,6 +314,12 @@ Where the note leaves room, the bench takes these readings:
   see the first credit by the fifth edge.
 - res_ready is held low while rst_n is low, as the search controller is reset
   with the block.
+- A packet sent while the searcher's count is zero is the case "sent without a
+  credit". The block drops it, so it does not lower the count, and no credit
+  may return for it.
+- "The first beat that the write side takes is the one sampled at the second
+  rising edge" means that a marker sampled at the first edge is not seen at
+  all. The next marker is then the first after fe_rst_n and is accepted.
 
 Not checked
 -----------
@@ -258,8 +328,8 @@ Not checked
   the transform overflow are left to assertions in the RTL and the unit benches.
 - scan_out is not checked in functional mode, and scan shift is checked by its
   own run.
-- The overflow counter of the status result is only seen at zero, because
-  the bench never sends without a credit.
+- An overflow is only made with the FIFO held full. A packet that finds the
+  FIFO with room but the credit balance at zero is not sent.
 - Verilator runs two-state, so an unknown output after reset is left to the
   four-state reset run.
 - Results are checked in order and under the model's masks only. A field that
