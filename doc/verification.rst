@@ -25,8 +25,9 @@ tb/ssbd_tb_results.sv       res_ready, the result port checks and the comparison
 tests/bench.f               bench and behavioural macro files for our own builds
 =========================== ===========================================================
 
-The bench sets no parameter of the block. The four-correlator variant is the
-same bench built with ``+define+SSBD_DMRS_CORRELATORS=4``.
+The bench sets no parameter of the block. The block's default is four DMRS
+correlators, and the eight-correlator variant is the same bench built with
+``+define+SSBD_DMRS_CORRELATORS=8``.
 
 Clocks and stimulus
 -------------------
@@ -180,7 +181,7 @@ markers         markers before the idle steps end, a candidate more than    S1, 
 =============== =========================================================== ===============
 
 The sign-off configuration also runs workload, track_oneshot, cfo and
-halfframe with the four-correlator build as an extra bench. The runs together
+halfframe with the eight-correlator build as an extra bench. The runs together
 must stay under 40 s in Verilator.
 
 Figure
@@ -197,32 +198,32 @@ first packets lower the mean.
 Results
 -------
 
-All eleven runs pass on the RTL at commit c102470, in both builds. Times are
-wall-clock seconds of the simulator on one thread, and cycles are clk cycles to
-the verdict in the eight-correlator build.
+All eleven runs pass on the RTL at commit beb0262 with the vectors of commit
+c102470, in both builds. Times are wall-clock seconds of the simulator on one
+thread, and cycles are clk cycles to the verdict in the four-correlator build.
 
 =============== ========= ======= ============ =========== ===========
-Run             Cycles    Results Packets sent 8 corr. (s) 4 corr. (s)
+Run             Cycles    Results Packets sent 4 corr. (s) 8 corr. (s)
 =============== ========= ======= ============ =========== ===========
-workload        63,274    44      44           0.43        0.36
-rst_mid         41,215    8       16           0.23        0.16
-fe_rst_mid      28,414    10      10           0.14        0.14
-backpressure    95,530    12      12           0.35        0.36
-config          29,874    23      33           0.16        0.20
-track_oneshot   60,970    11      12           0.33        0.20
-nid_mod4        72,490    20      20           0.40        0.32
-cfo             79,402    18      19           0.38        0.37
-levels          335,146   15      265          2.41        2.38
-halfframe       42,538    6       7            0.20        0.18
-markers         31,018    5       5            0.13        0.08
-total           879,871                        5.1         4.8
+workload        63,270    44      44           0.38        0.34
+rst_mid         41,207    8       16           0.19        0.18
+fe_rst_mid      28,406    10      10           0.11        0.12
+backpressure    95,526    12      12           0.36        0.33
+config          29,870    23      33           0.19        0.16
+track_oneshot   60,966    11      12           0.31        0.25
+nid_mod4        72,486    20      20           0.37        0.31
+cfo             79,398    18      19           0.33        0.33
+levels          335,142   15      265          1.53        1.69
+halfframe       42,700    6       7            0.21        0.10
+markers         31,014    5       5            0.15        0.15
+total           879,985                        4.1         3.9
 =============== ========= ======= ============ =========== ===========
 
 The workload run gives ``FIGURE cycles_per_candidate 1152`` in both builds.
 The config run sends one packet more than it has credits for, and the block
 drops it. A build of the bench with the RTL takes 17 to 23 s on two threads.
 
-Sign-off's bench check passed all eleven runs (4.6 s of simulation). Its
+Sign-off's bench check passed all eleven runs (5.0 s of simulation). Its
 gate-level check passed all eleven on the first synthesized netlist from three
 random starts and from all ones, with the runs as they stood at commit
 a95080d. It has not been repeated with the present runs, and the gate-level
@@ -241,6 +242,8 @@ branches reached     98.2%           98.8%
 ==================== =============== ===============
 
 The bars are 26 of 30 and 14 of 20 mutants, and 90% of lines and branches.
+Both columns were measured with sign-off's mutant and coverage checks, the
+second on the RTL at commit beb0262.
 
 Before, no run turned the phase slope between PSS sub-bands past 90 degrees,
 so the channel estimate's CORDIC never started from the left half-plane, and
@@ -251,7 +254,11 @@ wrong SSB index and DMRS metric. The overflow, the fourth to seventh tracker
 gains and both CORDIC branches account for the new lines and branches.
 
 Six mutants survive. We simulated each of them in a copy of the RTL on all
-eleven runs in both builds, and none failed. Each changes a register only in
+eleven runs in both builds, and none failed. For the two reset mutants we also
+moved a 17-cycle rst_n over 25 consecutive cycles around the first transform
+output of a candidate. Six of these positions hold a start pulse through the
+reset, every one leaves a stray valid, and the results of the candidates after
+the reset still matched the model. Each survivor changes a register only in
 cycles in which nothing reads it, so we take them as equivalent. The sign-off
 proof stops at its time limit on them, because each needs an argument over
 several cycles of the schedule and the clock gates.
@@ -343,8 +350,8 @@ The bench is built and run from the project's root. For our own builds:
 .. code-block:: sh
 
    verilator --binary --timing -j 2 -Wno-fatal --top-module ssbd_tb \
-       -Mdir build/bench/dmrs8 -o ssbd_tb \
+       -Mdir build/bench/dmrs4 -o ssbd_tb \
        rtl/ssbd_pkg.sv rtl/lib/*.sv $(ls rtl/*.sv | grep -v ssbd_pkg) -f tests/bench.f
-   build/bench/dmrs8/ssbd_tb +test=workload +period_ns=1
+   build/bench/dmrs4/ssbd_tb +test=workload +period_ns=1
 
 ``make sim`` builds both correlator counts and runs every listed run.
