@@ -66,3 +66,50 @@ ci:
 # FOUR-STATE RESET RUN
 xcheck:
 	tools/xcheck.sh $(BUILD)/xcheck
+
+# SCAN SHIFT
+# Runs on the routed netlist once there is one, else on a netlist written
+# from the placed database, unless NETLIST= names another.
+SCAN_DIR = $(BUILD)/scan
+PLACED_NETLIST = $(SCAN_DIR)/place/ssbd.v
+LAYOUT_NETLIST = $(firstword $(wildcard $(BUILD)/flow/final/ssbd.v) $(PLACED_NETLIST))
+SHIFT_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(LAYOUT_NETLIST))
+
+.PHONY: scan-shift scan-shift-case targets targets-case
+
+$(PLACED_NETLIST): $(BUILD)/flow/place/ssbd.odb
+	$(FLOW) -f tools/scan.mk scan-netlist SCAN_NETLIST=$@
+
+scan-shift: $(SHIFT_NETLIST)
+	$(PYTHON) scripts/scan_shift.py $(SHIFT_NETLIST) --build $(SCAN_DIR)/shift
+
+# Passes only if the trace and the shift run both reject a chain cut in the
+# simulated copy.
+scan-shift-case: $(SHIFT_NETLIST)
+	@mkdir -p $(SCAN_DIR)
+	@if $(PYTHON) scripts/scan_shift.py $(SHIFT_NETLIST) --build $(SCAN_DIR)/shift_case \
+		--fault tests/faults/scan_si_tied.txt > $(SCAN_DIR)/shift_case.log 2>&1; then \
+		echo "scan shift passed a cut chain"; exit 1; \
+	fi
+	@grep -q "^FAIL chain 4: broken" $(SCAN_DIR)/shift_case.log || { echo "the trace missed the cut chain"; exit 1; }
+	@grep -q "^chain 4: .*FAIL$$" $(SCAN_DIR)/shift_case.log || { echo "the shift run missed the cut chain"; exit 1; }
+	@echo "scan shift rejects the cut chain: $$(grep '^chain 4: ' $(SCAN_DIR)/shift_case.log)"
+
+# OWN TARGETS
+# Cell count, outline, SLVT share and the combiner loop's assertion, on the
+# stage of the shift run and the bench builds of make sim.
+LAYOUT_DEF = $(firstword $(wildcard $(BUILD)/flow/final/ssbd.def) $(BUILD)/flow/place/ssbd.def)
+TARGETS_DEF = $(if $(filter command line,$(origin DEF)),$(DEF),$(LAYOUT_DEF))
+
+targets: $(SHIFT_NETLIST)
+	$(PYTHON) scripts/check_targets.py --def $(TARGETS_DEF) --netlist $(SHIFT_NETLIST) --bench $(BUILD)/sim
+
+# Passes only if the report fails the outline and the SLVT share of a small bad layout.
+targets-case:
+	@mkdir -p $(SCAN_DIR)
+	@if $(PYTHON) scripts/check_targets.py --def tests/cases/targets_bad/placed.def --netlist tests/cases/targets_bad/ssbd.v \
+		--bench tests/cases/targets_bad > $(SCAN_DIR)/targets_case.log 2>&1; then \
+		echo "targets report passed a bad layout"; exit 1; \
+	fi
+	@grep -q "TARGETS FAIL: die aspect ratio, SLVT share" $(SCAN_DIR)/targets_case.log || { cat $(SCAN_DIR)/targets_case.log; exit 1; }
+	@echo "targets report rejects the bad layout: $$(tail -1 $(SCAN_DIR)/targets_case.log)"
