@@ -101,8 +101,10 @@ scan-shift-case: $(SHIFT_NETLIST)
 LAYOUT_DEF = $(firstword $(wildcard $(BUILD)/flow/final/ssbd.def) $(BUILD)/flow/place/ssbd.def)
 TARGETS_DEF = $(if $(filter command line,$(origin DEF)),$(DEF),$(LAYOUT_DEF))
 
+TARGETS_BENCH ?= $(BUILD)/sim
+
 targets: $(SHIFT_NETLIST)
-	$(PYTHON) scripts/check_targets.py --def $(TARGETS_DEF) --netlist $(SHIFT_NETLIST) --bench $(BUILD)/sim
+	$(PYTHON) scripts/check_targets.py --def $(TARGETS_DEF) --netlist $(SHIFT_NETLIST) --bench $(TARGETS_BENCH)
 
 # Passes only if the report fails the outline and the SLVT share of a small bad layout.
 targets-case:

@@ -161,6 +161,9 @@ def main():
     except scan_shift.NetlistError as error:
         sys.exit(f'TARGETS FAIL: {error}')
     cells = sum(by_vt.values())
+    placed = kinds['cells'] + kinds['unplaced']
+    if cells != placed:
+        table.add('netlist and DEF', 'one stage', f'{cells:,} cells in the netlist, {placed:,} in the DEF', 'FAIL')
     if cells == 0:
         table.add('SLVT share', f'at most {SLVT_MAX:.0f} %', f'no cells in {args.netlist}', 'FAIL')
     else:
