@@ -4,7 +4,6 @@ import argparse
 import collections
 import os
 import re
-import shutil
 import subprocess
 import sys
 
@@ -44,18 +43,22 @@ class Netlist:
         self.spans = {}
         self.sinks = collections.defaultdict(list)
         self.assigns = collections.defaultdict(list)
+        self.modules = 0
         start = 0
         for match in re.finditer(';', self.text):
             self.parse(self.text[start:match.start()], start)
             start = match.end()
         if self.text[start:].strip() not in ('', 'endmodule'):
             raise NetlistError(f'text after the last statement: {self.text[start:start + 60]!r}')
+        # The trace follows nets of one module only.
+        if self.modules != 1:
+            raise NetlistError(f'{self.modules} modules in the netlist, not one flat module')
 
     def parse(self, statement, offset):
         body = re.sub(r'//[^\n]*', '', statement)
-        for keyword in ('endmodule',):
-            body = body.replace(keyword, '')
         words = body.split()
+        if words and words[0] == 'module':
+            self.modules += 1
         if not words or words[0] in STATEMENT_KEYWORDS:
             return
         if words[0] == 'assign':
@@ -249,6 +252,7 @@ def main():
     parser.add_argument('netlist')
     parser.add_argument('--build', default='build/scan/shift')
     parser.add_argument('--fault', help='tie one scan input in the simulated copy, as the file describes')
+    parser.add_argument('--trace-only', action='store_true', help='trace the chains and shift nothing')
     parser.add_argument('--threads', type=int, default=4)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--timeout', type=int, default=600)
@@ -262,6 +266,10 @@ def main():
         report(chains, failures)
         if failures:
             sys.exit('SCAN FAIL: the chains do not trace')
+
+        if args.trace_only:
+            print('SCAN TRACE PASS')
+            return
 
         # A faulty copy is traced too, then shifted with the chains of the
         # good netlist, so that both the trace and the bench must see it.
