@@ -31,3 +31,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 78,285
      - 57.3%
      - r01_first_placement.rst
+   * - r02
+     - 08372d9
+     - placement repair (CI run from a clean checkout)
+     - +17.9
+     - 0
+     - -8.4 (ideal clocks)
+     - not run
+     - not run
+     - 72,573 at synthesis
+     - 57.1%
+     - r02_four_correlators.rst
