@@ -28,24 +28,30 @@ SYNTH_EFFORT = medium
 SLVT_MAX_PCT = 35
 
 # FLOORPLAN
-# The outline is fixed from the first synthesis (10,643 um2 of cells and
-# 5,207 um2 of macros at 52%); emptied, the core follows from the netlist's
-# area, the utilization and the die's aspect again.
+# The outline is fixed from the synthesis with four correlators and the
+# pipelined rotations (10,575 um2 of cells and 5,207 um2 of macros at 52%);
+# emptied, the core follows from the netlist's area, the utilization and the
+# die's aspect again.
 CORE_UTILIZATION = 52
 ASPECT_RATIO = 1.5
-CORE_WIDTH = 214.92
-CORE_HEIGHT = 141.75
+CORE_WIDTH = 214.488
+CORE_HEIGHT = 141.48
 CORE_MARGIN = 2.16
 
 # MACRO PLACEMENT
+# The router reaches a macro's pins only from some places on the M5 grid:
+# with the pin edges of the FFT lines at 46.48 um, the combiner banks at
+# 126.38 um or the capture column at 25.44 um, 121 to 1,031 spacing faults
+# stayed at those pins after detailed routing. The channels and the gap put
+# every pin edge where it routed clean.
 MACRO_HALO = 1.08
 CAPTURE_CHANNEL = 16
-FFT_CHANNEL = 14
-TONE_CHANNEL = 12
+FFT_CHANNEL = 15.08
+TONE_CHANNEL = 13.96
 COMBINER_CHANNEL = 14
 TRANSFORM_CHANNEL = 10
 MACRO_ROW_GAP = 1.08
-GROUP_GAP = 3.24
+GROUP_GAP = 2.16
 
 # PIN PLACEMENT
 PIN_LAYERS_HORIZONTAL = M4 M6
@@ -78,3 +84,38 @@ SCAN_CHAINS_CORE = 7
 
 # PLACEMENT REPAIR
 SETUP_MARGIN = 0
+
+# CLOCK TREE
+# The candidate link's pin and credit registers take a branch that brings
+# their clock by CTS_EARLY_LATENCY (ps, SS), against about 300 ps for the
+# rest of the tree.
+CTS_WIRE_LAYER = M5
+CTS_BUFFER = BUFx12_ASAP7_75t_L
+CTS_MAX_SKEW = 40
+CTS_EARLY_REGISTERS = u_ctrl.u_candidates.pin_* u_ctrl.u_candidates.cand_credit*
+CTS_EARLY_LATENCY = 195
+
+# CLOCK TREE REPAIR
+# Extraction read 0.36 ns of slew on the scan enable tree where the placed
+# estimate read under 0.32, so slew is repaired with a margin (%).
+CTS_SETUP_MARGIN = 10
+HOLD_MARGIN = 15
+SLEW_MARGIN = 15
+PORT_BUFFER = BUFx4_ASAP7_75t_R
+
+# GLOBAL ROUTE
+ROUTING_ADJUSTMENT = 0.3
+ROUTE_SETUP_MARGIN = 5
+
+# DETAILED ROUTE
+# A route that has not closed in this time (s) stops with its faults left.
+ROUTE_TIME_LIMIT = 900
+
+# DECAP AND FILL
+# Each threshold has its own implant, so every gap takes cells of its
+# neighbours' flavour.
+FILL_CELLS = $(foreach vt,$(VT_TAGS),$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
+
+# GDS MERGE
+# The fake SRAM macros have no layout, so their cells stay empty.
+GDS_ALLOW_EMPTY = fake.*
