@@ -104,7 +104,7 @@ Findings
    * - R11
      - The candidate link's early clock branch fails the port-skew check.
      - minor
-     - The cand_ registers are listed under timing offsets with the reason,
+     - The ``cand_`` registers are listed under timing offsets with the reason,
        and hold into the FIFO is padded.
      - sign-off clocks and slack
    * - R12

@@ -173,16 +173,16 @@ result. Other candidates return one only with want_result or detect_only.
 
 Status result (after a status read):
 
-=========== ================= =====================================================
+=========== ===========================================================================
 Bits        Field
-=========== ================= =====================================================
+=========== ===========================================================================
 63:62       kind, 1
 61:54       the configuration packet's tag
 53:38       candidates accepted into the FIFO since rst_n, modulo 2^16
 37:22       lost results since rst_n, modulo 2^16
 21:6        overflows (packets dropped for lack of a credit) since rst_n, modulo 2^16
 5:0         zero
-=========== ================= =====================================================
+=========== ===========================================================================
 
 Beat 1 of a status result holds lmax8 in bit 63, track_shift in bits 62:60,
 the synchronized window number in bits 59:56, a 1 in bit 55 when the core has
@@ -191,10 +191,9 @@ a valid window, and zeros below.
 Order of results
 ----------------
 
-Results leave in the order in which their packets left the FIFO. A result for a
-lost or bad candidate is queued when that candidate leaves the FIFO, so it can
-pass results of earlier candidates still in the back end only if none is in
-flight: the block holds it until every earlier result is queued.
+Results leave in the order in which their packets left the FIFO. A lost or bad
+candidate, and a status read, leave the FIFO head only when no earlier
+candidate is in flight, so their results never pass earlier ones.
 
 Where requests meet
 -------------------

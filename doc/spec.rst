@@ -105,6 +105,7 @@ DMRS, combiner        dmrs_done, dmrs_hyp,      best hypothesis i_SSB-bar and it
 .. include:: spec/sss.rst
 .. include:: spec/dmrs.rst
 .. include:: spec/ctrl.rst
+.. include:: spec/floorplan.rst
 
 Clocks and resets
 -----------------
