@@ -14,7 +14,8 @@ export DESIGN RTL_FILES UNITS SDC_FUNC SDC_SHIFT THREADS PLATFORM_DIR LIB_DIR LE
 	PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL PIN_CORNER_AVOIDANCE TAP_DISTANCE RAIL_WIDTH \
 	M5_STRAP_WIDTH M5_STRAP_PITCH M6_STRAP_WIDTH M8_STRAP_WIDTH M8_STRAP_PITCH M9_STRAP_WIDTH M9_STRAP_PITCH \
 	M6_M8_CUT_PITCH M8_M9_CUT_PITCH MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED SCAN_CHAINS_CORE \
-	SETUP_MARGIN VIEW_DIR NETLIST
+	SETUP_MARGIN VIEW_DIR NETLIST CTS_WIRE_LAYER CTS_BUFFER CTS_MAX_SKEW CTS_EARLY_REGISTERS CTS_EARLY_LATENCY \
+	CTS_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN PORT_BUFFER ROUTING_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_TIME_LIMIT FILL_CELLS
 
 KIT_SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(MACROS) $(DONT_USE_CELLS) $(SITE)
 
@@ -24,7 +25,7 @@ STAGE_FATAL = \[WARNING STA-036[0-9]\]|\[WARNING STA-047[0-9]\]|unconstrained en
 export STAGE_FATAL
 LAYOUT_INPUTS = flow/load.tcl $(SDC_FUNC) $(VIEW_DIR)/stamp
 
-.PHONY: views synth floorplan macros pins grid scan gplace stitch place timing all
+.PHONY: views synth floorplan macros pins grid scan gplace stitch place cts cts_repair groute fill route final gds timing all
 all: place
 
 # MACRO VIEWS
@@ -63,6 +64,26 @@ $(eval $(call stage,scan,scan_swap,grid,$(FLOW_DIR)/grid/$(DESIGN).odb,,LOAD_SDC
 $(eval $(call stage,gplace,global_place,scan,$(FLOW_DIR)/scan/$(DESIGN).odb,$(PLACE_DENSITY) $(PLACE_SEED)))
 $(eval $(call stage,stitch,stitch,gplace,$(FLOW_DIR)/gplace/$(DESIGN).odb,$(SCAN_CHAINS_CORE),LOAD_SDC=0))
 $(eval $(call stage,place,repair,stitch,$(FLOW_DIR)/stitch/$(DESIGN).odb,$(SETUP_MARGIN),LOAD_CORNERS="slow fast"))
+$(eval $(call stage,cts,clock_tree,place,$(FLOW_DIR)/place/$(DESIGN).odb,$(CTS_WIRE_LAYER) $(CTS_BUFFER) $(CTS_MAX_SKEW) $(CTS_EARLY_REGISTERS) $(CTS_EARLY_LATENCY),LOAD_CORNERS="slow fast"))
+$(eval $(call stage,cts_repair,clock_repair,cts,$(FLOW_DIR)/cts/$(DESIGN).odb,$(CTS_WIRE_LAYER) $(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(PORT_BUFFER),LOAD_CORNERS="slow fast"))
+$(eval $(call stage,groute,global_route,cts_repair,$(FLOW_DIR)/cts_repair/$(DESIGN).odb,$(CTS_WIRE_LAYER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN),LOAD_CORNERS="slow fast"))
+$(eval $(call stage,fill,fill,groute,$(FLOW_DIR)/groute/$(DESIGN).odb,$(FILL_CELLS)))
+$(eval $(call stage,route,detail_route,fill,$(FLOW_DIR)/fill/$(DESIGN).odb,$(CTS_WIRE_LAYER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_TIME_LIMIT),LOAD_CORNERS="slow fast"))
+$(eval $(call stage,final,final,route,$(FLOW_DIR)/route/$(DESIGN).odb,$(FILL_CELLS),LOAD_CORNERS="slow fast"))
+
+# GDS MERGE
+# KLayout streams the final DEF with the kit's cell layouts and the
+# platform's layer map.
+KLAYOUT ?= klayout
+GDS_FILES = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_LEFS = $(TECH_LEF) $(foreach vt,$(VT_TAGS),$(wildcard $(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_*.lef)) \
+	$(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+gds: final
+	@STAGE_SETTINGS="$(GDS_FILES) $(GDS_ALLOW_EMPTY)" \
+	$(RUN) gds $(FLOW_DIR)/gds $(FLOW_DIR)/final/stamp flow/gds_merge.py -- \
+		$(KLAYOUT) -zz -r flow/gds_merge.py -rd def_file=$(FLOW_DIR)/final/$(DESIGN).def -rd lefs="$(GDS_LEFS)" \
+		-rd gds="$(GDS_FILES)" -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd empty="$(GDS_ALLOW_EMPTY)" \
+		-rd out=$(FLOW_DIR)/final/$(DESIGN).gds
 
 # TIMING BY MODE
 timing: place
@@ -73,12 +94,31 @@ timing: place
 		grep -E '^(worst slack|tns)' $(FLOW_DIR)/place/timing_$$mode.rpt; \
 	done
 
+# STAGE REPORT
+# Slack by mode and corner, clock latency and skew, and cells of any layout
+# stage: REPORT_STAGE=final by default.
+REPORT_STAGE ?= final
+.PHONY: report
+report: $(REPORT_STAGE)
+	@for mode in func shift; do \
+		MODE=$$mode REPORT_STAGE=$(REPORT_STAGE) REPORT_SDC=flow/constraints/$(DESIGN)_$$mode.sdc LOAD_CORNERS="slow fast" \
+		STAGE_INPUT=$(FLOW_DIR)/$(REPORT_STAGE)/$(DESIGN).odb $(LAYPNR) -threads $(THREADS) -exit flow/report_stage.tcl \
+			> $(FLOW_DIR)/$(REPORT_STAGE)/report_$$mode.rpt 2>&1 || exit 1; \
+		grep -E '^(stage|slow|fast|tns|cells)' $(FLOW_DIR)/$(REPORT_STAGE)/report_$$mode.rpt; \
+	done
+
 # PICTURE
+# PICTURE_STAGE=final draws the routed layout, without the top grid, at
+# 0.5 um a pixel.
 OPENROAD ?= openroad
+PICTURE_STAGE ?= place
+PICTURE_SCRIPT = $(if $(filter final,$(PICTURE_STAGE)),flow/picture_routed.tcl,flow/picture.tcl)
+PICTURE_RESOLUTION ?= 0.5
 .PHONY: picture
-picture: place
-	PICTURE_DEF=$(FLOW_DIR)/place/$(DESIGN).def PICTURE_PNG=$(FLOW_DIR)/place/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/place/picture.log 2>&1
+picture: $(PICTURE_STAGE)
+	PICTURE_DEF=$(FLOW_DIR)/$(PICTURE_STAGE)/$(DESIGN).def PICTURE_PNG=$(FLOW_DIR)/$(PICTURE_STAGE)/$(DESIGN).png \
+		PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit $(PICTURE_SCRIPT) > $(FLOW_DIR)/$(PICTURE_STAGE)/picture.log 2>&1
 
 # EQUIVALENCE
 # Proves the netlist of a layout stage, global placement by default, equal to the RTL.
