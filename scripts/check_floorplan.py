@@ -204,6 +204,15 @@ def check_outline(failures, design, settings):
     failures.check(target == ASPECT, f'settings aspect ratio {target} (target {ASPECT})')
     failures.check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
                    f'outline {width:.3f} x {height:.3f} um, {aspect:.3f}:1 wide')
+    core_width = settings.get('CORE_WIDTH', '')
+    core_height = settings.get('CORE_HEIGHT', '')
+    if core_width and core_height:
+        margin = 2 * float(settings.get('CORE_MARGIN', 0))
+        fixed = (float(core_width) + margin, float(core_height) + margin)
+        failures.check(abs(width - fixed[0]) < 0.001 and abs(height - fixed[1]) < 0.001,
+                       f'die {fixed[0]:.3f} x {fixed[1]:.3f} um, as the settings fix it')
+    else:
+        failures.check(False, 'settings fix the outline (CORE_WIDTH, CORE_HEIGHT)')
 
 
 def check_utilization(failures, start, placed, settings, masters):
