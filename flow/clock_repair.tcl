@@ -11,32 +11,19 @@ estimate_parasitics -placement
 read_sdc $::env(SDC_FUNC)
 
 # PORT BUFFERS
-# An input that reaches logic other than its pin register straight from the
-# pin gets a buffer (the two resets).
-set index 0
-foreach port [all_inputs] {
-  set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
-  if {[get_property $port is_clock] || $net eq "NULL"} continue
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|SDF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
-      set bare 1
-    }
-  }
-  if {$bare} {
-    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets -of_objects $port] \
-      -buffer_name input_buffer_$index -net_name input_buffer_$index
-    puts "port buffer: [get_full_name $port]"
-    incr index
-  }
-}
+# Every input gets a buffer at its pin, the resets too, which otherwise meet
+# their synchronizers straight from the pin.
+buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
 
 # REPAIR
 # Both corners are loaded. The macros have a typical view only, derated by
 # 10%, and ask 50 ps of hold on every input, which hold repair pads at the
-# fast corner without breaking setup at the slow one. The scan enable tree
-# is under case analysis, so its slew is repaired with -case_ports.
+# fast corner without breaking setup at the slow one. scan_en is constant
+# in both modes, so the timer sees no slew on its buffer tree while sign-off
+# checks it: its case analysis is lifted while slew is repaired.
+unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
+read_sdc $::env(SDC_FUNC)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

@@ -146,10 +146,16 @@ proc hang_on_tree {iterms source target name {latest 0}} {
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name $name
   set input [[[driver_of [[lindex $iterms 0] getNet]] getInst] findITerm A]
   set best ""
+  set earliest ""
   for {set net $parent} {[parent_of $net] ne ""} {set net [parent_of $net]} {
     $input disconnect
     $input connect $net
     set arrival [pin_arrival $pins]
+    puts [format "clock tree: %s from %s, %.1f ps" $name [$net getName] $arrival]
+    if {$earliest eq "" || $arrival < $earliest_arrival} {
+      set earliest $net
+      set earliest_arrival $arrival
+    }
     if {$latest && $arrival > $target} continue
     if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
       set best $net
@@ -157,7 +163,10 @@ proc hang_on_tree {iterms source target name {latest 0}} {
     }
   }
   if {$best eq ""} {
-    error "$name: no net of the tree brings the clock by $target ps"
+    puts "clock tree: $name, no net brings the clock by $target ps, so the earliest is taken"
+    set best $earliest
+    set best_arrival $earliest_arrival
+    set latest 0
   }
   $input disconnect
   $input connect $best
@@ -235,15 +244,19 @@ dict for {key iterms} $groups {
 
 # CANDIDATE LINK REGISTERS
 # The candidate link is timed against the clock pin, with no repeater flop
-# outside the block, so cand_credit must leave its register early in the
-# cycle. In shift its hold counts from the mean arrival, so the branch must
-# not be much earlier than that needs. The link's pin registers and the credit
-# register get a short branch of their own that brings their clock as late
-# as CTS_EARLY_LATENCY allows.
-set port_iterms [lmap cell [get_cells $::env(CTS_EARLY_REGISTERS)] {
-  [$block findInst [get_full_name $cell]] findITerm CLK
-}]
-hang_on_tree $port_iterms [[$block findBTerm clk] getNet] $::env(CTS_EARLY_LATENCY) candidate_link_clock 1
+# outside the block. cand_credit must leave its register early in the cycle
+# for its 650 ps budget in func, but in shift its hold counts from the mean
+# arrival, so it gets a branch that brings its clock by CTS_CREDIT_LATENCY.
+# The pin registers take an earlier branch still, so that the hold padding
+# in front of them, which the input budget pays for, stays short. Hold from
+# them into the candidate FIFO is padded instead, on paths with a cycle to
+# spare.
+proc clock_pins {pattern} {
+  lmap cell [get_cells $pattern] { [$::block findInst [get_full_name $cell]] findITerm CLK }
+}
+set clock_net [[$block findBTerm clk] getNet]
+hang_on_tree [clock_pins $::env(CTS_PIN_REGISTERS)] $clock_net $::env(CTS_PIN_LATENCY) candidate_pin_clock 1
+hang_on_tree [clock_pins $::env(CTS_CREDIT_REGISTERS)] $clock_net $::env(CTS_CREDIT_LATENCY) candidate_credit_clock 1
 
 # LEGALIZATION
 detailed_placement

@@ -20,10 +20,14 @@ global_route -congestion_report_file $report_dir/congestion.rpt
 check_antennas
 
 # REPAIR ON GLOBAL ROUTES
+# As after the tree, the scan enable tree's slew is repaired without its
+# case analysis.
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FUNC)
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
+read_sdc $::env(SDC_FUNC)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement

@@ -86,14 +86,22 @@ SCAN_CHAINS_CORE = 7
 SETUP_MARGIN = 0
 
 # CLOCK TREE
-# The candidate link's pin and credit registers take a branch that brings
-# their clock by CTS_EARLY_LATENCY (ps, SS), against about 300 ps for the
-# rest of the tree.
+# The candidate link's pin registers and its credit register take branches
+# of their own that bring their clock by CTS_PIN_LATENCY and
+# CTS_CREDIT_LATENCY (ps, SS), against about 290 ps for the rest of the
+# tree. cand_credit needs it early for its 650 ps budget against the clock
+# pin in func, and late enough for hold against the mean arrival in shift:
+# at 190 ps sign-off read +52 ps of setup and -9 ps of shift hold, at 214 ps
+# +46 ps and -3 ps. The pin
+# registers come earliest, since hold padding in front of them costs input
+# budget: at 214 ps, 470 ps of hold buffers left the inputs -3 ps of setup.
 CTS_WIRE_LAYER = M5
 CTS_BUFFER = BUFx12_ASAP7_75t_L
 CTS_MAX_SKEW = 40
-CTS_EARLY_REGISTERS = u_ctrl.u_candidates.pin_* u_ctrl.u_candidates.cand_credit*
-CTS_EARLY_LATENCY = 195
+CTS_PIN_REGISTERS = u_ctrl.u_candidates.pin_*
+CTS_PIN_LATENCY = 140
+CTS_CREDIT_REGISTERS = u_ctrl.u_candidates.cand_credit*
+CTS_CREDIT_LATENCY = 245
 
 # CLOCK TREE REPAIR
 # Extraction read 0.36 ns of slew on the scan enable tree where the placed
