@@ -14,21 +14,68 @@ sdc = ["flow/constraints/ssbd_func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/ssbd_shift.sdc"]
 
+# The macros' own Liberty states placeholder power, which sign-off would add
+# to power.macro_mw, so each macro is timed and counted by the flow's view
+# without power groups (timing unchanged).
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/models/fakeregfile_128x64.sv"]
+lib = { slow = "build/flow/views/fakeregfile_128x64.lib", typical = "build/flow/views/fakeregfile_128x64.lib", fast = "build/flow/views/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/models/fakeregfile_64x64.sv"]
+lib = { slow = "build/flow/views/fakeregfile_64x64.lib", typical = "build/flow/views/fakeregfile_64x64.lib", fast = "build/flow/views/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/models/fakeregfile_32x46.sv"]
+lib = { slow = "build/flow/views/fakeregfile_32x46.lib", typical = "build/flow/views/fakeregfile_32x46.lib", fast = "build/flow/views/fakeregfile_32x46.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/models/fakeram7_128x64.sv"]
+lib = { slow = "build/flow/views/fakeram7_128x64.lib", typical = "build/flow/views/fakeram7_128x64.lib", fast = "build/flow/views/fakeram7_128x64.lib" }
+
+# The modem's grid lands on the block's M9 straps at points 20 um apart
+# along each strap, and the straps of one net are 21.6 um apart, so no spot
+# of M9 is over 25 um from a feed. Sign-off feeds there, not along whole
+# straps, which would hide the drop along M9.
+[power]
+sources.VDD = [
+  ["M9", 6.16, 12.0], ["M9", 6.16, 32.0], ["M9", 6.16, 52.0], ["M9", 6.16, 72.0], ["M9", 6.16, 92.0], ["M9", 6.16, 112.0], ["M9", 6.16, 132.0],
+  ["M9", 27.76, 12.0], ["M9", 27.76, 32.0], ["M9", 27.76, 52.0], ["M9", 27.76, 72.0], ["M9", 27.76, 92.0], ["M9", 27.76, 112.0], ["M9", 27.76, 132.0],
+  ["M9", 49.36, 12.0], ["M9", 49.36, 32.0], ["M9", 49.36, 52.0], ["M9", 49.36, 72.0], ["M9", 49.36, 92.0], ["M9", 49.36, 112.0], ["M9", 49.36, 132.0],
+  ["M9", 70.96, 12.0], ["M9", 70.96, 32.0], ["M9", 70.96, 52.0], ["M9", 70.96, 72.0], ["M9", 70.96, 92.0], ["M9", 70.96, 112.0], ["M9", 70.96, 132.0],
+  ["M9", 92.56, 12.0], ["M9", 92.56, 32.0], ["M9", 92.56, 52.0], ["M9", 92.56, 72.0], ["M9", 92.56, 92.0], ["M9", 92.56, 112.0], ["M9", 92.56, 132.0],
+  ["M9", 114.16, 12.0], ["M9", 114.16, 32.0], ["M9", 114.16, 52.0], ["M9", 114.16, 72.0], ["M9", 114.16, 92.0], ["M9", 114.16, 112.0], ["M9", 114.16, 132.0],
+  ["M9", 135.76, 12.0], ["M9", 135.76, 32.0], ["M9", 135.76, 52.0], ["M9", 135.76, 72.0], ["M9", 135.76, 92.0], ["M9", 135.76, 112.0], ["M9", 135.76, 132.0],
+  ["M9", 157.36, 12.0], ["M9", 157.36, 32.0], ["M9", 157.36, 52.0], ["M9", 157.36, 72.0], ["M9", 157.36, 92.0], ["M9", 157.36, 112.0], ["M9", 157.36, 132.0],
+  ["M9", 178.96, 12.0], ["M9", 178.96, 32.0], ["M9", 178.96, 52.0], ["M9", 178.96, 72.0], ["M9", 178.96, 92.0], ["M9", 178.96, 112.0], ["M9", 178.96, 132.0],
+  ["M9", 200.56, 12.0], ["M9", 200.56, 32.0], ["M9", 200.56, 52.0], ["M9", 200.56, 72.0], ["M9", 200.56, 92.0], ["M9", 200.56, 112.0], ["M9", 200.56, 132.0],
+]
+sources.VSS = [
+  ["M9", 16.96, 12.0], ["M9", 16.96, 32.0], ["M9", 16.96, 52.0], ["M9", 16.96, 72.0], ["M9", 16.96, 92.0], ["M9", 16.96, 112.0], ["M9", 16.96, 132.0],
+  ["M9", 38.56, 12.0], ["M9", 38.56, 32.0], ["M9", 38.56, 52.0], ["M9", 38.56, 72.0], ["M9", 38.56, 92.0], ["M9", 38.56, 112.0], ["M9", 38.56, 132.0],
+  ["M9", 60.16, 12.0], ["M9", 60.16, 32.0], ["M9", 60.16, 52.0], ["M9", 60.16, 72.0], ["M9", 60.16, 92.0], ["M9", 60.16, 112.0], ["M9", 60.16, 132.0],
+  ["M9", 81.76, 12.0], ["M9", 81.76, 32.0], ["M9", 81.76, 52.0], ["M9", 81.76, 72.0], ["M9", 81.76, 92.0], ["M9", 81.76, 112.0], ["M9", 81.76, 132.0],
+  ["M9", 103.36, 12.0], ["M9", 103.36, 32.0], ["M9", 103.36, 52.0], ["M9", 103.36, 72.0], ["M9", 103.36, 92.0], ["M9", 103.36, 112.0], ["M9", 103.36, 132.0],
+  ["M9", 124.96, 12.0], ["M9", 124.96, 32.0], ["M9", 124.96, 52.0], ["M9", 124.96, 72.0], ["M9", 124.96, 92.0], ["M9", 124.96, 112.0], ["M9", 124.96, 132.0],
+  ["M9", 146.56, 12.0], ["M9", 146.56, 32.0], ["M9", 146.56, 52.0], ["M9", 146.56, 72.0], ["M9", 146.56, 92.0], ["M9", 146.56, 112.0], ["M9", 146.56, 132.0],
+  ["M9", 168.16, 12.0], ["M9", 168.16, 32.0], ["M9", 168.16, 52.0], ["M9", 168.16, 72.0], ["M9", 168.16, 92.0], ["M9", 168.16, 112.0], ["M9", 168.16, 132.0],
+  ["M9", 189.76, 12.0], ["M9", 189.76, 32.0], ["M9", 189.76, 52.0], ["M9", 189.76, 72.0], ["M9", 189.76, 92.0], ["M9", 189.76, 112.0], ["M9", 189.76, 132.0],
+  ["M9", 211.36, 12.0], ["M9", 211.36, 32.0], ["M9", 211.36, 52.0], ["M9", 211.36, 72.0], ["M9", 211.36, 92.0], ["M9", 211.36, 112.0], ["M9", 211.36, 132.0],
+]
+
+# The candidate link is timed against the clock pin, and the searcher has no
+# repeater flop in front of the block, so cand_credit must leave its register
+# within about 320 ps of the clock edge at the pin. The link's pin registers
+# and the credit register therefore sit on a short branch of the tree that
+# brings their clock about 150 ps before the other registers, and hold into
+# the candidate FIFO is padded for that skew.
+[[timing.offset]]
+name = ["u_ctrl.u_candidates.pin_*", "u_ctrl.u_candidates.cand_credit*"]
+reason = "candidate link registers on an early clock branch, so that cand_credit meets its 650 ps output budget against the clock pin"
 
 [[extra_bench]]
 top = "ssbd_tb"
