@@ -69,13 +69,19 @@ sources.VSS = [
 
 # The candidate link is timed against the clock pin, and the searcher has no
 # repeater flop in front of the block, so cand_credit must leave its register
-# within about 320 ps of the clock edge at the pin. The link's pin registers
-# and the credit register therefore sit on a short branch of the tree that
-# brings their clock about 150 ps before the other registers, and hold into
-# the candidate FIFO is padded for that skew.
+# within about 320 ps of the clock edge at the pin. It sits on a branch of
+# its own about 50 ps before the mean arrival, which also keeps its shift
+# hold against the mean. The link's pin registers sit on a branch about
+# 150 ps early, so that little hold padding lies in front of them, and hold
+# into the candidate FIFO is padded for that skew instead.
 [[timing.offset]]
 name = ["u_ctrl.u_candidates.pin_*", "u_ctrl.u_candidates.cand_credit*"]
-reason = "candidate link registers on an early clock branch, so that cand_credit meets its 650 ps output budget against the clock pin"
+reason = "candidate link registers on early clock branches, so that cand_credit meets its 650 ps output budget against the clock pin and the pin registers need little hold padding"
+
+[[allow]]
+what = "unread_input"
+names = ["cand_data[8]", "cand_data[9]", "cand_data[10]", "cand_data[11]", "cand_data[12]"]
+reason = "reserved bits 12:8 of the candidate and configuration packets, zero by the interface and read by nothing, so synthesis keeps no pin register for them"
 
 [[extra_bench]]
 top = "ssbd_tb"
@@ -93,6 +99,11 @@ reason = "scan flip-flops are swapped in and stitched after the floorplan"
 scheme = "synchroniser"
 from = ["rst_n", "fe_rst_n"]
 reason = "reset inputs from outside, each through a two-flop synchronizer in every domain that uses it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.u_write.pointer_gray"]
+reason = "the capture write pointer, Gray coded on fe_clk so that it moves one bit at a time, through a two-flop synchronizer into clk"
 
 [[fault]]
 patch = "tests/faults/credit_no_reset.patch"
