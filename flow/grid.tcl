@@ -25,13 +25,12 @@ add_pdn_stripe -grid core -layer M8 -width $::env(M8_STRAP_WIDTH) -pitch $::env(
 add_pdn_stripe -grid core -layer M9 -width $::env(M9_STRAP_WIDTH) -pitch $::env(M9_STRAP_PITCH) -offset 4
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# M7 carries signals only. Each M5 strap reaches the M8 strap that it crosses
-# through a short via stack, which also lands on the M6 strap under it. An
-# array along the whole M6 strap left M7 bars far wider than the deck's
-# 640 nm (M7.W.2), and a stack over the whole crossing would leave an M6 pad
-# taller than that (M6.W.2), so the stack is held to a few rows, its cuts
-# spread to keep the deck's via spacing.
-add_pdn_connect -grid core -layers {M5 M8} -max_rows $::env(M5_M8_VIA_ROWS) -cut_pitch $::env(M5_M8_CUT_PITCH)
+add_pdn_connect -grid core -layers {M5 M6}
+# M7 carries signals only: the M6 straps reach M8 through via stacks along
+# their length. The stacks are split into single columns on M7, since one
+# array along the strap left M7 bars far wider than the deck's 640 nm
+# (M7.W.2), and their cuts are spread to keep the deck's V6 spacing.
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $::env(M6_M8_CUT_PITCH) -split_cuts [list M7 $::env(M7_SPLIT_PITCH)]
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(M8_M9_CUT_PITCH)
 
 # MACRO GRID

@@ -68,8 +68,8 @@ M8_STRAP_WIDTH = 1.6
 M8_STRAP_PITCH = 10.8
 M9_STRAP_WIDTH = 1.6
 M9_STRAP_PITCH = 21.6
-M5_M8_CUT_PITCH = 0.08
-M5_M8_VIA_ROWS = 4
+M6_M8_CUT_PITCH = 0.34 0.08
+M7_SPLIT_PITCH = 0.34
 M8_M9_CUT_PITCH = 0.114
 
 # ROUTING LAYERS
@@ -93,9 +93,9 @@ SETUP_MARGIN = 0
 # tree. cand_credit needs it early for its 650 ps budget against the clock
 # pin in func, and late enough for hold against the mean arrival in shift:
 # at 190 ps sign-off read +52 ps of setup and -9 ps of shift hold, at 214 ps
-# +46 ps and -3 ps. The pin
-# registers come earliest, since hold padding in front of them costs input
-# budget: at 214 ps, 470 ps of hold buffers left the inputs -3 ps of setup.
+# +46 ps and -3 ps. The pin registers come earliest, since hold padding in
+# front of them costs input budget: at 214 ps, 470 ps of hold buffers left the
+# inputs -3 ps of setup.
 CTS_WIRE_LAYER = M5
 CTS_BUFFER = BUFx12_ASAP7_75t_L
 CTS_MAX_SKEW = 40
@@ -105,8 +105,8 @@ CTS_CREDIT_REGISTERS = u_ctrl.u_candidates.cand_credit*
 CTS_CREDIT_LATENCY = 245
 
 # CLOCK TREE REPAIR
-# Extraction read 0.36 ns of slew on the scan enable tree where the placed
-# estimate read under 0.32, so slew is repaired with a margin (%).
+# Slew is repaired with a margin (%), since extraction read up to 30% more
+# than the estimates on the scan enable tree.
 CTS_SETUP_MARGIN = 10
 HOLD_MARGIN = 15
 SLEW_MARGIN = 15
