@@ -10,59 +10,62 @@ comes from the flow at the SS corner (0.63 V, 100 C) unless it says otherwise.
 Outline
 ~~~~~~~
 
-The outline is derived from the first synthesis of the full RTL, with eight
-DMRS correlators, mapped to the mix of RVT, LVT and SLVT cells at SS:
+The outline is derived from the synthesis of the full RTL with four DMRS
+correlators and the pipelined rotations, mapped to the mix of RVT, LVT and
+SLVT cells at SS:
 
-* standard cells: 73,790 cells (15,605 flip-flops), 10,643 um2
+* standard cells: 72,554 cells (15,577 flip-flops), 10,575 um2
 * macros: 11 fakeregfile_128x64, 2 fakeregfile_64x64, 2 fakeregfile_32x46 and
   4 fakeram7_128x64, 5,207 um2 in all
-* core at 52% starting utilization: (10,643 + 5,207) / 0.52 = 30,480 um2
+* core at 52% starting utilization: (10,575 + 5,207) / 0.52 = 30,350 um2
 
 The 1.5:1 ratio holds for the die. The core sits 2.16 um (eight rows) inside
 it, which leaves room for the pins and their via stacks. With a die width W,
-the core is (W - 4.32) by (W / 1.5 - 4.32), and setting that to 30,480 um2
-gives W = 219.2 um. Snapped to the site (0.054 um) and the row (0.27 um):
+the core is (W - 4.32) by (W / 1.5 - 4.32), and setting that to 30,350 um2
+gives W = 218.8 um. Snapped to the site (0.054 um) and the row (0.27 um):
 
 ========================= =================== ===================
 Item                      Width x height (um) Area (um2)
 ========================= =================== ===================
-die                       219.24 x 146.07     32,024
-core                      214.92 x 141.75     30,465
-cells and macros                              15,850 (52.0%)
+die                       218.808 x 145.800   31,902
+core                      214.488 x 141.480   30,346
+cells and macros                              15,782 (52.0%)
 ========================= =================== ===================
 
 The outline is fixed in the flow's settings from here on. The floorplan check
 recomputes the starting utilization from each new netlist and fails outside
 52 +/- 1%, so a later change of the RTL that moves the area shows up there
-first.
+first. It also fails when the die differs from the one that the settings fix.
 
 Cells by unit
 ~~~~~~~~~~~~~
 
-The same synthesis, counted by unit, for both correlator counts that the
-requirements allow:
+Counted by unit at synthesis. The first column is the first synthesis, with
+eight correlators. The second is the current RTL, with four correlators and a
+pipeline stage added to each of the three rotations (u_capture.u_rotator,
+u_fft.u_rotate1 to u_rotate3, u_combiner.u_rotate):
 
 ============ =============== =============== ============
-Unit         8 correlators   4 correlators   Plan
+Unit         8 correlators   4, pipelined    Plan
 ============ =============== =============== ============
-u_capture    4,896           4,902           5,000
-u_fft        15,761          15,741          15,000
-u_chest      13,009          12,930          6,000
-u_combiner   13,555          13,641          7,000
-u_sss        14,655          14,639          7,000
-u_dmrs       7,974           5,159           4,000
-u_ctrl       3,906           3,910           3,000
+u_capture    4,896           5,149           5,000
+u_fft        15,761          16,930          15,000
+u_chest      13,009          12,273          6,000
+u_combiner   13,555          13,989          7,000
+u_sss        14,655          14,885          7,000
+u_dmrs       7,974           5,416           4,000
+u_ctrl       3,906           3,878           3,000
 top level    34              34
-all          73,790          70,956          47,000
-flip-flops   15,605          15,142
+all          73,790          72,554          47,000
+flip-flops   15,605          15,577
 ============ =============== =============== ============
 
-Four correlators save 2,834 cells (3.8%), so the choice barely moves the
-outline. The plan's 57,000 placed cells (47,000 at synthesis plus about 10,000
-for the clock tree, hold and repair) is exceeded: placement alone ends at
-78,232 cells with taps excluded. The channel estimate, the combiner and the SSS
-detector are each about twice their planned size, and a fifth of all cells are
-flip-flops. The outline above already carries this area.
+The plan's 57,000 placed cells (47,000 at synthesis plus about 10,000 for the
+clock tree, hold and repair) is exceeded: placement ends at 76,358 cells and
+routing at 80,870, with taps, decap and fill excluded. The channel estimate,
+the combiner and the SSS detector are each about twice their planned size,
+and a fifth of all cells are flip-flops. The outline above already carries
+this area.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -74,21 +77,29 @@ the east column R0, so both pin edges line the channel, and a column of
 unequal macros is aligned on its pin edge. The script finds the macros by unit
 and master, in the order of their instance names.
 
-============== ================================= ============ ============ =========
-Group          West column (MY), east column (R0) x (um)       Height (um)  Channel
-============== ================================= ============ ============ =========
-capture        cap_ram0-2, cap_ram3-5             2.2-34.9     103.0        16 um
-FFT lines      fft_line128 and fft_line32,        38.1-68.8    51.5         14 um
-               fft_line64
-tone buffer    tone_ram0-1, tone_ram2-3           72.1-117.5   44.3         12 um
-combiner banks acc_ram0-1, acc_ram2-3             120.8-151.5  68.3         14 um
-transform      wht_line64, wht_line32             154.7-179.2  28.0         10 um
-============== ================================= ============ ============ =========
+=============== =================================== ============ ============ =========
+Group           West column (MY), east column (R0)  x (um)       Height (um)  Channel
+=============== =================================== ============ ============ =========
+capture         cap_ram0-2, cap_ram3-5              2.2-34.9     103.0        16.0 um
+FFT lines       fft_line128 and fft_line32,         37.0-68.8    51.5         15.1 um
+                fft_line64
+tone buffer     tone_ram0-1, tone_ram2-3            71.0-118.4   44.3         14.0 um
+combiner banks  acc_ram0-1, acc_ram2-3              120.6-151.3  68.3         14.0 um
+transform       wht_line64, wht_line32              153.4-177.9  28.0         10.0 um
+=============== =================================== ============ ============ =========
 
 The capture pair spans the west edge, with the write register, the pointer and
 the read mux in its channel. The other four groups stand on the south edge
 from west to east, in the order in which the data passes them. Groups stand
 back to back 2.16 um apart, so that only keep-outs lie between them.
+
+The channels are not round numbers because the router reaches a macro's pins
+only from some places on the M5 grid. The M5 straps stand every 2.7 um
+(3.66 + 2.7 k um, the nets alternating). With a strap 0.38 um in front of
+the FFT lines' pin edge or 0.18 um in front of the capture column's, and with
+the combiner banks' pin edge at 126.38 um, between 121 and 1,031 spacing
+faults stayed at those pins after detailed routing. Every pin edge now stands
+where it routed clean.
 
 Each channel holds the logic at its macros' pins. A channel of width c and
 height h leaves (c - 2.16) x h um2 of rows inside the keep-outs, which at 60%
@@ -97,8 +108,8 @@ registers and their butterfly stages (about 600 um2), the tone buffer's
 staging register and read mux, the combiner's read, rotate and write-back loop
 (about 800 um2) and the transform's stage registers. The multipliers of the
 rotator, the twiddles, the equalizer and the combiner lie in the band above
-their macros. The south row ends at 179.2 um, and the 38 um strip east of it
-holds the SSS and DMRS logic and the result FIFO beside the res_ pins.
+their macros. The south row ends at 177.9 um, and the 38.8 um strip east of
+it holds the SSS and DMRS logic and the result FIFO beside the result pins.
 
 Every macro has a keep-out of 1.08 um (four rows) on all sides. The rows are
 cut there, so no cell can be placed in it, and the tap cells end the rows at
@@ -131,17 +142,25 @@ Layer       Direction    Width (um)  Pitch     Use
 M1, M2      horizontal   0.018       row       rails on every row boundary
 M5          vertical     0.12        5.4 um    straps, also across the macros' M4 pins
 M6          horizontal   0.288       10.8 um   straps, each under an M8 strap
-M7                                             signals only, crossed by M6 to M8 via stacks
+M7                                             signals only, crossed by M5 to M8 via stacks
 M8          horizontal   1.6         10.8 um   top grid
 M9          vertical     1.6         21.6 um   top grid and the block's supply pins
 =========== ============ =========== ========= ==========================================
 
 The pitch is that of one net. M6 and M8 both run east to west, so every M6
-strap lies under the M8 strap of its net and the stacks through M7 run along
-their whole length. The cuts between M6 and M8 are spread to a 0.078 um pitch
-and those between M8 and M9 to 0.114 um, to keep the deck's via spacing. The
-macros' M4 supply bars join the M5 straps that cross them. Taps stand every
-25 um in each row and at the end of every row.
+strap lies under the M8 strap of its net, joined to it by via stacks along
+its whole length. The stacks are split into single cuts at a 0.34 um pitch,
+so that each M7 pad is one cut wide and V6 cuts stand 52 nm apart. Those
+between M8 and M9 are spread to a 0.114 um pitch, to keep the deck's via
+spacing. The macros' M4 supply bars join the M5 straps that cross them. Taps
+stand every 25 um in each row and at the end of every row.
+
+The first routed layout had one via array along each strap, which left M7
+bars over the deck's 640 nm width (23 markers of M7.W.2) and V6 cuts 34 nm
+apart (14,736 markers of V6.S.1-2-3). Short M5 to M8 stacks at the crossings
+cured both, but pdngen left them out over the macros, so each macro column
+was fed along its M5 straps alone and sign-off read 50% of drop at the FFT
+lines. The split stacks keep the first grid's paths.
 
 Static drop estimate
 ~~~~~~~~~~~~~~~~~~~~
@@ -158,7 +177,7 @@ which drops i R L^2 / 8 (i the current per um, R the resistance per um, L the
 span between feeds). The sheet resistances are those of the kit's RC tables
 (M1 1.27, M2 0.83, M5 0.46, M6 0.38, M8 and M9 0.40 ohm per square), and the
 via stacks get 1 mV. The estimate is python3 flow/drop_estimate.py --core
-214.92 141.75.
+214.488 141.48.
 
 ============================== ================= =================
 Level                          First grid (mV)   Chosen grid (mV)
@@ -180,28 +199,59 @@ both pitches cuts that span to 10.8 um, a quarter of the drop, and the macro
 case sets the pitch. The chosen grid takes 4.4% of M5 and 5.3% of M6 from the
 signals.
 
-Clocks and the clock-tree plan
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Clock tree
+~~~~~~~~~~
 
-clk enters on the north edge and fe_clk on the west edge. The tree is built
-at the next stage; we plan it as follows:
+clk enters on the north edge and fe_clk on the west edge. clk drives 15,394
+flip-flops, the six clock gates, the read ports of the six capture macros and
+both ports of the other 13 macros. fe_clk drives the 183 flip-flops of the
+write side and the write ports of the six capture macros, all in and beside
+the capture channel. The tree is built after placement repair as follows:
 
-* clk drives 15,422 flip-flops, six clock gates, the read ports of the six
-  capture macros and both ports of the other 13. The macros' clock pins are taken off the net before the
-  tree is built and joined to the register tree after it, so that the builder
-  does not put them on a tree of their own.
-* The tree is estimated on M5 and built from BUFx12, with a bound on skew, so
-  that insertion stays near 260 to 300 ps.
-* The cand_ port registers get a short, early branch, because cand_credit
-  leaves only about 155 ps of insertion delay. They are listed as registers
-  clocked apart for pin timing, and hold into the candidate FIFO is padded for
-  the skew this makes.
-* fe_clk drives the 183 flip-flops of the write side and the write ports of
-  the six capture macros, all in and beside the capture channel.
-* The SDC is read again once the tree is built, so that the res_ and smp_
-  budgets count from the mean clock arrival.
-* The macros need about 50 ps of hold on every input at every corner. The
-  channels keep room for about five buffers on each macro input.
+* Trunks and leaves are BUFx12 (LVT) alone, estimated with M5's resistance and
+  capacitance, with skew bounded to 40 ps. The upper half of the tree is
+  routed at double spacing and the leaves at the default rule.
+* The six gated branches (u_cg_read, u_cg_fft, u_cg_chest, u_cg_combiner,
+  u_cg_sss, u_cg_dmrs) are balanced with the free registers by the builder.
+* The macros' 34 clock pins are taken off their nets before the tree is
+  built, so that the builder does not put them on a tree of their own. After
+  it, each macro gets a BUFx12 of its own at its clock pins, driven from the
+  level of its branch that brings the clock nearest to that branch's
+  registers. A macro clock pin loads 25 fF, so it stays off the registers'
+  leaves. A net driven by a port or a clock gate is never taken, because a
+  long wire behind an ICGx1 made whole branches 60 to 100 ps late in a first
+  try.
+* The candidate link's pin registers (pin_data, pin_valid) and its credit
+  register get branches of their own, described below.
+* Once the tree is built, the SDC is read again, so that the budgets of the
+  result, sample and scan ports count from the mean clock arrival. Setup and
+  hold are then repaired with both corners loaded, and the placement is
+  legalized.
+
+The candidate link is timed against the clock pin (650 ps outside the block,
+no repeater flop in the channel). cand_credit must therefore leave its
+register within about 320 ps of the clock edge at the pin in func. In shift,
+where every port counts from the mean arrival, its hold needs the same path
+to take longer than the mean insertion delay. The two bounds leave a narrow
+window, which a branch of its own hits:
+
+================= ===================== ============= =========================
+Registers         Branch (SS estimate)  Tap           Reason
+================= ===================== ============= =========================
+pin_data,         137 ps                root trunk    hold padding in front of
+pin_valid                                             them costs input budget
+cand_credit       238 ps                a trunk net   func setup and shift hold
+                                        and 2 buffers at the port
+all other clk     about 290 ps                        
+registers
+================= ===================== ============= =========================
+
+Sign-off read cand_credit at +52 ps of func setup and -9 ps of shift hold
+with a 190 ps branch, and at +46 and -3 ps with 214 ps. The pin registers
+took 470 ps of hold buffers in front of them at 214 ps, which left the inputs
+-3 ps of setup. Hold from the pin registers into the candidate FIFO is padded
+instead, on paths that have a cycle to spare. The registers are listed under
+timing.offset in the sign-off configuration.
 
 Scan
 ~~~~
@@ -213,7 +263,7 @@ a twin. The chains are stitched by location after global placement:
 
 * chain 0 holds the fe_clk flip-flops, from scan_in[0] to scan_out[0]
 * chains 1 to 7 hold the clk flip-flops, cut into seven equal counts from west
-  to east (2,203 or 2,204 each)
+  to east (2,199 or 2,200 each)
 * within a chain the order runs up and down columns 6 um wide, so that it
   starts and ends near the scan pins on the south edge
 * a chain never ends on a synchronizer's first stage; such a flip-flop moves
@@ -225,6 +275,40 @@ a twin. The chains are stitched by location after global placement:
 * scan_en is buffered as a tree by the placement repair
 
 Shift is timed at 10 ns on both clocks with scan_en held high.
+
+Routing
+~~~~~~~
+
+Signals route on M2 to M7. M8 and M9 carry the grid alone, and M1 only the
+cells' own pins and rails. Global routing takes 30% off every layer's
+capacity, so that detailed routing finds room at the macro pins. After it,
+setup, hold and slew are repaired on the global routes and the changed nets
+are routed again. The kit's LEF states no antenna rules and the library has
+no diode, so the antenna check reads zero as the kit stands. Every gap in the
+rows is then filled with decap cells, the largest first, and filler cells of
+the neighbours' threshold (94,811 cells).
+
+The router reaches a macro's pins only from some places, as told under macro
+placement. Where a net still breaks a rule after the first detailed route, it
+loses its wires and is routed once more around the rest. The final layout
+closed in its first route.
+
+============================ =====================
+Item                         Final layout
+============================ =====================
+global route overflow        0 (2 gcell edges 1 track
+                             over the derated capacity)
+router faults                0
+signal wire                  352,601 um
+vias                         745,613
+wire on M2, M3, M4           76,404, 117,580, 72,845 um
+wire on M5, M6, M7           53,911, 24,541, 7,318 um
+============================ =====================
+
+The final DEF and netlist are written before extraction. KLayout streams the
+DEF to GDS with the platform's layer map and the kit's cell layouts. The
+fakeram and fakeregfile macros have no layout, so their cells stay empty in
+the GDS.
 
 Checks and results
 ~~~~~~~~~~~~~~~~~~
@@ -241,31 +325,52 @@ placed DEF and the flow's settings. It checks:
 * every chain, traced through buffers, for its clock domain and its last
   flip-flop
 
-A small bad layout in tests/cases/floorplan_bad fails 40 of its checks (make
--f tools/flow.mk check-case passes only if it does).
+A small bad layout in tests/cases/floorplan_bad fails 41 of its checks (make
+-f tools/flow.mk check-case passes only if it does). The check also fails
+when the die differs from the outline that the settings fix.
 
-After placement repair at SS, on the RTL as committed when the outline was
-fixed:
+The layout stages report slack by mode and corner (make -f tools/flow.mk
+report REPORT_STAGE=STAGE). On the RTL with the pipelined rotations, from
+placement to the routed layout, in func over both corners, in ps:
 
-================ =========== =========== ==================================================
-Mode             WNS (ps)    TNS (ps)    Worst path
-================ =========== =========== ==================================================
-func             +5.9        0           u_capture.u_rotator sample_sum5 to k1_high6
-shift            +850.9      0           Gray pointer into its synchronizer (bound 1 ns)
-================ =========== =========== ==================================================
+============ ========== ========== ========== ======== ============
+Stage        Setup WNS  Setup TNS  Hold WNS   Cells    Utilization
+============ ========== ========== ========== ======== ============
+place        +12.4      0                     76,358   57.2%
+cts_repair   -3.7       -3.7       +13.7      80,173   58.5%
+groute       +5.0       0          +15.0               58.7%
+final        +14.0      0          +11.0      80,939
+============ ========== ========== ========== ======== ============
 
-In func the next paths are a DMRS correlator's sum (+18.4 ps) and the same
-rotator product. On the netlist before the scan inputs were looped back, the
-FFT's third twiddle (u_fft.u_rotate3) and the combiner's rotation
-(u_combiner.u_rotate) were worst, at +13.6 and +14.2 ps. Synthesis estimates these multipliers 195 ps short of the
-clock before repair, so they are the first to watch once the tree and the wires
-are in. In shift the worst register path has 5.6 ns of slack.
+Placement is timed with ideal clocks and hold is repaired only after the
+tree. Placement and cts_repair rest on placement estimates, groute on the
+global routes and final on extraction. The one miss at cts_repair is
+cand_credit, which extraction puts 20 ps better. Setup in shift has over
+840 ps everywhere. Cells exclude taps, decap and fill, and utilization counts
+cells, taps and macros over the core. The flow's own shift hold reads about
+20 ps worse than sign-off's on cand_credit, whose budget counts from the mean
+arrival there, because the flow's and sign-off's mean arrivals differ.
 
-The placed design holds 78,285 cells at 57.3% utilization, 6.2% of them SLVT.
-A global route of it (at a 0.3 layer adjustment) leaves 2 overflowing edges at 16.7% mean
-use. The netlists of global placement and of placement repair are proved equal
-to the RTL with scan_en held low. Hold is not repaired before the clock tree
-and reads -8.5 ps with ideal clocks. Clock tree, detailed routing, extraction
-and sign-off's drop analysis have not been run on this floorplan, so every
-figure here rests on placement estimates and on the macros' typical-only
-views.
+The whole sign-off of the final layout (layout scripts as of the grid with
+split M7 cuts) passes 28 checks and fails two:
+
+=============================== ============================================
+Item                            Result
+=============================== ============================================
+setup, worst over modes/corners +20.4 ps (func, SS)
+hold, worst over modes/corners  +10.1 ps (shift, FF); func FF +11.1 ps
+clock latency, skew             246 ps at SS, 161 ps; port registers 19 ps
+                                from the mean, clock slew 34 ps
+static drop                     2.17% (15.2 mV) with 70 feed points a net
+power                           64.8 mW (36.0 mW of it the macros' figure)
+router faults, placed cells     0, 80,939 at 58.5%
+drc                             fails: 7,096 markers of M7.W.5
+record                          fails: no row in runs/signoff.csv
+=============================== ============================================
+
+The M7.W.5 markers are the split stacks' M7 pads, one cut (32 nm) tall where
+the deck wants 44 nm. The wide power via rule that pdngen picks has no M7
+enclosure, so the next grid leaves that rule out and takes the plain M7_M6
+rule, whose pads are 54 nm tall. The deck ran on 66 of the die's 330 windows,
+so a clean drc still leaves most of the die unchecked. Every figure that
+touches a macro rests on the macros' typical-only views and is an estimate.
