@@ -29,8 +29,11 @@ add_pdn_connect -grid core -layers {M5 M6}
 # M7 carries signals only: the M6 straps reach M8 through via stacks along
 # their length. The stacks are split into single columns on M7, since one
 # array along the strap left M7 bars far wider than the deck's 640 nm
-# (M7.W.2), and their cuts are spread to keep the deck's V6 spacing.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $::env(M6_M8_CUT_PITCH) -split_cuts [list M7 $::env(M7_SPLIT_PITCH)]
+# (M7.W.2), and their cuts are spread to keep the deck's V6 spacing. The
+# platform's wide power vias leave M7 pads 32 nm tall against the deck's
+# 44 nm (M7.W.5), so they are not used here.
+add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $::env(M6_M8_CUT_PITCH) -split_cuts [list M7 $::env(M7_SPLIT_PITCH)] \
+  -dont_use_vias {M7_M6widePWR.*}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(M8_M9_CUT_PITCH)
 
 # MACRO GRID
