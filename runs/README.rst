@@ -42,3 +42,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 72,573 at synthesis
      - 57.1%
      - r02_four_correlators.rst
+   * - r03
+     - 0c6aa4d
+     - routed, GDS, whole sign-off
+     - +20.4 (sign-off, SS)
+     - 0
+     - +10.1 (shift, FF)
+     - 0
+     - 0 router, 7,096 deck (M7.W.5)
+     - 80,939
+     - 58.5%
+     - r03_first_routed_signoff.rst
