@@ -104,9 +104,11 @@ Findings
    * - R11
      - The candidate link's early clock branch fails the port-skew check.
      - minor
-     - The ``cand_`` registers are listed under timing offsets with the reason,
-       and hold into the FIFO is padded.
-     - sign-off clocks and slack
+     - The ``cand_`` registers sit on two early branches (pin registers about
+       140 ps, cand_credit about 240 ps at SS) and are listed under timing
+       offsets with the reason. Hold into the pin registers is padded.
+     - sign-off clocks and slack (r03: port-register skew 18.6 ps,
+       cand_credit +21.5 ps setup in func and +10.1 ps hold in shift)
    * - R12
      - Capture macros facing away from the write side sent 140 nets over both
        columns.
