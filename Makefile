@@ -53,7 +53,7 @@ early: place
 	$(SIGNOFF) run signoff/ssbd.toml --early $(BUILD)/flow/place/ssbd.def --out $(BUILD)/signoff_early
 
 # CHECKS
-SIGNOFF_CI_ONLY ?= lock,design,bench,mutants
+SIGNOFF_CI_ONLY ?= lock,design,bench,coverage,mutants
 
 ci:
 	$(SIGNOFF) run signoff/ssbd.toml --only $(SIGNOFF_CI_ONLY) --out $(BUILD)/signoff_ci

@@ -124,3 +124,18 @@ the synchronized reset, so gated registers see clock edges during reset.
 In scan shift mode both clocks run at 100 MHz from the tester and scan_en is
 high. There is one chain on fe_clk and seven on clk, stitched by location, with
 no chain ending on a synchronizer's first stage.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit beb0262. From then on an RTL change needs a reason
+from a report, a review or a failing test, and the bench's coverage runs in
+CI.
+
+The frozen netlist, with four DMRS correlators, synthesizes to 72,554 cells
+(15,577 flip-flops), 10,575 um2 of cells beside 5,207 um2 of macros. At the
+52% starting utilization and 1.5:1 that gives a core of 214.488 x 141.480 um
+and a die of 218.808 x 145.800 um (31,902 um2), which the sign-off
+configuration holds as a goal. The design exceeds its planned size of about
+50,000 placed cells: 80,939 cells are placed in the routed layout, with the
+clock tree, hold and repair buffers.

@@ -109,3 +109,14 @@ reason = "the capture write pointer, Gray coded on fe_clk so that it moves one b
 patch = "tests/faults/credit_no_reset.patch"
 command = "make xcheck"
 says = "XCHECK FAIL"
+
+# Outline at RTL freeze: 52% starting utilization and 1.5:1 from the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 31903
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.485
+max = 1.515
