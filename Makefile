@@ -115,3 +115,17 @@ targets-case:
 	fi
 	@grep -q "TARGETS FAIL: die aspect ratio, SLVT share" $(SCAN_DIR)/targets_case.log || { cat $(SCAN_DIR)/targets_case.log; exit 1; }
 	@echo "targets report rejects the bad layout: $$(tail -1 $(SCAN_DIR)/targets_case.log)"
+
+# WHOLE SIGN-OFF
+# Rebuilds the layout to GDS, runs the sign-off command, then the project's own
+# scripts: scan shift, targets, the four-state reset run and the floorplan check.
+signoff:
+	$(FLOW) gds THREADS=$(THREADS)
+	$(SIGNOFF) run signoff/ssbd.toml --out $(BUILD)/signoff_full
+	$(MAKE) scan-shift NETLIST=$(BUILD)/flow/final/ssbd.v
+	$(MAKE) sim
+	$(MAKE) targets DEF=$(BUILD)/flow/final/ssbd.def NETLIST=$(BUILD)/flow/final/ssbd.v
+	$(MAKE) xcheck
+	$(MAKE) check-floorplan
+	$(MAKE) scan-shift-case
+	$(MAKE) targets-case
