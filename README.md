@@ -9,34 +9,62 @@ estimation and equalization into a ping-pong tone buffer, a cross-occasion
 combiner with a residual-CFO tracker, an SSS detector built on a 128-point
 Hadamard transform, and four Gold-sequence DMRS correlators.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
 The specification is doc/spec.rst, the interface doc/interface.rst, the review
-of the plan doc/design_review.rst and the verification plan
-doc/verification.rst. The run records are in runs/.
+of the plan doc/design_review.rst, the verification plan doc/verification.rst
+and the reference model's note doc/model.rst. The run records are in runs/.
 
 ## Status
 
-The design is **not signed off**. The RTL, reference model, bench, constraints
-and the flow through placement repair are in place; the clock tree, routing
-and the whole sign-off run are the open work.
+The design is **not signed off**. The whole sign-off ran on the routed layout
+of run r03 (flow at commit 0c6aa4d, RTL frozen at beb0262) and passed 28 of
+its 30 checks. The deck found 7,096 markers of one rule (M7.W.5) in the power
+grid's via pads, and the record check had no recorded run yet. Both stand in
+signoff/pending.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 1.000 ns | placed WNS +5.9 ps (func), no clock tree yet | r01, 6a0948b |
-| Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench figure) | bench, workload run |
-| Placed standard cells | about 50,000 | 78,285 (eight correlators); over plan | r01, 6a0948b |
-| SLVT share | at most 35% | 6.2% after placement repair | r01, 6a0948b |
-| Outline | 1.5:1, 52% at the floorplan | 219.24 x 146.07 um, 52.0% | r01, 6a0948b |
-| Combiner loop | at most 8 cycles | 7 cycles (RTL assertion, every bench run) | bench |
-| Static IR drop | 3% per rail | not run (hand estimate 1.8%) | |
-| Routing layers | signals M1 to M7, power M8 and M9 | not routed yet | |
+| Core clock at SS, func | 1.000 ns | setup +20.4 ps, hold +35.5 ps (sign-off) | r03 |
+| All corners and modes | slack at least 0 | worst setup +20.4 ps, worst hold +10.1 ps (shift, FF) | r03 |
+| Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% derates | in the SDC; sign-off sdc check passes | r03 |
+| Sample bus | 1.8 ns input delay on fe_clk | met (sign-off slack and sdc) | r03 |
+| Candidate link | 650 ps in and out, against the clock pin | cand_credit +21.5 ps | r03 |
+| Result port | 400 ps in and out | met (sign-off slack) | r03 |
+| Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench figure, workload run) | r03 |
+| Combiner loop | at most 8 cycles | 8 cycles, RTL assertion holds in every bench run | r03 |
+| Outline | 1.5:1, 52% starting utilization | 218.808 x 145.800 um (1.501:1), 52% at the floorplan, 58.5% routed | r03 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9; sign-off routing passes | r03 |
+| Static IR drop | 3% per rail, 2.0 / 1.5 mW per macro | 2.17% (15.2 mV) | r03 |
+| SLVT share | at most 35% of cells | 4.2% | r03 |
+| Placed standard cells | about 50,000 | 80,939: over plan (72,554 at synthesis) | r03 |
+| DRC | no class of error beyond a stock block's | 7,096 markers of M7.W.5 (open) | r03 |
+| LVS | clean | passes | r03 |
+| Scan | every flop on a chain, shift through every chain | 8 chains (183, 7 x 2,199-2,200), shift run passes | r03 |
 
-## Open items
+Power on the workload run is 64.8 mW, of which 36.0 mW is the macros at the
+specification's figures. Flat timing across a hierarchy does not apply: the
+block is flat.
 
-- Clock tree, routing, GDS and the whole sign-off run.
-- The design exceeds its planned size (about 50,000 placed cells) with either
-  correlator count; the figures are in runs/r01_first_placement.rst.
+## Closed and open
+
+Closed: specification, interface and review table; the bit-accurate reference
+model and its vectors; the RTL of all seven units; the top-level bench (eleven
+runs, all passing at 1,152 cycles per candidate, coverage 99.4% of lines and
+98.8% of branches, 29 of 30 mutants and 15 of 20 in control logic); the
+constraints by mode; synthesis, floorplan, grid, scan, placement, clock tree,
+routing and GDS; equivalence of the placed netlist; the four-state reset run;
+the scan shift run; RTL freeze.
+
+Open:
+
+- drc: the M7.W.5 markers. The grid now keeps the platform's wide power vias
+  off the M6 to M8 stacks (flow/grid.tcl); the layout has not yet been signed
+  off with that change.
+- record: runs/signoff.csv has no recorded run.
+- The design is well over its planned size of about 50,000 placed cells with
+  either correlator count (runs/r01_first_placement.rst).
+- Macro timing rests on typical-only views, so macro paths are estimates.
 
 ## Tools
 
@@ -49,8 +77,10 @@ versions and the steps they run.
 
     make help
     make model      # reference model and test vectors
-    make sim        # top-level bench, every run
+    make sim        # top-level bench, every run, both correlator counts
+    make unit       # unit benches
     make place      # synthesis through placement repair
+    make signoff    # layout to GDS, the whole sign-off and the own scripts
     make ci         # what CI runs
 
-CI runs `.ci/run`, which calls `make ci`.
+CI runs `.ci/run`, which installs what it needs and calls `make ci`.
