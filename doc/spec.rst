@@ -138,4 +138,10 @@ The frozen netlist, with four DMRS correlators, synthesizes to 72,554 cells
 and a die of 218.808 x 145.800 um (31,902 um2), which the sign-off
 configuration holds as a goal. The design exceeds its planned size of about
 50,000 placed cells: 80,939 cells are placed in the routed layout, with the
-clock tree, hold and repair buffers.
+clock tree, hold and repair buffers. The corrected planned size is therefore
+72,600 cells at synthesis and about 81,000 placed cells. The excess comes from
+the channel estimate, the combiner and the SSS detector, each about twice the
+first estimate, mostly in registers with load multiplexers (the kit has no
+flip-flop with an enable) and in the split multipliers. Four DMRS correlators
+come nearest the planned size (70,956 cells at the first synthesis, against
+73,790 with eight).
