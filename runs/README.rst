@@ -53,3 +53,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 80,939
      - 58.5%
      - r03_first_routed_signoff.rst
+   * - r04
+     - b3b7ef1
+     - routed, GDS, whole sign-off: SIGNOFF PASS
+     - +23.7 (sign-off, SS)
+     - 0
+     - +6.9 (shift, FF)
+     - 0
+     - 0 router, 0 deck
+     - 80,880
+     - 58.5%
+     - r04_signoff_pass.rst
