@@ -17,54 +17,55 @@ and the reference model's note doc/model.rst. The run records are in runs/.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off ran on the routed layout
-of run r03 (flow at commit 0c6aa4d, RTL frozen at beb0262) and passed 28 of
-its 30 checks. The deck found 7,096 markers of one rule (M7.W.5) in the power
-grid's via pads, and the record check had no recorded run yet. Both stand in
-signoff/pending.
+The design is **signed off**: the whole sign-off gave `SIGNOFF PASS ssbd: 30
+passed` on the routed layout of run r04 (flow and configuration at commit
+b3b7ef1, RTL frozen at beb0262), and the project's own scripts pass on the
+same layout. runs/r04_signoff_pass.rst has the run; runs/signoff.csv holds its
+recorded figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, func | 1.000 ns | setup +20.4 ps, hold +35.5 ps (sign-off) | r03 |
-| All corners and modes | slack at least 0 | worst setup +20.4 ps, worst hold +10.1 ps (shift, FF) | r03 |
-| Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% derates | in the SDC; sign-off sdc check passes | r03 |
-| Sample bus | 1.8 ns input delay on fe_clk | met (sign-off slack and sdc) | r03 |
-| Candidate link | 650 ps in and out, against the clock pin | cand_credit +21.5 ps | r03 |
-| Result port | 400 ps in and out | met (sign-off slack) | r03 |
-| Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench figure, workload run) | r03 |
-| Combiner loop | at most 8 cycles | 8 cycles, RTL assertion holds in every bench run | r03 |
-| Outline | 1.5:1, 52% starting utilization | 218.808 x 145.800 um (1.501:1), 52% at the floorplan, 58.5% routed | r03 |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9; sign-off routing passes | r03 |
-| Static IR drop | 3% per rail, 2.0 / 1.5 mW per macro | 2.17% (15.2 mV) | r03 |
-| SLVT share | at most 35% of cells | 4.2% | r03 |
-| Placed standard cells | about 50,000 | 80,939: over plan (72,554 at synthesis) | r03 |
-| DRC | no class of error beyond a stock block's | 7,096 markers of M7.W.5 (open) | r03 |
-| LVS | clean | passes | r03 |
-| Scan | every flop on a chain, shift through every chain | 8 chains (183, 7 x 2,199-2,200), shift run passes | r03 |
+| Core clock at SS, func | 1.000 ns | setup +23.7 ps, hold +32.9 ps (sign-off) | r04 |
+| Every mode and corner | slack at least 0 | worst setup +23.7 ps (func SS), worst hold +6.9 ps (shift FF) | r04 |
+| Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% derates | in the SDC; sign-off sdc passes | r04 |
+| Sample bus | 1.8 ns input delay on fe_clk | met (sign-off slack and sdc) | r04 |
+| Candidate link | 650 ps in and out, against the clock pin | met (sign-off slack, timing offsets listed) | r04 |
+| Result port | 400 ps in and out | met (sign-off slack) | r04 |
+| Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench figure, workload run) | r04 |
+| Combiner loop | at most 8 cycles | 8 cycles; the RTL assertion held in all 22 bench runs | r04 |
+| Outline | 1.5:1, 52% starting utilization | 218.808 x 145.800 um (1.501:1), 52% at the floorplan, 58.5% routed | r04 |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9; sign-off routing passes | r04 |
+| Static IR drop | 3% per rail, 2.0 / 1.5 mW per macro | 2.25% (15.7 mV) | r04 |
+| SLVT share | at most 35% of cells | 3.5% | r04 |
+| DRC, LVS | no error beyond a stock block's; clean | 0 markers; LVS passes | r04 |
+| Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,199-2,200), shift run passes | r04 |
+| Placed standard cells | about 50,000 | 80,880: 1.62 times the plan (72,554 at synthesis) | r04 |
 
-Power on the workload run is 64.8 mW, of which 36.0 mW is the macros at the
+Power on the workload run is 64.7 mW, of which 36.0 mW is the macros at the
 specification's figures. Flat timing across a hierarchy does not apply: the
 block is flat.
 
 ## Closed and open
 
 Closed: specification, interface and review table; the bit-accurate reference
-model and its vectors; the RTL of all seven units; the top-level bench (eleven
-runs, all passing at 1,152 cycles per candidate, coverage 99.4% of lines and
-98.8% of branches, 29 of 30 mutants and 15 of 20 in control logic); the
-constraints by mode; synthesis, floorplan, grid, scan, placement, clock tree,
-routing and GDS; equivalence of the placed netlist; the four-state reset run;
-the scan shift run; RTL freeze.
+model and its vectors; the RTL of all seven units, frozen; the top-level bench
+(eleven runs on the four-correlator default and four on the eight-correlator
+build, 1,152 cycles per candidate, coverage 99.4% of lines and 98.8% of
+branches, 29 of 30 mutants and 15 of 20 in control logic); the constraints by
+mode; synthesis, floorplan, grid, scan, placement, clock tree, routing and
+GDS; the whole sign-off; the four-state reset run; the scan shift run.
 
-Open:
+Open, and written down rather than hidden:
 
-- drc: the M7.W.5 markers. The grid now keeps the platform's wide power vias
-  off the M6 to M8 stacks (flow/grid.tcl); the layout has not yet been signed
-  off with that change.
-- record: runs/signoff.csv has no recorded run.
-- The design is well over its planned size of about 50,000 placed cells with
-  either correlator count (runs/r01_first_placement.rst).
-- Macro timing rests on typical-only views, so macro paths are estimates.
+- The design is well over its planned size of about 50,000 placed cells
+  (80,880). Four DMRS correlators come nearest; the corrected planned size is
+  in doc/spec.rst.
+- Macro timing and power rest on typical-only views, so paths through the
+  macros and the drop are estimates.
+- The deck checked 66 of the die's 330 windows, and the kit has no antenna
+  rules.
+- Six mutants survive; doc/verification.rst gives the reason for each.
+- The kit-update ECO has not been started.
 
 ## Tools
 
