@@ -124,7 +124,8 @@ picture: $(PICTURE_STAGE)
 # EQUIVALENCE
 # Proves the netlist of a layout stage, global placement by default, equal to the RTL.
 EQ_STAGE ?= gplace
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
+equivalence: eqcheck
 eqcheck: $(EQ_STAGE)
 	@STAGE_INPUT=$(FLOW_DIR)/$(EQ_STAGE)/$(DESIGN).odb STAGE_OUTPUT=$(FLOW_DIR)/eq_$(EQ_STAGE)/$(DESIGN).v LOAD_SDC=0 \
 	STAGE_SETTINGS="$(EQ_STAGE)" STAGE_FATAL= \
