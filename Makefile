@@ -44,7 +44,7 @@ synth floorplan place timing picture:
 	$(FLOW) $@
 
 equivalence:
-	$(FLOW) eqcheck EQ_STAGE=place
+	$(FLOW) equivalence EQ_STAGE=place
 
 check-floorplan:
 	$(FLOW) check check-case
