@@ -8,7 +8,7 @@ power vias between M6 and M8 left M7 pads 32 nm tall, where the deck asks for
 whose M7 pads are 54 nm tall. The flow was run again from the grid stage at
 commit b3b7ef1 on the frozen RTL, and the detailed router finished with no
 violation. The first sign-off run (with ``--record``) failed only on its two
-pending rows, under which nothing failed any more. With the rows removed, the
+pending rows, under which nothing failed any more. With the rows removed (commit 5b45fd8), the
 whole sign-off gave SIGNOFF PASS (runs/r04_signoff_summary.txt holds its check
 lines)::
 

@@ -18,8 +18,8 @@ and the reference model's note doc/model.rst. The run records are in runs/.
 ## Status
 
 The design is **signed off**: the whole sign-off gave `SIGNOFF PASS ssbd: 30
-passed` on the routed layout of run r04 (flow and configuration at commit
-b3b7ef1, RTL frozen at beb0262), and the project's own scripts pass on the
+passed` on the routed layout of run r04 (layout built by the flow at commit
+b3b7ef1, signed off at commit 5b45fd8, RTL frozen at beb0262), and the project's own scripts pass on the
 same layout. runs/r04_signoff_pass.rst has the run; runs/signoff.csv holds its
 recorded figures.
 
