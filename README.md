@@ -66,6 +66,8 @@ Open, and written down rather than hidden:
   rules.
 - Six mutants survive; doc/verification.rst gives the reason for each.
 - The kit-update ECO has not been started.
+- The hand-off views (LEF, Liberty per corner, SPEF) and the pin order file
+  have no make target yet; the GDS, netlist, DEF and SDC are built.
 
 ## Tools
 
