@@ -93,6 +93,7 @@ def statements(lines):
 
 def read_def(path):
     design = {'rows': [], 'components': {}, 'pins': {}, 'nets': {}, 'special': collections.Counter(),
+              'via_pads': collections.Counter(),
               'supply_pins': set()}
     section = None
     lines = []
@@ -157,11 +158,30 @@ def parse_section(design, section, lines):
                 design['supply_pins'].add((words[index + 1].replace('\\', ''), words[index + 2], name))
                 index += 4
             # A segment with two points or more is a wire; one point and a via name is a via.
+            # Fill patches under 1 um are the M7 pads of the M6 to M8 via stacks, not straps.
             starts = [index for index, word in enumerate(words) if word in ('ROUTED', 'NEW', 'FIXED', 'COVER')]
             for begin, end in zip(starts, starts[1:] + [len(words)]):
                 segment = words[begin:end]
                 if len(segment) > 1 and segment.count('(') >= 2:
+                    if 'DRCFILL' in segment and fill_length(segment) < design['dbu']:
+                        design['via_pads'][(name, segment[1])] += 1
+                        continue
                     design['special'][(name, segment[1])] += 1
+
+
+def fill_length(segment):
+    points = []
+    index = 0
+    while index < len(segment):
+        if segment[index] == '(':
+            x, y = segment[index + 1], segment[index + 2]
+            last = points[-1] if points else (0, 0)
+            points.append((last[0] if x == '*' else int(x), last[1] if y == '*' else int(y)))
+            index += 3
+        index += 1
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    return max(max(xs) - min(xs), max(ys) - min(ys))
 
 
 # GEOMETRY
