@@ -47,6 +47,12 @@ eight chains (183 flip-flops on fe_clk, 2,199 to 2,200 on each of seven clk
 chains), and the targets report gave 80,880 placed cells (1.62 times the
 planned 50,000), a 1.501:1 die and 3.5% SLVT cells.
 
+The floorplan check first failed on this layout ("no supply wire on M7"):
+the via stacks from M6 to M8 leave 70 nm fill pads on M7, which the check took
+for supply wires. It now counts fill patches under 1 um as via pads and fails
+only on a strap on M7; it passes on r04 and still rejects its bad layout
+(41 failures).
+
 What stays an estimate or unchecked: macro timing and power rest on
 typical-only views, the deck checked 66 of the die's 330 windows, and the kit
 has no antenna rules.
