@@ -15,6 +15,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# CLOCK GATING
+# Every register enable that is timed and early enough becomes an ICG of the
+# kit, sized by synthesis; the gates' test enables are tied low here and taken
+# to scan_en by the scan swap.
+set_clock_gating
+
 # DESIGN
 foreach define $::env(SYNTH_DEFINES) {
   read_rtl -define $define
