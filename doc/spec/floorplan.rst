@@ -67,6 +67,58 @@ the combiner and the SSS detector are each about twice their planned size,
 and a fifth of all cells are flip-flops. The outline above already carries
 this area.
 
+Load-enable registers
+~~~~~~~~~~~~~~~~~~~~~
+
+The kit has no flip-flop with an enable, so a register that holds its value
+takes its own output back through a multiplexer in front of its D pin. We
+counted these registers in the netlists of run r04 (layout built at commit
+b3b7ef1) with scripts/enable_report.py. It reads the kit's Liberty for cell
+functions and areas, and calls a flip-flop load-enabled when its D function,
+with one use of its own output as a variable, has the form e ? d : q. The
+cells between that use and the D pin, where no other logic reads them, are
+the hold multiplexer. The enable is the net that most of a unit's registers
+need for the hold. A synchronous reset is not counted as an enable.
+
+On the routed netlist:
+
+============ ============ ============ ======= ======== ============ ==========
+Unit         Flip-flops   Load enable  Share   Enables  Hold cells   Area (um2)
+============ ============ ============ ======= ======== ============ ==========
+u_capture    965          146          15.1%   19       185          18.4
+u_fft        3,621        97           2.7%    52       108          11.8
+u_chest      2,303        1,627        70.6%   56       2,473        252.7
+u_combiner   2,729        1,180        43.2%   46       1,386        154.4
+u_sss        3,792        1,777        46.9%   22       1,898        226.8
+u_dmrs       882          452          51.2%   20       599          58.6
+u_ctrl       1,279        1,091        85.3%   50       1,225        150.4
+top level    6            0            0.0%    0        0            0.0
+all          15,577       6,370        40.9%   265      7,874        873.1
+============ ============ ============ ======= ======== ============ ==========
+
+The synthesized netlist gives the same registers and enables, with 7,931
+hold cells and 873.2 um2. The hold multiplexers are 8.3% of the 10,575 um2 of
+cells at synthesis, and a register-level clock gate on each enable would
+remove them. The enables average 24 registers each.
+
+Two independent counts agree within 1.2%:
+
+* Synthesis names 6,299 registers as enabled. The script finds 6,294 of them
+  and misses five counter bits in u_ctrl and u_sss. It also finds 76 that
+  synthesis calls plain: counter and address bits in u_fft, u_capture and
+  u_ctrl, whose carry selects between hold and load, and a few flags
+  (entry_lost, the FFT stages' armed) whose hold is part of their next-state
+  logic.
+* The open synthesis tool, after opt_dff on the RTL with four correlators,
+  finds 6,352 enabled bits of 15,772 with 203 enable signals. The netlist
+  has 195 fewer flip-flops than this count.
+
+The script also reports 118 flip-flops whose own output reaches the D pin in
+another way, mostly counters, which we do not count as load-enabled. It
+stops at three gate levels in front of the D pin, so a hold multiplexer that
+lies deeper is not seen. None was left undecided at r04. The RTL count is
+made by make -f tools/flow.mk -f tools/records.mk enable-rtl.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
