@@ -176,7 +176,8 @@ Instance                        Undecided Registers
 u_combiner.u_rotate             399       a_k1 to a_k3, y_k1 to y_k3 by slice;
                                           the top bit of each sum
 u_fft.u_rotate1 to u_rotate3    556       k1 to k3 by slice; four sum bits
-u_chest.u_cmul                  207       rr, ri, ir, ii by half; p_re, p_im
+u_chest.u_cmul                  207       rr, ri, ir, ii by half; p_re, p_im;
+                                          b_im_low[3]
 u_capture.u_rotator             163       k1 to k3 by slice (stage 6), k*_7
 u_sss.u_square_re, u_square_im  137       product00 to product22
 u_dmrs.u_power                  113       squares by halves, power
@@ -189,18 +190,20 @@ single bits                     4         u_fft.u_line16.word[0][16],
 =============================== ========= =====================================
 
 The rtl check leaves a register undecided when its proof does not finish,
-and then rests it on the random runs. 1,605 of the 1,609 are the outputs
-of multipliers between registers: the slice products of the split complex
+and then rests it on the random runs. 1,515 of the 1,609 are the outputs of
+multipliers between registers: the slice products of the split complex
 multipliers (for example ``k1_low <= (a + b) * re_low``), the digit
 products of the squares, cfo times the sample index, and the 11-bit group
 product. Synthesis maps each product to its own adder tree, and a SAT proof
 of two different multiplier structures of this width does not finish.
 Keeping register names would not help these, because both ends already
 match by name. Only smaller products per register would, which is an RTL
-change and is not proposed here. The few sums in the list (the six-term
-power sum and the tops of the slice sums) are in the same units and
-probably fail for the same reason, but we did not examine them, nor the
-four single bits.
+change and is not proposed here. Another 89 are sums of such products (the
+power sum of u_dmrs, p_re and p_im of u_chest, and 18 top bits of the slice
+sums in the rotators), which probably fail for the same reason. We did not
+examine those. Five single bits are left: the four in the last row and
+u_chest.u_cmul.b_im_low[3], a plain copy of an input slice. We did not find
+why these stay undecided.
 
 The 28 unpaired registers are not among the 1,609. Keeping registers in
 synthesis would pair them, but no undecided point was traced to them.
