@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 source $::env(KIT_UPDATE_DIR)/setRC.tcl
 
 set_thread_count $::env(THREADS)
@@ -26,17 +27,10 @@ report_worst_slack -min -digits 1
 report_tns -max -digits 1
 
 # START STATE
-# Cells swapped by the stage before count as changed.
 set block [ord::get_db_block]
 set start [dict create]
 foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set swapped {}
-foreach line [split [read [open $::env(ECO_SWAPPED)]] \n] {
-  if {$line ne ""} {
-    lappend swapped [lindex $line 0]
-  }
 }
 
 # REPAIR
@@ -52,55 +46,30 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "size vt_s
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# LEGALIZATION
-# Cells that kept their master are locked, so that only new and resized
-# cells move, and are set free again after.
-set locked {}
+# CHANGED CELLS
+# New and resized cells are legalized alone, and every signal net on a new,
+# resized or moved cell loses its wires and is routed again.
+set resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $start $name] || $name in $swapped} continue
-  if {[lindex [dict get $start $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {![dict exists $start $name] || [lindex [dict get $start $name] 0] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# TOUCHED NETS
-# Every signal net on a new, resized, swapped or moved cell loses its wires
-# and is routed again.
+legalize_only $resized
 set changed {}
+set report [open $dir/changed.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $start $name] && $name ni $swapped && [dict get $start $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $start $name] && [dict get $start $name] eq $now} continue
   lappend changed $inst
-}
-set nets [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "changed cells [llength $changed], nets to route again [dict size $nets]"
-set report [open $dir/changed.txt w]
-foreach inst $changed {
-  set name [$inst getName]
-  puts $report "$name [expr {[dict exists $start $name] ? [lindex [dict get $start $name] 0] : "new"}] [[$inst getMaster] getName]"
+  puts $report "$name [expr {[dict exists $start $name] ? [lindex [dict get $start $name] 0] : "new"}] [lindex $now 0]"
 }
 close $report
+set nets [signal_nets $changed]
+strip_wires $nets
+puts "changed cells [llength $changed], nets to route again [llength $nets]"
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 
 # REPORTS

@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 source $::env(KIT_UPDATE_DIR)/setRC.tcl
+set_thread_count $::env(THREADS)
 
 # BANNED CELLS
 set banned {}
@@ -46,12 +48,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 
 # SWAP
-# Each banned instance takes the allowed drive of its family nearest its own,
-# the larger one on a tie, under the same name and on the same nets.
+# Each banned instance takes the allowed drive of its family nearest its own
+# and keeps its name and nets. On a tie the cell that fits in the banned
+# cell's width wins, so that it keeps its place, then the larger drive.
 set block [ord::get_db_block]
 set dir [file dirname $::env(STAGE_OUTPUT)]
 set report [open $dir/swapped.txt w]
-set swapped 0
+set swapped {}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {$name ni $banned} continue
@@ -61,16 +66,24 @@ foreach inst [$block getInsts] {
     puts "Error: no allowed cell of the family $family for [$inst getName]"
     exit 1
   }
-  set best [lindex [lsort -real -index 0 [lmap choice $choices {list [expr {abs([lindex $choice 0] - $drive) - 1e-3 * [lindex $choice 0]}] [lindex $choice 1]}]] 0 1]
+  set width [[$inst getMaster] getWidth]
+  set ranked [lsort -real -decreasing -index 0 $choices]
+  set ranked [lsort -integer -index 2 [lmap choice $ranked {list {*}$choice [expr {[[lindex $choice 1] getWidth] > $width}]}]]
+  set ranked [lsort -real -index 0 [lmap choice $ranked {list [format %.3f [expr {abs([lindex $choice 0] - $drive)}]] {*}$choice}]]
+  set best [lindex $ranked 0 2]
+  # A swap keeps the origin, which moves a mirrored cell by the change of
+  # width, so the old lower left corner is set again.
+  set place [$inst getLocation]
   if {![$inst swapMaster $best]} {
     puts "Error: [$inst getName] could not take [$best getName]"
     exit 1
   }
+  $inst setLocation {*}$place
   puts $report "[$inst getName] $name [$best getName]"
-  incr swapped
+  lappend swapped $inst
 }
 close $report
-puts "swapped $swapped banned instances, listed in $dir/swapped.txt"
+puts "swapped [llength $swapped] banned instances, listed in $dir/swapped.txt"
 
 # NONE LEFT
 set left 0
@@ -82,6 +95,25 @@ foreach inst [$block getInsts] {
 if {$left} {
   puts "Error: $left banned instances are left"
   exit 1
+}
+
+# ROUTE THE SWAPPED CELLS
+# A new master has other pin shapes and may be wider, so the swapped cells
+# are legalized alone and their nets routed again, which leaves a clean
+# database for extraction in the repair.
+if {[llength $swapped]} {
+  remove_fillers
+  legalize_only $swapped
+  strip_wires [signal_nets $swapped]
+  global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  route_stripped $dir/route_drc.rpt
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+} else {
+  global_route -end_incremental
 }
 
 write_db $::env(STAGE_OUTPUT)
