@@ -7,8 +7,7 @@ include tools/flow.mk
 .DEFAULT_GOAL := eco
 
 THREADS := $(ECO_THREADS)
-ECO_SWAPPED = $(ECO_DIR)/swap/swapped.txt
-export KIT_UPDATE_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SWAPPED THREADS
+export KIT_UPDATE_DIR ECO_SETUP_MARGIN ECO_HOLD_MARGIN THREADS
 
 .PHONY: kit-update kit-update-case eco eco-swap eco-repair eco-fill eco-route eco-final eco-gds eco-check eco-check-case
 
@@ -38,11 +37,11 @@ define eco_stage
 eco-$(1): $(if $(filter kit,$(3)),kit-update,eco-$(3))
 	@$(6) STAGE_INPUT=$(4) STAGE_OUTPUT=$(ECO_DIR)/$(1)/$(DESIGN).odb STAGE_SETTINGS="$(KIT_SETTINGS) $(5)" \
 	$(RUN) $(1) $(ECO_DIR)/$(1) $(if $(filter kit,$(3)),$(KIT_UPDATE_DIR)/stamp $(ECO_CLOSED)/final/stamp,$(ECO_DIR)/$(3)/stamp) \
-		flow/$(2).tcl $(LAYOUT_INPUTS) -- \
+		flow/$(2).tcl flow/eco_procs.tcl $(LAYOUT_INPUTS) -- \
 		$(LAYPNR) -threads $(THREADS) -exit flow/$(2).tcl
 endef
 
-$(eval $(call eco_stage,swap,eco_swap,kit,$(ECO_CLOSED)/final/$(DESIGN).odb,,LOAD_SDC=0))
+$(eval $(call eco_stage,swap,eco_swap,kit,$(ECO_CLOSED)/final/$(DESIGN).odb,$(FILL_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_TIME_LIMIT),LOAD_SDC=0))
 $(eval $(call eco_stage,repair,eco_repair,swap,$(ECO_DIR)/swap/$(DESIGN).odb,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLEW_MARGIN) $(CTS_WIRE_LAYER),LOAD_CORNERS="slow fast"))
 $(eval $(call eco_stage,fill,fill,repair,$(ECO_DIR)/repair/$(DESIGN).odb,$(FILL_CELLS)))
 $(eval $(call eco_stage,route,eco_route,fill,$(ECO_DIR)/fill/$(DESIGN).odb,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_TIME_LIMIT),LOAD_CORNERS="slow fast"))
