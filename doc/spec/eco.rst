@@ -79,8 +79,11 @@ settings or the stage before it change, as the flow's stages do.
 Stage       Does
 =========== ================================================================
 swap        every banned instance takes the allowed drive of its own family
-            nearest its drive (the larger one on a tie) and keeps its name,
-            nets and threshold; the swaps are listed in swapped.txt
+            nearest its drive and keeps its name, nets, threshold and lower
+            left corner; on a tie the cell no wider than the banned one wins,
+            then the larger drive; the swapped cells are legalized alone and
+            their nets routed again, so that the repair extracts a clean
+            layout; the swaps are listed in swapped.txt
 repair      extraction with the scaled rules; fill and decap removed;
             slew and load repair, setup repair by sizing alone, then setup
             repair with buffers for what is left, then hold repair, all with
