@@ -1,0 +1,182 @@
+Hand-off views
+==============
+
+Chip integration takes ssbd as one hard block. The views below are built by
+make from the routed layout of a run, and nothing in them is edited by hand.
+We build them for the closed design and, once it exists, for the kit-update
+ECO, from the same scripts:
+
+::
+
+    make -f tools/handoff.mk HANDOFF_FLOW_DIR=build/flow
+    make -f tools/handoff.mk HANDOFF_FLOW_DIR=build/r04
+    make -f tools/handoff.mk pin-order-case liberty-order-case
+
+HANDOFF_FLOW_DIR names the folder whose final/ stage is taken, and
+HANDOFF_OUT the output folder (build/handoff/ssbd by default). The ECO also
+gives its scaled extraction rules and the closed design's macro views. A run
+takes about eight minutes on three threads.
+
+Views
+-----
+
+================================ ============================================ ==========================================
+File                             Made by                                      Good for
+================================ ============================================ ==========================================
+ssbd.odb, ssbd.def               copied from the final stage                  the routed database, ECOs, pictures
+ssbd.gds                         copied from the GDS merge                    the chip's GDS merge
+ssbd.v                           copied from the final stage, without taps,   flat timing, gate-level simulation,
+                                 decap and fill                               equivalence
+sdc/ssbd_MODE.sdc                the committed constraints of func and        timing the block as sign-off does
+                                 shift, copied
+sdc/ssbd_MODE_resolved.sdc       the same, read by OpenROAD with the layout   tools without the sign-off command
+                                 and all three corners, and written back
+spef/ssbd_CORNER.spef            OpenROAD extraction of the final DEF with    flat timing of the chip
+                                 the kit's rules and via resistances
+lib/ssbd_CORNER.lib              the timing model of the routed block, one    hierarchical timing of the chip
+                                 session a corner
+ssbd.lef                         abstract of the final database               floorplan and routing of the chip
+ssbd_pin_order.csv               the block's signal pins read from the        the chip's floorplan and the pin plan of
+                                 final database                               the neighbouring blocks
+================================ ============================================ ==========================================
+
+CORNER is slow (SS, 0.63 V, 100 C), typical (TT) or fast (FF), and MODE is
+func or shift.
+
+Parasitics
+~~~~~~~~~~
+
+The kit has one set of extraction rules, and its corners differ by Liberty
+alone. We therefore extract once, exactly as sign-off does (rules model 0,
+the platform's via resistances converted to ohms), and the three SPEF files
+are one file under three names. On r04 the router's own extraction gave 11%
+more wire capacitance on the same nets (median 1.13 a net), so OpenROAD
+extracts from the DEF instead.
+
+Constraints
+~~~~~~~~~~~
+
+The copied files are what sign-off reads. They source the sign-off command's
+helper, which puts the sample bus, result port and scan budgets on the mean
+clock arrival of the registers at each corner. The resolved files replace
+that with one reference register per clock, the one nearest the mean at all
+three corners together, so they need no helper. Their comments are lost.
+
+Liberty views
+~~~~~~~~~~~~~
+
+Each corner is written by a session that loads only that corner's cells and
+the extracted parasitics. With several corners loaded, a fast view takes the
+slow clock-to-output and hides hold faults at the top. The views are written
+from the func constraints with the driving cell taken off the clock ports,
+derived at build time into the output's work folder, because a driving cell
+on a clock port is counted into every arc. The build stops if a
+set_driving_cell line could still reach a clock port.
+
+The views are un-derated. The top applies its own derates to the block as to
+any cell.
+
+Abstract
+~~~~~~~~
+
+Every layer that the block uses is blocked over the whole die, so the top
+routes no wire across the block. The supply pins are the block's M9 straps,
+ten of VDD and ten of VSS, 1.6 um wide and 21.6 um apart on each net. The
+signal pins keep their shapes and layers from the database.
+
+Pin order file
+~~~~~~~~~~~~~~
+
+One line for each signal pin, after a header line. Supply pins are left out.
+
+=============== ==================================================================
+Column          Value
+=============== ==================================================================
+edge            west, north, east or south
+order           1 to n along the edge: south to north on the west and east edges,
+                west to east on the north and south edges
+pin             the port's name, bit index included
+layer           the pin's metal layer
+position_um     the pin's centre along the edge, from the die's lower left corner
+=============== ==================================================================
+
+Checks
+------
+
+Every build of the views runs two checks. Each has a bad case, and its make
+target passes only if the check rejects it.
+
+* scripts/check_pin_order.py reads the DEF on its own and compares every pin
+  with the pin order file (edge, order, layer and position to 0.5 nm) and
+  with the abstract (shape and layer, supply pins on M9 alone, the size of
+  the die). tests/cases/pin_order_bad holds a small layout with two pins
+  swapped in its pin order file and VDD on M8 in its abstract.
+* flow/handoff_check_lib.tcl reads the three Liberty views back in sta and
+  times one port (cand_credit by default) from the clock at 40 ps of slew into
+  10 fF. Its late and early arrivals must fall from slow to typical to fast.
+  tests/cases/liberty_order_bad holds three small views out of that order.
+
+Results on r04
+--------------
+
+We built the views from the routed layout of run r04 (layout built at commit
+b3b7ef1, signed off at commit 5b45fd8) with the scripts of commits 3df6b47
+and f91bccd. The checks gave::
+
+  PIN ORDER PASS: 204 signal pins match the layout (west 69, north 52, east 66, south 17), abstract agrees
+  Liberty views ordered slow > typical > fast at cand_credit
+
+================================= ========== ========== ==========
+cand_credit from clk (ps)         slow       typical    fast
+================================= ========== ========== ==========
+late, clock-to-output             266.1      199.0      160.1
+early, clock-to-output            254.0      191.4      154.3
+minimum clk period                975.9      705.8      562.0
+================================= ========== ========== ==========
+
+Cross-checks on the same layout:
+
+* The SPEF is the same file, line for line after the header, as the
+  parasitics of the whole sign-off run of r04 (50.44 pF of wire on 88,060
+  nets).
+* Flat timing of the slow corner in the router's timer gives cand_credit
+  279.3 ps with the 5% late derate at the same slew and load, which is the
+  view's 266.1 ps times 1.05. The slow view's minimum clk period of 975.9 ps
+  is within 0.4 ps of the period less the setup slack that sign-off read at
+  SS (976.3 ps).
+* The resolved func constraints give the same worst setup and hold slack as
+  the copied ones in the router's timer (+23.8 and +33.0 ps at SS, +148.5 and
+  +9.4 ps at FF).
+* Written from the unchanged func constraints, with the driving cell only
+  off the clock ports, and with no driving cell at all, the slow views came
+  out byte for byte the same. The router's model writer indexes the arcs by
+  the clock's slew at the port, so it does not show the fault, and we keep
+  the derived constraints for writers that do.
+
+Known limits
+------------
+
+* The macros have typical-only Liberty, which stands for all three corners.
+  Macro arcs in the slow and fast views, and the minimum periods that they
+  bound, are therefore estimates. No port path passes through a macro,
+  because every port is registered at the pin.
+* The Liberty views model the func mode only. Scan shift is timed from the
+  netlist, the SPEF and the shift constraints.
+* The writer leaves out exceptions with -through or -to (a warning in each
+  corner's log). In this block those are the Gray pointer's bound and hold
+  exception into its synchronizer, which lie inside the block.
+* The resolved shift constraints fix one reference register for all corners,
+  where sign-off takes the register nearest the mean at each corner. The
+  router's timer reads cand_credit's shift hold at +2.4 ps (SS) and -3.7 ps
+  (FF) with them, against the +17.3 and +6.9 ps worst shift hold that
+  sign-off read. Use the copied shift file where the scan port budgets
+  matter.
+* The reserved inputs cand_data[12:8] have no arcs, since nothing reads
+  them.
+* The fakeram and fakeregfile macros have no layout, so their cells are
+  empty in the GDS.
+* The DRC deck checked 66 of the die's 330 windows at sign-off, so most of
+  the GDS has not been checked against it.
+* The kit has no antenna rules, so no antenna figure goes with the abstract.
+* The west edge carries 69 pins. The pin table of the floorplan section in
+  the specification gives 70.
