@@ -79,3 +79,16 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_candidate"
 max = 1152
+
+# Outline at RTL freeze: the die that 52% starting utilization and 1.5:1 give
+# for the frozen netlist (218.808 x 145.800 um). A smaller netlist may shrink
+# it; nothing may grow it.
+[[goal]]
+figure = "die_area_um2"
+max = 31903
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.485
+max = 1.515

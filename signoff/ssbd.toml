@@ -1,10 +1,14 @@
 include = "signoff/ssbd.limits.toml"
 design = "design.json"
 
+# The layout folder; another run's folder is judged with -D flow=build/NAME.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/ssbd.v"
-def = "build/flow/final/ssbd.def"
-gds = "build/flow/final/ssbd.gds"
+synth = "$flow/synth/ssbd.v"
+def = "$flow/final/ssbd.def"
+gds = "$flow/final/ssbd.gds"
 
 [[mode]]
 name = "func"
@@ -20,22 +24,22 @@ sdc = ["flow/constraints/ssbd_shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/models/fakeregfile_128x64.sv"]
-lib = { slow = "build/flow/views/fakeregfile_128x64.lib", typical = "build/flow/views/fakeregfile_128x64.lib", fast = "build/flow/views/fakeregfile_128x64.lib" }
+lib = { slow = "$flow/views/fakeregfile_128x64.lib", typical = "$flow/views/fakeregfile_128x64.lib", fast = "$flow/views/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/models/fakeregfile_64x64.sv"]
-lib = { slow = "build/flow/views/fakeregfile_64x64.lib", typical = "build/flow/views/fakeregfile_64x64.lib", fast = "build/flow/views/fakeregfile_64x64.lib" }
+lib = { slow = "$flow/views/fakeregfile_64x64.lib", typical = "$flow/views/fakeregfile_64x64.lib", fast = "$flow/views/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/models/fakeregfile_32x46.sv"]
-lib = { slow = "build/flow/views/fakeregfile_32x46.lib", typical = "build/flow/views/fakeregfile_32x46.lib", fast = "build/flow/views/fakeregfile_32x46.lib" }
+lib = { slow = "$flow/views/fakeregfile_32x46.lib", typical = "$flow/views/fakeregfile_32x46.lib", fast = "$flow/views/fakeregfile_32x46.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/models/fakeram7_128x64.sv"]
-lib = { slow = "build/flow/views/fakeram7_128x64.lib", typical = "build/flow/views/fakeram7_128x64.lib", fast = "build/flow/views/fakeram7_128x64.lib" }
+lib = { slow = "$flow/views/fakeram7_128x64.lib", typical = "$flow/views/fakeram7_128x64.lib", fast = "$flow/views/fakeram7_128x64.lib" }
 
 # The modem's grid lands on the block's M9 straps at points 20 um apart
 # along each strap, and the straps of one net are 21.6 um apart, so no spot
@@ -109,14 +113,3 @@ reason = "the capture write pointer, Gray coded on fe_clk so that it moves one b
 patch = "tests/faults/credit_no_reset.patch"
 command = "make xcheck"
 says = "XCHECK FAIL"
-
-# Outline at RTL freeze: 52% starting utilization and 1.5:1 from the frozen netlist
-[[goal]]
-figure = "die_area_um2"
-max = 31903
-
-[[goal]]
-figure = "die_aspect"
-value = "die_width_um / die_height_um"
-min = 1.485
-max = 1.515
