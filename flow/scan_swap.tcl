@@ -45,6 +45,20 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan swap: $swapped flip-flops"
+
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of each gate it infers low, so in shift
+# the registers behind it would get no clock. Every ICG takes scan_en.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] eq $scan_enable} continue
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr gates
+}
+puts "scan swap: $gates clock gate test enables on scan_en"
 global_connect
 if {[llength $others]} {
   error "registers without a scan twin: [lrange $others 0 9]"

@@ -115,7 +115,7 @@ proc drive_port {name net} {
   foreach iterm [$port getITerms] {
     if {![$iterm isOutputSignal]} continue
     set driver [$iterm getInst]
-    if {![string match BUF* [[$driver getMaster] getName]]} {
+    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
       error "scan output $name is driven by [$driver getName], not a port buffer"
     }
     set input [$driver findITerm A]
