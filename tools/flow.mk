@@ -148,3 +148,13 @@ check-case:
 	else \
 		echo "floorplan check rejects the bad layout: $$(tail -1 $(FLOW_DIR)/check_case.log)"; \
 	fi
+
+# SCRIPT ON A STAGE
+# Runs a layout script on a stage's database with both corners loaded:
+# make -f tools/flow.mk script SCRIPT=x.tcl SCRIPT_STAGE=groute MODE=shift
+SCRIPT_STAGE ?= final
+MODE ?= func
+.PHONY: script
+script:
+	@MODE=$(MODE) LOAD_CORNERS="slow fast" STAGE_INPUT=$(FLOW_DIR)/$(SCRIPT_STAGE)/$(DESIGN).odb \
+		$(LAYPNR) -threads $(THREADS) -exit $(SCRIPT)
