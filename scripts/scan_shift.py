@@ -14,6 +14,7 @@ SCAN_FLOP = re.compile(r'^SDFH')
 BUFFER = re.compile(r'^(BUF|HB)')
 INVERTER = re.compile(r'^(INV|CKINV)')
 CLOCK_GATE = re.compile(r'^ICG')
+ANY_CLOCK_GATE = re.compile(r'\bICGx\w+_ASAP7_75t_R ')
 OTHER_VT = re.compile(r'^(\s*\w+_ASAP7_75t_)(?:SL|L)(?=\s)', re.MULTILINE)
 KIT_MODELS = ['asap7sc7p5t_AO_RVT_TT_201020.v', 'asap7sc7p5t_INVBUF_RVT_TT_201020.v',
               'asap7sc7p5t_OA_RVT_TT_201020.v', 'asap7sc7p5t_SIMPLE_RVT_TT_201020.v', 'empty.v']
@@ -193,9 +194,10 @@ def simulate(text, chains, build, threads, seed, timeout):
     os.makedirs(build, exist_ok=True)
     netlist = os.path.join(build, 'ssbd.v')
     # The kit's models exist for RVT only and every Vt has the same function,
-    # so the simulated copy names the RVT cell throughout.
+    # so the simulated copy names the RVT cell throughout. Every clock gate
+    # size has the function of the project's own ICGx1 model.
     with open(netlist, 'w') as out:
-        out.write(OTHER_VT.sub(r'\1R', text))
+        out.write(ANY_CLOCK_GATE.sub('ICGx1_ASAP7_75t_R ', OTHER_VT.sub(r'\1R', text)))
 
     kit = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms/asap7/verilog/stdcell')
     models = [os.path.join(kit, name) for name in KIT_MODELS]
