@@ -91,7 +91,9 @@ repair      extraction with the scaled rules; fill and decap removed;
             locked during legalization and set free after; every signal net
             on a new, resized, swapped or moved cell loses its wires and is
             routed globally again
-fill        decap and filler cells in every gap, as in the flow
+fill        decap and filler cells in every gap, before the detailed route
+            as in the flow, so that the router sees the final cells and no
+            decap is placed against a finished wire
 route       detailed route, which loads the wires left in place and routes
             the stripped nets; a stop on a pin without access strips the
             named nets and routes again, and nets in faults are routed once
@@ -145,7 +147,9 @@ SLVT share at most 35%  scripts/check_targets.py on the
 Sign-off's goal adds the added, removed, resized and moved counts, so a cell
 both resized and moved counts twice there, and it takes the closed count as
 the final placed cells less those added plus those removed. The frozen
-placement item fails on any closed cell that moved. The grid's straps on M5
+placement item fails on any closed cell that moved or went. Where a resized
+cell finds no room in place, it is listed under frozen.except with the
+reason, and it still counts as changed here. The grid's straps on M5
 and M6 and its rails on M1 and M2 share their layers with signal wires, so
 only V7, M8, V8 and M9 are held shape for shape, and grid and ir judge the
 rest. make -f tools/eco.mk eco-check runs both own checks on the ECO, and
