@@ -21,21 +21,21 @@ TAP_CELL = TAPCELL_ASAP7_75t_R
 # SYNTHESIS
 # Flops without a scan twin, latches, falling-edge flops and the fractional
 # drives are barred, so every register maps to DFFHQNx1-3 and can be swapped
-# for SDFHx1-3 after the floorplan.
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF* \
-	ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+# for SDFHx1-3 after the floorplan. The sub-x1 drives, the MAJIxp5 and HAxp5
+# adders and the HB delay cells are barred by their figures in run r05; every
+# ICG size and the fractional drives above x1 are free.
+DONT_USE_CELLS = *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
 SYNTH_EFFORT = medium
 SLVT_MAX_PCT = 35
 
 # FLOORPLAN
-# The outline is fixed from the synthesis with four correlators and the
-# pipelined rotations (10,575 um2 of cells and 5,207 um2 of macros at 52%);
-# emptied, the core follows from the netlist's area, the utilization and the
-# die's aspect again.
+# The outline is fixed from the synthesis with register clock gates (9,878
+# um2 of cells and 5,207 um2 of macros at 52%); emptied, the core follows from
+# the netlist's area, the utilization and the die's aspect again.
 CORE_UTILIZATION = 52
 ASPECT_RATIO = 1.5
-CORE_WIDTH = 214.488
-CORE_HEIGHT = 141.48
+CORE_WIDTH = 209.682
+CORE_HEIGHT = 138.24
 CORE_MARGIN = 2.16
 
 # MACRO PLACEMENT
@@ -89,32 +89,35 @@ SETUP_MARGIN = 0
 # CLOCK TREE
 # The candidate link's pin registers and its credit register take branches
 # of their own that bring their clock by CTS_PIN_LATENCY and
-# CTS_CREDIT_LATENCY (ps, SS), against about 290 ps for the rest of the
+# CTS_CREDIT_LATENCY (ps, SS), against about 245 ps for the rest of the
 # tree. cand_credit needs it early for its 650 ps budget against the clock
-# pin in func, and late enough for hold against the mean arrival in shift:
-# at 190 ps sign-off read +52 ps of setup and -9 ps of shift hold, at 214 ps
-# +46 ps and -3 ps. The pin registers come earliest, since hold padding in
+# pin in func, and late enough for hold against the mean arrival in shift.
+# On the SLVT tree sign-off read +42 ps of setup and -0.5 ps of shift hold at
+# a branch of 224 ps (run r05), and the next buffer adds about 20 ps. The
+# tree is SLVT because its lower insertion delay widens that window. The
+# pin registers come earliest, since hold padding in
 # front of them costs input budget: at 214 ps, 470 ps of hold buffers left the
 # inputs -3 ps of setup.
 CTS_WIRE_LAYER = M5
-CTS_BUFFER = BUFx12_ASAP7_75t_L
+CTS_BUFFER = BUFx12_ASAP7_75t_SL
 CTS_MAX_SKEW = 40
 CTS_PIN_REGISTERS = u_ctrl.u_candidates.pin_*
 CTS_PIN_LATENCY = 140
 CTS_CREDIT_REGISTERS = u_ctrl.u_candidates.cand_credit*
-CTS_CREDIT_LATENCY = 245
+CTS_CREDIT_LATENCY = 246
 
 # CLOCK TREE REPAIR
 # Slew is repaired with a margin (%), since extraction read up to 30% more
-# than the estimates on the scan enable tree.
-CTS_SETUP_MARGIN = 10
+# than the estimates on the scan enable tree. The setup margins (ps) here and
+# at global route took the gated design from +30 to +36 ps at sign-off.
+CTS_SETUP_MARGIN = 30
 HOLD_MARGIN = 15
 SLEW_MARGIN = 15
 PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # GLOBAL ROUTE
 ROUTING_ADJUSTMENT = 0.3
-ROUTE_SETUP_MARGIN = 5
+ROUTE_SETUP_MARGIN = 20
 
 # DETAILED ROUTE
 # A route that has not closed in this time (s) stops with its faults left.
