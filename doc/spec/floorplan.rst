@@ -119,6 +119,61 @@ stops at three gate levels in front of the D pin, so a hold multiplexer that
 lies deeper is not seen. None was left undecided at r04. The RTL count is
 made by make -f tools/flow.mk -f tools/records.mk enable-rtl.
 
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis turns the enable of every load-enabled register into an integrated
+clock gate of the kit, so the hold multiplexers above go away and a register
+sees no clock edge while it holds. The scheme is as follows:
+
+* The gate is the kit's ICG, its test enable on scan_en, so shift clocks every
+  flip-flop through it. Synthesis ties the test enable low and the scan swap
+  connects it to scan_en.
+* Synthesis picks the size by the least area per register driven and builds
+  sets of registers that share an enable, with no bound on the bits behind
+  one gate. At the synthesis of run r05 this gave 459 ICGx3 for 6,246 bits
+  (13.6 bits a gate), against 1,077 gates for 6,124 bits with ICGx1 alone. The
+  layout resizes the gates from ICGx1 to ICGx8DC as their branch needs.
+* Sets of fewer bits than synthesis's threshold keep their multiplexers (77
+  bits). No enable was too late or untimed. A register without an enable
+  stays ungated: pipeline and arithmetic registers loaded every cycle, the
+  reset and pointer synchronizers, and the candidate link's pin and credit
+  registers, which keep their own branches on the tree.
+* The six unit gates of the RTL stay. They are the first level in the gated
+  units, and the register gates sit below them, so an idle unit stops its
+  whole branch and a busy unit still stops its holding registers.
+* Every register keeps its name from the RTL (the register policy keeps
+  constant and equal registers too), so the equivalence check and sign-off
+  pair them by name. The equivalence check takes the gates as enables.
+
+With the gates, 346 flip-flops (470 cells, 47.8 um2) keep a hold multiplexer,
+against 6,370 (7,874 cells, 873 um2) at r04.
+
+Cell set
+~~~~~~~~
+
+The flow bars from synthesis and repair only what the design's figures
+give a reason for. Each family was tried in run r05:
+
+================================= ========== =============================================
+Family                            Used       Reason
+================================= ========== =============================================
+DFFHQx4, DFFLQ, DFFASRHQN         barred     no scan twin in the kit
+DHL, DLL (latches), SDF           barred     scan flip-flops come from the scan swap only
+ICG, all sizes                    free       gates are sized by their fanout
+sub-x1 logic (xp33, xp5, xp67)    barred     7% less cell area, but 22 ps less setup slack
+                                             at SS after routing, and 2,100 more cells
+MAJIxp5, HAxp5 adders             barred     1,300 more cells and 0.6% more area at
+                                             synthesis, no setup gained after routing
+HB1xp67 to HB4xp67 delay cells    barred     hold repair took 4,132 of them in place of
+                                             buffers, for 0.5% less area and no slack gained
+fractional drives above x1        free       synthesis uses none; repair upsizes a few
+                                             clock gates to ICGx5p33DC and ICGx6p67DC
+================================= ========== =============================================
+
+The fractional drives above x1 are the cells that the kit update bans, so the
+few that repair places are swapped by the ECO.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -173,7 +228,7 @@ Pin placement
 ============ ====== ======================================== ==============
 Edge         Pins   Ports                                    Layers
 ============ ====== ======================================== ==============
-west         70     fe_clk, fe_rst_n, smp_data, smp_valid,   M4, M6
+west         69     fe_clk, fe_rst_n, smp_data, smp_valid,   M4, M6
                     smp_window, smp_accept
 north        52     clk, rst_n, cand_data, cand_valid,       M5, M7
                     cand_credit
