@@ -22,6 +22,8 @@ help:
 	@echo "make early            sign-off's constraint and tap checks on the placed design"
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make ci               what CI runs"
+	@echo "make handoff          hand-off views of the routed layout (doc/handoff.rst)"
+	@echo "make records          worst paths, clock tree, enables and undecided points of the last sign-off run"
 	@echo "make signoff          every level from a clean checkout, then the whole sign-off"
 
 # MODEL
@@ -62,6 +64,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) xcheck
+	$(MAKE) pin-order-case
 
 # FOUR-STATE RESET RUN
 xcheck:
@@ -116,12 +119,43 @@ targets-case:
 	@grep -q "TARGETS FAIL: die aspect ratio, SLVT share" $(SCAN_DIR)/targets_case.log || { cat $(SCAN_DIR)/targets_case.log; exit 1; }
 	@echo "targets report rejects the bad layout: $$(tail -1 $(SCAN_DIR)/targets_case.log)"
 
+# HAND-OFF VIEWS
+HANDOFF = $(MAKE) --no-print-directory -f tools/handoff.mk
+.PHONY: handoff pin-order-case records records-case
+
+handoff:
+	$(FLOW) gds THREADS=$(THREADS)
+	$(HANDOFF) HANDOFF_FLOW_DIR=$(BUILD)/flow
+
+pin-order-case:
+	$(HANDOFF) pin-order-case liberty-order-case
+
+# RUN RECORD FIGURES
+RECORDS = $(MAKE) --no-print-directory -f tools/flow.mk -f tools/records.mk
+records records-case:
+	$(RECORDS) $@ RECORD_RUN=$(BUILD)/signoff_full
+
+# KIT-UPDATE ECO
+# The ECO starts from the closed routed layout in build/flow.
+ECO = $(MAKE) --no-print-directory -f tools/eco.mk
+.PHONY: eco eco-cases
+
+eco:
+	$(ECO) eco eco-check
+
+eco-cases:
+	$(ECO) kit-update-case eco-check-case
+
 # WHOLE SIGN-OFF
 # Rebuilds the layout to GDS, runs the sign-off command, then the project's own
 # scripts: scan shift, targets, the four-state reset run and the floorplan check.
+# The ECO follows on the closed layout with its own sign-off, then the hand-off
+# views of both. The sign-off runs renew runs/signoff.csv unless SIGNOFF_RECORD=.
+SIGNOFF_RECORD ?= --record
+
 signoff:
 	$(FLOW) gds THREADS=$(THREADS)
-	$(SIGNOFF) run signoff/ssbd.toml --out $(BUILD)/signoff_full
+	$(SIGNOFF) run signoff/ssbd.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full
 	$(MAKE) scan-shift NETLIST=$(BUILD)/flow/final/ssbd.v
 	$(MAKE) sim
 	$(MAKE) targets DEF=$(BUILD)/flow/final/ssbd.def NETLIST=$(BUILD)/flow/final/ssbd.v
@@ -129,3 +163,10 @@ signoff:
 	$(MAKE) check-floorplan
 	$(MAKE) scan-shift-case
 	$(MAKE) targets-case
+	$(MAKE) records-case
+	$(MAKE) eco
+	$(SIGNOFF) run signoff/ssbd_eco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_eco
+	$(MAKE) eco-cases
+	$(MAKE) handoff
+	$(HANDOFF) HANDOFF_FLOW_DIR=$(BUILD)/eco HANDOFF_NAME=ssbd_eco HANDOFF_RULES=$(BUILD)/kit_update/rcx_patterns.rules \
+		HANDOFF_VIEW_DIR=$(BUILD)/flow/views
