@@ -89,22 +89,22 @@ SETUP_MARGIN = 0
 # CLOCK TREE
 # The candidate link's pin registers and its credit register take branches
 # of their own that bring their clock by CTS_PIN_LATENCY and
-# CTS_CREDIT_LATENCY (ps, SS), against about 245 ps for the rest of the
+# CTS_CREDIT_LATENCY (ps, SS), against 217 to 242 ps for the rest of the
 # tree. cand_credit needs it early for its 650 ps budget against the clock
 # pin in func, and late enough for hold against the mean arrival in shift.
-# On the SLVT tree sign-off read +42 ps of setup and -0.5 ps of shift hold at
-# a branch of 224 ps (run r05), and the next buffer adds about 20 ps. The
-# tree is SLVT because its lower insertion delay widens that window. The
+# On a BUFx12 tree sign-off read +42 ps of setup and -0.5 ps of shift hold at
+# a branch of 224 ps (run r05). The tree is BUFx16f SLVT because its lower
+# insertion delay widens that window: +40 and +17 ps at a 216 ps branch. The
 # pin registers come earliest, since hold padding in
-# front of them costs input budget: at 214 ps, 470 ps of hold buffers left the
-# inputs -3 ps of setup.
+# front of them costs input budget: at 140 ps on the BUFx16f tree, 360 ps of
+# hold buffers left the inputs -3.5 ps of setup, and at 99 ps +61 ps.
 CTS_WIRE_LAYER = M5
-CTS_BUFFER = BUFx12_ASAP7_75t_SL
+CTS_BUFFER = BUFx16f_ASAP7_75t_SL
 CTS_MAX_SKEW = 40
 CTS_PIN_REGISTERS = u_ctrl.u_candidates.pin_*
-CTS_PIN_LATENCY = 140
+CTS_PIN_LATENCY = 110
 CTS_CREDIT_REGISTERS = u_ctrl.u_candidates.cand_credit*
-CTS_CREDIT_LATENCY = 246
+CTS_CREDIT_LATENCY = 228
 
 # CLOCK TREE REPAIR
 # Slew is repaired with a margin (%), since extraction read up to 30% more
