@@ -22,7 +22,8 @@ help:
 	@echo "make early            sign-off's constraint and tap checks on the placed design"
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make ci               what CI runs"
-	@echo "make handoff          hand-off views of the routed layout (doc/handoff.rst)"
+	@echo "make eco              kit-update ECO on the closed layout, GDS and its own checks"
+	@echo "make handoff          hand-off views of the closed layout (doc/handoff.rst)"
 	@echo "make records          worst paths, clock tree, enables and undecided points of the last sign-off run"
 	@echo "make signoff          every level from a clean checkout, then the whole sign-off"
 
@@ -166,6 +167,8 @@ signoff:
 	$(MAKE) records-case
 	$(MAKE) eco
 	$(SIGNOFF) run signoff/ssbd_eco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_eco
+	$(MAKE) targets DEF=$(BUILD)/eco/final/ssbd.def NETLIST=$(BUILD)/eco/final/ssbd.v
+	$(MAKE) scan-shift NETLIST=$(BUILD)/eco/final/ssbd.v SCAN_DIR=$(BUILD)/scan_eco
 	$(MAKE) eco-cases
 	$(MAKE) handoff
 	$(HANDOFF) HANDOFF_FLOW_DIR=$(BUILD)/eco HANDOFF_NAME=ssbd_eco HANDOFF_RULES=$(BUILD)/kit_update/rcx_patterns.rules \
