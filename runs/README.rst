@@ -64,3 +64,25 @@ count. Area is the standard-cell area over the core, with macros.
      - 80,880
      - 58.5%
      - r04_signoff_pass.rst
+   * - r04 ECO
+     - 102c59e
+     - kit-update ECO on r04, GDS, whole sign-off of ssbd_eco: SIGNOFF PASS
+     - +13.7 (sign-off, SS, new capacitance)
+     - 0
+     - +6.6 (shift, FF)
+     - not run (incremental)
+     - 0 router, 0 deck
+     - 80,913
+     - 58.5%
+     - r04_eco_damage.rst, r04_eco.rst
+   * - r05
+     - 1360d05 to c8ee62d
+     - register clock gating and cell-set trials, each routed to GDS; sign-off slack on four
+     - +38.7 (g1a, sign-off, SS)
+     - 0
+     - +8.9 (g1a, shift, FF)
+     - not run
+     - 0 router on every trial
+     - 74,203 to 76,609
+     - 57.2% to 57.9% (placed)
+     - r05_register_clock_gating.rst
