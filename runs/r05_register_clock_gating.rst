@@ -55,6 +55,12 @@ g1b    e, SLVT, skew bound 20 ps    214.056 x 142.830  74,884   11,804    +19.6 
 g2     f (sub-x1 free), LVT         208.494 x 139.050  76,609   10,960    -5.6       not run      not run     0
 g3     g (adders, HB free), LVT     214.650 x 143.100  74,924   11,724    +16.2      not run      not run     0
 g5     adopted set, SLVT            214.002 x 142.560  74,203   11,736    +24.4      +30.5        +12.4/-13.9 0
+g6     as g5, credit branch 232     214.002 x 142.560  not read not read  not read   +29.5        +11.3/-0.5  0
+g7     as g6, setup margins 30, 20  214.002 x 142.560  74,324   11,754    not read   +35.7        not read    0
+g9     as g7, credit branch 246     214.002 x 142.560  74,419   11,747    not read   +26.4        +11.3/+9.9  0
+g10    as g9, BUFx16f SLVT tree     214.002 x 142.560  not read not read  not read   -3.6         +11.7/+11.7 0
+g11    as g10, pins 110, credit 228 214.002 x 142.560  not read not read  not read   +40.2        +11.7/+11.7 0
+g12    as g10, pins 95, credit 222  214.002 x 142.560  not read not read  not read   +40.3        +11.1/+11.1 0
 ====== ============================ ================== ======== ========= ========== ============ =========== ==========
 
 What the layouts showed:
@@ -79,7 +85,26 @@ What the layouts showed:
 * The credit register's branch lands within a buffer's delay of its target,
   which moves its shift hold by up to 20 ps from run to run (g1a against g5).
 
-Open at the end of r05: the credit register's shift hold failed in g1 and g5
-and passed in g1a, so its branch target is set again for the adopted run.
+* From g6 on, every trial starts from the adopted netlist (g5's) and changes
+  only the tree and repair settings. The flow gives the same layout at 4 and
+  8 threads (g5 and g9 have the same tree), so a trial's sign-off figures
+  hold for the make run.
+* The setup margins of the tree and global-route repair (g7) raised the
+  register paths from +29.5 to +35.7 ps.
+* The credit register's window (its func setup at SS plus its shift hold at
+  FF) was 41 ps on the BUFx12 tree and 48 to 57 ps on the BUFx16f tree
+  (g10 to g12), whose insertion delay is 35 to 45 ps lower. On that tree the
+  pin registers' branch had to come earlier as well: at 140 ps, 360 ps of
+  hold buffers in front of them left the inputs at -3.6 ps (g10), at 99 ps
+  they had +61 ps (g11).
+* g9 is the configuration of commit 7bee1fd, whose make signoff from a clean
+  checkout gave SIGNOFF PASS (29 passed) with +26.4 ps of setup and +9.9 ps
+  of hold; that run was stopped after the sign-off once g11 was better.
+
+g11 was adopted (commit 8ddf0b7): +40.2 ps of setup at SS, limited by the
+credit register's output, with +16.8 ps on its shift hold. Its func FF setup
+(+139.3 ps, the same output) is 9 ps under r04's, because the credit branch
+sits at the middle of its window where r04 sat at the hold end, and the
+crossing bounds in shift (+830 ps of 1 ns) are 17 ps under r04's.
 Power was not measured on the trials, since sign-off's power check needs the
 whole run.
