@@ -74,9 +74,9 @@ sources.VSS = [
 # The candidate link is timed against the clock pin, and the searcher has no
 # repeater flop in front of the block, so cand_credit must leave its register
 # within about 320 ps of the clock edge at the pin. It sits on a branch of
-# its own about 50 ps before the mean arrival, which also keeps its shift
+# its own about 20 ps before the mean arrival, which also keeps its shift
 # hold against the mean. The link's pin registers sit on a branch about
-# 150 ps early, so that little hold padding lies in front of them, and hold
+# 120 ps early, so that little hold padding lies in front of them, and hold
 # into the candidate FIFO is padded for that skew instead.
 [[timing.offset]]
 name = ["u_ctrl.u_candidates.pin_*", "u_ctrl.u_candidates.cand_credit*"]
@@ -113,3 +113,9 @@ reason = "the capture write pointer, Gray coded on fe_clk so that it moves one b
 patch = "tests/faults/credit_no_reset.patch"
 command = "make xcheck"
 says = "XCHECK FAIL"
+
+# The outline derived at 52% and 1.5:1 from the register-gated netlist
+# (214.002 x 142.560 um); the locked goal is the outline at RTL freeze.
+[[goal]]
+figure = "die_area_um2"
+max = 30509

@@ -22,22 +22,24 @@ name = "shift"
 sdc = ["flow/constraints/ssbd_shift.sdc"]
 
 # UPDATED KIT
-# Every corner takes the kit's Liberty without the banned fractional drives,
-# so a banned instance has no timing view and fails, and the extraction
-# rules with the raised wire capacitance.
+# Every corner takes the extraction rules with the raised wire capacitance.
+# The Liberty is the kit's, banned cells included, because the frozen logic
+# check reads the closed layout's cells by their functions: with the banned
+# cells left out of the Liberty it took each swapped cell as removed. The
+# ECO's own banned-cell check rejects a banned instance instead.
 [[corner]]
 name = "SS"
-lib = ["$kit/lib/asap7sc7p5t_*VT_SS_nldm_*.lib*"]
+lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_SS_nldm_211120.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_SS_nldm_211120.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_SS_nldm_211120.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib"]
 rcx = "$kit/rcx_patterns.rules"
 
 [[corner]]
 name = "TT"
-lib = ["$kit/lib/asap7sc7p5t_*VT_TT_nldm_*.lib*"]
+lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_TT_nldm_211120.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_TT_nldm_220122.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_TT_nldm_211120.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_TT_nldm_211120.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib"]
 rcx = "$kit/rcx_patterns.rules"
 
 [[corner]]
 name = "FF"
-lib = ["$kit/lib/asap7sc7p5t_*VT_FF_nldm_*.lib*"]
+lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_FF_nldm_220122.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_FF_nldm_211120.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_FF_nldm_211120.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib"]
 rcx = "$kit/rcx_patterns.rules"
 
 # WHAT THE ECO KEEPS
@@ -110,9 +112,9 @@ sources.VSS = [
 # The candidate link is timed against the clock pin, and the searcher has no
 # repeater flop in front of the block, so cand_credit must leave its register
 # within about 320 ps of the clock edge at the pin. It sits on a branch of
-# its own about 50 ps before the mean arrival, which also keeps its shift
+# its own about 20 ps before the mean arrival, which also keeps its shift
 # hold against the mean. The link's pin registers sit on a branch about
-# 150 ps early, so that little hold padding lies in front of them, and hold
+# 120 ps early, so that little hold padding lies in front of them, and hold
 # into the candidate FIFO is padded for that skew instead.
 [[timing.offset]]
 name = ["u_ctrl.u_candidates.pin_*", "u_ctrl.u_candidates.cand_credit*"]
@@ -158,3 +160,8 @@ says = "XCHECK FAIL"
 figure = "changed_cells_pct"
 value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 7.99
+
+# The closed design's outline, which the ECO keeps.
+[[goal]]
+figure = "die_area_um2"
+max = 30509

@@ -55,8 +55,13 @@ build/kit_update, never into the repository:
 
 The ECO stages read setRC.tcl and the rules, and keep the banned cells out
 of every repair. The ECO sign-off configuration gives each of its three
-corners the restricted Liberty and the scaled rules, so a banned instance
-left in the layout has no timing view there and fails.
+corners the scaled rules and the kit's own Liberty. The restricted Liberty
+was tried there first, so that a banned instance left in the layout would
+have no timing view, but the frozen logic check reads the closed layout's
+cells by their Liberty functions too, and it took each of the 10 swapped
+cells of r06 as removed (1,180 differences in their fan-out). A banned
+instance is therefore rejected by the ECO's own check, and the restricted
+Liberty is kept for the self-check of the derivation.
 
 After writing, the script checks its own output against the kit and fails
 on any difference: a banned cell missing from the list or left in the
@@ -129,9 +134,7 @@ every target of this    signoff/ssbd_eco.toml, whole run
 specification at the    with the updated kit at every
 new capacitance         corner
 no banned instance      scripts/check_banned.py on the       tests/cases/banned_bad
-                        final netlist, by master and unit;
-                        sign-off's timing on the restricted
-                        Liberty
+                        final netlist, by master and unit
 under 8% changed        scripts/check_changes.py on the      tests/cases/changes_bad
                         closed and final DEF, which also
                         holds every macro in place;
