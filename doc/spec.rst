@@ -118,9 +118,13 @@ synchronous reset or none, because the kit's scan flip-flops have no
 asynchronous reset. Each reset goes through a two-flop synchronizer in each
 domain that uses it: fe_rst_n into fe_clk and clk, rst_n into clk.
 
-Each gated unit has one integrated clock gate (ICGx1, test enable on scan_en).
-Its enable is the unit's own busy flag, or the start pulse that wakes it, or
-the synchronized reset, so gated registers see clock edges during reset.
+Each gated unit has one integrated clock gate (ICGx1 in the RTL, test enable
+on scan_en). Its enable is the unit's own busy flag, or the start pulse that
+wakes it, or the synchronized reset, so gated registers see clock edges
+during reset. Below these, synthesis gives every register enable a clock
+gate of its own (459 gates for 6,246 flip-flops), also with its test enable
+on scan_en, so a register that holds sees no clock edge. The scheme and its
+exceptions are in the floorplan section under Register clock gating.
 
 In scan shift mode both clocks run at 100 MHz from the tester and scan_en is
 high. There is one chain on fe_clk and seven on clk, stitched by location, with
@@ -133,16 +137,18 @@ The RTL is frozen at commit beb0262. From then on an RTL change needs a reason
 from a report, a review or a failing test, and the bench's coverage runs in
 CI.
 
-The frozen netlist, with four DMRS correlators, synthesizes to 72,554 cells
-(15,577 flip-flops), 10,575 um2 of cells beside 5,207 um2 of macros. At the
-52% starting utilization and 1.5:1 that gives a core of 214.488 x 141.480 um
-and a die of 218.808 x 145.800 um (31,902 um2), which the sign-off
-configuration holds as a goal. The design exceeds its planned size of about
-50,000 placed cells: 80,939 cells are placed in the routed layout, with the
-clock tree, hold and repair buffers. The corrected planned size is therefore
-72,600 cells at synthesis and about 81,000 placed cells. The excess comes from
-the channel estimate, the combiner and the SSS detector, each about twice the
-first estimate, mostly in registers with load multiplexers (the kit has no
-flip-flop with an enable) and in the split multipliers. Four DMRS correlators
-come nearest the planned size (70,956 cells at the first synthesis, against
-73,790 with eight).
+The frozen netlist, with four DMRS correlators, synthesized to 72,554 cells
+(15,577 flip-flops), 10,575 um2 of cells beside 5,207 um2 of macros, and gave
+the first outline (die 218.808 x 145.800 um, 31,902 um2), which the sign-off
+limits hold as the largest die. With register clock gates the same RTL
+synthesizes to 65,786 cells and 9,878 um2, and the outline derived again at
+52% and 1.5:1 is a die of 214.002 x 142.560 um (30,508 um2), which the
+sign-off configuration holds as a goal. The design exceeds its planned size
+of about 50,000 placed cells: 74,692 cells are placed in the routed layout,
+with the clock tree, hold and repair buffers. The corrected planned size is
+therefore 65,800 cells at synthesis and about 75,000 placed cells. The
+excess comes from the channel estimate, the combiner and the SSS detector,
+each about twice the first estimate, in the split multipliers and the
+registers of their pipelines. Four DMRS correlators come nearest the planned
+size (70,956 cells at the first synthesis, against 73,790 with eight). The
+cells by unit are in the floorplan section.

@@ -11,26 +11,34 @@ Outline
 ~~~~~~~
 
 The outline is derived from the synthesis of the full RTL with four DMRS
-correlators and the pipelined rotations, mapped to the mix of RVT, LVT and
-SLVT cells at SS:
+correlators, register clock gates and the cell set below, mapped to the mix
+of RVT, LVT and SLVT cells at SS:
 
-* standard cells: 72,554 cells (15,577 flip-flops), 10,575 um2
+* standard cells: 65,786 cells (15,577 flip-flops), 9,878 um2 by the cells'
+  outlines
 * macros: 11 fakeregfile_128x64, 2 fakeregfile_64x64, 2 fakeregfile_32x46 and
   4 fakeram7_128x64, 5,207 um2 in all
-* core at 52% starting utilization: (10,575 + 5,207) / 0.52 = 30,350 um2
+* core at 52% starting utilization: (9,878 + 5,207) / 0.52 = 29,010 um2
 
 The 1.5:1 ratio holds for the die. The core sits 2.16 um (eight rows) inside
 it, which leaves room for the pins and their via stacks. With a die width W,
-the core is (W - 4.32) by (W / 1.5 - 4.32), and setting that to 30,350 um2
-gives W = 218.8 um. Snapped to the site (0.054 um) and the row (0.27 um):
+the core is (W - 4.32) by (W / 1.5 - 4.32), and setting that to 29,010 um2
+gives W = 214.0 um. Snapped to the site (0.054 um) and the row (0.27 um):
 
 ========================= =================== ===================
 Item                      Width x height (um) Area (um2)
 ========================= =================== ===================
-die                       218.808 x 145.800   31,902
-core                      214.488 x 141.480   30,346
-cells and macros                              15,782 (52.0%)
+die                       214.002 x 142.560   30,508
+core                      209.682 x 138.240   28,986
+cells and macros                              15,085 (52.0%)
 ========================= =================== ===================
+
+The register clock gates removed 6.6% of the cell area at synthesis, which
+took the starting utilization in the outline of r04 (218.808 x 145.800 um)
+to 49.7%, outside 52 +/- 1%, so the outline was derived again. The macros
+keep their places, which count from the core's south-west corner, and the
+south row ends at 177.88 um, inside the new core's east edge at 211.84 um.
+The pins keep their edges and order.
 
 The outline is fixed in the flow's settings from here on. The floorplan check
 recomputes the starting utilization from each new netlist and fails outside
@@ -40,32 +48,39 @@ first. It also fails when the die differs from the one that the settings fix.
 Cells by unit
 ~~~~~~~~~~~~~
 
-Counted by unit at synthesis. The first column is the first synthesis, with
-eight correlators. The second is the current RTL, with four correlators and a
+Counted by unit. The first column is the first synthesis, with eight
+correlators. The second is the frozen RTL, with four correlators and a
 pipeline stage added to each of the three rotations (u_capture.u_rotator,
-u_fft.u_rotate1 to u_rotate3, u_combiner.u_rotate):
+u_fft.u_rotate1 to u_rotate3, u_combiner.u_rotate), as laid out in r04. The
+third is the same RTL with register clock gates, as laid out in r06, and the
+fourth is r06's routed layout, where the clock tree, hold, port and repair
+buffers count at the top level:
 
-============ =============== =============== ============
-Unit         8 correlators   4, pipelined    Plan
-============ =============== =============== ============
-u_capture    4,896           5,149           5,000
-u_fft        15,761          16,930          15,000
-u_chest      13,009          12,273          6,000
-u_combiner   13,555          13,989          7,000
-u_sss        14,655          14,885          7,000
-u_dmrs       7,974           5,416           4,000
-u_ctrl       3,906           3,878           3,000
-top level    34              34
-all          73,790          72,554          47,000
-flip-flops   15,605          15,577
-============ =============== =============== ============
+============ =============== =============== =============== =============== ============
+Unit         8 correlators   4, pipelined    Gated           Gated, routed   Plan
+============ =============== =============== =============== =============== ============
+u_capture    4,896           5,149           5,010           5,357           5,000
+u_fft        15,761          16,930          16,791          16,983          15,000
+u_chest      13,009          12,273          10,348          10,223          6,000
+u_combiner   13,555          13,989          12,674          12,901          7,000
+u_sss        14,655          14,885          13,413          13,518          7,000
+u_dmrs       7,974           5,416           4,565           4,559           4,000
+u_ctrl       3,906           3,878           2,949           2,871           3,000
+top level    34              34              36              8,280
+all          73,790          72,554          65,786          74,692          47,000
+flip-flops   15,605          15,577          15,577          15,577
+============ =============== =============== =============== =============== ============
 
 The plan's 57,000 placed cells (47,000 at synthesis plus about 10,000 for the
-clock tree, hold and repair) is exceeded: placement ends at 76,358 cells and
-routing at 80,870, with taps, decap and fill excluded. The channel estimate,
-the combiner and the SSS detector are each about twice their planned size,
-and a fifth of all cells are flip-flops. The outline above already carries
-this area.
+clock tree, hold and repair) is exceeded: r06 is routed with 74,692 cells,
+taps, decap and fill excluded, 1.31 times that and 1.49 times the 50,000 of
+the requirements. The register gates took 6,768 cells off the synthesis,
+most of them in the channel estimate, the combiner, the SSS detector and the
+control unit, whose registers hold for most of a frame. The channel
+estimate, the combiner and the SSS detector are still about twice their
+planned size, in the split multipliers and the registers of their
+pipelines, and a fifth of all cells are flip-flops. The outline above
+carries this area.
 
 Load-enable registers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -310,19 +325,30 @@ Clock tree
 ~~~~~~~~~~
 
 clk enters on the north edge and fe_clk on the west edge. clk drives 15,394
-flip-flops, the six clock gates, the read ports of the six capture macros and
-both ports of the other 13 macros. fe_clk drives the 183 flip-flops of the
-write side and the write ports of the six capture macros, all in and beside
-the capture channel. The tree is built after placement repair as follows:
+flip-flops, the six unit gates and the register gates below them, the read
+ports of the six capture macros and both ports of the other 13 macros. fe_clk
+drives the 183 flip-flops of the write side, their register gates and the
+write ports of the six capture macros, all in and beside the capture
+channel. The tree is built after placement repair as follows:
 
-* Trunks and leaves are BUFx12 (LVT) alone, estimated with M5's resistance and
-  capacitance, with skew bounded to 40 ps. The upper half of the tree is
-  routed at double spacing and the leaves at the default rule.
-* The six gated branches (u_cg_read, u_cg_fft, u_cg_chest, u_cg_combiner,
-  u_cg_sss, u_cg_dmrs) are balanced with the free registers by the builder.
+* Trunks and leaves are BUFx16f (SLVT) alone, estimated with M5's resistance
+  and capacitance, with skew bounded to 40 ps. The upper half of the tree is
+  routed at double spacing and the leaves at the default rule. On BUFx12
+  (LVT) the builder's insertion delay was 276 to 304 ps, on BUFx16f (SLVT)
+  217 to 242 ps (run r05), and the lower delay widens the candidate credit
+  register's window below.
+* The builder carries the tree through every clock gate and balances the
+  gated branches with the free registers, within the 40 ps bound. The unit
+  gates and the register gates below them form up to two gated levels. A register
+  gate drives 1 to 16 flip-flops (13.6 on average), and placement puts it
+  among them: in trial g11 of run r05 the median gate lies 0.8 um from the
+  centre of its flip-flops (at most 7.3 um), and the median group spans 8.6
+  um (at most 54 um). No gate needed splitting or cloning. A gated
+  register's clock arrives after the gate's delay, so the builder taps the
+  gates higher up the tree.
 * The macros' 34 clock pins are taken off their nets before the tree is
   built, so that the builder does not put them on a tree of their own. After
-  it, each macro gets a BUFx12 of its own at its clock pins, driven from the
+  it, each macro gets a buffer of its own at its clock pins, driven from the
   level of its branch that brings the clock nearest to that branch's
   registers. A macro clock pin loads 25 fF, so it stays off the registers'
   leaves. A net driven by a port or a clock gate is never taken, because a
@@ -332,8 +358,8 @@ the capture channel. The tree is built after placement repair as follows:
   register get branches of their own, described below.
 * Once the tree is built, the SDC is read again, so that the budgets of the
   result, sample and scan ports count from the mean clock arrival. Setup and
-  hold are then repaired with both corners loaded, and the placement is
-  legalized.
+  hold are then repaired with both corners loaded, with a setup margin of
+  30 ps, and the placement is legalized.
 
 The candidate link is timed against the clock pin (650 ps outside the block,
 no repeater flop in the channel). cand_credit must therefore leave its
@@ -345,19 +371,20 @@ window, which a branch of its own hits:
 ================= ===================== ============= =========================
 Registers         Branch (SS estimate)  Tap           Reason
 ================= ===================== ============= =========================
-pin_data,         137 ps                root trunk    hold padding in front of
-pin_valid                                             them costs input budget
-cand_credit       238 ps                a trunk net   func setup and shift hold
+pin_data,         99 ps                 root trunk    hold padding in front of
+pin_valid                               and 3 buffers them costs input budget
+cand_credit       216 ps                a trunk net   func setup and shift hold
                                         and 2 buffers at the port
-all other clk     about 290 ps                        
+all other clk     217 to 242 ps
 registers
 ================= ===================== ============= =========================
 
-Sign-off read cand_credit at +52 ps of func setup and -9 ps of shift hold
-with a 190 ps branch, and at +46 and -3 ps with 214 ps. The pin registers
-took 470 ps of hold buffers in front of them at 214 ps, which left the inputs
--3 ps of setup. Hold from the pin registers into the candidate FIFO is padded
-instead, on paths that have a cycle to spare. The registers are listed under
+Sign-off read cand_credit at +40.2 ps of func setup and +16.8 ps of shift
+hold with this branch (trial g11 of run r05). With a 239 ps branch it read
++22.9 and +25.5 ps. The pin registers took 360 ps of hold buffers in front of
+them at 140 ps, which left the inputs -3.6 ps of setup, and +61 ps at 99 ps.
+Hold from the pin registers into the candidate FIFO is padded instead, on
+paths that have a cycle to spare. The registers are listed under
 timing.offset in the sign-off configuration.
 
 Scan
