@@ -86,3 +86,25 @@ count. Area is the standard-cell area over the core, with macros.
      - 74,203 to 76,609
      - 57.2% to 57.9% (placed)
      - r05_register_clock_gating.rst
+   * - r06
+     - 32edd6a
+     - make signoff from a clean checkout: routed, GDS, whole sign-off: SIGNOFF PASS
+     - +40.2 (sign-off, SS)
+     - 0
+     - +11.7 (func and shift, FF)
+     - not run
+     - 0 router, 0 deck
+     - 74,692
+     - 59.1%
+     - r06_gated_signoff.rst
+   * - r06 ECO
+     - 32edd6a
+     - kit-update ECO in the same run; 29 of 30, frozen passed on its own after the corner fix
+     - +33.1 (sign-off, SS, new capacitance)
+     - 0
+     - +12.8 (func and shift, FF)
+     - not run (incremental)
+     - 0 router, 0 deck
+     - 74,749
+     - 59.1%
+     - r06_eco.rst
