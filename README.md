@@ -7,43 +7,57 @@ one flat ASAP7 block with 19 SRAM macros, closed at 1.0 GHz at the SS corner
 (0.63 V, 100 C): a capture buffer with a CFO rotator, a 256-point FFT, channel
 estimation and equalization into a ping-pong tone buffer, a cross-occasion
 combiner with a residual-CFO tracker, an SSS detector built on a 128-point
-Hadamard transform, and four Gold-sequence DMRS correlators.
+Hadamard transform, and four Gold-sequence DMRS correlators. Every register
+enable is a clock gate. A kit update (fractional drives above x1 banned, wire
+capacitance up 10% on M1 to M3 and 15% on M4 to M7) is absorbed by an ECO on
+the closed layout.
 
 ![routed layout](doc/layout.png)
 
 The specification is doc/spec.rst, the interface doc/interface.rst, the review
-of the plan doc/design_review.rst, the verification plan doc/verification.rst
-and the reference model's note doc/model.rst. The run records are in runs/.
+of the plan doc/design_review.rst, the verification plan doc/verification.rst,
+the reference model's note doc/model.rst and the hand-off views
+doc/handoff.rst. The run records are in runs/.
 
 ## Status
 
-The design is **signed off**: the whole sign-off gave `SIGNOFF PASS ssbd: 30
-passed` on the routed layout of run r04 (layout built by the flow at commit
-b3b7ef1, signed off at commit 5b45fd8, RTL frozen at beb0262), and the project's own scripts pass on the
-same layout. runs/r04_signoff_pass.rst has the run; runs/signoff.csv holds its
-recorded figures.
+The closed design is **signed off**: one call of `make signoff` in a fresh
+clone of commit 32edd6a, with build/ linked to an empty folder, rebuilt every
+level from the RTL to GDS and gave `SIGNOFF PASS ssbd: 29 passed` (run r06,
+56 minutes to that point, runs/r06_gated_signoff.rst). The RTL is frozen at
+beb0262. Scan shift, targets, the four-state reset run, the floorplan check
+and every bad case passed in the same run.
 
-| Target | Limit | Measured | Run |
+The ECO design of that run passed 29 of the 30 checks of its own
+configuration. The frozen logic check failed because the corners read the
+Liberty without the banned cells, so the closed layout's 10 banned cells had
+no function to compare. The configuration now takes the kit's Liberty, and
+the frozen check alone, run again on the same two layouts, decides the ECO
+design (runs/r06_eco.rst).
+
+| Target | Limit | Closed design (r06) | ECO design (r06 ECO, new capacitance) |
 |---|---|---|---|
-| Core clock at SS, func | 1.000 ns | setup +23.7 ps, hold +32.9 ps (sign-off) | r04 |
-| Every mode and corner | slack at least 0 | worst setup +23.7 ps (func SS), worst hold +6.9 ps (shift FF) | r04 |
-| Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% derates | in the SDC; sign-off sdc passes | r04 |
-| Sample bus | 1.8 ns input delay on fe_clk | met (sign-off slack and sdc) | r04 |
-| Candidate link | 650 ps in and out, against the clock pin | met (sign-off slack, timing offsets listed) | r04 |
-| Result port | 400 ps in and out | met (sign-off slack) | r04 |
-| Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench figure, workload run) | r04 |
-| Combiner loop | at most 8 cycles | 8 cycles; the RTL assertion held in all 22 bench runs | r04 |
-| Outline | 1.5:1, 52% starting utilization | 218.808 x 145.800 um (1.501:1), 52% at the floorplan, 58.5% routed | r04 |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9; sign-off routing passes | r04 |
-| Static IR drop | 3% per rail, 2.0 / 1.5 mW per macro | 2.25% (15.7 mV) | r04 |
-| SLVT share | at most 35% of cells | 3.5% | r04 |
-| DRC, LVS | no error beyond a stock block's; clean | 0 markers; LVS passes | r04 |
-| Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,199-2,200), shift run passes | r04 |
-| Placed standard cells | about 50,000 | 80,880: 1.62 times the plan (72,554 at synthesis) | r04 |
+| Core clock at SS, func | 1.000 ns | setup +40.2 ps, hold +34.7 ps | setup +33.1 ps, hold +35.4 ps |
+| Every mode and corner | slack at least 0 | worst setup +40.2 ps (func SS), worst hold +11.7 ps (FF) | worst setup +33.1 ps (func SS), worst hold +12.8 ps (FF) |
+| Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% derates | in the SDC; sdc passes | the same SDC; sdc passes |
+| Sample bus | 1.8 ns input delay on fe_clk | met | met |
+| Candidate link | 650 ps in and out, against the clock pin | met, timing offsets listed | met |
+| Result port | 400 ps in and out | met | met |
+| Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench, workload run) | unchanged RTL |
+| Combiner loop | at most 8 cycles | 8 cycles; the assertion held in all 22 bench runs | unchanged RTL |
+| Outline | 1.5:1, 52% starting utilization | 214.002 x 142.560 um (1.501:1), 52.0% at the floorplan, 59.1% routed | the same outline, pins and macros |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | the same |
+| Static IR drop | 3% per rail | 2.25% (15.7 mV) | 2.25% |
+| SLVT share | at most 35% of cells | 5.1% | the same cells but 87 |
+| DRC, LVS | no error beyond a stock block's; clean | 0 markers; LVS passes | 0 markers; LVS passes |
+| Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,199-2,200), shift run passes | to be run on the ECO netlist |
+| Kit update | no banned cell, under 8% changed | 10 banned instances before the ECO (2 ICGx6p67DC, 8 NAND2x1p5) | 0 banned, 87 of 74,692 cells changed (0.12%) |
+| Placed standard cells | about 50,000 | 74,692: 1.49 times the plan (65,786 at synthesis) | 74,749 |
 
-Power on the workload run is 64.7 mW, of which 36.0 mW is the macros at the
-specification's figures. Flat timing across a hierarchy does not apply: the
-block is flat.
+Power on the workload run is 61.8 mW (62.1 mW after the ECO), of which
+36.0 mW is the macros at the specification's figures; r04, with per-unit
+gates only, drew 64.7 mW. Flat timing across a hierarchy does not apply:
+the block is flat.
 
 ## Closed and open
 
@@ -52,28 +66,37 @@ model and its vectors; the RTL of all seven units, frozen; the top-level bench
 (eleven runs on the four-correlator default and four on the eight-correlator
 build, 1,152 cycles per candidate, coverage 99.4% of lines and 98.8% of
 branches, 29 of 30 mutants and 15 of 20 in control logic); the constraints by
-mode; synthesis, floorplan, grid, scan, placement, clock tree, routing and
-GDS; the whole sign-off; the four-state reset run; the scan shift run.
+mode; synthesis with register clock gates, floorplan, grid, scan, placement,
+clock tree, routing and GDS; the whole sign-off from a clean checkout; the
+four-state reset run; the scan shift run; the kit-update derivation, the ECO
+stages and their own checks; the hand-off views and the pin order check.
 
 Open, and written down rather than hidden:
 
-- The design is well over its planned size of about 50,000 placed cells
-  (80,880). Four DMRS correlators come nearest; the corrected planned size is
-  in doc/spec.rst.
+- The ECO design's sign-off rests on run r06 (29 of 30) and the frozen check
+  run again with the kit's Liberty; a whole run of both configurations with
+  --release has not yet been recorded.
+- The design is over its planned size of about 50,000 placed cells (74,692).
+  Four DMRS correlators come nearest; the corrected planned size is in
+  doc/spec.rst.
+- The func setup at FF (+139.3 ps) and the crossing bounds in shift (+830 ps
+  of 1 ns) are 9 and 17 ps under r04's; runs/r06_gated_signoff.rst gives the
+  cause.
 - Macro timing and power rest on typical-only views, so paths through the
   macros and the drop are estimates.
 - The deck checked 66 of the die's 330 windows, and the kit has no antenna
   rules.
 - Six mutants survive; doc/verification.rst gives the reason for each.
-- The kit-update ECO has not been started.
-- The hand-off views (LEF, Liberty per corner, SPEF) and the pin order file
-  have no make target yet; the GDS, netlist, DEF and SDC are built.
+- The rtl check rests 1,616 of 49,150 compare points on random cycles, most
+  of them products of the split multipliers.
+
+The pending list is empty.
 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), Verilator,
-Python 3 with NumPy, OpenROAD and KLayout, and the synthesis, layout,
-simulation and equivalence tools that tools/README.rst lists with their
+Python 3 with NumPy, OpenROAD, OpenSTA, Yosys and KLayout, and the synthesis,
+layout, simulation and equivalence tools that tools/README.rst lists with their
 versions and the steps they run.
 
 ## Use
@@ -83,7 +106,13 @@ versions and the steps they run.
     make sim        # top-level bench, every run, both correlator counts
     make unit       # unit benches
     make place      # synthesis through placement repair
-    make signoff    # layout to GDS, the whole sign-off and the own scripts
+    make eco        # kit-update ECO on the closed layout, GDS and its checks
+    make handoff    # hand-off views of the closed layout
+    make records    # worst paths, clock tree and enables of the last sign-off
+    make signoff    # every level to GDS, both sign-offs, own scripts, hand-off
     make ci         # what CI runs
 
-CI runs `.ci/run`, which installs what it needs and calls `make ci`.
+`make signoff` records the sign-off figures into runs/signoff.csv; with
+`SIGNOFF_RECORD=--release` it runs the release bars and compares the figures
+with the record instead. CI runs `.ci/run`, which installs what it needs and
+calls `make ci`.
