@@ -23,7 +23,7 @@ help:
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make ci               what CI runs"
 	@echo "make eco              kit-update ECO on the closed layout, GDS and its own checks"
-	@echo "make handoff          hand-off views of the closed layout (doc/handoff.rst)"
+	@echo "make handoff          hand-off views of the closed and the ECO layout (doc/handoff.rst)"
 	@echo "make records          worst paths, clock tree, enables and undecided points of the last sign-off run"
 	@echo "make signoff          every level from a clean checkout, then the whole sign-off"
 
@@ -127,6 +127,9 @@ HANDOFF = $(MAKE) --no-print-directory -f tools/handoff.mk
 handoff:
 	$(FLOW) gds THREADS=$(THREADS)
 	$(HANDOFF) HANDOFF_FLOW_DIR=$(BUILD)/flow
+	$(MAKE) eco
+	$(HANDOFF) HANDOFF_FLOW_DIR=$(BUILD)/eco HANDOFF_NAME=ssbd_eco HANDOFF_RULES=$(BUILD)/kit_update/rcx_patterns.rules \
+		HANDOFF_VIEW_DIR=$(BUILD)/flow/views
 
 pin-order-case:
 	$(HANDOFF) pin-order-case liberty-order-case
@@ -171,5 +174,3 @@ signoff:
 	$(MAKE) scan-shift NETLIST=$(BUILD)/eco/final/ssbd.v SCAN_DIR=$(BUILD)/scan_eco
 	$(MAKE) eco-cases
 	$(MAKE) handoff
-	$(HANDOFF) HANDOFF_FLOW_DIR=$(BUILD)/eco HANDOFF_NAME=ssbd_eco HANDOFF_RULES=$(BUILD)/kit_update/rcx_patterns.rules \
-		HANDOFF_VIEW_DIR=$(BUILD)/flow/views

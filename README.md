@@ -107,7 +107,7 @@ versions and the steps they run.
     make unit       # unit benches
     make place      # synthesis through placement repair
     make eco        # kit-update ECO on the closed layout, GDS and its checks
-    make handoff    # hand-off views of the closed layout
+    make handoff    # hand-off views of the closed and the ECO layout
     make records    # worst paths, clock tree and enables of the last sign-off
     make signoff    # every level to GDS, both sign-offs, own scripts, hand-off
     make ci         # what CI runs
