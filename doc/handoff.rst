@@ -8,10 +8,12 @@ ECO, from the same scripts:
 
 ::
 
+    make handoff
     make -f tools/handoff.mk HANDOFF_FLOW_DIR=build/flow
-    make -f tools/handoff.mk HANDOFF_FLOW_DIR=build/r04
     make -f tools/handoff.mk pin-order-case liberty-order-case
 
+make handoff builds the closed design's views into build/handoff/ssbd and,
+after the ECO, the ECO design's into build/handoff/ssbd_eco.
 HANDOFF_FLOW_DIR names the folder whose final/ stage is taken, and
 HANDOFF_OUT the output folder (build/handoff/ssbd by default). The ECO also
 gives its scaled extraction rules and the closed design's macro views. A run
@@ -116,25 +118,35 @@ target passes only if the check rejects it.
   10 fF. Its late and early arrivals must fall from slow to typical to fast.
   tests/cases/liberty_order_bad holds three small views out of that order.
 
-Results on r04
+Results of r07
 --------------
 
-We built the views from the routed layout of run r04 (layout built at commit
-b3b7ef1, signed off at commit 5b45fd8) with the scripts of commits 3df6b47
-and f91bccd. The checks gave::
+The release run r07 (make signoff from a clean checkout of commit bf90a58)
+built the views of both designs, and the checks gave::
 
   PIN ORDER PASS: 204 signal pins match the layout (west 69, north 52, east 66, south 17), abstract agrees
   Liberty views ordered slow > typical > fast at cand_credit
 
 ================================= ========== ========== ==========
-cand_credit from clk (ps)         slow       typical    fast
+cand_credit from clk (ps), closed slow       typical    fast
 ================================= ========== ========== ==========
-late, clock-to-output             266.1      199.0      160.1
-early, clock-to-output            254.0      191.4      154.3
-minimum clk period                975.9      705.8      562.0
+late, clock-to-output             265.0      204.7      173.1
+early, clock-to-output            253.7      196.4      165.8
 ================================= ========== ========== ==========
 
-Cross-checks on the same layout:
+The ECO design's views (build/handoff/ssbd_eco) passed the same two checks.
+Its clock arrives later at the credit register and the wires carry the
+raised capacitance:
+
+================================= ========== ========== ==========
+cand_credit from clk (ps), ECO    slow       typical    fast
+================================= ========== ========== ==========
+late, clock-to-output             271.6      209.6      177.3
+early, clock-to-output            260.4      201.4      169.9
+================================= ========== ========== ==========
+
+Cross-checks made on the views of r04 with the same scripts (commits
+3df6b47 and f91bccd), not repeated on r07:
 
 * The SPEF is the same file, line for line after the header, as the
   parasitics of the whole sign-off run of r04 (50.44 pF of wire on 88,060
@@ -167,9 +179,9 @@ Known limits
   exception into its synchronizer, which lie inside the block.
 * The resolved shift constraints fix one reference register for all corners,
   where sign-off takes the register nearest the mean at each corner. The
-  router's timer reads cand_credit's shift hold at +2.4 ps (SS) and -3.7 ps
-  (FF) with them, against the +17.3 and +6.9 ps worst shift hold that
-  sign-off read. Use the copied shift file where the scan port budgets
+  router's timer read cand_credit's shift hold on r04 at +2.4 ps (SS) and
+  -3.7 ps (FF) with them, against the +17.3 and +6.9 ps worst shift hold
+  that sign-off read. Use the copied shift file where the scan port budgets
   matter.
 * The reserved inputs cand_data[12:8] have no arcs, since nothing reads
   them.
@@ -178,5 +190,3 @@ Known limits
 * The DRC deck checked 66 of the die's 330 windows at sign-off, so most of
   the GDS has not been checked against it.
 * The kit has no antenna rules, so no antenna figure goes with the abstract.
-* The west edge carries 69 pins. The pin table of the floorplan section in
-  the specification gives 70.

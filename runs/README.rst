@@ -108,3 +108,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 74,749
      - 59.1%
      - r06_eco.rst
+   * - r07
+     - bf90a58
+     - make signoff with the release bars from a clean checkout: both designs, SIGNOFF PASS (30 and 31 passed), hand-off views
+     - +40.2 closed, +33.1 ECO (sign-off, SS)
+     - 0
+     - +11.7 closed, +12.8 ECO (FF)
+     - not run
+     - 0 router, 0 deck
+     - 74,692 and 74,749
+     - 59.1%
+     - r07_release.rst
