@@ -21,21 +21,23 @@ doc/handoff.rst. The run records are in runs/.
 
 ## Status
 
-The closed design is **signed off**: one call of `make signoff` in a fresh
-clone of commit 32edd6a, with build/ linked to an empty folder, rebuilt every
-level from the RTL to GDS and gave `SIGNOFF PASS ssbd: 29 passed` (run r06,
-56 minutes to that point, runs/r06_gated_signoff.rst). The RTL is frozen at
-beb0262. Scan shift, targets, the four-state reset run, the floorplan check
-and every bad case passed in the same run.
+Both designs are **signed off**. One call of `make signoff
+SIGNOFF_RECORD=--release` in a fresh clone of commit bf90a58, with build/
+linked to an empty folder, rebuilt every level from the RTL to GDS, ran the
+kit-update ECO and the hand-off views in 74 minutes, and gave (run r07,
+runs/r07_release.rst):
 
-The ECO design of that run passed 29 of the 30 checks of its own
-configuration. The frozen logic check failed because the corners read the
-Liberty without the banned cells, so the closed layout's 10 banned cells had
-no function to compare. The configuration now takes the kit's Liberty, and
-the frozen check alone, run again on the same two layouts, decides the ECO
-design (runs/r06_eco.rst).
+    SIGNOFF PASS ssbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ssbd_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
-| Target | Limit | Closed design (r06) | ECO design (r06 ECO, new capacitance) |
+Both runs took the release bars and compared their figures with
+runs/signoff.csv, which run r06 (commit 32edd6a, the same flow) had
+recorded; every figure came out the same. Scan shift, targets, the
+four-state reset run, the floorplan check, the ECO's banned-cell and
+changed-cell checks and every bad case passed in the same run. The RTL is
+frozen at beb0262.
+
+| Target | Limit | Closed design (r07) | ECO design (r07, new capacitance) |
 |---|---|---|---|
 | Core clock at SS, func | 1.000 ns | setup +40.2 ps, hold +34.7 ps | setup +33.1 ps, hold +35.4 ps |
 | Every mode and corner | slack at least 0 | worst setup +40.2 ps (func SS), worst hold +11.7 ps (FF) | worst setup +33.1 ps (func SS), worst hold +12.8 ps (FF) |
@@ -48,9 +50,9 @@ design (runs/r06_eco.rst).
 | Outline | 1.5:1, 52% starting utilization | 214.002 x 142.560 um (1.501:1), 52.0% at the floorplan, 59.1% routed | the same outline, pins and macros |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | the same |
 | Static IR drop | 3% per rail | 2.25% (15.7 mV) | 2.25% |
-| SLVT share | at most 35% of cells | 5.1% | the same cells but 87 |
+| SLVT share | at most 35% of cells | 5.1% | 5.1% |
 | DRC, LVS | no error beyond a stock block's; clean | 0 markers; LVS passes | 0 markers; LVS passes |
-| Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,199-2,200), shift run passes | to be run on the ECO netlist |
+| Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,199-2,200), shift run passes | shift run passes on the ECO netlist |
 | Kit update | no banned cell, under 8% changed | 10 banned instances before the ECO (2 ICGx6p67DC, 8 NAND2x1p5) | 0 banned, 87 of 74,692 cells changed (0.12%) |
 | Placed standard cells | about 50,000 | 74,692: 1.49 times the plan (65,786 at synthesis) | 74,749 |
 
@@ -73,9 +75,6 @@ stages and their own checks; the hand-off views and the pin order check.
 
 Open, and written down rather than hidden:
 
-- The ECO design's sign-off rests on run r06 (29 of 30) and the frozen check
-  run again with the kit's Liberty; a whole run of both configurations with
-  --release has not yet been recorded.
 - The design is over its planned size of about 50,000 placed cells (74,692).
   Four DMRS correlators come nearest; the corrected planned size is in
   doc/spec.rst.
@@ -91,6 +90,16 @@ Open, and written down rather than hidden:
   of them products of the split multipliers.
 
 The pending list is empty.
+
+## Release 1.0
+
+Release 1.0 is commit bf90a58: the register-gated closed design (die 214.002
+x 142.560 um, 74,692 placed cells, +40.2 ps of setup at SS) and its
+kit-update ECO (87 cells changed, 0 banned, +33.1 ps of setup at the new
+capacitance), both signed off with the release bars by run r07 from a clean
+checkout. `make handoff` builds the database, DEF, GDS, netlist, SDC by mode,
+SPEF by corner, LEF abstract, Liberty by corner and pin order of both
+designs (doc/handoff.rst). Later commits hold only the records of that run.
 
 ## Tools
 
