@@ -71,7 +71,8 @@ branches, 29 of 30 mutants and 15 of 20 in control logic); the constraints by
 mode; synthesis with register clock gates, floorplan, grid, scan, placement,
 clock tree, routing and GDS; the whole sign-off from a clean checkout; the
 four-state reset run; the scan shift run; the kit-update derivation, the ECO
-stages and their own checks; the hand-off views and the pin order check.
+stages, their own checks and the ECO's sign-off; the hand-off views of both
+designs and the pin order check; release 1.0.
 
 Open, and written down rather than hidden:
 
@@ -99,7 +100,7 @@ kit-update ECO (87 cells changed, 0 banned, +33.1 ps of setup at the new
 capacitance), both signed off with the release bars by run r07 from a clean
 checkout. `make handoff` builds the database, DEF, GDS, netlist, SDC by mode,
 SPEF by corner, LEF abstract, Liberty by corner and pin order of both
-designs (doc/handoff.rst). Later commits hold only the records of that run.
+designs (doc/handoff.rst). Later commits hold only notes and the records of that run.
 
 ## Tools
 
