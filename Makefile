@@ -150,6 +150,40 @@ eco:
 eco-cases:
 	$(ECO) kit-update-case eco-check-case
 
+# POWER
+# Tables of a sign-off run's power. The clock pin run loads what the sign-off
+# run's power script loaded.
+POWER_RUN ?= $(BUILD)/signoff_full
+POWER_DIR = $(BUILD)/power
+POWER_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(BUILD)/flow/final/ssbd.v)
+POWER_THREADS ?= 4
+OPENROAD ?= openroad
+
+.PHONY: power-table power-table-case
+
+$(POWER_DIR)/clock_pins.tsv: $(POWER_RUN)/report.json flow/power_clock_pins.tcl
+	@mkdir -p $(POWER_DIR)
+	@rm -f $@ $(POWER_DIR)/power_check.tsv
+	POWER_RUN=$(POWER_RUN) POWER_OUT=$(POWER_DIR) $(OPENROAD) -no_splash -no_init -threads $(POWER_THREADS) \
+		-exit flow/power_clock_pins.tcl > $(POWER_DIR)/clock_pins.log 2>&1; \
+		grep -q "^clock pins:" $(POWER_DIR)/clock_pins.log || { grep -v STA-1212 $(POWER_DIR)/clock_pins.log | tail -5; exit 1; }
+
+power-table: $(POWER_DIR)/clock_pins.tsv
+	$(PYTHON) scripts/power_table.py --run $(POWER_RUN) --netlist $(POWER_NETLIST) --clock-pins $(POWER_DIR) \
+		> $(POWER_DIR)/table.rst || { rm -f $(POWER_DIR)/table.rst; exit 1; }
+	@cat $(POWER_DIR)/table.rst
+
+# Passes only if the table refuses a run whose report lacks a figure.
+power-table-case:
+	@mkdir -p $(POWER_DIR)
+	@if $(PYTHON) scripts/power_table.py --run tests/power/table_bad_run --netlist $(POWER_NETLIST) \
+		--clock-pins $(POWER_DIR) > $(POWER_DIR)/table_case.log 2>&1; then \
+		echo "power table passed a run without a clock figure"; exit 1; \
+	fi
+	@grep -q "POWER TABLE FAIL: report.json has no figure clock_power_mw" $(POWER_DIR)/table_case.log || \
+		{ cat $(POWER_DIR)/table_case.log; exit 1; }
+	@echo "power table rejects the bad run: $$(cat $(POWER_DIR)/table_case.log)"
+
 # WHOLE SIGN-OFF
 # Rebuilds the layout to GDS, runs the sign-off command, then the project's own
 # scripts: scan shift, targets, the four-state reset run and the floorplan check.
