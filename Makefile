@@ -151,15 +151,16 @@ eco-cases:
 	$(ECO) kit-update-case eco-check-case
 
 # POWER
-# Tables of a sign-off run's power. The clock pin run loads what the sign-off
-# run's power script loaded.
+# Tables of a sign-off run's power, and the register shares of the workload
+# run. The clock pin run loads what the sign-off run's power script loaded.
 POWER_RUN ?= $(BUILD)/signoff_full
 POWER_DIR = $(BUILD)/power
 POWER_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(BUILD)/flow/final/ssbd.v)
 POWER_THREADS ?= 4
 OPENROAD ?= openroad
+REGISTER_LISTS ?= $(filter-out %/units.tsv,$(wildcard scripts/power_registers/*.tsv))
 
-.PHONY: power-table power-table-case
+.PHONY: power-table power-table-case register-shares register-shares-case
 
 $(POWER_DIR)/clock_pins.tsv: $(POWER_RUN)/report.json flow/power_clock_pins.tcl
 	@mkdir -p $(POWER_DIR)
@@ -183,6 +184,28 @@ power-table-case:
 	@grep -q "POWER TABLE FAIL: report.json has no figure clock_power_mw" $(POWER_DIR)/table_case.log || \
 		{ cat $(POWER_DIR)/table_case.log; exit 1; }
 	@echo "power table rejects the bad run: $$(cat $(POWER_DIR)/table_case.log)"
+
+register-shares:
+	$(PYTHON) scripts/register_shares.py --netlist $(POWER_NETLIST) --build $(POWER_DIR)/shares $(REGISTER_LISTS)
+
+# Passes only if the script rejects a bad row of each kind and a list without a qualifier column.
+register-shares-case:
+	@mkdir -p $(POWER_DIR)
+	@if $(PYTHON) scripts/register_shares.py --netlist $(POWER_NETLIST) --build $(POWER_DIR)/shares_case \
+		tests/power/shares_bad.tsv > $(POWER_DIR)/shares_case.log 2>&1; then \
+		echo "register shares passed a bad list"; exit 1; \
+	fi
+	@grep -q "row 3: .*in_valid_late" $(POWER_DIR)/shares_case.log || { cat $(POWER_DIR)/shares_case.log; exit 1; }
+	@grep -q "row 4: 4 columns" $(POWER_DIR)/shares_case.log || { cat $(POWER_DIR)/shares_case.log; exit 1; }
+	@grep -q "row 5: no flip-flop .* u_fft.no_such_register" $(POWER_DIR)/shares_case.log || \
+		{ cat $(POWER_DIR)/shares_case.log; exit 1; }
+	@if $(PYTHON) scripts/register_shares.py --netlist $(POWER_NETLIST) --build $(POWER_DIR)/shares_case \
+		tests/power/shares_bad_header.tsv > $(POWER_DIR)/shares_header_case.log 2>&1; then \
+		echo "register shares passed a list without a qualifier column"; exit 1; \
+	fi
+	@grep -q "header lacks column qualifier" $(POWER_DIR)/shares_header_case.log || \
+		{ cat $(POWER_DIR)/shares_header_case.log; exit 1; }
+	@echo "register shares reject the bad lists: $$(grep -c 'row [0-9]' $(POWER_DIR)/shares_case.log) bad rows, one bad header"
 
 # WHOLE SIGN-OFF
 # Rebuilds the layout to GDS, runs the sign-off command, then the project's own
