@@ -106,6 +106,7 @@ DMRS, combiner        dmrs_done, dmrs_hyp,      best hypothesis i_SSB-bar and it
 .. include:: spec/dmrs.rst
 .. include:: spec/ctrl.rst
 .. include:: spec/floorplan.rst
+.. include:: spec/power.rst
 .. include:: spec/eco.rst
 
 Clocks and resets
