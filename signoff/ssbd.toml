@@ -119,3 +119,9 @@ says = "XCHECK FAIL"
 [[goal]]
 figure = "die_area_um2"
 max = 30509
+
+# Logic power on the workload run, 15% below release 1.0's 25.8 mW.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 21.9
