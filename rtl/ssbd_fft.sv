@@ -66,6 +66,7 @@ module ssbd_fft (
     .line_in_im  (line1_in_im),
     .line_out_re (line1_out_re),
     .line_out_im (line1_out_im),
+    .line_read   (),
     .position    (),
     .out_valid   (stage1_valid),
     .out_first   (stage1_first),
@@ -136,6 +137,7 @@ module ssbd_fft (
     .line_in_im  (line2_in_im),
     .line_out_re (line2_out_re),
     .line_out_im (line2_out_im),
+    .line_read   (),
     .position    (stage2_position),
     .out_valid   (stage2_valid),
     .out_first   (stage2_first),
@@ -238,6 +240,7 @@ module ssbd_fft (
     .line_in_im  (line3_in_im),
     .line_out_re (line3_out_re),
     .line_out_im (line3_out_im),
+    .line_read   (),
     .position    (),
     .out_valid   (stage3_valid),
     .out_first   (stage3_first),
@@ -291,6 +294,7 @@ module ssbd_fft (
   logic signed [19:0] line4_in_im;
   logic signed [19:0] line4_out_re;
   logic signed [19:0] line4_out_im;
+  logic               line4_read;
   logic [7:0]         stage4_position;
 
   ssbd_fft_butterfly #(.WIDTH(19), .DELAY(16), .ROTATE(1'b1)) u_stage4 (
@@ -305,6 +309,7 @@ module ssbd_fft (
     .line_in_im  (line4_in_im),
     .line_out_re (line4_out_re),
     .line_out_im (line4_out_im),
+    .line_read   (line4_read),
     .position    (stage4_position),
     .out_valid   (stage4_valid),
     .out_first   (stage4_first),
@@ -314,9 +319,12 @@ module ssbd_fft (
   );
 
   ssbd_fft_delay #(.DEPTH(16), .WIDTH(40)) u_line16 (
-    .clk (clk),
-    .d   ({line4_in_im, line4_in_re}),
-    .q   ({line4_out_im, line4_out_re})
+    .clk   (clk),
+    .rst_n (rst_n),
+    .write (stage3_valid),
+    .read  (line4_read),
+    .d     ({line4_in_im, line4_in_re}),
+    .q     ({line4_out_im, line4_out_re})
   );
 
   // ROTATION 2, W64, SCALED BY 1/2
@@ -365,6 +373,7 @@ module ssbd_fft (
   logic signed [19:0] line5_in_im;
   logic signed [19:0] line5_out_re;
   logic signed [19:0] line5_out_im;
+  logic               line5_read;
 
   ssbd_fft_butterfly #(.WIDTH(19), .DELAY(8), .ROTATE(1'b0)) u_stage5 (
     .clk         (clk),
@@ -378,6 +387,7 @@ module ssbd_fft (
     .line_in_im  (line5_in_im),
     .line_out_re (line5_out_re),
     .line_out_im (line5_out_im),
+    .line_read   (line5_read),
     .position    (),
     .out_valid   (stage5_valid),
     .out_first   (stage5_first),
@@ -387,9 +397,12 @@ module ssbd_fft (
   );
 
   ssbd_fft_delay #(.DEPTH(8), .WIDTH(40)) u_line8 (
-    .clk (clk),
-    .d   ({line5_in_im, line5_in_re}),
-    .q   ({line5_out_im, line5_out_re})
+    .clk   (clk),
+    .rst_n (rst_n),
+    .write (rotate2_valid),
+    .read  (line5_read),
+    .d     ({line5_in_im, line5_in_re}),
+    .q     ({line5_out_im, line5_out_re})
   );
 
   // STAGE 6, DELAY 4
@@ -402,6 +415,7 @@ module ssbd_fft (
   logic signed [20:0] line6_in_im;
   logic signed [20:0] line6_out_re;
   logic signed [20:0] line6_out_im;
+  logic               line6_read;
   logic [7:0]         stage6_position;
 
   ssbd_fft_butterfly #(.WIDTH(20), .DELAY(4), .ROTATE(1'b1)) u_stage6 (
@@ -416,6 +430,7 @@ module ssbd_fft (
     .line_in_im  (line6_in_im),
     .line_out_re (line6_out_re),
     .line_out_im (line6_out_im),
+    .line_read   (line6_read),
     .position    (stage6_position),
     .out_valid   (stage6_valid),
     .out_first   (stage6_first),
@@ -425,9 +440,12 @@ module ssbd_fft (
   );
 
   ssbd_fft_delay #(.DEPTH(4), .WIDTH(42)) u_line4 (
-    .clk (clk),
-    .d   ({line6_in_im, line6_in_re}),
-    .q   ({line6_out_im, line6_out_re})
+    .clk   (clk),
+    .rst_n (rst_n),
+    .write (stage5_valid),
+    .read  (line6_read),
+    .d     ({line6_in_im, line6_in_re}),
+    .q     ({line6_out_im, line6_out_re})
   );
 
   // ROTATION 3, W16, SCALED BY 1/4
@@ -476,6 +494,7 @@ module ssbd_fft (
   logic signed [19:0] line7_in_im;
   logic signed [19:0] line7_out_re;
   logic signed [19:0] line7_out_im;
+  logic               line7_read;
 
   ssbd_fft_butterfly #(.WIDTH(19), .DELAY(2), .ROTATE(1'b0)) u_stage7 (
     .clk         (clk),
@@ -489,6 +508,7 @@ module ssbd_fft (
     .line_in_im  (line7_in_im),
     .line_out_re (line7_out_re),
     .line_out_im (line7_out_im),
+    .line_read   (line7_read),
     .position    (),
     .out_valid   (stage7_valid),
     .out_first   (stage7_first),
@@ -498,9 +518,12 @@ module ssbd_fft (
   );
 
   ssbd_fft_delay #(.DEPTH(2), .WIDTH(40)) u_line2 (
-    .clk (clk),
-    .d   ({line7_in_im, line7_in_re}),
-    .q   ({line7_out_im, line7_out_re})
+    .clk   (clk),
+    .rst_n (rst_n),
+    .write (rotate3_valid),
+    .read  (line7_read),
+    .d     ({line7_in_im, line7_in_re}),
+    .q     ({line7_out_im, line7_out_re})
   );
 
   // STAGE 8, DELAY 1
@@ -526,6 +549,7 @@ module ssbd_fft (
     .line_in_im  (line8_in_im),
     .line_out_re (line8_out_re),
     .line_out_im (line8_out_im),
+    .line_read   (),
     .position    (),
     .out_valid   (stage8_valid),
     .out_first   (stage8_first),
@@ -535,9 +559,12 @@ module ssbd_fft (
   );
 
   ssbd_fft_delay #(.DEPTH(1), .WIDTH(42)) u_line1 (
-    .clk (clk),
-    .d   ({line8_in_im, line8_in_re}),
-    .q   ({line8_out_im, line8_out_re})
+    .clk   (clk),
+    .rst_n (rst_n),
+    .write (stage7_valid),
+    .read  (1'b1),
+    .d     ({line8_in_im, line8_in_re}),
+    .q     ({line8_out_im, line8_out_re})
   );
 
   // OUTPUT ROUNDING, SCALED BY 1/8

@@ -19,6 +19,8 @@ module ssbd_fft_butterfly #(
   input  logic signed [WIDTH:0]   line_out_re,
   input  logic signed [WIDTH:0]   line_out_im,
 
+  output logic                    line_read,   // the line word of the next cycle is used
+
   output logic [7:0]              position,
   output logic                    out_valid,
   output logic                    out_first,
@@ -34,6 +36,7 @@ module ssbd_fft_butterfly #(
   logic [7:0] count;
   logic       combine;                     // second half: add and subtract
   logic       turn;                        // last quarter: input times -j
+  logic       emit_valid;
 
   assign position = in_first ? 8'd0 : count;
   assign combine = |(position & DELAY_BIT);
@@ -91,7 +94,6 @@ module ssbd_fft_butterfly #(
   logic       restart;
   logic [2:0] held_tag;
   logic       emit_first;
-  logic       emit_valid;
   logic [7:0] emit_index;
 
   assign restart = in_first && (count != 8'd0);
@@ -109,6 +111,17 @@ module ssbd_fft_butterfly #(
       out_first <= emit_first;
       out_valid <= emit_valid;
     end
+  end
+
+  // LINE READ
+  // The line word of the next cycle is read if the stage emits then. That is
+  // emit_valid, except at position DELAY - 1, where an armed stage starts its
+  // output run in the next cycle. A one-word line holds the input of the
+  // cycle before.
+  if (DELAY == 1) begin : g_read_input
+    assign line_read = in_valid;
+  end else begin : g_read_ahead
+    assign line_read = (position == DELAY_BIT - 8'd1) ? armed : emit_valid;
   end
 
   always_ff @(posedge clk) begin
