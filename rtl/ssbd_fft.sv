@@ -68,6 +68,7 @@ module ssbd_fft (
     .line_out_im (line1_out_im),
     .line_read   (),
     .position    (),
+    .next_valid  (),
     .out_valid   (stage1_valid),
     .out_first   (stage1_first),
     .out_tag     (stage1_tag),
@@ -123,6 +124,7 @@ module ssbd_fft (
   logic signed [17:0] line2_in_im;
   logic signed [17:0] line2_out_re;
   logic signed [17:0] line2_out_im;
+  logic               stage2_next_valid;
   logic [7:0]         stage2_position;
 
   ssbd_fft_butterfly #(.WIDTH(17), .DELAY(64), .ROTATE(1'b1)) u_stage2 (
@@ -139,6 +141,7 @@ module ssbd_fft (
     .line_out_im (line2_out_im),
     .line_read   (),
     .position    (stage2_position),
+    .next_valid  (stage2_next_valid),
     .out_valid   (stage2_valid),
     .out_first   (stage2_first),
     .out_tag     (stage2_tag),
@@ -194,6 +197,7 @@ module ssbd_fft (
   ssbd_fft_twiddle #(.SPAN(256), .DELAY(64)) u_twiddle1 (
     .clk                (clk),
     .position           (stage2_position),
+    .next_valid         (stage2_next_valid),
     .twiddle_re         (twiddle1_re),
     .twiddle_sum        (twiddle1_sum),
     .twiddle_difference (twiddle1_difference)
@@ -242,6 +246,7 @@ module ssbd_fft (
     .line_out_im (line3_out_im),
     .line_read   (),
     .position    (),
+    .next_valid  (),
     .out_valid   (stage3_valid),
     .out_first   (stage3_first),
     .out_tag     (stage3_tag),
@@ -295,6 +300,7 @@ module ssbd_fft (
   logic signed [19:0] line4_out_re;
   logic signed [19:0] line4_out_im;
   logic               line4_read;
+  logic               stage4_next_valid;
   logic [7:0]         stage4_position;
 
   ssbd_fft_butterfly #(.WIDTH(19), .DELAY(16), .ROTATE(1'b1)) u_stage4 (
@@ -311,6 +317,7 @@ module ssbd_fft (
     .line_out_im (line4_out_im),
     .line_read   (line4_read),
     .position    (stage4_position),
+    .next_valid  (stage4_next_valid),
     .out_valid   (stage4_valid),
     .out_first   (stage4_first),
     .out_tag     (stage4_tag),
@@ -340,6 +347,7 @@ module ssbd_fft (
   ssbd_fft_twiddle #(.SPAN(64), .DELAY(16)) u_twiddle2 (
     .clk                (clk),
     .position           (stage4_position),
+    .next_valid         (stage4_next_valid),
     .twiddle_re         (twiddle2_re),
     .twiddle_sum        (twiddle2_sum),
     .twiddle_difference (twiddle2_difference)
@@ -389,6 +397,7 @@ module ssbd_fft (
     .line_out_im (line5_out_im),
     .line_read   (line5_read),
     .position    (),
+    .next_valid  (),
     .out_valid   (stage5_valid),
     .out_first   (stage5_first),
     .out_tag     (stage5_tag),
@@ -416,6 +425,7 @@ module ssbd_fft (
   logic signed [20:0] line6_out_re;
   logic signed [20:0] line6_out_im;
   logic               line6_read;
+  logic               stage6_next_valid;
   logic [7:0]         stage6_position;
 
   ssbd_fft_butterfly #(.WIDTH(20), .DELAY(4), .ROTATE(1'b1)) u_stage6 (
@@ -432,6 +442,7 @@ module ssbd_fft (
     .line_out_im (line6_out_im),
     .line_read   (line6_read),
     .position    (stage6_position),
+    .next_valid  (stage6_next_valid),
     .out_valid   (stage6_valid),
     .out_first   (stage6_first),
     .out_tag     (stage6_tag),
@@ -461,6 +472,7 @@ module ssbd_fft (
   ssbd_fft_twiddle #(.SPAN(16), .DELAY(4)) u_twiddle3 (
     .clk                (clk),
     .position           (stage6_position),
+    .next_valid         (stage6_next_valid),
     .twiddle_re         (twiddle3_re),
     .twiddle_sum        (twiddle3_sum),
     .twiddle_difference (twiddle3_difference)
@@ -510,6 +522,7 @@ module ssbd_fft (
     .line_out_im (line7_out_im),
     .line_read   (line7_read),
     .position    (),
+    .next_valid  (),
     .out_valid   (stage7_valid),
     .out_first   (stage7_first),
     .out_tag     (stage7_tag),
@@ -551,6 +564,7 @@ module ssbd_fft (
     .line_out_im (line8_out_im),
     .line_read   (),
     .position    (),
+    .next_valid  (),
     .out_valid   (stage8_valid),
     .out_first   (stage8_first),
     .out_tag     (stage8_tag),

@@ -22,6 +22,7 @@ module ssbd_fft_butterfly #(
   output logic                    line_read,   // the line word of the next cycle is used
 
   output logic [7:0]              position,
+  output logic                    next_valid,  // out_valid of the next cycle
   output logic                    out_valid,
   output logic                    out_first,
   output logic [2:0]              out_tag,
@@ -80,8 +81,10 @@ module ssbd_fft_butterfly #(
   assign line_in_im = combine ? difference_im : input_im;
 
   always_ff @(posedge clk) begin
-    out_re <= combine ? sum_re : line_out_re;
-    out_im <= combine ? sum_im : line_out_im;
+    if (emit_valid) begin
+      out_re <= combine ? sum_re : line_out_re;
+      out_im <= combine ? sum_im : line_out_im;
+    end
   end
 
   // BLOCK FLAGS
@@ -112,6 +115,8 @@ module ssbd_fft_butterfly #(
       out_valid <= emit_valid;
     end
   end
+
+  assign next_valid = emit_valid;
 
   // LINE READ
   // The line word of the next cycle is read if the stage emits then. That is

@@ -124,10 +124,14 @@ module ssbd_fft_rotate #(
     end
   end
 
+  // The tag is read only with the first sample, so it moves only while a
+  // first flag is in the pipe.
   always_ff @(posedge clk) begin
-    tag_pipe[0] <= in_tag;
-    for (int i = 1; i < 4; i++) begin
-      tag_pipe[i] <= tag_pipe[i-1];
+    if (in_first || (|first_pipe[2:0])) begin
+      tag_pipe[0] <= in_tag;
+      for (int i = 1; i < 4; i++) begin
+        tag_pipe[i] <= tag_pipe[i-1];
+      end
     end
   end
 

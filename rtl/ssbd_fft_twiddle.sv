@@ -5,6 +5,7 @@ module ssbd_fft_twiddle #(
 ) (
   input  logic               clk,
   input  logic [7:0]         position,     // position counter of that butterfly
+  input  logic               next_valid,   // that butterfly emits in the next cycle
   output logic signed [13:0] twiddle_re,   // wr
   output logic signed [13:0] twiddle_sum,  // wr + wi
   output logic signed [13:0] twiddle_difference   // wi - wr
@@ -57,15 +58,19 @@ module ssbd_fft_twiddle #(
   );
 
   always_ff @(posedge clk) begin
-    cosine_q <= cosine;
-    sine_q <= sine;
-    sum_q <= sum;
-    difference_q <= difference;
-    quadrant <= exponent[7:6];
+    if (next_valid) begin
+      cosine_q <= cosine;
+      sine_q <= sine;
+      sum_q <= sum;
+      difference_q <= difference;
+      quadrant <= exponent[7:6];
+    end
   end
 
   // QUADRANT
   // exp(-j 2 pi (64 q + r) / 256) = (-j)^q (C - jS)
+  // These registers keep a free clock because they start the rotator's
+  // latest paths. While the table registers hold, they reload the same word.
   always_ff @(posedge clk) begin
     case (quadrant)
       2'd0: begin
