@@ -176,6 +176,54 @@ macro and the read register then make exactly D cycles, and the read address
 never equals the write address. Both enables are tied high, since the clock
 is gated when the unit idles.
 
+Flip-flop lines and register enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lines of delay 16, 8 and 4 are circular buffers of D - 1 entries and
+an output register. A pointer steps through the entries every cycle. The
+entry at the pointer is copied into the output register and written with
+the new word at the same edge, so the entries and the output register make
+exactly D cycles and hold D words, as the shift registers did. The read
+multiplexer sits in front of the output register, not in the butterfly's
+path. The line of delay 2 is one word and the output register, and the line
+of delay 1 is the output register alone. The pointers are cleared by rst_n.
+
+About half of the unit's registers are written under an enable, which
+synthesis turns into a clock gate, so that they see no clock edge in the
+cycles whose value nothing reads:
+
+============================= ==================================================
+Registers                     Loaded when
+============================= ==================================================
+line entries                  the pointer is at the entry and the stage input
+                              is valid
+line output registers         the butterfly uses the word in the next cycle
+                              (emit_valid, or the armed flag at position D - 1)
+butterfly outputs             emit_valid, the stage emits in the next cycle
+twiddle table words           the butterfly ahead of the rotation emits in the
+                              next cycle
+rotator tag pipe              a first flag is at its input or inside it
+============================= ==================================================
+
+The reason is power. On the workload run the unit's clock gate is open in
+81% of the cycles, and 12% of those carry no sample, because of the 128
+idle cycles after the PSS block and the drain after the last block. The
+shift registers loaded all 1,250 line flip-flops on every clocked edge. Now
+at most 366 load (the entries being written and the output registers), and
+no entry loads in a cycle without a sample. Over the workload run the
+unit's flip-flops load 132.0 million times instead of 183.2 million.
+
+The twiddle words keep a free clock, because they start the rotator's
+latest paths. While the table words hold they reload the same value, so
+the multipliers' twiddle inputs are still between blocks. We left the
+rotator's data, the macro lines' registers and the unit's input and output
+registers without enables. Each gate takes about 14 of these bits, and at
+88% of clocked cycles in use a gate costs about as much as it saves.
+
+Between blocks the stage outputs hold, so out_re and out_im differ from
+those of a free-running pipeline in cycles without out_valid. They carry no
+meaning there.
+
 Latency, tag and busy
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -209,7 +257,7 @@ wrong only for the sample at a counter restart, which is never valid.
 Reset
 ~~~~~
 
-rst_n clears every valid flag, counter and busy. Samples inside the pipeline
+rst_n clears every valid flag, counter, line pointer and busy. Samples inside the pipeline
 are lost, and a block whose input or output was under way gives no more
 outputs. A block may start in the first cycle after rst_n rises. Line
 contents left from before the reset reach only outputs that are not valid.
@@ -270,3 +318,14 @@ model to a floating-point transform and runs the corner inputs of every bin.
 tests/unit/fft/run.sh runs the model check, confirms that the committed
 vectors are those the generator writes, and runs the bench with assertions
 on.
+
+An enable that only saves power changes no output, so the comparison with
+the model cannot see one that is lost. The script therefore runs the bench
+again with a hold check bound into the unit (tests/unit/fft/hold.sv). For
+the line entries and output registers, the butterfly outputs and the
+twiddle table words, it asserts that the register keeps its value at every
+edge at which the sample it would load is not valid, with qualifiers taken
+from the stage inputs, not from the enables. The script then checks that
+it fails on a copy of the 16-deep line that writes an entry in every
+cycle. The rotator's tag pipe is not checked, because its input does not
+change between first flags.
