@@ -19,7 +19,10 @@ module ssbd_fft_butterfly #(
   input  logic signed [WIDTH:0]   line_out_re,
   input  logic signed [WIDTH:0]   line_out_im,
 
+  output logic                    line_read,   // the line word of the next cycle is used
+
   output logic [7:0]              position,
+  output logic                    next_valid,  // out_valid of the next cycle
   output logic                    out_valid,
   output logic                    out_first,
   output logic [2:0]              out_tag,
@@ -34,6 +37,7 @@ module ssbd_fft_butterfly #(
   logic [7:0] count;
   logic       combine;                     // second half: add and subtract
   logic       turn;                        // last quarter: input times -j
+  logic       emit_valid;
 
   assign position = in_first ? 8'd0 : count;
   assign combine = |(position & DELAY_BIT);
@@ -77,8 +81,10 @@ module ssbd_fft_butterfly #(
   assign line_in_im = combine ? difference_im : input_im;
 
   always_ff @(posedge clk) begin
-    out_re <= combine ? sum_re : line_out_re;
-    out_im <= combine ? sum_im : line_out_im;
+    if (emit_valid) begin
+      out_re <= combine ? sum_re : line_out_re;
+      out_im <= combine ? sum_im : line_out_im;
+    end
   end
 
   // BLOCK FLAGS
@@ -91,7 +97,6 @@ module ssbd_fft_butterfly #(
   logic       restart;
   logic [2:0] held_tag;
   logic       emit_first;
-  logic       emit_valid;
   logic [7:0] emit_index;
 
   assign restart = in_first && (count != 8'd0);
@@ -109,6 +114,19 @@ module ssbd_fft_butterfly #(
       out_first <= emit_first;
       out_valid <= emit_valid;
     end
+  end
+
+  assign next_valid = emit_valid;
+
+  // LINE READ
+  // The line word of the next cycle is read if the stage emits then. That is
+  // emit_valid, except at position DELAY - 1, where an armed stage starts its
+  // output run in the next cycle. A one-word line holds the input of the
+  // cycle before.
+  if (DELAY == 1) begin : g_read_input
+    assign line_read = in_valid;
+  end else begin : g_read_ahead
+    assign line_read = (position == DELAY_BIT - 8'd1) ? armed : emit_valid;
   end
 
   always_ff @(posedge clk) begin

@@ -1,0 +1,575 @@
+// Counts the loads of the FFT's registers on a top-level bench run, and those that nothing reads later.
+module ssbd_fft_counts (
+  input logic clk,
+  input logic unit_enable
+);
+
+  localparam int FREE = 123;
+  localparam int GATED = 39;
+
+  // FREE REGISTERS
+  // The groups and qualifiers of scripts/power_registers/fft.tsv.
+  string free_name [FREE];
+  int    free_flops [FREE];
+
+  initial begin
+    free_name[0] = "u_fft.in_first_q";
+    free_flops[0] = 1;
+    free_name[1] = "u_fft.in_tag_q";
+    free_flops[1] = 3;
+    free_name[2] = "u_fft.in_re_q";
+    free_flops[2] = 16;
+    free_name[3] = "u_fft.in_im_q";
+    free_flops[3] = 16;
+    free_name[4] = "u_fft.line128_waddr";
+    free_flops[4] = 7;
+    free_name[5] = "u_fft.line128_payload";
+    free_flops[5] = 34;
+    free_name[6] = "u_fft.line128_q";
+    free_flops[6] = 34;
+    free_name[7] = "u_fft.line64_waddr";
+    free_flops[7] = 6;
+    free_name[8] = "u_fft.line64_payload";
+    free_flops[8] = 36;
+    free_name[9] = "u_fft.line64_q";
+    free_flops[9] = 36;
+    free_name[10] = "u_fft.line32_waddr";
+    free_flops[10] = 5;
+    free_name[11] = "u_fft.line32_payload";
+    free_flops[11] = 38;
+    free_name[12] = "u_fft.line32_q";
+    free_flops[12] = 38;
+    free_name[13] = "u_fft.out_re";
+    free_flops[13] = 18;
+    free_name[14] = "u_fft.out_im";
+    free_flops[14] = 18;
+    free_name[15] = "u_fft.out_tag";
+    free_flops[15] = 3;
+    free_name[16] = "u_fft.out_index";
+    free_flops[16] = 8;
+    free_name[17] = "u_fft.out_valid";
+    free_flops[17] = 1;
+    free_name[18] = "u_fft.drain";
+    free_flops[18] = 9;
+    free_name[19] = "u_fft.busy";
+    free_flops[19] = 1;
+    free_name[20] = "u_fft.u_stage1.count";
+    free_flops[20] = 8;
+    free_name[21] = "u_fft.u_stage1.armed";
+    free_flops[21] = 1;
+    free_name[22] = "u_fft.u_stage1.out_first";
+    free_flops[22] = 1;
+    free_name[23] = "u_fft.u_stage1.out_valid";
+    free_flops[23] = 1;
+    free_name[24] = "u_fft.u_stage2.count";
+    free_flops[24] = 8;
+    free_name[25] = "u_fft.u_stage2.armed";
+    free_flops[25] = 1;
+    free_name[26] = "u_fft.u_stage2.out_first";
+    free_flops[26] = 1;
+    free_name[27] = "u_fft.u_stage2.out_valid";
+    free_flops[27] = 1;
+    free_name[28] = "u_fft.u_stage3.count";
+    free_flops[28] = 8;
+    free_name[29] = "u_fft.u_stage3.armed";
+    free_flops[29] = 1;
+    free_name[30] = "u_fft.u_stage3.out_first";
+    free_flops[30] = 1;
+    free_name[31] = "u_fft.u_stage3.out_valid";
+    free_flops[31] = 1;
+    free_name[32] = "u_fft.u_stage4.count";
+    free_flops[32] = 8;
+    free_name[33] = "u_fft.u_stage4.armed";
+    free_flops[33] = 1;
+    free_name[34] = "u_fft.u_stage4.out_first";
+    free_flops[34] = 1;
+    free_name[35] = "u_fft.u_stage4.out_valid";
+    free_flops[35] = 1;
+    free_name[36] = "u_fft.u_stage5.count";
+    free_flops[36] = 8;
+    free_name[37] = "u_fft.u_stage5.armed";
+    free_flops[37] = 1;
+    free_name[38] = "u_fft.u_stage5.out_first";
+    free_flops[38] = 1;
+    free_name[39] = "u_fft.u_stage5.out_valid";
+    free_flops[39] = 1;
+    free_name[40] = "u_fft.u_stage6.count";
+    free_flops[40] = 8;
+    free_name[41] = "u_fft.u_stage6.armed";
+    free_flops[41] = 1;
+    free_name[42] = "u_fft.u_stage6.out_first";
+    free_flops[42] = 1;
+    free_name[43] = "u_fft.u_stage6.out_valid";
+    free_flops[43] = 1;
+    free_name[44] = "u_fft.u_stage7.count";
+    free_flops[44] = 8;
+    free_name[45] = "u_fft.u_stage7.armed";
+    free_flops[45] = 1;
+    free_name[46] = "u_fft.u_stage7.out_first";
+    free_flops[46] = 1;
+    free_name[47] = "u_fft.u_stage7.out_valid";
+    free_flops[47] = 1;
+    free_name[48] = "u_fft.u_stage8.count";
+    free_flops[48] = 8;
+    free_name[49] = "u_fft.u_stage8.armed";
+    free_flops[49] = 1;
+    free_name[50] = "u_fft.u_stage8.out_first";
+    free_flops[50] = 1;
+    free_name[51] = "u_fft.u_stage8.out_valid";
+    free_flops[51] = 1;
+    free_name[52] = "u_fft.u_line16.g_ring.pointer";
+    free_flops[52] = 4;
+    free_name[53] = "u_fft.u_line8.g_ring.pointer";
+    free_flops[53] = 3;
+    free_name[54] = "u_fft.u_line4.g_ring.pointer";
+    free_flops[54] = 2;
+    free_name[55] = "u_fft.u_twiddle1.index";
+    free_flops[55] = 8;
+    free_name[56] = "u_fft.u_twiddle1.twiddle_re";
+    free_flops[56] = 14;
+    free_name[57] = "u_fft.u_twiddle1.twiddle_sum";
+    free_flops[57] = 14;
+    free_name[58] = "u_fft.u_twiddle1.twiddle_difference";
+    free_flops[58] = 14;
+    free_name[59] = "u_fft.u_twiddle2.index";
+    free_flops[59] = 6;
+    free_name[60] = "u_fft.u_twiddle2.twiddle_re";
+    free_flops[60] = 14;
+    free_name[61] = "u_fft.u_twiddle2.twiddle_sum";
+    free_flops[61] = 14;
+    free_name[62] = "u_fft.u_twiddle2.twiddle_difference";
+    free_flops[62] = 14;
+    free_name[63] = "u_fft.u_twiddle3.index";
+    free_flops[63] = 4;
+    free_name[64] = "u_fft.u_twiddle3.twiddle_re";
+    free_flops[64] = 14;
+    free_name[65] = "u_fft.u_twiddle3.twiddle_sum";
+    free_flops[65] = 14;
+    free_name[66] = "u_fft.u_twiddle3.twiddle_difference";
+    free_flops[66] = 14;
+    free_name[67] = "u_fft.u_rotate1.a";
+    free_flops[67] = 18;
+    free_name[68] = "u_fft.u_rotate1.b";
+    free_flops[68] = 18;
+    free_name[69] = "u_fft.u_rotate1.a_plus_b";
+    free_flops[69] = 19;
+    free_name[70] = "u_fft.u_rotate1.k1_low";
+    free_flops[70] = 24;
+    free_name[71] = "u_fft.u_rotate1.k1_mid";
+    free_flops[71] = 24;
+    free_name[72] = "u_fft.u_rotate1.k1_high";
+    free_flops[72] = 21;
+    free_name[73] = "u_fft.u_rotate1.k2_low";
+    free_flops[73] = 24;
+    free_name[74] = "u_fft.u_rotate1.k2_mid";
+    free_flops[74] = 24;
+    free_name[75] = "u_fft.u_rotate1.k2_high";
+    free_flops[75] = 21;
+    free_name[76] = "u_fft.u_rotate1.k3_low";
+    free_flops[76] = 24;
+    free_name[77] = "u_fft.u_rotate1.k3_mid";
+    free_flops[77] = 24;
+    free_name[78] = "u_fft.u_rotate1.k3_high";
+    free_flops[78] = 21;
+    free_name[79] = "u_fft.u_rotate1.k1";
+    free_flops[79] = 31;
+    free_name[80] = "u_fft.u_rotate1.k2";
+    free_flops[80] = 31;
+    free_name[81] = "u_fft.u_rotate1.k3";
+    free_flops[81] = 31;
+    free_name[82] = "u_fft.u_rotate1.out_re";
+    free_flops[82] = 18;
+    free_name[83] = "u_fft.u_rotate1.out_im";
+    free_flops[83] = 18;
+    free_name[84] = "u_fft.u_rotate1.first_pipe";
+    free_flops[84] = 4;
+    free_name[85] = "u_fft.u_rotate2.a";
+    free_flops[85] = 20;
+    free_name[86] = "u_fft.u_rotate2.b";
+    free_flops[86] = 20;
+    free_name[87] = "u_fft.u_rotate2.a_plus_b";
+    free_flops[87] = 21;
+    free_name[88] = "u_fft.u_rotate2.k1_low";
+    free_flops[88] = 26;
+    free_name[89] = "u_fft.u_rotate2.k1_mid";
+    free_flops[89] = 26;
+    free_name[90] = "u_fft.u_rotate2.k1_high";
+    free_flops[90] = 22;
+    free_name[91] = "u_fft.u_rotate2.k2_low";
+    free_flops[91] = 26;
+    free_name[92] = "u_fft.u_rotate2.k2_mid";
+    free_flops[92] = 26;
+    free_name[93] = "u_fft.u_rotate2.k2_high";
+    free_flops[93] = 22;
+    free_name[94] = "u_fft.u_rotate2.k3_low";
+    free_flops[94] = 26;
+    free_name[95] = "u_fft.u_rotate2.k3_mid";
+    free_flops[95] = 26;
+    free_name[96] = "u_fft.u_rotate2.k3_high";
+    free_flops[96] = 22;
+    free_name[97] = "u_fft.u_rotate2.k1";
+    free_flops[97] = 32;
+    free_name[98] = "u_fft.u_rotate2.k2";
+    free_flops[98] = 32;
+    free_name[99] = "u_fft.u_rotate2.k3";
+    free_flops[99] = 32;
+    free_name[100] = "u_fft.u_rotate2.out_re";
+    free_flops[100] = 19;
+    free_name[101] = "u_fft.u_rotate2.out_im";
+    free_flops[101] = 19;
+    free_name[102] = "u_fft.u_rotate2.first_pipe";
+    free_flops[102] = 4;
+    free_name[103] = "u_fft.u_rotate2.valid_pipe";
+    free_flops[103] = 4;
+    free_name[104] = "u_fft.u_rotate3.a";
+    free_flops[104] = 21;
+    free_name[105] = "u_fft.u_rotate3.b";
+    free_flops[105] = 21;
+    free_name[106] = "u_fft.u_rotate3.a_plus_b";
+    free_flops[106] = 22;
+    free_name[107] = "u_fft.u_rotate3.k1_low";
+    free_flops[107] = 27;
+    free_name[108] = "u_fft.u_rotate3.k1_mid";
+    free_flops[108] = 27;
+    free_name[109] = "u_fft.u_rotate3.k1_high";
+    free_flops[109] = 23;
+    free_name[110] = "u_fft.u_rotate3.k2_low";
+    free_flops[110] = 27;
+    free_name[111] = "u_fft.u_rotate3.k2_mid";
+    free_flops[111] = 27;
+    free_name[112] = "u_fft.u_rotate3.k2_high";
+    free_flops[112] = 23;
+    free_name[113] = "u_fft.u_rotate3.k3_low";
+    free_flops[113] = 27;
+    free_name[114] = "u_fft.u_rotate3.k3_mid";
+    free_flops[114] = 27;
+    free_name[115] = "u_fft.u_rotate3.k3_high";
+    free_flops[115] = 23;
+    free_name[116] = "u_fft.u_rotate3.k1";
+    free_flops[116] = 33;
+    free_name[117] = "u_fft.u_rotate3.k2";
+    free_flops[117] = 33;
+    free_name[118] = "u_fft.u_rotate3.k3";
+    free_flops[118] = 33;
+    free_name[119] = "u_fft.u_rotate3.out_re";
+    free_flops[119] = 19;
+    free_name[120] = "u_fft.u_rotate3.out_im";
+    free_flops[120] = 19;
+    free_name[121] = "u_fft.u_rotate3.first_pipe";
+    free_flops[121] = 4;
+    free_name[122] = "u_fft.u_rotate3.valid_pipe";
+    free_flops[122] = 4;
+  end
+
+  // GATED REGISTERS
+  // Flip-flops that load together under one enable. A ring line loads one
+  // entry at a time, so its row counts the width of one entry.
+  string gated_name [GATED];
+  int    gated_flops [GATED];
+
+  initial begin
+    gated_name[0] = "u_fft.u_line16.g_ring.word*";
+    gated_flops[0] = 40;
+    gated_name[1] = "u_fft.u_line16.q";
+    gated_flops[1] = 40;
+    gated_name[2] = "u_fft.u_line8.g_ring.word*";
+    gated_flops[2] = 40;
+    gated_name[3] = "u_fft.u_line8.q";
+    gated_flops[3] = 40;
+    gated_name[4] = "u_fft.u_line4.g_ring.word*";
+    gated_flops[4] = 42;
+    gated_name[5] = "u_fft.u_line4.q";
+    gated_flops[5] = 42;
+    gated_name[6] = "u_fft.u_line2.g_pair.word";
+    gated_flops[6] = 40;
+    gated_name[7] = "u_fft.u_line2.q";
+    gated_flops[7] = 40;
+    gated_name[8] = "u_fft.u_line1.q";
+    gated_flops[8] = 42;
+    gated_name[9] = "u_fft.u_stage1.out_re+out_im";
+    gated_flops[9] = 34;
+    gated_name[10] = "u_fft.u_stage1.held_tag";
+    gated_flops[10] = 3;
+    gated_name[11] = "u_fft.u_stage1.out_tag";
+    gated_flops[11] = 3;
+    gated_name[12] = "u_fft.u_stage2.out_re+out_im";
+    gated_flops[12] = 36;
+    gated_name[13] = "u_fft.u_stage2.held_tag";
+    gated_flops[13] = 3;
+    gated_name[14] = "u_fft.u_stage2.out_tag";
+    gated_flops[14] = 3;
+    gated_name[15] = "u_fft.u_stage3.out_re+out_im";
+    gated_flops[15] = 38;
+    gated_name[16] = "u_fft.u_stage3.held_tag";
+    gated_flops[16] = 3;
+    gated_name[17] = "u_fft.u_stage3.out_tag";
+    gated_flops[17] = 3;
+    gated_name[18] = "u_fft.u_stage4.out_re+out_im";
+    gated_flops[18] = 40;
+    gated_name[19] = "u_fft.u_stage4.held_tag";
+    gated_flops[19] = 3;
+    gated_name[20] = "u_fft.u_stage4.out_tag";
+    gated_flops[20] = 3;
+    gated_name[21] = "u_fft.u_stage5.out_re+out_im";
+    gated_flops[21] = 40;
+    gated_name[22] = "u_fft.u_stage5.held_tag";
+    gated_flops[22] = 3;
+    gated_name[23] = "u_fft.u_stage5.out_tag";
+    gated_flops[23] = 3;
+    gated_name[24] = "u_fft.u_stage6.out_re+out_im";
+    gated_flops[24] = 42;
+    gated_name[25] = "u_fft.u_stage6.held_tag";
+    gated_flops[25] = 3;
+    gated_name[26] = "u_fft.u_stage6.out_tag";
+    gated_flops[26] = 3;
+    gated_name[27] = "u_fft.u_stage7.out_re+out_im";
+    gated_flops[27] = 40;
+    gated_name[28] = "u_fft.u_stage7.held_tag";
+    gated_flops[28] = 3;
+    gated_name[29] = "u_fft.u_stage7.out_tag";
+    gated_flops[29] = 3;
+    gated_name[30] = "u_fft.u_stage8.out_re+out_im";
+    gated_flops[30] = 38;
+    gated_name[31] = "u_fft.u_stage8.held_tag";
+    gated_flops[31] = 3;
+    gated_name[32] = "u_fft.u_stage8.out_tag";
+    gated_flops[32] = 3;
+    gated_name[33] = "u_fft.u_twiddle1.cosine_q+sine_q+sum_q+difference_q+quadrant";
+    gated_flops[33] = 58;
+    gated_name[34] = "u_fft.u_twiddle2.cosine_q+sine_q+sum_q+difference_q+quadrant";
+    gated_flops[34] = 58;
+    gated_name[35] = "u_fft.u_twiddle3.cosine_q+sine_q+sum_q+difference_q+quadrant";
+    gated_flops[35] = 58;
+    gated_name[36] = "u_fft.u_rotate1.tag_pipe*";
+    gated_flops[36] = 12;
+    gated_name[37] = "u_fft.u_rotate2.tag_pipe*";
+    gated_flops[37] = 12;
+    gated_name[38] = "u_fft.u_rotate3.tag_pipe*";
+    gated_flops[38] = 12;
+  end
+
+  // COUNTS
+  // Sampled on the falling edge, where every value is that of the cycle
+  // before the next rising edge and the unit gate's latch is open.
+  logic [FREE-1:0]  used;
+  logic [GATED-1:0] enable;
+  longint cycles = 0;
+  longint enabled = 0;
+  longint valid = 0;
+  longint low [FREE] = '{default: 0};
+  longint loads [GATED] = '{default: 0};
+
+  always @(negedge clk) begin
+    used[0] = 1;
+    used[1] = u_fft.in_valid && u_fft.in_first;
+    used[2] = u_fft.in_valid;
+    used[3] = u_fft.in_valid;
+    used[4] = 1;
+    used[5] = u_fft.in_valid_q;
+    used[6] = $past(u_fft.in_valid_q, 127);
+    used[7] = 1;
+    used[8] = u_fft.stage1_valid;
+    used[9] = $past(u_fft.stage1_valid, 63);
+    used[10] = 1;
+    used[11] = u_fft.rotate1_valid;
+    used[12] = $past(u_fft.rotate1_valid, 31);
+    used[13] = u_fft.stage8_valid;
+    used[14] = u_fft.stage8_valid;
+    used[15] = u_fft.stage8_valid;
+    used[16] = u_fft.stage8_valid;
+    used[17] = 1;
+    used[18] = 1;
+    used[19] = 1;
+    used[20] = 1;
+    used[21] = 1;
+    used[22] = 1;
+    used[23] = 1;
+    used[24] = 1;
+    used[25] = 1;
+    used[26] = 1;
+    used[27] = 1;
+    used[28] = 1;
+    used[29] = 1;
+    used[30] = 1;
+    used[31] = 1;
+    used[32] = 1;
+    used[33] = 1;
+    used[34] = 1;
+    used[35] = 1;
+    used[36] = 1;
+    used[37] = 1;
+    used[38] = 1;
+    used[39] = 1;
+    used[40] = 1;
+    used[41] = 1;
+    used[42] = 1;
+    used[43] = 1;
+    used[44] = 1;
+    used[45] = 1;
+    used[46] = 1;
+    used[47] = 1;
+    used[48] = 1;
+    used[49] = 1;
+    used[50] = 1;
+    used[51] = 1;
+    used[52] = 1;
+    used[53] = 1;
+    used[54] = 1;
+    used[55] = (u_fft.u_stage2.position == 8'd63) ? u_fft.u_stage2.armed : u_fft.u_stage2.emit_valid;
+    used[56] = u_fft.u_stage2.out_valid;
+    used[57] = u_fft.u_stage2.out_valid;
+    used[58] = u_fft.u_stage2.out_valid;
+    used[59] = (u_fft.u_stage4.position == 8'd15) ? u_fft.u_stage4.armed : u_fft.u_stage4.emit_valid;
+    used[60] = u_fft.u_stage4.out_valid;
+    used[61] = u_fft.u_stage4.out_valid;
+    used[62] = u_fft.u_stage4.out_valid;
+    used[63] = (u_fft.u_stage6.position == 8'd3) ? u_fft.u_stage6.armed : u_fft.u_stage6.emit_valid;
+    used[64] = u_fft.u_stage6.out_valid;
+    used[65] = u_fft.u_stage6.out_valid;
+    used[66] = u_fft.u_stage6.out_valid;
+    used[67] = u_fft.u_rotate1.in_valid;
+    used[68] = u_fft.u_rotate1.in_valid;
+    used[69] = u_fft.u_rotate1.in_valid;
+    used[70] = u_fft.u_rotate1.valid_pipe[0];
+    used[71] = u_fft.u_rotate1.valid_pipe[0];
+    used[72] = u_fft.u_rotate1.valid_pipe[0];
+    used[73] = u_fft.u_rotate1.valid_pipe[0];
+    used[74] = u_fft.u_rotate1.valid_pipe[0];
+    used[75] = u_fft.u_rotate1.valid_pipe[0];
+    used[76] = u_fft.u_rotate1.valid_pipe[0];
+    used[77] = u_fft.u_rotate1.valid_pipe[0];
+    used[78] = u_fft.u_rotate1.valid_pipe[0];
+    used[79] = u_fft.u_rotate1.valid_pipe[1];
+    used[80] = u_fft.u_rotate1.valid_pipe[1];
+    used[81] = u_fft.u_rotate1.valid_pipe[1];
+    used[82] = u_fft.u_rotate1.valid_pipe[2];
+    used[83] = u_fft.u_rotate1.valid_pipe[2];
+    used[84] = 1;
+    used[85] = u_fft.u_rotate2.in_valid;
+    used[86] = u_fft.u_rotate2.in_valid;
+    used[87] = u_fft.u_rotate2.in_valid;
+    used[88] = u_fft.u_rotate2.valid_pipe[0];
+    used[89] = u_fft.u_rotate2.valid_pipe[0];
+    used[90] = u_fft.u_rotate2.valid_pipe[0];
+    used[91] = u_fft.u_rotate2.valid_pipe[0];
+    used[92] = u_fft.u_rotate2.valid_pipe[0];
+    used[93] = u_fft.u_rotate2.valid_pipe[0];
+    used[94] = u_fft.u_rotate2.valid_pipe[0];
+    used[95] = u_fft.u_rotate2.valid_pipe[0];
+    used[96] = u_fft.u_rotate2.valid_pipe[0];
+    used[97] = u_fft.u_rotate2.valid_pipe[1];
+    used[98] = u_fft.u_rotate2.valid_pipe[1];
+    used[99] = u_fft.u_rotate2.valid_pipe[1];
+    used[100] = u_fft.u_rotate2.valid_pipe[2];
+    used[101] = u_fft.u_rotate2.valid_pipe[2];
+    used[102] = 1;
+    used[103] = 1;
+    used[104] = u_fft.u_rotate3.in_valid;
+    used[105] = u_fft.u_rotate3.in_valid;
+    used[106] = u_fft.u_rotate3.in_valid;
+    used[107] = u_fft.u_rotate3.valid_pipe[0];
+    used[108] = u_fft.u_rotate3.valid_pipe[0];
+    used[109] = u_fft.u_rotate3.valid_pipe[0];
+    used[110] = u_fft.u_rotate3.valid_pipe[0];
+    used[111] = u_fft.u_rotate3.valid_pipe[0];
+    used[112] = u_fft.u_rotate3.valid_pipe[0];
+    used[113] = u_fft.u_rotate3.valid_pipe[0];
+    used[114] = u_fft.u_rotate3.valid_pipe[0];
+    used[115] = u_fft.u_rotate3.valid_pipe[0];
+    used[116] = u_fft.u_rotate3.valid_pipe[1];
+    used[117] = u_fft.u_rotate3.valid_pipe[1];
+    used[118] = u_fft.u_rotate3.valid_pipe[1];
+    used[119] = u_fft.u_rotate3.valid_pipe[2];
+    used[120] = u_fft.u_rotate3.valid_pipe[2];
+    used[121] = 1;
+    used[122] = 1;
+    enable[0] = u_fft.stage3_valid;
+    enable[1] = u_fft.line4_read;
+    enable[2] = u_fft.rotate2_valid;
+    enable[3] = u_fft.line5_read;
+    enable[4] = u_fft.stage5_valid;
+    enable[5] = u_fft.line6_read;
+    enable[6] = u_fft.rotate3_valid;
+    enable[7] = u_fft.line7_read;
+    enable[8] = u_fft.stage7_valid;
+    enable[9] = u_fft.u_stage1.emit_valid;
+    enable[10] = u_fft.u_stage1.in_first;
+    enable[11] = u_fft.u_stage1.emit_first;
+    enable[12] = u_fft.u_stage2.emit_valid;
+    enable[13] = u_fft.u_stage2.in_first;
+    enable[14] = u_fft.u_stage2.emit_first;
+    enable[15] = u_fft.u_stage3.emit_valid;
+    enable[16] = u_fft.u_stage3.in_first;
+    enable[17] = u_fft.u_stage3.emit_first;
+    enable[18] = u_fft.u_stage4.emit_valid;
+    enable[19] = u_fft.u_stage4.in_first;
+    enable[20] = u_fft.u_stage4.emit_first;
+    enable[21] = u_fft.u_stage5.emit_valid;
+    enable[22] = u_fft.u_stage5.in_first;
+    enable[23] = u_fft.u_stage5.emit_first;
+    enable[24] = u_fft.u_stage6.emit_valid;
+    enable[25] = u_fft.u_stage6.in_first;
+    enable[26] = u_fft.u_stage6.emit_first;
+    enable[27] = u_fft.u_stage7.emit_valid;
+    enable[28] = u_fft.u_stage7.in_first;
+    enable[29] = u_fft.u_stage7.emit_first;
+    enable[30] = u_fft.u_stage8.emit_valid;
+    enable[31] = u_fft.u_stage8.in_first;
+    enable[32] = u_fft.u_stage8.emit_first;
+    enable[33] = u_fft.u_stage2.emit_valid;
+    enable[34] = u_fft.u_stage4.emit_valid;
+    enable[35] = u_fft.u_stage6.emit_valid;
+    enable[36] = u_fft.u_rotate1.in_first || (|u_fft.u_rotate1.first_pipe[2:0]);
+    enable[37] = u_fft.u_rotate2.in_first || (|u_fft.u_rotate2.first_pipe[2:0]);
+    enable[38] = u_fft.u_rotate3.in_first || (|u_fft.u_rotate3.first_pipe[2:0]);
+
+    cycles++;
+    if (u_fft.in_valid) begin
+      valid++;
+    end
+    if (unit_enable) begin
+      enabled++;
+      for (int i = 0; i < FREE; i++) begin
+        if (!used[i]) begin
+          low[i]++;
+        end
+      end
+      for (int i = 0; i < GATED; i++) begin
+        if (enable[i]) begin
+          loads[i]++;
+        end
+      end
+    end
+  end
+
+  // REPORT
+  final begin
+    longint free_loads;
+    longint unread;
+    longint gated_loads;
+
+    free_loads = 0;
+    unread = 0;
+    gated_loads = 0;
+    $display("FFT_COUNTS cycles %0d, unit gate enabled %0d (%0.1f%%), input valid %0d (%0.1f%%)",
+             cycles, enabled, 100.0 * enabled / cycles, valid, 100.0 * valid / cycles);
+    for (int i = 0; i < FREE; i++) begin
+      $display("FFT_FREE %s %0d %0d %0.2f %0.2f", free_name[i], free_flops[i], low[i],
+               100.0 * low[i] / cycles, 100.0 * low[i] / enabled);
+      free_loads += free_flops[i] * enabled;
+      unread += free_flops[i] * low[i];
+    end
+    for (int i = 0; i < GATED; i++) begin
+      $display("FFT_GATED %s %0d %0d %0.2f", gated_name[i], gated_flops[i], loads[i], 100.0 * loads[i] / enabled);
+      gated_loads += gated_flops[i] * loads[i];
+    end
+    $display("FFT_COUNTS free flop loads %0d, of which unread %0d (%0.1f%%); gated flop loads %0d; all %0d",
+             free_loads, unread, 100.0 * unread / free_loads, gated_loads, free_loads + gated_loads);
+  end
+
+endmodule
+
+bind ssbd ssbd_fft_counts u_fft_counts (
+  .clk         (clk),
+  .unit_enable (fft_enable)
+);
