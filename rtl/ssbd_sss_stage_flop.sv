@@ -35,14 +35,9 @@ module ssbd_sss_stage_flop #(
     end
   end
 
-  // LINE
-  logic signed [WIDTH:0] line_re [DEPTH];
-  logic signed [WIDTH:0] line_im [DEPTH];
+  // LINE HEAD
   logic signed [WIDTH:0] head_re;
   logic signed [WIDTH:0] head_im;
-
-  assign head_re = line_re[DEPTH-1];
-  assign head_im = line_im[DEPTH-1];
 
   // BUTTERFLY
   logic signed [WIDTH+1:0] sum_re;
@@ -64,15 +59,76 @@ module ssbd_sss_stage_flop #(
     .difference (difference_im)
   );
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      line_re[0] <= second_half ? difference_re[WIDTH:0] : {in_re[WIDTH-1], in_re};
-      line_im[0] <= second_half ? difference_im[WIDTH:0] : {in_im[WIDTH-1], in_im};
-      for (int i = 1; i < DEPTH; i++) begin
-        line_re[i] <= line_re[i-1];
-        line_im[i] <= line_im[i-1];
+  // LINE WRITE AND READ
+  logic signed [WIDTH:0] word_re;
+  logic signed [WIDTH:0] word_im;
+
+  assign word_re = second_half ? difference_re[WIDTH:0] : {in_re[WIDTH-1], in_re};
+  assign word_im = second_half ? difference_im[WIDTH:0] : {in_im[WIDTH-1], in_im};
+
+  if (DEPTH > 2) begin : g_ring
+    // The newest word and the oldest (the head) sit in registers of their own, and the words between
+    // them in a ring addressed by a one-hot slot pointer. A valid sample loads the newest word, one
+    // slot and the head, so the other slots keep their clocks stopped instead of shifting.
+    logic [DEPTH-3:0]      slot;
+    logic signed [WIDTH:0] newest_re;
+    logic signed [WIDTH:0] newest_im;
+    logic signed [WIDTH:0] ring_re [DEPTH-2];
+    logic signed [WIDTH:0] ring_im [DEPTH-2];
+    logic signed [WIDTH:0] oldest_re;
+    logic signed [WIDTH:0] oldest_im;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot <= (DEPTH-2)'(1);
+      end else if (in_valid) begin
+        slot <= {slot[DEPTH-4:0], slot[DEPTH-3]};
       end
     end
+
+    for (genvar k = 0; k < DEPTH - 2; k++) begin : g_slot
+      always_ff @(posedge clk) begin
+        if (in_valid && slot[k]) begin
+          ring_re[k] <= newest_re;
+          ring_im[k] <= newest_im;
+        end
+      end
+    end
+
+    always_comb begin
+      oldest_re = '0;
+      oldest_im = '0;
+      for (int k = 0; k < DEPTH - 2; k++) begin
+        oldest_re = oldest_re | (slot[k] ? ring_re[k] : '0);
+        oldest_im = oldest_im | (slot[k] ? ring_im[k] : '0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        newest_re <= word_re;
+        newest_im <= word_im;
+        head_re <= oldest_re;
+        head_im <= oldest_im;
+      end
+    end
+  end else begin : g_shift
+    logic signed [WIDTH:0] line_re [DEPTH];
+    logic signed [WIDTH:0] line_im [DEPTH];
+
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        line_re[0] <= word_re;
+        line_im[0] <= word_im;
+        for (int i = 1; i < DEPTH; i++) begin
+          line_re[i] <= line_re[i-1];
+          line_im[i] <= line_im[i-1];
+        end
+      end
+    end
+
+    assign head_re = line_re[DEPTH-1];
+    assign head_im = line_im[DEPTH-1];
   end
 
   always_ff @(posedge clk) begin
