@@ -77,10 +77,16 @@ module ssbd_combiner_rotate (
     end
   end
 
+  // Every pipeline register below loads only with the valid bit of the step that it takes, so the
+  // rotate stage keeps its clocks stopped between streams.
   always_ff @(posedge clk) begin
-    tag[0] <= step_tag;
+    if (step_valid) begin
+      tag[0] <= step_tag;
+    end
     for (int i = 1; i < DEPTH; i++) begin
-      tag[i] <= tag[i-1];
+      if (live[i-1]) begin
+        tag[i] <= tag[i-1];
+      end
     end
   end
 
@@ -117,17 +123,19 @@ module ssbd_combiner_rotate (
   end
 
   always_ff @(posedge clk) begin
-    a_re <= a_zero ? 24'sd0 : old_word[23:0];
-    a_im <= a_zero ? 24'sd0 : old_word[47:24];
-    if (tag[1].pad) begin
-      y_re <= 16'sd0;
-      y_im <= 16'sd0;
-    end else if (tag[1].dmrs) begin
-      y_re <= {pbch_slot[7:0], 8'd0};
-      y_im <= {pbch_slot[15:8], 8'd0};
-    end else begin
-      y_re <= tag[1].lane[0] ? tb_rd_data[47:32] : tb_rd_data[15:0];
-      y_im <= tag[1].lane[0] ? tb_rd_data[63:48] : tb_rd_data[31:16];
+    if (live[1]) begin
+      a_re <= a_zero ? 24'sd0 : old_word[23:0];
+      a_im <= a_zero ? 24'sd0 : old_word[47:24];
+      if (tag[1].pad) begin
+        y_re <= 16'sd0;
+        y_im <= 16'sd0;
+      end else if (tag[1].dmrs) begin
+        y_re <= {pbch_slot[7:0], 8'd0};
+        y_im <= {pbch_slot[15:8], 8'd0};
+      end else begin
+        y_re <= tag[1].lane[0] ? tb_rd_data[47:32] : tb_rd_data[15:0];
+        y_im <= tag[1].lane[0] ? tb_rd_data[63:48] : tb_rd_data[31:16];
+      end
     end
   end
 
@@ -171,18 +179,20 @@ module ssbd_combiner_rotate (
   assign sel_tone_sin = bank_tone_sin[tag[2].bank];
 
   always_ff @(posedge clk) begin
-    a_sum <= 25'(a_re) + 25'(a_im);
-    a_re2 <= a_re;
-    a_im2 <= a_im;
-    y_sum <= 17'(y_re) + 17'(y_im);
-    y_re2 <= y_re;
-    y_im2 <= y_im;
-    old_c <= sel_old_cos;
-    old_e <= 15'(sel_old_sin) - 15'(sel_old_cos);
-    old_f <= 15'(sel_old_cos) + 15'(sel_old_sin);
-    tone_c <= sel_tone_cos;
-    tone_e <= 15'(sel_tone_sin) - 15'(sel_tone_cos);
-    tone_f <= 15'(sel_tone_cos) + 15'(sel_tone_sin);
+    if (live[2]) begin
+      a_sum <= 25'(a_re) + 25'(a_im);
+      a_re2 <= a_re;
+      a_im2 <= a_im;
+      y_sum <= 17'(y_re) + 17'(y_im);
+      y_re2 <= y_re;
+      y_im2 <= y_im;
+      old_c <= sel_old_cos;
+      old_e <= 15'(sel_old_sin) - 15'(sel_old_cos);
+      old_f <= 15'(sel_old_cos) + 15'(sel_old_sin);
+      tone_c <= sel_tone_cos;
+      tone_e <= 15'(sel_tone_sin) - 15'(sel_tone_cos);
+      tone_f <= 15'(sel_tone_cos) + 15'(sel_tone_sin);
+    end
   end
 
   // PARTIAL PRODUCTS
@@ -246,24 +256,26 @@ module ssbd_combiner_rotate (
   logic signed [20:0] y_k3_high;
 
   always_ff @(posedge clk) begin
-    a_k1_low <= 31'(a_sum) * 31'(old_c_low);
-    a_k1_mid <= 31'(a_sum) * 31'(old_c_mid);
-    a_k1_high <= 29'(a_sum) * 29'(old_c_high);
-    a_k2_low <= 30'(a_re2) * 30'(old_e_low);
-    a_k2_mid <= 30'(a_re2) * 30'(old_e_mid);
-    a_k2_high <= 29'(a_re2) * 29'(old_e_high);
-    a_k3_low <= 30'(a_im2) * 30'(old_f_low);
-    a_k3_mid <= 30'(a_im2) * 30'(old_f_mid);
-    a_k3_high <= 29'(a_im2) * 29'(old_f_high);
-    y_k1_low <= 23'(y_sum) * 23'(tone_c_low);
-    y_k1_mid <= 23'(y_sum) * 23'(tone_c_mid);
-    y_k1_high <= 21'(y_sum) * 21'(tone_c_high);
-    y_k2_low <= 22'(y_re2) * 22'(tone_e_low);
-    y_k2_mid <= 22'(y_re2) * 22'(tone_e_mid);
-    y_k2_high <= 21'(y_re2) * 21'(tone_e_high);
-    y_k3_low <= 22'(y_im2) * 22'(tone_f_low);
-    y_k3_mid <= 22'(y_im2) * 22'(tone_f_mid);
-    y_k3_high <= 21'(y_im2) * 21'(tone_f_high);
+    if (live[3]) begin
+      a_k1_low <= 31'(a_sum) * 31'(old_c_low);
+      a_k1_mid <= 31'(a_sum) * 31'(old_c_mid);
+      a_k1_high <= 29'(a_sum) * 29'(old_c_high);
+      a_k2_low <= 30'(a_re2) * 30'(old_e_low);
+      a_k2_mid <= 30'(a_re2) * 30'(old_e_mid);
+      a_k2_high <= 29'(a_re2) * 29'(old_e_high);
+      a_k3_low <= 30'(a_im2) * 30'(old_f_low);
+      a_k3_mid <= 30'(a_im2) * 30'(old_f_mid);
+      a_k3_high <= 29'(a_im2) * 29'(old_f_high);
+      y_k1_low <= 23'(y_sum) * 23'(tone_c_low);
+      y_k1_mid <= 23'(y_sum) * 23'(tone_c_mid);
+      y_k1_high <= 21'(y_sum) * 21'(tone_c_high);
+      y_k2_low <= 22'(y_re2) * 22'(tone_e_low);
+      y_k2_mid <= 22'(y_re2) * 22'(tone_e_mid);
+      y_k2_high <= 21'(y_re2) * 21'(tone_e_high);
+      y_k3_low <= 22'(y_im2) * 22'(tone_f_low);
+      y_k3_mid <= 22'(y_im2) * 22'(tone_f_mid);
+      y_k3_high <= 21'(y_im2) * 21'(tone_f_high);
+    end
   end
 
   // PRODUCTS
@@ -275,12 +287,14 @@ module ssbd_combiner_rotate (
   logic signed [31:0] y_k3;
 
   always_ff @(posedge clk) begin
-    a_k1 <= (40'(a_k1_high) <<< 10) + (40'(a_k1_mid) <<< 5) + 40'(a_k1_low);
-    a_k2 <= (40'(a_k2_high) <<< 10) + (40'(a_k2_mid) <<< 5) + 40'(a_k2_low);
-    a_k3 <= (40'(a_k3_high) <<< 10) + (40'(a_k3_mid) <<< 5) + 40'(a_k3_low);
-    y_k1 <= (32'(y_k1_high) <<< 10) + (32'(y_k1_mid) <<< 5) + 32'(y_k1_low);
-    y_k2 <= (32'(y_k2_high) <<< 10) + (32'(y_k2_mid) <<< 5) + 32'(y_k2_low);
-    y_k3 <= (32'(y_k3_high) <<< 10) + (32'(y_k3_mid) <<< 5) + 32'(y_k3_low);
+    if (live[4]) begin
+      a_k1 <= (40'(a_k1_high) <<< 10) + (40'(a_k1_mid) <<< 5) + 40'(a_k1_low);
+      a_k2 <= (40'(a_k2_high) <<< 10) + (40'(a_k2_mid) <<< 5) + 40'(a_k2_low);
+      a_k3 <= (40'(a_k3_high) <<< 10) + (40'(a_k3_mid) <<< 5) + 40'(a_k3_low);
+      y_k1 <= (32'(y_k1_high) <<< 10) + (32'(y_k1_mid) <<< 5) + 32'(y_k1_low);
+      y_k2 <= (32'(y_k2_high) <<< 10) + (32'(y_k2_mid) <<< 5) + 32'(y_k2_low);
+      y_k3 <= (32'(y_k3_high) <<< 10) + (32'(y_k3_mid) <<< 5) + 32'(y_k3_low);
+    end
   end
 
   // ROTATED VALUES, ROUNDED TO THE ACCUMULATOR SCALE
@@ -299,10 +313,12 @@ module ssbd_combiner_rotate (
   assign y_rot_im_full = y_k1 + y_k2 + 32'sd2048;
 
   always_ff @(posedge clk) begin
-    a_rot_re <= a_rot_re_full[39:12];
-    a_rot_im <= a_rot_im_full[39:12];
-    y_rot_re <= y_rot_re_full[31:12];
-    y_rot_im <= y_rot_im_full[31:12];
+    if (live[5]) begin
+      a_rot_re <= a_rot_re_full[39:12];
+      a_rot_im <= a_rot_im_full[39:12];
+      y_rot_re <= y_rot_re_full[31:12];
+      y_rot_im <= y_rot_im_full[31:12];
+    end
   end
 
   // SUM
@@ -310,8 +326,10 @@ module ssbd_combiner_rotate (
   logic signed [28:0] sum_im;
 
   always_ff @(posedge clk) begin
-    sum_re <= 29'(a_rot_re) + 29'(y_rot_re);
-    sum_im <= 29'(a_rot_im) + 29'(y_rot_im);
+    if (live[6]) begin
+      sum_re <= 29'(a_rot_re) + 29'(y_rot_re);
+      sum_im <= 29'(a_rot_im) + 29'(y_rot_im);
+    end
   end
 
   // SATURATION
@@ -328,8 +346,10 @@ module ssbd_combiner_rotate (
   endfunction
 
   always_ff @(posedge clk) begin
-    new_re <= saturate24(sum_re);
-    new_im <= saturate24(sum_im);
+    if (live[7]) begin
+      new_re <= saturate24(sum_re);
+      new_im <= saturate24(sum_im);
+    end
   end
 
   // WRITE-BACK
@@ -381,15 +401,20 @@ module ssbd_combiner_rotate (
     end
   end
 
+  // Each stream holds its data while the other one runs.
   always_ff @(posedge clk) begin
-    sss_first <= tag[8].first;
-    sss_last <= tag[8].last;
-    sss_pass <= tag[8].pass;
-    sss_re <= saturate21(sss_round_re[24:3]);
-    sss_im <= saturate21(sss_round_im[24:3]);
-    dmrs_index <= tag[8].index;
-    dmrs_re <= saturate16(dmrs_round_re[24:8]);
-    dmrs_im <= saturate16(dmrs_round_im[24:8]);
+    if (live[8] && !tag[8].dmrs) begin
+      sss_first <= tag[8].first;
+      sss_last <= tag[8].last;
+      sss_pass <= tag[8].pass;
+      sss_re <= saturate21(sss_round_re[24:3]);
+      sss_im <= saturate21(sss_round_im[24:3]);
+    end
+    if (live[8] && tag[8].dmrs) begin
+      dmrs_index <= tag[8].index;
+      dmrs_re <= saturate16(dmrs_round_re[24:8]);
+      dmrs_im <= saturate16(dmrs_round_im[24:8]);
+    end
   end
 
   // LOOP BOUND
