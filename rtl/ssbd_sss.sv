@@ -45,13 +45,17 @@ module ssbd_sss (
     end
   end
 
+  // The input and despreading registers load only with a valid sample, so their clocks stop in the
+  // gaps between passes and during the flush.
   always_ff @(posedge clk) begin
-    input_start <= sss_first && (sss_pass == 2'd0);
-    input_end <= sss_last && (sss_pass == 2'd2);
-    input_pass <= sss_pass;
-    input_sector <= sss_sector;
-    input_re <= sss_re;
-    input_im <= sss_im;
+    if (sss_valid) begin
+      input_start <= sss_first && (sss_pass == 2'd0);
+      input_end <= sss_last && (sss_pass == 2'd2);
+      input_pass <= sss_pass;
+      input_sector <= sss_sector;
+      input_re <= sss_re;
+      input_im <= sss_im;
+    end
   end
 
   // STEP AND TONE
@@ -62,7 +66,9 @@ module ssbd_sss (
   logic       pad;
 
   always_ff @(posedge clk) begin
-    step_first <= sss_first;
+    if (sss_valid) begin
+      step_first <= sss_first;
+    end
   end
 
   assign step = step_first ? 7'd0 : step_count;
@@ -122,27 +128,33 @@ module ssbd_sss (
   assign shift_sum = {1'b0, tone_index} + {2'b00, tone_m0};
 
   always_ff @(posedge clk) begin
-    tone_start <= input_start;
-    tone_end <= input_end;
-    tone_pad <= pad;
-    tone_index <= tone;
-    tone_m0 <= 6'(15 * input_pass) + 6'(5 * input_sector);
-    tone_re <= input_re;
-    tone_im <= input_im;
+    if (input_valid) begin
+      tone_start <= input_start;
+      tone_end <= input_end;
+      tone_pad <= pad;
+      tone_index <= tone;
+      tone_m0 <= 6'(15 * input_pass) + 6'(5 * input_sector);
+      tone_re <= input_re;
+      tone_im <= input_im;
+    end
 
-    shift_start <= tone_start;
-    shift_end <= tone_end;
-    shift_pad <= tone_pad;
-    shift_index <= (shift_sum >= 8'd127) ? 7'(shift_sum - 8'd127) : shift_sum[6:0];
-    shift_re <= tone_re;
-    shift_im <= tone_im;
+    if (tone_valid) begin
+      shift_start <= tone_start;
+      shift_end <= tone_end;
+      shift_pad <= tone_pad;
+      shift_index <= (shift_sum >= 8'd127) ? 7'(shift_sum - 8'd127) : shift_sum[6:0];
+      shift_re <= tone_re;
+      shift_im <= tone_im;
+    end
 
-    sign_start <= shift_start;
-    sign_end <= shift_end;
-    sign_pad <= shift_pad;
-    sign_negate <= X0_SEQUENCE[shift_index];
-    sign_re <= shift_re;
-    sign_im <= shift_im;
+    if (shift_valid) begin
+      sign_start <= shift_start;
+      sign_end <= shift_end;
+      sign_pad <= shift_pad;
+      sign_negate <= X0_SEQUENCE[shift_index];
+      sign_re <= shift_re;
+      sign_im <= shift_im;
+    end
   end
 
   // DESPREAD
@@ -171,17 +183,19 @@ module ssbd_sss (
   end
 
   always_ff @(posedge clk) begin
-    despread_start <= sign_valid && sign_start;
-    despread_end <= sign_valid && sign_end;
-    if (sign_pad) begin
-      despread_re <= 21'sd0;
-      despread_im <= 21'sd0;
-    end else if (sign_negate) begin
-      despread_re <= negated_re;
-      despread_im <= negated_im;
-    end else begin
-      despread_re <= sign_re;
-      despread_im <= sign_im;
+    if (sign_valid) begin
+      despread_start <= sign_start;
+      despread_end <= sign_end;
+      if (sign_pad) begin
+        despread_re <= 21'sd0;
+        despread_im <= 21'sd0;
+      end else if (sign_negate) begin
+        despread_re <= negated_re;
+        despread_im <= negated_im;
+      end else begin
+        despread_re <= sign_re;
+        despread_im <= sign_im;
+      end
     end
   end
 
@@ -360,6 +374,7 @@ module ssbd_sss (
   logic [8:0]         candidate_nid1[1:5];
   logic signed [27:0] candidate_re[6];
   logic signed [27:0] candidate_im[6];
+  logic [3:0]         square_valid;
   logic [55:0]        square_re;
   logic [55:0]        square_im;
   logic [56:0]        power;
@@ -389,39 +404,55 @@ module ssbd_sss (
     end
   end
 
+  // Each step of the candidate pipeline loads with the valid bit of the output that it takes, so
+  // the outputs that are no group (and those of the flush) never reach the squarers.
   always_ff @(posedge clk) begin
-    candidate_m1 <= group_m1;
-    candidate_pass <= output_t[8:7] - 2'd1;
-    case (candidate_pass)
-      2'd0:    candidate_nid1[1] <= {2'b00, candidate_m1};
-      2'd1:    candidate_nid1[1] <= 9'(candidate_m1) + 9'd112;
-      default: candidate_nid1[1] <= 9'(candidate_m1) + 9'd224;
-    endcase
-    for (int i = 2; i < 6; i++) begin
-      candidate_nid1[i] <= candidate_nid1[i-1];
+    if (stage7_valid) begin
+      candidate_m1 <= group_m1;
+      candidate_pass <= output_t[8:7] - 2'd1;
+      candidate_re[0] <= stage7_re;
+      candidate_im[0] <= stage7_im;
     end
-    candidate_re[0] <= stage7_re;
-    candidate_im[0] <= stage7_im;
+    if (candidate_valid[0]) begin
+      case (candidate_pass)
+        2'd0:    candidate_nid1[1] <= {2'b00, candidate_m1};
+        2'd1:    candidate_nid1[1] <= 9'(candidate_m1) + 9'd112;
+        default: candidate_nid1[1] <= 9'(candidate_m1) + 9'd224;
+      endcase
+    end
+    for (int i = 2; i < 6; i++) begin
+      if (candidate_valid[i-1]) begin
+        candidate_nid1[i] <= candidate_nid1[i-1];
+      end
+    end
     for (int i = 1; i < 6; i++) begin
-      candidate_re[i] <= candidate_re[i-1];
-      candidate_im[i] <= candidate_im[i-1];
+      if (candidate_valid[i-1]) begin
+        candidate_re[i] <= candidate_re[i-1];
+        candidate_im[i] <= candidate_im[i-1];
+      end
     end
   end
 
+  assign square_valid = {candidate_valid[3], candidate_valid[2], candidate_valid[1], candidate_valid[0]};
+
   ssbd_sss_square u_square_re (
     .clk    (clk),
+    .valid  (square_valid),
     .value  (candidate_re[0]),
     .square (square_re)
   );
 
   ssbd_sss_square u_square_im (
     .clk    (clk),
+    .valid  (square_valid),
     .value  (candidate_im[0]),
     .square (square_im)
   );
 
   always_ff @(posedge clk) begin
-    power <= {1'b0, square_re} + {1'b0, square_im};
+    if (candidate_valid[4]) begin
+      power <= {1'b0, square_re} + {1'b0, square_im};
+    end
   end
 
   // PEAK SEARCH
