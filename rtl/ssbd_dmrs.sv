@@ -219,19 +219,29 @@ module ssbd_dmrs #(
     end
   end
 
+  // The read register holds between sweeps, because the sum under read_index keeps moving while the
+  // last correlator accumulates and would toggle the squarers for nothing.
   always_ff @(posedge clk) begin
-    read_re <= 21'(sum_re[read_index] >>> 4);
-    read_im <= 21'(sum_im[read_index] >>> 4);
-    read_hypothesis <= read_index;
-    square_hypothesis <= read_hypothesis;
-    power_hypothesis <= square_hypothesis;
+    if (reading) begin
+      read_re <= 21'(sum_re[read_index] >>> 4);
+      read_im <= 21'(sum_im[read_index] >>> 4);
+      read_hypothesis <= read_index;
+    end
+    if (read_valid) begin
+      square_hypothesis <= read_hypothesis;
+    end
+    if (square_valid) begin
+      power_hypothesis <= square_hypothesis;
+    end
   end
 
   ssbd_dmrs_power u_power (
-    .clk   (clk),
-    .re    (read_re),
-    .im    (read_im),
-    .power (power)
+    .clk           (clk),
+    .valid         (read_valid),
+    .product_valid (square_valid),
+    .re            (read_re),
+    .im            (read_im),
+    .power         (power)
   );
 
   // BEST HYPOTHESIS

@@ -1,6 +1,8 @@
 // Squared magnitude of a correlator sum, two cycles, with the sum four bits down.
 module ssbd_dmrs_power (
   input  logic               clk,
+  input  logic               valid,           // re and im hold a sum
+  input  logic               product_valid,   // the partial squares hold one
   input  logic signed [20:0] re,
   input  logic signed [20:0] im,
   output logic [40:0]        power
@@ -15,12 +17,14 @@ module ssbd_dmrs_power (
   logic [19:0]        im_low_low;
 
   always_ff @(posedge clk) begin
-    re_high_high <= 22'($signed(re[20:10]) * $signed(re[20:10]));
-    im_high_high <= 22'($signed(im[20:10]) * $signed(im[20:10]));
-    re_high_low <= 22'($signed(re[20:10]) * $signed({1'b0, re[9:0]}));
-    im_high_low <= 22'($signed(im[20:10]) * $signed({1'b0, im[9:0]}));
-    re_low_low <= re[9:0] * re[9:0];
-    im_low_low <= im[9:0] * im[9:0];
+    if (valid) begin
+      re_high_high <= 22'($signed(re[20:10]) * $signed(re[20:10]));
+      im_high_high <= 22'($signed(im[20:10]) * $signed(im[20:10]));
+      re_high_low <= 22'($signed(re[20:10]) * $signed({1'b0, re[9:0]}));
+      im_high_low <= 22'($signed(im[20:10]) * $signed({1'b0, im[9:0]}));
+      re_low_low <= re[9:0] * re[9:0];
+      im_low_low <= im[9:0] * im[9:0];
+    end
   end
 
   logic signed [42:0] total;
@@ -30,7 +34,9 @@ module ssbd_dmrs_power (
                + 43'(re_low_low) + 43'(im_low_low);
 
   always_ff @(posedge clk) begin
-    power <= total[40:0];
+    if (product_valid) begin
+      power <= total[40:0];
+    end
   end
 
 endmodule
