@@ -7,4 +7,5 @@ rtl/ssbd_combiner_phasor.sv
 rtl/ssbd_combiner_tracker.sv
 rtl/ssbd_combiner_rotate.sv
 rtl/ssbd_combiner.sv
+tests/unit/combiner/combiner_hold_check.sv
 tests/unit/combiner/tb_combiner.sv

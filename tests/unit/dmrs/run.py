@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Build the DMRS tester unit bench for each correlator count and run its vectors."""
+"""Build the DMRS tester unit bench for each correlator count, run its vectors and the hold check's bad case."""
 
 import argparse
 import pathlib
@@ -8,6 +8,34 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 SOURCES = (ROOT / "tests" / "unit" / "dmrs" / "files.f").read_text().split()
+
+
+def run_hold_case(build_root, cases, jobs):
+    # The hold check must reject a tester whose metric read follows the sums on every cycle.
+    build = pathlib.Path(build_root).resolve() / "hold_case"
+    build.mkdir(parents=True, exist_ok=True)
+    source = (ROOT / "rtl" / "ssbd_dmrs.sv").read_text()
+    enable = "if (reading) begin"
+    if enable not in source:
+        print("FAIL hold case: the metric read enable is not in the tester")
+        return False
+    (build / "ssbd_dmrs.sv").write_text(source.replace(enable, "if (1'b1) begin"))
+    files = [str(build / "ssbd_dmrs.sv") if source_name.endswith("ssbd_dmrs.sv") else str(ROOT / source_name)
+             for source_name in SOURCES]
+    command = ["verilator", "--binary", "--timing", "--assert", "-j", jobs,
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_dmrs",
+               "-GCORRELATORS=4", "-Mdir", str(build), "-o", "bench"] + files
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout + result.stderr)
+        print("FAIL hold case: build")
+        return False
+    run = subprocess.run([str(build / "bench"), f"+case={pathlib.Path(cases) / 'correlators4'}"],
+                         capture_output=True, text=True)
+    text = run.stdout + run.stderr
+    rejected = run.returncode != 0 and "hold check: metric read loaded while no sum is read" in text
+    print(f"{'PASS' if rejected else 'FAIL'} hold check {'rejects' if rejected else 'misses'} a metric read that loads on every cycle")
+    return rejected
 
 
 def main():
@@ -53,8 +81,10 @@ def main():
         print(f"{'PASS' if passed else 'FAIL'} dmrs correlators{correlators}")
     if runs == 0:
         failures = 1
-    print(f"UNIT {'PASS' if failures == 0 else 'FAIL'} dmrs: {runs - failures} of {runs} correlator counts")
-    return 1 if failures else 0
+    held = run_hold_case(args.build, args.cases, args.jobs)
+    passed = failures == 0 and held
+    print(f"UNIT {'PASS' if passed else 'FAIL'} dmrs: {runs - failures} of {runs} correlator counts, hold case {'passed' if held else 'failed'}")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":

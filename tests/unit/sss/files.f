@@ -11,4 +11,5 @@ rtl/ssbd_sss_stage_ram.sv
 rtl/ssbd_sss_stage_flop.sv
 rtl/ssbd_sss_square.sv
 rtl/ssbd_sss.sv
+tests/unit/sss/sss_hold_check.sv
 tests/unit/sss/tb_ssbd_sss.sv
