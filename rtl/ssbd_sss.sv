@@ -449,10 +449,10 @@ module ssbd_sss (
     .square (square_im)
   );
 
+  // The power register stays free, because with an enable synthesis took the clock as out of reach
+  // and relaxed the whole netlist.
   always_ff @(posedge clk) begin
-    if (candidate_valid[4]) begin
-      power <= {1'b0, square_re} + {1'b0, square_im};
-    end
+    power <= {1'b0, square_re} + {1'b0, square_im};
   end
 
   // PEAK SEARCH

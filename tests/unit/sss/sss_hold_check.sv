@@ -1,4 +1,4 @@
-// Checks that the SSS detector's input, despreading, candidate and squarer registers hold while their valid bits are low.
+// Checks that the SSS detector's input, despreading and candidate registers hold while their valid bits are low.
 module sss_hold_check (
   input logic         clk,
   input logic         rst_n,
@@ -11,8 +11,7 @@ module sss_hold_check (
   input logic         stage7_valid,
   input logic [5:0]   candidate_valid,
   input logic [64:0]  first_candidate,
-  input logic [324:0] candidates,       // nid1, re and im of steps 5 down to 1
-  input logic [56:0]  power
+  input logic [324:0] candidates        // nid1, re and im of steps 5 down to 1
 );
 
   a_input_holds: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
@@ -44,10 +43,6 @@ module sss_hold_check (
       !candidate_valid[i-1] |=> $stable(candidates[65*(i-1) +: 65]))
       else $error("hold check: candidate step %0d loaded without a candidate", i);
   end
-
-  a_power_holds: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !candidate_valid[4] |=> $stable(power))
-    else $error("hold check: power loaded without a candidate");
 
 endmodule
 
@@ -90,8 +85,7 @@ bind ssbd_sss sss_hold_check u_hold_check (
   .first_candidate ({candidate_m1, candidate_pass, candidate_re[0], candidate_im[0]}),
   .candidates      ({candidate_nid1[5], candidate_re[5], candidate_im[5], candidate_nid1[4], candidate_re[4],
                      candidate_im[4], candidate_nid1[3], candidate_re[3], candidate_im[3], candidate_nid1[2],
-                     candidate_re[2], candidate_im[2], candidate_nid1[1], candidate_re[1], candidate_im[1]}),
-  .power           (power)
+                     candidate_re[2], candidate_im[2], candidate_nid1[1], candidate_re[1], candidate_im[1]})
 );
 
 bind ssbd_sss_square sss_square_hold_check u_hold_check (
