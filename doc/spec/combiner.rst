@@ -178,6 +178,39 @@ that will be written back is tagged and must meet its write within 8 cycles,
 and no bank is read and written at one address in one cycle. Two more in
 ssbd_combiner check that no step is issued before its phasor bank is written.
 
+Register enables
+~~~~~~~~~~~~~~~~
+
+The combiner's clock gate is open for the whole back end, but the rotate
+stage carries a step only during the SSS and DMRS streams. On the workload run
+the gate is open in 57% of the cycles and a step is live in 46% of them. We
+therefore load each pipeline register only with the valid bit of the step
+that it takes, and synthesis turns each enable into a register clock gate.
+About 1,480 flip-flops then keep their clocks stopped between streams, which
+is a power measure only.
+
+============================================= ================================
+Registers                                     Load enable
+============================================= ================================
+tag[0]                                        step_valid
+tag[i], i = 1 to 8                            live[i-1]
+a_re, a_im, y_re, y_im                        live[1]
+pre-adds and phasor operands                  live[2]
+partial products                              live[3]
+products                                      live[4]
+rotated values                                live[5]
+sums                                          live[6]
+saturated sums (write-back data)              live[7]
+sss_first, sss_last, sss_pass, sss_re, sss_im live[8] and not tag[8].dmrs
+dmrs_index, dmrs_re, dmrs_im                  live[8] and tag[8].dmrs
+============================================= ================================
+
+Every enable comes straight from a register, and the data paths are those of
+the table above, so the loop and its timing are unchanged. The stream outputs
+hold their last beat while their valid is low, and each stream holds while
+the other one runs. As before, only beats with sss_valid or dmrs_valid carry a
+defined value.
+
 Back-end sequence
 ~~~~~~~~~~~~~~~~~
 
@@ -284,6 +317,13 @@ change, L_max = 8, a new combination, banks loaded near full scale, an rst_n
 during the SSS passes, and a detect-only candidate after that. The bench also
 checks that reads never come before the ready flags or touch the unwritten
 words of bank B.
+
+A lost enable of the table under Register enables changes no result, so
+neither the model comparison nor the top-level bench would see it. The unit
+bench therefore binds a hold check (combiner_hold_check) to the rotate stage,
+which asserts that each group keeps its value across every edge at which its
+enable is low. The runner also builds a copy whose SSS stream loads on DMRS
+steps and passes only if the hold check rejects it.
 
 The detector responses are replayed, not computed by the detectors' RTL, so
 the unit bench does not check the detectors' latencies or their handshakes

@@ -118,6 +118,18 @@ which is about the squared magnitude of the sum of conj(r(m)) y(m), divided
 by 2^23. Sixteen-bit tones at full scale give at most about 2.7 x 10^6, so the
 limit is not reached. The comparison uses the 41-bit power, not the metric.
 
+Register enables
+~~~~~~~~~~~~~~~~
+
+The metric pipeline is busy for four to eight cycles of a sweep, but read_re
+and read_im used to follow the sum under read_index on every cycle, and that
+sum moves with every tone. The six partial squares of ssbd_dmrs_power then
+toggled in 98% of the tester's enabled cycles for nothing. We now load
+read_re, read_im and read_hypothesis with reading, square_hypothesis and the
+partial squares with read_valid, and power_hypothesis and the power with
+square_valid. Synthesis turns each enable into a register clock gate. This is
+a power measure only, and the results are unchanged.
+
 Reset
 ~~~~~
 
@@ -142,6 +154,12 @@ model, for being one cycle long, and busy is checked through each sweep. One
 more sweep is cut by rst_n after tone 70, must give neither busy nor
 dmrs_done in reset, and the next detection starts in the first cycle after
 the reset.
+
+A lost enable of the metric pipeline changes no result, so the bench binds a
+hold check (dmrs_hold_check) that asserts that those registers keep their
+values across every edge at which their enable is low. The runner also builds
+a copy whose metric read loads on every cycle and passes only if the hold
+check rejects it.
 
 Synthesis
 ~~~~~~~~~
