@@ -219,8 +219,8 @@ module ssbd_dmrs #(
     end
   end
 
-  // The read register holds between sweeps, because the sum under read_index keeps moving while the
-  // last correlator accumulates and would toggle the squarers for nothing.
+  // The metric registers load only while the sums are read, because the sum under read_index moves
+  // with every tone and would toggle the squarers for nothing.
   always_ff @(posedge clk) begin
     if (reading) begin
       read_re <= 21'(sum_re[read_index] >>> 4);
