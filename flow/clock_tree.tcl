@@ -80,8 +80,10 @@ puts "clock tree: [llength $macro_pins] macro clock pins set aside"
 # TREE
 # The upper half of the tree gets the builder's double spacing, the leaves
 # the default rule.
+# The leaf buffers drive most of the clock pins and are most of the tree's
+# internal power, so they are a smaller cell than the trunk's.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFER) -root_buf $::env(CTS_BUFFER) \
-  -max_skew $::env(CTS_MAX_SKEW) -apply_ndr half
+  -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr half
 report_cts
 
 # HANGING ON THE TREE
@@ -131,7 +133,7 @@ proc parent_of {net} {
   [[$driver getInst] findITerm A] getNet
 }
 
-proc hang_on_tree {iterms source target name {latest 0}} {
+proc hang_on_tree {iterms source target name buffer {latest 0}} {
   lassign [centre_of $iterms] x y
   set parent [parent_of [nearest_leaf [tree_nets $source] $x $y]]
   set pins {}
@@ -142,7 +144,7 @@ proc hang_on_tree {iterms source target name {latest 0}} {
     $iterm connect $parent
     lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   }
-  insert_buffer -buffer_cell $::env(CTS_BUFFER) -load_pins $pins \
+  insert_buffer -buffer_cell $buffer -load_pins $pins \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name $name
   set input [[[driver_of [[lindex $iterms 0] getNet]] getInst] findITerm A]
   set best ""
@@ -177,7 +179,7 @@ proc hang_on_tree {iterms source target name {latest 0}} {
   set count 0
   while {$latest} {
     set group_buffer [$input getInst]
-    insert_buffer -buffer_cell $::env(CTS_BUFFER) -load_pins [get_pins [$group_buffer getName]/A] \
+    insert_buffer -buffer_cell $buffer -load_pins [get_pins [$group_buffer getName]/A] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name ${name}_delay -net_name ${name}_delay
     set delay_net [$input getNet]
     set delay_buffer [[driver_of $delay_net] getInst]
@@ -238,7 +240,7 @@ dict for {key iterms} $groups {
   if {![dict exists $targets $source]} {
     dict set targets $source [register_arrival $net]
   }
-  hang_on_tree $iterms $net [dict get $targets $source] macro_clock_$index
+  hang_on_tree $iterms $net [dict get $targets $source] macro_clock_$index $::env(CTS_LEAF_BUFFER)
   incr index
 }
 
@@ -255,8 +257,8 @@ proc clock_pins {pattern} {
   lmap cell [get_cells $pattern] { [$::block findInst [get_full_name $cell]] findITerm CLK }
 }
 set clock_net [[$block findBTerm clk] getNet]
-hang_on_tree [clock_pins $::env(CTS_PIN_REGISTERS)] $clock_net $::env(CTS_PIN_LATENCY) candidate_pin_clock 1
-hang_on_tree [clock_pins $::env(CTS_CREDIT_REGISTERS)] $clock_net $::env(CTS_CREDIT_LATENCY) candidate_credit_clock 1
+hang_on_tree [clock_pins $::env(CTS_PIN_REGISTERS)] $clock_net $::env(CTS_PIN_LATENCY) candidate_pin_clock $::env(CTS_BUFFER) 1
+hang_on_tree [clock_pins $::env(CTS_CREDIT_REGISTERS)] $clock_net $::env(CTS_CREDIT_LATENCY) candidate_credit_clock $::env(CTS_BUFFER) 1
 
 # LEGALIZATION
 detailed_placement

@@ -100,6 +100,7 @@ SETUP_MARGIN = 0
 # hold buffers left the inputs -3.5 ps of setup, and at 99 ps +61 ps.
 CTS_WIRE_LAYER = M5
 CTS_BUFFER = BUFx16f_ASAP7_75t_SL
+CTS_LEAF_BUFFER = BUFx10_ASAP7_75t_L
 CTS_MAX_SKEW = 40
 CTS_PIN_REGISTERS = u_ctrl.u_candidates.pin_*
 CTS_PIN_LATENCY = 110
