@@ -10,10 +10,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# CASE ANALYSIS
-# Shift selects the scan input of every flip-flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
-
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -56,6 +52,10 @@ set_output_delay {*}$fe_outside -max 4000 $fe_outputs
 set_output_delay {*}$fe_outside -min 0 $fe_outputs
 
 # CORE PORTS
+# scan_en has no case analysis in this mode, so its path through the buffer
+# tree to the SE pin of every flip-flop and clock gate is timed. It counts from
+# clk's mean arrival for the fe_clk flip-flops and gates too, since the two
+# clocks share one waveform in this mode.
 set core_outside [at_mean_arrival clk]
 set core_inputs [get_ports {cand_data* cand_valid res_ready scan_en scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {cand_credit res_data* res_valid scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
