@@ -121,6 +121,19 @@ picture: $(PICTURE_STAGE)
 		PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit $(PICTURE_SCRIPT) > $(FLOW_DIR)/$(PICTURE_STAGE)/picture.log 2>&1
 
+# PLACEMENT PICTURE
+# Cells by unit, the macros with their keep-outs, and the pins of a layout's
+# final DEF, without routing, at 0.35 um a pixel.
+PLACEMENT_DEF ?= $(FLOW_DIR)/final/$(DESIGN).def
+PLACEMENT_PNG ?= doc/placement.png
+.PHONY: picture-placement
+picture-placement:
+	@test -f $(PLACEMENT_DEF) || { echo "no layout $(PLACEMENT_DEF)"; exit 1; }
+	@mkdir -p $(FLOW_DIR)
+	PICTURE_DEF=$(PLACEMENT_DEF) PICTURE_PNG=$(PLACEMENT_PNG) PICTURE_RESOLUTION=0.35 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_splash -exit flow/picture_placement.tcl > $(FLOW_DIR)/picture_placement.log 2>&1
+	@test -f $(PLACEMENT_PNG) || { tail -5 $(FLOW_DIR)/picture_placement.log; exit 1; }
+
 # EQUIVALENCE
 # Proves the netlist of a layout stage, global placement by default, equal to the RTL.
 EQ_STAGE ?= gplace

@@ -8,9 +8,9 @@ YOSYS ?= yosys
 # FIGURES FOR A RUN RECORD
 # Read together with tools/flow.mk, whose settings and exports this uses:
 #   make -f tools/flow.mk -f tools/records.mk records RECORD_RUN=... RECORD_DB=...
-.PHONY: records clock-report path-excerpt points-report enable-report enable-rtl records-case
+.PHONY: records clock-report path-excerpt points-report enable-report enable-rtl scan-enable-report records-case
 
-records: clock-report path-excerpt points-report enable-report enable-rtl
+records: clock-report path-excerpt points-report enable-report enable-rtl scan-enable-report
 
 # Clock arrivals at the slow corner on the routed database, with the SPEF of
 # the sign-off run.
@@ -39,6 +39,22 @@ enable-report:
 	@mkdir -p $(RECORDS_DIR)
 	$(PYTHON) scripts/enable_report.py $(RECORD_NETLISTS) --lib-dir $(LIB_DIR) > $(RECORDS_DIR)/enables.txt
 	@cat $(RECORDS_DIR)/enables.txt
+
+# The scan enable tree in shift at each corner of the sign-off run, timed on
+# the final DEF with that run's SPEF, by the same timer as sign-off.
+SCAN_ENABLE_CORNERS ?= SS TT FF
+scan-enable-report:
+	@mkdir -p $(RECORDS_DIR)
+	@test -f $(FLOW_DIR)/final/$(DESIGN).def || { echo "no layout $(FLOW_DIR)/final/$(DESIGN).def"; exit 1; }
+	@rm -f $(RECORDS_DIR)/scan_enable.txt
+	@for corner in $(SCAN_ENABLE_CORNERS); do \
+		log=$(RECORDS_DIR)/scan_enable_$$corner.log; \
+		SCAN_ENABLE_RUN=$(RECORD_RUN) SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_DEF=$(FLOW_DIR)/final/$(DESIGN).def \
+			$(OPENROAD) -no_splash -threads $(RECORD_THREADS) -exit flow/scan_enable_report.tcl > $$log 2>&1; \
+		grep -q "^scan enable report done" $$log || { tail -20 $$log; echo "scan enable report did not finish at $$corner"; exit 1; }; \
+		sed -n '/^scan enable corner/,/^Startpoint/p' $$log | grep -v "^Startpoint" >> $(RECORDS_DIR)/scan_enable.txt; \
+	done
+	@cat $(RECORDS_DIR)/scan_enable.txt
 
 # Enable flip-flops in the RTL, counted by the open synthesis tool after
 # opt_dff, as a check on the netlist count. The macros and the clock gate
