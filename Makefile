@@ -9,7 +9,7 @@ THREADS ?= 8
 # Synthesis, layout and equivalence rules live with the tool set
 FLOW = $(MAKE) --no-print-directory -f tools/flow.mk
 
-.PHONY: help model sim unit ci signoff early check-floorplan clean xcheck synth floorplan place timing equivalence picture
+.PHONY: help model sim unit ci signoff early check-floorplan clean xcheck synth floorplan place timing equivalence picture picture-placement
 
 help:
 	@echo "make model            reference model: test vectors into tests/cases and the decision check"
@@ -25,6 +25,8 @@ help:
 	@echo "make eco              kit-update ECO on the closed layout, GDS and its own checks"
 	@echo "make handoff          hand-off views of the closed and the ECO layout (doc/handoff.rst)"
 	@echo "make records          worst paths, clock tree, enables and undecided points of the last sign-off run"
+	@echo "make scan-enable-report  scan enable tree in shift at each corner of the last sign-off run"
+	@echo "make picture-placement   cells by unit, macros and pins of the final layout into doc/placement.png"
 	@echo "make signoff          every level from a clean checkout, then the whole sign-off"
 
 # MODEL
@@ -43,7 +45,7 @@ clean:
 	rm -rf $(BUILD)/sim $(BUILD)/unit
 
 # LAYOUT
-synth floorplan place timing picture:
+synth floorplan place timing picture picture-placement:
 	$(FLOW) $@
 
 equivalence:
@@ -122,7 +124,7 @@ targets-case:
 
 # HAND-OFF VIEWS
 HANDOFF = $(MAKE) --no-print-directory -f tools/handoff.mk
-.PHONY: handoff pin-order-case records records-case
+.PHONY: handoff pin-order-case records records-case scan-enable-report
 
 handoff:
 	$(FLOW) gds THREADS=$(THREADS)
@@ -136,7 +138,7 @@ pin-order-case:
 
 # RUN RECORD FIGURES
 RECORDS = $(MAKE) --no-print-directory -f tools/flow.mk -f tools/records.mk
-records records-case:
+records records-case scan-enable-report:
 	$(RECORDS) $@ RECORD_RUN=$(BUILD)/signoff_full
 
 # KIT-UPDATE ECO
