@@ -12,16 +12,64 @@ read_sdc $::env(SDC_FUNC)
 
 # PORT BUFFERS
 # Every input gets a buffer at its pin, the resets too, which otherwise meet
-# their synchronizers straight from the pin.
+# their synchronizers straight from the pin. The command skips an input under
+# case analysis, so scan_en's is lifted first.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
+
+# SCAN ENABLE DEPTH
+# Shift times scan_en against the mean clock arrival, and an SE pin meets hold
+# there only behind about three repeaters. Placement repair leaves a few SE
+# pins on the first nets of the tree, so each is moved to the nearest tree net
+# of the port's polarity that lies at least four repeaters deep.
+set scan_enable_depth 4
+set block [ord::get_db_block]
+set queue [list [list [[$block findBTerm scan_en] getNet] 0 0]]
+set shallow_pins {}
+set deep_nets {}
+while {[llength $queue]} {
+  set queue [lassign $queue item]
+  lassign $item net depth inverted
+  if {$depth >= $scan_enable_depth && !$inverted} {
+    lappend deep_nets $net
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    if {$lib_cell ne "" && ([$lib_cell is_buffer] || [$lib_cell is_inverter])} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$depth + 1}] [expr {$inverted ^ [$lib_cell is_inverter]}]]
+        }
+      }
+    } elseif {$depth < $scan_enable_depth} {
+      lappend shallow_pins $iterm
+    }
+  }
+}
+foreach iterm $shallow_pins {
+  lassign [[$iterm getInst] getLocation] x y
+  set nearest ""
+  foreach net $deep_nets {
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  $iterm disconnect
+  $iterm connect $nearest
+  puts "scan_en: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved to [$nearest getName]"
+}
 
 # REPAIR
 # Both corners are loaded. The macros have a typical view only, derated by
 # 10%, and ask 50 ps of hold on every input, which hold repair pads at the
 # fast corner without breaking setup at the slow one. scan_en is constant
 # in both modes, so the timer sees no slew on its buffer tree while sign-off
-# checks it: its case analysis is lifted while slew is repaired.
-unset_case_analysis [get_ports scan_en]
+# checks it: its case analysis stays lifted while slew is repaired.
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 read_sdc $::env(SDC_FUNC)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
