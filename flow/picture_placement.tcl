@@ -45,7 +45,7 @@ foreach bterm [$block getBTerms] {
 # pins, moved into the die so that it clears the edge. The clocks, resets
 # and other single pins go without.
 set die [$block getDieArea]
-set inset [ord::microns_to_dbu 10]
+set inset [ord::microns_to_dbu 14]
 dict for {bus points} $buses {
   if {[llength $points] < 8} continue
   set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
