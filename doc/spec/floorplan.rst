@@ -7,6 +7,30 @@ macros stand along the west and south edges with their pin edges facing
 channels, and the arithmetic fills the band above them. Every figure below
 comes from the flow at the SS corner (0.63 V, 100 C) unless it says otherwise.
 
+.. figure:: ../placement.png
+
+   Placement of the released layout (run r07), without routing, fill or grid.
+
+============= =================================================================
+Colour        Cells
+============= =================================================================
+green         u_capture
+yellow        u_fft
+cyan          u_chest
+magenta       u_combiner
+red           u_sss
+dark green    u_dmrs
+dark magenta  u_ctrl
+blue          clock tree buffers
+grey          the other top-level cells: port, hold and repair buffers, the
+              scan_en tree and the unit clock gates
+============= =================================================================
+
+Each macro is drawn in its unit's colour inside a white frame, which is its
+keep-out. The white marks on the die edges are the signal pins, and the
+labels name the interfaces. make picture-placement draws the picture from a
+final DEF.
+
 Outline
 ~~~~~~~
 
@@ -406,9 +430,39 @@ a twin. The chains are stitched by location after global placement:
   every step
 * the scan outputs, which synthesis leaves tied low, are driven by each
   chain's last flip-flop through the existing port buffer
-* scan_en is buffered as a tree by the placement repair
+* scan_en is buffered as a tree by the placement repair, and gets its port
+  buffer after the clock tree
 
-Shift is timed at 10 ns on both clocks with scan_en held high.
+Shift is timed at 10 ns on both clocks. scan_en has no case analysis in that
+mode, so the path from its pin through the tree is timed to the SE pins of
+the 15,577 flip-flops and 465 clock gates. Its budget is the shift port
+budget, 4 ns of the 10 ns period from clk's mean clock arrival, and 0 for
+hold. The fe_clk flip-flops are timed from the same reference, since both
+clocks share one waveform in shift. No exception is needed.
+
+Setup has over 4.6 ns to spare. Hold is the binding check, because an SE pin
+clocked later than the mean arrival needs the tree's delay in front of it. On
+the released layout two SE pins in u_chest hung on the port's own net, and
+missed hold by 43.6 ps at SS and 33.4 ps at FF. The repair after the clock
+tree now moves any SE pin that has fewer than four repeaters in front of it
+to the nearest tree net of the port's polarity that has four. The tree then
+holds 403 buffers and 342 inverters, the port buffer included, with a fanout
+of at most 59, and every SE pin lies 5 to 15 repeaters deep. On the layout
+rebuilt with that repair, with the rest of the flow as in r07, the SE pins
+read:
+
+====== ================= ================= ================= =================
+Corner Flip-flop setup   Flip-flop hold    Clock gate hold   Worst transition
+====== ================= ================= ================= =================
+SS     +4,613 ps         +121.5 ps         +226.3 ps         257.3 ps
+TT     +5,047 ps         +75.2 ps          +150.8 ps         173.5 ps
+FF     +5,285 ps         +47.9 ps          +109.2 ps         136.1 ps
+====== ================= ================= ================= =================
+
+The clock gates' setup is a few picoseconds above the flip-flops'. The
+worst transition lies inside the tree, against the kit's 320 ps limit. The
+figures come from make scan-enable-report, which times the final DEF with a
+sign-off run's parasitics.
 
 Routing
 ~~~~~~~
