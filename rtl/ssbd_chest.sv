@@ -96,13 +96,15 @@ module ssbd_chest
   end
 
   always_ff @(posedge clk) begin
-    pss_first <= in_bin == 8'd0;
-    pss_last <= in_bin == 8'd255;
-    pss_band <= pss_n[6:3];
-    pss_re <= pss_negative ? -19'(in_re) : 19'(in_re);
-    pss_im <= pss_negative ? -19'(in_im) : 19'(in_im);
-    pss_new <= desc.new_combination;
-    pss_detect <= desc.detect_only;
+    if (in_valid && is_pss) begin
+      pss_first <= in_bin == 8'd0;
+      pss_last <= in_bin == 8'd255;
+      pss_band <= pss_n[6:3];
+      pss_re <= pss_negative ? -19'(in_re) : 19'(in_re);
+      pss_im <= pss_negative ? -19'(in_im) : 19'(in_im);
+      pss_new <= desc.new_combination;
+      pss_detect <= desc.detect_only;
+    end
   end
 
   // EQUALIZER TONES
@@ -129,16 +131,22 @@ module ssbd_chest
     end
   end
 
+  // The tone fields load for every bin of symbols 1 to 3, because unused bins write zero, and the
+  // operands only for used tones.
   always_ff @(posedge clk) begin
-    eq_tone.use_tone <= is_sss || is_pbch;
-    eq_tone.sss <= is_sss;
-    eq_tone.position <= in_bin[7:6];
-    eq_tone.group <= in_bin[5:0];
-    eq_tone.symbol <= symbol;
-    eq_tone.half <= half;
-    eq_band <= k[7:3];
-    eq_re <= in_re;
-    eq_im <= in_im;
+    if (in_valid && symbol != 2'd0) begin
+      eq_tone.use_tone <= is_sss || is_pbch;
+      eq_tone.sss <= is_sss;
+      eq_tone.position <= in_bin[7:6];
+      eq_tone.group <= in_bin[5:0];
+      eq_tone.symbol <= symbol;
+      eq_tone.half <= half;
+    end
+    if (in_valid && (is_sss || is_pbch)) begin
+      eq_band <= k[7:3];
+      eq_re <= in_re;
+      eq_im <= in_im;
+    end
   end
 
   // ESTIMATE
@@ -184,13 +192,15 @@ module ssbd_chest
   // MULTIPLIER
   // The estimate runs only between symbols 0 and 1, so it never meets an equalizer tone.
   ssbd_chest_cmul u_cmul (
-    .clk  (clk),
-    .a_re (est_request ? est_a_re : eq_re),
-    .a_im (est_request ? est_a_im : eq_im),
-    .b_re (est_request ? est_b_re : band_re),
-    .b_im (est_request ? est_b_im : band_im),
-    .p_re (product_re),
-    .p_im (product_im)
+    .clk   (clk),
+    .rst_n (rst_n),
+    .valid (est_request || (eq_valid && eq_tone.use_tone)),
+    .a_re  (est_request ? est_a_re : eq_re),
+    .a_im  (est_request ? est_a_im : eq_im),
+    .b_re  (est_request ? est_b_re : band_re),
+    .b_im  (est_request ? est_b_im : band_im),
+    .p_re  (product_re),
+    .p_im  (product_im)
   );
 
   always_ff @(posedge clk) begin
@@ -212,9 +222,15 @@ module ssbd_chest
   end
 
   always_ff @(posedge clk) begin
-    product_tone[0] <= eq_tone;
-    product_tone[1] <= product_tone[0];
-    product_tone[2] <= product_tone[1];
+    if (eq_valid) begin
+      product_tone[0] <= eq_tone;
+    end
+    if (product_valid[0]) begin
+      product_tone[1] <= product_tone[0];
+    end
+    if (product_valid[1]) begin
+      product_tone[2] <= product_tone[1];
+    end
   end
 
   // SCALING
@@ -236,9 +252,13 @@ module ssbd_chest
   end
 
   always_ff @(posedge clk) begin
-    shift_tone <= product_tone[2];
-    halves_re <= $signed({product_re, 1'b0}) >>> product_shift;
-    halves_im <= $signed({product_im, 1'b0}) >>> product_shift;
+    if (product_valid[2]) begin
+      shift_tone <= product_tone[2];
+    end
+    if (product_valid[2] && product_tone[2].use_tone) begin
+      halves_re <= $signed({product_re, 1'b0}) >>> product_shift;
+      halves_im <= $signed({product_im, 1'b0}) >>> product_shift;
+    end
   end
 
   logic signed [30:0] rounded_re;
@@ -269,9 +289,11 @@ module ssbd_chest
   end
 
   always_ff @(posedge clk) begin
-    out_tone <= shift_tone;
-    out_sss <= shift_tone.use_tone && shift_tone.sss ? {wide_im, wide_re} : 32'd0;
-    out_pbch <= shift_tone.use_tone && !shift_tone.sss ? {narrow_im, narrow_re} : 16'd0;
+    if (shift_valid) begin
+      out_tone <= shift_tone;
+      out_sss <= shift_tone.use_tone && shift_tone.sss ? {wide_im, wide_re} : 32'd0;
+      out_pbch <= shift_tone.use_tone && !shift_tone.sss ? {narrow_im, narrow_re} : 16'd0;
+    end
   end
 
   // WORD ASSEMBLY

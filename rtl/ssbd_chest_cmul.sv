@@ -1,7 +1,9 @@
 // Pipelined complex product a conj(b), three cycles from operands to result.
 module ssbd_chest_cmul (
   input  logic               clk,
+  input  logic               rst_n,
 
+  input  logic               valid,          // the operands are used
   input  logic signed [17:0] a_re,
   input  logic signed [17:0] a_im,
   input  logic signed [11:0] b_re,
@@ -10,6 +12,22 @@ module ssbd_chest_cmul (
   output logic signed [30:0] p_re,
   output logic signed [30:0] p_im
 );
+
+  // STAGE VALIDS
+  // A stage loads only for a product that is used, so the arrays hold still in symbol 0 and
+  // between tones.
+  logic operands_valid;
+  logic partial_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operands_valid <= 1'b0;
+      partial_valid <= 1'b0;
+    end else begin
+      operands_valid <= valid;
+      partial_valid <= operands_valid;
+    end
+  end
 
   // OPERANDS
   logic signed [17:0] a_re_q;
@@ -20,12 +38,14 @@ module ssbd_chest_cmul (
   logic        [5:0]  b_im_low;
 
   always_ff @(posedge clk) begin
-    a_re_q <= a_re;
-    a_im_q <= a_im;
-    b_re_high <= b_re[11:6];
-    b_im_high <= b_im[11:6];
-    b_re_low <= b_re[5:0];
-    b_im_low <= b_im[5:0];
+    if (valid) begin
+      a_re_q <= a_re;
+      a_im_q <= a_im;
+      b_re_high <= b_re[11:6];
+      b_im_high <= b_im[11:6];
+      b_re_low <= b_re[5:0];
+      b_im_low <= b_im[5:0];
+    end
   end
 
   // PARTIAL PRODUCTS
@@ -40,14 +60,16 @@ module ssbd_chest_cmul (
   logic signed [24:0] ri_low;
 
   always_ff @(posedge clk) begin
-    rr_high <= a_re_q * b_re_high;
-    ii_high <= a_im_q * b_im_high;
-    ir_high <= a_im_q * b_re_high;
-    ri_high <= a_re_q * b_im_high;
-    rr_low <= a_re_q * $signed({1'b0, b_re_low});
-    ii_low <= a_im_q * $signed({1'b0, b_im_low});
-    ir_low <= a_im_q * $signed({1'b0, b_re_low});
-    ri_low <= a_re_q * $signed({1'b0, b_im_low});
+    if (operands_valid) begin
+      rr_high <= a_re_q * b_re_high;
+      ii_high <= a_im_q * b_im_high;
+      ir_high <= a_im_q * b_re_high;
+      ri_high <= a_re_q * b_im_high;
+      rr_low <= a_re_q * $signed({1'b0, b_re_low});
+      ii_low <= a_im_q * $signed({1'b0, b_im_low});
+      ir_low <= a_im_q * $signed({1'b0, b_re_low});
+      ri_low <= a_re_q * $signed({1'b0, b_im_low});
+    end
   end
 
   // SUMS
@@ -62,8 +84,10 @@ module ssbd_chest_cmul (
   assign low_im = 31'(ir_low) - 31'(ri_low);
 
   always_ff @(posedge clk) begin
-    p_re <= high_re + low_re;
-    p_im <= high_im + low_im;
+    if (partial_valid) begin
+      p_re <= high_re + low_re;
+      p_im <= high_im + low_im;
+    end
   end
 
 endmodule
