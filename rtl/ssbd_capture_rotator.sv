@@ -19,11 +19,11 @@ module ssbd_capture_rotator (
   output logic               busy
 );
 
-  // VALID AND TAG PIPELINE
+  // VALID AND FIRST PIPELINE
   localparam int STAGES = 7;
 
   logic [STAGES-1:0] valid;
-  logic [3:0]        control [STAGES];
+  logic [STAGES-1:0] first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -34,15 +34,19 @@ module ssbd_capture_rotator (
   end
 
   always_ff @(posedge clk) begin
-    control[0] <= {in_first, in_tag};
-    for (int i = 1; i < STAGES; i++) begin
-      control[i] <= control[i - 1];
+    first <= {first[STAGES-2:0], in_first};
+  end
+
+  // The input tag holds for a whole symbol, so it is taken once, as the symbol's first sample
+  // reaches the output, instead of travelling with every sample.
+  always_ff @(posedge clk) begin
+    if (valid[STAGES-2] && first[STAGES-2]) begin
+      out_tag <= in_tag;
     end
   end
 
   assign out_valid = valid[STAGES-1];
-  assign out_first = control[STAGES-1][3];
-  assign out_tag = control[STAGES-1][2:0];
+  assign out_first = first[STAGES-1];
   assign busy = |valid;
 
   // TABLE LOOKUP
