@@ -49,6 +49,21 @@ module ssbd_capture_rotator (
   assign out_first = first[STAGES-1];
   assign busy = |valid;
 
+  // COEFFICIENT LOADS
+  // At a small CFO the angle moves only once in several samples, so the coefficient stages load
+  // only when it has changed, and in reset. Every stage then holds what it would have loaded.
+  logic [9:0] phase3;
+  logic       phase_change;
+  logic       coef_change4;
+  logic       coef_change5;
+
+  assign phase_change = !rst_n || in_phase != phase3;
+
+  always_ff @(posedge clk) begin
+    coef_change4 <= phase_change;
+    coef_change5 <= coef_change4;
+  end
+
   // TABLE LOOKUP
   logic [12:0]        sine_value;
   logic [12:0]        cosine_value;
@@ -69,12 +84,16 @@ module ssbd_capture_rotator (
   );
 
   always_ff @(posedge clk) begin
-    sine3 <= sine_value;
-    cosine3 <= cosine_value;
-    quadrant3 <= in_phase[9:8];
+    if (phase_change) begin
+      phase3 <= in_phase;
+      sine3 <= sine_value;
+      cosine3 <= cosine_value;
+    end
     re3 <= in_re;
     im3 <= in_im;
   end
+
+  assign quadrant3 = phase3[9:8];
 
   // QUADRANT
   // The coefficient is exp(-j theta): real part cos(theta), imaginary part -sin(theta).
@@ -89,24 +108,26 @@ module ssbd_capture_rotator (
   assign cosine_signed = $signed({1'b0, cosine3});
 
   always_ff @(posedge clk) begin
-    case (quadrant3)
-      2'd0: begin
-        coef_re4 <= cosine_signed;
-        coef_im4 <= -sine_signed;
-      end
-      2'd1: begin
-        coef_re4 <= -sine_signed;
-        coef_im4 <= -cosine_signed;
-      end
-      2'd2: begin
-        coef_re4 <= -cosine_signed;
-        coef_im4 <= sine_signed;
-      end
-      default: begin
-        coef_re4 <= sine_signed;
-        coef_im4 <= cosine_signed;
-      end
-    endcase
+    if (coef_change4 || !rst_n) begin
+      case (quadrant3)
+        2'd0: begin
+          coef_re4 <= cosine_signed;
+          coef_im4 <= -sine_signed;
+        end
+        2'd1: begin
+          coef_re4 <= -sine_signed;
+          coef_im4 <= -cosine_signed;
+        end
+        2'd2: begin
+          coef_re4 <= -cosine_signed;
+          coef_im4 <= sine_signed;
+        end
+        default: begin
+          coef_re4 <= sine_signed;
+          coef_im4 <= cosine_signed;
+        end
+      endcase
+    end
     re4 <= re3;
     im4 <= im3;
   end
@@ -122,9 +143,11 @@ module ssbd_capture_rotator (
 
   always_ff @(posedge clk) begin
     sample_sum5 <= 17'(re4) + 17'(im4);
-    coef_difference5 <= 15'(coef_im4) - 15'(coef_re4);
-    coef_sum5 <= 15'(coef_re4) + 15'(coef_im4);
-    coef_re5 <= coef_re4;
+    if (coef_change5 || !rst_n) begin
+      coef_difference5 <= 15'(coef_im4) - 15'(coef_re4);
+      coef_sum5 <= 15'(coef_re4) + 15'(coef_im4);
+      coef_re5 <= coef_re4;
+    end
     re5 <= re4;
     im5 <= im4;
   end
