@@ -11,3 +11,4 @@ rtl/ssbd_capture_sine.sv
 rtl/ssbd_capture_rotator.sv
 rtl/ssbd_capture.sv
 tests/unit/capture/tb_capture.sv
+tests/unit/capture/capture_hold.sv

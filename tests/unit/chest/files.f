@@ -6,4 +6,5 @@ rtl/ssbd_chest_cmul.sv
 rtl/ssbd_chest_cordic.sv
 rtl/ssbd_chest_estimate.sv
 rtl/ssbd_chest.sv
+tests/unit/chest/chest_hold.sv
 tests/unit/chest/tb_chest.sv
