@@ -1,11 +1,11 @@
-// Unused loads of the chest unit's free registers over a bench run.
+// Unused loads of the chest unit's registers over a bench run, by the qualifiers of its register list.
 module chest_counts (
   input logic clk,
   input logic unit_enable,
   input logic frame_start
 );
 
-  localparam int ROWS = 58;
+  localparam int ROWS = 60;
   localparam int VALIDS = 6;
 
   localparam string NAMES [ROWS] = '{
@@ -27,6 +27,8 @@ module chest_counts (
     "u_chest.eq_band",
     "u_chest.eq_re",
     "u_chest.eq_im",
+    "u_chest.u_cmul.operands_valid",
+    "u_chest.u_cmul.partial_valid",
     "u_chest.u_cmul.a_re_q",
     "u_chest.u_cmul.a_im_q",
     "u_chest.u_cmul.b_re_high",
@@ -68,7 +70,7 @@ module chest_counts (
     "u_chest.u_estimate.destination[1]",
     "u_chest.u_estimate.destination[2]"
   };
-  localparam int FLOPS [ROWS] = '{1, 8, 3, 18, 18, 1, 1, 1, 4, 19, 19, 1, 1, 1, 13, 5, 18, 18, 18, 18, 6, 6, 6, 6, 24, 24, 24, 24, 25, 25, 25, 25, 31, 31, 3, 13, 13, 13, 1, 13, 32, 32, 1, 11, 32, 16, 1, 1, 1, 1, 1, 2, 2, 2, 2, 5, 5, 5};
+  localparam int FLOPS [ROWS] = '{1, 8, 3, 18, 18, 1, 1, 1, 4, 19, 19, 1, 1, 1, 13, 5, 18, 18, 1, 1, 18, 18, 6, 6, 6, 6, 24, 24, 24, 24, 25, 25, 25, 25, 31, 31, 3, 13, 13, 13, 1, 13, 32, 32, 1, 11, 32, 16, 1, 1, 1, 1, 1, 2, 2, 2, 2, 5, 5, 5};
   localparam string VALID_NAMES [VALIDS] = '{"u_chest.fft_valid", "PSS tones", "tones of symbols 1 to 3", "SSS and PBCH tones", "multiplier requests", "estimate running"};
 
   // QUALIFIERS
@@ -93,36 +95,36 @@ module chest_counts (
   assign qualifier[15] = u_chest.in_valid && (u_chest.is_sss || u_chest.is_pbch);
   assign qualifier[16] = u_chest.in_valid && (u_chest.is_sss || u_chest.is_pbch);
   assign qualifier[17] = u_chest.in_valid && (u_chest.is_sss || u_chest.is_pbch);
-  assign qualifier[18] = u_chest.est_request || (u_chest.eq_valid && u_chest.eq_tone.use_tone);
-  assign qualifier[19] = u_chest.est_request || (u_chest.eq_valid && u_chest.eq_tone.use_tone);
+  assign qualifier[18] = 1;
+  assign qualifier[19] = 1;
   assign qualifier[20] = u_chest.est_request || (u_chest.eq_valid && u_chest.eq_tone.use_tone);
   assign qualifier[21] = u_chest.est_request || (u_chest.eq_valid && u_chest.eq_tone.use_tone);
   assign qualifier[22] = u_chest.est_request || (u_chest.eq_valid && u_chest.eq_tone.use_tone);
   assign qualifier[23] = u_chest.est_request || (u_chest.eq_valid && u_chest.eq_tone.use_tone);
-  assign qualifier[24] = u_chest.u_estimate.tag[0] != 2'd0 || (u_chest.product_valid[0] && u_chest.product_tone[0].use_tone);
-  assign qualifier[25] = u_chest.u_estimate.tag[0] != 2'd0 || (u_chest.product_valid[0] && u_chest.product_tone[0].use_tone);
+  assign qualifier[24] = u_chest.est_request || (u_chest.eq_valid && u_chest.eq_tone.use_tone);
+  assign qualifier[25] = u_chest.est_request || (u_chest.eq_valid && u_chest.eq_tone.use_tone);
   assign qualifier[26] = u_chest.u_estimate.tag[0] != 2'd0 || (u_chest.product_valid[0] && u_chest.product_tone[0].use_tone);
   assign qualifier[27] = u_chest.u_estimate.tag[0] != 2'd0 || (u_chest.product_valid[0] && u_chest.product_tone[0].use_tone);
   assign qualifier[28] = u_chest.u_estimate.tag[0] != 2'd0 || (u_chest.product_valid[0] && u_chest.product_tone[0].use_tone);
   assign qualifier[29] = u_chest.u_estimate.tag[0] != 2'd0 || (u_chest.product_valid[0] && u_chest.product_tone[0].use_tone);
   assign qualifier[30] = u_chest.u_estimate.tag[0] != 2'd0 || (u_chest.product_valid[0] && u_chest.product_tone[0].use_tone);
   assign qualifier[31] = u_chest.u_estimate.tag[0] != 2'd0 || (u_chest.product_valid[0] && u_chest.product_tone[0].use_tone);
-  assign qualifier[32] = u_chest.u_estimate.tag[1] != 2'd0 || (u_chest.product_valid[1] && u_chest.product_tone[1].use_tone);
-  assign qualifier[33] = u_chest.u_estimate.tag[1] != 2'd0 || (u_chest.product_valid[1] && u_chest.product_tone[1].use_tone);
-  assign qualifier[34] = 1;
-  assign qualifier[35] = u_chest.eq_valid;
-  assign qualifier[36] = u_chest.product_valid[0];
-  assign qualifier[37] = u_chest.product_valid[1];
-  assign qualifier[38] = 1;
-  assign qualifier[39] = u_chest.product_valid[2];
-  assign qualifier[40] = u_chest.product_valid[2] && u_chest.product_tone[2].use_tone;
-  assign qualifier[41] = u_chest.product_valid[2] && u_chest.product_tone[2].use_tone;
-  assign qualifier[42] = 1;
-  assign qualifier[43] = u_chest.shift_valid;
-  assign qualifier[44] = u_chest.shift_valid;
+  assign qualifier[32] = u_chest.u_estimate.tag[0] != 2'd0 || (u_chest.product_valid[0] && u_chest.product_tone[0].use_tone);
+  assign qualifier[33] = u_chest.u_estimate.tag[0] != 2'd0 || (u_chest.product_valid[0] && u_chest.product_tone[0].use_tone);
+  assign qualifier[34] = u_chest.u_estimate.tag[1] != 2'd0 || (u_chest.product_valid[1] && u_chest.product_tone[1].use_tone);
+  assign qualifier[35] = u_chest.u_estimate.tag[1] != 2'd0 || (u_chest.product_valid[1] && u_chest.product_tone[1].use_tone);
+  assign qualifier[36] = 1;
+  assign qualifier[37] = u_chest.eq_valid;
+  assign qualifier[38] = u_chest.product_valid[0];
+  assign qualifier[39] = u_chest.product_valid[1];
+  assign qualifier[40] = 1;
+  assign qualifier[41] = u_chest.product_valid[2];
+  assign qualifier[42] = u_chest.product_valid[2] && u_chest.product_tone[2].use_tone;
+  assign qualifier[43] = u_chest.product_valid[2] && u_chest.product_tone[2].use_tone;
+  assign qualifier[44] = 1;
   assign qualifier[45] = u_chest.shift_valid;
-  assign qualifier[46] = 1;
-  assign qualifier[47] = 1;
+  assign qualifier[46] = u_chest.shift_valid;
+  assign qualifier[47] = u_chest.shift_valid;
   assign qualifier[48] = 1;
   assign qualifier[49] = 1;
   assign qualifier[50] = 1;
@@ -130,9 +132,11 @@ module chest_counts (
   assign qualifier[52] = 1;
   assign qualifier[53] = 1;
   assign qualifier[54] = 1;
-  assign qualifier[55] = u_chest.u_estimate.request_tag == 2'd3;
-  assign qualifier[56] = u_chest.u_estimate.tag[0] == 2'd3;
-  assign qualifier[57] = u_chest.u_estimate.tag[1] == 2'd3;
+  assign qualifier[55] = 1;
+  assign qualifier[56] = 1;
+  assign qualifier[57] = u_chest.u_estimate.request_tag == 2'd3;
+  assign qualifier[58] = u_chest.u_estimate.tag[0] == 2'd3;
+  assign qualifier[59] = u_chest.u_estimate.tag[1] == 2'd3;
 
   assign valid[0] = u_chest.fft_valid;
   assign valid[1] = u_chest.in_valid && u_chest.is_pss;
