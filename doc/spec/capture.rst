@@ -161,6 +161,40 @@ without a gap. fft_first marks n = 0 of each symbol, and fft_tag is {frame_half,
 s}. busy is high from the cycle after frame_start until fft_valid has fallen
 after the last sample, so the gate at the top passes the edge that clears it.
 
+Register enables
+~~~~~~~~~~~~~~~~
+
+The read path is valid in 1,024 of the 1,152 cycles of a frame, and in the
+gap after symbol 0 its registers load data that does not change. A register
+gate on the data stages would therefore cost more than the one edge in nine
+that it could stop, so they have no enable. Two groups carry enables, for
+power alone:
+
+================================== ================================================
+Registers                          Loaded when
+================================== ================================================
+phase3, sine3, cosine3             in_phase differs from phase3, or rst_n is low
+coef_re4, coef_im4                 stage 3 loaded at the edge before, or rst_n is low
+coef_difference5, coef_sum5,       stage 4 loaded at the edge before, or rst_n is low
+coef_re5
+out_tag (fft_tag)                  the first sample of a symbol moves into stage 9
+================================== ================================================
+
+At the CFO of a typical candidate the 10-bit angle moves once in several
+samples (once in six in the workload run), so the coefficient stages hold
+most of the time. Each stage loads whenever the one before it has changed,
+so it always holds what it would have loaded, and fft_re and fft_im are the
+same in every cycle as with free registers. The reset term keeps this true
+after power-up, when the stages could otherwise start with unrelated values
+and keep them until the angle first moves. At a CFO above 1,024 (7.5 kHz)
+the angle moves every sample and the enables save nothing.
+
+The rotator's input tag holds for a whole symbol, so out_tag is loaded once,
+from in_tag, as the symbol's first sample moves into stage 9, instead of
+travelling through seven stages with every sample. Outside fft_valid,
+fft_tag keeps the tag of the last symbol until the next symbol's first
+sample. The FFT reads the tag only with fft_first.
+
 Synthesis
 ~~~~~~~~~
 
@@ -199,7 +233,9 @@ complete. It also checks:
 - fe_rst_n alone, four fe_clk cycles wide, in mid-window: ptr_valid low, window
   numbering restarts at 0;
 - rst_n alone, four fe_clk cycles wide: ptr_valid low until the next window,
-  numbering continues, and a read started in the first cycle after the reset.
+  numbering continues, and a read started in the first cycle after the reset;
+- out_tag and the coefficient stages holding in every cycle without their
+  enable (tests/unit/capture/capture_hold.sv).
 
 ``tests/unit/capture/run.sh`` builds and runs it in Verilator and prints one
 PASS or FAIL line, with a non-zero exit on failure. We also ran it in the

@@ -258,6 +258,42 @@ ready flags of each half, the count of open candidates and the valid bit of
 the held exponent, so the first candidate after reset sets a new exponent.
 Words already in the tone buffer are kept and are not marked ready.
 
+Register enables
+~~~~~~~~~~~~~~~~
+
+In each 1,152-cycle frame the unit uses 127 PSS tones of symbol 0 and 703
+SSS and PBCH elements of symbols 1 to 3, and the multiplier forms 45
+products for the estimate. The other bins, the gap after symbol 0 and the
+cycles in which only the tone buffer is read would load values that nothing
+reads. The registers below therefore load only when their value is used,
+for power. Synthesis turns each enable into register clock gates, so the
+registers see no edge while they hold and the multiplier, shifter and
+rounding logic behind them stay still.
+
+====================================== ==============================================
+Registers                              Loaded when
+====================================== ==============================================
+pss_first, pss_last, pss_band, pss_re, in_valid and a PSS tone
+pss_im, pss_new, pss_detect
+eq_tone                                in_valid and symbol 1 to 3
+eq_band, eq_re, eq_im                  in_valid and an SSS or PBCH element
+u_cmul operands                        est_request, or eq_valid and use_tone
+u_cmul partial products                the operands loaded at the edge before
+                                       (operands_valid)
+u_cmul product                         the partial products loaded at the edge
+                                       before (partial_valid)
+product_tone[0], [1], [2], shift_tone  eq_valid, product_valid[0], [1], [2]
+halves_re, halves_im                   product_valid[2] and use_tone
+out_tone, out_sss, out_pbch            shift_valid
+====================================== ==============================================
+
+Note that eq_tone also loads for bins without a tone, because their slots
+write zero. A register that holds keeps a stale value, which no output
+shows, because words are assembled only from valid tones and the estimate
+reads the product only in the cycles that its tags mark. In the workload
+run the enables stop 36% of the multiplier's edges and 89% of the PSS
+registers'.
+
 Verification
 ~~~~~~~~~~~~
 
@@ -283,6 +319,10 @@ held      the first candidate after reset without new_combination, held
           first bin comes in the first cycle after it), a detect_only
           candidate, a new combination
 ========= =================================================================
+
+The bench also asserts that every register of the table above holds in
+every cycle in which it is not loaded (tests/unit/chest/chest_hold.sv), so
+an enable that is lost fails the unit run although the words stay right.
 
 Here 0 dBFS is a tone magnitude of 2 x 32,768 / sqrt(240) (about 4,230) at
 the FFT output, the level of an SSB whose 240 subcarriers carry the power of a
