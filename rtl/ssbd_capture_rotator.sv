@@ -50,18 +50,17 @@ module ssbd_capture_rotator (
   assign busy = |valid;
 
   // COEFFICIENT LOADS
-  // At a small CFO the angle moves only once in several samples, so the coefficient stages load
-  // only when it has changed, and in reset. Every stage then holds what it would have loaded.
+  // At a small CFO the angle moves only once in several samples, so the table and quadrant stages
+  // load only when it has changed, and in reset. Both then hold what they would have loaded.
+  // Stage 5 stays free, because a gated launch clock costs setup slack on the partial products.
   logic [9:0] phase3;
   logic       phase_change;
   logic       coef_change4;
-  logic       coef_change5;
 
   assign phase_change = !rst_n || in_phase != phase3;
 
   always_ff @(posedge clk) begin
     coef_change4 <= phase_change;
-    coef_change5 <= coef_change4;
   end
 
   // TABLE LOOKUP
@@ -143,11 +142,9 @@ module ssbd_capture_rotator (
 
   always_ff @(posedge clk) begin
     sample_sum5 <= 17'(re4) + 17'(im4);
-    if (coef_change5 || !rst_n) begin
-      coef_difference5 <= 15'(coef_im4) - 15'(coef_re4);
-      coef_sum5 <= 15'(coef_re4) + 15'(coef_im4);
-      coef_re5 <= coef_re4;
-    end
+    coef_difference5 <= 15'(coef_im4) - 15'(coef_re4);
+    coef_sum5 <= 15'(coef_re4) + 15'(coef_im4);
+    coef_re5 <= coef_re4;
     re5 <= re4;
     im5 <= im4;
   end

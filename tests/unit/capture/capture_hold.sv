@@ -1,4 +1,4 @@
-// Checks that the rotator's output tag and coefficient stages hold while they have nothing new to load.
+// Checks that the rotator's output tag and gated coefficient stages hold while they have nothing new to load.
 module capture_hold (
   input logic        clk,
   input logic        rst_n,
@@ -6,10 +6,8 @@ module capture_hold (
   input logic [2:0]  out_tag,
   input logic        phase_change,
   input logic        coef_change4,
-  input logic        coef_change5,
   input logic [35:0] table_word,
-  input logic [27:0] coef_word4,
-  input logic [43:0] coef_word5
+  input logic [27:0] coef_word4
 );
 
   default clocking @(posedge clk); endclocking
@@ -21,8 +19,6 @@ module capture_hold (
     else $error("table registers loaded without a change of angle");
   assert property (!coef_change4 |=> $stable(coef_word4))
     else $error("stage 4 coefficient loaded without a change of angle");
-  assert property (!coef_change5 |=> $stable(coef_word5))
-    else $error("stage 5 coefficient loaded without a change of angle");
 
 endmodule
 
@@ -33,8 +29,6 @@ bind ssbd_capture_rotator capture_hold u_hold (
   .out_tag      (out_tag),
   .phase_change (phase_change),
   .coef_change4 (coef_change4),
-  .coef_change5 (coef_change5),
   .table_word   ({phase3, sine3, cosine3}),
-  .coef_word4   ({coef_re4, coef_im4}),
-  .coef_word5   ({coef_difference5, coef_sum5, coef_re5})
+  .coef_word4   ({coef_re4, coef_im4})
 );
