@@ -175,19 +175,23 @@ Registers                          Loaded when
 ================================== ================================================
 phase3, sine3, cosine3             in_phase differs from phase3, or rst_n is low
 coef_re4, coef_im4                 stage 3 loaded at the edge before, or rst_n is low
-coef_difference5, coef_sum5,       stage 4 loaded at the edge before, or rst_n is low
-coef_re5
 out_tag (fft_tag)                  the first sample of a symbol moves into stage 9
 ================================== ================================================
 
 At the CFO of a typical candidate the 10-bit angle moves once in several
-samples (once in six in the workload run), so the coefficient stages hold
-most of the time. Each stage loads whenever the one before it has changed,
-so it always holds what it would have loaded, and fft_re and fft_im are the
-same in every cycle as with free registers. The reset term keeps this true
-after power-up, when the stages could otherwise start with unrelated values
-and keep them until the angle first moves. At a CFO above 1,024 (7.5 kHz)
-the angle moves every sample and the enables save nothing.
+samples (once in six in the workload run), so stages 3 and 4 of the
+coefficient hold most of the time. Stage 4 loads whenever stage 3 has
+changed, so both always hold what they would have loaded, and fft_re and
+fft_im are the same in every cycle as with free registers. The reset term
+keeps this true after power-up, when the stages could otherwise start with
+unrelated values and keep them until the angle first moves. At a CFO above
+1,024 (7.5 kHz) the angle moves every sample and the enables save nothing.
+
+The stage 5 coefficient registers (coef_difference5, coef_sum5, coef_re5)
+have no enable, although they could take one in the same way. They launch
+the partial products of stage 6, the rotator's latest paths, and a gated
+clock reached them about 35 ps later than the free one at the capturing
+registers, which cost 7 ps of setup slack at SS in the routed layout.
 
 The rotator's input tag holds for a whole symbol, so out_tag is loaded once,
 from in_tag, as the symbol's first sample moves into stage 9, instead of
@@ -234,8 +238,8 @@ complete. It also checks:
   numbering restarts at 0;
 - rst_n alone, four fe_clk cycles wide: ptr_valid low until the next window,
   numbering continues, and a read started in the first cycle after the reset;
-- out_tag and the coefficient stages holding in every cycle without their
-  enable (tests/unit/capture/capture_hold.sv).
+- out_tag and the gated coefficient stages holding in every cycle without
+  their enable (tests/unit/capture/capture_hold.sv).
 
 ``tests/unit/capture/run.sh`` builds and runs it in Verilator and prints one
 PASS or FAIL line, with a non-zero exit on failure. We also ran it in the

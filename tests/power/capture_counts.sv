@@ -5,7 +5,7 @@ module capture_counts (
   input logic frame_start
 );
 
-  localparam int ROWS = 50;
+  localparam int ROWS = 49;
   localparam int VALIDS = 3;
 
   localparam string NAMES [ROWS] = '{
@@ -26,7 +26,6 @@ module capture_counts (
     "u_capture.u_rotator.valid",
     "u_capture.u_rotator.first",
     "u_capture.u_rotator.coef_change4",
-    "u_capture.u_rotator.coef_change5",
     "u_capture.u_rotator.sine3",
     "u_capture.u_rotator.cosine3",
     "u_capture.u_rotator.phase3",
@@ -60,7 +59,7 @@ module capture_counts (
     "u_capture.u_rotator.out_im",
     "u_capture.u_rotator.out_tag"
   };
-  localparam int FLOPS [ROWS] = '{1, 1, 1, 1, 3, 3, 1, 14, 14, 1, 3, 16, 16, 10, 7, 7, 1, 1, 13, 13, 10, 16, 16, 14, 14, 16, 16, 17, 15, 15, 14, 16, 16, 22, 22, 21, 21, 21, 21, 21, 21, 21, 32, 32, 32, 20, 20, 16, 16, 3};
+  localparam int FLOPS [ROWS] = '{1, 1, 1, 1, 3, 3, 1, 14, 14, 1, 3, 16, 16, 10, 7, 7, 1, 13, 13, 10, 16, 16, 14, 14, 16, 16, 17, 15, 15, 14, 16, 16, 22, 22, 21, 21, 21, 21, 21, 21, 21, 32, 32, 32, 20, 20, 16, 16, 3};
   localparam string VALID_NAMES [VALIDS] = '{"u_capture.u_read.valid0", "u_capture.fft_valid", "angle changes"};
 
   // QUALIFIERS
@@ -84,22 +83,22 @@ module capture_counts (
   assign qualifier[14] = 1;
   assign qualifier[15] = 1;
   assign qualifier[16] = 1;
-  assign qualifier[17] = 1;
+  assign qualifier[17] = u_capture.u_rotator.in_valid;
   assign qualifier[18] = u_capture.u_rotator.in_valid;
   assign qualifier[19] = u_capture.u_rotator.in_valid;
   assign qualifier[20] = u_capture.u_rotator.in_valid;
   assign qualifier[21] = u_capture.u_rotator.in_valid;
-  assign qualifier[22] = u_capture.u_rotator.in_valid;
+  assign qualifier[22] = u_capture.u_rotator.valid[0];
   assign qualifier[23] = u_capture.u_rotator.valid[0];
   assign qualifier[24] = u_capture.u_rotator.valid[0];
   assign qualifier[25] = u_capture.u_rotator.valid[0];
-  assign qualifier[26] = u_capture.u_rotator.valid[0];
+  assign qualifier[26] = u_capture.u_rotator.valid[1];
   assign qualifier[27] = u_capture.u_rotator.valid[1];
   assign qualifier[28] = u_capture.u_rotator.valid[1];
   assign qualifier[29] = u_capture.u_rotator.valid[1];
   assign qualifier[30] = u_capture.u_rotator.valid[1];
   assign qualifier[31] = u_capture.u_rotator.valid[1];
-  assign qualifier[32] = u_capture.u_rotator.valid[1];
+  assign qualifier[32] = u_capture.u_rotator.valid[2];
   assign qualifier[33] = u_capture.u_rotator.valid[2];
   assign qualifier[34] = u_capture.u_rotator.valid[2];
   assign qualifier[35] = u_capture.u_rotator.valid[2];
@@ -108,15 +107,14 @@ module capture_counts (
   assign qualifier[38] = u_capture.u_rotator.valid[2];
   assign qualifier[39] = u_capture.u_rotator.valid[2];
   assign qualifier[40] = u_capture.u_rotator.valid[2];
-  assign qualifier[41] = u_capture.u_rotator.valid[2];
+  assign qualifier[41] = u_capture.u_rotator.valid[3];
   assign qualifier[42] = u_capture.u_rotator.valid[3];
   assign qualifier[43] = u_capture.u_rotator.valid[3];
-  assign qualifier[44] = u_capture.u_rotator.valid[3];
+  assign qualifier[44] = u_capture.u_rotator.valid[4];
   assign qualifier[45] = u_capture.u_rotator.valid[4];
-  assign qualifier[46] = u_capture.u_rotator.valid[4];
+  assign qualifier[46] = u_capture.u_rotator.valid[5];
   assign qualifier[47] = u_capture.u_rotator.valid[5];
-  assign qualifier[48] = u_capture.u_rotator.valid[5];
-  assign qualifier[49] = u_capture.u_rotator.valid[5] && u_capture.u_rotator.first[5];
+  assign qualifier[48] = u_capture.u_rotator.valid[5] && u_capture.u_rotator.first[5];
 
   assign valid[0] = u_capture.u_read.valid0;
   assign valid[1] = u_capture.fft_valid;
