@@ -19,11 +19,11 @@ module ssbd_capture_rotator (
   output logic               busy
 );
 
-  // VALID AND TAG PIPELINE
+  // VALID AND FIRST PIPELINE
   localparam int STAGES = 7;
 
   logic [STAGES-1:0] valid;
-  logic [3:0]        control [STAGES];
+  logic [STAGES-1:0] first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -34,16 +34,34 @@ module ssbd_capture_rotator (
   end
 
   always_ff @(posedge clk) begin
-    control[0] <= {in_first, in_tag};
-    for (int i = 1; i < STAGES; i++) begin
-      control[i] <= control[i - 1];
+    first <= {first[STAGES-2:0], in_first};
+  end
+
+  // The input tag holds for a whole symbol, so it is taken once, as the symbol's first sample
+  // reaches the output, instead of travelling with every sample.
+  always_ff @(posedge clk) begin
+    if (valid[STAGES-2] && first[STAGES-2]) begin
+      out_tag <= in_tag;
     end
   end
 
   assign out_valid = valid[STAGES-1];
-  assign out_first = control[STAGES-1][3];
-  assign out_tag = control[STAGES-1][2:0];
+  assign out_first = first[STAGES-1];
   assign busy = |valid;
+
+  // COEFFICIENT LOADS
+  // At a small CFO the angle moves only once in several samples, so the table and quadrant stages
+  // load only when it has changed, and in reset. Both then hold what they would have loaded.
+  // Stage 5 stays free, because a gated launch clock costs setup slack on the partial products.
+  logic [9:0] phase3;
+  logic       phase_change;
+  logic       coef_change4;
+
+  assign phase_change = !rst_n || in_phase != phase3;
+
+  always_ff @(posedge clk) begin
+    coef_change4 <= phase_change;
+  end
 
   // TABLE LOOKUP
   logic [12:0]        sine_value;
@@ -65,12 +83,16 @@ module ssbd_capture_rotator (
   );
 
   always_ff @(posedge clk) begin
-    sine3 <= sine_value;
-    cosine3 <= cosine_value;
-    quadrant3 <= in_phase[9:8];
+    if (phase_change) begin
+      phase3 <= in_phase;
+      sine3 <= sine_value;
+      cosine3 <= cosine_value;
+    end
     re3 <= in_re;
     im3 <= in_im;
   end
+
+  assign quadrant3 = phase3[9:8];
 
   // QUADRANT
   // The coefficient is exp(-j theta): real part cos(theta), imaginary part -sin(theta).
@@ -85,24 +107,26 @@ module ssbd_capture_rotator (
   assign cosine_signed = $signed({1'b0, cosine3});
 
   always_ff @(posedge clk) begin
-    case (quadrant3)
-      2'd0: begin
-        coef_re4 <= cosine_signed;
-        coef_im4 <= -sine_signed;
-      end
-      2'd1: begin
-        coef_re4 <= -sine_signed;
-        coef_im4 <= -cosine_signed;
-      end
-      2'd2: begin
-        coef_re4 <= -cosine_signed;
-        coef_im4 <= sine_signed;
-      end
-      default: begin
-        coef_re4 <= sine_signed;
-        coef_im4 <= cosine_signed;
-      end
-    endcase
+    if (coef_change4 || !rst_n) begin
+      case (quadrant3)
+        2'd0: begin
+          coef_re4 <= cosine_signed;
+          coef_im4 <= -sine_signed;
+        end
+        2'd1: begin
+          coef_re4 <= -sine_signed;
+          coef_im4 <= -cosine_signed;
+        end
+        2'd2: begin
+          coef_re4 <= -cosine_signed;
+          coef_im4 <= sine_signed;
+        end
+        default: begin
+          coef_re4 <= sine_signed;
+          coef_im4 <= cosine_signed;
+        end
+      endcase
+    end
     re4 <= re3;
     im4 <= im3;
   end
