@@ -188,6 +188,7 @@ module ssbd_fft (
   logic signed [13:0] twiddle1_re;
   logic signed [13:0] twiddle1_sum;
   logic signed [13:0] twiddle1_difference;
+  logic               twiddle1_trivial;
   logic               rotate1_valid;
   logic               rotate1_first;
   logic [2:0]         rotate1_tag;
@@ -200,7 +201,8 @@ module ssbd_fft (
     .next_valid         (stage2_next_valid),
     .twiddle_re         (twiddle1_re),
     .twiddle_sum        (twiddle1_sum),
-    .twiddle_difference (twiddle1_difference)
+    .twiddle_difference (twiddle1_difference),
+    .trivial            (twiddle1_trivial)
   );
 
   ssbd_fft_rotate #(.WIDTH(18), .OUT_WIDTH(18), .SHIFT(13)) u_rotate1 (
@@ -211,6 +213,7 @@ module ssbd_fft (
     .in_tag             (stage2_tag),
     .in_re              (stage2_re),
     .in_im              (stage2_im),
+    .in_trivial         (twiddle1_trivial),
     .twiddle_re         (twiddle1_re),
     .twiddle_sum        (twiddle1_sum),
     .twiddle_difference (twiddle1_difference),
@@ -338,6 +341,7 @@ module ssbd_fft (
   logic signed [13:0] twiddle2_re;
   logic signed [13:0] twiddle2_sum;
   logic signed [13:0] twiddle2_difference;
+  logic               twiddle2_trivial;
   logic               rotate2_valid;
   logic               rotate2_first;
   logic [2:0]         rotate2_tag;
@@ -350,7 +354,8 @@ module ssbd_fft (
     .next_valid         (stage4_next_valid),
     .twiddle_re         (twiddle2_re),
     .twiddle_sum        (twiddle2_sum),
-    .twiddle_difference (twiddle2_difference)
+    .twiddle_difference (twiddle2_difference),
+    .trivial            (twiddle2_trivial)
   );
 
   ssbd_fft_rotate #(.WIDTH(20), .OUT_WIDTH(19), .SHIFT(13)) u_rotate2 (
@@ -361,6 +366,7 @@ module ssbd_fft (
     .in_tag             (stage4_tag),
     .in_re              (stage4_re),
     .in_im              (stage4_im),
+    .in_trivial         (twiddle2_trivial),
     .twiddle_re         (twiddle2_re),
     .twiddle_sum        (twiddle2_sum),
     .twiddle_difference (twiddle2_difference),
@@ -463,6 +469,7 @@ module ssbd_fft (
   logic signed [13:0] twiddle3_re;
   logic signed [13:0] twiddle3_sum;
   logic signed [13:0] twiddle3_difference;
+  logic               twiddle3_trivial;
   logic               rotate3_valid;
   logic               rotate3_first;
   logic [2:0]         rotate3_tag;
@@ -475,7 +482,8 @@ module ssbd_fft (
     .next_valid         (stage6_next_valid),
     .twiddle_re         (twiddle3_re),
     .twiddle_sum        (twiddle3_sum),
-    .twiddle_difference (twiddle3_difference)
+    .twiddle_difference (twiddle3_difference),
+    .trivial            (twiddle3_trivial)
   );
 
   ssbd_fft_rotate #(.WIDTH(21), .OUT_WIDTH(19), .SHIFT(14)) u_rotate3 (
@@ -486,6 +494,7 @@ module ssbd_fft (
     .in_tag             (stage6_tag),
     .in_re              (stage6_re),
     .in_im              (stage6_im),
+    .in_trivial         (twiddle3_trivial),
     .twiddle_re         (twiddle3_re),
     .twiddle_sum        (twiddle3_sum),
     .twiddle_difference (twiddle3_difference),

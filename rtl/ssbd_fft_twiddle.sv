@@ -8,7 +8,8 @@ module ssbd_fft_twiddle #(
   input  logic               next_valid,   // that butterfly emits in the next cycle
   output logic signed [13:0] twiddle_re,   // wr
   output logic signed [13:0] twiddle_sum,  // wr + wi
-  output logic signed [13:0] twiddle_difference   // wi - wr
+  output logic signed [13:0] twiddle_difference,  // wi - wr
+  output logic               trivial       // W = 1 for the sample now at the rotator's input
 );
 
   localparam logic [7:0] QUARTER_MASK = 8'(SPAN / 4 - 1);
@@ -57,14 +58,20 @@ module ssbd_fft_twiddle #(
     .difference (difference)
   );
 
+  // A sample with index 0 bypasses the rotator's multipliers, so the table
+  // words keep the previous sample's twiddle and the multipliers see no change.
   always_ff @(posedge clk) begin
-    if (next_valid) begin
+    if (next_valid && index != '0) begin
       cosine_q <= cosine;
       sine_q <= sine;
       sum_q <= sum;
       difference_q <= difference;
       quadrant <= exponent[7:6];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    trivial <= index == '0;
   end
 
   // QUADRANT
