@@ -50,6 +50,39 @@ module ssbd_fft_hold_check (
          {u_twiddle3.cosine_q, u_twiddle3.sine_q, u_twiddle3.sum_q, u_twiddle3.difference_q, u_twiddle3.quadrant},
          "u_twiddle3 table word")
 
+  // ROTATOR BYPASS
+  // A sample whose twiddle is W = 1 leaves the multipliers' registers and
+  // the twiddle table as they are. The qualifier takes the exponent from the
+  // sample's position t in the block, which is zero when t mod SPAN/4 is
+  // zero or t lies in the first quarter of its span.
+  `define ROTATOR(ROTATE, TWIDDLE, QUARTER, NAME) \
+    logic [7:0] ROTATE``_count; \
+    logic [7:0] ROTATE``_position; \
+    logic       ROTATE``_trivial; \
+    logic       ROTATE``_multiply; \
+    assign ROTATE``_position = ROTATE.in_first ? 8'd0 : ROTATE``_count; \
+    assign ROTATE``_trivial = (ROTATE``_position % QUARTER) == 0 || ((ROTATE``_position / QUARTER) % 4) == 0; \
+    assign ROTATE``_multiply = ROTATE.in_valid && !ROTATE``_trivial; \
+    always_ff @(posedge clk) begin \
+      ROTATE``_count <= ROTATE``_position + 8'd1; \
+    end \
+    `HOLDS(ROTATE``_multiply, {ROTATE.a, ROTATE.b, ROTATE.a_plus_b}, {NAME, " operands"}) \
+    `HOLDS($past(ROTATE``_multiply, 1), \
+           {ROTATE.k1_low, ROTATE.k1_mid, ROTATE.k1_high, ROTATE.k2_low, ROTATE.k2_mid, ROTATE.k2_high, \
+            ROTATE.k3_low, ROTATE.k3_mid, ROTATE.k3_high}, {NAME, " partial products"}) \
+    `HOLDS($past(ROTATE``_multiply, 2), {ROTATE.k1, ROTATE.k2, ROTATE.k3}, {NAME, " products"}) \
+    `HOLDS(ROTATE.in_valid && ROTATE``_trivial, \
+           {ROTATE.bypass_word[0], ROTATE.bypass_word[1], ROTATE.bypass_word[2]}, {NAME, " bypass ring"}) \
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) \
+      (ROTATE.in_valid && ROTATE``_trivial) |-> \
+        $stable({TWIDDLE.cosine_q, TWIDDLE.sine_q, TWIDDLE.sum_q, TWIDDLE.difference_q, TWIDDLE.quadrant})) \
+      else $error("fft hold check: %s table word loaded for W = 1", NAME);
+
+  `ROTATOR(u_rotate1, u_twiddle1, 64, "u_rotate1")
+  `ROTATOR(u_rotate2, u_twiddle2, 16, "u_rotate2")
+  `ROTATOR(u_rotate3, u_twiddle3, 4, "u_rotate3")
+
+  `undef ROTATOR
   `undef HOLDS
 
 endmodule
