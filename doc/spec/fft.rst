@@ -201,8 +201,12 @@ line output registers         the butterfly uses the word in the next cycle
                               (emit_valid, or the armed flag at position D - 1)
 butterfly outputs             emit_valid, the stage emits in the next cycle
 twiddle table words           the butterfly ahead of the rotation emits in the
-                              next cycle
+                              next cycle and the twiddle index is not 0
 rotator tag pipe              a first flag is at its input or inside it
+rotator operands, partial     a valid sample whose twiddle is not W = 1 enters
+products and products         the stage (see Bypass for W = 1)
+rotator bypass ring entry     a sample with W = 1 enters the rotator and the
+                              ring pointer is at the entry
 ============================= ==================================================
 
 The reason is power. On the workload run the unit's clock gate is open in
@@ -216,13 +220,64 @@ unit's flip-flops load 132.0 million times instead of 183.2 million.
 The twiddle words keep a free clock, because they start the rotator's
 latest paths. While the table words hold they reload the same value, so
 the multipliers' twiddle inputs are still between blocks. We left the
-rotator's data, the macro lines' registers and the unit's input and output
-registers without enables. Each gate takes about 14 of these bits, and at
-88% of clocked cycles in use a gate costs about as much as it saves.
+rotator's output registers, the macro lines' registers and the unit's
+input and output registers without enables. Each gate takes about 14 of
+these bits, and at 88% of clocked cycles in use a gate costs about as much
+as it saves. The rotators' other data registers got enables only with the
+bypass below, which takes a further quarter to half of their loads away.
 
 Between blocks the stage outputs hold, so out_re and out_im differ from
 those of a free-running pipeline in cycles without out_valid. They carry no
 meaning there.
+
+Bypass for W = 1
+~~~~~~~~~~~~~~~~
+
+A sample whose exponent is 0 is rotated by W = 1. At each rotation this is
+every sample of the first quarter of a span and the first sample of each
+other quarter, so 67 of 256 samples at the first rotation, 19 of 64 at the
+second and 7 of 16 at the third. Their products need no multiplier, so
+the rotator leaves its multipliers alone for them:
+
+- The twiddle unit registers a flag, trivial, from the index, one cycle
+  after the index and with the sample at the rotator's input.
+- The table words do not load for index 0, so the twiddle words keep the
+  previous sample's value.
+- The operand, partial product and product registers load only for a
+  valid sample whose twiddle is not W = 1. They hold for the others and in
+  cycles without a sample, and the multipliers' inputs do not change.
+
+The table gives W = 1 as wr = 4096 and wi = 0, so the product is 4096 x,
+and the rotation's rounding (half an LSB added, then the shift by 12 plus
+the scaling shift) gives the same bits as rounding x by the scaling shift
+alone. The rotator rounds the input sample that way as it arrives and
+keeps the result in a ring of three words, written only for bypassed
+samples, with a pointer that steps on every clock edge. Three cycles later
+the word at the pointer is the sample's result, and the output register
+takes it in place of the rounded sum. The read multiplexer gives zero
+except for a bypassed sample, so the rounded sum passes one AND-OR gate
+before the output register instead of a multiplexer. Every valid output,
+its position and its latency are the same as with the multiply.
+
+============================ =========== =========== ===========
+Registers, flip-flops        Rotation 1  Rotation 2  Rotation 3
+============================ =========== =========== ===========
+held for W = 1               355         379         394
+bypass ring                  108         114         114
+bypass flags and pointer     5           5           5
+all, in synthesis            522         556         571
+============================ =========== =========== ===========
+
+The reason is power. On the workload run 26.2%, 29.7% and 43.8% of the
+valid samples at rotations 1 to 3 have W = 1, as counted by
+tests/power/fft_rotate_counts.sh. The held registers load 35%, 38% and 51%
+less often than on every clocked edge, as they did before, and the toggles
+at the multipliers' inputs fall by 19%, 23% and 40%. From these counts and
+the release 1.0 power table, with the rotators' logic taken as 55% of the
+unit's other cells (their share of its cells in the trial synthesis), we
+estimate the saving at about 0.8 mW after the cost of the ring and of the
+101 added register gates. Synthesis of the whole design still meets the
+clock by its estimate of the layout.
 
 Latency, tag and busy
 ~~~~~~~~~~~~~~~~~~~~~
@@ -252,7 +307,9 @@ it as the unit counts them.
 
 The twiddle index is formed three cycles before its sample reaches the
 multipliers, from the stage counter one position ahead. The prediction is
-wrong only for the sample at a counter restart, which is never valid.
+wrong only for the sample at a counter restart, which is never valid, so
+the W = 1 flag taken from the index is right for every valid sample. A
+bypassed sample takes the same four cycles as a multiplied one.
 
 Reset
 ~~~~~
@@ -269,7 +326,8 @@ The RTL holds these assertions:
 
 - the line word entering a sum is a sign extension of the stage input, so the
   sum cannot wrap
-- every rounded rotation result and every output fits its word
+- every rounded rotation result, bypassed or multiplied, and every output
+  fits its word
 - in_first comes only with in_valid, and no stage starts a block before the
   previous one has left it
 - no gap between blocks is shorter than a stage's line
@@ -329,3 +387,13 @@ from the stage inputs, not from the enables. The script then checks that
 it fails on a copy of the 16-deep line that writes an entry in every
 cycle. The rotator's tag pipe is not checked, because its input does not
 change between first flags.
+
+The same check covers the bypass. It takes each sample's exponent from its
+position in the block, not from the flag of the RTL, and asserts that the
+rotators' operand, partial product and product registers keep their value
+unless a valid sample whose twiddle is not W = 1 loads them, that the
+bypass ring holds unless a sample with W = 1 arrives, and that the table
+words do not load for such a sample. The script runs it on copies of the
+rotator and the twiddle unit whose registers also load for W = 1. Their
+outputs still match the model, and the check must fail on the operands,
+partial products, products and table words.
