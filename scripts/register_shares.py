@@ -15,8 +15,8 @@ MODULE = "ssbd_power_shares"
 FLOP = re.compile(r"^\s*(?:SDF|DFF)\w*\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(", re.M)
 BIT_SUFFIX = re.compile(r"(\[\d+\])*(\$\w*)?$")
 REGISTER = re.compile(r"^[A-Za-z_][\w]*(\.[A-Za-z_][\w]*)*(\[\d+\])*\*?$")
-EXPRESSION_CHARACTERS = re.compile(r"^[\w.\[\]\s()!~&|^?:'=<>+\-*/%,{}]+$")
-TOKEN = re.compile(r"\d*'[sS]?[bBoOdDhH][0-9a-fA-F_xXzZ?]+|\d+|[A-Za-z_][\w$]*(?:\.[A-Za-z_][\w$]*)*")
+EXPRESSION_CHARACTERS = re.compile(r"^[\w.\[\]\s()!~&|^?:'=<>+\-*/%,{}$]+$")
+TOKEN = re.compile(r"\$[A-Za-z_]\w*|\d*'[sS]?[bBoOdDhH][0-9a-fA-F_xXzZ?]+|\d+|(?<![\w.\]$])[A-Za-z_][\w$]*(?:\.[A-Za-z_][\w$]*)*")
 LINT_ERROR = re.compile(r"^%Error[^:]*: (\S+?):(\d+):(\d+): (.*)$")
 
 
