@@ -80,8 +80,8 @@ puts "clock tree: [llength $macro_pins] macro clock pins set aside"
 # TREE
 # The upper half of the tree gets the builder's double spacing, the leaves
 # the default rule.
-# The leaf buffers drive most of the clock pins and are most of the tree's
-# internal power, so they are a smaller cell than the trunk's.
+# The leaf clusters' buffer is set apart from the trunk's, since the leaves
+# drive most of the clock pins and carry most of the tree's power.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFER) -root_buf $::env(CTS_BUFFER) \
   -sink_clustering_buffer $::env(CTS_LEAF_BUFFER) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr half
 report_cts

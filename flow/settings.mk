@@ -29,13 +29,13 @@ SYNTH_EFFORT = medium
 SLVT_MAX_PCT = 35
 
 # FLOORPLAN
-# The outline is fixed from the synthesis with register clock gates (9,878
-# um2 of cells and 5,207 um2 of macros at 52%); emptied, the core follows from
+# The outline is fixed from the synthesis with the power enables (10,264 um2
+# of cells and 5,207 um2 of macros at 52%); emptied, the core follows from
 # the netlist's area, the utilization and the die's aspect again.
 CORE_UTILIZATION = 52
 ASPECT_RATIO = 1.5
-CORE_WIDTH = 209.682
-CORE_HEIGHT = 138.24
+CORE_WIDTH = 212.382
+CORE_HEIGHT = 140.13
 CORE_MARGIN = 2.16
 
 # MACRO PLACEMENT
@@ -89,30 +89,34 @@ SETUP_MARGIN = 0
 # CLOCK TREE
 # The candidate link's pin registers and its credit register take branches
 # of their own that bring their clock by CTS_PIN_LATENCY and
-# CTS_CREDIT_LATENCY (ps, SS), against 217 to 242 ps for the rest of the
-# tree. cand_credit needs it early for its 650 ps budget against the clock
-# pin in func, and late enough for hold against the mean arrival in shift.
-# On a BUFx12 tree sign-off read +42 ps of setup and -0.5 ps of shift hold at
-# a branch of 224 ps (run r05). The tree is BUFx16f SLVT because its lower
-# insertion delay widens that window: +40 and +17 ps at a 216 ps branch. The
-# pin registers come earliest, since hold padding in
-# front of them costs input budget: at 140 ps on the BUFx16f tree, 360 ps of
-# hold buffers left the inputs -3.5 ps of setup, and at 99 ps +61 ps.
+# CTS_CREDIT_LATENCY (ps, SS). cand_credit needs it early for its 650 ps
+# budget against the clock pin in func, and late enough for hold against the
+# mean arrival in shift. The pin registers come early, since hold padding in
+# front of them costs input budget, but not so early that the padding from
+# them into the candidate FIFO runs out of cycle.
+# The tree is BUFx10 SLVT, trunk and leaves, for power: against BUFx16f it
+# took the tree from 4.7 to 3.8 mW on the workload run. An LVT tree of the
+# same power left the credit register 1 ps of shift hold at any branch that
+# met func setup, because its insertion delay shrinks more from SS to FF.
+# With BUFx10 SLVT, a pin branch of 135 ps and a credit branch of 224 ps gave
+# +41 ps setup and +12 ps hold at sign-off (trial runs p4 and p5).
 CTS_WIRE_LAYER = M5
-CTS_BUFFER = BUFx16f_ASAP7_75t_SL
-CTS_LEAF_BUFFER = BUFx10_ASAP7_75t_L
+CTS_BUFFER = BUFx10_ASAP7_75t_SL
+CTS_LEAF_BUFFER = BUFx10_ASAP7_75t_SL
 CTS_MAX_SKEW = 40
 CTS_PIN_REGISTERS = u_ctrl.u_candidates.pin_*
-CTS_PIN_LATENCY = 110
+CTS_PIN_LATENCY = 135
 CTS_CREDIT_REGISTERS = u_ctrl.u_candidates.cand_credit*
-CTS_CREDIT_LATENCY = 228
+CTS_CREDIT_LATENCY = 224
 
 # CLOCK TREE REPAIR
 # Slew is repaired with a margin (%), since extraction read up to 30% more
 # than the estimates on the scan enable tree. The setup margins (ps) here and
 # at global route took the gated design from +30 to +36 ps at sign-off.
+# Detailed routing took 3 to 6 ps of the hold margin (ps, FF), so a margin of
+# 15 left +8.9 ps at sign-off (run p2) and 18 leaves +12.
 CTS_SETUP_MARGIN = 30
-HOLD_MARGIN = 15
+HOLD_MARGIN = 18
 SLEW_MARGIN = 15
 PORT_BUFFER = BUFx4_ASAP7_75t_R
 

@@ -164,7 +164,7 @@ max = 7.99
 # The closed design's outline, which the ECO keeps.
 [[goal]]
 figure = "die_area_um2"
-max = 30509
+max = 31303
 
 # Logic power on the workload run, 15% below release 1.0's 25.8 mW.
 [[goal]]
