@@ -38,7 +38,11 @@ scan_out       out   8              south chain outputs
 ============== ===== ===== ======== ===== ==================================================
 
 The scan ports are inactive in functional mode (scan_en low). Until the chains
-are stitched in the layout, scan_out is tied low in the RTL.
+are stitched in the layout, scan_out is tied low in the RTL. In scan shift,
+scan_en is timed against clk like the other core inputs: it may change up to
+4 ns (40% of the 10 ns shift period) after the mean clock arrival at the
+registers and must hold until that arrival, and it reaches every scan
+flip-flop's and clock gate's test enable within the cycle.
 
 Sample bus
 ----------

@@ -123,7 +123,7 @@ Each gated unit has one integrated clock gate (ICGx1 in the RTL, test enable
 on scan_en). Its enable is the unit's own busy flag, or the start pulse that
 wakes it, or the synchronized reset, so gated registers see clock edges
 during reset. Below these, synthesis gives every register enable a clock
-gate of its own (459 gates for 6,246 flip-flops), also with its test enable
+gate of its own (938 gates for 13,016 of the 15,972 flip-flops), also with its test enable
 on scan_en, so a register that holds sees no clock edge. The scheme and its
 exceptions are in the floorplan section under Register clock gating.
 
@@ -134,9 +134,12 @@ no chain ending on a synchronizer's first stage.
 RTL freeze
 ----------
 
-The RTL is frozen at commit beb0262. From then on an RTL change needs a reason
-from a report, a review or a failing test, and the bench's coverage runs in
-CI.
+The RTL was first frozen at commit beb0262. The power recovery of release
+1.1 changed it for reasons from the power table (the power section): register
+enables, ring buffers for the flip-flop lines and the FFT rotators' bypass,
+with function, latency, memories and the frame schedule unchanged. The RTL is
+frozen again at commit f65191b. From then on an RTL change needs a reason from
+a report, a review or a failing test, and the bench's coverage runs in CI.
 
 The frozen netlist, with four DMRS correlators, synthesized to 72,554 cells
 (15,577 flip-flops), 10,575 um2 of cells beside 5,207 um2 of macros, and gave
