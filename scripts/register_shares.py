@@ -13,7 +13,7 @@ UNIT_COLUMNS = ["unit", "valid"]
 SCOPE = "ssbd_tb.dut."
 MODULE = "ssbd_power_shares"
 FLOP = re.compile(r"^\s*(?:SDF|DFF)\w*\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(", re.M)
-BIT_SUFFIX = re.compile(r"(\[\d+\])*(\$\w*)?$")
+BIT_SUFFIX = r"(\[\d+\])*(\$\w*)?"
 REGISTER = re.compile(r"^[A-Za-z_][\w]*(\.[A-Za-z_][\w]*)*(\[\d+\])*\*?$")
 EXPRESSION_CHARACTERS = re.compile(r"^[\w.\[\]\s()!~&|^?:'=<>+\-*/%,{}$]+$")
 TOKEN = re.compile(r"\$[A-Za-z_]\w*|\d*'[sS]?[bBoOdDhH][0-9a-fA-F_xXzZ?]+|\d+|(?<![\w.\]$])[A-Za-z_][\w$]*(?:\.[A-Za-z_][\w$]*)*")
@@ -67,7 +67,9 @@ def check_registers(rows, flops):
         if pattern.endswith("*"):
             matched = [name for name in flops if name.startswith(pattern[:-1])]
         else:
-            matched = [name for name in flops if BIT_SUFFIX.sub("", name) == pattern or name == pattern]
+            # A row may name one element of an unpacked array (tag[0]), whose bits are tag[0][0] and up.
+            bits = re.compile(re.escape(pattern) + BIT_SUFFIX)
+            matched = [name for name in flops if bits.fullmatch(name)]
         if not matched:
             problems.append(f"{row['where']}: no flip-flop of the netlist matches {pattern}")
             continue
