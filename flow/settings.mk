@@ -94,20 +94,21 @@ SETUP_MARGIN = 0
 # mean arrival in shift. The pin registers come early, since hold padding in
 # front of them costs input budget, but not so early that the padding from
 # them into the candidate FIFO runs out of cycle.
-# The tree is BUFx10 SLVT, trunk and leaves, for power: against BUFx16f it
-# took the tree from 4.7 to 3.8 mW on the workload run. An LVT tree of the
-# same power left the credit register 1 ps of shift hold at any branch that
-# met func setup, because its insertion delay shrinks more from SS to FF.
-# With BUFx10 SLVT, a pin branch of 135 ps and a credit branch of 224 ps gave
-# +41 ps setup and +12 ps hold at sign-off (trial runs p4 and p5).
+# The leaves are BUFx10 SLVT for power: against BUFx16f they took the tree
+# from 4.7 to 3.6 mW on the workload run (trial p6). The trunk stays BUFx16f
+# SLVT, for 0.1 mW, because its lower insertion delay keeps the window between
+# the credit register's func setup and its shift hold against the mean
+# arrival: with a BUFx10 trunk the credit register had +38 ps of setup and
+# +3.7 ps of shift hold at FF, with the BUFx16f trunk +39 and +17 (trials
+# p6 and e3, runs/r08_power_recovery.rst).
 CTS_WIRE_LAYER = M5
-CTS_BUFFER = BUFx10_ASAP7_75t_SL
+CTS_BUFFER = BUFx16f_ASAP7_75t_SL
 CTS_LEAF_BUFFER = BUFx10_ASAP7_75t_SL
 CTS_MAX_SKEW = 40
 CTS_PIN_REGISTERS = u_ctrl.u_candidates.pin_*
-CTS_PIN_LATENCY = 135
+CTS_PIN_LATENCY = 118
 CTS_CREDIT_REGISTERS = u_ctrl.u_candidates.cand_credit*
-CTS_CREDIT_LATENCY = 224
+CTS_CREDIT_LATENCY = 240
 
 # CLOCK TREE REPAIR
 # Slew is repaired with a margin (%), since extraction read up to 30% more
