@@ -30,7 +30,7 @@ p5b          p4b with the pin branch at 135 ps, credit at 224 ps     (not run)  
 p6           chest and capture enables, FFT rotators' W = 1          21.37      +38.0     +11.9     +3.7      3.59
              bypass, outline derived again, p5b's tree
 e1           p6 with the credit branch target at 232 ps              (not run)  +38.0     +11.9     +3.7      (not run)
-e2           p6 with a BUFx16f SLVT trunk over the BUFx10 SLVT       21.50      +14.0     +13.2     +4.1      3.72
+e2           p6 with a BUFx16f SLVT trunk over the BUFx10 SLVT       21.50      +14.0     +13.2     +4.1      3.76
              leaves
 e3           e2 with the pin branch at 118 ps, credit at 240 ps      (not run)  +39.1     +14.0     +17.2     (not run)
 e4           e2 with the pin branch at 124 ps, credit at 236 ps      (not run)  +32.1     +13.1     +17.3     (not run)
