@@ -35,34 +35,35 @@ Outline
 ~~~~~~~
 
 The outline is derived from the synthesis of the full RTL with four DMRS
-correlators, register clock gates and the cell set below, mapped to the mix
-of RVT, LVT and SLVT cells at SS:
+correlators, register clock gates, the power enables of release 1.1 and the
+cell set below, mapped to the mix of RVT, LVT and SLVT cells at SS:
 
-* standard cells: 65,786 cells (15,577 flip-flops), 9,878 um2 by the cells'
+* standard cells: 66,607 cells (15,972 flip-flops), 10,264 um2 by the cells'
   outlines
 * macros: 11 fakeregfile_128x64, 2 fakeregfile_64x64, 2 fakeregfile_32x46 and
   4 fakeram7_128x64, 5,207 um2 in all
-* core at 52% starting utilization: (9,878 + 5,207) / 0.52 = 29,010 um2
+* core at 52% starting utilization: (10,264 + 5,207) / 0.52 = 29,752 um2
 
 The 1.5:1 ratio holds for the die. The core sits 2.16 um (eight rows) inside
 it, which leaves room for the pins and their via stacks. With a die width W,
-the core is (W - 4.32) by (W / 1.5 - 4.32), and setting that to 29,010 um2
-gives W = 214.0 um. Snapped to the site (0.054 um) and the row (0.27 um):
+the core is (W - 4.32) by (W / 1.5 - 4.32), and setting that to 29,752 um2
+gives W = 216.7 um. Snapped to the site (0.054 um) and the row (0.27 um):
 
 ========================= =================== ===================
 Item                      Width x height (um) Area (um2)
 ========================= =================== ===================
-die                       214.002 x 142.560   30,508
-core                      209.682 x 138.240   28,986
-cells and macros                              15,085 (52.0%)
+die                       216.702 x 144.450   31,303
+core                      212.382 x 140.130   29,761
+cells and macros                              15,471 (52.0%)
 ========================= =================== ===================
 
-The register clock gates removed 6.6% of the cell area at synthesis, which
-took the starting utilization in the outline of r04 (218.808 x 145.800 um)
-to 49.7%, outside 52 +/- 1%, so the outline was derived again. The macros
-keep their places, which count from the core's south-west corner, and the
-south row ends at 177.88 um, inside the new core's east edge at 211.84 um.
-The pins keep their edges and order.
+Release 1.0's outline (214.002 x 142.560 um) was derived the same way from
+the register-gated netlist (9,878 um2 of cells). The power enables, the ring
+buffers and the rotators' bypass of release 1.1 added 386 um2, which took
+the starting utilization in that outline to 53.4%, outside 52 +/- 1%, so the
+outline was derived again. It stays under the 31,903 um2 of the outline at
+the first RTL freeze. The macros keep their places, which count from the
+core's south-west corner, and the pins keep their edges and order.
 
 The outline is fixed in the flow's settings from here on. The floorplan check
 recomputes the starting utilization from each new netlist and fails outside
@@ -73,38 +74,38 @@ Cells by unit
 ~~~~~~~~~~~~~
 
 Counted by unit. The first column is the first synthesis, with eight
-correlators. The second is the frozen RTL, with four correlators and a
-pipeline stage added to each of the three rotations (u_capture.u_rotator,
-u_fft.u_rotate1 to u_rotate3, u_combiner.u_rotate), as laid out in r04. The
-third is the same RTL with register clock gates, as laid out in r06, and the
-fourth is r06's routed layout, where the clock tree, hold, port and repair
-buffers count at the top level:
+correlators. The second is the RTL of the first freeze, with four correlators
+and a pipeline stage added to each of the three rotations, as laid out in
+r04. The third is the same RTL with register clock gates, as laid out in
+release 1.0 (r06, r07). The fourth is the RTL of release 1.1, with the power
+enables, and the fifth its routed layout (run r09), where the clock tree,
+hold, port and repair buffers count at the top level:
 
-============ =============== =============== =============== =============== ============
-Unit         8 correlators   4, pipelined    Gated           Gated, routed   Plan
-============ =============== =============== =============== =============== ============
-u_capture    4,896           5,149           5,010           5,357           5,000
-u_fft        15,761          16,930          16,791          16,983          15,000
-u_chest      13,009          12,273          10,348          10,223          6,000
-u_combiner   13,555          13,989          12,674          12,901          7,000
-u_sss        14,655          14,885          13,413          13,518          7,000
-u_dmrs       7,974           5,416           4,565           4,559           4,000
-u_ctrl       3,906           3,878           2,949           2,871           3,000
-top level    34              34              36              8,280
-all          73,790          72,554          65,786          74,692          47,000
-flip-flops   15,605          15,577          15,577          15,577
-============ =============== =============== =============== =============== ============
+============ =============== =============== =============== =============== =============== ============
+Unit         8 correlators   4, pipelined    Gated           Release 1.1     1.1, routed     Plan
+============ =============== =============== =============== =============== =============== ============
+u_capture    4,896           5,149           5,010           5,014           5,354           5,000
+u_fft        15,761          16,930          16,791          17,722          17,749          15,000
+u_chest      13,009          12,273          10,348          10,376          10,190          6,000
+u_combiner   13,555          13,989          12,674          12,852          13,063          7,000
+u_sss        14,655          14,885          13,413          13,082          13,153          7,000
+u_dmrs       7,974           5,416           4,565           4,590           4,576           4,000
+u_ctrl       3,906           3,878           2,949           2,934           2,910           3,000
+top level    34              34              36              37              11,488
+all          73,790          72,554          65,786          66,607          78,483          47,000
+flip-flops   15,605          15,577          15,577          15,972          15,972
+============ =============== =============== =============== =============== =============== ============
 
 The plan's 57,000 placed cells (47,000 at synthesis plus about 10,000 for the
-clock tree, hold and repair) is exceeded: r06 is routed with 74,692 cells,
-taps, decap and fill excluded, 1.31 times that and 1.49 times the 50,000 of
-the requirements. The register gates took 6,768 cells off the synthesis,
-most of them in the channel estimate, the combiner, the SSS detector and the
-control unit, whose registers hold for most of a frame. The channel
-estimate, the combiner and the SSS detector are still about twice their
-planned size, in the split multipliers and the registers of their
-pipelines, and a fifth of all cells are flip-flops. The outline above
-carries this area.
+clock tree, hold and repair) is exceeded: release 1.1 is routed with 78,483
+cells, taps, decap and fill excluded, 1.38 times that and 1.57 times the
+50,000 of the requirements. The register gates of release 1.0 took 6,768
+cells off the synthesis. The power enables of release 1.1 added 821 cells,
+most of them register gates and the FFT rotators' bypass, and the larger
+hold margin 2,756 more hold buffers at the top level (7,899 in all). The channel estimate, the
+combiner and the SSS detector are still about twice their planned size, in
+the split multipliers and the registers of their pipelines, and a fifth of
+all cells are flip-flops. The outline above carries this area.
 
 Load-enable registers
 ~~~~~~~~~~~~~~~~~~~~~
@@ -171,13 +172,16 @@ sees no clock edge while it holds. The scheme is as follows:
 * Synthesis picks the size by the least area per register driven and builds
   sets of registers that share an enable, with no bound on the bits behind
   one gate. At the synthesis of run r05 this gave 459 ICGx3 for 6,246 bits
-  (13.6 bits a gate), against 1,077 gates for 6,124 bits with ICGx1 alone. The
-  layout resizes the gates from ICGx1 to ICGx8DC as their branch needs.
+  (13.6 bits a gate), against 1,077 gates for 6,124 bits with ICGx1 alone.
+  With the power enables of release 1.1 it gives 938 ICGx3 for 13,016 of the
+  15,972 flip-flops (13.9 bits a gate). The layout resizes the gates from
+  ICGx1 to ICGx8DC as their branch needs.
 * Sets of fewer bits than synthesis's threshold keep their multiplexers (77
   bits). No enable was too late or untimed. A register without an enable
-  stays ungated: pipeline and arithmetic registers loaded every cycle, the
-  reset and pointer synchronizers, and the candidate link's pin and credit
-  registers, which keep their own branches on the tree.
+  stays ungated: pipeline registers whose data are valid on most cycles of
+  their unit (the power section gives the shares), the reset and pointer
+  synchronizers, and the candidate link's pin and credit registers, which
+  keep their own branches on the tree.
 * The six unit gates of the RTL stay. They are the first level in the gated
   units, and the register gates sit below them, so an idle unit stops its
   whole branch and a busy unit still stops its holding registers.
@@ -355,12 +359,16 @@ drives the 183 flip-flops of the write side, their register gates and the
 write ports of the six capture macros, all in and beside the capture
 channel. The tree is built after placement repair as follows:
 
-* Trunks and leaves are BUFx16f (SLVT) alone, estimated with M5's resistance
-  and capacitance, with skew bounded to 40 ps. The upper half of the tree is
-  routed at double spacing and the leaves at the default rule. On BUFx12
-  (LVT) the builder's insertion delay was 276 to 304 ps, on BUFx16f (SLVT)
-  217 to 242 ps (run r05), and the lower delay widens the candidate credit
-  register's window below.
+* The trunk is BUFx16f (SLVT) and the buffers that drive the leaf clusters
+  and the macros are BUFx10 (SLVT), estimated with M5's resistance and
+  capacitance, with skew bounded to 40 ps. The upper half of the tree is
+  routed at double spacing and the leaves at the default rule. The leaf
+  buffers carry most of the tree's power: BUFx10 has about 38% less internal
+  energy per edge than BUFx16f and half its input capacitance, and took the
+  tree from 4.7 to 3.7 mW on the workload run (runs/r08_power_recovery.rst).
+  A BUFx10 trunk saves another 0.1 mW but adds insertion delay, which closes
+  the candidate credit register's window below (trial p6: +3.7 ps of shift
+  hold), so the trunk stays BUFx16f.
 * The builder carries the tree through every clock gate and balances the
   gated branches with the free registers, within the 40 ps bound. The unit
   gates and the register gates below them form up to two gated levels. A register
@@ -395,17 +403,18 @@ window, which a branch of its own hits:
 ================= ===================== ============= =========================
 Registers         Branch (SS estimate)  Tap           Reason
 ================= ===================== ============= =========================
-pin_data,         99 ps                 root trunk    hold padding in front of
+pin_data,         107 ps                root trunk    hold padding in front of
 pin_valid                               and 3 buffers them costs input budget
-cand_credit       216 ps                a trunk net   func setup and shift hold
-                                        and 2 buffers at the port
-all other clk     217 to 242 ps
+cand_credit       225 ps                a trunk net   func setup and shift hold
+                                        and 1 buffer  at the port
+all other clk     about 240 ps
 registers
 ================= ===================== ============= =========================
 
-Sign-off read cand_credit at +40.2 ps of func setup and +16.8 ps of shift
-hold with this branch (trial g11 of run r05). With a 239 ps branch it read
-+22.9 and +25.5 ps. The pin registers took 360 ps of hold buffers in front of
+Sign-off read cand_credit at +39.1 ps of func setup and +17.2 ps of shift
+hold at FF with these branches (trial e3 of runs/r08_power_recovery.rst).
+On release 1.0's BUFx16f tree a 216 ps branch read +40.2 and +16.8 ps, and a
+239 ps branch +22.9 and +25.5 ps (run r05). The pin registers took 360 ps of hold buffers in front of
 them at 140 ps, which left the inputs -3.6 ps of setup, and +61 ps at 99 ps.
 Hold from the pin registers into the candidate FIFO is padded instead, on
 paths that have a cycle to spare. The registers are listed under
