@@ -253,8 +253,11 @@ the second and the third quadrant. With the bit stuck, two of them return the
 wrong SSB index and DMRS metric. The overflow, the fourth to seventh tracker
 gains and both CORDIC branches account for the new lines and branches.
 
-Six mutants survive. We simulated each of them in a copy of the RTL on all
-eleven runs in both builds, and none failed. For the two reset mutants we also
+Six mutants survive in the draw of run r09. Five of them also survived
+release 1.0's draw, and we simulated each of those in a copy of the RTL on all
+eleven runs in both builds, and none failed. The sixth is new with the FFT
+rotators' bypass; its copy passes the FFT unit bench's model comparison and
+fails its hold check, and it was not run on the top-level bench. For the two reset mutants we also
 moved a 17-cycle rst_n over 25 consecutive cycles around the first transform
 output of a candidate. Six of these positions hold a start pulse through the
 reset, every one leaves a stray valid, and the results of the candidates after
@@ -274,24 +277,30 @@ several cycles of the schedule and the clock gates.
   with dmrs_done, which comes at least one edge before that, and lost and
   lmax8 are fixed for the candidate, so the value is the same. The sequencer
   reads be_ssb only with be_done, after FINISH.
-- u_sss.sss_metric with its load condition inverted (ssbd_sss.sv, line 495).
-  Its last load before the read is then on the edge that sets scale_valid,
-  one edge early. best_power takes its last value with candidate_last[5], one
-  edge before that, so the value is the same. The combiner reads sss_metric
-  only with sss_done, after scale_valid.
 - u_sss.u_stage4.count advancing without a valid sample
   (ssbd_sss_stage_flop.sv, line 34). The count can only differ after a gap in
   the stage's input inside a transform. The combiner sends the three passes
   from SSS_STREAM without a pause, the flush follows the last pass directly,
   and every transform start clears the count.
-- u_sss.despread_valid high in reset (ssbd_sss.sv, line 167) and
-  u_sss.candidate_start without its reset (line 377). After rst_n the unit's
+- u_sss.despread_valid high in reset (ssbd_sss.sv, line 179) and
+  u_sss.candidate_start without its reset (line 392). After rst_n the unit's
   clock gate closes, so each can leave one stray valid or start pulse, which
   moves on when the next SSS stream opens the gate. Both pass before that
   stream's first transform start, which clears every stage count and the peak
   search. The stray sample is overwritten in the delay lines before it is
   read, and its outputs fall in the first 128 transform slots, which hold no
   group.
+- u_fft.u_rotate1.k1 loading for a bypassed sample (ssbd_fft_rotate.sv, line
+  141). The product register then loads while the twiddle is W = 1, and the
+  output register takes the bypass in exactly those cycles, so the value is
+  never read and the outputs stay the same. Only power changes. The FFT unit
+  bench's hold check (tests/unit/fft/hold.sv) asserts that the product
+  registers hold for W = 1 and fails on this mutant; the top-level bench
+  cannot see it.
+
+The draw changes with the RTL. Release 1.0's draw had u_sss.sss_metric with
+its load condition inverted (ssbd_sss.sv) in place of the rotator's mutant;
+release 1.1's draw (run r09) kills it or leaves it out.
 
 We checked that the bench fails when it should by running it against the RTL
 with one bit of an expected result changed (the field is named in the error)
