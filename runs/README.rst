@@ -119,3 +119,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 74,692 and 74,749
      - 59.1%
      - r07_release.rst
+   * - r08
+     - d47a037, dfe4792
+     - power recovery trials p1 to p6 and e1 to e4, routed to GDS; sign-off's power and slack checks (p6 whole sign-off: all but the record check passed)
+     - +14.0 to +45.4 (sign-off, SS); p6 +38.0, e3 +39.1
+     - 0
+     - -1.2 to +17.2 (credit shift hold, FF); e3 +14.0
+     - not run
+     - 0 router on every trial; p6 0 deck
+     - 78,483 (p6)
+     - 59.8% (p6)
+     - r08_power_recovery.rst
