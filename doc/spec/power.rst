@@ -1,15 +1,15 @@
 Power
 -----
 
-The block draws 57.4 mW on the workload run at 1.0 GHz (trial run p6, commit
-d47a037), of which 36.0 mW is the 19 macros at the figures that the
-specification gives them. The other 21.4 mW is the logic: registers, clock
-network, arithmetic, and the hold and repair buffers of the layout. Release
-1.0 (run r07, commit bf90a58) drew 25.8 mW of logic on the same run. Most of
-the 4.4 mW recovered comes from register enables, which stop the clock of a
-register whose new value nothing reads, and from a clock tree of smaller
-buffers. Sign-off holds the logic power to at most 21.9 mW as a goal, and p6
-meets it with 21.37 mW.
+The block draws 57.5 mW on the workload run at 1.0 GHz (run r09, commit
+dfe4792, the layout of release 1.1), of which 36.0 mW is the 19 macros at the
+figures that the specification gives them. The other 21.5 mW is the logic:
+registers, clock network, arithmetic, and the hold and repair buffers of the
+layout. Release 1.0 (run r07, commit bf90a58) drew 25.8 mW of logic on the
+same run. Most of the 4.3 mW recovered comes from register enables, which
+stop the clock of a register whose new value nothing reads, and from smaller
+buffers at the leaves of the clock tree. Sign-off holds the logic power to at
+most 21.9 mW as a goal, and r09 meets it with 21.49 mW.
 
 Measurement
 ~~~~~~~~~~~
@@ -53,7 +53,7 @@ every flip-flop and reads the flip-flops' remaining internal power. The duty
 of those pins is kept, because the clock pin's internal power tables of the
 kit's scan flip-flops depend on the state of D, SE, SI and QN. With the duty
 also at zero the clock pins read 6.69 mW instead of 7.70 mW in r07, and 4.48
-mW instead of 5.13 mW in p6, so the figure carries about 13% from the state
+mW instead of 5.13 mW in r09, so the figure carries about 13% from the state
 tables alone.
 
 Recovery plan
@@ -102,89 +102,93 @@ sign-off's power check.
 Results
 ~~~~~~~
 
-The tables compare run r07, the release, with trial run p6, the layout that
-the flow builds from commit d47a037 with the RTL and settings of this
-specification. Both figures of each table come from scripts/power_table.py
-(make power-table, with POWER_RUN and NETLIST naming the run's sign-off
-folder and final netlist). In both runs the clock pin run reproduced
-sign-off's total exactly (61.82 mW and 57.42 mW).
+The after figures of every table come from run r09, the clean-checkout run
+of commit dfe4792.
+
+They are compared with run r07, release 1.0. Both figures of each table
+come from scripts/power_table.py (make power-table, with POWER_RUN and
+NETLIST naming the run's sign-off folder and final netlist). In both runs the
+clock pin run reproduced sign-off's total exactly (61.82 mW and 57.54 mW).
 
 Power by component, as sign-off reports it. Clock, sequential and
 combinational are shares of the logic. The internal, switching and leakage
 figures also hold the macros' 0.05 mW from Liberty.
 
-========================= ======== ======= =========== ========= ========
-Component                 r07 (mW) p6 (mW) Change (mW) Share r07 Share p6
-========================= ======== ======= =========== ========= ========
-total                        61.82   57.42       -4.40    100.0%   100.0%
-macros                       36.05   36.05        0.00     58.3%    62.8%
-logic (total less macros)    25.78   21.37       -4.41     41.7%    37.2%
-clock                         5.73    5.20       -0.53     22.2%    24.3%
-sequential                   12.62    9.23       -3.39     49.0%    43.2%
-combinational                 7.42    6.94       -0.48     28.8%    32.5%
-internal                     16.62   13.02       -3.60     64.5%    60.9%
-switching                     9.13    8.32       -0.81     35.4%    38.9%
-leakage                       0.07    0.07        0.00      0.3%     0.3%
-========================= ======== ======= =========== ========= ========
+========================= ======== ======== =========== ========= =========
+Component                 r07 (mW) r09 (mW) Change (mW) Share r07 Share r09
+========================= ======== ======== =========== ========= =========
+total                        61.82    57.54       -4.28    100.0%    100.0%
+macros                       36.05    36.05        0.00     58.3%     62.6%
+logic (total less macros)    25.78    21.49       -4.29     41.7%     37.4%
+clock                         5.73     5.38       -0.35     22.2%     25.0%
+sequential                   12.62     9.24       -3.38     49.0%     43.0%
+combinational                 7.42     6.87       -0.55     28.8%     31.9%
+internal                     16.62    13.12       -3.50     64.5%     61.1%
+switching                     9.13     8.34       -0.79     35.4%     38.8%
+leakage                       0.07     0.07        0.00      0.3%      0.3%
+========================= ======== ======== =========== ========= =========
 
 Power by unit, in mW. The clock tree row holds the tree buffers and the six
 unit gates, and the register gates stay with their units (the gates
 columns).
 
-=============== ============== ============= ============= ============ ========= ======== ========= ======== ======
-Unit            Flip-flops r07 Flip-flops p6 Registers r07 Registers p6 Gates r07 Gates p6 Total r07 Total p6 Change
-=============== ============== ============= ============= ============ ========= ======== ========= ======== ======
-u_capture                  965           956         1.141        1.072     0.014    0.019     1.799    1.742 -0.057
-u_fft                    3,621         4,001         5.635        3.839     0.005    0.597     8.637    7.253 -1.384
-u_chest                  2,303         2,305         1.358        0.987     0.085    0.234     2.893    2.281 -0.612
-u_combiner               2,729         2,729         1.522        1.145     0.039    0.325     2.165    2.087 -0.078
-u_sss                    3,792         3,814         2.437        1.698     0.282    0.302     3.383    2.665 -0.718
-u_dmrs                     882           882         0.163        0.122     0.019    0.021     0.270    0.208 -0.062
-u_ctrl                   1,279         1,279         0.363        0.363     0.057    0.060     0.425    0.429 +0.004
-clock tree                   0             0         0.000        0.000     0.014    0.046     5.234    3.638 -1.596
-hold buffers                 0             0         0.000        0.000     0.000    0.000     0.382    0.439 +0.057
-repair cells                 0             0         0.000        0.000     0.000    0.000     0.577    0.621 +0.044
-port buffers                 0             0         0.000        0.000     0.000    0.000     0.001    0.001  0.000
-other top level              6             6         0.006        0.006     0.000    0.000     0.009    0.008 -0.001
-all                     15,577        15,972        12.625        9.233     0.514    1.604    25.775   21.372 -4.403
-=============== ============== ============= ============= ============ ========= ======== ========= ======== ======
+=============== ============== ============== ============= ============= ========= ========= ========= ========= ======
+Unit            Flip-flops r07 Flip-flops r09 Registers r07 Registers r09 Gates r07 Gates r09 Total r07 Total r09 Change
+=============== ============== ============== ============= ============= ========= ========= ========= ========= ======
+u_capture                  965            956         1.141         1.082     0.014     0.019     1.799     1.737 -0.062
+u_fft                    3,621          4,001         5.635         3.842     0.005     0.629     8.637     7.250 -1.387
+u_chest                  2,303          2,305         1.358         0.986     0.085     0.233     2.893     2.269 -0.624
+u_combiner               2,729          2,729         1.522         1.144     0.039     0.314     2.165     2.060 -0.105
+u_sss                    3,792          3,814         2.437         1.701     0.282     0.293     3.383     2.656 -0.727
+u_dmrs                     882            882         0.163         0.122     0.019     0.021     0.270     0.206 -0.064
+u_ctrl                   1,279          1,279         0.363         0.363     0.057     0.062     0.425     0.431 +0.006
+clock tree                   0              0         0.000         0.000     0.014     0.047     5.234     3.812 -1.422
+hold buffers                 0              0         0.000         0.000     0.000     0.000     0.382     0.426 +0.044
+repair cells                 0              0         0.000         0.000     0.000     0.000     0.577     0.637 +0.060
+port buffers                 0              0         0.000         0.000     0.000     0.000     0.001     0.001  0.000
+other top level              6              6         0.006         0.006     0.000     0.000     0.009     0.008 -0.001
+all                     15,577         15,972        12.625         9.244     0.514     1.618    25.775    21.493 -4.282
+=============== ============== ============== ============= ============= ========= ========= ========= ========= ======
 
 The clock tree gives the largest single gain, and the FFT, the SSS detector
 and the channel estimate the largest gains among the units. The FFT has 380
-more flip-flops in p6, most of them the W = 1 bypass rings (351 with their
+more flip-flops in r09, most of them the W = 1 bypass rings (351 with their
 flags and pointers). In the combiner the enables took 0.38 mW off the
-registers, but its 97 added register gates draw 0.29 mW, and the unit fell
-by only 0.08 mW. The control unit was not changed.
+registers, but its 97 added register gates draw 0.28 mW, and the unit fell
+by only 0.11 mW. The control unit was not changed.
 
 Clock network
 ~~~~~~~~~~~~~
 
 The first six rows are the cells that sign-off counts as clock (5.734 mW in
-r07 and 5.196 mW in p6, equal to its clock figure), and the register clock
+r07 and 5.383 mW in r09, equal to its clock figure), and the register clock
 pins are part of its sequential figure. Figures are in mW. Nets is the
 switching power of the clock nets, which counts at their drivers.
 
-============================ ========= ======== ============ =========== ======== ======= ========= ========
-Part                         Cells r07 Cells p6 Internal r07 Internal p6 Nets r07 Nets p6 Total r07 Total p6
-============================ ========= ======== ============ =========== ======== ======= ========= ========
-tree buffers (clkbuf)              305      354        2.043       1.414    2.618   1.735     4.678    3.161
-macro clock buffers                 25       25        0.208       0.127    0.267   0.268     0.477    0.396
-candidate link branches              5        3        0.048       0.020    0.018   0.014     0.066    0.034
-unit gates                           6        6        0.009       0.019    0.005   0.027     0.014    0.046
-register gates                     459      938        0.260       0.675    0.232   0.869     0.500    1.558
-clock network cells                800    1,326        2.567       2.255    3.139   2.913     5.734    5.196
-register clock pins             15,577   15,972        7.700       5.127                      7.700    5.127
-clock network and clock pins                          10.267       7.382    3.139   2.913    13.434   10.323
-============================ ========= ======== ============ =========== ======== ======= ========= ========
+============================ ========= ========= ============ ============ ======== ======== ========= =========
+Part                         Cells r07 Cells r09 Internal r07 Internal r09 Nets r07 Nets r09 Total r07 Total r09
+============================ ========= ========= ============ ============ ======== ======== ========= =========
+tree buffers (clkbuf)              305       303        2.043        1.539    2.618    1.777     4.678     3.331
+macro clock buffers                 25        25        0.208        0.109    0.267    0.267     0.477     0.377
+candidate link branches              5         4        0.048        0.040    0.018    0.017     0.066     0.057
+unit gates                           6         6        0.009        0.020    0.005    0.026     0.014     0.047
+register gates                     459       938        0.260        0.688    0.232    0.867     0.500     1.571
+clock network cells                800     1,276        2.567        2.396    3.139    2.955     5.734     5.383
+register clock pins             15,577    15,972        7.700        5.126                       7.700     5.126
+clock network and clock pins                           10.267        7.522    3.139    2.955    13.434    10.508
+============================ ========= ========= ============ ============ ======== ======== ========= =========
 
-The tree buffers of r07 are BUFx16f SLVT, those of p6 BUFx10 SLVT. The
-smaller buffer needs 49 more of them, but it takes the tree buffers from
-4.68 to 3.16 mW. BUFx10 has less internal energy per edge, and its input has
-half the capacitance, which lowers the switching of the tree's own nets. The
-register gates now draw 1.56 mW, three times their r07 figure, because there
-are twice as many and their enables are high far more often. The unit gates
-pass the same share of edges in both runs (81.0% for u_fft, 37.3% for
-u_sss), because the units' busy flags were not changed.
+The tree buffers of r07 are BUFx16f SLVT. In r09 a trunk of 150 BUFx16f SLVT
+drives 153 BUFx10 SLVT leaves, and the tree buffers fall from 4.68 to 3.33
+mW, of which the leaves draw 1.21 mW. BUFx10 has less internal energy per
+edge, and its input has half the capacitance, which lowers the switching of
+the tree's own nets. The trunk costs about 0.1 mW of logic, and it is kept
+because it holds the credit register's shift hold above the closed design's
+target (see Recovery steps). The register gates now draw 1.57 mW, three
+times their r07 figure, because there are twice as many and their enables
+are high far more often. The unit gates pass the same share of edges in both
+runs (81.0% for u_fft, 37.3% for u_sss), because the units' busy flags were
+not changed.
 
 Registers by unit, by the gates between their clock pins and the clock
 port, with the median duty of their register gates' enables on the workload
@@ -194,34 +198,34 @@ run:
 Unit       Run Flip-flops Register gate Unit gate only Free Register gates Median duty Clock pins (mW)
 ========== === ========== ============= ============== ==== ============== =========== ===============
 u_capture  r07        965           130            695  140             10        9.9%           0.728
-u_capture  p6         956           197            619  140             16       11.0%           0.670
+u_capture  r09        956           197            619  140             16       11.0%           0.670
 u_fft      r07      3,621            48          3,573    0             16        0.3%           3.233
-u_fft      p6       4,001         3,280            721    0            248       40.1%           1.900
+u_fft      r09      4,001         3,280            721    0            248       40.1%           1.900
 u_chest    r07      2,303         1,618            685    0            119        0.7%           0.700
-u_chest    p6       2,305         2,211             94    0            159        0.7%           0.479
+u_chest    r09      2,305         2,211             94    0            159        0.7%           0.479
 u_combiner r07      2,729         1,161          1,568    0             91        0.1%           1.052
-u_combiner p6       2,729         2,643             86    0            188       26.7%           0.672
+u_combiner r09      2,729         2,643             86    0            188       26.7%           0.672
 u_sss      r07      3,792         1,775          2,017    0            119       35.5%           1.530
-u_sss      p6       3,814         2,960            854    0            208       23.4%           0.976
+u_sss      r09      3,814         2,960            854    0            208       23.4%           0.976
 u_dmrs     r07        882           450            432    0             35       10.1%           0.098
-u_dmrs     p6         882           671            211    0             50       10.1%           0.069
+u_dmrs     r09        882           671            211    0             50       10.1%           0.069
 u_ctrl     r07      1,279         1,054              0  225             69        0.0%           0.354
-u_ctrl     p6       1,279         1,054              0  225             69        0.0%           0.354
+u_ctrl     r09      1,279         1,054              0  225             69        0.0%           0.354
 top level  r07          6             0              0    6              0           -           0.006
-top level  p6           6             0              0    6              0           -           0.006
+top level  r09          6             0              0    6              0           -           0.006
 all        r07     15,577         6,236          8,970  371            459        0.7%           7.700
-all        p6      15,972        13,016          2,585  371            938       10.1%           5.127
+all        r09     15,972        13,016          2,585  371            938       10.1%           5.126
 ========== === ========== ============= ============== ==== ============== =========== ===============
 
 ======================= === ========== =============== ========= ======================
 Clock                   Run Flip-flops Clock pins (mW) Each (uW) Flip-flops in all (mW)
 ======================= === ========== =============== ========= ======================
 behind a register gate  r07      6,236           0.888     0.142                  1.571
-behind a register gate  p6      13,016           3.016     0.232                  5.972
+behind a register gate  r09     13,016           3.016     0.232                  5.971
 behind a unit gate only r07      8,970           6.458     0.720                 10.693
-behind a unit gate only p6       2,585           1.756     0.679                  2.900
+behind a unit gate only r09      2,585           1.755     0.679                  2.912
 free                    r07        371           0.354     0.954                  0.361
-free                    p6         371           0.355     0.956                  0.361
+free                    r09        371           0.354     0.955                  0.361
 ======================= === ========== =============== ========= ======================
 
 The flip-flops behind a unit gate alone fell from 8,970 to 2,585, and their
@@ -266,45 +270,45 @@ u_ctrl            cand_valid | res_valid  0.2%            0.3%
 The script was run on the release RTL (commit 9a38de9) with each unit's list
 as first written for that RTL, counted against the final netlist of r07, and
 on the current RTL with the current lists, counted against the final netlist
-of p6. The table below sums the rows by unit and group. Loads are flip-flop
+of r09. The table below sums the rows by unit and group. Loads are flip-flop
 loads per clk cycle over the run. A flip-flop behind a unit gate alone loads
 whenever its unit's clock runs, as the script counts it, and one behind a
-register gate (gated, in p6) loads on the edges that its gate passed in
-sign-off's gate-level workload run of p6. Unused loads are those in cycles
+register gate (gated, in r09) loads on the edges that its gate passed in
+sign-off's gate-level workload run of r09. Unused loads are those in cycles
 whose qualifier is low, taken register by register and never below zero.
 The capture rotator's table and coefficient stages load less often than
-their qualifier in p6, because they keep a value that stays valid until the
+their qualifier in r09, because they keep a value that stays valid until the
 angle moves.
 
-========== ================================ ========== ========= ========== ========= ======== ======== =========
-Unit       Group                            Listed r07 Loads r07 Unused r07 Listed p6 Gated p6 Loads p6 Unused p6
-========== ================================ ========== ========= ========== ========= ======== ======== =========
-u_capture  read pipeline                            85      68.2        7.4        85        0     68.2       7.4
-u_capture  rotator flags and tag                    35      28.1        2.5        18        3     12.0       0.0
-u_capture  rotator table and coefficient           100      80.2        9.0       108       64     43.0       4.0
-u_capture  rotator samples and products            472     378.6       42.4       472        0    378.6      42.4
-u_capture  write pointer                            44      44.0        0.0        44        0     44.0       0.0
-u_fft      input and output                         94      76.2       10.2        94        0     76.2      10.2
-u_fft      macro lines                             234     189.7       21.2       234        0    189.7      21.2
-u_fft      butterflies                             389     315.3       30.3        88        0     71.3       0.0
-u_fft      flip-flop lines                       1,250   1,013.1      123.0         9        0      7.3       0.0
-u_fft      twiddles                                318     257.7       31.3       147        0    119.1      14.5
-u_fft      rotators                              1,288   1,043.9      151.1       149        0    120.8      11.0
-u_chest    input                                    48      39.3        9.9        48        0     39.3       9.9
-u_chest    PSS tones                                47      38.5       33.6        47       46      4.9       0.0
-u_chest    equalizer and multiplier                553     452.7      164.9       555      547    289.5       0.0
-u_chest    estimate and tone buffer control         28      22.9       12.1        28        0     22.9      12.1
-u_combiner sequencer and step tags                  43      24.5        7.3        43        0     24.5       7.3
-u_combiner phasor and tracker flags                 13       7.4        0.0        13        0      7.4       0.0
-u_combiner rotate pipeline                       1,493     849.2      314.0     1,493    1,482    535.1       0.0
-u_sss      input and despreading                   254      94.8       26.5       254      249     68.4       0.0
-u_sss      transform stages                        763     284.9       13.4       763        0    284.9      13.4
-u_sss      candidate chain                         412     153.8       54.5       412      390    107.3       7.9
-u_sss      squarers, power and peak                585     218.4       82.6       585      524    145.2       9.5
-u_dmrs     input, c_init and tone line             205      23.6        4.9       205        0     23.6       4.9
-u_dmrs     metric pipeline                         225      26.0       24.9       225      221      1.1       0.0
-all listed                                       8,978   5,731.0    1,177.0     6,119    3,526  2,684.3     175.7
-========== ================================ ========== ========= ========== ========= ======== ======== =========
+========== ================================ ========== ========= ========== ========== ========= ========= ==========
+Unit       Group                            Listed r07 Loads r07 Unused r07 Listed r09 Gated r09 Loads r09 Unused r09
+========== ================================ ========== ========= ========== ========== ========= ========= ==========
+u_capture  read pipeline                            85      68.2        7.4         85         0      68.2        7.4
+u_capture  rotator flags and tag                    35      28.1        2.5         18         3      12.0        0.0
+u_capture  rotator table and coefficient           100      80.2        9.0        108        64      43.0        4.0
+u_capture  rotator samples and products            472     378.6       42.4        472         0     378.6       42.4
+u_capture  write pointer                            44      44.0        0.0         44         0      44.0        0.0
+u_fft      input and output                         94      76.2       10.2         94         0      76.2       10.2
+u_fft      macro lines                             234     189.7       21.2        234         0     189.7       21.2
+u_fft      butterflies                             389     315.3       30.3         88         0      71.3        0.0
+u_fft      flip-flop lines                       1,250   1,013.1      123.0          9         0       7.3        0.0
+u_fft      twiddles                                318     257.7       31.3        147         0     119.1       14.5
+u_fft      rotators                              1,288   1,043.9      151.1        149         0     120.8       11.0
+u_chest    input                                    48      39.3        9.9         48         0      39.3        9.9
+u_chest    PSS tones                                47      38.5       33.6         47        46       4.9        0.0
+u_chest    equalizer and multiplier                553     452.7      164.9        555       547     289.5        0.0
+u_chest    estimate and tone buffer control         28      22.9       12.1         28         0      22.9       12.1
+u_combiner sequencer and step tags                  43      24.5        7.3         43         0      24.5        7.3
+u_combiner phasor and tracker flags                 13       7.4        0.0         13         0       7.4        0.0
+u_combiner rotate pipeline                       1,493     849.2      314.0      1,493     1,482     535.1        0.0
+u_sss      input and despreading                   254      94.8       26.5        254       249      68.4        0.0
+u_sss      transform stages                        763     284.9       13.4        763         0     284.9       13.4
+u_sss      candidate chain                         412     153.8       54.5        412       390     107.3        7.9
+u_sss      squarers, power and peak                585     218.4       82.6        585       524     145.2        9.5
+u_dmrs     input, c_init and tone line             205      23.6        4.9        205         0      23.6        4.9
+u_dmrs     metric pipeline                         225      26.0       24.9        225       221       1.1        0.0
+all listed                                       8,978   5,731.0    1,177.0      6,119     3,526   2,684.3      175.7
+========== ================================ ========== ========= ========== ========== ========= ========= ==========
 
 On the release RTL one flip-flop load in five was never read, 1,177 a cycle,
 most of them in the combiner's rotate pipeline, the FFT's rotators and lines
@@ -326,19 +330,19 @@ Repair cells are the placement and routing repair's rebuffer, remap and
 load_slew cells, and port buffers its input buffers. Power is in mW, and the
 share is of the logic.
 
-============ ========= ======== ======== ======= ========= ========
-Cells        Count r07 Count p6 r07 (mW) p6 (mW) Share r07 Share p6
-============ ========= ======== ======== ======= ========= ========
-hold buffers     5,143    8,091    0.382   0.439      1.5%     2.1%
-repair cells     2,649    2,843    0.577   0.621      2.2%     2.9%
-port buffers       119      120    0.001   0.001      0.0%     0.0%
-============ ========= ======== ======== ======= ========= ========
+============ ========= ========= ======== ======== ========= =========
+Cells        Count r07 Count r09 r07 (mW) r09 (mW) Share r07 Share r09
+============ ========= ========= ======== ======== ========= =========
+hold buffers     5,143     7,899    0.382    0.426      1.5%      2.0%
+repair cells     2,649     3,105    0.577    0.637      2.2%      3.0%
+port buffers       119       120    0.001    0.001      0.0%      0.0%
+============ ========= ========= ======== ======== ========= =========
 
-The hold buffers grew by 2,948, mostly because the flow's hold margin went
+The hold buffers grew by 2,756, mostly because the flow's hold margin went
 from 15 to 18 ps. Detailed routing takes 3 to 6 ps of that margin, and with
 15 ps a scan path from the capture rotator into the channel estimate was
-left +3.5 ps at FF in p1. With 18 ps, p6 has +11.9 ps of func hold at FF.
-The added buffers draw 0.06 mW.
+left +3.5 ps at FF in p1. With 18 ps, r09 has +14.0 ps of func hold at FF.
+The added buffers draw 0.04 mW.
 
 Recovery steps
 ~~~~~~~~~~~~~~
@@ -361,6 +365,11 @@ p4b   BUFx10 SLVT tree                                                     22.79
 p6    chest and capture enables, FFT rotators' W = 1 bypass, outline       21.37     -1.42 p4b
       derived again, candidate branches at 135 and 224 ps
 p6b   p6 with other candidate branch latencies                             21.35     -0.02 p6
+e1    p6 with the credit branch target at 232 ps                       (not run)
+e2    p6 with a BUFx16f SLVT trunk over the BUFx10 SLVT leaves             21.50     +0.13 p6
+e3    e2 with the pin branch at 118 ps, credit at 240 ps               (not run)
+e4    e2 with the pin branch at 124 ps, credit at 236 ps               (not run)
+r09   release 1.1, e3's settings from a clean checkout of dfe4792          21.49     +0.12 p6
 ===== =============================================================== ========== ========= =======
 
 * p1 (items 1 and 2). The shift registers had moved every word of the lines
@@ -388,15 +397,24 @@ p6b   p6 with other candidate branch latencies                             21.35
   the FFT section. The added cells took the outline to a die of 216.702 x
   144.450 um at 52%.
 * p6b. The branch latencies are a timing choice and do not move the power.
+* e1 to e4. p6 left the credit register +3.7 ps of shift hold at FF, under
+  the closed design's +10 ps. Its branch could not move later in e1, since
+  one more BUFx10 in series would have passed the 232 ps target. The
+  BUFx16f SLVT trunk of e2 opened the window between func setup and shift
+  hold for 0.13 mW, and e3 and e4 tried branch latencies with it. e1, e3
+  and e4 ran the slack check alone and have no power figure. e3 met every
+  closed-design target and was adopted.
+* r09. e3's settings, built and signed off from a clean checkout, draw
+  21.49 mW of logic, 0.12 mW more than p6, most of it in the trunk.
 
-The goal of 21.9 mW is met by p6 with 0.53 mW to spare. The aim of 20.6 mW
+The goal of 21.9 mW is met by r09 with 0.41 mW to spare. The aim of 20.6 mW
 is not reached.
 
 What remains
 ~~~~~~~~~~~~
 
-In p6 the register clock pins draw 5.13 mW, of which 3.02 mW is the 13,016
-register-gated flip-flops. The tree buffers draw 3.16 mW and the register
-gates 1.56 mW. The FFT is still the largest unit at 7.25 mW (33.9% of the
+In r09 the register clock pins draw 5.13 mW, of which 3.02 mW is the 13,016
+register-gated flip-flops. The tree buffers draw 3.33 mW and the register
+gates 1.57 mW. The FFT is still the largest unit at 7.25 mW (33.7% of the
 logic), with 721 flip-flops that load on every clock of the unit. Hold
 buffers and repair cells together draw 1.06 mW, and leakage is 0.07 mW.
