@@ -85,8 +85,9 @@ What each step showed
   the BUFx16f trunk of e2 the window between func setup and shift hold
   opened from 44 to 58 ps (setup plus hold scaled to SS), for 0.13 mW, but
   the pin registers' inputs fell to +14 ps, because their branch at 127 ps
-  needed more hold padding. e3 moved the pin branch to 107 ps and the credit
-  branch to 225 ps (estimates at the tree stage): +39.1 ps setup, +14.0 ps
+  needed more hold padding. e3 set the targets to 118 ps for the pin branch
+  and 240 ps for the credit branch, which the tree stage met at 107 and
+  225 ps (its own estimates): +39.1 ps setup, +14.0 ps
   hold and +17.2 ps of credit shift hold, every closed-design target met.
   e3's settings are the release's (commit dfe4792).
 
