@@ -9,7 +9,7 @@ comes from the flow at the SS corner (0.63 V, 100 C) unless it says otherwise.
 
 .. figure:: ../placement.png
 
-   Placement of the released layout (run r07), without routing, fill or grid.
+   Placement of release 1.1 (run r09), without routing, fill or grid.
 
 ============= =================================================================
 Colour        Cells
@@ -454,18 +454,17 @@ clocked later than the mean arrival needs the tree's delay in front of it. On
 the released layout two SE pins in u_chest hung on the port's own net, and
 missed hold by 43.6 ps at SS and 33.4 ps at FF. The repair after the clock
 tree now moves any SE pin that has fewer than four repeaters in front of it
-to the nearest tree net of the port's polarity that has four. The tree then
-holds 403 buffers and 342 inverters, the port buffer included, with a fanout
-of at most 59, and every SE pin lies 5 to 15 repeaters deep. On the layout
-rebuilt with that repair, with the rest of the flow as in r07, the SE pins
-read:
+to the nearest tree net of the port's polarity that has four. On release
+1.1's layout (run r09) the tree holds 447 buffers and 330 inverters, the port
+buffer included, with a fanout of at most 68, and every SE pin lies 4 to 16
+repeaters deep. The SE pins read (make scan-enable-report):
 
 ====== ================= ================= ================= =================
 Corner Flip-flop setup   Flip-flop hold    Clock gate hold   Worst transition
 ====== ================= ================= ================= =================
-SS     +4,613 ps         +121.5 ps         +226.3 ps         257.3 ps
-TT     +5,047 ps         +75.2 ps          +150.8 ps         173.5 ps
-FF     +5,285 ps         +47.9 ps          +109.2 ps         136.1 ps
+SS     +4,662 ps         +80.3 ps          +200.4 ps         253.5 ps
+TT     +5,047 ps         +44.3 ps          +130.4 ps         185.3 ps
+FF     +5,263 ps         +20.1 ps          +91.4 ps          160.6 ps
 ====== ================= ================= ================= =================
 
 The clock gates' setup is a few picoseconds above the flip-flops'. The
