@@ -130,3 +130,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 78,483 (p6)
      - 59.8% (p6)
      - r08_power_recovery.rst
+   * - r09
+     - dfe4792
+     - make signoff from a clean checkout, recording: routed, GDS, whole sign-off of both designs, SIGNOFF PASS (29 and 30 passed), hand-off views
+     - +39.1 closed, +31.1 ECO (sign-off, SS)
+     - 0
+     - +14.0 closed, +15.0 ECO (FF)
+     - not run
+     - 0 router, 0 deck
+     - 78,483 and 78,491
+     - 59.7%
+     - r09_power_signoff.rst, r09_eco.rst
