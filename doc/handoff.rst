@@ -118,11 +118,11 @@ target passes only if the check rejects it.
   10 fF. Its late and early arrivals must fall from slow to typical to fast.
   tests/cases/liberty_order_bad holds three small views out of that order.
 
-Results of r07
+Results of r09
 --------------
 
-The release run r07 (make signoff from a clean checkout of commit bf90a58)
-built the views of both designs, and the checks gave::
+The run r09 (make signoff from a clean checkout of commit dfe4792, release
+1.1's design) built the views of both designs, and the checks gave::
 
   PIN ORDER PASS: 204 signal pins match the layout (west 69, north 52, east 66, south 17), abstract agrees
   Liberty views ordered slow > typical > fast at cand_credit
@@ -130,23 +130,25 @@ built the views of both designs, and the checks gave::
 ================================= ========== ========== ==========
 cand_credit from clk (ps), closed slow       typical    fast
 ================================= ========== ========== ==========
-late, clock-to-output             265.0      204.7      173.1
-early, clock-to-output            253.7      196.4      165.8
+late, clock-to-output             264.6      206.6      176.4
+early, clock-to-output            251.0      196.2      167.1
 ================================= ========== ========== ==========
 
 The ECO design's views (build/handoff/ssbd_eco) passed the same two checks.
-Its clock arrives later at the credit register and the wires carry the
-raised capacitance:
+Its wires carry the raised capacitance:
 
 ================================= ========== ========== ==========
 cand_credit from clk (ps), ECO    slow       typical    fast
 ================================= ========== ========== ==========
-late, clock-to-output             271.6      209.6      177.3
-early, clock-to-output            260.4      201.4      169.9
+late, clock-to-output             272.0      212.5      181.4
+early, clock-to-output            258.7      202.1      172.2
 ================================= ========== ========== ==========
 
+Release 1.0's views (run r07, commit bf90a58) gave 265.0, 204.7 and 173.1 ps
+late at cand_credit for the closed design, with the same pins and order.
+
 Cross-checks made on the views of r04 with the same scripts (commits
-3df6b47 and f91bccd), not repeated on r07:
+3df6b47 and f91bccd), not repeated on r07 or r09:
 
 * The SPEF is the same file, line for line after the header, as the
   parasitics of the whole sign-off run of r04 (50.44 pF of wire on 88,060

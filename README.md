@@ -26,8 +26,8 @@ runs/.
 Both designs of release 1.1 are **signed off**. One call of `make signoff
 SIGNOFF_RECORD=--record` in a fresh clone of commit dfe4792, with build/
 linked to an empty folder, rebuilt every level from the RTL to GDS, ran the
-kit-update ECO and the hand-off views, and gave (run r09,
-runs/r09_power_signoff.rst):
+kit-update ECO and the hand-off views in 84 minutes (exit 0), and gave (run
+r09, runs/r09_power_signoff.rst and runs/r09_eco.rst):
 
     SIGNOFF PASS ssbd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS ssbd_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
