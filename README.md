@@ -101,6 +101,10 @@ Open, and written down rather than hidden:
   check sees.
 - The rtl check rests 1,535 of 50,335 compare points on random cycles, most
   of them products of the split multipliers.
+- Four layout scripts call repair_design with an option of the layout tool's
+  own (-case_ports, which repairs nets behind ports held by case analysis,
+  such as scan_en) that OpenROAD's command lacks; tools/README.rst names it.
+  A portable flow needs a hook in tools/ in its place.
 
 The pending list is empty.
 
