@@ -60,6 +60,43 @@ IR drop                                  2.25%        2.25%
 SLVT share of cells                      5.1%         4.6%
 ======================================== ============ ============
 
+Power
+-----
+
+Logic power on the workload run (sign-off's power less the macros):
+
+============== ======== ======== ======
+Component      r07 (mW) r09 (mW) Change
+============== ======== ======== ======
+logic          25.78    21.49    -4.29
+clock          5.73     5.38     -0.35
+sequential     12.62    9.24     -3.38
+combinational  7.42     6.87     -0.55
+leakage        0.07     0.07     0.00
+============== ======== ======== ======
+
+By unit and for the clock network the power section of the specification
+gives both runs; the FFT (7.25 mW) and the clock tree (3.81 mW) remain the
+largest parts.
+
+Worst paths
+-----------
+
+From make records on this run (build/records/paths.txt)::
+
+  setup func SS #1  slack +39.1 ps  cand_credit register to cand_credit
+    launch clock 195.4 ps, external delay -650.0, data path 85.5 ps
+  setup func SS #2  slack +41.1 ps  u_fft.u_rotate3.k1_low[5] to k1[31]
+    data path 869.1 ps: 28 stages
+  setup func SS #3  slack +43.3 ps  u_sss.u_square_im.magnitude[2] to product10[16]
+  setup func SS #4  slack +43.3 ps  u_capture.u_rotator.coef_re5[6] to k1_mid6[21]
+  setup func SS #5  slack +44.6 ps  u_combiner.u_rotate.old_c[7] to a_k1_mid[30]
+  hold func FF #1   slack +14.0 ps  u_fft.u_line4 ring word[1][24] to u_fft.u_rotate3.k1_low[10]/SI
+    launch clock 129.1 ps, capture clock 155.7 ps, skew +26.6 ps
+
+The worst hold paths are scan paths between register gates of different
+branches, whose skew the hold margin of 18 ps covers.
+
 Scan enable
 -----------
 
