@@ -82,7 +82,7 @@ largest parts.
 Worst paths
 -----------
 
-From make records on this run (build/records/paths.txt)::
+From the path excerpt of make records, run on this run's sign-off folder::
 
   setup func SS #1  slack +39.1 ps  cand_credit register to cand_credit
     launch clock 195.4 ps, external delay -650.0, data path 85.5 ps
