@@ -141,3 +141,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 78,483 and 78,491
      - 59.7%
      - r09_power_signoff.rst, r09_eco.rst
+   * - r10
+     - dd2955d
+     - make signoff with the release bars from a clean checkout: both designs, SIGNOFF PASS (30 and 31 passed), record reproduced, hand-off views
+     - +39.1 closed, +31.1 ECO (sign-off, SS)
+     - 0
+     - +14.0 closed, +15.0 ECO (FF)
+     - not run
+     - 0 router, 0 deck
+     - 78,483 and 78,491
+     - 59.7%
+     - r10_release.rst

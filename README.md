@@ -32,9 +32,13 @@ r09, runs/r09_power_signoff.rst and runs/r09_eco.rst):
     SIGNOFF PASS ssbd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS ssbd_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-Both runs recorded their figures into runs/signoff.csv. Scan shift,
-targets, the four-state reset run, the floorplan check, the ECO's banned-cell
-and changed-cell checks and every bad case passed in the same run. The ECO
+Both runs recorded their figures into runs/signoff.csv. Then one call of
+`make signoff SIGNOFF_RECORD=--release` in a fresh clone of the release
+commit dd2955d gave SIGNOFF PASS ssbd (30 passed) and SIGNOFF PASS ssbd_eco
+(31 passed) with the release bars, every recorded figure reproduced (run
+r10, runs/r10_release.rst). In both runs scan shift, targets, the
+four-state reset run, the floorplan check, the ECO's banned-cell and
+changed-cell checks and every bad case passed. The ECO
 changed 41 cells and left no banned cell; its logic power is 21.74 mW. The
 RTL is frozen at f65191b.
 
@@ -110,7 +114,10 @@ The pending list is empty.
 
 ## Release 1.1
 
-Release 1.1 is commit the commit that adds this section, which carries run r09's figures in runs/signoff.csv so that `make signoff SIGNOFF_RECORD=--release` in a clean clone of it compares against them. Against release 1.0 it changes:
+Release 1.1 is commit dd2955d, which carries run r09's figures in
+runs/signoff.csv; run r10 signed it off with the release bars from a clean
+checkout. Later commits hold only notes, pictures and records. Against
+release 1.0 it changes:
 
 - Power: register enables on pipeline registers that loaded values nothing
   read (FFT butterflies and twiddles, combiner rotate pipeline, SSS candidate
