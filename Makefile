@@ -28,6 +28,11 @@ help:
 	@echo "make scan-enable-report  scan enable tree in shift at each corner of the last sign-off run"
 	@echo "make picture-placement   cells by unit, macros and pins of the final layout into doc/placement.png"
 	@echo "make signoff          every level from a clean checkout, then the whole sign-off"
+	@echo "make cr1              RTL and model with change CR-1 applied, in build/cr1, and its design file"
+	@echo "make cr1-model        CR-1 bench runs from the patched model into tests/cases/cr1_*, and their check"
+	@echo "make cr1-sim          CR-1 bench runs on the patched RTL, or on NETLIST="
+	@echo "make cr1-sim-case     CR-1 bench runs on the released RTL, which must fail where CR-1 shows"
+	@echo "make cr1-mutants      mutants of the CR-1 logic, each against the CR-1 bench runs"
 
 # MODEL
 model:
@@ -233,3 +238,42 @@ signoff:
 	$(MAKE) scan-shift NETLIST=$(BUILD)/eco/final/ssbd.v SCAN_DIR=$(BUILD)/scan_eco
 	$(MAKE) eco-cases
 	$(MAKE) handoff
+
+# CHANGE CR-1
+# rtl/ and model/ stay as released, because the base is built from them. The
+# change is applied to copies, and its bench runs are the tests/cases/cr1_*
+# folders written by the patched model.
+CR1 = $(BUILD)/cr1
+CR1_PATCHES = eco/cr1/rtl.patch eco/cr1/model.patch
+CR1_THREADS ?= 2
+
+.PHONY: cr1 cr1-patch cr1-model cr1-sim cr1-sim-case cr1-mutants
+
+cr1-patch:
+	rm -rf $(CR1)/rtl $(CR1)/model
+	mkdir -p $(CR1)
+	cp -r rtl model $(CR1)/
+	rm -rf $(CR1)/model/ssbd_model/__pycache__
+	for patch in $(CR1_PATCHES); do patch -d $(CR1) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
+
+cr1: cr1-patch
+	$(PYTHON) scripts/cr1_design.py --rtl $(CR1)/rtl --model $(CR1)/model --out $(CR1)/design.json
+
+cr1-model: cr1-patch
+	PYTHONPATH=$(CR1)/model $(PYTHON) $(CR1)/model/gen_cases.py --out tests/cases
+	PYTHONPATH=$(CR1)/model $(PYTHON) $(CR1)/model/check_model.py --cases tests/cases
+
+# On a netlist the runs start from a random state, with four correlators.
+CR1_NETLIST = $(if $(filter command line,$(origin NETLIST)),--netlist $(NETLIST))
+
+cr1-sim: cr1
+	$(PYTHON) scripts/run_bench.py --design $(CR1)/design.json --build $(CR1)/sim$(if $(CR1_NETLIST),_netlist) \
+		--threads $(CR1_THREADS) $(CR1_NETLIST)
+
+# Passes only if the CR-1 runs fail on the released RTL exactly where the
+# patched model's results differ from the released ones.
+cr1-sim-case: cr1
+	$(PYTHON) scripts/cr1_case.py --design $(CR1)/design.json --build $(CR1)/sim_case --threads $(CR1_THREADS)
+
+cr1-mutants: cr1
+	$(PYTHON) scripts/cr1_mutants.py --design $(CR1)/design.json --build $(CR1)/mutants --threads $(CR1_THREADS)
