@@ -175,22 +175,85 @@ A lost or bad result has nid1, ssb_index, both metrics and cfo_residual zero,
 and occasions as before the candidate. Lost and bad candidates always return a
 result. Other candidates return one only with want_result or detect_only.
 
-Status result (after a status read):
+Status result (after a status read), beat 0:
 
-=========== ===========================================================================
-Bits        Field
-=========== ===========================================================================
-63:62       kind, 1
-61:54       the configuration packet's tag
-53:38       candidates accepted into the FIFO since rst_n, modulo 2^16
-37:22       lost results since rst_n, modulo 2^16
-21:6        overflows (packets dropped for lack of a credit) since rst_n, modulo 2^16
-5:0         zero
-=========== ===========================================================================
+=========== ================= =====================================================
+Bits        Field             Meaning
+=========== ================= =====================================================
+63:62       kind              1
+61:54       tag               the configuration packet's tag
+53:38       accepted          candidates accepted into the FIFO since rst_n, modulo
+                              2^16
+37:22       lost_results      lost results queued since rst_n, modulo 2^16; with
+                              change CR-1, lost and bad results
+21:6        overflows         packets dropped for lack of a credit since rst_n,
+                              modulo 2^16
+5:0         reserved          zero
+=========== ================= =====================================================
 
-Beat 1 of a status result holds lmax8 in bit 63, track_shift in bits 62:60,
-the synchronized window number in bits 59:56, a 1 in bit 55 when the core has
-a valid window, and zeros below.
+Status result, beat 1:
+
+=========== ================= =====================================================
+Bits        Field             Meaning
+=========== ================= =====================================================
+63          lmax8             as configured
+62:60       track_shift       as configured
+59:56       window            the synchronized window number; 15 from fe_rst_n
+                              until the first window after it is accepted
+55          window_valid      the core has a valid window
+54          discard_seen      with change CR-1 only: a lost or bad result was
+                              queued after the previous status result; zero
+                              without CR-1
+53:0        reserved          zero
+=========== ================= =====================================================
+
+Change CR-1: discarded results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The search controller's diagnostics must tell discarded results from
+delivered ones without reading the result stream. The released counter left
+bad results out, and nothing showed whether a result had been discarded since
+the previous status read. CR-1 changes two fields of the status result:
+
+1. lost_results (beat 0, bits 37:22) counts every lost or bad result queued
+   since rst_n, modulo 2^16. These are the discarded results.
+2. discard_seen (beat 1, bit 54) is 1 when a lost or bad result was queued
+   after the previous status result, or after rst_n when there was none.
+   Queueing the status result that reports it clears it.
+
+A result counts when it is queued in the result FIFO, not when it is taken at
+the port, and the other fields of beat 1 are as before. The released design
+(release 1.1, the base of release 1.2 and its kit-update ECO, ssbd_eco) does
+not have CR-1: it counts lost results alone and reads bit 54 as zero. The
+metal-only change of the kit-updated layout (ssbd_meco) has it.
+
+Because results are queued in packet order, one at a time, the fields follow
+from the order of the packets:
+
+========================================= ===================================================
+Case                                      Outcome
+========================================= ===================================================
+first status read after rst_n             lost_results and discard_seen count only the lost
+                                          and bad results queued before it since rst_n, so
+                                          with none both are zero
+rst_n with discard_seen set               the counter and the flag clear with the other
+                                          counters
+front-end reset with candidates queued    each candidate that fe_rst_n makes lost counts
+                                          when its lost result is queued; a status read
+                                          queued behind the candidate under its read watch
+                                          and ahead of the others counts that one only
+back-to-back status reads                 both show the same counter; the second has
+                                          discard_seen at zero
+normal result between a discard and a     discard_seen stays set; only a status result
+status read                               clears it
+stalled result port (res_ready low)       discarded results are counted as they enter the
+                                          result FIFO; a status read behind them waits in
+                                          the candidate FIFO until the result FIFO has room,
+                                          and then counts every one of them
+discarded result and status result in     cannot happen, because one result at most is
+one cycle                                 queued each cycle
+65,536 discarded results                  the counter wraps to zero; discard_seen is set
+========================================= ===================================================
 
 Order of results
 ----------------

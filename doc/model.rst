@@ -121,3 +121,24 @@ Where the interface note leaves room, the model takes these readings:
 - A candidate that is lost during its read gives the same result as one lost in
   the FIFO. The runs make such candidates only without new_combination, so the
   channel estimate's held exponent is the same either way.
+
+Change CR-1
+-----------
+
+The model of change CR-1 (discarded results in the status result) is kept as
+eco/cr1/model.patch, because model/ stays with the released design. ``make
+cr1-model`` applies it to a copy in build/cr1/model, writes the cr1_* run
+folders with the patched generator and runs the patched check on them. The
+patch changes block.py, packets.py, the generator and the check:
+
+- A bad result counts in the lost counter, as a lost one does, and either
+  sets discard_seen, which the next status result reports in beat 1, bit 54
+  and clears.
+- A status result without a window since fe_rst_n has window 15, the window
+  bits of the pointer's reset value. The released model gives 0 there, which
+  no released run reads, since every status read in them follows a window.
+  cr1_discard reads status before the first window and after fe_rst_n, and
+  the RTL gives 15 in both.
+- The generator names its runs cr1_* and adds cr1_discard. A status read in
+  that run carries the lost count and bit 54 that the interface note's rules
+  give, and the check fails where the model's status result differs.

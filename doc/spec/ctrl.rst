@@ -13,7 +13,8 @@ ssbd_ctrl_candidates  link pin registers, credits, configuration registers,
                       candidate FIFO with lost and bad bits, accepted and
                       overflow counters
 ssbd_ctrl_sequencer   frame counter, start decision, tone-buffer halves, read
-                      watch, back-end dispatch, result assembly, lost counter
+                      watch, back-end dispatch, result assembly, lost counter,
+                      and with change CR-1 the discard flag
 ssbd_ctrl_results     result FIFO of four results and the result port registers
 ===================== ==========================================================
 
@@ -119,6 +120,52 @@ With res_ready high, be_start for candidate n is high in cycle 7 of frame
 n + 1. The back end must return be_done by cycle 1,150 of that frame, or
 candidate n + 2 waits a frame for its half. One candidate is then started
 every 1,152 cycles.
+
+Change CR-1
+~~~~~~~~~~~
+
+The search controller's diagnostics must tell discarded results from
+delivered ones without reading the result stream, so CR-1 counts bad results
+with the lost ones and adds a flag for a discard since the last status read.
+The interface note defines both fields and the outcome of each corner case.
+The change sits in ssbd_ctrl_sequencer alone. Its RTL is kept as
+eco/cr1/rtl.patch, which the build applies to a copy of the RTL, and it is
+made in the layout as a metal-only change on spare cells (ssbd_meco). The
+released RTL, from which the base and its kit-update ECO are built, does not
+have it.
+
+============== ===== ===== ========================================================
+Register       Bits  Reset Function
+============== ===== ===== ========================================================
+lost_count     16    0     rises by one in every cycle with discard_queued
+discard_seen   1     0     set in every cycle with discard_queued, cleared when a
+                           status result is queued; status beat 1, bit 54
+============== ===== ===== ========================================================
+
+discard_queued is high in the cycle in which a lost or bad result is written
+to the result FIFO. That is be_done with done_lost, for a candidate lost
+under its read watch, or the retire of a candidate at the FIFO head, which is
+lost or bad. The released counter takes the same two terms but leaves bad
+candidates out of the second.
+
+A status result loads discard_seen into bit 54 in the cycle in which it
+retires, and the clear takes effect at the same edge, so the result reports
+every discard queued before it and none after. The set would win over the
+clear, but the two never meet: a retire needs both halves free while be_done
+needs one owned, and one retire takes one head packet.
+
+The corner cases follow from where the terms arise:
+
+- After rst_n both registers are zero, so the first status read reports only
+  discards queued before it.
+- fe_reset_seen sets the lost bits. The candidate under its read watch counts
+  at be_done, and the queued ones count as each retires. A status read
+  between them in the FIFO retires after be_done and before the others.
+- Back-to-back status reads retire one after the other with no result
+  between them, so the second finds discard_seen clear.
+- With res_ready low, retire waits until the result FIFO has room. A discard
+  counts when it retires, and a status read waiting at the head sees every
+  discard that retired before it.
 
 Result FIFO and port
 ~~~~~~~~~~~~~~~~~~~~
