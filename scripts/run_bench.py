@@ -28,7 +28,7 @@ def netlist_sources(netlist, out):
             "-f", "tests/scan/models.f"] + [str(path) for path in models] + [str(copy)]
 
 
-def build(design, out, defines, threads=4, netlist=None):
+def build(design, out, defines, threads=4, netlist=None, options=()):
     bench = design["bench"]
     if netlist is None:
         files = design["files"] + sorted(str(p.relative_to(ROOT)) for p in (ROOT / "sim" / "models").glob("*.sv"))
@@ -37,7 +37,7 @@ def build(design, out, defines, threads=4, netlist=None):
     files += bench["files"]
     command = ["verilator", "--binary", "--timing", "-j", str(threads), "--build-jobs", str(threads),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", bench["top"], "-Mdir", str(out), "-o", "bench"]
-    command += [f"+define+{name}" for name in defines]
+    command += [f"+define+{name}" for name in defines] + list(options)
     command += files
     log = out.with_suffix(".build.log")
     out.mkdir(parents=True, exist_ok=True)
