@@ -33,6 +33,7 @@ help:
 	@echo "make cr1-sim          CR-1 bench runs on the patched RTL, or on NETLIST="
 	@echo "make cr1-sim-case     CR-1 bench runs on the released RTL, which must fail where CR-1 shows"
 	@echo "make cr1-mutants      mutants of the CR-1 logic, each against the CR-1 bench runs"
+	@echo "make cr1-coverage     line and toggle coverage of the lines that the CR-1 patch adds"
 
 # MODEL
 model:
@@ -247,7 +248,7 @@ CR1 = $(BUILD)/cr1
 CR1_PATCHES = eco/cr1/rtl.patch eco/cr1/model.patch
 CR1_THREADS ?= 2
 
-.PHONY: cr1 cr1-patch cr1-model cr1-sim cr1-sim-case cr1-mutants
+.PHONY: cr1 cr1-patch cr1-model cr1-sim cr1-sim-case cr1-mutants cr1-coverage
 
 cr1-patch:
 	rm -rf $(CR1)/rtl $(CR1)/model
@@ -277,3 +278,6 @@ cr1-sim-case: cr1
 
 cr1-mutants: cr1
 	$(PYTHON) scripts/cr1_mutants.py --design $(CR1)/design.json --build $(CR1)/mutants --threads $(CR1_THREADS)
+
+cr1-coverage: cr1
+	$(PYTHON) scripts/cr1_coverage.py --design $(CR1)/design.json --build $(CR1)/coverage --threads $(CR1_THREADS)

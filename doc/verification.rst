@@ -351,6 +351,102 @@ Not checked
 - Results are checked in order and under the model's masks only. A field that
   the model masks out is not checked.
 
+Change CR-1
+-----------
+
+Change CR-1 counts bad results with the lost ones in the status result and
+adds discard_seen in bit 54 of its beat 1, as the interface note defines. The
+released design and its kit-update ECO do not have it. The patched RTL and
+the metal-only change ssbd_meco do. The bench is the same, unchanged, and
+runs on the patched RTL with the twelve runs tests/cases/cr1_*: each
+released run again with the patched model's results, and cr1_discard for the
+corner cases. The note on the runs kept with them describes cr1_discard.
+Only cr1_config and cr1_discard expect results that differ from the released
+design's.
+
+=================== ================================================================
+Target              Does
+=================== ================================================================
+make cr1            patched copies build/cr1/rtl and build/cr1/model, and
+                    build/cr1/design.json with the CR-1 runs
+make cr1-model      the CR-1 run folders from the patched generator, and the
+                    patched check on them
+make cr1-sim        the CR-1 runs on the patched RTL in both builds, or with
+                    NETLIST= on a netlist, from a random start state
+make cr1-sim-case   the CR-1 runs on the released RTL; passes only if exactly the
+                    runs whose results CR-1 changes fail, each on a result
+make cr1-mutants    the mutants of the CR-1 logic below, each run against the
+                    CR-1 runs until one fails
+=================== ================================================================
+
+cr1_discard checks each corner case of the interface note with a status
+read, and each status result isolates one way in which a discarded result
+arises:
+
+=========================================== ==================================================
+Status read                                 Lost count and bit 54
+=========================================== ==================================================
+first after rst_n                           0, 0
+after a normal result                       0, 0
+after a bad candidate, then one back to     1, 1, then 1, 0
+back
+after a bad candidate and a normal result   2, 1
+after a lost candidate for another window   3, 1
+behind a candidate under its read watch     4, 1 (the back end's lost result alone)
+when fe_rst_n arrives
+after fe_rst_n, behind two queued           6, 1
+candidates that it made lost
+behind five discards held by res_ready      11, 1
+low, a bad candidate, and back to back      12, 1, then 12, 0
+first after an rst_n with bit 54 set        0, 0
+after a lost candidate for the window in    1, 1
+progress at that reset
+=========================================== ==================================================
+
+The lost counter's wrap at 2^16 is not reached, because each discarded result
+takes a packet and a result line of its own, and the bench reads at most
+4,096 of each in a run.
+
+Results of CR-1
+~~~~~~~~~~~~~~~
+
+All twelve CR-1 runs pass on the patched RTL in both builds, in 5.9 s of
+simulation for the four-correlator build. The released runs still pass on
+the released RTL in both builds (5.4 s), and ``make model`` leaves their
+folders as they are. On the released RTL, cr1_config and cr1_discard fail on
+the lost count and on bit 54, and the other ten pass (run r11).
+
+The lines that the patch adds are reached by the CR-1 runs (Verilator's line
+and toggle coverage, ``scripts/cr1_coverage.py``):
+
+=================================================== ===========
+Line                                                Count
+=================================================== ===========
+discard_queued, discard_seen (toggles, fewest of    15, 15
+a signal's bits)
+discard_seen reset                                  547
+discard_seen set                                    28
+discard_seen clear                                  19
+status beat 1 with bit 54                           27,026
+=================================================== ===========
+
+The 28 sets are the 14 lost and bad results of cr1_discard and the 14 of the
+other runs. The 19 clears are the 13 status results of cr1_discard and the 6
+of cr1_config. The assignment of discard_queued has no line count of its own.
+
+``make cr1-mutants`` runs 25 mutants of the CR-1 logic, of the kinds that
+sign-off draws: each condition of discard_queued, the set, the clear and the
+lost counter's enable stuck at 0, stuck at 1 or inverted, the set and clear
+values stuck, the reset value inverted and the reset lost, and bit 54 stuck
+or inverted. cr1_discard kills 24 of them. The one left, the clear's
+``head_kind == KIND_STATUS`` stuck at 1, is equivalent: a retire whose head
+is not a status read is a lost or bad candidate, for which discard_queued is
+high and the set wins. Yosys proves the mutant's sequencer equal to the
+patched one register by register (equiv_simple), and the script takes only
+such a proof in place of a kill. The lost reset of discard_seen is killed by
+the status read after the second rst_n alone, and the clear that ignores
+retire by the status reads that wait at the FIFO head.
+
 Running
 -------
 

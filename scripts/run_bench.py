@@ -25,7 +25,7 @@ def netlist_sources(netlist, out):
     text = pathlib.Path(netlist).read_text()
     copy.write_text(scan_shift.ANY_CLOCK_GATE.sub("ICGx1_ASAP7_75t_R ", scan_shift.OTHER_VT.sub(r"\1R", text)))
     return ["-Wno-MODDUP", "--x-initial", "unique", "--x-assign", "unique", "--output-split", "20000",
-            "-f", "tests/scan/models.f"] + [str(path) for path in models] + [str(copy)]
+            "-f", "tests/scan/models.f", "tests/netlist/flop_cells.sv"] + [str(path) for path in models] + [str(copy)]
 
 
 def build(design, out, defines, threads=4, netlist=None, options=()):
