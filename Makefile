@@ -27,6 +27,7 @@ help:
 	@echo "make records          worst paths, clock tree, enables and undecided points of the last sign-off run"
 	@echo "make scan-enable-report  scan enable tree in shift at each corner of the last sign-off run"
 	@echo "make picture-placement   cells by unit, macros and pins of the final layout into doc/placement.png"
+	@echo "make hold-buffers     hold buffers of the final layout by the endpoint class they repair"
 	@echo "make signoff          every level from a clean checkout, then the whole sign-off"
 
 # MODEL
@@ -121,6 +122,34 @@ targets-case:
 	fi
 	@grep -q "TARGETS FAIL: die aspect ratio, SLVT share" $(SCAN_DIR)/targets_case.log || { cat $(SCAN_DIR)/targets_case.log; exit 1; }
 	@echo "targets report rejects the bad layout: $$(tail -1 $(SCAN_DIR)/targets_case.log)"
+
+# HOLD BUFFERS
+# Hold buffers of a layout by the endpoint they repair, on the final netlist
+# of build/flow unless NETLIST= names another.
+CELL_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
+HOLD_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(BUILD)/flow/final/ssbd.v)
+.PHONY: hold-buffers hold-buffers-case
+
+hold-buffers:
+	@mkdir -p $(BUILD)
+	$(PYTHON) scripts/hold_buffers.py $(HOLD_NETLIST) --lef-dir $(CELL_LEF_DIR) --list $(BUILD)/hold_buffers.txt
+
+# Passes only if the count refuses a cell named by hold repair that is no
+# buffer, and a netlist that is missing.
+hold-buffers-case:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/hold_buffers.py tests/cases/hold_buffers_bad/ssbd.v --lef-dir $(CELL_LEF_DIR) \
+		> $(BUILD)/hold_buffers_case.log 2>&1; then \
+		echo "hold buffer count passed a bad netlist"; exit 1; \
+	fi
+	@grep -q "HOLD BUFFERS FAIL: hold2: .* is no buffer" $(BUILD)/hold_buffers_case.log || \
+		{ cat $(BUILD)/hold_buffers_case.log; exit 1; }
+	@if $(PYTHON) scripts/hold_buffers.py tests/cases/hold_buffers_bad/missing.v --lef-dir $(CELL_LEF_DIR) \
+		> $(BUILD)/hold_buffers_missing.log 2>&1; then \
+		echo "hold buffer count passed a missing netlist"; exit 1; \
+	fi
+	@grep -q "HOLD BUFFERS FAIL: no " $(BUILD)/hold_buffers_missing.log || { cat $(BUILD)/hold_buffers_missing.log; exit 1; }
+	@echo "hold buffer count rejects the bad netlist: $$(cat $(BUILD)/hold_buffers_case.log)"
 
 # HAND-OFF VIEWS
 HANDOFF = $(MAKE) --no-print-directory -f tools/handoff.mk
