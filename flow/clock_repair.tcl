@@ -73,7 +73,11 @@ foreach iterm $shallow_pins {
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 read_sdc $::env(SDC_FUNC)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Hold repair keeps the setup margin too. Without it, the padding behind the
+# candidate link's early pin registers was stacked for three endpoints along
+# one decode path and left it 22 ps of setup at sign-off.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
 
 detailed_placement
 optimize_mirroring

@@ -29,7 +29,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 read_sdc $::env(SDC_FUNC)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 check_placement -verbose

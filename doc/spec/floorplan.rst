@@ -391,7 +391,9 @@ channel. The tree is built after placement repair as follows:
 * Once the tree is built, the SDC is read again, so that the budgets of the
   result, sample and scan ports count from the mean clock arrival. Setup and
   hold are then repaired with both corners loaded, with a setup margin of
-  30 ps, and the placement is legalized.
+  30 ps, and the placement is legalized. Hold repair keeps that setup margin
+  too, because the padding behind the early pin registers otherwise stacks
+  up along the FIFO's decode paths.
 
 The candidate link is timed against the clock pin (650 ps outside the block,
 no repeater flop in the channel). cand_credit must therefore leave its
@@ -426,19 +428,35 @@ Scan
 Every flip-flop becomes a scan flip-flop after the floorplan: DFFHQNx1 to 3
 are swapped for SDFHx1 to 3 of the same threshold voltage, under the same
 name, with the scan enable on scan_en. Synthesis uses no flip-flop without such
-a twin. The chains are stitched by location after global placement:
+a twin. The chains are stitched after global placement, by clock group and
+then by location:
 
 * chain 0 holds the fe_clk flip-flops, from scan_in[0] to scan_out[0]
 * chains 1 to 7 hold the clk flip-flops, cut into seven equal counts from west
-  to east (2,199 or 2,200 each)
-* within a chain the order runs up and down columns 6 um wide, so that it
-  starts and ends near the scan pins on the south edge
+  to east (2,255 or 2,256 each)
+* a clock group is the set of flip-flops on one clock net before the tree is
+  built, which is one register gate, one unit gate's ungated registers or
+  the free registers of a clock; a group of more than 32 is halved along its
+  longer side until each part holds 32 or fewer
+* the groups and parts are ordered by their centres up and down an even
+  number of columns about 6 um wide in each chain's strip, so that a chain
+  starts and ends near the scan pins on the south edge, and within a group
+  the order is nearest neighbour from the previous flip-flop
 * a chain never ends on a synchronizer's first stage; such a flip-flop moves
   up one place
 * the chain runs from each flip-flop's QN to the next SI, so data inverts at
   every step
 * the scan outputs, which synthesis leaves tied low, are driven by each
   chain's last flip-flop through the existing port buffer
+
+A scan hop is a short wire from QN to SI, so its hold check is set by the
+skew between the two flip-flops' clock branches. Hops between clock nets
+differ by up to the tree's 40 ps skew bound and by the gate delay, and with
+the order by location alone 10,232 of the 15,964 hops crossed clock nets and
+took 5,221 of the 7,899 hold buffers of release 1.1 (run r09). Ordered by
+group, 1,532 hops cross clock nets on the routed layout (1,011 at
+stitching, before the tree splits the groups into leaves), and the hops are
+13% longer in all (38,000 against 33,600 um at stitching).
 * scan_en is buffered as a tree by the placement repair, and gets its port
   buffer after the clock tree
 
