@@ -115,7 +115,9 @@ CTS_CREDIT_LATENCY = 240
 # than the estimates on the scan enable tree. The setup margins (ps) here and
 # at global route took the gated design from +30 to +36 ps at sign-off.
 # Detailed routing took 3 to 6 ps of the hold margin (ps, FF), so a margin of
-# 15 left +8.9 ps at sign-off (run p2) and 18 leaves +12.
+# 15 left +8.9 ps at sign-off (run p2) and 18 leaves +12. The loss reaches
+# 6 ps in every endpoint class, and a margin of 16 left a macro pin at
+# +8.6 ps (trial h3).
 CTS_SETUP_MARGIN = 30
 HOLD_MARGIN = 18
 SLEW_MARGIN = 15

@@ -46,8 +46,8 @@ foreach inst [$block getInsts] {
 
 # ORDER BY CLOCK GROUP AND LOCATION
 # A hop between flip-flops on different clock nets takes the skew between
-# their branches into its hold check, and such hops took 5,595 of r09's hold
-# buffers against 70 on hops within one net. The flip-flops are therefore
+# their branches into its hold check, and such hops took 5,221 of r09's hold
+# buffers against 69 on hops within one net. The flip-flops are therefore
 # taken in groups that share the net on their clock pin (one register gate),
 # and only the groups are ordered by location. A group larger than
 # GROUP_SIZE (the ungated registers of a unit) is halved along its longer
