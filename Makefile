@@ -240,7 +240,8 @@ register-shares-case:
 
 # WHOLE SIGN-OFF
 # Rebuilds the layout to GDS, runs the sign-off command, then the project's own
-# scripts: scan shift, targets, the four-state reset run and the floorplan check.
+# scripts: scan shift, targets, the four-state reset run, the floorplan check and the
+# hold buffers by class.
 # The ECO follows on the closed layout with its own sign-off, then the hand-off
 # views of both. The sign-off runs renew runs/signoff.csv unless SIGNOFF_RECORD=.
 SIGNOFF_RECORD ?= --record
@@ -256,6 +257,8 @@ signoff:
 	$(MAKE) scan-shift-case
 	$(MAKE) targets-case
 	$(MAKE) records-case
+	$(MAKE) hold-buffers NETLIST=$(BUILD)/flow/final/ssbd.v
+	$(MAKE) hold-buffers-case
 	$(MAKE) eco
 	$(SIGNOFF) run signoff/ssbd_eco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_eco
 	$(MAKE) targets DEF=$(BUILD)/eco/final/ssbd.def NETLIST=$(BUILD)/eco/final/ssbd.v
