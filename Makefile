@@ -27,6 +27,7 @@ help:
 	@echo "make records          worst paths, clock tree, enables and undecided points of the last sign-off run"
 	@echo "make scan-enable-report  scan enable tree in shift at each corner of the last sign-off run"
 	@echo "make picture-placement   cells by unit, macros and pins of the final layout into doc/placement.png"
+	@echo "make hold-buffers     hold buffers of the final layout by the endpoint class they repair"
 	@echo "make signoff          every level from a clean checkout, then the whole sign-off"
 	@echo "make cr1              RTL and model with change CR-1 applied, in build/cr1, and its design file"
 	@echo "make cr1-model        CR-1 bench runs from the patched model into tests/cases/cr1_*, and their check"
@@ -128,6 +129,34 @@ targets-case:
 	@grep -q "TARGETS FAIL: die aspect ratio, SLVT share" $(SCAN_DIR)/targets_case.log || { cat $(SCAN_DIR)/targets_case.log; exit 1; }
 	@echo "targets report rejects the bad layout: $$(tail -1 $(SCAN_DIR)/targets_case.log)"
 
+# HOLD BUFFERS
+# Hold buffers of a layout by the endpoint they repair, on the final netlist
+# of build/flow unless NETLIST= names another.
+CELL_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
+HOLD_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(BUILD)/flow/final/ssbd.v)
+.PHONY: hold-buffers hold-buffers-case
+
+hold-buffers:
+	@mkdir -p $(BUILD)
+	$(PYTHON) scripts/hold_buffers.py $(HOLD_NETLIST) --lef-dir $(CELL_LEF_DIR) --list $(BUILD)/hold_buffers.txt
+
+# Passes only if the count refuses a cell named by hold repair that is no
+# buffer, and a netlist that is missing.
+hold-buffers-case:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/hold_buffers.py tests/cases/hold_buffers_bad/ssbd.v --lef-dir $(CELL_LEF_DIR) \
+		> $(BUILD)/hold_buffers_case.log 2>&1; then \
+		echo "hold buffer count passed a bad netlist"; exit 1; \
+	fi
+	@grep -q "HOLD BUFFERS FAIL: hold2: .* is no buffer" $(BUILD)/hold_buffers_case.log || \
+		{ cat $(BUILD)/hold_buffers_case.log; exit 1; }
+	@if $(PYTHON) scripts/hold_buffers.py tests/cases/hold_buffers_bad/missing.v --lef-dir $(CELL_LEF_DIR) \
+		> $(BUILD)/hold_buffers_missing.log 2>&1; then \
+		echo "hold buffer count passed a missing netlist"; exit 1; \
+	fi
+	@grep -q "HOLD BUFFERS FAIL: no " $(BUILD)/hold_buffers_missing.log || { cat $(BUILD)/hold_buffers_missing.log; exit 1; }
+	@echo "hold buffer count rejects the bad netlist: $$(cat $(BUILD)/hold_buffers_case.log)"
+
 # HAND-OFF VIEWS
 HANDOFF = $(MAKE) --no-print-directory -f tools/handoff.mk
 .PHONY: handoff pin-order-case records records-case scan-enable-report
@@ -217,7 +246,8 @@ register-shares-case:
 
 # WHOLE SIGN-OFF
 # Rebuilds the layout to GDS, runs the sign-off command, then the project's own
-# scripts: scan shift, targets, the four-state reset run and the floorplan check.
+# scripts: scan shift, targets, the four-state reset run, the floorplan check and the
+# hold buffers by class.
 # The ECO follows on the closed layout with its own sign-off, then the hand-off
 # views of both. The sign-off runs renew runs/signoff.csv unless SIGNOFF_RECORD=.
 SIGNOFF_RECORD ?= --record
@@ -233,6 +263,8 @@ signoff:
 	$(MAKE) scan-shift-case
 	$(MAKE) targets-case
 	$(MAKE) records-case
+	$(MAKE) hold-buffers NETLIST=$(BUILD)/flow/final/ssbd.v
+	$(MAKE) hold-buffers-case
 	$(MAKE) eco
 	$(SIGNOFF) run signoff/ssbd_eco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_eco
 	$(MAKE) targets DEF=$(BUILD)/eco/final/ssbd.def NETLIST=$(BUILD)/eco/final/ssbd.v
