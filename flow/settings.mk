@@ -80,6 +80,32 @@ MAX_ROUTING_LAYER = M7
 PLACE_DENSITY = 0.62
 PLACE_SEED = 1
 
+# SPARE CELLS
+# Groups on a grid of SPARE_COLUMNS x SPARE_ROWS windows over the core, one in
+# each window that holds at least SPARE_MIN_FILL of standard cells, and one
+# more at the centre of each unit in SPARE_UNITS. Each group is laid out in
+# rows of SPARE_GROUP_WIDTH um and holds one tie cell and SPARE_MIX (kind,
+# cell, count). The kit has no MUX2, so AO22 with a spare inverter serves.
+SPARE_COLUMNS = 8
+SPARE_ROWS = 5
+SPARE_MIN_FILL = 0.1
+SPARE_UNITS = u_ctrl
+SPARE_GROUP_WIDTH = 4.32
+SPARE_TIE = TIELOx1_ASAP7_75t_R
+SPARE_MIX = \
+	dff SDFHx1_ASAP7_75t_R 2 \
+	nand2 NAND2x1_ASAP7_75t_R 4 \
+	nor2 NOR2x1_ASAP7_75t_R 4 \
+	inv INVx1_ASAP7_75t_R 4 \
+	aoi21 AOI21x1_ASAP7_75t_R 2 \
+	aoi22 AOI22x1_ASAP7_75t_R 1 \
+	oai21 OAI21x1_ASAP7_75t_R 2 \
+	oai22 OAI22x1_ASAP7_75t_R 1 \
+	xor2 XOR2x1_ASAP7_75t_R 1 \
+	xnor2 XNOR2x1_ASAP7_75t_R 1 \
+	ao22 AO22x1_ASAP7_75t_R 2 \
+	buf BUFx4_ASAP7_75t_R 2
+
 # SCAN
 SCAN_CHAINS_CORE = 7
 
