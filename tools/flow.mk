@@ -14,6 +14,7 @@ export DESIGN RTL_FILES UNITS SDC_FUNC SDC_SHIFT THREADS PLATFORM_DIR LIB_DIR LE
 	PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL PIN_CORNER_AVOIDANCE TAP_DISTANCE RAIL_WIDTH \
 	M5_STRAP_WIDTH M5_STRAP_PITCH M6_STRAP_WIDTH M8_STRAP_WIDTH M8_STRAP_PITCH M9_STRAP_WIDTH M9_STRAP_PITCH \
 	M6_M8_CUT_PITCH M7_SPLIT_PITCH M8_M9_CUT_PITCH MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PLACE_SEED SCAN_CHAINS_CORE \
+	SPARE_COLUMNS SPARE_ROWS SPARE_MIN_FILL SPARE_UNITS SPARE_GROUP_WIDTH SPARE_TIE SPARE_MIX \
 	SETUP_MARGIN VIEW_DIR NETLIST CTS_WIRE_LAYER CTS_BUFFER CTS_LEAF_BUFFER CTS_MAX_SKEW CTS_PIN_REGISTERS CTS_PIN_LATENCY \
 	CTS_CREDIT_REGISTERS CTS_CREDIT_LATENCY \
 	CTS_SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN PORT_BUFFER ROUTING_ADJUSTMENT ROUTE_SETUP_MARGIN ROUTE_TIME_LIMIT FILL_CELLS
@@ -26,7 +27,7 @@ STAGE_FATAL = \[WARNING STA-036[0-9]\]|\[WARNING STA-047[0-9]\]|unconstrained en
 export STAGE_FATAL
 LAYOUT_INPUTS = flow/load.tcl $(SDC_FUNC) $(VIEW_DIR)/stamp
 
-.PHONY: views synth floorplan macros pins grid scan gplace stitch place cts cts_repair groute fill route final gds timing all
+.PHONY: views synth floorplan macros pins grid scan gplace spares stitch place cts cts_repair groute fill route final gds timing all
 all: place
 
 # MACRO VIEWS
@@ -63,7 +64,8 @@ $(eval $(call stage,pins,pins,macros,$(FLOW_DIR)/macros/$(DESIGN).odb,$(PIN_LAYE
 $(eval $(call stage,grid,grid,pins,$(FLOW_DIR)/pins/$(DESIGN).odb,$(TAP_DISTANCE) $(MACRO_HALO) $(RAIL_WIDTH) $(M5_STRAP_WIDTH) $(M5_STRAP_PITCH) $(M6_STRAP_WIDTH) $(M8_STRAP_WIDTH) $(M8_STRAP_PITCH) $(M9_STRAP_WIDTH) $(M9_STRAP_PITCH) $(M6_M8_CUT_PITCH) $(M7_SPLIT_PITCH) $(M8_M9_CUT_PITCH)))
 $(eval $(call stage,scan,scan_swap,grid,$(FLOW_DIR)/grid/$(DESIGN).odb,,LOAD_SDC=0))
 $(eval $(call stage,gplace,global_place,scan,$(FLOW_DIR)/scan/$(DESIGN).odb,$(PLACE_DENSITY) $(PLACE_SEED)))
-$(eval $(call stage,stitch,stitch,gplace,$(FLOW_DIR)/gplace/$(DESIGN).odb,$(SCAN_CHAINS_CORE),LOAD_SDC=0))
+$(eval $(call stage,spares,spares,gplace,$(FLOW_DIR)/gplace/$(DESIGN).odb,$(SPARE_COLUMNS) $(SPARE_ROWS) $(SPARE_MIN_FILL) $(SPARE_UNITS) $(SPARE_GROUP_WIDTH) $(SPARE_TIE) $(SPARE_MIX),LOAD_SDC=0))
+$(eval $(call stage,stitch,stitch,spares,$(FLOW_DIR)/spares/$(DESIGN).odb,$(SCAN_CHAINS_CORE),LOAD_SDC=0))
 $(eval $(call stage,place,repair,stitch,$(FLOW_DIR)/stitch/$(DESIGN).odb,$(SETUP_MARGIN),LOAD_CORNERS="slow fast"))
 $(eval $(call stage,cts,clock_tree,place,$(FLOW_DIR)/place/$(DESIGN).odb,$(CTS_WIRE_LAYER) $(CTS_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_MAX_SKEW) $(CTS_PIN_REGISTERS) $(CTS_PIN_LATENCY) $(CTS_CREDIT_REGISTERS) $(CTS_CREDIT_LATENCY),LOAD_CORNERS="slow fast"))
 $(eval $(call stage,cts_repair,clock_repair,cts,$(FLOW_DIR)/cts/$(DESIGN).odb,$(CTS_WIRE_LAYER) $(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(PORT_BUFFER),LOAD_CORNERS="slow fast"))
