@@ -40,6 +40,35 @@ foreach bterm [$block getBTerms] {
   dict lappend buses [lindex [split [$bterm getName] _] 0] [list $x $y]
 }
 
+# SPARE GROUPS
+# Each group of spare cells gets a white ring 1.5 um outside its cells.
+set spare_boxes {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(g[0-9]+)_} [$inst getName] -> group]} continue
+  set box [$inst getBBox]
+  if {[dict exists $spare_boxes $group]} {
+    lassign [dict get $spare_boxes $group] x0 y0 x1 y1
+  } else {
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  }
+  dict set spare_boxes $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+set gap [ord::microns_to_dbu 1.5]
+set line [ord::microns_to_dbu 0.8]
+dict for {group box} $spare_boxes {
+  lassign $box x0 y0 x1 y1
+  set x0 [expr {$x0 - $gap}]
+  set y0 [expr {$y0 - $gap}]
+  set x1 [expr {$x1 + $gap}]
+  set y1 [expr {$y1 + $gap}]
+  odb::dbBox_create $marks $x0 $y0 $x1 [expr {$y0 + $line}]
+  odb::dbBox_create $marks $x0 [expr {$y1 - $line}] $x1 $y1
+  odb::dbBox_create $marks $x0 $y0 [expr {$x0 + $line}] $y1
+  odb::dbBox_create $marks [expr {$x1 - $line}] $y0 $x1 $y1
+}
+puts "spare groups: [dict size $spare_boxes]"
+
 # PORT NAMES
 # Each interface with eight pins or more gets a label at the middle of its
 # pins, moved into the die so that it clears the edge. The clocks, resets

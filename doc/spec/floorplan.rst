@@ -9,7 +9,8 @@ comes from the flow at the SS corner (0.63 V, 100 C) unless it says otherwise.
 
 .. figure:: ../placement.png
 
-   Placement of release 1.1 (run r09), without routing, fill or grid.
+   Placement of run sp1 (release 1.1's RTL with the spare cells), without
+   routing, fill or grid.
 
 ============= =================================================================
 Colour        Cells
@@ -28,7 +29,8 @@ grey          the other top-level cells: port, hold and repair buffers, the
 
 Each macro is drawn in its unit's colour inside a white frame, which is its
 keep-out. The white marks on the die edges are the signal pins, and the
-labels name the interfaces. make picture-placement draws the picture from a
+labels name the interfaces. The small white rings are the groups of spare
+cells. make picture-placement draws the picture from a
 final DEF.
 
 Outline
@@ -471,6 +473,141 @@ The clock gates' setup is a few picoseconds above the flip-flops'. The
 worst transition lies inside the tree, against the kit's 320 ps limit. The
 figures come from make scan-enable-report, which times the final DEF with a
 sign-off run's parasitics.
+
+Spare cells
+~~~~~~~~~~~
+
+A functional change after tape-out must be made in the metal and via layers
+alone, so the base layers carry spare cells for it. The spares are added
+right after global placement, in groups spread over the standard-cell area,
+and are then legalized, clocked, stitched and routed with the rest of the
+block. Each spare is named spare_GROUP_KIND_N (spare_g07_nand2_0), and the
+stage writes a table of every spare with its master, position and group to
+spares.tsv in its build folder.
+
+Each group holds the same 27 cells, 3.22 um2:
+
+============ ============ ========= ======== =====================================
+Kind         Cell         Per group In all   Use
+============ ============ ========= ======== =====================================
+dff          SDFHx1       2         78       a new register bit, or a bit and
+                                             its flag, within one group
+nand2        NAND2x1      4         156      any function, with nor2 and inv
+nor2         NOR2x1       4         156
+inv          INVx1        4         156      also the select of a multiplexer
+aoi21        AOI21x1      2         78       a set, clear or enable term in one
+oai21        OAI21x1      2         78       cell
+aoi22        AOI22x1      1         39       a two-way select
+oai22        OAI22x1      1         39
+xor2         XOR2x1       1         39       a counter or compare bit
+xnor2        XNOR2x1      1         39
+ao22         AO22x1       2         78       a multiplexer with one inv, since
+                                             the kit has no MUX2
+buf          BUFx4        2         78       a long connection or a repair
+tielo        TIELOx1      1         39       holds the group's inputs low
+all                       27        1,053    125.7 um2
+============ ============ ========= ======== =====================================
+
+The 125.7 um2 are 1.0% of the routed cell area of run sp1 (12,592 um2) and
+1.0% of release 1.1's (12,429 um2). All spares are RVT, the flavour of 82%
+of the design's cells, and have whole drives of x1 (x4 for the buffers). The
+threshold and drive of a spare lie in the base layers and cannot change in a
+metal-only fix, so they match the logic that a spare will join. No spare is a
+fractional drive, so none is banned by the kit update and its ECO leaves
+them as they are.
+
+With the spares counted, the starting utilization is (10,264 + 126 +
+5,207) / 29,761 = 52.4%, inside 52 +/- 1%, so the outline stays as derived
+above.
+
+Placement
+^^^^^^^^^
+
+The core is cut into 8 columns and 5 rows of windows, 26.5 x 28.0 um each.
+Every window whose standard cells cover at least 10% of it after global
+placement gets one group, placed at the cell nearest the centre of the cells'
+area. A group therefore never lands on a macro, and in a channel it sits
+among the channel's logic. The windows along the south edge from x 55 to
+82 um and from 108 to 135 um are almost all macro (the FFT's 64-deep line,
+the tone buffer and the first combiner bank) and get none. The groups are
+numbered by column from west to east, and from south to north within a
+column:
+
+========== ======= ======= ======= ======= ======= ======= ======= =======
+Window y   x 2-29  29-55   55-82   82-108  108-135 135-162 162-188 188-215
+========== ======= ======= ======= ======= ======= ======= ======= =======
+114-142    g04     g09     g13     g18     g22     g27     g32,    g37
+                                                           g38
+86-114     g03     g08     g12     g17     g21     g26     g31     g36
+58-86      g02     g07     g11     g16     g20     g25     g30     g35
+30-58      g01     g06     g10     g15     g19     g24     g29     g34
+2-30       g00     g05             g14             g23     g28     g33
+========== ======= ======= ======= ======= ======= ======= ======= =======
+
+The control unit spans the north strip from x 135 to 214 um, where g27, g32
+and g37 lie. It holds the configuration and status registers and the result
+formats, where a change of what the ports report lands, so it gets a 39th
+group, g38, at the centre of its cells (179.8, 129.8 um), beside the
+sequencer's status counters and result registers.
+
+On the routed layout of run sp1 every standard cell lies within 21.1 um of
+a group's centre (median 9.9 um, 95% within 15.7 um). By unit the farthest
+cell is 17.6 um away in u_ctrl and 19.8 um in u_combiner. The nearest
+neighbour of a group is 24.3 um away (median), and g38 is 8.3 um from g32.
+A NAND2x1 that drives 30 um of wire (5 fF at the platform's average wire
+capacitance) is about 20 ps slower at SS, so a connection to the far side of
+a window goes through one of the group's buffers. Legalization moved the
+spares by at most 3.9 um (median 0.27 um), and every group fits within 5 um
+of its centre. The placement picture marks each group with a white ring.
+
+Pins in the base
+^^^^^^^^^^^^^^^^
+
+Using a spare must change only metal and vias, so every pin that a change
+may need is already on a net or free in the base:
+
+============== ========= ========================== ==============================
+Cell           Pin       In the base                Reason
+============== ========= ========================== ==============================
+combinational  inputs    the group's tie net        the kit's tie cell keeps gate
+                                                    inputs off the rails, and the
+                                                    pin leaves the net in metal
+combinational  output    open                       nothing to cut when used
+flip-flop      CLK       clk's tree, behind no      a rewired D needs no new
+                         clock gate                 gate, and the flip-flop is
+                                                    clocked in both modes
+flip-flop      D         the group's tie net        holds 0 without switching
+flip-flop      SE        scan_en                    as every flip-flop
+flip-flop      SI, QN    on a scan chain            a used spare is already on a
+                                                    chain, and QN may take a
+                                                    functional load beside SI
+============== ========= ========================== ==============================
+
+The spare flip-flop has no reset pin, as none of the design's flip-flops
+does. A used spare takes the synchronized reset through a spare gate in front
+of D, as the RTL's registers do.
+
+The combinational spares, the tie cells and the tie nets are dont_touch in
+the database. Placement repair would otherwise give each pin of a tie net
+with many pins a tie cell of its own, as it does at the macros' tied pins,
+and could size or remove cells whose outputs are open. The flip-flops are
+left free, because the tree builder cannot connect the clock pin of a
+dont_touch cell. None of them changed master in run sp1. The database
+refuses to disconnect a pin of a dont_touch cell or net, so a metal-only
+change clears dont_touch on the spare that it uses and on that group's tie
+net, rewires, and sets it again on the tie net.
+
+The spare flip-flops are stitched like any other, which puts 78 more
+flip-flops on chains 1 to 7 (2,266 or 2,267 each). Their clock comes from the
+free-running tree, earlier than that of the gated registers around them, so
+the scan hop from a spare's QN into the next SI can be the shortest path at
+FF. In run sp1 it was: spare_g17_dff_1 into u_chest.u_estimate, +11.7 ps.
+
+Sign-off's structure check passes with the spares in place, without an entry
+under [[allow]]: open outputs and inputs held by a tie cell are not flagged.
+The equivalence checks (equiv and rtl) pass as well, because a spare
+flip-flop's QN reaches only a scan input, which functional mode does not
+read.
 
 Routing
 ~~~~~~~
