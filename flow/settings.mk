@@ -86,6 +86,9 @@ PLACE_SEED = 1
 # more at the centre of each unit in SPARE_UNITS. Each group is laid out in
 # rows of SPARE_GROUP_WIDTH um and holds one tie cell and SPARE_MIX (kind,
 # cell, count). The kit has no MUX2, so AO22 with a spare inverter serves.
+# A group holds one flip-flop. Every spare flip-flop is clocked on each
+# cycle, and with two a group the 78 of them drew 95 uW on the workload run,
+# besides their share of the tree (run sp1).
 SPARE_COLUMNS = 8
 SPARE_ROWS = 5
 SPARE_MIN_FILL = 0.1
@@ -93,14 +96,14 @@ SPARE_UNITS = u_ctrl
 SPARE_GROUP_WIDTH = 4.32
 SPARE_TIE = TIELOx1_ASAP7_75t_R
 SPARE_MIX = \
-	dff SDFHx1_ASAP7_75t_R 2 \
+	dff SDFHx1_ASAP7_75t_R 1 \
 	nand2 NAND2x1_ASAP7_75t_R 4 \
 	nor2 NOR2x1_ASAP7_75t_R 4 \
 	inv INVx1_ASAP7_75t_R 4 \
 	aoi21 AOI21x1_ASAP7_75t_R 2 \
-	aoi22 AOI22x1_ASAP7_75t_R 1 \
+	aoi22 AOI22x1_ASAP7_75t_R 2 \
 	oai21 OAI21x1_ASAP7_75t_R 2 \
-	oai22 OAI22x1_ASAP7_75t_R 1 \
+	oai22 OAI22x1_ASAP7_75t_R 2 \
 	xor2 XOR2x1_ASAP7_75t_R 1 \
 	xnor2 XNOR2x1_ASAP7_75t_R 1 \
 	ao22 AO22x1_ASAP7_75t_R 2 \

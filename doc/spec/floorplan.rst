@@ -9,7 +9,7 @@ comes from the flow at the SS corner (0.63 V, 100 C) unless it says otherwise.
 
 .. figure:: ../placement.png
 
-   Placement of run sp1 (release 1.1's RTL with the spare cells), without
+   Placement of run sp2 (release 1.1's RTL with the spare cells), without
    routing, fill or grid.
 
 ============= =================================================================
@@ -485,38 +485,43 @@ block. Each spare is named spare_GROUP_KIND_N (spare_g07_nand2_0), and the
 stage writes a table of every spare with its master, position and group to
 spares.tsv in its build folder.
 
-Each group holds the same 27 cells, 3.22 um2:
+Each group holds the same 28 cells, 3.15 um2:
 
 ============ ============ ========= ======== =====================================
 Kind         Cell         Per group In all   Use
 ============ ============ ========= ======== =====================================
-dff          SDFHx1       2         78       a new register bit, or a bit and
-                                             its flag, within one group
+dff          SDFHx1       1         39       a new register bit
 nand2        NAND2x1      4         156      any function, with nor2 and inv
 nor2         NOR2x1       4         156
 inv          INVx1        4         156      also the select of a multiplexer
 aoi21        AOI21x1      2         78       a set, clear or enable term in one
 oai21        OAI21x1      2         78       cell
-aoi22        AOI22x1      1         39       a two-way select
-oai22        OAI22x1      1         39
+aoi22        AOI22x1      2         78       a two-way select
+oai22        OAI22x1      2         78
 xor2         XOR2x1       1         39       a counter or compare bit
 xnor2        XNOR2x1      1         39
 ao22         AO22x1       2         78       a multiplexer with one inv, since
                                              the kit has no MUX2
 buf          BUFx4        2         78       a long connection or a repair
 tielo        TIELOx1      1         39       holds the group's inputs low
-all                       27        1,053    125.7 um2
+all                       28        1,092    122.8 um2
 ============ ============ ========= ======== =====================================
 
-The 125.7 um2 are 1.0% of the routed cell area of run sp1 (12,592 um2) and
-1.0% of release 1.1's (12,429 um2). All spares are RVT, the flavour of 82%
-of the design's cells, and have whole drives of x1 (x4 for the buffers). The
-threshold and drive of a spare lie in the base layers and cannot change in a
-metal-only fix, so they match the logic that a spare will join. No spare is a
-fractional drive, so none is banned by the kit update and its ECO leaves
-them as they are.
+The 122.8 um2 are 0.98% of the routed cell area of run sp2 (12,597 um2). All
+spares are RVT, the flavour of 82% of the design's cells, and have whole
+drives of x1 (x4 for the buffers). The threshold and drive of a spare lie in
+the base layers and cannot change in a metal-only fix, so they match the
+logic that a spare will join. No spare is a fractional drive, so none is
+banned by the kit update and its ECO leaves them as they are.
 
-With the spares counted, the starting utilization is (10,264 + 126 +
+A spare flip-flop is clocked on every cycle, since it sits on the
+free-running tree. With two a group (run sp1) the 78 spare flip-flops drew
+95 uW on the workload run, besides the tree's leaves that reach them, and
+that run's logic power came to 21.96 mW against the goal of 21.9 mW. One a
+group halves that cost, and a change that needs more new bits in one place
+takes the flip-flops of the neighbouring groups, about 24 um away.
+
+With the spares counted, the starting utilization is (10,264 + 123 +
 5,207) / 29,761 = 52.4%, inside 52 +/- 1%, so the outline stays as derived
 above.
 
@@ -547,17 +552,17 @@ Window y   x 2-29  29-55   55-82   82-108  108-135 135-162 162-188 188-215
 The control unit spans the north strip from x 135 to 214 um, where g27, g32
 and g37 lie. It holds the configuration and status registers and the result
 formats, where a change of what the ports report lands, so it gets a 39th
-group, g38, at the centre of its cells (179.8, 129.8 um), beside the
+group, g38, at the centre of its cells (179.7, 129.7 um), beside the
 sequencer's status counters and result registers.
 
-On the routed layout of run sp1 every standard cell lies within 21.1 um of
+On the routed layout of run sp2 every standard cell lies within 21.0 um of
 a group's centre (median 9.9 um, 95% within 15.7 um). By unit the farthest
-cell is 17.6 um away in u_ctrl and 19.8 um in u_combiner. The nearest
-neighbour of a group is 24.3 um away (median), and g38 is 8.3 um from g32.
+cell is 17.8 um away in u_ctrl and 19.7 um in u_combiner. The nearest
+neighbour of a group is 24.4 um away (median), and g38 is 8.1 um from g32.
 A NAND2x1 that drives 30 um of wire (5 fF at the platform's average wire
 capacitance) is about 20 ps slower at SS, so a connection to the far side of
 a window goes through one of the group's buffers. Legalization moved the
-spares by at most 3.9 um (median 0.27 um), and every group fits within 5 um
+spares by at most 4.1 um (median 0.27 um), and every group fits within 5 um
 of its centre. The placement picture marks each group with a white ring.
 
 Pins in the base
@@ -592,16 +597,17 @@ the database. Placement repair would otherwise give each pin of a tie net
 with many pins a tie cell of its own, as it does at the macros' tied pins,
 and could size or remove cells whose outputs are open. The flip-flops are
 left free, because the tree builder cannot connect the clock pin of a
-dont_touch cell. None of them changed master in run sp1. The database
+dont_touch cell. None of them changed master in run sp2. The database
 refuses to disconnect a pin of a dont_touch cell or net, so a metal-only
 change clears dont_touch on the spare that it uses and on that group's tie
 net, rewires, and sets it again on the tie net.
 
-The spare flip-flops are stitched like any other, which puts 78 more
-flip-flops on chains 1 to 7 (2,266 or 2,267 each). Their clock comes from the
+The spare flip-flops are stitched like any other, which puts 39 more
+flip-flops on chains 1 to 7 (2,261 or 2,262 each). Their clock comes from the
 free-running tree, earlier than that of the gated registers around them, so
-the scan hop from a spare's QN into the next SI can be the shortest path at
-FF. In run sp1 it was: spare_g17_dff_1 into u_chest.u_estimate, +11.7 ps.
+a scan hop from a spare's QN into the next SI needs hold padding where the
+next register sits behind clock gates. In run sp1 such a hop was the worst
+hold path at FF (spare_g17_dff_1 into u_chest.u_estimate, +11.7 ps).
 
 Sign-off's structure check passes with the spares in place, without an entry
 under [[allow]]: open outputs and inputs held by a tie cell are not flagged.
