@@ -23,7 +23,8 @@ help:
 	@echo "make check-floorplan  floorplan and scan targets on the placed design"
 	@echo "make ci               what CI runs"
 	@echo "make eco              kit-update ECO on the closed layout, GDS and its own checks"
-	@echo "make handoff          hand-off views of the closed and the ECO layout (doc/handoff.rst)"
+	@echo "make meco             metal-only change CR-1 on the ECO layout, GDS, proofs and its own checks"
+	@echo "make handoff          hand-off views of the closed, the ECO and the metal-change layout (doc/handoff.rst)"
 	@echo "make records          worst paths, clock tree, enables and undecided points of the last sign-off run"
 	@echo "make scan-enable-report  scan enable tree in shift at each corner of the last sign-off run"
 	@echo "make picture-placement   cells by unit, macros and pins of the final layout into doc/placement.png"
@@ -75,8 +76,25 @@ ci:
 	$(MAKE) pin-order-case
 
 # FOUR-STATE RESET RUN
+# On the RTL, or on a netlist with XCHECK_NETLIST=.
+XCHECK_NETLIST ?=
+XCHECK_DIR = $(BUILD)/xcheck$(if $(XCHECK_NETLIST),_netlist)
+.PHONY: xcheck-netlist-case
+
 xcheck:
-	tools/xcheck.sh $(BUILD)/xcheck
+	tools/xcheck.sh $(XCHECK_DIR) $(XCHECK_NETLIST)
+
+# Passes only if the run on a netlist rejects a copy whose credit register
+# takes its D from a net that nothing drives.
+xcheck-netlist-case:
+	@test -n "$(XCHECK_NETLIST)" || { echo "give XCHECK_NETLIST="; exit 1; }
+	@mkdir -p $(BUILD)/xcheck_case
+	@sed -E '/cand_credit\$$_DFF_P_ /,/;/ s/\.D\([^)]*\)/.D(xcheck_open)/' $(XCHECK_NETLIST) > $(BUILD)/xcheck_case/ssbd.v
+	@if tools/xcheck.sh $(BUILD)/xcheck_case/run $(BUILD)/xcheck_case/ssbd.v > $(BUILD)/xcheck_case/run.log 2>&1; then \
+		echo "four-state run passed a credit register without reset"; exit 1; fi
+	@grep -q "unknown core control output.*cand_credit=x" $(BUILD)/xcheck_case/run/xcheck.log || \
+		{ tail -5 $(BUILD)/xcheck_case/run.log; exit 1; }
+	@echo "four-state run rejects the netlist without the credit reset: $$(tail -1 $(BUILD)/xcheck_case/run.log)"
 
 # SCAN SHIFT
 # Runs on the routed netlist once there is one, else on a netlist written
@@ -137,6 +155,9 @@ handoff:
 	$(MAKE) eco
 	$(HANDOFF) HANDOFF_FLOW_DIR=$(BUILD)/eco HANDOFF_NAME=ssbd_eco HANDOFF_RULES=$(BUILD)/kit_update/rcx_patterns.rules \
 		HANDOFF_VIEW_DIR=$(BUILD)/flow/views
+	$(MAKE) meco
+	$(HANDOFF) HANDOFF_FLOW_DIR=$(BUILD)/meco HANDOFF_NAME=ssbd_meco HANDOFF_RULES=$(BUILD)/kit_update/rcx_patterns.rules \
+		HANDOFF_VIEW_DIR=$(BUILD)/flow/views
 
 pin-order-case:
 	$(HANDOFF) pin-order-case liberty-order-case
@@ -156,6 +177,18 @@ eco:
 
 eco-cases:
 	$(ECO) kit-update-case eco-check-case
+
+# METAL-ONLY CHANGE
+# CR-1 in metal on the kit-update layout in build/eco, with the patched RTL
+# that make cr1 writes.
+MECO = $(MAKE) --no-print-directory -f tools/meco.mk
+.PHONY: meco meco-cases
+
+meco: cr1
+	$(MECO) meco
+
+meco-cases:
+	$(MECO) meco-check-case
 
 # POWER
 # Tables of a sign-off run's power, and the register shares of the workload
@@ -217,8 +250,10 @@ register-shares-case:
 # WHOLE SIGN-OFF
 # Rebuilds the layout to GDS, runs the sign-off command, then the project's own
 # scripts: scan shift, targets, the four-state reset run and the floorplan check.
-# The ECO follows on the closed layout with its own sign-off, then the hand-off
-# views of both. The sign-off runs renew runs/signoff.csv unless SIGNOFF_RECORD=.
+# The ECO follows on the closed layout with its own sign-off, then the metal-only
+# change on the ECO's layout with its own, its proofs, its runs of the CR-1 bench
+# on its netlist, and the hand-off views of all three. The sign-off runs renew
+# runs/signoff.csv unless SIGNOFF_RECORD=.
 SIGNOFF_RECORD ?= --record
 
 signoff:
@@ -237,6 +272,14 @@ signoff:
 	$(MAKE) targets DEF=$(BUILD)/eco/final/ssbd.def NETLIST=$(BUILD)/eco/final/ssbd.v
 	$(MAKE) scan-shift NETLIST=$(BUILD)/eco/final/ssbd.v SCAN_DIR=$(BUILD)/scan_eco
 	$(MAKE) eco-cases
+	$(MAKE) meco
+	$(SIGNOFF) run signoff/ssbd_meco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_meco
+	$(MAKE) targets DEF=$(BUILD)/meco/final/ssbd.def NETLIST=$(BUILD)/meco/final/ssbd.v
+	$(MAKE) scan-shift NETLIST=$(BUILD)/meco/final/ssbd.v SCAN_DIR=$(BUILD)/scan_meco
+	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/meco/final/ssbd.v
+	$(MAKE) xcheck-netlist-case XCHECK_NETLIST=$(BUILD)/meco/final/ssbd.v
+	$(MAKE) cr1-sim NETLIST=$(BUILD)/meco/final/ssbd.v
+	$(MAKE) meco-cases
 	$(MAKE) handoff
 
 # CHANGE CR-1

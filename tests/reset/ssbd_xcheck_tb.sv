@@ -22,6 +22,7 @@ module ssbd_xcheck_tb;
 
   int errors = 0;
   bit checking = 1'b0;
+  bit netlist = 1'b0;                  // +netlist: scan_out is not checked
 
   always #2.0345 fe_clk = ~fe_clk;
   always #0.5 clk = ~clk;
@@ -48,7 +49,9 @@ module ssbd_xcheck_tb;
 
   // CONTROL OUTPUTS
   always @(posedge clk) begin
-    if (checking && $isunknown({cand_credit, res_valid, scan_out})) begin
+    // On a netlist scan_out is the last flip-flop of a chain, which may hold
+    // data that no reset clears, so only the RTL's tied outputs are checked.
+    if (checking && $isunknown({cand_credit, res_valid, netlist ? 8'd0 : scan_out})) begin
       errors++;
       if (errors < 10) $error("unknown core control output at %0t: cand_credit=%b res_valid=%b scan_out=%b", $time, cand_credit, res_valid, scan_out);
     end
@@ -63,6 +66,7 @@ module ssbd_xcheck_tb;
 
   // RESET, THEN IDLE TRAFFIC
   initial begin
+    netlist = $test$plusargs("netlist");
     repeat (8) @(posedge fe_clk);
     rst_n = 1'b1;
     fe_rst_n = 1'b1;
