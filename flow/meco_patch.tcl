@@ -41,24 +41,31 @@ proc expect {name pattern} {
   }
 }
 
-# A spare is free while its inputs sit on tie cells or on nothing and its
-# outputs drive nothing. A spare flip-flop keeps its clock and scan pins, so
-# those and the scan input that its output drives are not counted.
+# A combinational spare is free while its inputs sit on a tie cell and its
+# output drives nothing. A spare flip-flop is free while its D sits on a tie
+# cell, since its clock, scan enable and output stay on the tree and the
+# scan chain, where hold buffers may stand behind its output.
+proc is_tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  set driver [driver_of $net]
+  return [expr {$driver eq "NULL" || [string match TIE* [[$driver getMaster] getName]]}]
+}
+
 proc is_free {inst} {
+  if {[set data [$inst findITerm D]] ne "NULL"} {
+    return [is_tied $data]
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
     if {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {$load ne $iterm && [[$load getMTerm] getName] ne "SI"} {
-          return 0
-        }
-      }
-      if {[llength [$net getBTerms]]} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
         return 0
       }
-    } elseif {[set driver [driver_of $net]] ne "NULL" && ![string match TIE* [[$driver getMaster] getName]]} {
+    } elseif {![is_tied $iterm]} {
       return 0
     }
   }
@@ -95,11 +102,25 @@ proc spare {name pattern near} {
     [[[$::block findInst [lindex $best 1]] getMaster] getName] [expr {[lindex $best 0] / 1000.0}] $near]
 }
 
+# The spares and their tie nets are dont_touch in the base, which the
+# database enforces on every edit. Each object that the patch edits is set
+# free until the route is done, and then protected again.
+set protected [dict create]
+proc free_to_edit {args} {
+  foreach object $args {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      dict set ::protected $object 1
+    }
+  }
+}
+
 # The pin leaves its net for the net on the source pin. An output without
 # a net gets one of its own, named after the spare.
 proc connect {name pin source source_pin reason} {
   set target [pin $name $pin]
   set from [pin $source $source_pin]
+  free_to_edit [$target getInst] [$target getNet] [$from getInst] [$from getNet]
   set net [$from getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $::block cr1_${source}_$source_pin]
@@ -149,10 +170,26 @@ if {$::env(MECO_ROUTE_HOOK) ne ""} {
   source $::env(MECO_ROUTE_HOOK)
 }
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
+
+# Every other net is dont_touch during the route, so that the router finds
+# its way around their wires rather than moving them. It moved a neighbour's
+# jog on M2 to M6 when they were left free.
+set held {}
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
 detailed_route -output_drc $dir/route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
 check_antennas
+foreach net $held {
+  $net setDoNotTouch 0
+}
+foreach object [dict keys $protected] {
+  $object setDoNotTouch 1
+}
 
 write_db $::env(STAGE_OUTPUT)
 write_def [file rootname $::env(STAGE_OUTPUT)].def

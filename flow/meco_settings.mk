@@ -16,4 +16,4 @@ MECO_HELD_LAYERS = V7 M8 V8 M9
 # Highest layer for the patch's wires. The nets that the patch cuts lie
 # within the control unit, and keeping them low leaves the upper masks as
 # they are.
-MECO_TOP_LAYER = M3
+MECO_TOP_LAYER = M4
