@@ -171,22 +171,10 @@ if {$::env(MECO_ROUTE_HOOK) ne ""} {
 }
 global_route -end_incremental -congestion_report_file $dir/congestion.rpt
 
-# Every other net is dont_touch during the route, so that the router finds
-# its way around their wires rather than moving them. It moved a neighbour's
-# jog on M2 to M6 when they were left free.
-set held {}
-foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]] || [$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} continue
-  $net setDoNotTouch 1
-  lappend held $net
-}
 detailed_route -output_drc $dir/route_drc.rpt \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
 check_antennas
-foreach net $held {
-  $net setDoNotTouch 0
-}
 foreach object [dict keys $protected] {
   $object setDoNotTouch 1
 }

@@ -13,7 +13,7 @@ MECO_THREADS = 4
 MECO_HELD_LAYERS = V7 M8 V8 M9
 
 # ROUTING
-# Highest layer for the patch's wires. The nets that the patch cuts lie
-# within the control unit, and keeping them low leaves the upper masks as
-# they are.
+# Highest layer for the nets that the patch routes again whole, which lie
+# within the control unit. Held to M3, the router moved a neighbour's jog
+# (net2590) to make way; on M4 it moves none.
 MECO_TOP_LAYER = M4
