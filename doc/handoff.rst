@@ -3,8 +3,8 @@ Hand-off views
 
 Chip integration takes ssbd as one hard block. The views below are built by
 make from the routed layout of a run, and nothing in them is edited by hand.
-We build them for the closed design and, once it exists, for the kit-update
-ECO, from the same scripts:
+We build them for the closed design, for the kit-update ECO and for the
+metal-only change CR-1 on the ECO's layout, from the same scripts:
 
 ::
 
@@ -12,11 +12,16 @@ ECO, from the same scripts:
     make -f tools/handoff.mk HANDOFF_FLOW_DIR=build/flow
     make -f tools/handoff.mk pin-order-case liberty-order-case
 
-make handoff builds the closed design's views into build/handoff/ssbd and,
-after the ECO, the ECO design's into build/handoff/ssbd_eco.
+make handoff builds the closed design's views into build/handoff/ssbd,
+after the ECO the ECO design's into build/handoff/ssbd_eco, and after the
+metal-only change its views into build/handoff/ssbd_meco. The ECO layout is
+the base that tapes out, and ssbd_meco differs from it in metal and via
+masks alone, on the layers that the specification's section on the
+metal-only change names.
 HANDOFF_FLOW_DIR names the folder whose final/ stage is taken, and
-HANDOFF_OUT the output folder (build/handoff/ssbd by default). The ECO also
-gives its scaled extraction rules and the closed design's macro views. A run
+HANDOFF_OUT the output folder (build/handoff/ssbd by default). The ECO and
+the metal-only change also give the scaled extraction rules and the closed
+design's macro views. A run
 takes about eight minutes on three threads.
 
 Views

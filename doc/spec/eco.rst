@@ -157,3 +157,118 @@ and M6 and its rails on M1 and M2 share their layers with signal wires, so
 only V7, M8, V8 and M9 are held shape for shape, and grid and ir judge the
 rest. make -f tools/eco.mk eco-check runs both own checks on the ECO, and
 eco-check-case passes only if each rejects its bad case.
+
+Metal-only change
+-----------------
+
+Change CR-1 of the control unit (the lost counter counts bad results too,
+and status beat 1 bit 54 flags a discard since the last status result) is
+made on the kit-update layout, the database that would tape out, in metal
+alone. Spare cells and existing cells are rewired, and no cell is added,
+removed or moved. The design is ssbd_meco, and it is timed at the updated
+kit's conditions, as ssbd_eco is.
+
+The released RTL stays in rtl/, because the base is built from it. make cr1
+writes the patched RTL into build/cr1, and synthesis with the closed
+design's script and settings gives the netlist that sign-off's equivalence
+check compares with the changed layout. No tool computes the gate-level
+patch. It was found by comparing the resynthesized netlist with the ECO's
+netlist, whose register names match, and it is kept as a script of rewired
+pins (eco/cr1/metal_patch.tcl) with the reason for each.
+
+The patch
+~~~~~~~~~
+
+The patch names cells of the synthesized release RTL, whose instance names
+synthesis gives the same on every run. The nets on their pins may have been
+buffered by the layout, so the patch always takes a net from a pin.
+
+* Lost counter. The 16 flip-flops of lost_count sit behind one register
+  clock gate (u_ctrl.clockgate$_55). Its enable is AO331 u_ctrl._4245_,
+  whose A term is a lost result at be_done, B term is a retire of a
+  candidate that is not bad (B1 retire, B2 candidate kind, B3 not bad) and
+  C the synchronized reset. Pin B3 is moved onto B2's net, so the enable
+  becomes discard_queued, or the reset.
+* Discard flag. A spare scan flip-flop holds discard_seen. Its next state
+  is NOR(reset, NOR(enable, NOR(QN, retire))), three spare NOR2: set by a
+  discard, held until a result is retired, cleared in reset. A retired
+  candidate is itself a discard, which wins, so retire alone stands for the
+  status case, as the RTL's priority gives.
+* Bit 54. The flip-flop of result_beat1[54] took the AND of the SSS metric
+  bit and a delivered result (u_ctrl._4086_). A spare AOI21 and INV now OR
+  into it the flag (through a spare INV) with the status term that pin B2
+  of bit 55's gate (u_ctrl._4302_) already carries: a status result
+  written while the back end is not done.
+
+Each spare is the free one of its kind nearest the cell it serves, among
+the instances named spare_*. A spare is free while its inputs sit on its
+group's tie cell and its output drives nothing. The kit's scan flip-flop
+has QN alone, so the flag is stored in true polarity, as the RTL has it,
+and read through QN. A spare flip-flop is clocked from the free-running
+tree, takes scan_en and stands in its scan chain in the base. The patch
+changes only its D pin and adds loads to QN, which keeps its chain and
+scan reaches every flip-flop that is used.
+
+Flow
+~~~~
+
+make meco runs these stages, in build/meco unless it says otherwise:
+
+=========== ================================================================
+Stage       Does
+=========== ================================================================
+meco-synth  synthesis of the patched RTL into build/cr1/synth, and its proof
+            against the patched RTL (build/cr1/eq_synth)
+patch       the ECO's final database with the patch applied (odb edits of
+            pins only), the touched nets routed; rewired.txt and touched.txt
+            list the pins and nets
+final       DEF, netlist, database and extracted timing at the new
+            capacitance, as the ECO's final stage
+gds         the final DEF streamed with the kit's cell layouts
+meco-eq     the final netlist proved equal to the patched RTL
+meco-check  no banned instance, and the metal-change check below
+meco-paths  the worst setup and hold path through each rewired pin, in both
+            modes at both corners (final/paths.rpt)
+=========== ================================================================
+
+A net that loses a pin keeps a wire onto it, which would short it to its
+new net, so such nets are stripped and routed again whole, on M2 and M3
+(MECO_TOP_LAYER). The pins are rewired before the router's incremental
+session, so a net that only gains a pin keeps its wires and the router
+adds a branch to the new pin on whatever layer reaches it. The router
+leaves every other net as it was, and the check below fails if it does
+not. Nothing is filled anew, and the decap and filler cells stay.
+
+Checks
+~~~~~~
+
+scripts/check_metal_change.py compares the start and the final DEF. It
+fails when any cell, fill and taps included, changed its master, place or
+orientation, when a pin changed, when a shape on a held layer (V7, M8, V8,
+M9) changed, or when a net that the patch did not touch was rerouted. It
+prints, for each layer, the nets whose wiring changed, the wire length
+removed and added, and the vias removed and added, and names the layers
+touched, each of which is a mask. Its bad case is
+tests/cases/metal_change_bad (a moved cell, a shifted M8 strap and a
+rerouted net that the patch did not name), which make meco-cases must
+reject.
+
+================================ =====================================
+Target                           Checked by
+================================ =====================================
+every target at the new          signoff/ssbd_meco.toml, whole run at
+capacitance                      every corner
+CR-1 behaviour                   the CR-1 bench runs on the patched RTL
+                                 and on the final netlist (make cr1-sim
+                                 NETLIST=), and sign-off's gatesim
+logic equal to the patched RTL   sign-off's equiv (against the
+                                 resynthesized netlist) and rtl;
+                                 make meco's own proofs
+no cell added, removed or moved  scripts/check_metal_change.py; the
+                                 frozen check's base_layers
+top grid held                    scripts/check_metal_change.py; the
+                                 frozen check's layers
+no banned instance               scripts/check_banned.py
+scan and reset                   make scan-shift and make xcheck on the
+                                 final netlist
+================================ =====================================
