@@ -76,6 +76,8 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) xcheck
 	$(MAKE) pin-order-case
+	$(MAKE) cr1-sim
+	$(MAKE) cr1-sim-case
 
 # FOUR-STATE RESET RUN
 # On the RTL, or on a netlist with XCHECK_NETLIST=.
