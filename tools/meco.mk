@@ -20,8 +20,10 @@ $(CR1_DIR)/rtl/%.sv:
 	@test -f $@ || { echo "no patched RTL $@: run make cr1 first"; exit 1; }
 
 # SYNTHESIS OF THE PATCHED RTL
+# NETLIST is exported with the closed flow's netlist, so it is given here,
+# or the patched synthesis would overwrite the closed design's.
 meco-synth: $(CR1_RTL)
-	@$(MAKE) --no-print-directory -f tools/flow.mk synth FLOW_DIR=$(CR1_DIR) RTL_FILES="$(CR1_RTL)" THREADS=$(THREADS)
+	@$(MAKE) --no-print-directory -f tools/flow.mk synth FLOW_DIR=$(CR1_DIR) NETLIST=$(CR1_NETLIST) RTL_FILES="$(CR1_RTL)" THREADS=$(THREADS)
 
 # The netlist is written again by the router, as the flow's own proofs do,
 # so that the checker reads the same port list as for a layout.
