@@ -414,7 +414,10 @@ All twelve CR-1 runs pass on the patched RTL in both builds, in 5.9 s of
 simulation for the four-correlator build. The released runs still pass on
 the released RTL in both builds (5.4 s), and ``make model`` leaves their
 folders as they are. On the released RTL, cr1_config and cr1_discard fail on
-the lost count and on bit 54, and the other ten pass (run r11).
+the lost count and on bit 54, and the other ten pass (run r13). In make signoff the twelve
+CR-1 runs also ran on the final netlist of ssbd_meco, the metal-only
+change, and all passed (run r14), as did sign-off's gate-level runs of the
+CR-1 bench on that netlist.
 
 The lines that the patch adds are reached by the CR-1 runs (Verilator's line
 and toggle coverage, ``scripts/cr1_coverage.py``):

@@ -152,3 +152,47 @@ count. Area is the standard-cell area over the core, with macros.
      - 78,483 and 78,491
      - 59.7%
      - r10_release.rst
+   * - r11 (h1 to h3)
+     - f8488a3
+     - hold-buffer trials on r09's synthesis and placement, each to the final stage; sign-off slack only
+     - +21.6, +39.7, +39.3 (sign-off, SS)
+     - 0
+     - +15.0, +13.3, +8.6 (FF)
+     - not run
+     - 0 router
+     - 74,208 (h2)
+     - 58.7% (h2)
+     - r11_hold_buffers.rst
+   * - r12 (sp1, sp2)
+     - 38121e1
+     - spare cells after global placement, routed to GDS; sp1 judged by parts of sign-off and by power
+     - +31.2 (sp1, sign-off, SS)
+     - 0
+     - +11.7 (sp1, FF)
+     - 0
+     - 0 router
+     - 79,744 (sp1)
+     - 60.3% (sp1)
+     - r12_spares.rst
+   * - r13
+     - b9218f0
+     - the CR-1 bench runs on the patched and the released RTL, coverage and mutants of the changed logic
+     - not a layout run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r13_cr1_bench.rst
+   * - r14
+     - 1ef0fde
+     - release 1.2 recorded: make signoff from a clean checkout, base, ECO and metal-only change, SIGNOFF PASS on all three (28, 29 and 29 passed), hand-off views
+     - +30.6 base, +23.2 ECO and metal-only (sign-off, SS)
+     - 0
+     - +13.3 base, +12.2 ECO and metal-only (shift, FF)
+     - 0
+     - 0 router, 0 deck
+     - 74,901, 74,918 and 74,918
+     - 59.0%
+     - r14_release_record.rst

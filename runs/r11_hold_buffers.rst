@@ -1,5 +1,5 @@
-Hold-buffer recovery on the base layout
-=======================================
+r11: hold-buffer recovery on the base layout (trials h1 to h3)
+==============================================================
 
 Release 1.1's base layout (run r09) holds 7,899 hold buffers, a tenth of its
 78,483 placed cells. We counted them by the endpoint that each one repairs

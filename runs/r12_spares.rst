@@ -1,5 +1,5 @@
-sp1: spare cells in the base layout
-===================================
+r12: spare cells in the base layout (trials sp1 and sp2)
+========================================================
 
 The layout of release 1.1's RTL (frozen at f65191b) was built again with the
 spare cell stage after global placement (commits d6e6751 and 38121e1), to
@@ -111,3 +111,18 @@ sign-off on this layout, and the hand-off views. The SLVT share and the
 banned count moved with the repair after the clock tree, which swapped
 about 8,700 cells' threshold in both runs. The ECO swaps banned cells in any
 case.
+
+sp2: one flip-flop a group
+--------------------------
+
+sp1's logic power on the workload run came to 21.96 mW, over the goal of
+21.9 mW, and its 78 spare flip-flops drew 95 uW of it, since they sit on the
+free-running tree and are clocked on every cycle. sp2 is sp1 with one
+flip-flop a group and a second AOI22 and OAI22 in its place: 28 cells a
+group, 1,092 cells and 122.8 um2, 0.98% of its routed cell area (12,597
+um2). It was routed with the same flow to measure the spares' reach, which
+the floorplan section gives (every standard cell within 21.0 um of a group's
+centre, legalization moves of at most 4.1 um, no spare resized). Its power
+and its sign-off were not recorded. The mix of sp2 is the one that the base
+of release 1.2 carries, and run r14 gives that layout's power, slack and
+counts with the hold-buffer changes of run r11 in place.

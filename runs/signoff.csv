@@ -1,34 +1,50 @@
 name,figure,value
 ssbd,bench_cycles_per_candidate,1152
-ssbd,cell_area_um2,12428.6
+ssbd,cell_area_um2,12198.8
 ssbd,core_area_um2,29761.1
 ssbd,die_area_um2,31302.6
 ssbd,die_aspect,1.50019
 ssbd,excepted_endpoints,68
 ssbd,exceptions,9
-ssbd,hold_slack_ns,0.013975
-ssbd,logic_power_mw,21.493
+ssbd,hold_slack_ns,0.013277
+ssbd,logic_power_mw,21.6233
 ssbd,max_delays_ns,1
 ssbd,period_ns,1
-ssbd,power_mw,57.5384
-ssbd,setup_slack_ns,0.039113
+ssbd,power_mw,57.669
+ssbd,setup_slack_ns,0.030643
 ssbd,synth_cells,66607
-ssbd,timed_endpoints,85302
-ssbd,wire_length_um,366336
+ssbd,timed_endpoints,85419
+ssbd,wire_length_um,371355
 ssbd_eco,bench_cycles_per_candidate,1152
-ssbd_eco,cell_area_um2,12429.1
-ssbd_eco,changed_cells_pct,0.0522406
+ssbd_eco,cell_area_um2,12199.9
+ssbd_eco,changed_cells_pct,0.056074
 ssbd_eco,core_area_um2,29761.1
 ssbd_eco,die_area_um2,31302.6
 ssbd_eco,die_aspect,1.50019
 ssbd_eco,excepted_endpoints,68
 ssbd_eco,exceptions,9
-ssbd_eco,hold_slack_ns,0.01495
-ssbd_eco,logic_power_mw,21.7438
+ssbd_eco,hold_slack_ns,0.012189
+ssbd_eco,logic_power_mw,21.8822
 ssbd_eco,max_delays_ns,1
 ssbd_eco,period_ns,1
-ssbd_eco,power_mw,57.7941
-ssbd_eco,setup_slack_ns,0.031108
+ssbd_eco,power_mw,57.9328
+ssbd_eco,setup_slack_ns,0.023235
 ssbd_eco,synth_cells,66607
-ssbd_eco,timed_endpoints,85302
-ssbd_eco,wire_length_um,366346
+ssbd_eco,timed_endpoints,85419
+ssbd_eco,wire_length_um,371369
+ssbd_meco,bench_cycles_per_candidate,1152
+ssbd_meco,cell_area_um2,12199.9
+ssbd_meco,core_area_um2,29761.1
+ssbd_meco,die_area_um2,31302.6
+ssbd_meco,die_aspect,1.50019
+ssbd_meco,excepted_endpoints,68
+ssbd_meco,exceptions,9
+ssbd_meco,hold_slack_ns,0.012191
+ssbd_meco,logic_power_mw,21.8822
+ssbd_meco,max_delays_ns,1
+ssbd_meco,period_ns,1
+ssbd_meco,power_mw,57.9329
+ssbd_meco,setup_slack_ns,0.023231
+ssbd_meco,synth_cells,66474
+ssbd_meco,timed_endpoints,85421
+ssbd_meco,wire_length_um,371469

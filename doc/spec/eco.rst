@@ -225,19 +225,45 @@ patch       the ECO's final database with the patch applied (odb edits of
 final       DEF, netlist, database and extracted timing at the new
             capacitance, as the ECO's final stage
 gds         the final DEF streamed with the kit's cell layouts
-meco-eq     the final netlist proved equal to the patched RTL
 meco-check  no banned instance, and the metal-change check below
 meco-paths  the worst setup and hold path through each rewired pin, in both
             modes at both corners (final/paths.rpt)
 =========== ================================================================
 
 A net that loses a pin keeps a wire onto it, which would short it to its
-new net, so such nets are stripped and routed again whole, on M2 and M3
+new net, so such nets are stripped and routed again whole, on M2 to M4
 (MECO_TOP_LAYER). The pins are rewired before the router's incremental
 session, so a net that only gains a pin keeps its wires and the router
 adds a branch to the new pin on whatever layer reaches it. The router
 leaves every other net as it was, and the check below fails if it does
 not. Nothing is filled anew, and the decap and filler cells stay.
+
+Layers touched
+~~~~~~~~~~~~~~
+
+On the layout of release 1.2 the patch rewires 14 pins on 18 nets with 7
+spares (one scan flip-flop and three NOR2 of group g27, an INV and an
+AOI21 of g38 and an INV of g32). The change touches the masks of M2 to M7
+and V1 to V6; M1, the base layers and the held V7, M8, V8 and M9 stay as
+they were (run r14 gives the wire and via counts by layer). M5 to M7 and
+V4 to V6 are touched by two nets that only gain pins: the spare
+flip-flop's output, which runs about 30 um from g27 to g38, and the
+synchronous reset (net2339), whose trunk runs on M7 and which the router
+branches from there. Held to M2 to M4 as well, the touched nets lost their
+wiring on M5 to M7 instead, which touches the same twelve masks with more
+wire changed, so the stage keeps the setting above. Spares chosen so that
+every branch starts from wiring on M4 or below were not tried; that is the
+way to fewer masks.
+
+The direct proof of the final netlist against the patched RTL (make
+meco-eq) ended with no answer (exit 2) after 16 minutes: under the patched
+synthesis's hints, whose structure the base netlist does not share, the
+checker left 21,087 registers without a partner. With the spare flip-flop
+renamed to the RTL's register in the checker's copy of the netlist it
+ended the same way after 17 minutes. make meco leaves it out. The final netlist's
+logic rests on sign-off's equiv against the patched synthesis, which
+meco-synth-eq proves equal to the patched RTL, and on sign-off's rtl
+check of the patched RTL.
 
 Checks
 ~~~~~~
@@ -263,7 +289,7 @@ CR-1 behaviour                   the CR-1 bench runs on the patched RTL
                                  NETLIST=), and sign-off's gatesim
 logic equal to the patched RTL   sign-off's equiv (against the
                                  resynthesized netlist) and rtl;
-                                 make meco's own proofs
+                                 meco-synth-eq
 no cell added, removed or moved  scripts/check_metal_change.py; the
                                  frozen check's base_layers
 top grid held                    scripts/check_metal_change.py; the

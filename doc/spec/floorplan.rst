@@ -9,8 +9,9 @@ comes from the flow at the SS corner (0.63 V, 100 C) unless it says otherwise.
 
 .. figure:: ../placement.png
 
-   Placement of run sp2 (release 1.1's RTL with the spare cells), without
-   routing, fill or grid.
+   Placement of run r14, the base of release 1.2 (release 1.1's RTL with
+   the spare cells, whose groups are ringed in white), without routing,
+   fill or grid.
 
 ============= =================================================================
 Colour        Cells
@@ -108,6 +109,12 @@ hold margin 2,756 more hold buffers at the top level (7,899 in all). The channel
 combiner and the SSS detector are still about twice their planned size, in
 the split multipliers and the registers of their pipelines, and a fifth of
 all cells are flip-flops. The outline above carries this area.
+
+Release 1.2 keeps release 1.1's RTL and synthesis (66,607 cells) and is
+routed with 74,901 cells (run r14): 1,092 spare cells are added, and the
+hold buffers fall from 7,899 to 3,206 with the chains ordered by clock group
+and hold repair held to the setup margin (below). Its cell area is 12,199
+um2 against release 1.1's 12,429, in the same outline.
 
 Load-enable registers
 ~~~~~~~~~~~~~~~~~~~~~

@@ -8,102 +8,130 @@ one flat ASAP7 block with 19 SRAM macros, closed at 1.0 GHz at the SS corner
 estimation and equalization into a ping-pong tone buffer, a cross-occasion
 combiner with a residual-CFO tracker, an SSS detector built on a 128-point
 Hadamard transform, and four Gold-sequence DMRS correlators. Every register
-that loads only some cycles sits behind a clock gate of its own. A kit update
-(fractional drives above x1 banned, wire capacitance up 10% on M1 to M3 and
-15% on M4 to M7) is absorbed by an ECO on the closed layout.
+that loads only some cycles sits behind a clock gate of its own.
+
+Three designs come from one RTL and one layout flow:
+
+- **ssbd**, the closed base: the released RTL (frozen at f65191b) with
+  1,092 spare cells in 39 groups placed for later metal-only changes.
+- **ssbd_eco**, the kit update absorbed by an ECO on the closed layout
+  (fractional drives above x1 banned, wire capacitance up 10% on M1 to M3
+  and 15% on M4 to M7). This is the layout that would tape out.
+- **ssbd_meco**, change CR-1 of the control unit (discarded results in the
+  status result) made in metal only on ssbd_eco's layout, on spare and
+  existing cells, at the updated kit's conditions. The changed RTL and
+  model are a patch (eco/cr1/) that the build applies to copies; rtl/ stays
+  as released.
 
 ![routed layout](doc/layout.png)
 
+The routed base of release 1.2 (run r14), without the top grid.
+
 The specification is doc/spec.rst (its power section doc/spec/power.rst, the
-floorplan with a placement picture doc/spec/floorplan.rst), the interface
-doc/interface.rst, the review of the plan doc/design_review.rst, the
-verification plan doc/verification.rst, the reference model's note
-doc/model.rst and the hand-off views doc/handoff.rst. The run records are in
-runs/.
+floorplan with the spare cells and a placement picture doc/spec/floorplan.rst,
+the ECO and the metal-only change doc/spec/eco.rst), the interface
+doc/interface.rst (with change CR-1), the review of the plan
+doc/design_review.rst, the verification plan doc/verification.rst, the
+reference model's note doc/model.rst and the hand-off views doc/handoff.rst.
+The run records are in runs/.
 
 ## Status
 
-Both designs of release 1.1 are **signed off**. One call of `make signoff
-SIGNOFF_RECORD=--record` in a fresh clone of commit dfe4792, with build/
-linked to an empty folder, rebuilt every level from the RTL to GDS, ran the
-kit-update ECO and the hand-off views in 84 minutes (exit 0), and gave (run
-r09, runs/r09_power_signoff.rst and runs/r09_eco.rst):
+The three designs of release 1.2 are **signed off**. One call of `make
+signoff SIGNOFF_RECORD=--record` in a fresh clone of commit 1ef0fde, with
+build/ linked to an empty folder, rebuilt the base from the RTL to GDS, ran
+the kit-update ECO on it and the metal-only change CR-1 on the ECO's layout,
+the project's own scripts on all three and the hand-off views, and gave
+(run r14, runs/r14_release_record.rst):
 
-    SIGNOFF PASS ssbd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    SIGNOFF PASS ssbd_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS ssbd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS ssbd_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+    SIGNOFF PASS ssbd_meco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
 
-Both runs recorded their figures into runs/signoff.csv. Then one call of
-`make signoff SIGNOFF_RECORD=--release` in a fresh clone of the release
-commit dd2955d gave SIGNOFF PASS ssbd (30 passed) and SIGNOFF PASS ssbd_eco
-(31 passed) with the release bars, every recorded figure reproduced (run
-r10, runs/r10_release.rst). In both runs scan shift, targets, the
-four-state reset run, the floorplan check, the ECO's banned-cell and
-changed-cell checks and every bad case passed. The ECO
-changed 41 cells and left no banned cell; its logic power is 21.74 mW. The
-RTL is frozen at f65191b.
+The three runs recorded their figures into runs/signoff.csv. That clone had
+no locked limits beside it, so the lock check did not apply there; the
+release run with the release bars compares them (run r15, when it has run).
+In r14 scan shift, targets, the four-state reset run, the floorplan check,
+the hold-buffer count, the ECO's banned-cell and changed-cell checks, the
+metal-change check, the CR-1 runs on the patched RTL and on ssbd_meco's
+netlist, the CR-1 runs on the released RTL (which fail as they must) and
+every bad case passed. The RTL is frozen at f65191b; CR-1 lives in eco/cr1/.
 
 Logic power on the workload run (sign-off's figure less the macros at the
-specification's 2.0 and 1.5 mW) is 21.49 mW, 17% under release 1.0's
-25.78 mW and under the goal of 21.9 mW, but above the aim of 20.6 mW. With
-the macros the block draws 57.5 mW. The power section of the specification
-gives the figures by component, unit and clock network, before and after.
+specification's 2.0 and 1.5 mW) is 21.62 mW on the base, 21.88 mW on the
+ECO and 21.88 mW on ssbd_meco, under the goal of 21.9 mW (the last two by
+0.02 mW) and above the aim of 20.6 mW. The power section of the
+specification gives release 1.1's figures by component, unit and clock
+network.
 
-| Target | Limit | Closed design (r09) | ECO design (r09, new capacitance) |
-|---|---|---|---|
-| Core clock at SS, func | 1.000 ns | setup +39.1 ps, hold +35.8 ps | setup +31.1 ps, hold +36.3 ps |
-| Every mode and corner | slack at least 0; closed design +30 ps setup (SS func), +10 ps hold (FF) | worst setup +39.1 ps (func SS), worst hold +14.0 ps (FF, both modes) | worst setup +31.1 ps (func SS), worst hold +15.0 ps (FF) |
-| Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% derates | in the SDC; sdc passes | the same SDC; sdc passes |
-| Sample bus | 1.8 ns input delay on fe_clk | met | met |
-| Candidate link | 650 ps in and out, against the clock pin | met: cand_credit +39.1 ps setup, +17.2 ps shift hold (FF) | met |
-| Result port | 400 ps in and out | met | met |
-| Scan enable (shift) | 40% of the 10 ns shift period from the port | SE pins hold +20.1 ps (FF), setup +4.66 ns (SS), slew 254 ps | timed in the same SDC |
-| Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench, workload run) | unchanged RTL |
-| Combiner loop | at most 8 cycles | 8 cycles; the assertion held in every bench run | unchanged RTL |
-| Outline | 1.5:1, 52% starting utilization | 216.702 x 144.450 um (1.500:1), 52.0% at the floorplan, 59.7% routed | the same outline, pins and macros |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | the same |
-| Static IR drop | 3% per rail | 2.25% (15.7 mV) | 2.25% |
-| SLVT share | at most 35% of cells | 4.6% | 4.6% |
-| DRC, LVS | no error beyond a stock block's; clean | 0 markers; LVS passes | 0 markers; LVS passes |
-| Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,255-2,256), shift run passes | shift run passes on the ECO netlist |
-| Kit update | no banned cell, under 8% changed | 23 banned instances before the ECO (10 ICGs, 9 NAND2x1p5, 4 NOR2x1p5) | 0 banned, 41 of 78,483 cells changed (0.05%) |
-| Logic power | at most 21.9 mW (goal), aim 20.6 mW | 21.49 mW | 21.74 mW |
-| Placed standard cells | about 50,000 | 78,483: 1.57 times the plan (66,607 at synthesis) | 78,491 |
+| Target | Limit | Base ssbd (r14) | ECO ssbd_eco (r14, new capacitance) | Metal-only ssbd_meco (r14, new capacitance) |
+|---|---|---|---|---|
+| Core clock at SS, func | 1.000 ns | setup +30.6 ps, hold +40.9 ps | setup +23.2 ps, hold +41.4 ps | setup +23.2 ps, hold +41.4 ps |
+| Every mode and corner | slack at least 0; base +30 ps setup (SS func), +10 ps hold (FF) | worst setup +30.6 ps (func SS), hold +13.9 ps (func FF), +13.3 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) |
+| Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% derates | in the SDC; sdc passes | the same SDC | the same SDC |
+| Sample bus, candidate link, result port | 1.8 ns on fe_clk; 650 ps; 400 ps | met; cand_credit is the worst setup path (+30.6 ps) | met | met |
+| Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench, workload run) | unchanged RTL | 1,152 cycles (cr1_workload) |
+| Outline | 1.5:1, 52% starting utilization | 216.702 x 144.450 um (1.500:1), 52.0% at the floorplan (52.4% with the spares), 59.0% routed | the same outline, pins and macros | the same; base layers held |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | the same | the change on M2 to M7 and V1 to V6; V7 to M9 held |
+| Static IR drop | 3% per rail | 2.24% | 2.24% | 2.24% |
+| SLVT share | at most 35% of cells | 4.8% | 4.8% | 4.8% |
+| DRC, LVS | no error beyond a stock block's; clean | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes |
+| Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,261-2,262), shift run passes | shift run passes | shift run passes; the spare flip-flop that holds the flag stays on its chain |
+| Kit update | no banned cell, under 8% changed | 18 banned instances before the ECO | 0 banned, 42 of 74,901 cells changed (0.06%) | 0 banned; 0 cells added, removed or moved |
+| Hold buffers | at most 5,000 with hold at least +10 ps at FF (release 1.2) | 3,206 (release 1.1: 7,899) | 3,206 and the 17 that the ECO's hold repair added | as the ECO |
+| Spare cells | about 1% of the cell area, in reach of the logic | 1,092 cells in 39 groups, 122.8 um2 (1.0%) | unchanged | 7 used by CR-1 |
+| Logic power | at most 21.9 mW (goal), aim 20.6 mW | 21.62 mW | 21.88 mW | 21.88 mW |
+| Placed standard cells | about 50,000 | 74,901: 1.50 times the plan (66,607 at synthesis) | 74,918 | 74,918 |
 
 Flat timing across a hierarchy does not apply: the block is flat.
 
 ## Closed and open
 
 Closed: specification, interface and review table; the bit-accurate reference
-model and its vectors; the RTL of all seven units, frozen again at f65191b
-after the power recovery; the locked top-level bench (eleven runs on the
-four-correlator default and four on the eight-correlator build, 1,152 cycles
-per candidate, coverage 99.5% of lines and 99.0% of branches, 29 of 30
-mutants and 15 of 20 in control logic) and the units' hold checks of the
-power enables; the constraints by mode, with the scan enable timed in shift;
-synthesis with register clock gates, floorplan, grid, scan, placement, clock
-tree, routing and GDS; the whole sign-off from a clean checkout; the power
-table and register shares; the four-state reset run; the scan shift run; the
-kit-update derivation, the ECO stages, their own checks and the ECO's
-sign-off; the hand-off views of both designs and the pin order check;
-releases 1.0 and 1.1.
+model and its vectors; the RTL of all seven units, frozen at f65191b; the
+locked top-level bench (eleven runs on the four-correlator default and four
+on the eight-correlator build, 1,152 cycles per candidate, coverage 99.5% of
+lines and 98.9% of branches, 96.7% of sign-off's mutant draw killed, 75.0%
+in control logic); the constraints by mode, with the scan enable timed
+in shift; synthesis with register clock gates, floorplan, grid, spare cells,
+scan, placement, clock tree, routing and GDS; the whole sign-off of the
+three designs from a clean checkout; the power table and register shares;
+the four-state reset run; the scan shift run; the hold buffers by class;
+the kit-update derivation, the ECO stages, their own checks and the ECO's
+sign-off; change CR-1 as a patch of RTL and model, its bench runs (the
+patched RTL and the ssbd_meco netlist pass, the released RTL fails),
+coverage of its lines and its 25 mutants (24 killed, one proved
+equivalent); the metal-only change with its own checks (cells, held
+layers, rerouted nets) and sign-off; the hand-off views of all three
+designs and the pin order check; releases 1.0, 1.1 and 1.2.
 
 Open, and written down rather than hidden:
 
-- Logic power is 21.49 mW: the 21.9 mW goal is met, the 20.6 mW aim is not.
-  The FFT (7.25 mW) and the clock tree (3.81 mW) are the largest parts left;
-  the FFT's data are valid on 88% of the frame, so enables gain little there.
-- The design is over its planned size of about 50,000 placed cells (78,483).
-  Four DMRS correlators come nearest; the corrected planned size is in
-  doc/spec.rst.
-- The func setup at FF (+135.2 ps) and the crossing bounds in shift (+842 ps
-  of 1 ns) are 13 and 5 ps under r04's.
+- The base's setup at SS func is +30.6 ps against the +30 ps target of
+  release 1.2, a margin of 0.6 ps, on the credit register's output (r14).
+- Logic power is 21.62 mW on the base, 21.88 mW on the ECO and
+  21.88 mW on ssbd_meco: the 21.9 mW goal is met, the 20.6 mW aim is
+  not. The FFT and the clock tree are the largest parts left.
+- The metal-only change touches twelve masks (M2 to M7, V1 to V6). Its
+  spare flip-flop's output and the synchronous reset, whose trunk runs on
+  M7, are reached from their upper wiring; spares chosen so that every
+  branch starts at M4 or below were not tried.
+- The direct proof of ssbd_meco's netlist against the patched RTL
+  (make meco-eq) gives no answer (exit 2); the netlist rests on sign-off's
+  equiv against the patched synthesis, which make meco proves equal to the
+  patched RTL.
+- The wrap of the CR-1 lost counter at 2^16 is not reached by any bench
+  run.
+- The design is over its planned size of about 50,000 placed cells
+  (74,901). Four DMRS correlators come nearest; the corrected planned size
+  is in doc/spec.rst.
 - Macro timing and power rest on typical-only views, so paths through the
   macros, the drop and the macro power are estimates.
 - The deck checked 66 of the die's windows, and the kit has no antenna rules.
-- Six mutants survive; doc/verification.rst gives the reason for each. One of
-  them removes a power-only enable, which only the FFT unit bench's hold
-  check sees.
-- The rtl check rests 1,535 of 50,335 compare points on random cycles, most
+- Mutants that survive sign-off's draw and the unit benches' list are given
+  with their reasons in doc/verification.rst; one of them removes a
+  power-only enable, which only the FFT unit bench's hold check sees.
+- The rtl check rests 1,531 of 50,347 compare points on random cycles, most
   of them products of the split multipliers.
 - Four layout scripts call repair_design with an option of the layout tool's
   own (-case_ports, which repairs nets behind ports held by case analysis,
@@ -112,40 +140,82 @@ Open, and written down rather than hidden:
 
 The pending list is empty.
 
+
+## Release 1.2
+
+Release 1.2 is the base with spare cells, the kit-update ECO on it, and the
+metal-only change CR-1 on the ECO's layout. rtl/ is release 1.1's, frozen at
+f65191b. Against release 1.1 it changes:
+
+- Spare cells: 39 groups of 28 cells (1,092 cells, 122.8 um2, 1.0% of the
+  cell area) after global placement, on an 8 x 5 grid of the core and one
+  at the control unit's centre: a scan flip-flop, NAND2, NOR2, INV, AOI21,
+  OAI21, AOI22, OAI22, XOR2, XNOR2, AO22 (with an INV, the kit's
+  multiplexer) and BUFx4, all RVT and of whole drives, none banned by the
+  kit update. Inputs sit on a tie cell per group; a spare flip-flop is on
+  the free-running clock and scan_en and stands in its scan chain, so a
+  change that uses one touches metal only and scan still reaches it.
+  Reason: a functional change after tape-out needs gates and registers
+  within reach of every part of the logic. One flip-flop a group, not two,
+  because 78 spare flip-flops drew 95 uW and took logic power over the
+  goal (run r12).
+- Hold buffers: 7,899 to 3,206. Two thirds of release 1.1's buffers padded
+  scan hops between flip-flops under different register gates, because the
+  chains were ordered by location alone. The chains are now ordered by
+  clock group (register gate, unit gate or free clock) before location,
+  and hold repair keeps each stage's setup margin, which it had been free
+  to spend (run r11). The global hold margin stays at 18 ps: at 16 ps a
+  macro pin lost 7.4 ps in the router and ended at +8.6 ps.
+- Route: a fault that the detailed route leaves at a hemmed macro pin is
+  routed again with the nets of the neighbouring pins (six faults at
+  acc_ram2 and acc_ram3 in this layout, cleared in one round).
+- Change CR-1 (new design ssbd_meco): the lost counter of the status
+  result counts every lost or bad result queued since rst_n, and status
+  beat 1 bit 54 flags a discarded result since the last status result
+  (interface specification, change CR-1). It is made in metal only on
+  ssbd_eco's layout: 14 pins rewired on 18 nets, with 7 spares and no cell
+  added, removed or moved, on the masks of M2 to M7 and V1 to V6. Reason:
+  the search controller's diagnostics must tell discarded results from
+  delivered ones without reading the result stream. The patched RTL and
+  model are eco/cr1/; the base and the ECO do not have CR-1.
+- Timing and power of the base: setup +30.6 ps at SS (release 1.1: +39.1),
+  hold +13.3 ps at FF (+14.0), logic power 21.62 mW (21.49).
+
+
 ## Release 1.1
 
 Release 1.1 is commit dd2955d, which carries run r09's figures in
 runs/signoff.csv; run r10 signed it off with the release bars from a clean
-checkout. Later commits hold only notes, pictures and records. Against
-release 1.0 it changes:
-
-- Power: register enables on pipeline registers that loaded values nothing
-  read (FFT butterflies and twiddles, combiner rotate pipeline, SSS candidate
-  chain, DMRS metric, channel estimate for used tones only, capture rotator
-  on a changed angle); the flip-flop lines of 16, 8 and 4 words in the FFT
-  and the SSS transform as ring buffers; the FFT rotators' operand and
-  product registers held for the trivial twiddle W = 1 with a bypass of the
-  same latency; a clock tree with BUFx10 leaf buffers under the BUFx16f
-  trunk. Logic power fell from 25.78 to 21.49 mW. Each change's reason is a
-  line of release 1.0's power table (doc/spec/power.rst).
-- Outline: the enables added 386 um2 of cells, so the outline was derived
-  again at 52% and 1.5:1 (die 216.702 x 144.450 um, under the 31,903 um2 of
-  the first freeze); macros and pins keep their places and edges.
-- Scan enable: the shift mode times scan_en from its port to every SE and
-  TE pin (release 1.0 held it by case analysis), and the flow gives scan_en
-  a port buffer and keeps SE pins at least four repeaters deep.
-- Timing: setup +39.1 ps at SS (release 1.0: +40.2), hold +14.0 ps at FF
-  (+11.7).
-- ECO: the same stages on the new closed layout, 41 cells changed (0.05%).
+checkout (both designs SIGNOFF PASS). Against release 1.0 it cut logic power
+from 25.78 to 21.49 mW with register enables on pipeline registers, ring
+buffers in the FFT and SSS lines, a bypass of the trivial twiddle and a clock
+tree with BUFx10 leaves; derived the outline again at 52% and 1.5:1 (die
+216.702 x 144.450 um); timed scan_en in shift from its port; and held setup
+at +39.1 ps (SS) and hold at +14.0 ps (FF). Its ECO changed 41 cells.
 
 ## Release 1.0
 
 Release 1.0 is commit bf90a58: the register-gated closed design (die 214.002
 x 142.560 um, 74,692 placed cells, +40.2 ps of setup at SS, 25.8 mW of logic)
-and its kit-update ECO, both signed off with the release bars by run r07. To
-rebuild it, check out that commit in a fresh clone, link build/ to an empty
-folder, and run `make signoff SIGNOFF_RECORD=--release`; it compares its
-figures with that commit's runs/signoff.csv (runs/r07_release.rst).
+and its kit-update ECO, both signed off with the release bars by run r07.
+
+## Rebuilding a release
+
+Each release rebuilds from its own commit. Clone the repository afresh,
+check out the release's commit, link build/ to an empty folder, and run the
+whole sign-off with the release bars, which compares every figure with that
+commit's runs/signoff.csv:
+
+    git clone REPOSITORY ssbd-1.1 && cd ssbd-1.1
+    git checkout dd2955d          # release 1.1; bf90a58 for release 1.0
+    ln -s /path/to/empty/folder build
+    make signoff THREADS=8 SIGNOFF_RECORD=--release
+
+Release 1.0 gave SIGNOFF PASS on both designs this way in run r07
+(runs/r07_release.rst), release 1.1 in run r10 (runs/r10_release.rst, 84
+minutes). Neither was rebuilt again for release 1.2. Release 1.2 is rebuilt
+the same way from the commit that carries run r14's figures in
+runs/signoff.csv, with three designs.
 
 ## Tools
 
@@ -160,13 +230,17 @@ versions and the steps they run.
     make model           # reference model and test vectors
     make sim             # top-level bench, every run, both correlator counts
     make unit            # unit benches
-    make place           # synthesis through placement repair
+    make place           # synthesis through placement repair, spare cells included
     make eco             # kit-update ECO on the closed layout, GDS and its checks
-    make handoff         # hand-off views of the closed and the ECO layout
+    make cr1             # RTL and model with change CR-1, patched copies in build/cr1
+    make cr1-sim         # the CR-1 bench runs on the patched RTL (or NETLIST=)
+    make cr1-sim-case    # the CR-1 bench runs on the released RTL, which must fail
+    make meco            # metal-only change CR-1 on the ECO layout, GDS and its checks
+    make hold-buffers    # hold buffers of the final layout by the endpoint they repair
+    make handoff         # hand-off views of the closed, ECO and metal-only layouts
     make records         # worst paths, clock tree, enables and scan enable of the last sign-off
     make power-table     # power by component, unit and clock network of a sign-off run
-    make register-shares # how often each listed register's load is used, on the workload run
-    make signoff         # every level to GDS, both sign-offs, own scripts, hand-off
+    make signoff         # every level to GDS, three sign-offs, own scripts, hand-off
     make ci              # what CI runs
 
 `make signoff` records the sign-off figures into runs/signoff.csv; with
