@@ -10,7 +10,11 @@ It rebuilt the base from the RTL to GDS, ran its sign-off, the kit-update
 ECO on that layout and its sign-off, the metal-only change CR-1 on the
 ECO's layout and its sign-off, the project's own scripts on all three and
 the hand-off views, and recorded the figures of the three sign-offs into
-runs/signoff.csv.
+runs/signoff.csv. It ended with exit 0 after 10,773 s (about three hours);
+other runs shared the machine for most of it (the damage run below, a CI
+run and trials of the metal-only change's proof), and the CR-1 runs on the
+gate-level netlist and the three sets of hand-off views took the last 50
+minutes on two and three threads.
 
 The clone had no locked limits beside it, so the lock check was not
 applicable in this run (N/A lock); the release run r15 compares them.
