@@ -196,3 +196,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 74,901, 74,918 and 74,918
      - 59.0%
      - r14_release_record.rst
+   * - r15
+     - 3464064
+     - make signoff with the release bars from a clean checkout, locked limits beside it: base, ECO and metal-only change, SIGNOFF PASS on all three (30, 31 and 31 passed), record reproduced, hand-off views
+     - +30.6 base, +23.2 ECO and metal-only (sign-off, SS)
+     - 0
+     - +13.3 base, +12.2 ECO and metal-only (shift, FF)
+     - 0
+     - 0 router, 0 deck
+     - 74,901, 74,918 and 74,918
+     - 59.0%
+     - r15_release.rst

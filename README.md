@@ -37,8 +37,8 @@ The run records are in runs/.
 
 ## Status
 
-The three designs of release 1.2 are **signed off**. One call of `make
-signoff SIGNOFF_RECORD=--record` in a fresh clone of commit 1ef0fde, with
+The three designs of release 1.2 (commit 3464064) are **signed off**. One
+call of `make signoff SIGNOFF_RECORD=--record` in a fresh clone of commit 1ef0fde, with
 build/ linked to an empty folder, rebuilt the base from the RTL to GDS, ran
 the kit-update ECO on it and the metal-only change CR-1 on the ECO's layout,
 the project's own scripts on all three and the hand-off views, and gave
@@ -49,8 +49,14 @@ the project's own scripts on all three and the hand-off views, and gave
     SIGNOFF PASS ssbd_meco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
 
 The three runs recorded their figures into runs/signoff.csv. That clone had
-no locked limits beside it, so the lock check did not apply there; the
-release run with the release bars compares them (run r15, when it has run).
+no locked limits beside it, so the lock check did not apply there. Then one
+call of `make signoff SIGNOFF_RECORD=--release` in a fresh clone of the
+release commit 3464064, with the locked limits beside it, gave SIGNOFF PASS
+ssbd (30 passed), SIGNOFF PASS ssbd_eco (31 passed) and SIGNOFF PASS
+ssbd_meco (31 passed) with the release bars, the lock compared and every
+recorded figure reproduced, and every own script and bad case passed again
+(run r15, runs/r15_release.rst, 9,804 s).
+
 In r14 scan shift, targets, the four-state reset run, the floorplan check,
 the hold-buffer count, the ECO's banned-cell and changed-cell checks, the
 metal-change check, the CR-1 runs on the patched RTL and on ssbd_meco's
@@ -143,8 +149,11 @@ The pending list is empty.
 
 ## Release 1.2
 
-Release 1.2 is the base with spare cells, the kit-update ECO on it, and the
-metal-only change CR-1 on the ECO's layout. rtl/ is release 1.1's, frozen at
+Release 1.2 is commit 3464064, which carries run r14's figures in
+runs/signoff.csv; run r15 signed it off with the release bars from a clean
+checkout. Later commits hold only notes and records. It is the base with
+spare cells, the kit-update ECO on it, and the metal-only change CR-1 on
+the ECO's layout. rtl/ is release 1.1's, frozen at
 f65191b. Against release 1.1 it changes:
 
 - Spare cells: 39 groups of 28 cells (1,092 cells, 122.8 um2, 1.0% of the
@@ -214,8 +223,7 @@ commit's runs/signoff.csv:
 Release 1.0 gave SIGNOFF PASS on both designs this way in run r07
 (runs/r07_release.rst), release 1.1 in run r10 (runs/r10_release.rst, 84
 minutes). Neither was rebuilt again for release 1.2. Release 1.2 is rebuilt
-the same way from the commit that carries run r14's figures in
-runs/signoff.csv, with three designs.
+the same way from commit 3464064, with three designs (run r15).
 
 ## Tools
 
