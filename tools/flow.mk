@@ -1,4 +1,5 @@
-include flow/settings.mk
+SETTINGS ?= flow/settings.mk
+include $(SETTINGS)
 
 FLOW_DIR ?= build/flow
 VIEW_DIR ?= $(FLOW_DIR)/views
@@ -9,7 +10,7 @@ PYTHON ?= python3
 RUN = tools/run_stage.sh
 
 export DESIGN RTL_FILES UNITS SDC_FUNC SDC_SHIFT THREADS PLATFORM_DIR LIB_DIR LEF_DIR TECH_LEF VT_TAGS MACROS SITE TAP_CELL \
-	DONT_USE_CELLS SYNTH_EFFORT CORE_UTILIZATION ASPECT_RATIO CORE_WIDTH CORE_HEIGHT CORE_MARGIN \
+	DONT_USE_CELLS RC_FILE RCX_RULES MACRO_ROWS PIN_ORDER SYNTH_EFFORT CORE_UTILIZATION ASPECT_RATIO CORE_WIDTH CORE_HEIGHT CORE_MARGIN \
 	MACRO_HALO CAPTURE_CHANNEL FFT_CHANNEL TONE_CHANNEL COMBINER_CHANNEL TRANSFORM_CHANNEL MACRO_ROW_GAP GROUP_GAP \
 	PIN_LAYERS_HORIZONTAL PIN_LAYERS_VERTICAL PIN_CORNER_AVOIDANCE TAP_DISTANCE RAIL_WIDTH \
 	M5_STRAP_WIDTH M5_STRAP_PITCH M6_STRAP_WIDTH M8_STRAP_WIDTH M8_STRAP_PITCH M9_STRAP_WIDTH M9_STRAP_PITCH \
@@ -25,7 +26,7 @@ KIT_SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(MACROS) $(DONT_USE_CELLS) $(SITE)
 # nothing, unconstrained endpoints or inputs, and supplies left unconnected.
 STAGE_FATAL = \[WARNING STA-036[0-9]\]|\[WARNING STA-047[0-9]\]|unconstrained endpoints|missing set_input_delay|PSM-0039|PSM-9098|PDN-0179
 export STAGE_FATAL
-LAYOUT_INPUTS = flow/load.tcl $(SDC_FUNC) $(VIEW_DIR)/stamp
+LAYOUT_INPUTS = flow/load.tcl $(SDC_FUNC) $(VIEW_DIR)/stamp $(RC_FILE)
 
 .PHONY: views synth floorplan macros pins grid scan gplace spares stitch place cts cts_repair groute fill route final gds timing all
 all: place
@@ -50,17 +51,17 @@ synth: views
 	@sed -n '/^unit/,$$p' $(FLOW_DIR)/synth/synth.log
 
 # LAYOUT STAGES
-# stage NAME, SCRIPT, PREVIOUS, INPUT, SETTINGS, ENVIRONMENT
+# stage NAME, SCRIPT, PREVIOUS, INPUT, SETTINGS, ENVIRONMENT, OTHER INPUTS
 define stage
 $(1): $(3)
 	@$(6) STAGE_INPUT=$(4) STAGE_OUTPUT=$(FLOW_DIR)/$(1)/$(DESIGN).odb STAGE_SETTINGS="$(KIT_SETTINGS) $(5)" \
-	$(RUN) $(1) $(FLOW_DIR)/$(1) $(FLOW_DIR)/$(3)/stamp flow/$(2).tcl $(LAYOUT_INPUTS) -- \
+	$(RUN) $(1) $(FLOW_DIR)/$(1) $(FLOW_DIR)/$(3)/stamp flow/$(2).tcl $(LAYOUT_INPUTS) $(7) -- \
 		$(LAYPNR) -threads $(THREADS) -exit flow/$(2).tcl
 endef
 
 $(eval $(call stage,floorplan,floorplan,synth,$(NETLIST),$(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
-$(eval $(call stage,macros,macros,floorplan,$(FLOW_DIR)/floorplan/$(DESIGN).odb,$(MACRO_HALO) $(CAPTURE_CHANNEL) $(FFT_CHANNEL) $(TONE_CHANNEL) $(COMBINER_CHANNEL) $(TRANSFORM_CHANNEL) $(MACRO_ROW_GAP) $(GROUP_GAP)))
-$(eval $(call stage,pins,pins,macros,$(FLOW_DIR)/macros/$(DESIGN).odb,$(PIN_LAYERS_HORIZONTAL) $(PIN_LAYERS_VERTICAL) $(PIN_CORNER_AVOIDANCE)))
+$(eval $(call stage,macros,macros,floorplan,$(FLOW_DIR)/floorplan/$(DESIGN).odb,$(MACRO_HALO) $(CAPTURE_CHANNEL) $(FFT_CHANNEL) $(TONE_CHANNEL) $(COMBINER_CHANNEL) $(TRANSFORM_CHANNEL) $(MACRO_ROW_GAP) $(GROUP_GAP) $(MACRO_ROWS)))
+$(eval $(call stage,pins,pins,macros,$(FLOW_DIR)/macros/$(DESIGN).odb,$(PIN_LAYERS_HORIZONTAL) $(PIN_LAYERS_VERTICAL) $(PIN_CORNER_AVOIDANCE) $(PIN_ORDER),,$(PIN_ORDER)))
 $(eval $(call stage,grid,grid,pins,$(FLOW_DIR)/pins/$(DESIGN).odb,$(TAP_DISTANCE) $(MACRO_HALO) $(RAIL_WIDTH) $(M5_STRAP_WIDTH) $(M5_STRAP_PITCH) $(M6_STRAP_WIDTH) $(M8_STRAP_WIDTH) $(M8_STRAP_PITCH) $(M9_STRAP_WIDTH) $(M9_STRAP_PITCH) $(M6_M8_CUT_PITCH) $(M7_SPLIT_PITCH) $(M8_M9_CUT_PITCH)))
 $(eval $(call stage,scan,scan_swap,grid,$(FLOW_DIR)/grid/$(DESIGN).odb,,LOAD_SDC=0))
 $(eval $(call stage,gplace,global_place,scan,$(FLOW_DIR)/scan/$(DESIGN).odb,$(PLACE_DENSITY) $(PLACE_SEED)))
@@ -72,7 +73,15 @@ $(eval $(call stage,cts_repair,clock_repair,cts,$(FLOW_DIR)/cts/$(DESIGN).odb,$(
 $(eval $(call stage,groute,global_route,cts_repair,$(FLOW_DIR)/cts_repair/$(DESIGN).odb,$(CTS_WIRE_LAYER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN),LOAD_CORNERS="slow fast"))
 $(eval $(call stage,fill,fill,groute,$(FLOW_DIR)/groute/$(DESIGN).odb,$(FILL_CELLS)))
 $(eval $(call stage,route,detail_route,fill,$(FLOW_DIR)/fill/$(DESIGN).odb,$(CTS_WIRE_LAYER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_TIME_LIMIT),LOAD_CORNERS="slow fast"))
-$(eval $(call stage,final,final,route,$(FLOW_DIR)/route/$(DESIGN).odb,$(FILL_CELLS),LOAD_CORNERS="slow fast"))
+$(eval $(call stage,final,final,route,$(FLOW_DIR)/route/$(DESIGN).odb,$(FILL_CELLS) $(RCX_RULES),LOAD_CORNERS="slow fast",$(RCX_RULES)))
+
+# PIN ORDER
+# The pins stage's order by edge, which a derivative keeps.
+.PHONY: pin-order
+pin-order: pins
+	@STAGE_INPUT=$(FLOW_DIR)/pins/$(DESIGN).odb STAGE_OUTPUT=$(FLOW_DIR)/pins/pin_order.csv STAGE_SETTINGS= STAGE_FATAL= \
+	$(RUN) pin_order $(FLOW_DIR)/pin_order $(FLOW_DIR)/pins/stamp flow/base_pin_order.tcl flow/pin_order.tcl -- \
+		$(LAYPNR) -exit flow/base_pin_order.tcl
 
 # GDS MERGE
 # KLayout streams the final DEF with the kit's cell layouts and the
@@ -152,8 +161,8 @@ eqcheck: $(EQ_STAGE)
 # check-case passes only if the check rejects the small bad layout.
 .PHONY: check check-case
 check: place
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.mk --lef-dir $(LEF_DIR) \
-		--floorplan $(FLOW_DIR)/floorplan/$(DESIGN).def --placed $(FLOW_DIR)/place/$(DESIGN).def
+	$(PYTHON) scripts/check_floorplan.py --settings $(SETTINGS) --lef-dir $(LEF_DIR) \
+		--floorplan $(FLOW_DIR)/floorplan/$(DESIGN).def --placed $(FLOW_DIR)/place/$(DESIGN).def $(FLOORPLAN_CHECK_ARGS)
 
 check-case:
 	@mkdir -p $(FLOW_DIR)
