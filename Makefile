@@ -319,6 +319,33 @@ signoff:
 	$(MAKE) meco-cases
 	$(MAKE) handoff
 
+# TALL DERIVATIVE
+# ssbd_tall: the base's function with CR-1 on a tall outline, on the updated
+# kit. Its flow is the base's with flow/tall_settings.mk, in build/tall; it
+# takes the base's pin order from the base's pin placement.
+TALL_DIR = $(BUILD)/tall
+TALL = $(FLOW) SETTINGS=flow/tall_settings.mk FLOW_DIR=$(TALL_DIR) NETLIST=$(TALL_DIR)/synth/ssbd.v
+.PHONY: tall-inputs tall-place tall-gds tall-early tall-check tall-report
+
+tall-inputs: cr1
+	$(FLOW) pin-order
+	$(ECO) kit-update
+
+tall-place: tall-inputs
+	$(TALL) place
+
+tall-gds: tall-inputs
+	$(TALL) gds THREADS=$(THREADS)
+
+tall-early: tall-place
+	$(SIGNOFF) run signoff/ssbd_tall.toml --early $(TALL_DIR)/place/ssbd.def --out $(BUILD)/signoff_tall_early
+
+tall-check: tall-place
+	$(TALL) check
+
+tall-report: tall-inputs
+	$(TALL) report REPORT_STAGE=$(or $(REPORT_STAGE),final)
+
 # CHANGE CR-1
 # rtl/ and model/ stay as released, because the base is built from them. The
 # change is applied to copies, and its bench runs are the tests/cases/cr1_*

@@ -156,3 +156,34 @@ each about twice the first estimate, in the split multipliers and the
 registers of their pipelines. Four DMRS correlators come nearest the planned
 size (70,956 cells at the first synthesis, against 73,790 with eight). The
 cells by unit are in the floorplan section.
+
+Derivative on a tall outline
+----------------------------
+
+ssbd_tall is the same block for a modem top level whose slot is taller than
+wide. It is laid out afresh from the same flow and has these requirements
+beside the base's:
+
+* Function, clocks, modes, interfaces, port budgets and every other target
+  are the base's, with change CR-1 included. It is built from the patched RTL
+  that make cr1 writes into build/cr1 (the released rtl/ with
+  eco/cr1/rtl.patch), so rtl/ stays as released.
+* The die is a rectangle 1.5 times as high as wide (width over height 0.660
+  to 0.673), at 52 +/- 1% starting utilization of its own netlist, on the
+  site and row grid, and at most 31,903 um2.
+* The interfaces stay on their edges (smp_ west, cand_ north, res_ east,
+  scan_ south), and each edge holds its pins in the base's order.
+* It is built on the updated kit from the start. No stage uses a cell that
+  the kit update bans, the layout's wire estimates use the raised
+  capacitance, and every sign-off corner extracts with the scaled rules. Its
+  final netlist holds no banned instance.
+* Its targets are those of the base at the updated kit's conditions, in both
+  modes and at every corner: setup at least +30 ps at SS in func, hold at
+  least +10 ps at FF in both modes, logic power at most 21.9 mW on the
+  workload run at the base's conditions, at most 5,000 hold buffers, spare
+  cells of about 1% of the cell area within reach of the logic, and one
+  candidate per 1,152 cycles on the CR-1 workload run.
+
+Its sign-off configuration is signoff/ssbd_tall.toml, with the locked limits
+in signoff/ssbd_tall.limits.toml. The floorplan is described in the floorplan
+section under Tall derivative.

@@ -12,7 +12,7 @@ if {![string match *.odb $::env(STAGE_INPUT)]} {
   }
   read_spef $::env(CLOCK_SPEF)
 } else {
-  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set_extraction_rules_file $::env(RCX_RULES)
   extract_parasitics -for_timing
 }
 read_sdc $::env(SDC_FUNC)

@@ -10,7 +10,7 @@ write_verilog -remove_cells [concat [list $::env(TAP_CELL)] $::env(FILL_CELLS)] 
 
 # EXTRACTED TIMING
 set ::clock_tree_built 1
-set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set_extraction_rules_file $::env(RCX_RULES)
 extract_parasitics -for_timing
 read_sdc $::env(SDC_FUNC)
 report_worst_slack -max -digits 1

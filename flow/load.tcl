@@ -42,7 +42,7 @@ if {[info exists ::env(STAGE_INPUT)] && [string match *.odb $::env(STAGE_INPUT)]
 # Stages that rebuild registers skip the constraints, which would otherwise
 # drop the exceptions on the pins they remove.
 if {[info exists ::env(LOAD_SDC)] && !$::env(LOAD_SDC)} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(RC_FILE)
   set_dont_use $::env(DONT_USE_CELLS)
   return
 }
@@ -51,5 +51,5 @@ if {[info exists ::env(MODE)] && $::env(MODE) eq "shift"} {
   set sdc_file $::env(SDC_SHIFT)
 }
 read_sdc $sdc_file
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(RC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)

@@ -30,10 +30,10 @@ proc column_width {names} {
   return $width
 }
 
-# Places a column of macros from the south edge upward, each with its pin
+# Places a column of macros from the row's base upward, each with its pin
 # edge on the column's channel side, and returns the column's width.
 proc place_column {names x orientation} {
-  set y $::core_lly
+  set y $::y
   set width [column_width $names]
   foreach name $names {
     lassign [macro_size $name] w h
@@ -64,38 +64,44 @@ set core_llx [expr {[$core xMin] / 1000.0}]
 set core_lly [expr {[$core yMin] / 1000.0}]
 set core_urx [expr {[$core xMax] / 1000.0}]
 set core_ury [expr {[$core yMax] / 1000.0}]
-set x $core_llx
 
-# CAPTURE, WEST EDGE
+# GROUPS
+# Each group is a west column, an east column and the channel between them.
 set capture [unit_macros u_capture fakeregfile_128x64]
-place_pair [lrange $capture 0 2] [lrange $capture 3 5] $::env(CAPTURE_CHANNEL)
+dict set groups capture [list [lrange $capture 0 2] [lrange $capture 3 5] $::env(CAPTURE_CHANNEL)]
 
-# FFT LINES
 set line128 [unit_macros u_fft fakeregfile_128x64]
 set line64 [unit_macros u_fft fakeregfile_64x64]
 set line32 [unit_macros u_fft fakeregfile_32x46]
-place_pair [concat $line128 $line32] $line64 $::env(FFT_CHANNEL)
+dict set groups fft [list [concat $line128 $line32] $line64 $::env(FFT_CHANNEL)]
 
-# TONE BUFFER
 set tone [unit_macros u_chest fakeram7_128x64]
-place_pair [lrange $tone 0 1] [lrange $tone 2 3] $::env(TONE_CHANNEL)
+dict set groups tone [list [lrange $tone 0 1] [lrange $tone 2 3] $::env(TONE_CHANNEL)]
 
-# COMBINER BANKS
 set banks [unit_macros u_combiner fakeregfile_128x64]
-place_pair [lrange $banks 0 1] [lrange $banks 2 3] $::env(COMBINER_CHANNEL)
+dict set groups combiner [list [lrange $banks 0 1] [lrange $banks 2 3] $::env(COMBINER_CHANNEL)]
 
-# TRANSFORM LINES
 set wht64 [unit_macros u_sss fakeregfile_64x64]
 set wht32 [unit_macros u_sss fakeregfile_32x46]
-place_pair $wht64 $wht32 $::env(TRANSFORM_CHANNEL)
+dict set groups transform [list $wht64 $wht32 $::env(TRANSFORM_CHANNEL)]
 
-set east_end [expr {$x - $::env(GROUP_GAP)}]
-if {$east_end > $core_urx} {
-  error [format "macros reach %.2f um, past the core's east edge at %.2f um" $east_end $core_urx]
+# ROWS
+# Each row starts at its offset from the core's south-west corner and takes
+# its groups from west to east.
+foreach row $::env(MACRO_ROWS) {
+  set x [expr {$core_llx + [lindex $row 0]}]
+  set y [expr {$core_lly + [lindex $row 1]}]
+  foreach name [lrange $row 2 end] {
+    place_pair {*}[dict get $groups $name]
+  }
+  set east_end [expr {$x - $::env(GROUP_GAP)}]
+  if {$east_end > $core_urx} {
+    error [format "macros reach %.2f um, past the core's east edge at %.2f um" $east_end $core_urx]
+  }
+  puts [format "macros: row at %.2f um ends at %.2f um of %.2f um" $y $east_end $core_urx]
 }
-puts [format "macros: south row ends at %.2f um of %.2f um" $east_end $core_urx]
 
-# Every macro must have been placed by the groups above.
+# Every macro must have been placed by the rows above.
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
     error "macro [$inst getName] was not placed"

@@ -7,7 +7,7 @@ if {$stage ni {floorplan macros pins grid scan gplace stitch place}} {
   set ::clock_tree_built 1
 }
 if {$stage in {route final}} {
-  set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set_extraction_rules_file $::env(RCX_RULES)
   extract_parasitics -for_timing
 } elseif {$stage in {groute fill}} {
   estimate_parasitics -global_routing

@@ -18,6 +18,10 @@ MACROS = fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46 fakeram7_128x64
 SITE = asap7sc7p5t
 TAP_CELL = TAPCELL_ASAP7_75t_R
 
+# The layout's wire estimates and its extraction use the kit's own tables.
+RC_FILE = $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
 # SYNTHESIS
 # Flops without a scan twin, latches, falling-edge flops and the fractional
 # drives are barred, so every register maps to DFFHQNx1-3 and can be swapped
@@ -53,10 +57,18 @@ TRANSFORM_CHANNEL = 10
 MACRO_ROW_GAP = 1.08
 GROUP_GAP = 2.16
 
+# One row of groups on the south edge, from the core's south-west corner:
+# x and y offsets (um), then the groups from west to east.
+MACRO_ROWS = {0 0 capture fft tone combiner transform}
+
 # PIN PLACEMENT
 PIN_LAYERS_HORIZONTAL = M4 M6
 PIN_LAYERS_VERTICAL = M5 M7
 PIN_CORNER_AVOIDANCE = 4
+
+# With a pin order file (edge, order, pin), each edge takes its pins in that
+# order as one group; without one, the placer orders them around the buses.
+PIN_ORDER =
 
 # POWER GRID
 TAP_DISTANCE = 25

@@ -8,8 +8,9 @@ import re
 import sys
 
 # TARGETS
-ASPECT = 1.5
-ASPECT_TOLERANCE = 0.01
+# Die width over height: the base's 1.5:1 within 1%, unless --aspect gives
+# the range.
+ASPECT_RANGE = (1.485, 1.515)
 UTILIZATION_TOLERANCE = 1.0
 PLACED_UTILIZATION_MAX = 70.0
 MACRO_ORIENTATIONS = {'N', 'FN'}
@@ -42,9 +43,14 @@ class Failures:
 
 
 # SETTINGS
+# A settings file may include another first, whose values it overrides.
 def read_settings(path):
     settings = {}
     for line in open(path):
+        include = re.match(r'^include\s+(\S+)\s*$', line)
+        if include:
+            settings.update(read_settings(include.group(1)))
+            continue
         match = re.match(r'^([A-Z0-9_]+)\s*=\s*(.*?)\s*$', line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -215,15 +221,18 @@ def utilization(design, masters):
 
 
 # CHECKS
-def check_outline(failures, design, settings):
+def check_outline(failures, design, settings, aspect_range, die_max):
     dbu = design['dbu']
     x0, y0, x1, y1 = design['die']
     width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
     aspect = width / height
-    target = float(settings.get('ASPECT_RATIO', ASPECT))
-    failures.check(target == ASPECT, f'settings aspect ratio {target} (target {ASPECT})')
-    failures.check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
-                   f'outline {width:.3f} x {height:.3f} um, {aspect:.3f}:1 wide')
+    low, high = aspect_range
+    target = float(settings.get('ASPECT_RATIO', 0))
+    failures.check(low <= target <= high, f'settings aspect ratio {target} ({low} to {high})')
+    failures.check(low <= aspect <= high,
+                   f'outline {width:.3f} x {height:.3f} um, width over height {aspect:.3f} ({low} to {high})')
+    if die_max is not None:
+        failures.check(width * height <= die_max, f'die {width * height:,.0f} um2 (at most {die_max:,.0f} um2)')
     core_width = settings.get('CORE_WIDTH', '')
     core_height = settings.get('CORE_HEIGHT', '')
     if core_width and core_height:
@@ -356,6 +365,35 @@ def check_pins(failures, design, settings):
     failures.check(uses == {'POWER', 'GROUND'}, f'supply pins for power and ground ({", ".join(sorted(supply))})')
     wrong = [name for name, pin in supply.items() if pin['layers'] != {SUPPLY_PIN_LAYER}]
     failures.check(not wrong, f'supply pins on {SUPPLY_PIN_LAYER} only' + (f': {wrong}' if wrong else ''))
+
+
+# Each edge must hold its pins in the order of the file (edge, order, pin),
+# counted south to north on the west and east edges and west to east on the
+# north and south edges.
+def check_pin_order(failures, design, path):
+    listed = collections.defaultdict(list)
+    with open(path) as handle:
+        rows = [line.rstrip('\n').split(',') for line in handle if line.strip() and not line.startswith('#')]
+    if not rows or rows[0][:3] != ['edge', 'order', 'pin']:
+        failures.check(False, f'pin order file {path} starts with edge,order,pin')
+        return
+    for fields in rows[1:]:
+        listed[fields[0]].append((int(fields[1]), fields[2]))
+    placed = collections.defaultdict(list)
+    for name, pin in design['pins'].items():
+        if pin['use'] in ('POWER', 'GROUND') or pin['location'] is None:
+            continue
+        side = pin_side(pin, design['die'])
+        x, y = pin['location']
+        placed[side].append((y if side in ('west', 'east') else x, name))
+    wrong = []
+    for edge in ('west', 'north', 'east', 'south'):
+        want = [name for _, name in sorted(listed[edge])]
+        have = [name for _, name in sorted(placed[edge])]
+        if want != have:
+            first = next((i for i, pair in enumerate(zip(want, have)) if pair[0] != pair[1]), min(len(want), len(have)))
+            wrong.append(f'{edge} differs at position {first + 1} ({len(want)} listed, {len(have)} placed)')
+    failures.check(not wrong, f'pin order on each edge as in {os.path.basename(path)}' + (f': {wrong}' if wrong else ''))
 
 
 def check_layers(failures, design, settings, masters):
@@ -494,6 +532,10 @@ def main():
     parser.add_argument('--lef-dir', required=True)
     parser.add_argument('--floorplan', help='DEF written at the floorplan, for the starting utilization')
     parser.add_argument('--placed', required=True)
+    parser.add_argument('--aspect', nargs=2, type=float, default=ASPECT_RANGE, metavar=('MIN', 'MAX'),
+                        help='range of the die width over its height')
+    parser.add_argument('--die-max', type=float, help='largest die area (um2)')
+    parser.add_argument('--pin-order', help='pin order file that every edge must keep')
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -502,11 +544,13 @@ def main():
     start = read_def(args.floorplan) if args.floorplan else None
 
     failures = Failures()
-    check_outline(failures, placed, settings)
+    check_outline(failures, placed, settings, args.aspect, args.die_max)
     check_utilization(failures, start, placed, settings, masters)
     check_threshold_mix(failures, placed)
     check_macros(failures, placed, settings, masters)
     check_pins(failures, placed, settings)
+    if args.pin_order:
+        check_pin_order(failures, placed, args.pin_order)
     check_layers(failures, placed, settings, masters)
     check_scan(failures, placed, settings, masters)
     print(f'{len(failures.items)} failed')

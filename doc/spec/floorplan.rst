@@ -738,3 +738,142 @@ enclosure, so the next grid leaves that rule out and takes the plain M7_M6
 rule, whose pads are 54 nm tall. The deck ran on 66 of the die's 330 windows,
 so a clean drc still leaves most of the die unchecked. Every figure that
 touches a macro rests on the macros' typical-only views and is an estimate.
+
+Tall derivative (ssbd_tall)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ssbd_tall runs the same stage scripts as the base. Its differences are
+settings in flow/tall_settings.mk: the outline, the macro rows, the pin
+order, the spare grid and the updated kit. The floorplan scripts find the
+macros by unit and master, the pins by name and the straps by the grid's
+own rules, so nothing in them is specific to one outline.
+
+Outline
+^^^^^^^
+
+Synthesis of the patched RTL without the banned cells gives 66,449 cells
+(15,973 flip-flops) and 10,261 um2 of cells, beside the 5,207 um2 of
+macros. At 52% and a width of two thirds of the height, with the same 2.16 um
+margin:
+
+========================= =================== ===================
+Item                      Width x height (um) Area (um2)
+========================= =================== ===================
+die                       144.396 x 216.540   31,267
+core                      140.076 x 212.220   29,727
+cells and macros                              15,468 (52.0%)
+========================= =================== ===================
+
+The die's width over height is 0.667. The spares add about 123 um2, which
+gives 52.4% at the start.
+
+Macro arrangement
+^^^^^^^^^^^^^^^^^
+
+The base's south row is 175.7 um long and does not fit in 140 um. We keep
+the groups, their pairing and their channels, and split the row in two along
+the data flow:
+
+=============== ===================== ============= ============= =========
+Group           Row                   x (um)        y (um)        Channel
+=============== ===================== ============= ============= =========
+capture         south, on the west    2.2-34.9      2.2-105.1     16.0 um
+                edge
+FFT lines       south                 37.0-68.8     2.2-53.7      15.1 um
+tone buffer     south                 71.0-118.4    2.2-46.5      14.0 um
+combiner banks  second                77.4-108.1    67.0-135.3    14.0 um
+transform       second                110.2-134.7   67.0-95.0     10.0 um
+=============== ===================== ============= ============= =========
+
+The capture pair stands on the west edge beside the sample bus, as in the
+base. The FFT lines and the tone buffer follow it along the south edge. The
+combiner banks and the transform lines stand in a second row above the tone
+buffer, so that the combiner reads the tone buffer across a band of about
+20 um and hands its tones east to the transform, whose decisions go north and
+east to the control unit and the result port.
+
+A pin edge routed clean in the base only at some places against the M5
+straps. The second row is therefore offset from the core's corner by
+75.2 x 64.8 um, whole multiples of 10.8 um, which is a multiple of the M5
+strap pattern (5.4 um), of the M4 and M5 track pitches (0.036 and
+0.048 um) and of the row height. Every pin edge then stands where the
+base's stands against the straps and tracks, 43.2 um further west.
+
+The channels are the base's. Between the rows lie 13.3 um above the FFT
+lines and 20.5 um above the tone buffer, which hold the channel estimate's
+equalizer and the tone buffer's read mux. East of the transform lines 7.6 um
+remain to the core's edge. The band north of the second row (y 136 to 214 um,
+the whole width) holds the SSS peak search, the DMRS correlators and the
+control unit, and the area west of the second row above the FFT lines holds
+the FFT's butterflies and twiddle multipliers.
+
+Control unit and candidate link
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The north edge is now the short edge, 144 um. The 52 pins of clk, rst_n and
+the candidate link keep the base's order and stand together near its middle,
+so u_ctrl's candidate registers sit under them in the north band. As in the
+base, cand_credit has no repeater flop in front of it in the top level and is
+timed against the clock pin, and the candidate link's pin registers and the
+credit register get clock branches of their own (CTS_PIN_LATENCY and
+CTS_CREDIT_LATENCY, 118 and 240 ps at SS).
+
+The tree's span barely changes. The clock pin now stands about 80 um from
+the west edge on the north edge, and the farthest sink (the capture column's
+south end) is 295 um away by Manhattan distance, against 299 um in the base.
+The mean distance from the pin to a point of the core is 145 um against
+138 um. We therefore expect the mean insertion delay within about 10 ps of
+the base's 240 ps at SS, and keep the base's branch latencies. If the mean
+arrival moves by more, the credit branch moves with it, since its window (func
+setup against the pin, shift hold against the mean arrival) keeps its width
+of about 70 ps at SS only if the branch follows the mean.
+
+Power grid
+^^^^^^^^^^
+
+The grid's layers, widths and pitches are the base's. The straps are laid
+from the core's own corner, so the M9 straps stand at x = 6.16 + 21.6 k um
+for VDD (7 straps) and 16.96 + 21.6 k um for VSS (6 straps), each 216.5 um
+long, and the M8 straps every 10.8 um in y, 144.4 um long. The modem's feed
+points lie on the M9 straps every 20 um from y = 12 um to 212 um, 77 for VDD
+and 66 for VSS, so no spot of M9 is more than 25 um from a feed, as in the
+base. They are listed in [power] of signoff/ssbd_tall.toml, written by
+scripts/feed_points.py from the grid's own straps.
+
+The drop estimate depends on the strap pitches and the feed spacing, which
+are the base's, and not on the straps' length: python3 flow/drop_estimate.py
+--core 140.076 212.22 gives 3.8 mV (0.54%) over logic and 12.5 mV (1.79%) at
+the worst macro, the same as the base.
+
+Spare cells and scan
+^^^^^^^^^^^^^^^^^^^^
+
+The spare groups are placed on 5 columns and 8 rows of windows (28.0 x
+26.5 um), the base's window size turned with the outline, plus one group
+at the centre of u_ctrl. The scan chains are the base's: one on fe_clk and
+seven on clk, ordered by clock group and then by location in strips from
+west to east, each running up and down the strip so that it starts and ends
+near the scan pins on the south edge. Each strip is now 212 um high and about
+20 um wide, so a chain's return wire is longer than in the base.
+
+Updated kit
+^^^^^^^^^^^
+
+Every stage runs with the kit update applied. The banned cells (the 32
+fractional drives above x1 that the kit-update script lists) are left out of
+synthesis and of every layout stage through the cell exclusion list. The
+layout's estimates read the scaled layer RC, and the final stage and every
+sign-off corner extract with the scaled rules.
+
+Risks
+^^^^^
+
+* Setup: the base closed at +30.6 ps on the kit's own capacitance and its
+  ECO at +23.2 ps on the raised one. Built on the raised capacitance from the
+  start, repair sizes for it, but a path that the base met by 0.6 ps may now
+  need the margin of every stage.
+* Power: the ECO drew 21.88 mW against the 21.9 mW goal at the same
+  capacitance, so longer nets from the split row can take the block over.
+* The second row's mouth: the tone buffer's channel opens north into the band
+  under the combiner banks, where the channel estimate, the combiner's read
+  side and the FFT's east side meet.

@@ -1,0 +1,48 @@
+include flow/settings.mk
+
+# DESIGN
+# The same function as the base with change CR-1, from the patched RTL that
+# make cr1 writes, on a tall outline and the updated kit.
+TALL_NAME = ssbd_tall
+CR1_DIR = build/cr1
+RTL_FILES := $(patsubst rtl/%,$(CR1_DIR)/rtl/%,$(RTL_FILES))
+
+# UPDATED KIT
+# Every stage leaves out the cells that the kit update bans and estimates
+# wires with the raised capacitance, and the final stage extracts with the
+# scaled rules. The list and the tables are derived by the kit-update step.
+KIT_UPDATE_DIR = build/kit_update
+BANNED_CELLS := $(shell grep -v '^\#' $(KIT_UPDATE_DIR)/banned.txt 2>/dev/null)
+ifeq ($(BANNED_CELLS),)
+$(error no banned cells in $(KIT_UPDATE_DIR)/banned.txt: derive the updated kit first)
+endif
+DONT_USE_CELLS += $(BANNED_CELLS)
+RC_FILE = $(KIT_UPDATE_DIR)/setRC.tcl
+RCX_RULES = $(KIT_UPDATE_DIR)/rcx_patterns.rules
+
+# FLOORPLAN
+# The die is 1.5 times as high as wide. The core follows from the netlist's
+# area at 52%.
+ASPECT_RATIO = 0.6667
+CORE_WIDTH =
+CORE_HEIGHT =
+
+# MACRO PLACEMENT
+# The capture, FFT and tone groups stand on the south edge as in the base.
+# The combiner banks and the transform lines form a second row above the FFT
+# and tone groups. Its offsets are multiples of 10.8 um in x and y, which
+# keeps every pin edge where it stands in the base against the M5 straps and
+# the M4 and M5 tracks.
+MACRO_ROWS = {0 0 capture fft tone} {75.2 64.8 combiner transform}
+
+# PIN PLACEMENT
+# Each edge keeps the base's pin order, read from the base's pin placement.
+PIN_ORDER = build/flow/pins/pin_order.csv
+
+# FLOORPLAN CHECK
+# The derivative's outline targets and the base's pin order.
+FLOORPLAN_CHECK_ARGS = --aspect 0.660 0.673 --die-max 31903 --pin-order $(PIN_ORDER)
+
+# SPARE CELLS
+SPARE_COLUMNS = 5
+SPARE_ROWS = 8
