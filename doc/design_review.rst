@@ -199,3 +199,85 @@ Findings
        SSS combine starts only after the SSS words are written.
      - frame schedule in the specification, unit test of the channel
        estimate, every bench run
+
+Tall derivative
+---------------
+
+The floorplan plan of ssbd_tall (the floorplan section, under Tall
+derivative) was reviewed before it was laid out, with only the requirements,
+the derivative's requirement and the plan. The review recomputed the
+outline (52.03% at the start, 52.45% with the spares, 31,267 um2, width over
+height 0.667), the macro groups against their masters, the pin counts per
+edge against the track pitch, the tree's span, the M9 straps and feed
+points, the tone buffer channel's mouth (about 40% of its tracks), the scan
+return wires and the spare grid, and found them right. Its six findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The credit register's window at the targets is narrower than the
+       plan said. Setup is 39 - dc ps and FF shift hold 17 + 0.6 (dc - dm)
+       ps, so +30 and +10 ps hold only while the mean arrival rises by at
+       most about 19 ps. The plan allowed 10 ps for the geometry, and the
+       raised capacitance adds about 9 ps. A branch that follows the mean
+       gives +18 ps of setup, and one kept at 240 ps gives +5.6 ps of hold
+       at FF.
+     - high
+     - The branch no longer follows the mean. The first layout keeps the
+       base's latencies, and CTS_CREDIT_LATENCY is set between the two
+       bounds from the measured mean arrival if either slack is short.
+     - sign-off slack of ssbd_tall (cand_credit, func SS and shift FF)
+   * - T2
+     - The only layout on the updated kit, the base's ECO, reached +23.2 ps
+       and 21.88 mW. The derivative needs +30 ps at no more than 21.9 mW,
+       and its longer scan returns and trunk take about 7 uW before repair.
+     - high
+     - The layout is built on the scaled RC from synthesis on, so repair
+       sizes for it at every stage. The margins and the power are judged at
+       global route. Where three attempts miss either, the best layout is
+       kept and the miss listed.
+     - sign-off slack and logic power of ssbd_tall
+   * - T3
+     - The plan gave no budget for the 5,000 hold buffers. At five buffers on
+       each of the 1,444 macro inputs, the base's method needs about 7,200,
+       and the early pin registers about 250 more.
+     - high
+     - None needed. The same hold repair placed 3,206 buffers on the base
+       (897 of them at macro pins, run r14), because most macro inputs need
+       none. The HB delay cells stay barred, as in the base.
+     - hold buffers by class on ssbd_tall (make tall-own)
+   * - T4
+     - The band between the rows, 18.3 um high at a second row 64.8 um
+       above the core's corner, had 869 um2 of rows over the tone buffer,
+       against about 1,284 um2 for the channel estimate alone.
+     - medium
+     - The second row moves up by 21.6 um more (86.4 um above the corner,
+       +86.4 um from its place in the base). The band is then 42.1 um high,
+       1,891 um2 over the tone buffer, and the north band keeps about
+       7,900 um2.
+     - placement picture by unit and congestion at global route of
+       ssbd_tall
+   * - T5
+     - The plan did not say whether the average wire RC that placement and
+       the tree use before routing is scaled. Unscaled, the branches would be
+       built on the old capacitance.
+     - low
+     - None needed. The derived RC file scales the signal and clock averages
+       by 1.15 as well as every layer's capacitance, and the tree estimates
+       with M5's scaled values.
+     - the kit-update self-check (make eco-cases)
+   * - T6
+     - The plan called the second row's offset a whole multiple of 10.8 um,
+       which 75.2 um is not, gave M4's pitch as 0.036 um, and put a band
+       above the FFT lines that no second-row macro faces.
+     - low
+     - The text states the shift from the base's place (-43.2, +86.4 um) and
+       the pitches that cross each pin edge, and drops the FFT band.
+     - the floorplan section

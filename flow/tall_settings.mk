@@ -4,7 +4,7 @@ include flow/settings.mk
 # The same function as the base with change CR-1, from the patched RTL that
 # make cr1 writes, on a tall outline and the updated kit.
 TALL_NAME = ssbd_tall
-CR1_DIR = build/cr1
+CR1_DIR = build/tall/cr1
 RTL_FILES := $(patsubst rtl/%,$(CR1_DIR)/rtl/%,$(RTL_FILES))
 
 # UPDATED KIT
@@ -29,11 +29,11 @@ CORE_HEIGHT =
 
 # MACRO PLACEMENT
 # The capture, FFT and tone groups stand on the south edge as in the base.
-# The combiner banks and the transform lines form a second row above the FFT
-# and tone groups. Its offsets are multiples of 10.8 um in x and y, which
-# keeps every pin edge where it stands in the base against the M5 straps and
-# the M4 and M5 tracks.
-MACRO_ROWS = {0 0 capture fft tone} {75.2 64.8 combiner transform}
+# The combiner banks and the transform lines form a second row above the tone
+# buffer, moved from their place in the base by -43.2 um in x and +86.4 um in
+# y. Both are whole multiples of 10.8 um, which keeps every pin edge where it
+# stands in the base against the M5 straps and the tracks.
+MACRO_ROWS = {0 0 capture fft tone} {75.2 86.4 combiner transform}
 
 # PIN PLACEMENT
 # Each edge keeps the base's pin order, read from the base's pin placement.

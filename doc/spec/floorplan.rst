@@ -781,31 +781,35 @@ capture         south, on the west    2.2-34.9      2.2-105.1     16.0 um
                 edge
 FFT lines       south                 37.0-68.8     2.2-53.7      15.1 um
 tone buffer     south                 71.0-118.4    2.2-46.5      14.0 um
-combiner banks  second                77.4-108.1    67.0-135.3    14.0 um
-transform       second                110.2-134.7   67.0-95.0     10.0 um
+combiner banks  second                77.4-108.1    88.6-156.9    14.0 um
+transform       second                110.2-134.7   88.6-116.6    10.0 um
 =============== ===================== ============= ============= =========
 
 The capture pair stands on the west edge beside the sample bus, as in the
 base. The FFT lines and the tone buffer follow it along the south edge. The
 combiner banks and the transform lines stand in a second row above the tone
 buffer, so that the combiner reads the tone buffer across a band of about
-20 um and hands its tones east to the transform, whose decisions go north and
+42 um and hands its tones east to the transform, whose decisions go north and
 east to the control unit and the result port.
 
 A pin edge routed clean in the base only at some places against the M5
-straps. The second row is therefore offset from the core's corner by
-75.2 x 64.8 um, whole multiples of 10.8 um, which is a multiple of the M5
-strap pattern (5.4 um), of the M4 and M5 track pitches (0.036 and
-0.048 um) and of the row height. Every pin edge then stands where the
-base's stands against the straps and tracks, 43.2 um further west.
+straps. The second row is therefore moved from its place in the base by
+-43.2 um in x and +86.4 um in y, whole multiples of 10.8 um. That is a
+multiple of the M5 strap pattern (5.4 um), of the track pitches that cross
+the pin edges (M3 0.036 um and M5 0.048 um in x, M4 0.048 um in y) and of
+the row height, so every pin edge stands where the base's stands against the
+straps and tracks. In the settings the row starts 75.2 x 86.4 um from the
+core's south-west corner.
 
-The channels are the base's. Between the rows lie 13.3 um above the FFT
-lines and 20.5 um above the tone buffer, which hold the channel estimate's
-equalizer and the tone buffer's read mux. East of the transform lines 7.6 um
-remain to the core's edge. The band north of the second row (y 136 to 214 um,
-the whole width) holds the SSS peak search, the DMRS correlators and the
-control unit, and the area west of the second row above the FFT lines holds
-the FFT's butterflies and twiddle multipliers.
+The channels are the base's. The band between the tone buffer and the second
+row is 42.1 um high (1,891 um2 of rows over the tone buffer), and holds the
+channel estimate's equalizer with the combiner's read side. East of the tone buffer, x 118
+to 142 um below the transform lines, about 1,500 um2 remain for the channel
+estimate and the transform's input side, and 7.6 um remain east of the
+transform lines. The band north of the second row (y 158 to 214 um, the whole
+width, about 7,900 um2) holds the SSS peak search, the DMRS correlators and
+the control unit, and the area west of the second row above the FFT lines
+holds the FFT's butterflies and twiddle multipliers.
 
 Control unit and candidate link
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -820,13 +824,21 @@ CTS_CREDIT_LATENCY, 118 and 240 ps at SS).
 
 The tree's span barely changes. The clock pin now stands about 80 um from
 the west edge on the north edge, and the farthest sink (the capture column's
-south end) is 295 um away by Manhattan distance, against 299 um in the base.
-The mean distance from the pin to a point of the core is 145 um against
-138 um. We therefore expect the mean insertion delay within about 10 ps of
-the base's 240 ps at SS, and keep the base's branch latencies. If the mean
-arrival moves by more, the credit branch moves with it, since its window (func
-setup against the pin, shift hold against the mean arrival) keeps its width
-of about 70 ps at SS only if the branch follows the mean.
+south end) is 292 to 295 um away by Manhattan distance, against 299 um in the
+base. The mean distance from the pin to a point of the core is 145 um against
+138 um. The raised capacitance adds its own delay to the trunk and the
+leaves, about 9 ps at SS by the review's estimate, so the mean arrival may
+rise by 10 to 20 ps.
+
+The credit register's window is narrow at the targets. With base figures of
++39 ps func setup at SS and +17 ps shift hold at FF, and FF delays about 0.6
+of SS, a branch moved by dc and a mean moved by dm give a setup of 39 - dc
+and a hold of 17 + 0.6 (dc - dm). Both targets (+30 and +10 ps) hold only
+while dc is at most 7 ps and at least dm - 12 ps, so the mean may rise by
+about 19 ps. We keep the base's branch latencies for the first layout, read
+the mean arrival after the tree and the credit register's two slacks at
+sign-off, and set CTS_CREDIT_LATENCY between the two bounds if either is
+short.
 
 Power grid
 ^^^^^^^^^^
