@@ -9,7 +9,7 @@ THREADS ?= 8
 # Synthesis, layout and equivalence rules live with the tool set
 FLOW = $(MAKE) --no-print-directory -f tools/flow.mk
 
-.PHONY: help model sim unit ci signoff early check-floorplan clean xcheck synth floorplan place timing equivalence picture picture-placement
+.PHONY: help model sim unit ci signoff signoff-base signoff-tall early check-floorplan clean xcheck synth floorplan place timing equivalence picture picture-placement
 
 help:
 	@echo "make model            reference model: test vectors into tests/cases and the decision check"
@@ -78,11 +78,13 @@ ci:
 	$(MAKE) pin-order-case
 	$(MAKE) cr1-sim
 	$(MAKE) cr1-sim-case
+	$(MAKE) tall-check
+	$(MAKE) tall-early
 
 # FOUR-STATE RESET RUN
 # On the RTL, or on a netlist with XCHECK_NETLIST=.
 XCHECK_NETLIST ?=
-XCHECK_DIR = $(BUILD)/xcheck$(if $(XCHECK_NETLIST),_netlist)
+XCHECK_DIR ?= $(BUILD)/xcheck$(if $(XCHECK_NETLIST),_netlist)
 .PHONY: xcheck-netlist-case
 
 xcheck:
@@ -154,11 +156,12 @@ targets-case:
 # of build/flow unless NETLIST= names another.
 CELL_LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 HOLD_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(BUILD)/flow/final/ssbd.v)
+HOLD_LIST ?= $(BUILD)/hold_buffers.txt
 .PHONY: hold-buffers hold-buffers-case
 
 hold-buffers:
 	@mkdir -p $(BUILD)
-	$(PYTHON) scripts/hold_buffers.py $(HOLD_NETLIST) --lef-dir $(CELL_LEF_DIR) --list $(BUILD)/hold_buffers.txt
+	$(PYTHON) scripts/hold_buffers.py $(HOLD_NETLIST) --lef-dir $(CELL_LEF_DIR) --list $(HOLD_LIST)
 
 # Passes only if the count refuses a cell named by hold repair that is no
 # buffer, and a netlist that is missing.
@@ -289,7 +292,13 @@ register-shares-case:
 # runs/signoff.csv unless SIGNOFF_RECORD=.
 SIGNOFF_RECORD ?= --record
 
+# The derivative's branch runs beside the base's once the base's pins, which
+# it takes its pin order from, and the updated kit's files are written.
 signoff:
+	$(MAKE) tall-inputs
+	$(MAKE) -j2 --output-sync=recurse signoff-base signoff-tall
+
+signoff-base:
 	$(FLOW) gds THREADS=$(THREADS)
 	$(SIGNOFF) run signoff/ssbd.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full
 	$(MAKE) scan-shift NETLIST=$(BUILD)/flow/final/ssbd.v
@@ -321,13 +330,17 @@ signoff:
 
 # TALL DERIVATIVE
 # ssbd_tall: the base's function with CR-1 on a tall outline, on the updated
-# kit. Its flow is the base's with flow/tall_settings.mk, in build/tall; it
-# takes the base's pin order from the base's pin placement.
+# kit. Its flow is the base's with flow/tall_settings.mk, in build/tall, on
+# its own copy of the patched RTL, and it takes the base's pin order from the
+# base's pin placement.
 TALL_DIR = $(BUILD)/tall
 TALL = $(FLOW) SETTINGS=flow/tall_settings.mk FLOW_DIR=$(TALL_DIR) NETLIST=$(TALL_DIR)/synth/ssbd.v
-.PHONY: tall-inputs tall-place tall-gds tall-early tall-check tall-report
+TALL_NETLIST = $(TALL_DIR)/final/ssbd.v
+TALL_TARGETS = --aspect 0.660 0.673
+.PHONY: tall-inputs tall-place tall-gds tall-early tall-check tall-report tall-own tall-handoff
 
-tall-inputs: cr1
+tall-inputs:
+	$(MAKE) cr1 CR1=$(TALL_DIR)/cr1
 	$(FLOW) pin-order
 	$(ECO) kit-update
 
@@ -345,6 +358,29 @@ tall-check: tall-place
 
 tall-report: tall-inputs
 	$(TALL) report REPORT_STAGE=$(or $(REPORT_STAGE),final)
+
+# The project's own scripts on the routed derivative: scan shift, the CR-1
+# bench runs on its RTL and on its netlist, targets, the four-state reset run,
+# the floorplan check, hold buffers by class and the banned-cell count.
+tall-own:
+	$(MAKE) scan-shift NETLIST=$(TALL_NETLIST) SCAN_DIR=$(BUILD)/scan_tall
+	$(MAKE) cr1-sim CR1=$(TALL_DIR)/cr1
+	$(MAKE) cr1-sim NETLIST=$(TALL_NETLIST) CR1=$(TALL_DIR)/cr1
+	$(PYTHON) scripts/check_targets.py --def $(TALL_DIR)/final/ssbd.def --netlist $(TALL_NETLIST) \
+		--settings flow/tall_settings.mk --bench $(TALL_DIR)/cr1/sim $(TALL_TARGETS)
+	$(MAKE) xcheck XCHECK_NETLIST=$(TALL_NETLIST) XCHECK_DIR=$(BUILD)/xcheck_tall
+	$(MAKE) tall-check
+	$(MAKE) hold-buffers NETLIST=$(TALL_NETLIST) HOLD_LIST=$(BUILD)/hold_buffers_tall.txt
+	$(PYTHON) scripts/check_banned.py --banned $(BUILD)/kit_update/banned.txt $(TALL_NETLIST)
+
+tall-handoff: tall-gds
+	$(HANDOFF) HANDOFF_FLOW_DIR=$(TALL_DIR) HANDOFF_NAME=ssbd_tall HANDOFF_RULES=$(BUILD)/kit_update/rcx_patterns.rules
+
+signoff-tall:
+	$(MAKE) tall-gds
+	$(SIGNOFF) run signoff/ssbd_tall.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_tall
+	$(MAKE) tall-own
+	$(MAKE) tall-handoff
 
 # CHANGE CR-1
 # rtl/ and model/ stay as released, because the base is built from them. The

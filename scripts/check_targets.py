@@ -15,8 +15,8 @@ import scan_shift  # noqa: E402
 
 # TARGETS
 PLANNED_CELLS = 50000
-ASPECT = 1.5
-ASPECT_TOLERANCE = 0.01
+# Die width over height, unless --aspect gives the range.
+ASPECT_RANGE = (1.485, 1.515)
 STARTING_UTILIZATION = 52.0
 SLVT_MAX = 35.0
 LOOP_CYCLES = 8
@@ -125,6 +125,8 @@ def main():
     parser.add_argument('--netlist', required=True, help='netlist written from the same stage')
     parser.add_argument('--settings', default='flow/settings.mk')
     parser.add_argument('--bench', default='build/sim', help='folder of the top-level bench builds and logs')
+    parser.add_argument('--aspect', nargs=2, type=float, default=ASPECT_RANGE, metavar=('MIN', 'MAX'),
+                        help='range of the die width over its height')
     args = parser.parse_args()
 
     for path in (args.def_file, args.netlist, args.settings):
@@ -148,9 +150,9 @@ def main():
     x0, y0, x1, y1 = design['die']
     width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
     aspect = width / height
-    within = abs(aspect - ASPECT) <= ASPECT_TOLERANCE * ASPECT
-    table.add('die aspect ratio', f'{ASPECT}:1 +/- {ASPECT_TOLERANCE:.0%}',
-              f'{width:.2f} x {height:.2f} um, {aspect:.3f}:1', 'pass' if within else 'FAIL')
+    low, high = args.aspect
+    table.add('die aspect ratio', f'width over height {low} to {high}',
+              f'{width:.2f} x {height:.2f} um, {aspect:.3f}', 'pass' if low <= aspect <= high else 'FAIL')
     stated = float(settings.get('CORE_UTILIZATION', 'nan'))
     table.add('starting utilization', f'{STARTING_UTILIZATION:.0f} %', f'{stated:.0f} % in the settings',
               'stated' if stated == STARTING_UTILIZATION else 'differs')
