@@ -258,7 +258,8 @@ proc clock_pins {pattern} {
 }
 set clock_net [[$block findBTerm clk] getNet]
 hang_on_tree [clock_pins $::env(CTS_PIN_REGISTERS)] $clock_net $::env(CTS_PIN_LATENCY) candidate_pin_clock $::env(CTS_BUFFER) 1
-hang_on_tree [clock_pins $::env(CTS_CREDIT_REGISTERS)] $clock_net $::env(CTS_CREDIT_LATENCY) candidate_credit_clock $::env(CTS_BUFFER) 1
+hang_on_tree [clock_pins $::env(CTS_CREDIT_REGISTERS)] $clock_net $::env(CTS_CREDIT_LATENCY) candidate_credit_clock \
+  $::env(CTS_CREDIT_BUFFER) 1
 
 # LEGALIZATION
 detailed_placement

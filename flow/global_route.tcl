@@ -7,8 +7,12 @@ estimate_parasitics -placement
 read_sdc $::env(SDC_FUNC)
 
 # GLOBAL ROUTE
-# Signals stay on M2 to M7. M8 and M9 carry the grid alone.
+# Signals stay on M2 to M7. M8 and M9 carry the grid alone. Clock nets may
+# be held to upper layers of their own.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {$::env(CLOCK_ROUTING_LAYERS) ne ""} {
+  set_routing_layers -clock $::env(CLOCK_ROUTING_LAYERS)
+}
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 set report_dir [file dirname $::env(STAGE_OUTPUT)]
 global_route -congestion_report_file $report_dir/congestion.rpt

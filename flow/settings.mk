@@ -150,6 +150,7 @@ CTS_PIN_REGISTERS = u_ctrl.u_candidates.pin_*
 CTS_PIN_LATENCY = 118
 CTS_CREDIT_REGISTERS = u_ctrl.u_candidates.cand_credit*
 CTS_CREDIT_LATENCY = 240
+CTS_CREDIT_BUFFER = $(CTS_BUFFER)
 
 # CLOCK TREE REPAIR
 # Slew is repaired with a margin (%), since extraction read up to 30% more
@@ -165,7 +166,10 @@ SLEW_MARGIN = 15
 PORT_BUFFER = BUFx4_ASAP7_75t_R
 
 # GLOBAL ROUTE
+# Clock nets route on the signal layers unless CLOCK_ROUTING_LAYERS (such as
+# M5-M7) holds them apart.
 ROUTING_ADJUSTMENT = 0.3
+CLOCK_ROUTING_LAYERS =
 ROUTE_SETUP_MARGIN = 20
 
 # DETAILED ROUTE

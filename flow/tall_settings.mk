@@ -21,11 +21,12 @@ RC_FILE = $(KIT_UPDATE_DIR)/setRC.tcl
 RCX_RULES = $(KIT_UPDATE_DIR)/rcx_patterns.rules
 
 # FLOORPLAN
-# The die is 1.5 times as high as wide. The core follows from the netlist's
-# area at 52%.
+# The die is 1.5 times as high as wide. The outline is fixed from the first
+# synthesis of the patched RTL without the banned cells (10,261 um2 of cells
+# and 5,207 um2 of macros at 52%).
 ASPECT_RATIO = 0.6667
-CORE_WIDTH =
-CORE_HEIGHT =
+CORE_WIDTH = 140.076
+CORE_HEIGHT = 212.22
 
 # MACRO PLACEMENT
 # The capture, FFT and tone groups stand on the south edge as in the base.
