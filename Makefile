@@ -24,7 +24,9 @@ help:
 	@echo "make ci               what CI runs"
 	@echo "make eco              kit-update ECO on the closed layout, GDS and its own checks"
 	@echo "make meco             metal-only change CR-1 on the ECO layout, GDS, proofs and its own checks"
-	@echo "make handoff          hand-off views of the closed, the ECO and the metal-change layout (doc/handoff.rst)"
+	@echo "make handoff          hand-off views of the closed, the ECO, the metal-change and the tall layout (doc/handoff.rst)"
+	@echo "make tall-place       the tall derivative ssbd_tall through placement; tall-gds to GDS"
+	@echo "make tall-own         the project's own scripts on the routed ssbd_tall"
 	@echo "make records          worst paths, clock tree, enables and undecided points of the last sign-off run"
 	@echo "make scan-enable-report  scan enable tree in shift at each corner of the last sign-off run"
 	@echo "make picture-placement   cells by unit, macros and pins of the final layout into doc/placement.png"
@@ -182,9 +184,11 @@ hold-buffers-case:
 
 # HAND-OFF VIEWS
 HANDOFF = $(MAKE) --no-print-directory -f tools/handoff.mk
-.PHONY: handoff pin-order-case records records-case scan-enable-report
+.PHONY: handoff handoff-base pin-order-case records records-case scan-enable-report
 
-handoff:
+handoff: handoff-base tall-handoff
+
+handoff-base:
 	$(FLOW) gds THREADS=$(THREADS)
 	$(HANDOFF) HANDOFF_FLOW_DIR=$(BUILD)/flow
 	$(MAKE) eco
@@ -326,7 +330,7 @@ signoff-base:
 	$(MAKE) cr1-sim-case
 	$(MAKE) cr1-sim NETLIST=$(BUILD)/meco/final/ssbd.v
 	$(MAKE) meco-cases
-	$(MAKE) handoff
+	$(MAKE) handoff-base
 
 # TALL DERIVATIVE
 # ssbd_tall: the base's function with CR-1 on a tall outline, on the updated

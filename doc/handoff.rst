@@ -3,8 +3,9 @@ Hand-off views
 
 Chip integration takes ssbd as one hard block. The views below are built by
 make from the routed layout of a run, and nothing in them is edited by hand.
-We build them for the closed design, for the kit-update ECO and for the
-metal-only change CR-1 on the ECO's layout, from the same scripts:
+We build them for the closed design, for the kit-update ECO, for the
+metal-only change CR-1 on the ECO's layout and for the tall derivative
+ssbd_tall, from the same scripts:
 
 ::
 
@@ -13,8 +14,9 @@ metal-only change CR-1 on the ECO's layout, from the same scripts:
     make -f tools/handoff.mk pin-order-case liberty-order-case
 
 make handoff builds the closed design's views into build/handoff/ssbd,
-after the ECO the ECO design's into build/handoff/ssbd_eco, and after the
-metal-only change its views into build/handoff/ssbd_meco. The ECO layout is
+after the ECO the ECO design's into build/handoff/ssbd_eco, after the
+metal-only change its views into build/handoff/ssbd_meco, and then the tall
+derivative's into build/handoff/ssbd_tall (make tall-handoff alone). The ECO layout is
 the base that tapes out, and ssbd_meco differs from it in metal and via
 masks alone, on the layers that the specification's section on the
 metal-only change names.
@@ -171,6 +173,28 @@ Cross-checks made on the views of r04 with the same scripts (commits
   out byte for byte the same. The router's model writer indexes the arcs by
   the clock's slew at the port, so it does not show the fault, and we keep
   the derived constraints for writers that do.
+
+Tall derivative
+---------------
+
+ssbd_tall's views come from the same scripts with its own layout (build/tall)
+and the scaled extraction rules, since it is built on the updated kit. Its
+die is 144.396 x 216.540 um, and every edge holds the base's pins in the
+base's order, so the pin order file differs from the base's in the positions
+alone. The floorplan check compares the placed pins with the base's order
+on every edge, and the views' own check compares them with the abstract.
+Its supply pins are the M9 straps, seven of VDD and six of VSS, 216.5 um
+long. The first build (layout A1 of run r16) gave::
+
+  PIN ORDER PASS: 204 signal pins match the layout (west 69, north 52, east 66, south 17), abstract agrees
+  Liberty views ordered slow > typical > fast at cand_credit
+
+================================= ========== ========== ==========
+cand_credit from clk (ps), tall   slow       typical    fast
+================================= ========== ========== ==========
+late, clock-to-output             262.1      205.9      175.9
+early, clock-to-output            249.9      196.8      168.0
+================================= ========== ========== ==========
 
 Known limits
 ------------

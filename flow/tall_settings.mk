@@ -40,6 +40,14 @@ MACRO_ROWS = {0 0 capture fft tone} {75.2 86.4 combiner transform}
 # Each edge keeps the base's pin order, read from the base's pin placement.
 PIN_ORDER = build/flow/pins/pin_order.csv
 
+# CLOCK TREE
+# On the raised capacitance the credit register's window (func setup against
+# the clock pin, shift hold against the mean arrival) is about 9 ps short of
+# both targets. A BUFx4 at the head of its branch, 4.5 ps slower at SS than
+# the BUFx16f and lighter on its tap, brings it 2 ps later, which keeps
+# setup above +30 ps, and saves 11 uW of clock power (trial A3, run r16).
+CTS_CREDIT_BUFFER = BUFx4_ASAP7_75t_SL
+
 # FLOORPLAN CHECK
 # The derivative's outline targets and the base's pin order.
 FLOORPLAN_CHECK_ARGS = --aspect 0.660 0.673 --die-max 31903 --pin-order $(PIN_ORDER)
