@@ -365,7 +365,8 @@ tall-report: tall-inputs
 
 # The project's own scripts on the routed derivative: scan shift, the CR-1
 # bench runs on its RTL and on its netlist, targets, the four-state reset run,
-# the floorplan check, hold buffers by class and the banned-cell count.
+# the floorplan check, hold buffers by class, the banned-cell count and the
+# distance from every cell to its nearest spare group.
 tall-own:
 	$(MAKE) scan-shift NETLIST=$(TALL_NETLIST) SCAN_DIR=$(BUILD)/scan_tall
 	$(MAKE) cr1-sim CR1=$(TALL_DIR)/cr1
@@ -376,6 +377,7 @@ tall-own:
 	$(MAKE) tall-check
 	$(MAKE) hold-buffers NETLIST=$(TALL_NETLIST) HOLD_LIST=$(BUILD)/hold_buffers_tall.txt
 	$(PYTHON) scripts/check_banned.py --banned $(BUILD)/kit_update/banned.txt $(TALL_NETLIST)
+	$(PYTHON) scripts/spare_reach.py --spares $(TALL_DIR)/spares/spares.tsv --def $(TALL_DIR)/final/ssbd.def
 
 tall-handoff: tall-gds
 	$(HANDOFF) HANDOFF_FLOW_DIR=$(TALL_DIR) HANDOFF_NAME=ssbd_tall HANDOFF_RULES=$(BUILD)/kit_update/rcx_patterns.rules
