@@ -184,7 +184,8 @@ base's order, so the pin order file differs from the base's in the positions
 alone. The floorplan check compares the placed pins with the base's order
 on every edge, and the views' own check compares them with the abstract.
 Its supply pins are the M9 straps, seven of VDD and six of VSS, 216.5 um
-long. The first build (layout A1 of run r16) gave::
+long. The build of layout A3 (run r16), the layout that release 1.3
+records, gave::
 
   PIN ORDER PASS: 204 signal pins match the layout (west 69, north 52, east 66, south 17), abstract agrees
   Liberty views ordered slow > typical > fast at cand_credit
@@ -192,8 +193,8 @@ long. The first build (layout A1 of run r16) gave::
 ================================= ========== ========== ==========
 cand_credit from clk (ps), tall   slow       typical    fast
 ================================= ========== ========== ==========
-late, clock-to-output             262.1      205.9      175.9
-early, clock-to-output            249.9      196.8      168.0
+late, clock-to-output             264.8      207.6      176.7
+early, clock-to-output            252.8      198.7      169.0
 ================================= ========== ========== ==========
 
 Known limits

@@ -450,6 +450,17 @@ such a proof in place of a kill. The lost reset of discard_seen is killed by
 the status read after the second rst_n alone, and the clear that ignores
 retire by the status reads that wait at the FIFO head.
 
+The tall derivative
+~~~~~~~~~~~~~~~~~~~
+
+ssbd_tall is built from the same patched RTL, so its function is checked by
+the same runs: sign-off's bench, coverage, mutants and gate-level runs of
+the CR-1 bench on its netlist, and its equivalence checks against the
+patched RTL. make tall-own also runs the twelve CR-1 runs on its final
+netlist, the scan shift through its eight chains and the four-state reset
+run on its netlist. All of these passed on layout A3 (run r16) and in the
+record of release 1.3.
+
 Running
 -------
 

@@ -207,3 +207,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 74,901, 74,918 and 74,918
      - 59.0%
      - r15_release.rst
+   * - r16
+     - 25734e8
+     - the tall derivative ssbd_tall to GDS: layouts A1 (the base's clock settings), A2 (clock on M5 to M7) and A3 (BUFx4 at the head of the credit branch, kept); whole sign-off of A3, 29 passed, record not yet written
+     - +32.5 A1, +32.2 A2, +31.9 A3 (sign-off, SS)
+     - 0
+     - +1.7 A1, +0.8 A2, +2.1 A3 (shift, FF, cand_credit)
+     - 0 (no overflowing edge)
+     - 0 router, 0 deck (A3)
+     - 74,968 (A3)
+     - 59.2% (A3)
+     - r16_tall.rst

@@ -123,12 +123,28 @@ logic power                      21.882 mW     21.897 mW     +15 uW
 clock, sequential,               5.790, 9.312, 5.599, 9.361, -191, +49,
 combinational                    6.780 mW      6.937 mW      +157 uW
 IR drop                          2.24%         2.15%
-hold buffers                     3,223         3,284         +61
-functional D, clock gate         1,262, 5,     1,266, 14,
-enable, scan SI, macro pins,     794, 898,     774, 966,
-logic, mixed                     124, 140      118, 146
+hold buffers                     3,223         3,295         +72
+functional D, clock gate         1,262, 5,     1,293, 10,
+enable, scan SI, macro pins,     794, 898,     780, 977,
+logic, mixed                     124, 140      99, 136
 longest signal net               180.9 um      195.0 um
 ================================ ============= ============= ===========
+
+The project's own clock report (make records, clock-report, on each final
+database with its sign-off run's SPEF, SS, late arrivals in ps) gives:
+
+=============================== ====================== ======================
+clk sinks                       ssbd_eco               ssbd_tall
+=============================== ====================== ======================
+all 15,856 / 15,858, mean       260.3 (91.7 to 275.2)  266.0 (107.2 to 284.7)
+gated flip-flops, mean, spread  261.5, 30.8            266.9, 29.2
+free flip-flops, mean           255.2                  262.0
+macro clock pins, mean, spread  252.0, 28.8            265.4, 31.8
+=============================== ====================== ======================
+
+The earliest sinks are the candidate link's pin registers on their own
+branch, and the latest are the FFT lines' clock pins, at the south edge
+farthest from the clock pin.
 
 The causes that the reports show, and what was not traced:
 
@@ -140,20 +156,35 @@ The causes that the reports show, and what was not traced:
   on, where the ECO only mended what the raised capacitance broke on a
   layout closed without it. Placement and global route ended 13 and 6 ps
   better than the base's at the same stages.
-* Clock: the mean arrival is 5.6 ps later at SS, as the plan expected from
-  the longer trunk between the north edge and the core's centre. The skew
+* Clock: the mean arrival is 5.6 ps later at SS in sign-off and 5.7 ps in
+  the clock report, as the plan expected from the longer trunk between the
+  north edge and the core's centre. The macro clock pins moved most
+  (+13.4 ps), with the FFT lines now the latest sinks. The skew
   fell by 15 ps and clock power by 191 uW, of which A3's buffer accounts for
   11 uW. The rest was not traced to a part of the tree; ssbd_eco's tree
   carries the cells that its ECO swapped for the banned clock gates and
   inverters, where ssbd_tall's was built without them.
 * Combinational and switching power rose by 157 and 108 uW with the wire,
   which leaves the block 3 uW under the goal.
-* Hold buffers: 61 more, 68 of them at macro pins and 9 at clock gate
-  enables, 20 fewer on scan hops. The macro pins were not traced further.
+* Hold buffers: 72 more, 79 more at macro pins and 31 more on functional D
+  pins, 14 fewer on scan hops and 25 fewer in logic. The macro pins, whose
+  clock arrives 13.4 ps later than in ssbd_eco, were not traced further.
 * IR drop: the review expected about 2.3% from 6% fewer VSS feed points;
   sign-off read 2.15%. The spot of the worst drop was not compared.
 
 Own scripts
 -----------
 
-make tall-own on A3: see the list below.
+make tall-own on A3 passed every script::
+
+  SCAN PASS                      (8 chains: 183 and 7 x 2,261-2,262 flip-flops)
+  the 12 CR-1 runs on the patched RTL and on the final netlist: all pass
+  TARGETS PASS                   (SLVT 5.7% of 74,968 cells, width over height 0.667)
+  XCHECK PASS: no unknown control output after reset
+  floorplan check: 0 failed      (outline, 31,268 um2, 52.0%, pin order as the base's)
+  HOLD BUFFERS PASS: 3,295 classified
+  BANNED PASS: no banned instance
+  spare reach: 40 groups, 73848 cells, nearest group centre at most 19.9 um, median 9.6 um, 95% within 15.4 um
+
+make tall-handoff built A3's views, and its pin order and Liberty checks
+passed (doc/handoff.rst gives cand_credit's arcs).

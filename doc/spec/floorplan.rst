@@ -877,6 +877,43 @@ synthesis and of every layout stage through the cell exclusion list. The
 layout's estimates read the scaled layer RC, and the final stage and every
 sign-off corner extract with the scaled rules.
 
+Results
+^^^^^^^
+
+.. figure:: ../placement_tall.png
+
+   Placement of ssbd_tall (layout A3 of run r16) by unit, in the colours of
+   the base's picture, with the spare groups ringed in white.
+
+The layout follows the plan (run r16, runs/r16_tall.rst). Placement puts
+each unit where the plan expects it, the global router reports no
+overflowing edge, and the detailed route closes with no fault. Sign-off of
+layout A3:
+
+=============================== =================================================
+Item                            ssbd_tall (r16, A3)
+=============================== =================================================
+cells                           66,449 synthesized, 74,968 placed,
+                                12,218 um2
+utilization                     52.0% at the start, 59.2% routed
+setup, func SS / TT / FF        +31.9 / +97.6 / +131.8 ps
+hold, func SS / TT / FF         +39.1 / +26.2 / +13.2 ps
+hold, shift SS / TT / FF        +14.7 / +6.7 / +2.1 ps (cand_credit)
+logic power                     21.897 mW (goal 21.9 mW)
+IR drop                         2.15%
+hold buffers                    3,295
+spare cells                     40 groups, 1,120 cells, 126.0 um2 (1.0%),
+                                every cell within 19.9 um of a group's centre
+banned instances                0
+=============================== =================================================
+
+The credit register's window came out as the review's T1 warned. With the
+base's branch settings cand_credit read +34.6 ps of setup and +1.7 ps of
+shift hold at FF. A clock routed on M5 to M7 moved neither, and a slower head
+buffer on its branch (BUFx4, the setting kept) gives +31.9 and +2.1 ps. The
+shift hold at FF stays under the +10 ps target, and every other endpoint has
++13.2 ps or more.
+
 Risks
 ^^^^^
 

@@ -10,7 +10,7 @@ combiner with a residual-CFO tracker, an SSS detector built on a 128-point
 Hadamard transform, and four Gold-sequence DMRS correlators. Every register
 that loads only some cycles sits behind a clock gate of its own.
 
-Three designs come from one RTL and one layout flow:
+Four designs come from one RTL and one layout flow:
 
 - **ssbd**, the closed base: the released RTL (frozen at f65191b) with
   1,092 spare cells in 39 groups placed for later metal-only changes.
@@ -22,13 +22,19 @@ Three designs come from one RTL and one layout flow:
   existing cells, at the updated kit's conditions. The changed RTL and
   model are a patch (eco/cr1/) that the build applies to copies; rtl/ stays
   as released.
+- **ssbd_tall**, a derivative for a top level whose slot is taller than
+  wide: the same function with CR-1, laid out afresh on a die 1.5 times as
+  high as wide (144.396 x 216.540 um) on the updated kit from synthesis on,
+  with every interface on its edge in the base's pin order. Its settings
+  are flow/tall_settings.mk, and its layout runs the base's stage scripts.
 
 ![routed layout](doc/layout.png)
 
 The routed base of release 1.2 (run r14), without the top grid.
 
 The specification is doc/spec.rst (its power section doc/spec/power.rst, the
-floorplan with the spare cells and a placement picture doc/spec/floorplan.rst,
+floorplan with the spare cells, the tall derivative's floorplan and the
+placement pictures doc/spec/floorplan.rst,
 the ECO and the metal-only change doc/spec/eco.rst), the interface
 doc/interface.rst (with change CR-1), the review of the plan
 doc/design_review.rst, the verification plan doc/verification.rst, the
@@ -70,24 +76,24 @@ ECO and 21.88 mW on ssbd_meco, under the goal of 21.9 mW (the last two by
 specification gives release 1.1's figures by component, unit and clock
 network.
 
-| Target | Limit | Base ssbd (r14) | ECO ssbd_eco (r14, new capacitance) | Metal-only ssbd_meco (r14, new capacitance) |
-|---|---|---|---|---|
-| Core clock at SS, func | 1.000 ns | setup +30.6 ps, hold +40.9 ps | setup +23.2 ps, hold +41.4 ps | setup +23.2 ps, hold +41.4 ps |
-| Every mode and corner | slack at least 0; base +30 ps setup (SS func), +10 ps hold (FF) | worst setup +30.6 ps (func SS), hold +13.9 ps (func FF), +13.3 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) |
-| Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% derates | in the SDC; sdc passes | the same SDC | the same SDC |
-| Sample bus, candidate link, result port | 1.8 ns on fe_clk; 650 ps; 400 ps | met; cand_credit is the worst setup path (+30.6 ps) | met | met |
-| Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench, workload run) | unchanged RTL | 1,152 cycles (cr1_workload) |
-| Outline | 1.5:1, 52% starting utilization | 216.702 x 144.450 um (1.500:1), 52.0% at the floorplan (52.4% with the spares), 59.0% routed | the same outline, pins and macros | the same; base layers held |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | the same | the change on M2 to M7 and V1 to V6; V7 to M9 held |
-| Static IR drop | 3% per rail | 2.24% | 2.24% | 2.24% |
-| SLVT share | at most 35% of cells | 4.8% | 4.8% | 4.8% |
-| DRC, LVS | no error beyond a stock block's; clean | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes |
-| Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,261-2,262), shift run passes | shift run passes | shift run passes; the spare flip-flop that holds the flag stays on its chain |
-| Kit update | no banned cell, under 8% changed | 18 banned instances before the ECO | 0 banned, 42 of 74,901 cells changed (0.06%) | 0 banned; 0 cells added, removed or moved |
-| Hold buffers | at most 5,000 with hold at least +10 ps at FF (release 1.2) | 3,206 (release 1.1: 7,899) | 3,206 and the 17 that the ECO's hold repair added | as the ECO |
-| Spare cells | about 1% of the cell area, in reach of the logic | 1,092 cells in 39 groups, 122.8 um2 (1.0%) | unchanged | 7 used by CR-1 |
-| Logic power | at most 21.9 mW (goal), aim 20.6 mW | 21.62 mW | 21.88 mW | 21.88 mW |
-| Placed standard cells | about 50,000 | 74,901: 1.50 times the plan (66,607 at synthesis) | 74,918 | 74,918 |
+| Target | Limit | Base ssbd (r14) | ECO ssbd_eco (r14, new capacitance) | Metal-only ssbd_meco (r14, new capacitance) | Tall ssbd_tall (r17, new capacitance) |
+|---|---|---|---|---|---|
+| Core clock at SS, func | 1.000 ns | setup +30.6 ps, hold +40.9 ps | setup +23.2 ps, hold +41.4 ps | setup +23.2 ps, hold +41.4 ps | setup +31.9 ps, hold +39.1 ps |
+| Every mode and corner | slack at least 0; base +30 ps setup (SS func), +10 ps hold (FF) | worst setup +30.6 ps (func SS), hold +13.9 ps (func FF), +13.3 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +31.9 ps (func SS), hold +13.2 ps (func FF), +2.1 ps (shift FF, cand_credit, under the +10 ps target) |
+| Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% derates | in the SDC; sdc passes | the same SDC | the same SDC | the same SDC |
+| Sample bus, candidate link, result port | 1.8 ns on fe_clk; 650 ps; 400 ps | met; cand_credit is the worst setup path (+30.6 ps) | met | met | met; cand_credit is the worst setup path (+31.9 ps) |
+| Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench, workload run) | unchanged RTL | 1,152 cycles (cr1_workload) | 1,152 cycles (cr1_workload) |
+| Outline | 1.5:1, 52% starting utilization | 216.702 x 144.450 um (1.500:1), 52.0% at the floorplan (52.4% with the spares), 59.0% routed | the same outline, pins and macros | the same; base layers held | its own: width over height 0.660 to 0.673, at most 31,903 um2; 144.396 x 216.540 um (0.667, 31,267 um2), 52.0% at the floorplan, 59.2% routed |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | the same | the change on M2 to M7 and V1 to V6; V7 to M9 held | signals on M2 to M7, supply pins on M9 |
+| Static IR drop | 3% per rail | 2.24% | 2.24% | 2.24% | 2.15% |
+| SLVT share | at most 35% of cells | 4.8% | 4.8% | 4.8% | 5.7% |
+| DRC, LVS | no error beyond a stock block's; clean | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes |
+| Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,261-2,262), shift run passes | shift run passes | shift run passes; the spare flip-flop that holds the flag stays on its chain | 8 chains (183, 7 x 2,261-2,262), shift run passes |
+| Kit update | no banned cell, under 8% changed | 18 banned instances before the ECO | 0 banned, 42 of 74,901 cells changed (0.06%) | 0 banned; 0 cells added, removed or moved | built on the updated kit: 0 banned |
+| Hold buffers | at most 5,000 with hold at least +10 ps at FF (release 1.2) | 3,206 (release 1.1: 7,899) | 3,206 and the 17 that the ECO's hold repair added | as the ECO | 3,295 |
+| Spare cells | about 1% of the cell area, in reach of the logic | 1,092 cells in 39 groups, 122.8 um2 (1.0%) | unchanged | 7 used by CR-1 | 1,120 cells in 40 groups, 126.0 um2 (1.0%), every cell within 19.9 um of a group |
+| Logic power | at most 21.9 mW (goal), aim 20.6 mW | 21.62 mW | 21.88 mW | 21.88 mW | 21.897 mW |
+| Placed standard cells | about 50,000 | 74,901: 1.50 times the plan (66,607 at synthesis) | 74,918 | 74,918 | 74,968 (66,449 at synthesis) |
 
 Flat timing across a hierarchy does not apply: the block is flat.
 
@@ -112,6 +118,18 @@ layers, rerouted nets) and sign-off; the hand-off views of all three
 designs and the pin order check; releases 1.0, 1.1 and 1.2.
 
 Open, and written down rather than hidden:
+
+- ssbd_tall's shift hold at FF on cand_credit is +2.1 ps against the +10 ps
+  target (every other endpoint has +13.2 ps or more). The credit register's
+  func setup counts from the clock pin and its shift hold from the mean
+  arrival, and on the raised capacitance the window between them is about
+  9 ps short of both targets (ssbd_eco: 3 ps). Three layouts were tried
+  (runs/r16_tall.rst): the base's branch settings (+1.7 ps), the clock on
+  M5 to M7 (+0.8 ps) and a slower head buffer on the credit branch, kept
+  (+2.1 ps, setup +31.9 ps). Delay that does not scale between corners on
+  the credit branch or its output was not tried.
+- ssbd_tall's logic power is 21.897 mW, 3 uW under the 21.9 mW goal, which
+  any later change of its layout can use up.
 
 - The base's setup at SS func is +30.6 ps against the +30 ps target of
   release 1.2, a margin of 0.6 ps, on the credit register's output (r14).
@@ -146,6 +164,38 @@ Open, and written down rather than hidden:
 
 The pending list is empty.
 
+
+## Release 1.3
+
+Release 1.3 adds the tall derivative ssbd_tall beside the three designs of
+release 1.2, which are unchanged: the base rebuilds to the same final
+netlist and DEF from the same RTL, and its ECO and CR-1 are signed off
+again. Against release 1.2 it changes:
+
+- ssbd_tall (new design): the base's function with CR-1 on a die 1.5 times
+  as high as wide, for a top level whose slot is tall. Reason: the modem's
+  top level has a tall slot for the block. The macros keep the base's
+  pairs and channels in two rows (capture, FFT lines and tone buffer on the
+  south edge; combiner banks and transform lines above the tone buffer), at
+  whole multiples of 10.8 um from the base's places, so that every pin edge
+  meets the straps and tracks as in the base. Each edge keeps the base's
+  pins in the base's order. The floorplan plan was reviewed before layout
+  (doc/design_review.rst, T1 to T6), and the second row moved up by 21.6 um
+  after the review.
+- Updated kit from the start: the derivative's synthesis and every layout
+  stage leave out the 32 banned cells and estimate wires with the raised
+  capacitance, and each sign-off corner extracts with the scaled rules and
+  reads the restricted Liberty. Reason: the block is laid out afresh after
+  the kit update, so no ECO is needed.
+- Flow: one settings file per design (SETTINGS), the macro rows, the pin
+  order and the layout's RC table as settings, and the credit register's
+  branch buffer as a setting (BUFx4 for ssbd_tall, trial A3 of run r16).
+  The base's settings give the same layout as before. Reason: the
+  derivative runs the base's stage scripts, none copied.
+- make signoff builds and signs off all four designs, the derivative's
+  branch beside the base's, and make handoff builds ssbd_tall's views.
+  CI takes the derivative through placement with its floorplan check
+  (outline, pin order) and the early sign-off.
 
 ## Release 1.2
 
@@ -216,14 +266,16 @@ whole sign-off with the release bars, which compares every figure with that
 commit's runs/signoff.csv:
 
     git clone REPOSITORY ssbd-1.1 && cd ssbd-1.1
-    git checkout dd2955d          # release 1.1; bf90a58 for release 1.0
+    git checkout dd2955d          # release 1.1; bf90a58 for 1.0, 3464064 for 1.2
     ln -s /path/to/empty/folder build
     make signoff THREADS=8 SIGNOFF_RECORD=--release
 
 Release 1.0 gave SIGNOFF PASS on both designs this way in run r07
 (runs/r07_release.rst), release 1.1 in run r10 (runs/r10_release.rst, 84
-minutes). Neither was rebuilt again for release 1.2. Release 1.2 is rebuilt
-the same way from commit 3464064, with three designs (run r15).
+minutes) and release 1.2 (commit 3464064) on its three designs in run r15
+(runs/r15_release.rst, 9,804 s). None of them was rebuilt again for
+release 1.3. Their commits hold their own Makefile and scripts, so a
+release's checkout rebuilds it as it was signed off.
 
 ## Tools
 
@@ -245,10 +297,13 @@ versions and the steps they run.
     make cr1-sim-case    # the CR-1 bench runs on the released RTL, which must fail
     make meco            # metal-only change CR-1 on the ECO layout, GDS and its checks
     make hold-buffers    # hold buffers of the final layout by the endpoint they repair
-    make handoff         # hand-off views of the closed, ECO and metal-only layouts
+    make tall-place      # the tall derivative ssbd_tall through placement repair
+    make tall-check      # its floorplan check: outline, pin sides and the base's pin order
+    make tall-gds        # ssbd_tall to GDS; make tall-own runs the project's scripts on it
+    make handoff         # hand-off views of the closed, ECO, metal-only and tall layouts
     make records         # worst paths, clock tree, enables and scan enable of the last sign-off
     make power-table     # power by component, unit and clock network of a sign-off run
-    make signoff         # every level to GDS, three sign-offs, own scripts, hand-off
+    make signoff         # every level to GDS, four sign-offs, own scripts, hand-off
     make ci              # what CI runs
 
 `make signoff` records the sign-off figures into runs/signoff.csv; with
