@@ -297,14 +297,18 @@ register-shares-case:
 SIGNOFF_RECORD ?= --record
 
 # The derivative's branch runs beside the base's once the base's pins, which
-# it takes its pin order from, and the updated kit's files are written.
+# it takes its pin order from, and the updated kit's files are written. The
+# sign-off runs themselves take turns, because two at once ran the machine
+# out of memory (47 GB) in the first record of release 1.3.
+SIGNOFF_ONE = flock $(BUILD)/.signoff.lock $(SIGNOFF)
+
 signoff:
 	$(MAKE) tall-inputs
 	$(MAKE) -j2 --output-sync=recurse signoff-base signoff-tall
 
 signoff-base:
 	$(FLOW) gds THREADS=$(THREADS)
-	$(SIGNOFF) run signoff/ssbd.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full
+	$(SIGNOFF_ONE) run signoff/ssbd.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_full
 	$(MAKE) scan-shift NETLIST=$(BUILD)/flow/final/ssbd.v
 	$(MAKE) sim
 	$(MAKE) targets DEF=$(BUILD)/flow/final/ssbd.def NETLIST=$(BUILD)/flow/final/ssbd.v
@@ -316,12 +320,12 @@ signoff-base:
 	$(MAKE) hold-buffers NETLIST=$(BUILD)/flow/final/ssbd.v
 	$(MAKE) hold-buffers-case
 	$(MAKE) eco
-	$(SIGNOFF) run signoff/ssbd_eco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_eco
+	$(SIGNOFF_ONE) run signoff/ssbd_eco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_eco
 	$(MAKE) targets DEF=$(BUILD)/eco/final/ssbd.def NETLIST=$(BUILD)/eco/final/ssbd.v
 	$(MAKE) scan-shift NETLIST=$(BUILD)/eco/final/ssbd.v SCAN_DIR=$(BUILD)/scan_eco
 	$(MAKE) eco-cases
 	$(MAKE) meco
-	$(SIGNOFF) run signoff/ssbd_meco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_meco
+	$(SIGNOFF_ONE) run signoff/ssbd_meco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_meco
 	$(MAKE) targets DEF=$(BUILD)/meco/final/ssbd.def NETLIST=$(BUILD)/meco/final/ssbd.v
 	$(MAKE) scan-shift NETLIST=$(BUILD)/meco/final/ssbd.v SCAN_DIR=$(BUILD)/scan_meco
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/meco/final/ssbd.v
@@ -384,7 +388,7 @@ tall-handoff: tall-gds
 
 signoff-tall:
 	$(MAKE) tall-gds
-	$(SIGNOFF) run signoff/ssbd_tall.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_tall
+	$(SIGNOFF_ONE) run signoff/ssbd_tall.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_tall
 	$(MAKE) tall-own
 	$(MAKE) tall-handoff
 
