@@ -218,3 +218,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 74,968 (A3)
      - 59.2% (A3)
      - r16_tall.rst
+   * - r17
+     - 2e39d49
+     - release 1.3 recorded: make signoff from a clean checkout, base, ECO, metal-only change and ssbd_tall, SIGNOFF PASS on all four (28, 29, 29 and 28 passed), own scripts, hand-off views
+     - +30.6 base, +23.2 ECO and metal-only, +31.9 tall (sign-off, SS)
+     - 0
+     - +13.3 base, +12.2 ECO and metal-only, +2.1 tall (shift, FF)
+     - 0
+     - 0 router, 0 deck
+     - 74,901, 74,918, 74,918 and 74,968
+     - 59.0% and 59.2% (tall)
+     - r17_release_record.rst

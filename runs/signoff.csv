@@ -48,3 +48,19 @@ ssbd_meco,setup_slack_ns,0.023231
 ssbd_meco,synth_cells,66474
 ssbd_meco,timed_endpoints,85421
 ssbd_meco,wire_length_um,371469
+ssbd_tall,bench_cycles_per_candidate,1152
+ssbd_tall,cell_area_um2,12218.1
+ssbd_tall,core_area_um2,29726.9
+ssbd_tall,die_area_um2,31267.5
+ssbd_tall,die_aspect,0.666833
+ssbd_tall,excepted_endpoints,68
+ssbd_tall,exceptions,9
+ssbd_tall,hold_slack_ns,0.002111
+ssbd_tall,logic_power_mw,21.8973
+ssbd_tall,max_delays_ns,1
+ssbd_tall,period_ns,1
+ssbd_tall,power_mw,57.9463
+ssbd_tall,setup_slack_ns,0.031934
+ssbd_tall,synth_cells,66449
+ssbd_tall,timed_endpoints,85427
+ssbd_tall,wire_length_um,382115

@@ -43,40 +43,43 @@ The run records are in runs/.
 
 ## Status
 
-The three designs of release 1.2 (commit 3464064) are **signed off**. One
-call of `make signoff SIGNOFF_RECORD=--record` in a fresh clone of commit 1ef0fde, with
-build/ linked to an empty folder, rebuilt the base from the RTL to GDS, ran
-the kit-update ECO on it and the metal-only change CR-1 on the ECO's layout,
-the project's own scripts on all three and the hand-off views, and gave
-(run r14, runs/r14_release_record.rst):
+Release 1.3 is **recorded, not yet released**. One call of
+`make signoff SIGNOFF_RECORD=--record` in a fresh clone of commit 2e39d49,
+with build/ linked to an empty folder, rebuilt the base from the RTL to GDS
+with its kit-update ECO and the metal-only change CR-1, and beside them the
+tall derivative ssbd_tall, ran the project's own scripts and the hand-off
+views of all four, and gave (run r17, runs/r17_release_record.rst):
 
     SIGNOFF PASS ssbd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
     SIGNOFF PASS ssbd_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
     SIGNOFF PASS ssbd_meco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+    SIGNOFF PASS ssbd_tall: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
-The three runs recorded their figures into runs/signoff.csv. That clone had
-no locked limits beside it, so the lock check did not apply there. Then one
-call of `make signoff SIGNOFF_RECORD=--release` in a fresh clone of the
-release commit 3464064, with the locked limits beside it, gave SIGNOFF PASS
-ssbd (30 passed), SIGNOFF PASS ssbd_eco (31 passed) and SIGNOFF PASS
-ssbd_meco (31 passed) with the release bars, the lock compared and every
-recorded figure reproduced, and every own script and bad case passed again
-(run r15, runs/r15_release.rst, 9,804 s).
+The four runs recorded their figures into runs/signoff.csv, and the commit
+that adds them is the release 1.3 candidate. r17 ended with exit 0 after
+8,059 s. That clone had
+no locked limits beside it, so the lock check did not apply there. The run
+with the release bars from a clean checkout of the release commit, with the
+locked limits beside it, has not been made yet, so release 1.3 is not signed
+off. The three designs of release 1.2 (commit 3464064) are signed off (run
+r15, runs/r15_release.rst), and r17 rebuilt them byte for byte with the same
+figures.
 
-In r14 scan shift, targets, the four-state reset run, the floorplan check,
+In r17 scan shift, targets, the four-state reset run, the floorplan check,
 the hold-buffer count, the ECO's banned-cell and changed-cell checks, the
-metal-change check, the CR-1 runs on the patched RTL and on ssbd_meco's
-netlist, the CR-1 runs on the released RTL (which fail as they must) and
-every bad case passed. The RTL is frozen at f65191b; CR-1 lives in eco/cr1/.
+metal-change check, the CR-1 runs on the patched RTL and on the netlists of
+ssbd_meco and ssbd_tall, the CR-1 runs on the released RTL (which fail as
+they must), ssbd_tall's banned-cell count and spare reach, and every bad
+case passed. The RTL is frozen at f65191b; CR-1 lives in eco/cr1/.
 
 Logic power on the workload run (sign-off's figure less the macros at the
 specification's 2.0 and 1.5 mW) is 21.62 mW on the base, 21.88 mW on the
-ECO and 21.88 mW on ssbd_meco, under the goal of 21.9 mW (the last two by
-0.02 mW) and above the aim of 20.6 mW. The power section of the
+ECO and on ssbd_meco, and 21.897 mW on ssbd_tall, under the goal of 21.9 mW
+(ssbd_tall by 3 uW) and above the aim of 20.6 mW. The power section of the
 specification gives release 1.1's figures by component, unit and clock
 network.
 
-| Target | Limit | Base ssbd (r14) | ECO ssbd_eco (r14, new capacitance) | Metal-only ssbd_meco (r14, new capacitance) | Tall ssbd_tall (r17, new capacitance) |
+| Target | Limit | Base ssbd (r17 = r14) | ECO ssbd_eco (r17 = r14, new capacitance) | Metal-only ssbd_meco (r17 = r14, new capacitance) | Tall ssbd_tall (r17, new capacitance) |
 |---|---|---|---|---|---|
 | Core clock at SS, func | 1.000 ns | setup +30.6 ps, hold +40.9 ps | setup +23.2 ps, hold +41.4 ps | setup +23.2 ps, hold +41.4 ps | setup +31.9 ps, hold +39.1 ps |
 | Every mode and corner | slack at least 0; base +30 ps setup (SS func), +10 ps hold (FF) | worst setup +30.6 ps (func SS), hold +13.9 ps (func FF), +13.3 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +31.9 ps (func SS), hold +13.2 ps (func FF), +2.1 ps (shift FF, cand_credit, under the +10 ps target) |
@@ -115,10 +118,15 @@ patched RTL and the ssbd_meco netlist pass, the released RTL fails),
 coverage of its lines and its 25 mutants (24 killed, one proved
 equivalent); the metal-only change with its own checks (cells, held
 layers, rerouted nets) and sign-off; the hand-off views of all three
-designs and the pin order check; releases 1.0, 1.1 and 1.2.
+designs and the pin order check; releases 1.0, 1.1 and 1.2; the tall
+derivative ssbd_tall (its requirement, floorplan plan and review, its layout
+on the updated kit from the same stage scripts, its sign-off, own scripts and
+hand-off views, recorded in r17), with CI taking it through placement.
 
 Open, and written down rather than hidden:
 
+- Release 1.3 has been recorded (r17) but not yet run with the release bars
+  from a clean checkout of its commit.
 - ssbd_tall's shift hold at FF on cand_credit is +2.1 ps against the +10 ps
   target (every other endpoint has +13.2 ps or more). The credit register's
   func setup counts from the clock pin and its shift hold from the mean
