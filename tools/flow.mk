@@ -145,6 +145,28 @@ picture-placement:
 		$(OPENROAD) -gui -no_splash -exit flow/picture_placement.tcl > $(FLOW_DIR)/picture_placement.log 2>&1
 	@test -f $(PLACEMENT_PNG) || { tail -5 $(FLOW_DIR)/picture_placement.log; exit 1; }
 
+# CONGESTION MAP
+# laypnr's global router reports overflowing edges only and draws no
+# picture, so openroad routes the DEF that enters the global route stage
+# again, on the same layers and adjustment, and draws its heat maps by
+# direction; the summary reads its table and the maps. The pictures go to
+# CONGESTION_PNG_horizontal.png and _vertical.png when CONGESTION_PNG is set.
+CONGESTION_DIR ?= $(FLOW_DIR)/congestion
+CONGESTION_PNG ?=
+.PHONY: congestion-map
+congestion-map: cts_repair
+	@rm -rf $(CONGESTION_DIR) && mkdir -p $(CONGESTION_DIR)
+	@CONGESTION_DEF=$(FLOW_DIR)/cts_repair/$(DESIGN).def CONGESTION_DIR=$(CONGESTION_DIR) CONGESTION_THREADS=$(THREADS) \
+		CONGESTION_RESOLUTION=0.5 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -gui -no_splash -exit flow/congestion_map.tcl > $(CONGESTION_DIR)/congestion.log 2>&1 \
+		|| { tail -5 $(CONGESTION_DIR)/congestion.log; exit 1; }
+	@if grep -n 'ERROR' $(CONGESTION_DIR)/congestion.log; then exit 1; fi
+	$(PYTHON) scripts/congestion_summary.py $(CONGESTION_DIR) --log $(CONGESTION_DIR)/congestion.log > $(CONGESTION_DIR)/summary.txt
+	@cat $(CONGESTION_DIR)/summary.txt
+	@if [ -n "$(CONGESTION_PNG)" ]; then \
+		cp $(CONGESTION_DIR)/horizontal.png $(CONGESTION_PNG)_horizontal.png && \
+		cp $(CONGESTION_DIR)/vertical.png $(CONGESTION_PNG)_vertical.png; fi
+
 # EQUIVALENCE
 # Proves the netlist of a layout stage, global placement by default, equal to the RTL.
 EQ_STAGE ?= gplace
