@@ -9,7 +9,7 @@ THREADS ?= 8
 # Synthesis, layout and equivalence rules live with the tool set
 FLOW = $(MAKE) --no-print-directory -f tools/flow.mk
 
-.PHONY: help model sim unit ci signoff signoff-base signoff-tall early check-floorplan clean xcheck synth floorplan place timing equivalence picture picture-placement
+.PHONY: help model sim unit ci signoff signoff-base signoff-tall early check-floorplan clean xcheck synth floorplan place timing equivalence picture picture-placement congestion-map
 
 help:
 	@echo "make model            reference model: test vectors into tests/cases and the decision check"
@@ -30,6 +30,7 @@ help:
 	@echo "make records          worst paths, clock tree, enables and undecided points of the last sign-off run"
 	@echo "make scan-enable-report  scan enable tree in shift at each corner of the last sign-off run"
 	@echo "make picture-placement   cells by unit, macros and pins of the final layout into doc/placement.png"
+	@echo "make congestion-map   heat maps and usage by layer of the global route stage's input; tall-congestion for ssbd_tall"
 	@echo "make hold-buffers     hold buffers of the final layout by the endpoint class they repair"
 	@echo "make signoff          every level from a clean checkout, then the whole sign-off"
 	@echo "make cr1              RTL and model with change CR-1 applied, in build/cr1, and its design file"
@@ -55,7 +56,7 @@ clean:
 	rm -rf $(BUILD)/sim $(BUILD)/unit
 
 # LAYOUT
-synth floorplan place timing picture picture-placement:
+synth floorplan place timing picture picture-placement congestion-map:
 	$(FLOW) $@
 
 equivalence:
@@ -345,7 +346,7 @@ TALL_DIR = $(BUILD)/tall
 TALL = $(FLOW) SETTINGS=flow/tall_settings.mk FLOW_DIR=$(TALL_DIR) NETLIST=$(TALL_DIR)/synth/ssbd.v
 TALL_NETLIST = $(TALL_DIR)/final/ssbd.v
 TALL_TARGETS = --aspect 0.660 0.673
-.PHONY: tall-inputs tall-place tall-gds tall-early tall-check tall-report tall-own tall-handoff
+.PHONY: tall-inputs tall-place tall-gds tall-early tall-check tall-report tall-own tall-handoff tall-congestion
 
 tall-inputs:
 	$(MAKE) cr1 CR1=$(TALL_DIR)/cr1
@@ -366,6 +367,11 @@ tall-check: tall-place
 
 tall-report: tall-inputs
 	$(TALL) report REPORT_STAGE=$(or $(REPORT_STAGE),final)
+
+# Heat maps by direction of the placement that enters global route, into
+# doc/congestion_tall_horizontal.png and doc/congestion_tall_vertical.png.
+tall-congestion: tall-inputs
+	$(TALL) congestion-map CONGESTION_PNG=doc/congestion_tall
 
 # The project's own scripts on the routed derivative: scan shift, the CR-1
 # bench runs on its RTL and on its netlist, targets, the four-state reset run,

@@ -914,6 +914,53 @@ buffer on its branch (BUFx4, the setting kept) gives +31.9 and +2.1 ps. The
 shift hold at FF stays under the +10 ps target, and every other endpoint has
 +13.2 ps or more.
 
+Congestion
+^^^^^^^^^^
+
+The layout's router writes a congestion report only for overflowing edges,
+and it found none, so no map was drawn while the layout was judged. The map
+below was drawn afterwards (``make tall-congestion``, on the build of run
+r17, whose layout is A3's byte for byte): OpenROAD's global router routed the
+placement that enters the global route stage again, on M2 to M7 with the same
+0.3 adjustment, and drew its heat maps by direction. A gcell's value counts
+the derated share of its tracks (the adjustment and the blockages) as used,
+so an empty gcell reads about a third and a full one 100%; the macros read
+high because they block the lower layers.
+
+.. figure:: ../congestion_tall_horizontal.png
+
+   ssbd_tall, horizontal layers (M2, M4, M6), at the global route stage's
+   input.
+
+.. figure:: ../congestion_tall_vertical.png
+
+   ssbd_tall, vertical layers (M3, M5, M7).
+
+The same session on the base's layout (r17's build) gives the comparison.
+Outside the macros and their keep-outs:
+
+============================= ===================== =====================
+Item                          ssbd_tall             ssbd
+============================= ===================== =====================
+overflowing edges             0                     0
+usage M2 / M3                 37.1% / 38.3%         36.3% / 36.2%
+usage M4 / M5                 13.4% / 8.0%          14.5% / 6.7%
+usage M6 / M7                 2.8% / 0.5%           3.5% / 0.5%
+global route wire length      535,219 um            522,721 um
+horizontal: mean, p99, max    53.8%, 77.1%, 94.3%   54.0%, 77.8%, 94.4%
+vertical: mean, p99, max      48.3%, 75.7%, 91.4%   47.2%, 75.7%, 94.6%
+gcells at 90% or more (H, V)  2, 5                  15, 11
+gcells at 100%                0                     0
+============================= ===================== =====================
+
+The tall outline moves demand onto the vertical layers (M3 +5.8%, M5
++19.6% against the base, M4 -7.5%), as the routed wire of run r16 showed,
+and no region comes near full: the hottest gcells (the top 1% in each direction) lie in the
+capture channel on the west edge, in the channels between the tone buffer's
+and the combiner's macros, and in the band under the second row. The
+routers differ, so the map shows where demand lies, not the layout's own
+router's figures.
+
 Risks
 ^^^^^
 
