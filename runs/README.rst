@@ -229,3 +229,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 74,901, 74,918, 74,918 and 74,968
      - 59.0% and 59.2% (tall)
      - r17_release_record.rst
+   * - r18
+     - ac24f34
+     - release 1.3 run: make signoff with the release bars from a clean checkout, lock beside it; SIGNOFF PASS on ssbd (30), ssbd_eco (31), ssbd_meco (31) and ssbd_tall (30), every recorded figure as in r17, layouts byte for byte as in r17, own scripts, hand-off views
+     - +30.6 base, +23.2 ECO and metal-only, +31.9 tall (sign-off, SS)
+     - 0
+     - +13.3 base, +12.2 ECO and metal-only, +2.1 tall (shift, FF)
+     - 0
+     - 0 router, 0 deck
+     - 74,901, 74,918, 74,918 and 74,968
+     - 59.0% and 59.2% (tall)
+     - r18_release.rst

@@ -43,30 +43,30 @@ The run records are in runs/.
 
 ## Status
 
-Release 1.3 is **recorded, not yet released**. One call of
-`make signoff SIGNOFF_RECORD=--record` in a fresh clone of commit 2e39d49,
-with build/ linked to an empty folder, rebuilt the base from the RTL to GDS
-with its kit-update ECO and the metal-only change CR-1, and beside them the
-tall derivative ssbd_tall, ran the project's own scripts and the hand-off
-views of all four, and gave (run r17, runs/r17_release_record.rst):
+Release 1.3 is **signed off**: commit ac24f34, with four designs. One call
+of `make signoff SIGNOFF_RECORD=--release` in a fresh clone of that commit,
+with build/ linked to an empty folder and the locked limits beside it,
+rebuilt the base from the RTL to GDS with its kit-update ECO and the
+metal-only change CR-1, and beside them the tall derivative ssbd_tall, ran
+the project's own scripts and the hand-off views of all four, and gave
+(run r18, runs/r18_release.rst, exit 0 after 7,975 s):
 
-    SIGNOFF PASS ssbd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
-    SIGNOFF PASS ssbd_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
-    SIGNOFF PASS ssbd_meco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
-    SIGNOFF PASS ssbd_tall: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS ssbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ssbd_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ssbd_meco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ssbd_tall: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The four runs recorded their figures into runs/signoff.csv, and the commit
-that adds them is the release 1.3 candidate. r17 ended with exit 0 after
-8,059 s. That clone had
-no locked limits beside it, so the lock check did not apply there. The run
-with the release bars from a clean checkout of the release commit, with the
-locked limits beside it, has not been made yet, so release 1.3 is not signed
-off. The three designs of release 1.2 (commit 3464064) are signed off (run
-r15, runs/r15_release.rst), and r17 rebuilt them byte for byte with the same
-figures.
+The lock check compared the bench and the limits with the locked copies,
+and the record check compared every figure with runs/signoff.csv, which
+run r17 (runs/r17_release_record.rst, `make signoff SIGNOFF_RECORD=--record`
+from a clean checkout of 2e39d49) wrote; every one came out the same, and
+the four layouts came out byte for byte as in r17. The figures below are
+r17's, reproduced by r18. The base, ssbd_eco and ssbd_meco are byte for
+byte release 1.2's (runs r14 and r15). Commits after ac24f34 hold
+documents, records and the congestion map step, not the designs.
 
-In r17 scan shift, targets, the four-state reset run, the floorplan check,
-the hold-buffer count, the ECO's banned-cell and changed-cell checks, the
+In r17 and r18 scan shift, targets, the four-state reset run, the floorplan
+check, the hold-buffer count, the ECO's banned-cell and changed-cell checks, the
 metal-change check, the CR-1 runs on the patched RTL and on the netlists of
 ssbd_meco and ssbd_tall, the CR-1 runs on the released RTL (which fail as
 they must), ssbd_tall's banned-cell count and spare reach, and every bad
@@ -79,7 +79,7 @@ ECO and on ssbd_meco, and 21.897 mW on ssbd_tall, under the goal of 21.9 mW
 specification gives release 1.1's figures by component, unit and clock
 network.
 
-| Target | Limit | Base ssbd (r17 = r14) | ECO ssbd_eco (r17 = r14, new capacitance) | Metal-only ssbd_meco (r17 = r14, new capacitance) | Tall ssbd_tall (r17, new capacitance) |
+| Target | Limit | Base ssbd (r17 = r18 = r14) | ECO ssbd_eco (r17 = r18 = r14, new capacitance) | Metal-only ssbd_meco (r17 = r18 = r14, new capacitance) | Tall ssbd_tall (r17 = r18, new capacitance) |
 |---|---|---|---|---|---|
 | Core clock at SS, func | 1.000 ns | setup +30.6 ps, hold +40.9 ps | setup +23.2 ps, hold +41.4 ps | setup +23.2 ps, hold +41.4 ps | setup +31.9 ps, hold +39.1 ps |
 | Every mode and corner | slack at least 0; base +30 ps setup (SS func), +10 ps hold (FF) | worst setup +30.6 ps (func SS), hold +13.9 ps (func FF), +13.3 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +31.9 ps (func SS), hold +13.2 ps (func FF), +2.1 ps (shift FF, cand_credit, under the +10 ps target) |
@@ -121,12 +121,11 @@ layers, rerouted nets) and sign-off; the hand-off views of all three
 designs and the pin order check; releases 1.0, 1.1 and 1.2; the tall
 derivative ssbd_tall (its requirement, floorplan plan and review, its layout
 on the updated kit from the same stage scripts, its sign-off, own scripts and
-hand-off views, recorded in r17), with CI taking it through placement.
+hand-off views, recorded in r17), with CI taking it through placement;
+release 1.3 (r18).
 
 Open, and written down rather than hidden:
 
-- Release 1.3 has been recorded (r17) but not yet run with the release bars
-  from a clean checkout of its commit.
 - ssbd_tall's shift hold at FF on cand_credit is +2.1 ps against the +10 ps
   target (every other endpoint has +13.2 ps or more). The credit register's
   func setup counts from the clock pin and its shift hold from the mean
@@ -138,6 +137,12 @@ Open, and written down rather than hidden:
   the credit branch or its output was not tried.
 - ssbd_tall's logic power is 21.897 mW, 3 uW under the 21.9 mW goal, which
   any later change of its layout can use up.
+- ssbd_tall's floorplan was judged at global route without a congestion
+  map, since the layout's router reports overflowing edges only and found
+  none. The map was drawn after the layout (make tall-congestion, on r17's
+  build; doc/spec/floorplan.rst, ssbd_tall's Congestion) with OpenROAD's
+  router on the same placement: 0 overflow, no gcell outside the macros
+  full, 7 at 90% or more (the base: 26).
 
 - The base's setup at SS func is +30.6 ps against the +30 ps target of
   release 1.2, a margin of 0.6 ps, on the credit register's output (r14).
@@ -175,8 +180,10 @@ The pending list is empty.
 
 ## Release 1.3
 
-Release 1.3 adds the tall derivative ssbd_tall beside the three designs of
-release 1.2, which are unchanged: the base rebuilds to the same final
+Release 1.3 is commit ac24f34, which carries run r17's figures in
+runs/signoff.csv; run r18 signed it off with the release bars from a clean
+checkout (four designs SIGNOFF PASS). It adds the tall derivative ssbd_tall
+beside the three designs of release 1.2, which are unchanged: the base rebuilds to the same final
 netlist and DEF from the same RTL, and its ECO and CR-1 are signed off
 again. Against release 1.2 it changes:
 
@@ -209,7 +216,8 @@ again. Against release 1.2 it changes:
 
 Release 1.2 is commit 3464064, which carries run r14's figures in
 runs/signoff.csv; run r15 signed it off with the release bars from a clean
-checkout. Later commits hold only notes and records. It is the base with
+checkout. The commits after it, up to the work on release 1.3, held only
+notes and records. It is the base with
 spare cells, the kit-update ECO on it, and the metal-only change CR-1 on
 the ECO's layout. rtl/ is release 1.1's, frozen at
 f65191b. Against release 1.1 it changes:
@@ -274,16 +282,19 @@ whole sign-off with the release bars, which compares every figure with that
 commit's runs/signoff.csv:
 
     git clone REPOSITORY ssbd-1.1 && cd ssbd-1.1
-    git checkout dd2955d          # release 1.1; bf90a58 for 1.0, 3464064 for 1.2
+    git checkout dd2955d          # release 1.1; bf90a58 for 1.0, 3464064 for 1.2, ac24f34 for 1.3
     ln -s /path/to/empty/folder build
     make signoff THREADS=8 SIGNOFF_RECORD=--release
 
 Release 1.0 gave SIGNOFF PASS on both designs this way in run r07
 (runs/r07_release.rst), release 1.1 in run r10 (runs/r10_release.rst, 84
 minutes) and release 1.2 (commit 3464064) on its three designs in run r15
-(runs/r15_release.rst, 9,804 s). None of them was rebuilt again for
-release 1.3. Their commits hold their own Makefile and scripts, so a
-release's checkout rebuilds it as it was signed off.
+(runs/r15_release.rst, 9,804 s), and release 1.3 (commit ac24f34) on its
+four designs in run r18 (runs/r18_release.rst, 7,975 s). Releases 1.0 and
+1.1 were not rebuilt again for release 1.3; r17 and r18, from release
+1.3's commits, rebuilt the three designs of release 1.2 byte for byte.
+Each release's commit holds its own Makefile and scripts, so its checkout
+rebuilds it as it was signed off.
 
 ## Tools
 
