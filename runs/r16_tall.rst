@@ -32,7 +32,9 @@ middle of the north edge.
 Placement repair ended at +17.3 ps (the base at the same stage: +4.3 ps),
 and global route with its repair at +13.2 ps (base +6.9 ps), both on the
 scaled RC. The global router reported no overflowing edge and wrote no
-congestion report, so no congestion map was drawn. The worst path at both
+congestion report, so no congestion map was drawn. (A map drawn after the
+layout, on r17's build, is in the floorplan section of the specification,
+ssbd_tall's Congestion.) The worst path at both
 stages was cand_credit, as T1 of the review expected, and the detailed
 route closed with 0 faults in 34 s.
 
