@@ -56,6 +56,98 @@ figures stand for r18. ssbd_tall's recorded figures::
   power_mw=57.946 period_ns=1 setup_slack_ns=0.031934 hold_slack_ns=0.002111
   die_aspect=0.66683 logic_power_mw=21.897
 
+Excerpts
+--------
+
+ssbd_tall's sign-off, check by check (build/signoff_tall, times left out)::
+
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   frozen       the configuration freezes nothing
+  PASS  lock         3 of 3 items passed
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed
+  PASS  size         2 of 2 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  design       14 of 14 items passed
+  PASS  crossings    6 of 6 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  macros       19 of 19 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  corners      17 of 17 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  sdc          23 of 23 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  power        4 of 4 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  gatesim      24 of 24 items passed
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed
+  PASS  faults       1 of 1 items passed
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS ssbd_tall: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its worst hold path, cand_credit in shift at FF (timing/shift/FF/hold.rpt;
+times in ns, capacitance in fF). In shift the output's hold budget counts
+from the clock arrival of the register that the effective constraints name
+as the reference pin (the mean arrival), not from the clock pin::
+
+  Startpoint: u_ctrl.u_candidates.cand_credit$_DFF_P_
+              (rising edge-triggered flip-flop clocked by clk)
+  Endpoint: cand_credit (output port clocked by clk)
+  Path Group: clk
+  Path Type: min
+  
+  Fanout       Cap      Slew     Delay      Time   Description
+  -------------------------------------------------------------------------------------
+                                0.0000    0.0000   clock clk (rise edge)
+                                0.0000    0.0000   clock source latency
+       1    5.5823    0.0144    0.0058    0.0058 ^ clk (in)
+       2   21.8381    0.0098    0.0124    0.0182 ^ clkbuf_0_clk/Y (BUFx16f_ASAP7_75t_SL)
+       2   18.6899    0.0140    0.0296    0.0478 ^ clkbuf_1_0__f_clk/Y (BUFx16f_ASAP7_75t_SL)
+       4   29.2562    0.0177    0.0196    0.0674 ^ clkbuf_leaf_1_clk/Y (BUFx16f_ASAP7_75t_SL)
+       2   10.3401    0.0098    0.0212    0.0886 ^ clkbuf_leaf_3_clk/Y (BUFx16f_ASAP7_75t_SL)
+       4   15.3970    0.0114    0.0145    0.1031 ^ clkbuf_3_1_0_clk/Y (BUFx16f_ASAP7_75t_SL)
+       1    0.5364    0.0068    0.0171    0.1202 ^ candidate_credit_clock5317/Y (BUFx4_ASAP7_75t_SL)
+                      0.0068    0.0000    0.1202 ^ u_ctrl.u_candidates.cand_credit$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+       1    1.2170    0.0130    0.0236    0.1438 v u_ctrl.u_candidates.cand_credit$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+       2    5.3063    0.0078    0.0108    0.1546 v rebuffer7146/Y (BUFx6f_ASAP7_75t_SL)
+       1   11.0012    0.0111    0.0056    0.1602 ^ _567_/Y (INVx8_ASAP7_75t_SL)
+                      0.0132    0.0024    0.1626 ^ cand_credit (out)
+                                          0.1626   data arrival time
+  
+                                0.0000    0.0000   clock clk (rise edge)
+                                0.0000    0.0000   clock source latency
+       1    5.5823    0.0144    0.0058    0.0058 ^ clk (in)
+       2   21.8381    0.0098    0.0124    0.0182 ^ clkbuf_0_clk/Y (BUFx16f_ASAP7_75t_SL)
+       2   18.6899    0.0140    0.0296    0.0478 ^ clkbuf_1_0__f_clk/Y (BUFx16f_ASAP7_75t_SL)
+       4   29.2562    0.0177    0.0196    0.0674 ^ clkbuf_leaf_1_clk/Y (BUFx16f_ASAP7_75t_SL)
+       2   10.3401    0.0098    0.0212    0.0886 ^ clkbuf_leaf_3_clk/Y (BUFx16f_ASAP7_75t_SL)
+       4   15.3970    0.0114    0.0145    0.1031 ^ clkbuf_3_1_0_clk/Y (BUFx16f_ASAP7_75t_SL)
+       2    6.5029    0.0077    0.0152    0.1183 ^ clkbuf_4_4__f_clk/Y (BUFx16f_ASAP7_75t_SL)
+      12   23.0887    0.0145    0.0140    0.1324 ^ clkbuf_leaf_21_clk/Y (BUFx16f_ASAP7_75t_SL)
+      22   12.9395    0.0125    0.0174    0.1498 ^ clkbuf_leaf_34_clk/Y (BUFx10_ASAP7_75t_SL)
+                      0.0127    0.0007    0.1505 ^ u_capture.u_pointer.u_sync.stage1[10]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                0.0100    0.1605   clock uncertainty
+                                0.0000    0.1605   clock reconvergence pessimism
+                                0.0000    0.1605   output external delay
+                                          0.1605   data required time
+  -------------------------------------------------------------------------------------
+                                          0.1605   data required time
+                                         -0.1626   data arrival time
+  -------------------------------------------------------------------------------------
+                                          0.0021   slack (MET)
+
 Layouts
 -------
 
