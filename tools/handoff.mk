@@ -13,6 +13,7 @@ HANDOFF_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 HANDOFF_THREADS ?= 3
 HANDOFF_PROBE_PORT ?= cand_credit
 HANDOFF_PROBE_CLOCK ?= clk
+HANDOFF_SDC_VARIABLES ?=
 CASE_DIR ?= build/handoff/cases
 
 LAYPNR ?= laypnr
@@ -74,9 +75,12 @@ $(SPEFS): $(WORK)/$(DESIGN).spef
 # copies need no helper. The router's copy of the helper took a register
 # 38 ps later than sign-off's at SS (cand_credit's shift hold read -8.5 ps),
 # so OpenROAD resolves them, with all three corners loaded.
+# A speed grade's constraint variables (HANDOFF_SDC_VARIABLES, NAME=VALUE)
+# head its copies, so that they read as signed off without its settings.
 $(HANDOFF_OUT)/sdc/$(DESIGN)_%.sdc: flow/constraints/$(DESIGN)_%.sdc
 	@mkdir -p $(@D)
-	cp $< $@
+	{ $(foreach variable,$(HANDOFF_SDC_VARIABLES),echo 'set ::env($(firstword $(subst =, ,$(variable)))) $(lastword $(subst =, ,$(variable)))';) \
+		cat $<; } > $@
 
 $(HANDOFF_OUT)/sdc/$(DESIGN)_%_resolved.sdc: flow/constraints/$(DESIGN)_%.sdc $(FINAL)/$(DESIGN).def $(WORK)/$(DESIGN).spef \
 		flow/handoff_sdc.tcl
