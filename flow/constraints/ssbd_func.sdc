@@ -1,7 +1,15 @@
 source /opt/signoff/sdc.tcl
 
+# SPEED GRADE
+# The core period (ps) is SSBD_CLK_PERIOD where a speed grade sets it, else
+# the base's 1000. The longest max delays below are one core period.
+set clk_period 1000
+if {[info exists ::env(SSBD_CLK_PERIOD)]} {
+  set clk_period $::env(SSBD_CLK_PERIOD)
+}
+
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name fe_clk -period 4069 [get_ports fe_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -33,7 +41,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set reset_ports [get_ports {rst_n fe_rst_n}]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock fe_clk 0 [get_ports fe_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+set_max_delay $clk_period -ignore_clock_latency -from $reset_ports
 # The synchronizers resolve metastability, so the reset inputs have no hold relation.
 set_false_path -hold -from $reset_ports
 
@@ -41,7 +49,7 @@ set_false_path -hold -from $reset_ports
 set pointer_first_stage [get_pins -hierarchical {*u_pointer.u_sync.stage1*/D}]
 # The Gray pointer changes one bit per fe_clk cycle, so its skew into the
 # synchronizer is bounded to a core period instead of being timed as a path.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks fe_clk] -to $pointer_first_stage
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks fe_clk] -to $pointer_first_stage
 # The pointer is resampled by a two-flop synchronizer, so it has no hold relation to clk.
 set_false_path -hold -from [get_clocks fe_clk] -to $pointer_first_stage
 
