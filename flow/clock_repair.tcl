@@ -79,6 +79,40 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 # one decode path and left it 22 ps of setup at sign-off.
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
 
+# HOLD PADDING ON THE LINK'S INPUTS
+# The candidate link's input budget counts from the clock pin, so the hold
+# padding in front of its pin registers is paid for at SS out of the 650 ps
+# budget. Where HOLD_PAD_REGISTERS names registers, their padding is laid
+# again from HOLD_PAD_BUFFERS alone: an SLVT buffer is 1.7 times slower at
+# SS than at FF, an RVT one 2.0 times (BUFx4, 10 ps slew, 5.8 fF).
+set pad_registers [expr {[info exists ::env(HOLD_PAD_REGISTERS)] ? $::env(HOLD_PAD_REGISTERS) : ""}]
+if {$pad_registers ne ""} {
+  set padding {}
+  foreach register [get_cells $pad_registers] {
+    set data_pin [get_pins [get_full_name $register]/D]
+    while {1} {
+      set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $data_pin] -filter "direction == output"] 0]
+      if {$driver eq "" || ![string match hold* [get_full_name [get_cells -of_objects $driver]]]} break
+      set buffer [get_cells -of_objects $driver]
+      lappend padding $buffer
+      set data_pin [get_pins [get_full_name $buffer]/A]
+    }
+  }
+  puts "hold padding: [llength $padding] buffers taken out in front of $pad_registers"
+  remove_buffers $padding
+  set other_buffers {}
+  foreach cell [get_lib_cells {*/BUF*_ASAP7_75t_* */HB*_ASAP7_75t_*}] {
+    if {![string match $::env(HOLD_PAD_BUFFERS) [get_name $cell]]} {
+      lappend other_buffers $cell
+    }
+  }
+  set_dont_use $other_buffers
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(CTS_SETUP_MARGIN)
+  unset_dont_use $other_buffers
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

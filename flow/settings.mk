@@ -162,6 +162,10 @@ CTS_CREDIT_BUFFER = $(CTS_BUFFER)
 # +8.6 ps (trial h3).
 CTS_SETUP_MARGIN = 30
 HOLD_MARGIN = 18
+# A speed grade may lay the hold padding in front of HOLD_PAD_REGISTERS again
+# from HOLD_PAD_BUFFERS alone.
+HOLD_PAD_REGISTERS =
+HOLD_PAD_BUFFERS =
 SLEW_MARGIN = 15
 PORT_BUFFER = BUFx4_ASAP7_75t_R
 
