@@ -9,7 +9,7 @@ THREADS ?= 8
 # Synthesis, layout and equivalence rules live with the tool set
 FLOW = $(MAKE) --no-print-directory -f tools/flow.mk
 
-.PHONY: help model sim unit ci signoff signoff-base signoff-tall early check-floorplan clean xcheck synth floorplan place timing equivalence picture picture-placement congestion-map
+.PHONY: help model sim unit ci signoff signoff-base signoff-derivatives signoff-tall signoff-fast early check-floorplan clean xcheck synth floorplan place timing equivalence picture picture-placement congestion-map
 
 help:
 	@echo "make model            reference model: test vectors into tests/cases and the decision check"
@@ -24,9 +24,10 @@ help:
 	@echo "make ci               what CI runs"
 	@echo "make eco              kit-update ECO on the closed layout, GDS and its own checks"
 	@echo "make meco             metal-only change CR-1 on the ECO layout, GDS, proofs and its own checks"
-	@echo "make handoff          hand-off views of the closed, the ECO, the metal-change and the tall layout (doc/handoff.rst)"
+	@echo "make handoff          hand-off views of the closed, the ECO, the metal-change, the tall and the fast layout (doc/handoff.rst)"
 	@echo "make tall-place       the tall derivative ssbd_tall through placement; tall-gds to GDS"
 	@echo "make tall-own         the project's own scripts on the routed ssbd_tall"
+	@echo "make fast-place       the 1.1 GHz speed grade ssbd_fast through placement; fast-gds to GDS, fast-own for its own scripts"
 	@echo "make records          worst paths, clock tree, enables and undecided points of the last sign-off run"
 	@echo "make scan-enable-report  scan enable tree in shift at each corner of the last sign-off run"
 	@echo "make picture-placement   cells by unit, macros and pins of the final layout into doc/placement.png"
@@ -83,6 +84,8 @@ ci:
 	$(MAKE) cr1-sim-case
 	$(MAKE) tall-check
 	$(MAKE) tall-early
+	$(MAKE) fast-check
+	$(MAKE) fast-early
 
 # FOUR-STATE RESET RUN
 # On the RTL, or on a netlist with XCHECK_NETLIST=.
@@ -187,7 +190,7 @@ hold-buffers-case:
 HANDOFF = $(MAKE) --no-print-directory -f tools/handoff.mk
 .PHONY: handoff handoff-base pin-order-case records records-case scan-enable-report
 
-handoff: handoff-base tall-handoff
+handoff: handoff-base tall-handoff fast-handoff
 
 handoff-base:
 	$(FLOW) gds THREADS=$(THREADS)
@@ -305,7 +308,14 @@ SIGNOFF_ONE = flock $(BUILD)/.signoff.lock $(SIGNOFF)
 
 signoff:
 	$(MAKE) tall-inputs
-	$(MAKE) -j2 --output-sync=recurse signoff-base signoff-tall
+	$(MAKE) fast-inputs
+	$(MAKE) -j2 --output-sync=recurse signoff-base signoff-derivatives
+
+# The derivative and the speed grade take turns beside the base, so that no
+# more than two layouts run at once.
+signoff-derivatives:
+	$(MAKE) signoff-tall
+	$(MAKE) signoff-fast
 
 signoff-base:
 	$(FLOW) gds THREADS=$(THREADS)
@@ -397,6 +407,72 @@ signoff-tall:
 	$(SIGNOFF_ONE) run signoff/ssbd_tall.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_tall
 	$(MAKE) tall-own
 	$(MAKE) tall-handoff
+
+# FASTER SPEED GRADE
+# ssbd_fast: the base's function with CR-1 in the base's slot on the updated
+# kit, with the core clock at 1.1 GHz. Its flow is the base's with
+# flow/fast_settings.mk, in build/fast, on its own copy of the patched RTL,
+# and it takes the base's pin order from the base's pin placement.
+FAST_DIR = $(BUILD)/fast
+FAST = $(FLOW) SETTINGS=flow/fast_settings.mk FLOW_DIR=$(FAST_DIR) NETLIST=$(FAST_DIR)/synth/ssbd.v
+FAST_NETLIST = $(FAST_DIR)/final/ssbd.v
+FAST_TARGETS = --aspect 1.485 1.515
+.PHONY: fast-inputs fast-synth fast-place fast-gds fast-early fast-check fast-report fast-own fast-handoff fast-congestion
+
+fast-inputs:
+	$(MAKE) cr1 CR1=$(FAST_DIR)/cr1
+	$(FLOW) pin-order
+	$(ECO) kit-update
+
+fast-synth: fast-inputs
+	$(FAST) synth
+
+fast-place: fast-inputs
+	$(FAST) place
+
+fast-gds: fast-inputs
+	$(FAST) gds THREADS=$(THREADS)
+
+fast-early: fast-place
+	$(SIGNOFF) run signoff/ssbd_fast.toml --early $(FAST_DIR)/place/ssbd.def --out $(BUILD)/signoff_fast_early
+
+fast-check: fast-place
+	$(FAST) check
+
+fast-report: fast-inputs
+	$(FAST) report REPORT_STAGE=$(or $(REPORT_STAGE),final)
+
+# Heat maps by direction of the placement that enters global route, into
+# doc/congestion_fast_horizontal.png and doc/congestion_fast_vertical.png.
+fast-congestion: fast-inputs
+	$(FAST) congestion-map CONGESTION_PNG=doc/congestion_fast
+
+# The project's own scripts on the routed grade, as for ssbd_tall.
+fast-own:
+	$(MAKE) scan-shift NETLIST=$(FAST_NETLIST) SCAN_DIR=$(BUILD)/scan_fast
+	$(MAKE) cr1-sim CR1=$(FAST_DIR)/cr1
+	$(MAKE) cr1-sim NETLIST=$(FAST_NETLIST) CR1=$(FAST_DIR)/cr1
+	$(PYTHON) scripts/check_targets.py --def $(FAST_DIR)/final/ssbd.def --netlist $(FAST_NETLIST) \
+		--settings flow/fast_settings.mk --bench $(FAST_DIR)/cr1/sim $(FAST_TARGETS)
+	$(MAKE) xcheck XCHECK_NETLIST=$(FAST_NETLIST) XCHECK_DIR=$(BUILD)/xcheck_fast
+	$(MAKE) fast-check
+	$(MAKE) hold-buffers NETLIST=$(FAST_NETLIST) HOLD_LIST=$(BUILD)/hold_buffers_fast.txt
+	$(PYTHON) scripts/check_banned.py --banned $(BUILD)/kit_update/banned.txt $(FAST_NETLIST)
+	$(PYTHON) scripts/spare_reach.py --spares $(FAST_DIR)/spares/spares.tsv --def $(FAST_DIR)/final/ssbd.def
+
+# The constraint variables go to every hand-off step and head the copied
+# constraints.
+FAST_SDC_VARIABLES := $(shell sed -n 's/^SDC_VARIABLES = //p' flow/fast_settings.mk)
+
+fast-handoff: fast-gds
+	$(HANDOFF) HANDOFF_FLOW_DIR=$(FAST_DIR) HANDOFF_NAME=ssbd_fast HANDOFF_RULES=$(BUILD)/kit_update/rcx_patterns.rules \
+		HANDOFF_SDC_VARIABLES="$(FAST_SDC_VARIABLES)" $(FAST_SDC_VARIABLES)
+
+signoff-fast:
+	$(MAKE) fast-gds
+	$(SIGNOFF_ONE) run signoff/ssbd_fast.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_fast
+	$(MAKE) fast-own
+	$(MAKE) fast-handoff
 
 # CHANGE CR-1
 # rtl/ and model/ stay as released, because the base is built from them. The
