@@ -417,7 +417,7 @@ FAST_DIR = $(BUILD)/fast
 FAST = $(FLOW) SETTINGS=flow/fast_settings.mk FLOW_DIR=$(FAST_DIR) NETLIST=$(FAST_DIR)/synth/ssbd.v
 FAST_NETLIST = $(FAST_DIR)/final/ssbd.v
 FAST_TARGETS = --aspect 1.485 1.515
-.PHONY: fast-inputs fast-synth fast-place fast-gds fast-early fast-check fast-report fast-own fast-handoff fast-congestion
+.PHONY: compare-case fast-inputs fast-synth fast-place fast-gds fast-early fast-check fast-report fast-own fast-handoff fast-congestion
 
 fast-inputs:
 	$(MAKE) cr1 CR1=$(FAST_DIR)/cr1
@@ -459,10 +459,25 @@ fast-own:
 	$(MAKE) hold-buffers NETLIST=$(FAST_NETLIST) HOLD_LIST=$(BUILD)/hold_buffers_fast.txt
 	$(PYTHON) scripts/check_banned.py --banned $(BUILD)/kit_update/banned.txt $(FAST_NETLIST)
 	$(PYTHON) scripts/spare_reach.py --spares $(FAST_DIR)/spares/spares.tsv --def $(FAST_DIR)/final/ssbd.def
+	$(MAKE) compare-case
 
 # The constraint variables go to every hand-off step and head the copied
 # constraints.
 FAST_SDC_VARIABLES := $(shell sed -n 's/^SDC_VARIABLES = //p' flow/fast_settings.mk)
+
+# Passes only if the run comparison refuses a run whose timing table has a
+# bad line.
+COMPARE_CASE = tests/cases/compare_bad
+compare-case:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/compare_runs.py $(foreach name,first second,--name $(name) --run $(COMPARE_CASE)/run \
+		--def $(COMPARE_CASE)/ssbd.def --floorplan $(COMPARE_CASE)/ssbd.def --hold $(COMPARE_CASE)/hold_buffers.txt \
+		--netlist $(COMPARE_CASE)/ssbd.v) > $(BUILD)/compare_case.log 2>&1; then \
+		echo "run comparison passed a bad run"; exit 1; \
+	fi
+	@grep -q "COMPARE FAIL: .*compare_bad/run/timing/func/SS/sta.tsv line 3 is no slack line" $(BUILD)/compare_case.log || \
+		{ cat $(BUILD)/compare_case.log; exit 1; }
+	@echo "run comparison rejects the bad run: $$(cat $(BUILD)/compare_case.log)"
 
 fast-handoff: fast-gds
 	$(HANDOFF) HANDOFF_FLOW_DIR=$(FAST_DIR) HANDOFF_NAME=ssbd_fast HANDOFF_RULES=$(BUILD)/kit_update/rcx_patterns.rules \

@@ -3,20 +3,42 @@ import argparse
 import collections
 import glob
 import json
+import math
 import os
+import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path[:0] = [os.path.join(ROOT, 'scripts')]
 import check_floorplan  # noqa: E402
 import hold_buffers  # noqa: E402
+import scan_shift  # noqa: E402
 
 LEF_DIR = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms', 'asap7', 'lef')
 LAYOUT_OPTIONS = ('run', 'def', 'floorplan', 'hold')
+MODES = ('func', 'shift')
 CORNERS = ('SS', 'TT', 'FF')
 SIGNAL_LAYERS = ('M2', 'M3', 'M4', 'M5', 'M6', 'M7')
 NOT_SIGNAL = {'CLOCK', 'POWER', 'GROUND'}
 SEGMENT_STARTS = {'ROUTED', 'NEW', 'FIXED', 'COVER', 'NOSHIELD'}
+
+NEAR_SHARE = 0.05  # of the functional clk period
+FLAVOURS = (('R', 'RVT'), ('L', 'LVT'), ('SL', 'SLVT'))
+FLAVOUR = re.compile(r'_ASAP7_75t_(R|L|SL)$')
+PHYSICAL_ONLY = re.compile(r'^(FILLER|DECAP|TAPCELL)')
+MACRO_PREFIX = 'fake'
+SECOND_INSTANCE = re.compile(r'\)\s*[A-Za-z_][\w$]*\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(')
+DRIVE = re.compile(r'.*x(\d+|\d*p\d+)[A-Za-z]*')
+DRIVE_GROUPS = (
+    (1.0, 'x1 or less'),
+    (2.0, 'x2'),            # and x1p5
+    (3.0, 'x3'),            # and x2p67
+    (4.0, 'x4'),
+    (7.0, 'x5 to x6'),      # and x5p33, x6p67
+    (math.inf, 'x8 or more'),
+)
+NO_DRIVE = 'other'
+POWER_COLUMNS = ['instance', 'cell', 'internal_w', 'switching_w', 'leakage_w', 'total_w']
 
 
 class CompareError(Exception):
@@ -182,10 +204,178 @@ def hold_counts(path):
     return [(name.replace('_', ' '), counts[name]) for name in classes], sum(counts.values())
 
 
+# CELLS BY FLAVOUR AND DRIVE
+def drive_group(base):
+    match = DRIVE.fullmatch(base)
+    if not match:
+        return NO_DRIVE
+    whole, _, fraction = match.group(1).partition('p')
+    drive = int(whole or 0) + (float('0.' + fraction) if fraction else 0.0)
+    return next(label for limit, label in DRIVE_GROUPS if drive <= limit)
+
+
+def netlist_cells(path):
+    try:
+        with open(path) as netlist_file:
+            netlist = scan_shift.Netlist(netlist_file.read())
+    except (OSError, UnicodeDecodeError, scan_shift.NetlistError) as error:
+        raise CompareError(f'cannot read {path} ({error})')
+
+    # The netlist parser takes two instances without a semicolon between them
+    # for one, so such a statement is looked for here.
+    for name, (start, end) in netlist.spans.items():
+        if SECOND_INSTANCE.search(netlist.text, start, end):
+            raise CompareError(f'{path}: the statement of {name} runs on into another instance')
+
+    flavours = collections.Counter()
+    drives = collections.Counter()
+    macros = 0
+    for name, master in netlist.masters.items():
+        if master.startswith(MACRO_PREFIX):
+            macros += 1
+            continue
+        if PHYSICAL_ONLY.match(master):
+            continue
+        match = FLAVOUR.search(master)
+        if not match:
+            raise CompareError(f'{path}: {master} of {name} is neither an R, L or SL cell of ASAP7 nor a macro')
+        flavours[match.group(1)] += 1
+        drives[drive_group(master[:match.start()])] += 1
+
+    cells = sum(flavours.values())
+    if not cells:
+        raise CompareError(f'{path} holds no standard cell')
+    return cells, macros, flavours, drives
+
+
+# SETUP ENDPOINTS NEAR THE PERIOD
+def clock_period(figures):
+    period = figures.get('period_clk_ns')
+    if period is None:
+        period = figures.get('period_ns')
+    if period is None:
+        raise CompareError(f'{figures.path} has neither period_clk_ns nor period_ns')
+    if period <= 0:
+        raise CompareError(f'{figures.path} gives a clk period of {period} ns')
+    return period
+
+
+def slack_line(fields):
+    if len(fields) != 7 or fields[1] not in ('max', 'min') or fields[3] not in ('0', '1'):
+        return None
+    if not fields[2] or not fields[5]:
+        return None
+    try:
+        slack = float(fields[4])
+    except ValueError:
+        return None
+    if math.isnan(slack):
+        return None
+    return fields[1], fields[2], slack, fields[5]
+
+
+# Each line is side, check role, top-level port flag, slack, endpoint and
+# startpoint. Output ports have their own role (output setup) and must be
+# counted, since cand_credit is often the worst endpoint. An endpoint may have
+# a line for each path group, so it is counted once with its worst slack.
+def setup_slacks(path):
+    slacks = {}
+    worst = None
+    worst_line = None
+    lines = 0
+    ended = False
+    try:
+        with open(path) as table:
+            for number, line in enumerate(table, 1):
+                if not line.strip():
+                    continue
+                lines += 1
+                fields = line.rstrip('\n').split('\t')
+                if ended:
+                    raise CompareError(f'{path} line {number} follows the end line')
+                if fields[0] == 'end':
+                    ended = True
+                elif fields[0] == 'worst' and len(fields) > 1 and fields[1] == 'max':
+                    try:
+                        worst_line = float(fields[2])
+                    except (IndexError, ValueError):
+                        raise CompareError(f'{path} line {number} is no worst slack line: {line.strip()}')
+                elif fields[0] == 'slack':
+                    parsed = slack_line(fields)
+                    if parsed is None:
+                        raise CompareError(f'{path} line {number} is no slack line: {line.strip()}')
+                    side, role, slack, endpoint = parsed
+                    if side != 'max':
+                        continue
+                    worst = slack if worst is None else min(worst, slack)
+                    if role.endswith('setup'):
+                        slacks[endpoint] = min(slack, slacks.get(endpoint, math.inf))
+    except (OSError, UnicodeDecodeError) as error:
+        raise CompareError(f'cannot read {path} ({error})')
+
+    if not lines:
+        raise CompareError(f'{path} is empty')
+    if not ended:
+        raise CompareError(f'{path} stops before its end line')
+    if not slacks:
+        raise CompareError(f'{path} has no setup endpoint')
+    if worst_line is None:
+        raise CompareError(f'{path} has no worst max line')
+    if abs(worst - worst_line) > 1e-6:
+        raise CompareError(f'{path} gives a worst max slack of {worst_line} ns, but its endpoints reach {worst} ns')
+    return slacks
+
+
+# Shift runs at a 10 ns tester clock, so both modes are held to 5% of the
+# functional period to keep their rows comparable.
+def near_setup_counts(run, period):
+    limit = NEAR_SHARE * period
+    counts = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            slacks = setup_slacks(os.path.join(run, 'timing', mode, corner, 'sta.tsv'))
+            counts[mode, corner] = sum(1 for slack in slacks.values() if slack <= limit)
+    return counts
+
+
+# LOGIC LEAKAGE
+def logic_leakage(run):
+    path = os.path.join(run, 'power', 'instances.tsv')
+    leakage = 0.0
+    instances = 0
+    try:
+        with open(path) as table:
+            header = table.readline()
+            if not header:
+                raise CompareError(f'{path} is empty')
+            if header.rstrip('\n').split('\t') != POWER_COLUMNS:
+                raise CompareError(f'{path} line 1 is not the header {" ".join(POWER_COLUMNS)}: {header.strip()}')
+            for number, line in enumerate(table, 2):
+                if not line.strip():
+                    continue
+                fields = line.rstrip('\n').split('\t')
+                try:
+                    if len(fields) != len(POWER_COLUMNS) or not fields[0] or not fields[1]:
+                        raise ValueError
+                    values = [float(text) for text in fields[2:]]
+                    if not all(math.isfinite(value) for value in values):
+                        raise ValueError
+                except ValueError:
+                    raise CompareError(f'{path} line {number} is no instance line: {line.strip()}')
+                instances += 1
+                if not fields[1].startswith(MACRO_PREFIX):
+                    leakage += values[2]
+    except (OSError, UnicodeDecodeError) as error:
+        raise CompareError(f'cannot read {path} ({error})')
+    if not instances:
+        raise CompareError(f'{path} lists no instance')
+    return 1000.0 * leakage
+
+
 # ROWS
 # Each row is a label, the value of each layout, and the number of decimals;
 # a signed row shows its values with a sign as well.
-def layout_rows(figures, utilization, holds, hold_total):
+def layout_rows(figures, utilization, holds, hold_total, period, near, leakage, cells):
     def ps(key):
         return 1000.0 * figures[key]
 
@@ -205,6 +395,8 @@ def layout_rows(figures, utilization, holds, hold_total):
         ('utilization at start (%)', utilization, 2),
         ('utilization routed (%)', figures['utilisation_pct'], 2),
     ])
+    if cells is not None:
+        groups += netlist_rows(*cells)
 
     wires = [('wire length (um)', figures['wire_length_um'], 1)]
     wires += [(f'wire {layer} (um)', figures[f'wire_length_{layer}_um'], 1) for layer in SIGNAL_LAYERS]
@@ -222,7 +414,12 @@ def layout_rows(figures, utilization, holds, hold_total):
 
     for check in ('setup', 'hold'):
         groups.append([(f'{check} {mode} {corner} (ps)', ps(f'{check}_slack_{mode}_{corner}_ns'), 1, 'signed')
-                       for mode in ('func', 'shift') for corner in CORNERS])
+                       for mode in MODES for corner in CORNERS])
+
+    near_rows = [('func clk period (ns)', period, 3)]
+    near_rows += [(f'setup endpoints within {100 * NEAR_SHARE:g}% of func clk period, {mode} {corner}',
+                   near[mode, corner], 0) for mode in MODES for corner in CORNERS]
+    groups.append(near_rows)
 
     power = figures['power_mw']
     macro_power = figures['macro_power_mw']
@@ -233,6 +430,7 @@ def layout_rows(figures, utilization, holds, hold_total):
         ('clock power (mW)', figures['clock_power_mw'], 3),
         ('sequential power (mW)', figures['sequential_power_mw'], 3),
         ('combinational power (mW)', figures['combinational_power_mw'], 3),
+        ('logic leakage, instances (mW)', leakage, 4),
         ('internal power (mW)', figures['internal_power_mw'], 3),
         ('switching power (mW)', figures['switching_power_mw'], 3),
         ('leakage power (mW)', figures['leakage_power_mw'], 3),
@@ -249,7 +447,24 @@ def layout_rows(figures, utilization, holds, hold_total):
     return groups
 
 
+def netlist_rows(cells, macros, flavours, drives):
+    def share(count):
+        return 100.0 * count / cells
+
+    groups = []
+    counts = [('netlist cells', cells, 0), ('netlist macros', macros, 0)]
+    counts += [(f'{name} cells', flavours[suffix], 0) for suffix, name in FLAVOURS]
+    groups.append(counts + [(f'{name} share (%)', share(flavours[suffix]), 2) for suffix, name in FLAVOURS])
+
+    labels = [label for _, label in DRIVE_GROUPS] + [NO_DRIVE]
+    groups.append([(f'drive {label} cells', drives[label], 0) for label in labels])
+    groups.append([(f'drive {label} share (%)', share(drives[label]), 2) for label in labels])
+    return groups
+
+
+# Rounding first keeps a tiny negative difference from showing as -0.00.
 def number(value, decimals, signed=False):
+    value = round(value, decimals) + 0.0
     return f'{value:{"+" if signed else ""},.{decimals}f}'
 
 
@@ -276,6 +491,7 @@ def main():
     parser.add_argument('--def', action=LayoutOption, help='final routed DEF')
     parser.add_argument('--floorplan', action=LayoutOption, help='DEF written at the floorplan')
     parser.add_argument('--hold', action=LayoutOption, help='hold buffer list of scripts/hold_buffers.py')
+    parser.add_argument('--netlist', action=LayoutOption, help='final netlist, for cells by flavour and drive')
     parser.add_argument('--lef-dir', default=LEF_DIR, help='folder of the cell and macro LEF files')
     parser.add_argument('--nets', type=int, default=5, help='longest signal nets listed per layout')
     parser.set_defaults(layouts=[])
@@ -287,6 +503,9 @@ def main():
         missing = [f'--{option}' for option in LAYOUT_OPTIONS if option not in layout]
         if missing:
             sys.exit(f'COMPARE FAIL: {layout["name"]} has no {", ".join(missing)}')
+    with_netlist = [layout['name'] for layout in args.layouts if 'netlist' in layout]
+    if len(with_netlist) == 1:
+        sys.exit(f'COMPARE FAIL: only {with_netlist[0]} has a --netlist')
 
     # READ BOTH LAYOUTS
     # Everything is read before the first line is printed, so a failure
@@ -295,9 +514,13 @@ def main():
     try:
         for layout in args.layouts:
             figures = Figures(*read_figures(layout['run']))
+            period = clock_period(figures)
+            cells = netlist_cells(layout['netlist']) if with_netlist else None
+            near = near_setup_counts(layout['run'], period)
+            leakage = logic_leakage(layout['run'])
             utilization = start_utilization(layout['floorplan'], args.lef_dir)
             holds, hold_total = hold_counts(layout['hold'])
-            groups = layout_rows(figures, utilization, holds, hold_total)
+            groups = layout_rows(figures, utilization, holds, hold_total, period, near, leakage, cells)
             lengths = net_lengths(layout['def'])
             if not lengths:
                 raise CompareError(f'{layout["def"]} has no signal net')
