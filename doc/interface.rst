@@ -39,10 +39,61 @@ scan_out       out   8              south chain outputs
 
 The scan ports are inactive in functional mode (scan_en low). Until the chains
 are stitched in the layout, scan_out is tied low in the RTL. In scan shift,
-scan_en is timed against clk like the other core inputs: it may change up to
-4 ns (40% of the 10 ns shift period) after the mean clock arrival at the
+scan_en is timed against clk like res_ready and scan_in[7:1]: it may change up
+to 4 ns (40% of the 10 ns shift period) after the mean clock arrival at the
 registers and must hold until that arrival, and it reaches every scan
 flip-flop's and clock gate's test enable within the cycle.
+
+Timing reference by mode
+------------------------
+
+A port budget counts either from the clock edge at the clock pin
+(``-clock clk`` in the constraints, against = "pin" in the locked limits) or
+from the mean clock arrival at the block's registers (``at_mean_arrival``,
+against = "mean", the default). The released designs are ssbd, ssbd_eco,
+ssbd_meco and ssbd_tall.
+
+============== ============================ =============== =============== =============== ===============
+..                                          Released designs                ssbd_fast
+-------------- ---------------------------- ------------------------------- -------------------------------
+Interface      Ports                        func            shift           func            shift
+============== ============================ =============== =============== =============== ===============
+sample bus     smp_data, smp_valid,         mean (fe_clk)   mean (fe_clk)   mean (fe_clk)   mean (fe_clk)
+               smp_window, smp_accept
+candidate link cand_data, cand_valid,       pin (clk)       mean (clk)      pin (clk)       pin (clk)
+               cand_credit
+result port    res_data, res_valid,         mean (clk)      mean (clk)      mean (clk)      mean (clk)
+               res_ready
+scan, clk      scan_en, scan_in[7:1],       mean (clk)      mean (clk)      mean (clk)      mean (clk)
+               scan_out[7:1]
+scan, fe_clk   scan_in[0], scan_out[0]      mean (fe_clk)   mean (fe_clk)   mean (fe_clk)   mean (fe_clk)
+resets         rst_n, fe_rst_n              max delay       max delay       max delay       max delay
+============== ============================ =============== =============== =============== ===============
+
+Counting from the mean arrival assumes that the logic outside is clocked in
+step with the block's registers, so the insertion delay of the block's clock
+tree is charged to neither side. The candidate link is timed from the pin
+in func because the searcher's channel has no repeater flop in front of the
+block, so its 650 ps are set outside the block. The link's registers must then
+absorb their own insertion delay, and cand_credit must leave the block within
+320 ps of the clock edge at the pin (229 ps at the 909 ps period of ssbd_fast).
+
+In scan shift the released designs count every core port from clk's mean
+arrival, the link included (the "*" entry of their limits). cand_credit's
+func setup then counts from the pin and its shift hold from the later mean
+arrival, so its delay from the clock edge at clk must exceed the mean
+insertion delay and still stay within the 320 ps. On ssbd_tall this window
+left cand_credit at +2.1 ps of shift hold at FF against the +10 ps target, a
+miss listed as open for release 1.3. The released designs keep these limits
+and that miss. ssbd_fast counts the link from the pin in both modes, because
+the searcher's clock does not change with the block's mode. Its limits carry
+a shift entry for cand_* against "pin", and its constraints select the same
+reference with SSBD_CAND_SHIFT_REFERENCE=pin, which the released designs
+leave unset.
+
+The reset inputs have no budget against either reference. Each has a max
+delay of one core period (1,000 ps, or 909 ps in ssbd_fast) to its
+synchronizer in both modes, with clock latency ignored and no hold check.
 
 Sample bus
 ----------
