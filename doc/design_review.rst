@@ -281,3 +281,146 @@ return wires and the spare grid, and found them right. Its six findings:
      - The text states the shift from the base's place (-43.2, +86.4 um) and
        the pitches that cross each pin edge, and drops the FFT band.
      - the floorplan section
+
+Speed grade
+-----------
+
+The timing plan of ssbd_fast (the specification, Timing plan of the speed
+grade) was reviewed with only the requirements, the grade's requirement,
+the plan and the kit's Liberty and wire tables. The review recomputed the
+period budget (852 ps for a register path at +27 ps), the credit window
+(229 ps), the outline (52.1% of the base's core, 31,303 um2, width over
+height 1.500), the scaled power goal (24.09 mW) and the run's length
+(64,496 cycles), the credit path at SS, TT and FF (+40 ps at SS with the
+derates, about +95 and +120 ps at TT and FF, hold about +93 ps in both
+modes), the threshold swaps that the twiddle paths need (about 40% of their
+gates in SLVT or 60% in LVT recover 90 ps, so no RTL change), the IR drop
+(2.37% to 2.47%) and the hold buffers (well under 5,000), and found them
+right. Its findings, with what we did:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Trial a4 drew 24.180 mW against the 24.1 mW goal, and the plan set
+       its cells against ssbd_meco times 1.1. The workload run at 0.909 ns
+       lasts 7.9% less time than at 1.0 ns, not 9.1% less, so the activity
+       grows by 7.9% and the flip-flops' "163 uW less" is the run's length.
+       The faster clock's logic and clock buffers cost about 330 uW.
+       (The review also took leakage as missing from the total, which it is
+       not: sign-off's clock, sequential and combinational figures include
+       it and add up to 24.180 mW.)
+     - high
+     - The plan states the run's length and the cost of the added cells
+       plainly, and the remedies aim at 0.2 mW or more.
+     - sign-off power of each trial (a4, a6, a7, the kept layout)
+   * - G2
+     - The plan took the threshold mix to cost leakage alone. At TT an SLVT
+       cell draws 22% to 34% more internal energy per transition than an
+       RVT one and loads its driver 8% to 11% more. Synthesis at 1.0 ns
+       leaves about 86 ps for repair to recover with threshold swaps, which
+       can eat what it saves. An LVT tree draws 17% to 20% less internal
+       energy than the SLVT one.
+     - high
+     - Synthesis at 1.0 ns was tried (a6) and drew 24.492 mW, 0.31 mW more
+       than a4, with 1,752 fewer logic cells but 281 uW more in the clock
+       gates and 111 uW more in hold buffers, so it was dropped. The tree
+       went LVT, with the link's branches SLVT (a7): the clock buffers fell
+       from 4.258 to 3.878 mW and the logic to 23.926 mW. The base kept an
+       SLVT trunk only for the credit register's window between func setup
+       and shift hold, which the grade no longer has.
+     - sign-off power of a6, a7 and the kept layout
+   * - G3
+     - No trial in the plan met +27 ps at sign-off (a1 read +22.2 ps), and
+       its a4 column was empty.
+     - high
+     - The class table gives sign-off's figures for the kept layout, and
+       the layout is kept only at +27 ps of setup and +10 ps of hold or
+       better.
+     - sign-off of the kept layout (runs/r19_fast.rst)
+   * - G4
+     - The plan's credit path ignored the 5% derate. a3's 192.5 ps becomes
+       202 ps late, +26.9 ps. The branch that keeps +27 ps with the derate
+       is at most about 103 ps.
+     - medium
+     - All slacks in the plan are the timer's, with the derates of the
+       constraints. On the LVT trunk the credit branch is one SLVT buffer
+       from the tree's first net (CTS_CREDIT_LATENCY = 70 ps).
+     - sign-off setup on cand_credit at SS
+   * - G5
+     - The plan counted 43 cand_data endpoints and padded 44 paths, against
+       48 data bits and cand_valid.
+     - medium
+     - None needed in the design. Bits 12:8 of cand_data are reserved, read
+       by nothing and listed as unread inputs in the sign-off
+       configuration, so synthesis keeps 43 data registers and the valid
+       register: 44 pin registers. The plan now says so.
+     - sign-off structure check (unread inputs listed: 5)
+   * - G6
+     - The link's padding exceeded its need: about 98 ps at FF where about
+       70 to 76 ps would do. The plan's 2.0 ratio belongs to the larger RVT
+       hold cells.
+     - medium
+     - Partly taken. The HB hold cells and every fractional drive stay
+       barred by the base's cell set, so the padding takes SLVT BUFx2 and
+       BUFx4. The link's hold at FF on the kept layout is given in the run
+       record, and the over-padding is listed where it costs setup.
+     - sign-off hold at FF on the pin registers
+   * - G7
+     - The plan did not say that the link's early registers are listed as
+       offsets from the mean arrival, and its tree skew (158 ps) was
+       measured with the base's branches.
+     - medium
+     - None needed in the configuration: [[timing.offset]] of
+       signoff/ssbd_fast.toml lists the pin and credit registers with the
+       reason. The skew of the kept layout is in the run record.
+     - sign-off clocks check
+   * - G8
+     - The plan gave no routing layers. The requirement is signals on M2 to
+       M7.
+     - medium
+     - None needed: the grade keeps the base's M2 to M7 for signals
+       (MIN_ROUTING_LAYER, MAX_ROUTING_LAYER). The plan now says so.
+     - sign-off routing check
+   * - G9
+     - Paths into the credit register launch at up to about 276 ps and lose
+       about 199 ps of skew with the derates, and its own scan output
+       launches early in shift.
+     - low
+     - None needed: both are timed, and the kept layout meets them (func
+       setup into the register and shift hold at FF in the run record).
+     - sign-off setup and shift hold at FF
+   * - G10
+     - The plan compared hold buffers after clock repair with the base's at
+       the final stage.
+     - low
+     - The plan and the run record give final-stage counts by class.
+     - make fast-own (hold buffers by class)
+   * - G11
+     - The banned cells were said to be left out of synthesis only.
+     - low
+     - None needed: the banned list is in the cell exclusion list of every
+       stage. The plan now says so.
+     - banned-cell count on the final netlist
+   * - G12
+     - The class table had no clock gate enable class, and synthesis named
+       an enable among its latest paths.
+     - low
+     - Gating checks are part of sign-off's setup figures, and the run
+       record gives the worst enable path.
+     - sign-off setup at SS
+   * - G13
+     - Smaller slips: the base's power given as 21.5 and 21.9 mW, ssbd_tall
+       as 66,468 and 66,449 cells, "+35 ps and better" against a1's
+       +34.7 ps, and a3's credit path 2.1 ps off its parts.
+     - low
+     - The text is corrected. 21.5 mW is release 1.1's run r09 and 21.9 mW
+       the goal. Synthesis's own count includes the 19 macros, so ssbd_tall
+       has 66,449 cells (66,468 with the macros) and the grade 68,773.
+     - the specification

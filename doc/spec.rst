@@ -187,3 +187,61 @@ beside the base's:
 Its sign-off configuration is signoff/ssbd_tall.toml, with the locked limits
 in signoff/ssbd_tall.limits.toml. The floorplan is described in the floorplan
 section under Tall derivative.
+
+Faster speed grade
+------------------
+
+ssbd_fast is the same block for a higher-tier modem: it goes into the base's
+slot of the top level and runs its core clock at 1.1 GHz. It is laid out
+afresh from the same flow and has these requirements beside the base's:
+
+* Function, modes, interfaces, port budgets, uncertainty, OCV and every other
+  target are the base's, with change CR-1 included. It is built from the
+  patched RTL that make cr1 writes into build/fast/cr1, so rtl/ stays as
+  released.
+* The core clock clk is 1.1 GHz (0.909 ns) at SS, 0.63 V, 100 C, with setup
+  uncertainty 30 ps and hold 10 ps; fe_clk stays at 245.76 MHz. The
+  candidate link's 650 ps and the result port's 400 ps stay as they are,
+  because the channels outside set them, not the period. The longest
+  set_max_delay (the reset inputs and the capture pointer's crossing) is one
+  core period.
+* The candidate link counts from the clock pin in both modes (the interface
+  note, Timing reference by mode), so cand_credit must leave the block within
+  909 - 650 - 30 = 229 ps of the clock edge at the pin, its clock insertion
+  delay included.
+* The base's slot: width over height 1.485 to 1.515, 52 +/- 1% starting
+  utilization of the grade's own netlist, die at most 31,903 um2, every
+  interface on its edge in the base's pin order, the macros in the base's
+  row. Where the grade's netlist fills the base's die to 52 +/- 1%, that die
+  is kept.
+* It is built on the updated kit from the start: no banned cell at any stage,
+  the raised layer capacitance in the layout's estimates, the scaled
+  extraction rules at every sign-off corner.
+* Macro power at full rate scales with the clock: 2.2 mW for each two-clock
+  and 1.65 mW for each single-port macro, for power and IR drop.
+* Targets at 1.1 GHz and the updated kit's conditions, in both modes and at
+  every corner: setup at least +27 ps at SS in func (3% of the period), hold
+  at least +10 ps at FF in both modes; logic power at most 24.1 mW on the
+  workload run at the base's mode and corner (the base's 21.9 mW scaled with
+  the clock, the same energy per cycle); IR drop at most 3% per rail; SLVT
+  at most 35% of the cells; at most 5,000 hold buffers; signals on M2 to M7
+  and power on M8 and M9; 0 deck markers and LVS clean; one candidate per
+  1,152 cycles on the CR-1 workload run; scan shift through every chain; the
+  four-state reset run on its netlist; no banned instance; spare cells of
+  about 1% of the cell area within reach of the logic.
+* An RTL change for speed needs a reason from a placed or routed timing
+  report that Vt, sizing, placement and useful skew cannot close, leaves the
+  released designs' netlists as they are, passes the bench and the CR-1 runs,
+  keeps the combiner loop at 8 cycles or fewer and one candidate per 1,152
+  cycles.
+
+Its differences from the base live in flow/fast_settings.mk and in two
+constraint variables that the released designs leave unset:
+SSBD_CLK_PERIOD (the core period in ps, which also sets the longest max
+delays) and SSBD_CAND_SHIFT_REFERENCE (pin: the candidate link counts from
+the clock pin in scan shift). Its sign-off configuration is
+signoff/ssbd_fast.toml, with the locked limits in
+signoff/ssbd_fast.limits.toml. The timing plan follows; the floorplan is
+described in the floorplan section under Faster speed grade.
+
+.. include:: spec/fast_timing.rst

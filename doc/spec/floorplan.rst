@@ -973,3 +973,78 @@ Risks
 * The second row's mouth: the tone buffer's channel opens north into the band
   under the combiner banks, where the channel estimate, the combiner's read
   side and the FFT's east side meet.
+
+Faster speed grade (ssbd_fast)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ssbd_fast runs the same stage scripts as the base, in the base's slot. Its
+differences are settings in flow/fast_settings.mk: the constraint variables
+(core period 909 ps, the link counted from the clock pin in scan shift), the
+updated kit, the pin order, the link registers' branches and their hold
+padding. The timing plan is in the specification under Timing plan of the
+speed grade.
+
+Outline and macros
+^^^^^^^^^^^^^^^^^^
+
+Synthesis at 0.909 ns without the banned cells gives 68,792 cells and
+10,306 um2 of cells beside the 5,207 um2 of macros, which fill the base's
+core to 52.1%. The grade therefore keeps the base's die (216.702 x
+144.450 um, 31,303 um2, width over height 1.500), its macro row, channels
+and pin edges, and its grid and feed points. Each edge takes its pins in
+the base's order, read from the base's pin placement, and the floorplan
+check compares them.
+
+Link registers
+^^^^^^^^^^^^^^
+
+The candidate link counts from the clock pin in both modes. The credit
+register hangs on a branch of three BUFx16f from the tree's first net
+(CTS_CREDIT_LATENCY = 100 ps), so that cand_credit leaves within the
+229 ps that the link leaves at 0.909 ns. The pin registers hang on the
+tree's first net behind one buffer (CTS_PIN_LATENCY = 60 ps), and the hold
+padding in front of them is laid again from SLVT buffers alone
+(HOLD_PAD_REGISTERS and HOLD_PAD_BUFFERS, in the clock repair stage).
+The tree's trunk and leaves are LVT, because the base's SLVT tree served
+only the credit register's window between func setup and shift hold, which
+the grade does not have.
+
+Results
+^^^^^^^
+
+.. figure:: ../placement_fast.png
+
+   Placement of ssbd_fast (layout a9 of run r19) by unit, in the colours of
+   the base's picture, with the spare groups ringed in white.
+
+.. figure:: ../congestion_fast_horizontal.png
+
+   ssbd_fast at the global route stage's input, horizontal layers (M2, M4,
+   M6), drawn before the layout was kept.
+
+.. figure:: ../congestion_fast_vertical.png
+
+   ssbd_fast, vertical layers (M3, M5, M7).
+
+The placement keeps the base's arrangement by unit, and the map shows no
+overflowing edge, no gcell at 100% and 4 gcells at 90% or more in each
+direction outside the macros (the base: 15 and 11). Sign-off of layout a9
+(run r19, runs/r19_fast.rst):
+
+=============================== =================================================
+Item                            ssbd_fast (r19, a9)
+=============================== =================================================
+cells                           68,773 synthesized, 77,254 placed, 12,459 um2
+utilization                     52.7% at the start, 59.8% routed
+setup, func SS / TT / FF        +32.2 / +110.8 / +138.1 ps
+hold, func SS / TT / FF         +39.3 / +23.2 / +12.6 ps
+hold, shift SS / TT / FF        +39.3 / +23.2 / +12.6 ps
+logic power                     23.947 mW (goal 24.1 mW)
+IR drop                         2.47%
+hold buffers                    3,249
+spare cells                     39 groups, 1,092 cells, 122.8 um2 (1.0%),
+                                every cell within 20.5 um of a group's centre
+banned instances                0
+=============================== =================================================
+
+The routed picture is doc/layout_fast.png.
