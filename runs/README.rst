@@ -240,3 +240,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 74,901, 74,918, 74,918 and 74,968
      - 59.0% and 59.2% (tall)
      - r18_release.rst
+   * - r19
+     - 207ef62 (settings), f3d47cd
+     - ssbd_fast at 1.1 GHz, trials a1 to a9, layout a9 to GDS and its whole sign-off (29 passed; the record check waits for its row), own scripts, comparison with ssbd_meco
+     - +32.2 (sign-off, SS, link inputs)
+     - 0
+     - +12.6 (func and shift, FF)
+     - 0
+     - 0 router, 0 deck
+     - 77,254
+     - 59.8%
+     - r19_fast.rst

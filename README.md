@@ -10,7 +10,7 @@ combiner with a residual-CFO tracker, an SSS detector built on a 128-point
 Hadamard transform, and four Gold-sequence DMRS correlators. Every register
 that loads only some cycles sits behind a clock gate of its own.
 
-Four designs come from one RTL and one layout flow:
+Five designs come from one RTL and one layout flow:
 
 - **ssbd**, the closed base: the released RTL (frozen at f65191b) with
   1,092 spare cells in 39 groups placed for later metal-only changes.
@@ -27,6 +27,17 @@ Four designs come from one RTL and one layout flow:
   high as wide (144.396 x 216.540 um) on the updated kit from synthesis on,
   with every interface on its edge in the base's pin order. Its settings
   are flow/tall_settings.mk, and its layout runs the base's stage scripts.
+- **ssbd_fast**, a faster speed grade for a higher-tier modem: the same
+  function with CR-1 in the base's slot (the base's die, macro row and pin
+  order), closed at 1.1 GHz (0.909 ns) at SS on the updated kit from
+  synthesis on. The candidate link counts from the clock pin in both modes.
+  Its settings are flow/fast_settings.mk and two constraint variables
+  (SSBD_CLK_PERIOD, SSBD_CAND_SHIFT_REFERENCE) that the released designs
+  leave unset.
+
+A top level takes ssbd, ssbd_eco or ssbd_meco (ssbd_meco, with CR-1, is the
+one that would tape out) or ssbd_tall with clk at 1.0 GHz, and ssbd_fast with
+clk at 1.1 GHz; fe_clk is 245.76 MHz for all (doc/handoff.rst).
 
 ![routed layout](doc/layout.png)
 
@@ -35,8 +46,9 @@ The routed base of release 1.2 (run r14), without the top grid.
 The specification is doc/spec.rst (its power section doc/spec/power.rst, the
 floorplan with the spare cells, the tall derivative's floorplan and the
 placement pictures doc/spec/floorplan.rst,
-the ECO and the metal-only change doc/spec/eco.rst), the interface
-doc/interface.rst (with change CR-1), the review of the plan
+the ECO and the metal-only change doc/spec/eco.rst, the speed grade's timing
+plan doc/spec/fast_timing.rst), the interface doc/interface.rst (with change
+CR-1 and the timing reference of each interface by mode and design), the review of the plan
 doc/design_review.rst, the verification plan doc/verification.rst, the
 reference model's note doc/model.rst and the hand-off views doc/handoff.rst.
 The run records are in runs/.
@@ -79,24 +91,24 @@ ECO and on ssbd_meco, and 21.897 mW on ssbd_tall, under the goal of 21.9 mW
 specification gives release 1.1's figures by component, unit and clock
 network.
 
-| Target | Limit | Base ssbd (r17 = r18 = r14) | ECO ssbd_eco (r17 = r18 = r14, new capacitance) | Metal-only ssbd_meco (r17 = r18 = r14, new capacitance) | Tall ssbd_tall (r17 = r18, new capacitance) |
-|---|---|---|---|---|---|
-| Core clock at SS, func | 1.000 ns | setup +30.6 ps, hold +40.9 ps | setup +23.2 ps, hold +41.4 ps | setup +23.2 ps, hold +41.4 ps | setup +31.9 ps, hold +39.1 ps |
-| Every mode and corner | slack at least 0; base +30 ps setup (SS func), +10 ps hold (FF) | worst setup +30.6 ps (func SS), hold +13.9 ps (func FF), +13.3 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +31.9 ps (func SS), hold +13.2 ps (func FF), +2.1 ps (shift FF, cand_credit, under the +10 ps target) |
-| Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% derates | in the SDC; sdc passes | the same SDC | the same SDC | the same SDC |
-| Sample bus, candidate link, result port | 1.8 ns on fe_clk; 650 ps; 400 ps | met; cand_credit is the worst setup path (+30.6 ps) | met | met | met; cand_credit is the worst setup path (+31.9 ps) |
-| Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench, workload run) | unchanged RTL | 1,152 cycles (cr1_workload) | 1,152 cycles (cr1_workload) |
-| Outline | 1.5:1, 52% starting utilization | 216.702 x 144.450 um (1.500:1), 52.0% at the floorplan (52.4% with the spares), 59.0% routed | the same outline, pins and macros | the same; base layers held | its own: width over height 0.660 to 0.673, at most 31,903 um2; 144.396 x 216.540 um (0.667, 31,267 um2), 52.0% at the floorplan, 59.2% routed |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | the same | the change on M2 to M7 and V1 to V6; V7 to M9 held | signals on M2 to M7, supply pins on M9 |
-| Static IR drop | 3% per rail | 2.24% | 2.24% | 2.24% | 2.15% |
-| SLVT share | at most 35% of cells | 4.8% | 4.8% | 4.8% | 5.7% |
-| DRC, LVS | no error beyond a stock block's; clean | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes |
-| Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,261-2,262), shift run passes | shift run passes | shift run passes; the spare flip-flop that holds the flag stays on its chain | 8 chains (183, 7 x 2,261-2,262), shift run passes |
-| Kit update | no banned cell, under 8% changed | 18 banned instances before the ECO | 0 banned, 42 of 74,901 cells changed (0.06%) | 0 banned; 0 cells added, removed or moved | built on the updated kit: 0 banned |
-| Hold buffers | at most 5,000 with hold at least +10 ps at FF (release 1.2) | 3,206 (release 1.1: 7,899) | 3,206 and the 17 that the ECO's hold repair added | as the ECO | 3,295 |
-| Spare cells | about 1% of the cell area, in reach of the logic | 1,092 cells in 39 groups, 122.8 um2 (1.0%) | unchanged | 7 used by CR-1 | 1,120 cells in 40 groups, 126.0 um2 (1.0%), every cell within 19.9 um of a group |
-| Logic power | at most 21.9 mW (goal), aim 20.6 mW | 21.62 mW | 21.88 mW | 21.88 mW | 21.897 mW |
-| Placed standard cells | about 50,000 | 74,901: 1.50 times the plan (66,607 at synthesis) | 74,918 | 74,918 | 74,968 (66,449 at synthesis) |
+| Target | Limit | Base ssbd (r17 = r18 = r14) | ECO ssbd_eco (r17 = r18 = r14, new capacitance) | Metal-only ssbd_meco (r17 = r18 = r14, new capacitance) | Tall ssbd_tall (r17 = r18, new capacitance) |Fast ssbd_fast (r19, layout a9, new capacitance) |
+|---|---|---|---|---|---|---|
+| Core clock at SS, func | 1.000 ns | setup +30.6 ps, hold +40.9 ps | setup +23.2 ps, hold +41.4 ps | setup +23.2 ps, hold +41.4 ps | setup +31.9 ps, hold +39.1 ps |0.909 ns: setup +32.2 ps (target +27 ps), hold +39.3 ps |
+| Every mode and corner | slack at least 0; base +30 ps setup (SS func), +10 ps hold (FF) | worst setup +30.6 ps (func SS), hold +13.9 ps (func FF), +13.3 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +31.9 ps (func SS), hold +13.2 ps (func FF), +2.1 ps (shift FF, cand_credit, under the +10 ps target) |worst setup +32.2 ps (func SS, link inputs), hold +12.6 ps (func and shift FF) |
+| Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% derates | in the SDC; sdc passes | the same SDC | the same SDC | the same SDC |the same SDC, with the period and the link's shift reference as variables |
+| Sample bus, candidate link, result port | 1.8 ns on fe_clk; 650 ps; 400 ps | met; cand_credit is the worst setup path (+30.6 ps) | met | met | met; cand_credit is the worst setup path (+31.9 ps) |met; the link inputs are the worst setup paths (+32.2 ps), cand_credit +66.9 ps; the link counts from the clock pin in shift too |
+| Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench, workload run) | unchanged RTL | 1,152 cycles (cr1_workload) | 1,152 cycles (cr1_workload) |1,152 cycles (cr1_workload) |
+| Outline | 1.5:1, 52% starting utilization | 216.702 x 144.450 um (1.500:1), 52.0% at the floorplan (52.4% with the spares), 59.0% routed | the same outline, pins and macros | the same; base layers held | its own: width over height 0.660 to 0.673, at most 31,903 um2; 144.396 x 216.540 um (0.667, 31,267 um2), 52.0% at the floorplan, 59.2% routed |the base's slot (width over height 1.485 to 1.515, at most 31,903 um2): the base's die, 52.1% of cells and macros (52.7% with the spares), 59.8% routed |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | the same | the change on M2 to M7 and V1 to V6; V7 to M9 held | signals on M2 to M7, supply pins on M9 |signals on M2 to M7, supply pins on M9 |
+| Static IR drop | 3% per rail | 2.24% | 2.24% | 2.24% | 2.15% |2.47% (macros at 2.2 and 1.65 mW) |
+| SLVT share | at most 35% of cells | 4.8% | 4.8% | 4.8% | 5.7% |8.7% |
+| DRC, LVS | no error beyond a stock block's; clean | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes |0 markers; LVS passes |
+| Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,261-2,262), shift run passes | shift run passes | shift run passes; the spare flip-flop that holds the flag stays on its chain | 8 chains (183, 7 x 2,261-2,262), shift run passes |8 chains, shift run passes |
+| Kit update | no banned cell, under 8% changed | 18 banned instances before the ECO | 0 banned, 42 of 74,901 cells changed (0.06%) | 0 banned; 0 cells added, removed or moved | built on the updated kit: 0 banned |built on the updated kit: 0 banned |
+| Hold buffers | at most 5,000 with hold at least +10 ps at FF (release 1.2) | 3,206 (release 1.1: 7,899) | 3,206 and the 17 that the ECO's hold repair added | as the ECO | 3,295 |3,249 |
+| Spare cells | about 1% of the cell area, in reach of the logic | 1,092 cells in 39 groups, 122.8 um2 (1.0%) | unchanged | 7 used by CR-1 | 1,120 cells in 40 groups, 126.0 um2 (1.0%), every cell within 19.9 um of a group |1,092 cells in 39 groups, 122.8 um2 (1.0%), every cell within 20.5 um of a group |
+| Logic power | at most 21.9 mW (goal), aim 20.6 mW | 21.62 mW | 21.88 mW | 21.88 mW | 21.897 mW |at most 24.1 mW (goal at 1.1 GHz): 23.947 mW |
+| Placed standard cells | about 50,000 | 74,901: 1.50 times the plan (66,607 at synthesis) | 74,918 | 74,918 | 74,968 (66,449 at synthesis) |77,254 (68,773 at synthesis) |
 
 Flat timing across a hierarchy does not apply: the block is flat.
 
@@ -122,9 +134,37 @@ designs and the pin order check; releases 1.0, 1.1 and 1.2; the tall
 derivative ssbd_tall (its requirement, floorplan plan and review, its layout
 on the updated kit from the same stage scripts, its sign-off, own scripts and
 hand-off views, recorded in r17), with CI taking it through placement;
-release 1.3 (r18).
+release 1.3 (r18). The speed grade ssbd_fast: its requirement and timing
+plan in the specification, the review of the plan (doc/design_review.rst,
+G1 to G13), the interface's timing reference by mode and design, its layout
+from the same stage scripts with its own settings and two constraint
+variables, trials a1 to a9 (runs/r19_fast.rst), the congestion map at
+global route, its whole sign-off (29 checks passed, the record check
+waiting for its row), its own scripts and the comparison with ssbd_meco,
+with CI taking it through placement.
 
 Open, and written down rather than hidden:
+
+- Release 1.4 is not signed off yet. Its record run (r20, `make signoff
+  SIGNOFF_RECORD=--record` from a clean checkout, all five designs) and its
+  release run are open; ssbd_fast's sign-off of r19 fails only the record
+  check, for want of its row in runs/signoff.csv.
+- ssbd_fast: the clock repair stage lays the link's hold padding from SLVT
+  buffers, but the global route stage's repair takes part of it out and pads
+  again from every buffer, so 41 of the 44 link paths end with RVT buffers
+  too, and the link inputs are the worst class (+32.2 ps against a3's
+  +55.3 ps by the flow). The same step after the global route stage's
+  repair was not tried.
+- ssbd_fast's logic power is 23.947 mW, 153 uW under the 24.1 mW goal.
+- The flow repairs hold in func only. Trial a6 of ssbd_fast left a spare
+  flip-flop's SE pin at +8.5 ps of shift hold at FF; the kept layout has
+  +12.6 ps, but nothing in the flow guards the SE pins in shift.
+- ssbd_meco holds one hold buffer (hold14517) whose load the metal-only
+  change moved, so it drives nothing; sign-off passes it, and the
+  hold-buffer count refuses ssbd_meco's netlist for it.
+- ssbd_fast is over the planned size too: 68,773 cells at synthesis and
+  77,254 placed, 2,299 and 2,336 more than ssbd_meco, from synthesis at
+  0.909 ns.
 
 - ssbd_tall's shift hold at FF on cand_credit is +2.1 ps against the +10 ps
   target (every other endpoint has +13.2 ps or more). The credit register's
@@ -177,6 +217,32 @@ Open, and written down rather than hidden:
 
 The pending list is empty.
 
+
+## Release 1.4 (in preparation)
+
+Release 1.4 adds the speed grade ssbd_fast beside the four designs of
+release 1.3, which are meant to rebuild byte for byte (checked by the record
+run). Against release 1.3 it changes:
+
+- ssbd_fast (new design): the base's function with CR-1 in the base's slot
+  at 1.1 GHz on the updated kit. Reason: a higher-tier modem needs the
+  block at 1.1 GHz in the same slot of its top level. The plan was reviewed before the layout
+  was kept (G1 to G13), and the layout was chosen from nine trials
+  (runs/r19_fast.rst).
+- Constraints: the core period and the longest max delays come from
+  SSBD_CLK_PERIOD, and the candidate link's reference in scan shift from
+  SSBD_CAND_SHIFT_REFERENCE; unset, they time the released designs as
+  before. Reason: one SDC for every design. The grade counts the link from
+  the clock pin in both modes, because the searcher's clock does not change
+  with the block's mode (doc/interface.rst, Timing reference by mode).
+- Clock repair: the hold padding in front of named registers may be laid
+  again from named buffers (HOLD_PAD_REGISTERS, HOLD_PAD_BUFFERS), empty
+  for the released designs. Reason: the link's padding is paid for at SS
+  out of its input budget, and SLVT buffers cost less of it than RVT.
+- make signoff builds and signs off all five designs (the derivative and
+  the grade take turns beside the base), make handoff builds ssbd_fast's
+  views, CI takes it through placement, and the run comparison gives cells
+  by threshold and drive, the endpoints near the period and leakage.
 
 ## Release 1.3
 
@@ -319,10 +385,13 @@ versions and the steps they run.
     make tall-place      # the tall derivative ssbd_tall through placement repair
     make tall-check      # its floorplan check: outline, pin sides and the base's pin order
     make tall-gds        # ssbd_tall to GDS; make tall-own runs the project's scripts on it
-    make handoff         # hand-off views of the closed, ECO, metal-only and tall layouts
+    make fast-place      # the 1.1 GHz speed grade ssbd_fast through placement repair
+    make fast-gds        # ssbd_fast to GDS; make fast-own runs the project's scripts on it
+    make fast-congestion # its congestion map at the global route stage's input
+    make handoff         # hand-off views of the closed, ECO, metal-only, tall and fast layouts
     make records         # worst paths, clock tree, enables and scan enable of the last sign-off
     make power-table     # power by component, unit and clock network of a sign-off run
-    make signoff         # every level to GDS, four sign-offs, own scripts, hand-off
+    make signoff         # every level to GDS, five sign-offs, own scripts, hand-off
     make ci              # what CI runs
 
 `make signoff` records the sign-off figures into runs/signoff.csv; with
