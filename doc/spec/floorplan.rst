@@ -407,7 +407,8 @@ channel. The tree is built after placement repair as follows:
 The candidate link is timed against the clock pin (650 ps outside the block,
 no repeater flop in the channel). cand_credit must therefore leave its
 register within about 320 ps of the clock edge at the pin in func. In shift,
-where every port counts from the mean arrival, its hold needs the same path
+where every port of the released designs counts from the mean arrival (the
+speed grade counts the link from the pin), its hold needs the same path
 to take longer than the mean insertion delay. The two bounds leave a narrow
 window, which a branch of its own hits:
 
