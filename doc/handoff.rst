@@ -4,8 +4,8 @@ Hand-off views
 Chip integration takes ssbd as one hard block. The views below are built by
 make from the routed layout of a run, and nothing in them is edited by hand.
 We build them for the closed design, for the kit-update ECO, for the
-metal-only change CR-1 on the ECO's layout and for the tall derivative
-ssbd_tall, from the same scripts:
+metal-only change CR-1 on the ECO's layout, for the tall derivative
+ssbd_tall and for the speed grade ssbd_fast, from the same scripts:
 
 ::
 
@@ -16,7 +16,8 @@ ssbd_tall, from the same scripts:
 make handoff builds the closed design's views into build/handoff/ssbd,
 after the ECO the ECO design's into build/handoff/ssbd_eco, after the
 metal-only change its views into build/handoff/ssbd_meco, and then the tall
-derivative's into build/handoff/ssbd_tall (make tall-handoff alone). The ECO layout is
+derivative's into build/handoff/ssbd_tall (make tall-handoff alone) and the
+speed grade's into build/handoff/ssbd_fast (make fast-handoff alone). The ECO layout is
 the base that tapes out, and ssbd_meco differs from it in metal and via
 masks alone, on the layers that the specification's section on the
 metal-only change names.
@@ -196,6 +197,44 @@ cand_credit from clk (ps), tall   slow       typical    fast
 late, clock-to-output             264.8      207.6      176.7
 early, clock-to-output            252.8      198.7      169.0
 ================================= ========== ========== ==========
+
+Speed grade
+-----------
+
+A top level takes one of the designs by its clock:
+
+============ ============ ============ =========================================
+Design       clk          fe_clk       Slot
+============ ============ ============ =========================================
+ssbd_meco    1.0 GHz      245.76 MHz   the base's (216.702 x 144.450 um); the
+                                       layout that tapes out, with CR-1
+ssbd_tall    1.0 GHz      245.76 MHz   tall (144.396 x 216.540 um), with CR-1
+ssbd_fast    1.1 GHz      245.76 MHz   the base's, with CR-1
+============ ============ ============ =========================================
+
+ssbd and ssbd_eco have the base's slot and clocks without CR-1. ssbd_fast's
+views come from the same scripts with its own layout (build/fast), the
+scaled extraction rules and its constraint variables, which the copied
+constraints carry in their first lines (``set ::env(SSBD_CLK_PERIOD) 909``
+and ``set ::env(SSBD_CAND_SHIFT_REFERENCE) pin``), so that they read as
+signed off without the project's settings. The resolved constraints state
+the 909 ps period, and in shift they time the candidate link from the clock
+pin. Its pins are the base's in the base's order. The build of layout a9
+(run r19) gave::
+
+  PIN ORDER PASS: 204 signal pins match the layout (west 69, north 52, east 66, south 17), abstract agrees
+  Liberty views ordered slow > typical > fast at cand_credit
+
+================================= ========== ========== ==========
+cand_credit from clk (ps), fast   slow       typical    fast
+================================= ========== ========== ==========
+late, clock-to-output             152.6      111.5      87.9
+early, clock-to-output            141.3      105.5      84.6
+================================= ========== ========== ==========
+
+At 0.909 ns the searcher's channel takes 650 ps of the 909 ps, and the
+slow view's 152.6 ps leaves 76 ps after the 30 ps uncertainty, without the
+derates (sign-off: +66.9 ps).
 
 Known limits
 ------------
