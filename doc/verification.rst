@@ -461,6 +461,16 @@ netlist, the scan shift through its eight chains and the four-state reset
 run on its netlist. All of these passed on layout A3 (run r16) and in the
 record of release 1.3.
 
+The speed grade
+~~~~~~~~~~~~~~~
+
+ssbd_fast is built from the same patched RTL and checked by the same runs
+(make fast-own). Sign-off's power run takes the CR-1 workload with clk at
+the grade's period (``+period_ns=0.909``), whose activity covers the same
+commands in 64,496 clk cycles. All of these passed on layout a9 (run r19).
+The released bench runs its other runs at 1.0 ns, which checks function,
+not speed: the grade's speed is sign-off's timing.
+
 Running
 -------
 
