@@ -91,6 +91,15 @@ ECO and on ssbd_meco, and 21.897 mW on ssbd_tall, under the goal of 21.9 mW
 specification gives release 1.1's figures by component, unit and clock
 network.
 
+The speed grade ssbd_fast is signed off on its own, not yet as a release:
+layout a9 of run r19 (runs/r19_fast.rst), built by the flow of commit
+f3d47cd, passed 29 of sign-off's checks and failed only the record check,
+for want of its row in runs/signoff.csv (setup +32.2 ps at SS, hold
++12.6 ps at FF, logic power 23.947 mW against the 24.1 mW goal, IR drop
+2.47%). Its column below is r19's. The record run of release 1.4 (r20),
+which rebuilds all five designs from a clean checkout and writes their rows,
+and the release run after it are open.
+
 | Target | Limit | Base ssbd (r17 = r18 = r14) | ECO ssbd_eco (r17 = r18 = r14, new capacitance) | Metal-only ssbd_meco (r17 = r18 = r14, new capacitance) | Tall ssbd_tall (r17 = r18, new capacitance) |Fast ssbd_fast (r19, layout a9, new capacitance) |
 |---|---|---|---|---|---|---|
 | Core clock at SS, func | 1.000 ns | setup +30.6 ps, hold +40.9 ps | setup +23.2 ps, hold +41.4 ps | setup +23.2 ps, hold +41.4 ps | setup +31.9 ps, hold +39.1 ps |0.909 ns: setup +32.2 ps (target +27 ps), hold +39.3 ps |
