@@ -251,3 +251,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 77,254
      - 59.8%
      - r19_fast.rst
+   * - r20
+     - f3d47cd
+     - release 1.4 recorded: make signoff from a clean checkout with the locked limits beside it, five designs, SIGNOFF PASS on all five (29, 30, 30, 29 and 29 passed), the four released layouts byte for byte as in r17, ssbd_fast as r19's a9, own scripts, hand-off views
+     - +30.6 base, +23.2 ECO and metal-only, +31.9 tall, +32.2 fast (sign-off, SS)
+     - 0
+     - +13.3 base, +12.2 ECO and metal-only, +2.1 tall (shift), +12.6 fast (FF)
+     - 0
+     - 0 router, 0 deck
+     - 74,901, 74,918, 74,918, 74,968 and 77,254
+     - 59.0%, 59.2% (tall) and 59.8% (fast)
+     - r20_release_record.rst

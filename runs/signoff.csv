@@ -32,6 +32,22 @@ ssbd_eco,setup_slack_ns,0.023235
 ssbd_eco,synth_cells,66607
 ssbd_eco,timed_endpoints,85419
 ssbd_eco,wire_length_um,371369
+ssbd_fast,bench_cycles_per_candidate,1152
+ssbd_fast,cell_area_um2,12459.3
+ssbd_fast,core_area_um2,29761.1
+ssbd_fast,die_area_um2,31302.6
+ssbd_fast,die_aspect,1.50019
+ssbd_fast,excepted_endpoints,68
+ssbd_fast,exceptions,9
+ssbd_fast,hold_slack_ns,0.01257
+ssbd_fast,logic_power_mw,23.9472
+ssbd_fast,max_delays_ns,0.909
+ssbd_fast,period_ns,0.909
+ssbd_fast,power_mw,63.5977
+ssbd_fast,setup_slack_ns,0.032179
+ssbd_fast,synth_cells,68773
+ssbd_fast,timed_endpoints,85424
+ssbd_fast,wire_length_um,381638
 ssbd_meco,bench_cycles_per_candidate,1152
 ssbd_meco,cell_area_um2,12199.9
 ssbd_meco,core_area_um2,29761.1

@@ -91,14 +91,17 @@ ECO and on ssbd_meco, and 21.897 mW on ssbd_tall, under the goal of 21.9 mW
 specification gives release 1.1's figures by component, unit and clock
 network.
 
-The speed grade ssbd_fast is signed off on its own, not yet as a release:
-layout a9 of run r19 (runs/r19_fast.rst), built by the flow of commit
-f3d47cd, passed 29 of sign-off's checks and failed only the record check,
-for want of its row in runs/signoff.csv (setup +32.2 ps at SS, hold
-+12.6 ps at FF, logic power 23.947 mW against the 24.1 mW goal, IR drop
-2.47%). Its column below is r19's. The record run of release 1.4 (r20),
-which rebuilds all five designs from a clean checkout and writes their rows,
-and the release run after it are open.
+Release 1.4, with the speed grade ssbd_fast as a fifth design, is recorded
+but not yet signed off with the release bars. Its record run r20
+(runs/r20_release_record.rst) was one call of `make signoff
+SIGNOFF_RECORD=--record` in a fresh clone of f3d47cd with the locked limits
+beside it, and gave SIGNOFF PASS on all five designs (ssbd 29, ssbd_eco 30,
+ssbd_meco 30, ssbd_tall 29 and ssbd_fast 29 passed; the lock check passed on
+each), exit 0 after 8,996 s. The four released designs came out byte for
+byte as in r17 and r18, and ssbd_fast as layout a9 of run r19
+(runs/r19_fast.rst). The commit that carries r20's rows in
+runs/signoff.csv is release 1.4's candidate; its release run is open.
+ssbd_fast's column below is r19's, reproduced by r20.
 
 | Target | Limit | Base ssbd (r17 = r18 = r14) | ECO ssbd_eco (r17 = r18 = r14, new capacitance) | Metal-only ssbd_meco (r17 = r18 = r14, new capacitance) | Tall ssbd_tall (r17 = r18, new capacitance) |Fast ssbd_fast (r19, layout a9, new capacitance) |
 |---|---|---|---|---|---|---|
@@ -148,16 +151,15 @@ plan in the specification, the review of the plan (doc/design_review.rst,
 G1 to G13), the interface's timing reference by mode and design, its layout
 from the same stage scripts with its own settings and two constraint
 variables, trials a1 to a9 (runs/r19_fast.rst), the congestion map at
-global route, its whole sign-off (29 checks passed, the record check
-waiting for its row), its own scripts and the comparison with ssbd_meco,
-with CI taking it through placement.
+global route, its whole sign-off, its own scripts and the comparison with
+ssbd_meco, with CI taking it through placement; the record of release 1.4
+(r20), all five designs from a clean checkout.
 
 Open, and written down rather than hidden:
 
-- Release 1.4 is not signed off yet. Its record run (r20, `make signoff
-  SIGNOFF_RECORD=--record` from a clean checkout, all five designs) and its
-  release run are open; ssbd_fast's sign-off of r19 fails only the record
-  check, for want of its row in runs/signoff.csv.
+- Release 1.4 is recorded (r20, five designs SIGNOFF PASS) but its release
+  run, `make signoff SIGNOFF_RECORD=--release` from a clean checkout of the
+  commit that carries r20's rows, is open.
 - ssbd_fast: the clock repair stage lays the link's hold padding from SLVT
   buffers, but the global route stage's repair takes part of it out and pads
   again from every buffer, so 41 of the 44 link paths end with RVT buffers
@@ -227,11 +229,10 @@ Open, and written down rather than hidden:
 The pending list is empty.
 
 
-## Release 1.4 (in preparation)
+## Release 1.4 (recorded, release run open)
 
 Release 1.4 adds the speed grade ssbd_fast beside the four designs of
-release 1.3, which are meant to rebuild byte for byte (checked by the record
-run). Against release 1.3 it changes:
+release 1.3, which rebuild byte for byte (run r20). Against release 1.3 it changes:
 
 - ssbd_fast (new design): the base's function with CR-1 in the base's slot
   at 1.1 GHz on the updated kit. Reason: a higher-tier modem needs the
