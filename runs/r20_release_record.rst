@@ -90,6 +90,8 @@ its equivalence, early sign-off and floorplan check, the four-state reset
 run, the pin order cases, the CR-1 runs and their case, and the derivative
 and the grade through placement with their floorplan checks and early
 sign-offs.
+The same run on a clean clone of 56b4a2c, the commit that carries this
+record's rows, passed in 757 s.
 
 Not run
 -------
