@@ -3,6 +3,7 @@ import argparse
 import json
 import os
 import pathlib
+import shutil
 import subprocess
 import sys
 import time
@@ -44,7 +45,13 @@ def build(design, out, defines, threads=4, netlist=None, options=()):
     with open(log, "w") as handle:
         result = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
     if result.returncode != 0:
+        # The log stays in the build folder, which a CI run does not keep:
+        # its last lines and the free disk space go to the output as well.
         print(f"BUILD FAIL {out.name}: see {log}")
+        for line in log.read_text(errors="replace").splitlines()[-15:]:
+            print(f"  | {line}")
+        free = shutil.disk_usage(out).free / 2**30
+        print(f"  free disk space in {out}: {free:.1f} GiB")
         return None
     return out / "bench"
 
