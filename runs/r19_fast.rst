@@ -218,8 +218,14 @@ The causes, each from the report named:
   combiner (+33.2 ps), ssbd_meco's at cand_credit (+23.2 ps), whose window
   the grade no longer has.
 * Shift setup: the capture pointer's max delay is one core period (909
-  against 1,000 ps), which accounts for 91 ps; the other 45 ps of the
-  pointer's path were not traced.
+  against 1,000 ps), which accounts for 91 ps. The other 45 ps (traced
+  after r20, from its shift setup report at SS and the final netlists):
+  ssbd_fast's scan chain 0 ends on the pointer's Gray bit 0, so the
+  inverter in front of that bit's synchronizer also drives scan_out[0]
+  through an INVx8 that repair added for the port (13.3 fF, 108 ps slew).
+  The path takes 142.5 ps against 112.1 ps and the synchronizer's setup
+  time 53.3 ps against 38.2 ps: 45.5 ps. ssbd_meco's chain 0 ends on the
+  binary pointer's bit 0, and its worst pointer bit drives one load.
 * Shift hold: ssbd_meco's worst shift hold at SS is cand_credit against the
   mean arrival; the grade counts the link from the pin, so its worst shift
   hold is the func one (a scan input on fe_clk, write_data[9]/SI from
@@ -236,9 +242,22 @@ The causes, each from the report named:
   (+3,113; the kit's SLVT cells leak about 100 times their RVT twins).
 * IR drop grows with the total power (63.598 against 57.933 mW, +9.8%):
   2.24% x 1.098 = 2.46%, against 2.47% read.
-* Hold buffers: the functional D class falls by 146, the macro pins rise by
-  72 and logic by 49. These follow the placement and the later mean arrival,
-  and were not traced further.
+* Hold buffers (traced after r20, from the two hold-buffer lists by unit
+  and the project's clock report):
+
+  * Macro pins, +72: the macros' clock pins arrive 0.7 ps before the
+    registers' mean in ssbd_fast against 8.3 ps before it in ssbd_meco, so
+    their inputs need more padding. tone_ram2 and tone_ram3, the tree's
+    latest sinks in ssbd_fast (312.0 and 311.6 ps, 18 ps after the mean),
+    take 89 more; cap_ram5 and acc_ram1 take 46 fewer. The arrival of each
+    other macro was not reported, so the rest of the +72 is not traced
+    macro by macro.
+  * Control unit: its padding moves from register D pins (functional D
+    -73) to gate inputs (logic +59, mixed +17), +3 together; why repair
+    chose the gate inputs was not traced. Its scan SI (+22) and clock gate
+    enables (+8) were not traced.
+  * Functional D in the combiner (-22), SSS detector (-22), channel
+    estimate (-17) and DMRS tester (-13) were not traced.
 * Port skew (-5.7 ps) and the longest nets were not traced.
 
 ssbd_meco's own netlist could not be classified: scripts/hold_buffers.py
