@@ -262,3 +262,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 74,901, 74,918, 74,918, 74,968 and 77,254
      - 59.0%, 59.2% (tall) and 59.8% (fast)
      - r20_release_record.rst
+   * - r21
+     - 90a889e
+     - release 1.4 run: make signoff with the release bars from a clean checkout, lock beside it; SIGNOFF PASS on ssbd (30), ssbd_eco (31), ssbd_meco (31), ssbd_tall (30) and ssbd_fast (30), every recorded figure as in r20, own scripts, hand-off views
+     - +30.6 base, +23.2 ECO and metal-only, +31.9 tall, +32.2 fast (sign-off, SS)
+     - 0
+     - +13.3 base, +12.2 ECO and metal-only, +2.1 tall (shift), +12.6 fast (FF)
+     - 0
+     - 0 router, 0 deck
+     - 74,901, 74,918, 74,918, 74,968 and 77,254
+     - 59.0%, 59.2% (tall) and 59.8% (fast)
+     - r21_release.rst

@@ -55,7 +55,31 @@ The run records are in runs/.
 
 ## Status
 
-Release 1.3 is **signed off**: commit ac24f34, with four designs. One call
+Release 1.4 is **signed off**: commit 90a889e, with five designs, the
+speed grade ssbd_fast (1.1 GHz in the base's slot) beside the four of
+release 1.3. One call of `make signoff SIGNOFF_RECORD=--release` in a fresh
+clone of that commit, with build/ linked to an empty folder and the locked
+limits beside it, rebuilt all five designs from the RTL to GDS, ran the
+project's own scripts and the hand-off views of each, and gave (run r21,
+runs/r21_release.rst, exit 0 after 9,107 s):
+
+    SIGNOFF PASS ssbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ssbd_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ssbd_meco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ssbd_tall: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ssbd_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The lock check compared the bench and the limits, ssbd_fast's among them,
+with the locked copies, and the record check compared every figure with
+runs/signoff.csv, which run r20 (runs/r20_release_record.rst,
+`make signoff SIGNOFF_RECORD=--record` from a clean checkout of f3d47cd)
+wrote; every one came out the same. r20 rebuilt the four released designs
+byte for byte as in r17 and r18, and ssbd_fast byte for byte as layout a9
+of run r19 (runs/r19_fast.rst). The figures below are r17's for the four
+released designs and r19's for ssbd_fast, reproduced by r20 and r21.
+Commits after 90a889e hold documents and records, not the designs.
+
+Release 1.3 is signed off as well: commit ac24f34, with four designs. One call
 of `make signoff SIGNOFF_RECORD=--release` in a fresh clone of that commit,
 with build/ linked to an empty folder and the locked limits beside it,
 rebuilt the base from the RTL to GDS with its kit-update ECO and the
@@ -72,38 +96,29 @@ The lock check compared the bench and the limits with the locked copies,
 and the record check compared every figure with runs/signoff.csv, which
 run r17 (runs/r17_release_record.rst, `make signoff SIGNOFF_RECORD=--record`
 from a clean checkout of 2e39d49) wrote; every one came out the same, and
-the four layouts came out byte for byte as in r17. The figures below are
-r17's, reproduced by r18. The base, ssbd_eco and ssbd_meco are byte for
-byte release 1.2's (runs r14 and r15). Commits after ac24f34 hold
-documents, records and the congestion map step, not the designs.
+the four layouts came out byte for byte as in r17. The base, ssbd_eco and
+ssbd_meco are byte for byte release 1.2's (runs r14 and r15), and release
+1.4 rebuilt all four byte for byte (r20).
 
 In r17 and r18 scan shift, targets, the four-state reset run, the floorplan
-check, the hold-buffer count, the ECO's banned-cell and changed-cell checks, the
-metal-change check, the CR-1 runs on the patched RTL and on the netlists of
-ssbd_meco and ssbd_tall, the CR-1 runs on the released RTL (which fail as
+check, the hold-buffer count, the ECO's banned-cell and changed-cell checks,
+the metal-change check, the CR-1 runs on the patched RTL and on the netlists
+of ssbd_meco and ssbd_tall, the CR-1 runs on the released RTL (which fail as
 they must), ssbd_tall's banned-cell count and spare reach, and every bad
-case passed. The RTL is frozen at f65191b; CR-1 lives in eco/cr1/.
+case passed; in r20 and r21 the same passed, and ssbd_fast's own: scan
+shift, targets, the four-state reset run, the floorplan check, the
+hold-buffer count, the banned-cell count, spare reach, the CR-1 runs on its
+netlist and the comparison's bad case. The RTL is frozen at f65191b; CR-1 lives in eco/cr1/.
 
 Logic power on the workload run (sign-off's figure less the macros at the
 specification's 2.0 and 1.5 mW) is 21.62 mW on the base, 21.88 mW on the
 ECO and on ssbd_meco, and 21.897 mW on ssbd_tall, under the goal of 21.9 mW
-(ssbd_tall by 3 uW) and above the aim of 20.6 mW. The power section of the
+(ssbd_tall by 3 uW) and above the aim of 20.6 mW. ssbd_fast's is 23.947 mW
+at 1.1 GHz, 153 uW under its goal of 24.1 mW (the same energy per cycle). The power section of the
 specification gives release 1.1's figures by component, unit and clock
 network.
 
-Release 1.4, with the speed grade ssbd_fast as a fifth design, is recorded
-but not yet signed off with the release bars. Its record run r20
-(runs/r20_release_record.rst) was one call of `make signoff
-SIGNOFF_RECORD=--record` in a fresh clone of f3d47cd with the locked limits
-beside it, and gave SIGNOFF PASS on all five designs (ssbd 29, ssbd_eco 30,
-ssbd_meco 30, ssbd_tall 29 and ssbd_fast 29 passed; the lock check passed on
-each), exit 0 after 8,996 s. The four released designs came out byte for
-byte as in r17 and r18, and ssbd_fast as layout a9 of run r19
-(runs/r19_fast.rst). The commit that carries r20's rows in
-runs/signoff.csv is release 1.4's candidate; its release run is open.
-ssbd_fast's column below is r19's, reproduced by r20.
-
-| Target | Limit | Base ssbd (r17 = r18 = r14) | ECO ssbd_eco (r17 = r18 = r14, new capacitance) | Metal-only ssbd_meco (r17 = r18 = r14, new capacitance) | Tall ssbd_tall (r17 = r18, new capacitance) |Fast ssbd_fast (r19, layout a9, new capacitance) |
+| Target | Limit | Base ssbd (r17 = r18 = r14) | ECO ssbd_eco (r17 = r18 = r14, new capacitance) | Metal-only ssbd_meco (r17 = r18 = r14, new capacitance) | Tall ssbd_tall (r17 = r18, new capacitance) |Fast ssbd_fast (r19 = r20 = r21, layout a9, new capacitance) |
 |---|---|---|---|---|---|---|
 | Core clock at SS, func | 1.000 ns | setup +30.6 ps, hold +40.9 ps | setup +23.2 ps, hold +41.4 ps | setup +23.2 ps, hold +41.4 ps | setup +31.9 ps, hold +39.1 ps |0.909 ns: setup +32.2 ps (target +27 ps), hold +39.3 ps |
 | Every mode and corner | slack at least 0; base +30 ps setup (SS func), +10 ps hold (FF) | worst setup +30.6 ps (func SS), hold +13.9 ps (func FF), +13.3 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +31.9 ps (func SS), hold +13.2 ps (func FF), +2.1 ps (shift FF, cand_credit, under the +10 ps target) |worst setup +32.2 ps (func SS, link inputs), hold +12.6 ps (func and shift FF) |
@@ -152,14 +167,11 @@ G1 to G13), the interface's timing reference by mode and design, its layout
 from the same stage scripts with its own settings and two constraint
 variables, trials a1 to a9 (runs/r19_fast.rst), the congestion map at
 global route, its whole sign-off, its own scripts and the comparison with
-ssbd_meco, with CI taking it through placement; the record of release 1.4
-(r20), all five designs from a clean checkout.
+ssbd_meco, with CI taking it through placement; release 1.4: its record
+(r20) and its release run (r21), all five designs from clean checkouts.
 
 Open, and written down rather than hidden:
 
-- Release 1.4 is recorded (r20, five designs SIGNOFF PASS) but its release
-  run, `make signoff SIGNOFF_RECORD=--release` from a clean checkout of the
-  commit that carries r20's rows, is open.
 - ssbd_fast: the clock repair stage lays the link's hold padding from SLVT
   buffers, but the global route stage's repair takes part of it out and pads
   again from every buffer, so 41 of the 44 link paths end with RVT buffers
@@ -229,8 +241,13 @@ Open, and written down rather than hidden:
 The pending list is empty.
 
 
-## Release 1.4 (recorded, release run open)
+## Release 1.4
 
+Release 1.4 is commit 90a889e. It carries run r20's figures in
+runs/signoff.csv (r20 recorded them from a clean checkout of f3d47cd; the
+commits between hold documents, pictures, records and the bench runner's failure
+message), and run r21 signed it off with the release bars from a clean
+checkout (SIGNOFF PASS on all five designs, every figure as recorded).
 Release 1.4 adds the speed grade ssbd_fast beside the four designs of
 release 1.3, which rebuild byte for byte (run r20). Against release 1.3 it changes:
 
@@ -358,7 +375,7 @@ whole sign-off with the release bars, which compares every figure with that
 commit's runs/signoff.csv:
 
     git clone REPOSITORY ssbd-1.1 && cd ssbd-1.1
-    git checkout dd2955d          # release 1.1; bf90a58 for 1.0, 3464064 for 1.2, ac24f34 for 1.3
+    git checkout dd2955d          # release 1.1; bf90a58 for 1.0, 3464064 for 1.2, ac24f34 for 1.3, 90a889e for 1.4
     ln -s /path/to/empty/folder build
     make signoff THREADS=8 SIGNOFF_RECORD=--release
 
@@ -366,7 +383,9 @@ Release 1.0 gave SIGNOFF PASS on both designs this way in run r07
 (runs/r07_release.rst), release 1.1 in run r10 (runs/r10_release.rst, 84
 minutes) and release 1.2 (commit 3464064) on its three designs in run r15
 (runs/r15_release.rst, 9,804 s), and release 1.3 (commit ac24f34) on its
-four designs in run r18 (runs/r18_release.rst, 7,975 s). Releases 1.0 and
+four designs in run r18 (runs/r18_release.rst, 7,975 s), and release 1.4
+(commit 90a889e) on its five designs in run r21 (runs/r21_release.rst,
+9,107 s). Releases 1.0 and
 1.1 were not rebuilt again for release 1.3; r17 and r18, from release
 1.3's commits, rebuilt the three designs of release 1.2 byte for byte.
 Each release's commit holds its own Makefile and scripts, so its checkout
