@@ -40,6 +40,12 @@ help:
 	@echo "make cr1-sim-case     CR-1 bench runs on the released RTL, which must fail where CR-1 shows"
 	@echo "make cr1-mutants      mutants of the CR-1 logic, each against the CR-1 bench runs"
 	@echo "make cr1-coverage     line and toggle coverage of the lines that the CR-1 patch adds"
+	@echo "make cr2              RTL and model with change CR-2 on CR-1 and the wrap run's bench copy, in build/cr2, and their design files"
+	@echo "make cr2-model        CR-2 bench runs from the patched model into tests/cases/cr2_*, and their check"
+	@echo "make cr2-sim          CR-2 twin runs on the released bench, then the wrap run on the bench copy; patched RTL, or NETLIST="
+	@echo "make cr2-sim-case     CR-2 bench runs on the CR-1 RTL, which must fail at the sequence numbers alone"
+	@echo "make cr2-mutants      mutants of the CR-2 logic, each against the CR-2 bench runs"
+	@echo "make cr2-coverage     line and toggle coverage of the lines that the CR-2 patch adds"
 
 # MODEL
 model:
@@ -82,6 +88,8 @@ ci:
 	$(MAKE) pin-order-case
 	$(MAKE) cr1-sim
 	$(MAKE) cr1-sim-case
+	$(MAKE) cr2-sim
+	$(MAKE) cr2-sim-case
 	$(MAKE) tall-check
 	$(MAKE) tall-early
 	$(MAKE) fast-check
@@ -530,3 +538,69 @@ cr1-mutants: cr1
 
 cr1-coverage: cr1
 	$(PYTHON) scripts/cr1_coverage.py --design $(CR1)/design.json --build $(CR1)/coverage --threads $(CR1_THREADS)
+
+# CHANGE CR-2
+# Result sequence numbers, on top of CR-1. rtl/, model/ and tb/ stay as
+# released, and the change is applied to copies. Its bench runs are the
+# tests/cases/cr2_* folders written by the patched model. design.json lists
+# the twelve twins of the CR-1 runs on the released bench, and is the one
+# that sign-off reads. cr2_sequence sends 65,596 packets to wrap the number,
+# against 4,096 commands and results in tb/, so it runs alone from
+# design_wrap.json on a copy of the bench with both tables raised.
+CR2 = $(BUILD)/cr2
+CR2_PATCHES = eco/cr1/rtl.patch eco/cr1/model.patch eco/cr2/rtl.patch eco/cr2/model.patch eco/cr2/bench.patch
+CR2_THREADS ?= 2
+CR2_DESIGNS = --design $(CR2)/design.json --design $(CR2)/design_wrap.json
+
+.PHONY: cr2 cr2-patch cr2-model cr2-sim cr2-sim-case cr2-mutants cr2-coverage
+
+# The copies are patched aside and moved in at the end, because layout and
+# sign-off runs read $(CR2)/rtl while this runs, and a failed patch must
+# leave the last good copy in place.
+cr2-patch:
+	rm -rf $(CR2)/patched
+	mkdir -p $(CR2)/patched
+	cp -r rtl model tb $(CR2)/patched/
+	rm -rf $(CR2)/patched/model/ssbd_model/__pycache__
+	for patch in $(CR2_PATCHES); do patch -d $(CR2)/patched -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
+	rm -rf $(CR2)/rtl.old $(CR2)/model.old $(CR2)/tb_wrap.old
+	for name in rtl model; do if [ -d $(CR2)/$$name ]; then mv $(CR2)/$$name $(CR2)/$$name.old; fi; \
+		mv $(CR2)/patched/$$name $(CR2)/$$name; done
+	if [ -d $(CR2)/tb_wrap ]; then mv $(CR2)/tb_wrap $(CR2)/tb_wrap.old; fi
+	mv $(CR2)/patched/tb $(CR2)/tb_wrap
+	rm -rf $(CR2)/patched $(CR2)/rtl.old $(CR2)/model.old $(CR2)/tb_wrap.old
+
+cr2: cr2-patch
+	$(PYTHON) scripts/cr2_design.py --rtl $(CR2)/rtl --model $(CR2)/model --wrap-bench $(CR2)/tb_wrap \
+		--out $(CR2)/design.json --wrap-out $(CR2)/design_wrap.json
+
+cr2-model: cr2-patch
+	PYTHONPATH=$(CR2)/model $(PYTHON) $(CR2)/model/gen_cases.py --out tests/cases
+	PYTHONPATH=$(CR2)/model $(PYTHON) $(CR2)/model/check_model.py --cases tests/cases
+
+# On a netlist the runs start from a random state, with four correlators.
+CR2_NETLIST = $(if $(filter command line,$(origin NETLIST)),--netlist $(NETLIST))
+CR2_SIM = $(CR2)/sim$(if $(CR2_NETLIST),_netlist)
+
+# Both parts run, and the target fails if either does.
+cr2-sim: cr2
+	status=0; \
+	$(PYTHON) scripts/run_bench.py --design $(CR2)/design.json --build $(CR2_SIM) \
+		--threads $(CR2_THREADS) $(CR2_NETLIST) || status=1; \
+	$(PYTHON) scripts/run_bench.py --design $(CR2)/design_wrap.json --build $(CR2_SIM)_wrap \
+		--threads $(CR2_THREADS) $(CR2_NETLIST) || status=1; \
+	exit $$status
+
+# Passes only if the CR-2 runs fail on the CR-1 RTL exactly at the results
+# that carry a sequence number other than zero, and pass with the numbers
+# masked.
+cr2-sim-case: cr2
+	$(MAKE) --no-print-directory cr1 CR1=$(CR2)/cr1
+	$(PYTHON) scripts/cr2_case.py $(CR2_DESIGNS) --base $(CR2)/cr1/design.json --build $(CR2)/sim_case \
+		--threads $(CR2_THREADS)
+
+cr2-mutants: cr2
+	$(PYTHON) scripts/cr2_mutants.py $(CR2_DESIGNS) --build $(CR2)/mutants --threads $(CR2_THREADS)
+
+cr2-coverage: cr2
+	$(PYTHON) scripts/cr2_coverage.py $(CR2_DESIGNS) --build $(CR2)/coverage --threads $(CR2_THREADS)

@@ -207,7 +207,10 @@ Bits        Field             Meaning
 32          new_combination   the SSS sums restarted with this candidate
 31          dmrs_restart      the DMRS sums restarted with this candidate
 30:24       occasions         occasions in the SSS sums, saturating at 127
-23:0        reserved          zero
+23:8        seq               with change CR-2 only: the number of results queued
+                              before this one since rst_n, modulo 2^16; zero
+                              without CR-2
+7:0         reserved          zero
 =========== ================= =====================================================
 
 Candidate result, beat 1:
@@ -255,7 +258,9 @@ Bits        Field             Meaning
 54          discard_seen      with change CR-1 only: a lost or bad result was
                               queued after the previous status result; zero
                               without CR-1
-53:0        reserved          zero
+53:38       seq               with change CR-2 only: as in a candidate result;
+                              zero without CR-2
+37:0        reserved          zero
 =========== ================= =====================================================
 
 Change CR-1: discarded results
@@ -304,6 +309,67 @@ stalled result port (res_ready low)       discarded results are counted as they 
 discarded result and status result in     cannot happen, because one result at most is
 one cycle                                 queued each cycle
 65,536 discarded results                  the counter wraps to zero; discard_seen is set
+========================================= ===================================================
+
+Change CR-2: result sequence numbers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The search controller must be able to tell from the result stream alone that
+a result went missing on its side. CR-2 numbers every result, on top of CR-1:
+
+============================= =========== ==============================================
+Result                        Bits        Field
+============================= =========== ==============================================
+candidate result, beat 0      23:8        seq
+status result, beat 1         53:38       seq
+============================= =========== ==============================================
+
+seq is the number of results queued in the result FIFO since rst_n, modulo
+2^16, before this one, so the first result after rst_n carries 0. Candidate
+results (lost and bad ones included) and status results count alike. A result
+counts when it is queued, not when it is taken at the port. Bits 7:0 of
+candidate beat 0 stay zero, bit 54 of status beat 1 is still CR-1's
+discard_seen, and every other field is as with CR-1.
+
+Results leave in the order in which they are queued, so on the controller's
+side each result carries the previous one's seq plus one, modulo 2^16. A
+result that breaks this shows that results were lost in between. After it
+resets the block, the controller expects 0 again.
+
+No released design has CR-2. The change exists as patches to the RTL and
+the model in eco/cr2/, which the build applies to copies. A third patch there
+makes the testbench copy for the wrap.
+
+The wrap is checked only on a copy of the testbench whose command and result
+tables are raised to 131,072 entries, because the released testbench holds
+4,096 of each and the wrap takes 65,536 results after one rst_n. Every check,
+time-out and the watchdog are unchanged in the copy. Every other case below
+is checked on the released testbench.
+
+========================================= ===================================================
+Case                                      Outcome
+========================================= ===================================================
+first result after rst_n                  carries 0, whatever its kind
+packets that return no result             a configuration write, a packet of type 2 or 3, a
+                                          candidate without want_result that is processed,
+                                          and a packet dropped for lack of a credit take no
+                                          number
+lost and bad results                      numbered like every other result, including a
+                                          candidate lost at the FIFO head without
+                                          want_result
+status reads back to back                 consecutive numbers
+stalled result port (res_ready low)       numbered as they enter the result FIFO; results
+                                          held at the port keep their numbers, and those
+                                          queued behind them follow in order
+front-end reset                           the numbering goes on; the lost results that
+                                          fe_rst_n causes are numbered as they are queued
+rst_n in traffic                          results held in the result FIFO and at the port
+                                          are dropped, and the count clears with the other
+                                          counters; the first result after rst_n carries 0
+65,536 results since rst_n                the next result carries 0, and the numbering goes
+                                          on from there
+two results in one cycle                  cannot happen, because one result at most is
+                                          queued each cycle
 ========================================= ===================================================
 
 Order of results

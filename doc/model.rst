@@ -142,3 +142,16 @@ patch changes block.py, packets.py, the generator and the check:
 - The generator names its runs cr1_* and adds cr1_discard. A status read in
   that run carries the lost count and bit 54 that the interface note's rules
   give, and the check fails where the model's status result differs.
+
+Change CR-2
+-----------
+
+The model of change CR-2 (result sequence numbers) is eco/cr2/model.patch,
+applied after CR-1's to the copy in build/cr2/model by ``make cr2-model``,
+which writes the cr2_* run folders and runs the patched check on them. The
+block numbers each result as it leaves the model's FIFO, candidate and status
+results alike, and clears the count with rst_n. The generator names its runs
+cr2_* and adds cr2_sequence, whose packets carry the numbers that the
+interface note's rules give. The check compares the number in every result
+with the count of results before it since the last rst_n of the script, and
+in cr2_sequence also with the generator's figure.

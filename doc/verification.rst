@@ -471,6 +471,258 @@ commands in 64,496 clk cycles. All of these passed on layout a9 (run r19).
 The released bench runs its other runs at 1.0 ns, which checks function,
 not speed: the grade's speed is sign-off's timing.
 
+Change CR-2
+-----------
+
+Change CR-2 numbers every result (seq in bits 23:8 of a candidate result's
+beat 0 and in bits 53:38 of a status result's beat 1), on top of CR-1, as the
+interface note defines. No released design has it. The patched RTL is
+checked by the thirteen runs tests/cases/cr2_*: the twelve CR-1 runs again
+with the numbers in their results, and cr2_sequence, which reaches the wrap.
+The note on the runs kept with them describes cr2_sequence. Every result of
+every CR-2 run has a number, so every CR-2 run expects results that differ
+from its CR-1 twin's, and in nothing but the number.
+
+The twelve twins run on the released bench in tb/, unchanged. They are the
+runs of build/cr2/design.json, the design file of the CR-2 designs that
+sign-off reads, and they fill its twelve bench runs.
+
+The wrap needs 65,536 results after one rst_n, and each takes a packet and a
+line of expected results, while the released bench holds 4,096 commands and
+4,096 results. The wrap is therefore checked only on a copy of the bench
+(build/cr2/tb_wrap, from eco/cr2/bench.patch) whose command and result tables
+are raised to 131,072 entries. Every check, time-out and the watchdog are
+unchanged in the copy. cr2_sequence runs alone on it, from a second design
+file, build/cr2/design_wrap.json, which sign-off does not read, so sign-off
+never sees the wrap. cr2_sequence ends at cycle 164,634, well inside the
+watchdog's 1,500,000.
+
+=================== ================================================================
+Target              Does
+=================== ================================================================
+make cr2            patched copies build/cr2/rtl and build/cr2/model (CR-1's
+                    patches, then CR-2's) and the bench copy build/cr2/tb_wrap,
+                    made aside and moved in at the end; build/cr2/design.json
+                    with the twelve twins on the released bench, and
+                    build/cr2/design_wrap.json with cr2_sequence on the copy
+make cr2-model      the CR-2 run folders from the patched generator, and the
+                    patched check on them
+make cr2-sim        the twelve twins on the released bench, then cr2_sequence on
+                    the copy, both on the patched RTL in both builds, or with
+                    NETLIST= on a netlist from a random start state; fails if
+                    either part fails
+make cr2-sim-case   all thirteen runs, each on its own bench, on the CR-1 RTL;
+                    passes only if each run fails at its first numbered results
+                    and at nothing else, and passes to its end with the numbers
+                    masked
+make cr2-mutants    the mutants of the CR-2 logic below, each run against the
+                    twelve twins until one fails, and against cr2_sequence if
+                    none does
+make cr2-coverage   line and toggle coverage of the lines that the CR-2 patch
+                    adds, summed over all thirteen runs
+=================== ================================================================
+
+CR2= names another build folder for all of these, as in ``make cr2-sim
+NETLIST=build/feco/final/ssbd.v CR2=build/cr2``.
+
+Every case in the interface note's table under "Change CR-2: result sequence
+numbers", the wrap aside, is covered by the twins on the released bench. cr2_discard needed no runs beyond its CR-1
+twin's. Numbers below are those that the expected results of each run give:
+
+=========================== =====================================================
+Case                        Twin runs
+=========================== =====================================================
+first result after rst_n    the first result of every run carries 0, among them
+                            a status result (cr2_discard), a normal result
+                            (cr2_workload) and a detect-only result
+                            (cr2_nid_mod4); after an rst_n inside a run, a lost
+                            candidate (cr2_rst_mid, cr2_fe_rst_mid) and a status
+                            read (cr2_discard)
+packets that return no      cr2_config, whose configuration writes, packet of
+result                      type 2, commands 2 and 3 and packet dropped for lack
+                            of a credit take no number (its 23 results carry 0
+                            to 22); candidates without want_result in
+                            cr2_track_oneshot, cr2_cfo, cr2_levels and
+                            cr2_halfframe
+lost and bad results        cr2_discard, 7 lost and 7 bad results, with the
+                            candidate lost at the FIFO head without want_result
+                            at 9; lost results of the back end in
+                            cr2_fe_rst_mid (1) and cr2_discard (12)
+status reads back to back   cr2_discard (4 and 5, 24 and 25); cr2_config's four
+                            status reads behind five held results (19 to 22)
+stalled result port         cr2_discard, five discards held by res_ready low and
+                            four packets behind them (17 to 25); cr2_backpressure
+                            and cr2_config
+front-end reset             cr2_fe_rst_mid (one candidate in its read and three
+                            queued, 1 to 4, then 5 and 6); cr2_discard (12, a
+                            status read at 13, then 14 and 15)
+rst_n in traffic            cr2_rst_mid, whose second rst_n drops the results of
+                            tags 9 and 10 (numbers 3 and 4), queued with
+                            res_ready low, and three candidates behind them; the
+                            next result carries 0. Also the first rst_n of
+                            cr2_rst_mid, in mid-combine after number 2, and the
+                            rst_n of cr2_fe_rst_mid after number 6
+65,536 results since rst_n  cr2_sequence alone, on the bench copy
+=========================== =====================================================
+
+The bench sees only the port. That tags 9 and 10 of cr2_rst_mid were queued
+before its second rst_n was read from result_seq in a build of the twelve
+twins with a monitor bound into the sequencer, which the project does not
+keep. The bench itself fails if a dropped result leaves the port, or if the
+next one carries a number other than 0.
+
+The model's check compares the number in every result of every run with the
+count of results before it since the script's last rst_n. In cr2_sequence the
+generator also gives each result its number by hand, following the interface
+note's case table:
+
+=========================================== ==================================================
+Part of cr2_sequence                        Numbers
+=========================================== ==================================================
+status read straight after rst_n            0
+normal result, a candidate without          1, none, none, 2
+want_result, a configuration write, a
+detect-only result
+three status reads back to back             3, 4, 5
+two bad and two lost candidates (one        6 to 9, status 10
+without want_result), a status read
+res_ready low: five discards held, then a   11 to 19, in order, after 5,000 cycles of stall
+status read, a bad candidate and two        and res_ready at 5%
+status reads behind them
+a normal result, then fe_rst_n with one     20 to 25, the numbering goes on
+candidate in its read, a status read and
+two candidates queued, a status read after
+rst_n with five bad results held by         those five dropped; the status read after it 0,
+res_ready                                   the lost candidate after that 1
+65,539 lost and bad results with 19 status  2 to 65,535, then 0 to 23; the four status reads
+reads among them                            back to back read 65,534, 65,535, 0 and 1
+two status reads and a normal result        24, 25 and 26
+after the wrap
+=========================================== ==================================================
+
+The lost counter and the accepted counter pass 2^16 in the same part, so
+their wrap, which the CR-1 runs do not reach, is checked as well: the last
+two status reads show 4 for both. These too are checked on the bench copy
+alone.
+
+Results of CR-2
+~~~~~~~~~~~~~~~
+
+The figures below come from the uncommitted working tree on top of commit
+54e75c1, with ``make cr2``, ``make cr2-model``, ``make cr2-sim``, ``make
+cr2-sim-case``, ``make cr2-coverage``, ``make cr2-mutants``, ``make cr1-sim``
+and ``make cr1-sim-case``, run one after another on two threads each. Times
+include the bench builds, which started from empty CR-2 build folders.
+
+``make cr2`` wrote build/cr2/design.json with the twelve twins on the released
+bench and build/cr2/design_wrap.json with cr2_sequence on the copy.
+``make cr2-model`` (25 s) wrote the thirteen folders and its check passed on
+all of them. ``make cr2-sim-case`` checks that each twin's expected results
+equal its CR-1 run's once the numbers are cleared, and they do.
+
+=========================== ============ ========= ==================================
+Run                         Bench        Result    Figures (four correlators)
+=========================== ============ ========= ==================================
+twelve twins, make cr2-sim  released     all pass  202 results, 4.0 s of simulation;
+                                                   cr2_workload gives ``FIGURE
+                                                   cycles_per_candidate 1152``; at
+                                                   most 286 commands a run
+cr2_sequence, make cr2-sim  copy         pass      65,589 results from 65,596
+                                                   packets (65,641 commands), cycle
+                                                   164,634, 0.8 s
+=========================== ============ ========= ==================================
+
+Both builds pass every run. ``make cr2-sim`` took 72 s in all, with a bench
+build of its own beside it for part of the time. ``make cr2-sim-case`` took
+40 s and passed: on the CR-1 RTL every CR-2 run fails, and the results that
+the bench reports are exactly the first numbered ones, up to its limit of ten
+errors (all of them in cr2_rst_mid (5), cr2_fe_rst_mid (8), cr2_halfframe (5)
+and cr2_markers (4), and the first ten elsewhere). With the numbers taken out
+of the compare masks, all thirteen pass to their end on the CR-1 RTL,
+cr2_sequence with its 65,589 results among them.
+
+Sign-off's own design and bench checks were run on the CR-2 change's
+configuration alone (``signoff run signoff/ssbd_feco.toml --only
+design,bench``), which reads build/cr2/design.json. Both passed, with 14 of
+14 and 16 of 16 items, on the twelve twins and the released bench, and gave
+bench_cycles_per_candidate = 1152.
+
+The CR-1 runs still pass on the CR-1 RTL in both builds (``make cr1-sim``,
+all 24 runs, 4.1 s of simulation for the four-correlator build), and ``make
+cr1-sim-case`` still passes: on the released RTL only cr1_config and
+cr1_discard fail.
+
+The lines that the patch adds are reached by the CR-2 runs (``make
+cr2-coverage``, 84 s, line and toggle coverage of the simulator, counts summed
+over the twelve twins on the released bench and cr2_sequence on the copy, in
+the four-correlator build). All ten counted lines are reached:
+
+=================================================== ===========
+Line                                                Count
+=================================================== ===========
+result_queued (toggles, fewest of both directions)  65,683
+result_seq (toggles, fewest of any bit)             1
+result_seq reset                                    625
+result_seq enable, increment                        1,001,630, 65,798
+result_write from result_queued                     1,067,428
+lost result from the back end, with seq             4
+normal result, with seq                             413
+status beat 1, with seq                             37,545
+lost or bad result at the FIFO head, with seq       1,030,091
+=================================================== ===========
+
+The lines that load the result registers run in every cycle in which their
+branch is taken, not only when a result is queued. Bit 15 of result_seq rises
+and falls once, in cr2_sequence's wrap. The twelve twins alone leave it
+untoggled, and the coverage script then fails on that line.
+
+``make cr2-mutants`` (545 s) runs 36 mutants of the CR-2 logic, of the kinds
+that sign-off draws: each term of result_queued stuck at 0, stuck at 1 or
+inverted, and its OR as AND; result_write inverted and stuck at 0; the reset
+value of result_seq at 1 and with bit 15 set, and its reset lost; the count
+enable inverted and stuck, the increment stuck at 0 and turned into a
+decrement, bit 0 of the count stuck at 1 and bit 15 stuck at 0; and in each
+of the four result words, the number stuck at 0, its bit 0 inverted and the
+lowest reserved bit below it stuck at 1, and in the status word also bit 15
+of the number stuck at 0. All 36 are killed and none is equivalent:
+
+=========================== =========== ======================================
+Killed by                   Mutants     Bench
+=========================== =========== ======================================
+cr2_discard                 33          released
+cr2_track_oneshot           1           released (done_result stuck at 1)
+cr2_sequence                2           copy (count bit 15 stuck at 0, status
+                                        number bit 15 stuck at 0)
+=========================== =========== ======================================
+
+The two bit-15 mutants survive the twelve twins, and the proof of
+equivalence fails on both, so only the wrap on the bench copy kills them.
+
+Each check still fails on its bad input. These were run once, by hand, into
+build/cr2/bad:
+
+=================================================== ==================================================
+Bad input                                           Outcome
+=================================================== ==================================================
+cr2_sequence on the released bench                  ``script.txt holds more than 4096 commands``,
+                                                    ``expected.txt holds more than 4096 results``,
+                                                    BENCH FAIL
+design files from a CR-2 copy without its RTL       ``CR-2 DESIGN FAIL: missing build/cr2/no_rtl/...``
+model whose count survives rst_n                    cr2_rst_mid, cr2_fe_rst_mid, cr2_discard and
+                                                    cr2_sequence fail, ``4 checks failed``
+case check with the CR-2 RTL as its base            ``CR-2 CASE FAIL``, all thirteen runs passed
+coverage of the twelve twins alone                  ``CR-2 COVERAGE FAIL: not reached
+                                                    ssbd_ctrl_sequencer.sv:231`` (bit 15)
+mutants 23 and 35 against the twelve twins alone    both survive and their proofs fail, exit 1
+=================================================== ==================================================
+
+The CR-2 runs have not run on a netlist, because no CR-2 layout exists yet.
+``make cr2-sim NETLIST=... CR2=...`` was checked only as far as the commands
+that it gives (``make -n``): the twelve twins into build/cr2/sim_netlist and
+cr2_sequence into build/cr2/sim_netlist_wrap. ``make cr2`` was also run with
+a build folder outside the repository (CR2=/tmp/cr2x), twice, and wrote both
+design files there.
+
 Running
 -------
 
