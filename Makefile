@@ -33,6 +33,8 @@ help:
 	@echo "make picture-placement   cells by unit, macros and pins of the final layout into doc/placement.png"
 	@echo "make congestion-map   heat maps and usage by layer of the global route stage's input; tall-congestion for ssbd_tall"
 	@echo "make hold-buffers     hold buffers of the final layout by the endpoint class they repair"
+	@echo "make layout-changes   cells, nets and masks of a change on all layers against its start, and its region"
+	@echo "make slack-moves      endpoints whose slack moved between two sign-off runs, with the layout change behind each"
 	@echo "make signoff          every level from a clean checkout, then the whole sign-off"
 	@echo "make cr1              RTL and model with change CR-1 applied, in build/cr1, and its design file"
 	@echo "make cr1-model        CR-1 bench runs from the patched model into tests/cases/cr1_*, and their check"
@@ -178,7 +180,8 @@ hold-buffers:
 	$(PYTHON) scripts/hold_buffers.py $(HOLD_NETLIST) --lef-dir $(CELL_LEF_DIR) --list $(HOLD_LIST)
 
 # Passes only if the count refuses a cell named by hold repair that is no
-# buffer, and a netlist that is missing.
+# buffer, also where it drives nothing beside an unloaded hold buffer, and a
+# netlist that is missing.
 hold-buffers-case:
 	@mkdir -p $(BUILD)
 	@if $(PYTHON) scripts/hold_buffers.py tests/cases/hold_buffers_bad/ssbd.v --lef-dir $(CELL_LEF_DIR) \
@@ -192,7 +195,63 @@ hold-buffers-case:
 		echo "hold buffer count passed a missing netlist"; exit 1; \
 	fi
 	@grep -q "HOLD BUFFERS FAIL: no " $(BUILD)/hold_buffers_missing.log || { cat $(BUILD)/hold_buffers_missing.log; exit 1; }
-	@echo "hold buffer count rejects the bad netlist: $$(cat $(BUILD)/hold_buffers_case.log)"
+	@if $(PYTHON) scripts/hold_buffers.py tests/cases/hold_buffers_unloaded/ssbd.v --lef-dir $(CELL_LEF_DIR) \
+		> $(BUILD)/hold_buffers_unloaded.log 2>&1; then \
+		echo "hold buffer count passed a gate named by hold repair that drives nothing"; exit 1; \
+	fi
+	@grep -q "HOLD BUFFERS FAIL: hold3: .* is no buffer" $(BUILD)/hold_buffers_unloaded.log || \
+		{ cat $(BUILD)/hold_buffers_unloaded.log; exit 1; }
+	@echo "hold buffer count rejects the bad netlists: $$(cat $(BUILD)/hold_buffers_case.log); $$(cat $(BUILD)/hold_buffers_unloaded.log)"
+
+# LAYOUT CHANGES
+# Cells, nets and masks that a change on all layers made, against the layout
+# it started from. Every cell that it moved, resized or removed, fill aside,
+# must lie in the boxes of REGION (one 'box x1 y1 x2 y2' line each, in um).
+START_DEF ?= $(BUILD)/meco/final/ssbd.def
+FINAL_DEF ?= $(BUILD)/feco/final/ssbd.def
+REGION ?= $(BUILD)/feco/patch/region.txt
+.PHONY: layout-changes layout-changes-case
+
+layout-changes:
+	$(PYTHON) scripts/check_layout_changes.py --start $(START_DEF) --final $(FINAL_DEF) --region $(REGION) \
+		--lef-dir $(CELL_LEF_DIR)
+
+# Passes only if the check rejects a small layout with a cell moved outside
+# the region.
+layout-changes-case:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/check_layout_changes.py --start tests/cases/layout_changes_bad/start.def \
+		--final tests/cases/layout_changes_bad/final.def --region tests/cases/layout_changes_bad/region.txt \
+		--lef-dir $(CELL_LEF_DIR) > $(BUILD)/layout_changes_case.log 2>&1; then \
+		echo "layout change check passed a cell moved outside the region"; exit 1; \
+	fi
+	@grep -q "^LAYOUT CHANGES FAIL: moved outside the region, logic (1): u_b$$" $(BUILD)/layout_changes_case.log || \
+		{ cat $(BUILD)/layout_changes_case.log; exit 1; }
+	@echo "layout change check rejects the bad layout: $$(tail -1 $(BUILD)/layout_changes_case.log)"
+
+# SLACK MOVES
+# Endpoints whose slack moved by more than 2 ps between the sign-off run of
+# START_DEF's layout and that of FINAL_DEF's, each with its cause in the layout.
+BEFORE_RUN ?= $(BUILD)/signoff_meco
+AFTER_RUN ?= $(BUILD)/signoff_feco
+.PHONY: slack-moves slack-moves-case
+
+slack-moves:
+	$(PYTHON) scripts/slack_moves.py --before $(BEFORE_RUN) --after $(AFTER_RUN) --start-def $(START_DEF) \
+		--final-def $(FINAL_DEF) --lef-dir $(CELL_LEF_DIR) --list $(BUILD)/slack_moves.tsv
+
+# Passes only if the comparison refuses a run whose slack table stops before
+# its end line.
+slack-moves-case:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON) scripts/slack_moves.py --before tests/cases/slack_moves_bad/before --after tests/cases/slack_moves_bad/after \
+		--start-def tests/cases/layout_changes_bad/start.def --final-def tests/cases/layout_changes_bad/final.def \
+		--lef-dir $(CELL_LEF_DIR) > $(BUILD)/slack_moves_case.log 2>&1; then \
+		echo "slack comparison passed a cut slack table"; exit 1; \
+	fi
+	@grep -q "^SLACK MOVES FAIL: .*slack_moves_bad/after/timing/func/SS/sta.tsv stops before its end line" \
+		$(BUILD)/slack_moves_case.log || { cat $(BUILD)/slack_moves_case.log; exit 1; }
+	@echo "slack comparison rejects the bad run: $$(tail -1 $(BUILD)/slack_moves_case.log)"
 
 # HAND-OFF VIEWS
 HANDOFF = $(MAKE) --no-print-directory -f tools/handoff.mk
@@ -347,6 +406,7 @@ signoff-base:
 	$(SIGNOFF_ONE) run signoff/ssbd_meco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_meco
 	$(MAKE) targets DEF=$(BUILD)/meco/final/ssbd.def NETLIST=$(BUILD)/meco/final/ssbd.v
 	$(MAKE) scan-shift NETLIST=$(BUILD)/meco/final/ssbd.v SCAN_DIR=$(BUILD)/scan_meco
+	$(MAKE) hold-buffers NETLIST=$(BUILD)/meco/final/ssbd.v HOLD_LIST=$(BUILD)/hold_buffers_meco.txt
 	$(MAKE) xcheck XCHECK_NETLIST=$(BUILD)/meco/final/ssbd.v
 	$(MAKE) xcheck-netlist-case XCHECK_NETLIST=$(BUILD)/meco/final/ssbd.v
 	$(MAKE) cr1-sim

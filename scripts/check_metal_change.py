@@ -146,7 +146,6 @@ def main():
     parser.add_argument("--lef", type=Path, required=True, help="technology LEF, for the cut layer of each via")
     parser.add_argument("--held", nargs="*", default=[], help="layers whose shapes must stay exactly as they are")
     parser.add_argument("--nets", type=Path, help="nets that the patch touched; any other net must keep its wiring")
-    parser.add_argument("--dbu", type=int, default=4000, help="DEF units per um")
     args = parser.parse_args()
 
     try:
@@ -155,6 +154,12 @@ def main():
                 raise DefError(f"no {path}")
         lef = args.lef.read_text()
         texts = [path.read_text() for path in (args.start, args.final)]
+        units = [re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M) for text in texts]
+        if not all(units):
+            raise DefError("a DEF states no UNITS DISTANCE MICRONS")
+        if units[0].group(1) != units[1].group(1):
+            raise DefError(f"the DEFs differ in units ({units[0].group(1)} and {units[1].group(1)} per um)")
+        dbu = int(units[0].group(1))
         cuts = [via_layers(text, lef) for text in texts]
         before_cells, after_cells = (components(text, path) for text, path in zip(texts, (args.start, args.final)))
         before_pins, after_pins = (pins(text, path) for text, path in zip(texts, (args.start, args.final)))
@@ -202,8 +207,8 @@ def main():
 
     print(f"{'layer':6} {'nets':>6} {'removed um':>11} {'added um':>10} {'vias -':>7} {'vias +':>7}")
     for layer in sorted(changed_nets, key=layer_order):
-        print(f"{layer:6} {len(changed_nets[layer]):6} {removed[layer]['length'] / args.dbu:11.2f} "
-              f"{added[layer]['length'] / args.dbu:10.2f} {removed[layer]['via']:7} {added[layer]['via']:7}")
+        print(f"{layer:6} {len(changed_nets[layer]):6} {removed[layer]['length'] / dbu:11.2f} "
+              f"{added[layer]['length'] / dbu:10.2f} {removed[layer]['via']:7} {added[layer]['via']:7}")
     touched_layers = sorted(changed_nets, key=layer_order)
     print(f"nets with new connections: {len(rewired)}")
     print(f"nets with changed wiring: {len(set().union(*changed_nets.values()) if changed_nets else set())}")

@@ -15,7 +15,8 @@ REPEATER = re.compile(r'^(BUF|HB|INV|CKINV)')
 FLIP_FLOP = re.compile(r'^(SDFH|DFF)')
 CLOCK_GATE = re.compile(r'^ICG')
 
-CLASSES = ['functional D', 'clock gate enable', 'scan SI', 'SE/TE', 'macro pins', 'output ports', 'logic', 'mixed']
+CLASSES = ['functional D', 'clock gate enable', 'scan SI', 'SE/TE', 'macro pins', 'output ports', 'logic', 'mixed',
+           'unloaded']
 
 INSTANCE = re.compile(r'^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\((.*?)\);', re.S | re.M)
 CONNECTION = re.compile(r'\.(\w+)\(\s*(\{[^}]*\}|\\\S+\s|[^()\s]+)\s*\)')
@@ -117,6 +118,14 @@ def output_pin(instance, masters):
     return found[0] if len(found) == 1 else None
 
 
+def open_output(instance, masters):
+    """True for a repeater whose only output pin has no net at all."""
+    outputs = [pin for pin, direction in masters[instance['master']]['pins'].items() if direction == 'OUTPUT']
+    return REPEATER.match(instance['master']) and len(outputs) == 1 and outputs[0] not in instance['pins']
+
+
+# A change in metal can take away the load of a hold buffer and leave the
+# buffer in place. Such a buffer has no ends and is counted as unloaded.
 def ends_of(name, instances, loads, outputs, masters):
     """Follow a hold buffer through the repeaters behind it to the pins it repairs."""
     ends = []
@@ -128,6 +137,8 @@ def ends_of(name, instances, loads, outputs, masters):
             raise Unclassified(f'{name}: the repeater chain behind it loops at {current}')
         seen.add(current)
         instance = instances[current]
+        if open_output(instance, masters):
+            continue
         pin = output_pin(instance, masters)
         if pin is None or pin not in instance['pins']:
             raise Unclassified(f'{current}: {instance["master"]} has no single connected output')
@@ -143,8 +154,6 @@ def ends_of(name, instances, loads, outputs, masters):
             if end_class is None:
                 raise Unclassified(f'{name}: drives {load}/{load_pin} of {load_instance["master"]}, which no class covers')
             ends.append((end_class, load, load_pin))
-    if not ends:
-        raise Unclassified(f'{name}: drives no load')
     return ends
 
 
@@ -193,6 +202,7 @@ def main():
         by_master = collections.Counter()
         hops = collections.Counter()
         mixes = collections.Counter()
+        unloaded = []
         rows = []
         for name in holds:
             master = instances[name]['master']
@@ -201,12 +211,22 @@ def main():
             by_master[master] += 1
             ends = ends_of(name, instances, loads, outputs, masters)
             classes = {end[0] for end in ends}
-            hold_class = next(iter(classes)) if len(classes) == 1 else 'mixed'
-            if hold_class == 'mixed':
+            if not classes:
+                hold_class = 'unloaded'
+            elif len(classes) == 1:
+                hold_class = next(iter(classes))
+            else:
+                hold_class = 'mixed'
                 mixes[' and '.join(sorted(classes))] += 1
             counts[hold_class] += 1
-            first = ends[0]
-            rows.append(f'{name} {master} {hold_class.replace(" ", "_")} {first[1]}/{first[2] or ""}')
+            if ends:
+                first = ends[0]
+                rows.append(f'{name} {master} {hold_class.replace(" ", "_")} {first[1]}/{first[2] or ""}')
+            else:
+                # The list names the dangling output net in place of an end.
+                net = instances[name]['pins'].get(output_pin(instances[name], masters) or '', '-')
+                rows.append(f'{name} {master} unloaded {net}')
+                unloaded.append(name)
 
             # Scan hops: same clock net at both flip-flops, or across branches.
             if hold_class == 'scan SI':
@@ -236,6 +256,8 @@ def main():
         print(f'mixed, {name}: {count:,}')
     for name, count in sorted(hops.items()):
         print(f'scan SI buffers on hops {name}: {count:,}')
+    if unloaded:
+        print(f'unloaded: {" ".join(unloaded[:10])}{" ..." if len(unloaded) > 10 else ""}')
     if args.list:
         with open(args.list, 'w') as listing:
             listing.write('\n'.join(rows) + '\n')
