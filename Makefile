@@ -24,7 +24,8 @@ help:
 	@echo "make ci               what CI runs"
 	@echo "make eco              kit-update ECO on the closed layout, GDS and its own checks"
 	@echo "make meco             metal-only change CR-1 on the ECO layout, GDS, proofs and its own checks"
-	@echo "make handoff          hand-off views of the closed, the ECO, the metal-change, the tall and the fast layout (doc/handoff.rst)"
+	@echo "make feco             change CR-2 on all layers of the metal-only change's layout, GDS and proofs; feco-own for its own scripts"
+	@echo "make handoff          hand-off views of the closed, the ECO, the metal-change, the full-layer change, the tall and the fast layout (doc/handoff.rst)"
 	@echo "make tall-place       the tall derivative ssbd_tall through placement; tall-gds to GDS"
 	@echo "make tall-own         the project's own scripts on the routed ssbd_tall"
 	@echo "make fast-place       the 1.1 GHz speed grade ssbd_fast through placement; fast-gds to GDS, fast-own for its own scripts"
@@ -268,6 +269,9 @@ handoff-base:
 	$(MAKE) meco
 	$(HANDOFF) HANDOFF_FLOW_DIR=$(BUILD)/meco HANDOFF_NAME=ssbd_meco HANDOFF_RULES=$(BUILD)/kit_update/rcx_patterns.rules \
 		HANDOFF_VIEW_DIR=$(BUILD)/flow/views
+	$(MAKE) feco
+	$(HANDOFF) HANDOFF_FLOW_DIR=$(BUILD)/feco HANDOFF_NAME=ssbd_feco HANDOFF_RULES=$(BUILD)/kit_update/rcx_patterns.rules \
+		HANDOFF_VIEW_DIR=$(BUILD)/flow/views
 
 pin-order-case:
 	$(HANDOFF) pin-order-case liberty-order-case
@@ -299,6 +303,62 @@ meco: cr1
 
 meco-cases:
 	$(MECO) meco-check-case
+
+# FULL-LAYER CHANGE
+# CR-2 on every layer of the metal-only change's layout in build/meco, with
+# the patched RTL that make cr2 writes.
+FECO = $(MAKE) --no-print-directory -f tools/feco.mk
+FECO_NETLIST = $(BUILD)/feco/final/ssbd.v
+FECO_LIBERTY = "$(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_nldm_*.lib*" "$(BUILD)/flow/views/*.lib"
+.PHONY: feco feco-own feco-compare feco-compare-case feco-derive-case
+
+feco: cr2
+	$(FECO) feco
+
+# Every register's next state and every output of the final netlist against
+# the patched synthesis, from random states.
+feco-compare:
+	$(PYTHON) scripts/eco_derive.py compare --new $(BUILD)/cr2/synth/ssbd.v --layout $(FECO_NETLIST) --liberty $(FECO_LIBERTY)
+
+# Passes only if the comparison rejects the start's netlist, which lacks CR-2.
+feco-compare-case:
+	@mkdir -p $(BUILD)/feco
+	@if $(PYTHON) scripts/eco_derive.py compare --new $(BUILD)/cr2/synth/ssbd.v --layout $(BUILD)/meco/final/ssbd.v \
+		--liberty $(FECO_LIBERTY) > $(BUILD)/feco/compare_case.log 2>&1; then \
+		echo "the comparison passed the netlist without CR-2"; exit 1; fi
+	@grep -q "^ECO COMPARE FAIL: 48 differences" $(BUILD)/feco/compare_case.log || { tail -3 $(BUILD)/feco/compare_case.log; exit 1; }
+	@echo "the comparison rejects the netlist without CR-2: $$(tail -1 $(BUILD)/feco/compare_case.log)"
+
+# Passes only if the derivation refuses a net that agrees with the wanted one
+# on random states alone (the reset ANDed with a wide OR of registers) and
+# copies the wanted cell instead.
+feco-derive-case:
+	@mkdir -p $(BUILD)/feco
+	$(PYTHON) scripts/eco_derive.py derive --new tests/cases/eco_derive_bad/new.v --layout tests/cases/eco_derive_bad/layout.v \
+		--liberty $(FECO_LIBERTY) --edits $(BUILD)/feco/derive_case.txt --summary $(BUILD)/feco/derive_case.json \
+		> $(BUILD)/feco/derive_case.log 2>&1 || { cat $(BUILD)/feco/derive_case.log; exit 1; }
+	@grep -q "copy of u2$$" $(BUILD)/feco/derive_case.txt || { cat $(BUILD)/feco/derive_case.txt; exit 1; }
+	@if grep -q "=trap\|=other" $(BUILD)/feco/derive_case.txt; then echo "the derivation took a net that differs"; exit 1; fi
+	@echo "the derivation refuses the net that agrees on random states alone: $$(head -1 $(BUILD)/feco/derive_case.log)"
+
+# The project's own scripts on the changed layout: the comparison above, the
+# CR-2 runs on its netlist, scan shift with the chain lengths, targets, the
+# four-state reset run, hold buffers by class, the layout's changes against
+# the start within the change's region, and the endpoints whose slack moved
+# against the start's sign-off run.
+feco-own:
+	$(MAKE) feco-compare
+	$(MAKE) feco-compare-case
+	$(MAKE) feco-derive-case
+	$(MAKE) cr2-sim NETLIST=$(FECO_NETLIST)
+	$(MAKE) scan-shift NETLIST=$(FECO_NETLIST) SCAN_DIR=$(BUILD)/scan_feco
+	$(MAKE) targets DEF=$(BUILD)/feco/final/ssbd.def NETLIST=$(FECO_NETLIST) TARGETS_BENCH=$(BUILD)/cr2/sim
+	$(MAKE) xcheck XCHECK_NETLIST=$(FECO_NETLIST) XCHECK_DIR=$(BUILD)/xcheck_feco
+	$(MAKE) hold-buffers NETLIST=$(FECO_NETLIST) HOLD_LIST=$(BUILD)/hold_buffers_feco.txt
+	$(MAKE) layout-changes
+	$(MAKE) layout-changes-case
+	$(MAKE) slack-moves
+	$(MAKE) slack-moves-case
 
 # POWER
 # Tables of a sign-off run's power, and the register shares of the workload
@@ -413,6 +473,9 @@ signoff-base:
 	$(MAKE) cr1-sim-case
 	$(MAKE) cr1-sim NETLIST=$(BUILD)/meco/final/ssbd.v
 	$(MAKE) meco-cases
+	$(MAKE) feco
+	$(SIGNOFF_ONE) run signoff/ssbd_feco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_feco
+	$(MAKE) feco-own
 	$(MAKE) handoff-base
 
 # TALL DERIVATIVE

@@ -108,6 +108,7 @@ DMRS, combiner        dmrs_done, dmrs_hyp,      best hypothesis i_SSB-bar and it
 .. include:: spec/floorplan.rst
 .. include:: spec/power.rst
 .. include:: spec/eco.rst
+.. include:: spec/feco.rst
 
 Clocks and resets
 -----------------
