@@ -93,6 +93,7 @@ ci:
 	$(MAKE) cr1-sim-case
 	$(MAKE) cr2-sim
 	$(MAKE) cr2-sim-case
+	$(MAKE) feco-derive-case
 	$(MAKE) tall-check
 	$(MAKE) tall-early
 	$(MAKE) fast-check

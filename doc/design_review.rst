@@ -424,3 +424,105 @@ right. Its findings, with what we did:
        the goal. Synthesis's own count includes the 19 macros, so ssbd_tall
        has 66,449 cells (66,468 with the macros) and the grade 68,773.
      - the specification
+
+Full-layer change
+-----------------
+
+The plan of ssbd_feco (the specification, Full-layer change CR-2) was
+reviewed with the requirements, the interface's change CR-2 and the plan,
+and the trial folders of t2 and t3. The review worked the concrete cases
+and recomputed these, and found them right: seq at the wrap (0xFFFF is
+carried and the counter goes to 0) and at rst_n (a result queued in the
+reset cycle is neither queued nor numbered, and results held at the port
+are dropped); the stalled port (the number is taken with result_queued,
+once per result, and a numbered result always has a slot); the new scan
+hops' hold in shift at FF from the Liberty (CLK to QN 42 to 47 ps, SI hold
+-6 to +10 ps, the gate 18.5 ps, so about +23 to +32 ps between new
+flip-flops against the layout tool's +28.0 to +32.7 ps); the room (the
+region's boxes hold 332 um2 of fill and decap, of which the 120 new cells
+take 15.4 um2); the derived incrementer, bit by bit; and sign-off's equiv
+and rtl on t3. Its findings, with what we did:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The plan quoted t3's figures, but the only whole sign-off run was
+       t2's, which failed equiv and rtl on the 16 counter bits.
+     - medium
+     - The figures of the kept layout come from its own whole sign-off
+       runs (the README and the run record name them); the plan says that
+       t2 failed and why.
+     - whole sign-off of ssbd_feco in make signoff
+   * - F2
+     - Both proofs hold scan_en at 0, so a wrong scan enable on the gate or
+       a new flip-flop, or a broken stitch, passes them. The derivation's
+       own comparison is no evidence: it passed t2.
+     - medium
+     - The plan lists the two proofs and their assumptions, and shift is
+       covered by the scan shift run through chain 5. The comparison stays
+       as a screen and is named as one, not as a proof.
+     - make scan-shift on the final netlist (feco-own)
+   * - F3
+     - The plan's +0.8 uW was rounded (t2: +1.23 uW), and the removed
+       cells did not feed constant fields: result_beat0[23:8] carried
+       lost_count[1:0] and overflow_count[15:2] in status results, and
+       result_beat1[53:38] the metrics' top bits in candidate results.
+       The Liberty gives +1.7 to +2.3 uW (the gate's clock pin 1.15 uW).
+     - low
+     - The plan gives the exact figure, the estimate and the old fields.
+     - sign-off power of the kept layout
+   * - F4
+     - The enable's OR2 was placed 20 um from the gate, pulled by the
+       reset branch, and stretched the region to x = 137 um.
+     - low
+     - New cells and changed registers weigh three times as much as other
+       cells in a new cell's target. The OR2 now sits 8 um from the gate.
+     - placed.txt of the patch stage
+   * - F5
+     - The stage's exception for cand_credit (-7.1 ps in shift at FF by
+       the layout tool, +12.2 ps by sign-off on ssbd_meco) hides any change
+       on that port, whose leaf-mates share the gate's leaf.
+     - low
+     - The README gives sign-off's figure for ssbd_feco beside
+       ssbd_meco's.
+     - sign-off timing, make slack-moves
+   * - F6
+     - The gate adds 2.35 fF at TT to a leaf with about 8.1 fF of clock
+       pins (+29%), about 1 to 2 ps on its 17 flip-flops.
+     - low
+     - The plan states it.
+     - sign-off clocks, make slack-moves
+   * - F7
+     - Chain 5 grows to 2,277 flip-flops, 0.66% more shift cycles a
+       pattern.
+     - low
+     - The plan states the cost; no change.
+     - make scan-shift
+   * - F8
+     - CR-1's flag is paired with its spare flip-flop on random states
+       alone, the kind of match that failed in t2.
+     - low
+     - The derivation stops when more than one register of the layout
+       matches; sign-off's equiv decides the pairing.
+     - sign-off equiv
+   * - F9
+     - The plan's touched nets (181) and t2's rerouted nets by sign-off
+       (218) were not reconciled.
+     - low
+     - The README gives the layout-change check's count with the nets of
+       the repair.
+     - make layout-changes
+   * - F10
+     - The plan did not name the endpoint that took the hold buffer.
+     - low
+     - The repair stage writes the change's slack before and after. It is
+       the predecessor's hop into result_seq[9]/SI: +9.1 ps at FF in both
+       modes before, +27.6 ps or more after.
+     - change_slack_start.txt and change_slack_final.txt

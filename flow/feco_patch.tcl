@@ -41,6 +41,7 @@ set gates {}
 set touched [dict create]
 set removed {}
 set removed_boxes {}
+set rewired_insts {}
 
 proc net_named {name} {
   must [$::block findNet $name] "net $name"
@@ -81,7 +82,9 @@ foreach line $lines {
     }
     rewire {
       lassign $words - name pin net_name
-      set iterm [must [[must [$block findInst $name] "instance $name"] findITerm $pin] "pin $pin on $name"]
+      set inst [must [$block findInst $name] "instance $name"]
+      lappend rewired_insts $inst
+      set iterm [must [$inst findITerm $pin] "pin $pin on $name"]
       touch [$iterm getNet]
       $iterm disconnect
       $iterm connect [net_named $net_name]
@@ -122,8 +125,14 @@ puts "edits: [llength $new_insts] cells added ([llength $flops] flip-flops, [lle
 
 # TARGET PLACES
 # Each new cell starts at the centre of the placed cells on its nets, large
-# nets left out, and new cells follow each other over a few passes.
+# nets left out, and new cells follow each other over a few passes. New
+# cells and changed registers weigh three times as much as other cells, so
+# that a gate on a long net (a reset branch) stays with the change.
 set placed [dict create]
+set anchors [dict create]
+foreach inst [concat $new_insts $rewired_insts] {
+  dict set anchors $inst 1
+}
 proc target {inst} {
   set sum_x 0.0
   set sum_y 0.0
@@ -136,9 +145,10 @@ proc target {inst} {
       if {$other_inst eq $inst} continue
       if {[$other_inst getPlacementStatus] eq "NONE" && ![dict exists $::placed $other_inst]} continue
       lassign [expr {[dict exists $::placed $other_inst] ? [dict get $::placed $other_inst] : [center $other_inst]}] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
+      set weight [expr {[dict exists $::anchors $other_inst] ? 3 : 1}]
+      set sum_x [expr {$sum_x + $weight * $x}]
+      set sum_y [expr {$sum_y + $weight * $y}]
+      incr count $weight
     }
   }
   if {$count == 0} {

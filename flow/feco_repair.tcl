@@ -51,6 +51,56 @@ proc report_modes {label} {
   return $result
 }
 
+# SLACK OF THE CHANGE
+# The endpoints that the change made or fed: the new flip-flops' data and
+# scan inputs, the gate's enable, the changed registers and the scan
+# successor, in each mode at SS and FF, before and after the repair.
+proc change_endpoints {} {
+  set endpoints {}
+  foreach inst [dict keys $::new_cells] {
+    foreach pin {D SI ENA} {
+      if {[$inst findITerm $pin] ne "NULL"} {
+        lappend endpoints [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $pin"]
+      }
+    }
+  }
+  set file [open $::env(FECO_EDITS)]
+  foreach line [split [read $file] \n] {
+    if {[lindex $line 0] eq "rewire"} {
+      lappend endpoints [get_pins -of_objects [get_cells [lindex $line 1]] -filter "name == [lindex $line 2]"]
+    }
+  }
+  close $file
+  set file [open [file dirname $::env(FECO_TOUCHED)]/scan_hops.txt]
+  set successor [lindex [read $file] end]
+  close $file
+  lappend endpoints [get_pins -of_objects [get_cells $successor] -filter "name == SI"]
+  return $endpoints
+}
+
+proc report_change {label} {
+  set endpoints [change_endpoints]
+  set report [open $::dir/change_slack_$label.txt w]
+  foreach mode {func shift} {
+    sdc $mode
+    foreach {corner delay check} {slow max setup fast min hold} {
+      set worst ""
+      foreach path [find_timing_paths -to $endpoints -path_delay $delay -scene $corner -group_path_count 1000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        set endpoint [get_full_name [get_property $path endpoint]]
+        puts $report [format "%s %s %s %.1f %s" $mode $corner $check $slack $endpoint]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+          set worst [list $slack $endpoint]
+        }
+      }
+      puts [format "change %s: mode %s %s at %s worst %.1f ps on %s" $label $mode $check \
+        [expr {$corner eq "slow" ? "SS" : "FF"}] {*}$worst]
+    }
+  }
+  close $report
+  sdc func
+}
+
 extract start
 report_modes start
 
@@ -87,6 +137,7 @@ foreach inst [$block getInsts] {
   lappend held $inst
 }
 puts "repair on [dict size $change] change nets and [dict size $new_cells] new cells, [llength $held] objects held"
+report_change start
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -171,47 +222,7 @@ foreach mode {func shift} {
 }
 sdc func
 
-# SLACK OF THE CHANGE
-# The endpoints that the change made or fed: the new flip-flops' data and
-# scan inputs, the gate's enable, the changed registers and the scan
-# successor, in each mode at SS and FF.
-set endpoints {}
-foreach inst [dict keys $new_cells] {
-  foreach pin {D SI ENA} {
-    if {[set iterm [$inst findITerm $pin]] ne "NULL"} {
-      lappend endpoints [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $pin"]
-    }
-  }
-}
-set file [open $::env(FECO_EDITS)]
-foreach line [split [read $file] \n] {
-  if {[lindex $line 0] eq "rewire"} {
-    lappend endpoints [get_pins -of_objects [get_cells [lindex $line 1]] -filter "name == [lindex $line 2]"]
-  }
-}
-close $file
-set file [open [file dirname $::env(FECO_TOUCHED)]/scan_hops.txt]
-set successor [lindex [read $file] end]
-close $file
-lappend endpoints [get_pins -of_objects [get_cells $successor] -filter "name == SI"]
-set report [open $dir/change_slack.txt w]
-foreach mode {func shift} {
-  sdc $mode
-  foreach {corner delay check} {slow max setup fast min hold} {
-    set worst ""
-    foreach path [find_timing_paths -to $endpoints -path_delay $delay -scene $corner -group_path_count 1000 -endpoint_path_count 1] {
-      set slack [get_property $path slack]
-      set endpoint [get_full_name [get_property $path endpoint]]
-      puts $report [format "%s %s %s %.1f %s" $mode $corner $check $slack $endpoint]
-      if {$worst eq "" || $slack < [lindex $worst 0]} {
-        set worst [list $slack $endpoint]
-      }
-    }
-    puts [format "change: mode %s %s at %s worst %.1f ps on %s" $mode $check [expr {$corner eq "slow" ? "SS" : "FF"}] {*}$worst]
-  }
-}
-close $report
-sdc func
+report_change final
 
 if {[llength $failed]} {
   puts "Error: [join $failed {, }]"

@@ -327,8 +327,11 @@ class Derivation:
         # spare's name, so they are found by their next state.
         layout_names = {name: name for name in self.names}
         active = [name for name in layout_only if not self.tied(self.layout, self.layout.cells[name][1]["D"])]
+        # A pairing rests on random states, so it must be the only one; the
+        # equivalence proof of the final netlist then decides it.
         self.renamed = {}
         for register in list(added):
+            matches = []
             for candidate in active:
                 if candidate in self.renamed.values():
                     continue
@@ -337,9 +340,13 @@ class Derivation:
                 new_sim = Simulator(self.new, self.library, new_names, 0)
                 layout_sim = Simulator(self.layout, self.library, trial_names, 0)
                 if new_sim.next_state(register) == layout_sim.next_state(candidate):
-                    self.renamed[register] = candidate
-                    added.remove(register)
-                    break
+                    matches.append(candidate)
+            if len(matches) > 1:
+                raise DeriveError(f"register {register} matches {len(matches)} registers of the layout: "
+                                  f"{', '.join(matches[:4])}")
+            if matches:
+                self.renamed[register] = matches[0]
+                added.remove(register)
         for register, candidate in self.renamed.items():
             self.names[register] = "pair " + register
             layout_names[candidate] = "pair " + register

@@ -83,7 +83,9 @@ reused nets of the layout      54      the reset, be_done, the status select
 
 Placement. Each new cell starts at the centre of the placed cells on its
 nets (nets of more than 24 pins left out), and new cells follow each other
-over eight passes. The change's region is a box around each target and
+over eight passes. New cells and changed registers weigh three times as
+much as other cells, so that the gate's enable stays by the gate and not
+out on the reset branch (review finding F4; in t3 it stood 20 um away). The change's region is a box around each target and
 each removed cell, widened by 3 um (FECO_REGION_MARGIN): 155 boxes, which
 span x 137 to 207 um and y 114 to 140 um, where the control unit's result
 registers are. Fill and decap inside the boxes are taken out (3,024 cells),
@@ -144,18 +146,30 @@ Power. ssbd_meco's logic power is 21.8822 mW on its workload run against
 the 21.9 mW goal, which leaves 17.8 uW. The change's clock cost is the
 gate's clock pin on the leaf, every cycle, and its 16 registers, clocked
 only when a result is queued (one in 1,152 cycles or fewer). The
-multiplexers toggle with the counter, once per result. The 35 cells it
-removes fed constant-zero fields. Sign-off's power of t2 on the CR-2
-workload run was 21.883 mW (+0.8 uW), which leaves 17 uW.
+multiplexers follow the counter and, because the result registers load
+every cycle, also the fields they carried before (lost_count[1:0] and
+overflow_count[15:2] in status results, the metrics' top bits in candidate
+results), which the 35 removed cells gated. From the Liberty at TT the
+change adds 1.7 to 2.3 uW, most of it the gate's clock pin (2.35 fF,
+1.15 uW). Sign-off's power of t2 on the CR-2 workload run was 21.8834 mW
+(+1.2 uW), which leaves 16.6 uW.
 
 Equivalence. The direct proof of ssbd_meco's final netlist against its
 RTL ended with no answer, so we plan for the same here: sign-off's equiv
-of the final netlist against the patched synthesis, the proof of that
-synthesis against the patched RTL (feco-synth-eq), sign-off's rtl check,
-and the derivation script's own comparison of the final netlist with the
-synthesis (every register's next state and every output, 4,096 random
-states). make feco-eq tries the direct proof alone and fails unless it is
-proved.
+of the final netlist against the patched synthesis, and the proof of that
+synthesis against the patched RTL (feco-synth-eq), with sign-off's rtl
+check beside them. Both proofs hold scan_en at 0, start from free states
+and take an x of the RTL as either value, so scan shift is covered apart,
+by the scan shift run through every chain of the final netlist, chain 5
+with the new flip-flops among them. The derivation's comparison of the
+final netlist with the synthesis (every register's next state and every
+output on 4,096 random states) is a screen, not a proof: it passed t2.
+make feco-eq tries the direct proof alone and fails unless it is proved.
+
+Clock load and test time. The gate adds 2.35 fF (TT) to its leaf, which
+drives about 8.1 fF of clock pins on 17 flip-flops, so they clock about 1
+to 2 ps later. Chain 5 is 16 flip-flops longer than the others, 0.66% more
+shift cycles a pattern.
 
 Flow
 ~~~~
@@ -177,7 +191,7 @@ patch          the edits on ssbd_meco's final database, fill taken out of
                again; touched.txt, placed.txt, region.txt, scan_hops.txt
 repair         setup and hold repair of the change alone (shift, then
                func), legalization, fill, route, and the check of both
-               modes; change_slack.txt
+               modes; change_slack_start.txt and change_slack_final.txt
 final          DEF, netlist, database and extracted timing at the new
                capacitance, as the ECO's final stage
 gds            the final DEF streamed with the kit's cell layouts
