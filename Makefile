@@ -343,7 +343,7 @@ feco-derive-case:
 	@echo "the derivation refuses the net that agrees on random states alone: $$(head -1 $(BUILD)/feco/derive_case.log)"
 
 # The project's own scripts on the changed layout: the comparison above, the
-# CR-2 runs on its netlist, scan shift with the chain lengths, targets, the
+# CR-2 runs on the patched RTL, on the CR-1 RTL and on its netlist, scan shift with the chain lengths, targets, the
 # four-state reset run, hold buffers by class, the layout's changes against
 # the start within the change's region, and the endpoints whose slack moved
 # against the start's sign-off run.
@@ -351,6 +351,8 @@ feco-own:
 	$(MAKE) feco-compare
 	$(MAKE) feco-compare-case
 	$(MAKE) feco-derive-case
+	$(MAKE) cr2-sim
+	$(MAKE) cr2-sim-case
 	$(MAKE) cr2-sim NETLIST=$(FECO_NETLIST)
 	$(MAKE) scan-shift NETLIST=$(FECO_NETLIST) SCAN_DIR=$(BUILD)/scan_feco
 	$(MAKE) targets DEF=$(BUILD)/feco/final/ssbd.def NETLIST=$(FECO_NETLIST) TARGETS_BENCH=$(BUILD)/cr2/sim
