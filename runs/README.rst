@@ -273,3 +273,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 74,901, 74,918, 74,918, 74,968 and 77,254
      - 59.0%, 59.2% (tall) and 59.8% (fast)
      - r21_release.rst
+   * - r22
+     - da733ec
+     - the full-layer change ssbd_feco: trials t1 to t4 and the kept layout (make feco), its whole sign-off (30 passed; the record check waits for its row), own scripts, layout changes and slack moves against ssbd_meco
+     - +23.2 (sign-off, SS)
+     - 0
+     - +15.7 func, +12.9 shift (FF)
+     - 0
+     - 0 router, 0 deck
+     - 75,004
+     - 59.0%
+     - r22_feco.rst

@@ -10,18 +10,25 @@ combiner with a residual-CFO tracker, an SSS detector built on a 128-point
 Hadamard transform, and four Gold-sequence DMRS correlators. Every register
 that loads only some cycles sits behind a clock gate of its own.
 
-Five designs come from one RTL and one layout flow:
+Six designs come from one RTL and one layout flow:
 
 - **ssbd**, the closed base: the released RTL (frozen at f65191b) with
   1,092 spare cells in 39 groups placed for later metal-only changes.
 - **ssbd_eco**, the kit update absorbed by an ECO on the closed layout
   (fractional drives above x1 banned, wire capacitance up 10% on M1 to M3
-  and 15% on M4 to M7). This is the layout that would tape out.
+  and 15% on M4 to M7).
 - **ssbd_meco**, change CR-1 of the control unit (discarded results in the
   status result) made in metal only on ssbd_eco's layout, on spare and
   existing cells, at the updated kit's conditions. The changed RTL and
   model are a patch (eco/cr1/) that the build applies to copies; rtl/ stays
   as released.
+- **ssbd_feco**, change CR-2 of the control unit (a sequence number in every
+  result) on top of CR-1, made as an ECO on every layer of ssbd_meco's
+  routed layout with the rest held: 16 new registers and their clock gate,
+  logic derived by a script from a synthesis of the patched RTL, placed in
+  the free space by the result registers, hung on a leaf of the existing
+  clock tree and stitched into a scan chain. This is the layout that would
+  tape out. Its patches are eco/cr2/.
 - **ssbd_tall**, a derivative for a top level whose slot is taller than
   wide: the same function with CR-1, laid out afresh on a die 1.5 times as
   high as wide (144.396 x 216.540 um) on the updated kit from synthesis on,
@@ -35,8 +42,8 @@ Five designs come from one RTL and one layout flow:
   (SSBD_CLK_PERIOD, SSBD_CAND_SHIFT_REFERENCE) that the released designs
   leave unset.
 
-A top level takes ssbd, ssbd_eco or ssbd_meco (ssbd_meco, with CR-1, is the
-one that would tape out) or ssbd_tall with clk at 1.0 GHz, and ssbd_fast with
+A top level takes ssbd, ssbd_eco, ssbd_meco or ssbd_feco (ssbd_feco, with
+CR-1 and CR-2, is the one that would tape out) or ssbd_tall with clk at 1.0 GHz, and ssbd_fast with
 clk at 1.1 GHz; fe_clk is 245.76 MHz for all (doc/handoff.rst).
 
 ![routed layout](doc/layout.png)
@@ -46,14 +53,29 @@ The routed base of release 1.2 (run r14), without the top grid.
 The specification is doc/spec.rst (its power section doc/spec/power.rst, the
 floorplan with the spare cells, the tall derivative's floorplan and the
 placement pictures doc/spec/floorplan.rst,
-the ECO and the metal-only change doc/spec/eco.rst, the speed grade's timing
-plan doc/spec/fast_timing.rst), the interface doc/interface.rst (with change
-CR-1 and the timing reference of each interface by mode and design), the review of the plan
+the ECO and the metal-only change doc/spec/eco.rst, the full-layer change
+and its plan doc/spec/feco.rst, the speed grade's timing
+plan doc/spec/fast_timing.rst), the interface doc/interface.rst (with changes
+CR-1 and CR-2 and the timing reference of each interface by mode and design), the review of the plan
 doc/design_review.rst, the verification plan doc/verification.rst, the
 reference model's note doc/model.rst and the hand-off views doc/handoff.rst.
 The run records are in runs/.
 
 ## Status
+
+Release 1.5 is **in preparation**: ssbd_feco, change CR-2 on every layer of
+ssbd_meco's layout, joins the five designs of release 1.4. Its layout
+(make feco at commit da733ec, run r22, runs/r22_feco.rst) passed 30 checks
+of the whole sign-off against the base's locked limits and failed only the
+record check, since runs/signoff.csv had no row for it yet:
+
+    SIGNOFF FAIL ssbd_feco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+
+The record run of all six designs from a clean checkout of da733ec
+(`make signoff SIGNOFF_RECORD=--record`, run r23) writes that row; the
+release run from a clean checkout of the release commit has not been run.
+Until it passes, release 1.4 is the signed-off release, and ssbd_feco is
+not signed off.
 
 Release 1.4 is **signed off**: commit 90a889e, with five designs, the
 speed grade ssbd_fast (1.1 GHz in the base's slot) beside the four of
@@ -118,24 +140,24 @@ at 1.1 GHz, 153 uW under its goal of 24.1 mW (the same energy per cycle). The po
 specification gives release 1.1's figures by component, unit and clock
 network.
 
-| Target | Limit | Base ssbd (r17 = r18 = r14) | ECO ssbd_eco (r17 = r18 = r14, new capacitance) | Metal-only ssbd_meco (r17 = r18 = r14, new capacitance) | Tall ssbd_tall (r17 = r18, new capacitance) |Fast ssbd_fast (r19 = r20 = r21, layout a9, new capacitance) |
-|---|---|---|---|---|---|---|
-| Core clock at SS, func | 1.000 ns | setup +30.6 ps, hold +40.9 ps | setup +23.2 ps, hold +41.4 ps | setup +23.2 ps, hold +41.4 ps | setup +31.9 ps, hold +39.1 ps |0.909 ns: setup +32.2 ps (target +27 ps), hold +39.3 ps |
-| Every mode and corner | slack at least 0; base +30 ps setup (SS func), +10 ps hold (FF) | worst setup +30.6 ps (func SS), hold +13.9 ps (func FF), +13.3 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +31.9 ps (func SS), hold +13.2 ps (func FF), +2.1 ps (shift FF, cand_credit, under the +10 ps target) |worst setup +32.2 ps (func SS, link inputs), hold +12.6 ps (func and shift FF) |
-| Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% derates | in the SDC; sdc passes | the same SDC | the same SDC | the same SDC |the same SDC, with the period and the link's shift reference as variables |
-| Sample bus, candidate link, result port | 1.8 ns on fe_clk; 650 ps; 400 ps | met; cand_credit is the worst setup path (+30.6 ps) | met | met | met; cand_credit is the worst setup path (+31.9 ps) |met; the link inputs are the worst setup paths (+32.2 ps), cand_credit +66.9 ps; the link counts from the clock pin in shift too |
-| Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench, workload run) | unchanged RTL | 1,152 cycles (cr1_workload) | 1,152 cycles (cr1_workload) |1,152 cycles (cr1_workload) |
-| Outline | 1.5:1, 52% starting utilization | 216.702 x 144.450 um (1.500:1), 52.0% at the floorplan (52.4% with the spares), 59.0% routed | the same outline, pins and macros | the same; base layers held | its own: width over height 0.660 to 0.673, at most 31,903 um2; 144.396 x 216.540 um (0.667, 31,267 um2), 52.0% at the floorplan, 59.2% routed |the base's slot (width over height 1.485 to 1.515, at most 31,903 um2): the base's die, 52.1% of cells and macros (52.7% with the spares), 59.8% routed |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | the same | the change on M2 to M7 and V1 to V6; V7 to M9 held | signals on M2 to M7, supply pins on M9 |signals on M2 to M7, supply pins on M9 |
-| Static IR drop | 3% per rail | 2.24% | 2.24% | 2.24% | 2.15% |2.47% (macros at 2.2 and 1.65 mW) |
-| SLVT share | at most 35% of cells | 4.8% | 4.8% | 4.8% | 5.7% |8.7% |
-| DRC, LVS | no error beyond a stock block's; clean | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes |0 markers; LVS passes |
-| Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,261-2,262), shift run passes | shift run passes | shift run passes; the spare flip-flop that holds the flag stays on its chain | 8 chains (183, 7 x 2,261-2,262), shift run passes |8 chains, shift run passes |
-| Kit update | no banned cell, under 8% changed | 18 banned instances before the ECO | 0 banned, 42 of 74,901 cells changed (0.06%) | 0 banned; 0 cells added, removed or moved | built on the updated kit: 0 banned |built on the updated kit: 0 banned |
-| Hold buffers | at most 5,000 with hold at least +10 ps at FF (release 1.2) | 3,206 (release 1.1: 7,899) | 3,206 and the 17 that the ECO's hold repair added | as the ECO | 3,295 |3,249 |
-| Spare cells | about 1% of the cell area, in reach of the logic | 1,092 cells in 39 groups, 122.8 um2 (1.0%) | unchanged | 7 used by CR-1 | 1,120 cells in 40 groups, 126.0 um2 (1.0%), every cell within 19.9 um of a group |1,092 cells in 39 groups, 122.8 um2 (1.0%), every cell within 20.5 um of a group |
-| Logic power | at most 21.9 mW (goal), aim 20.6 mW | 21.62 mW | 21.88 mW | 21.88 mW | 21.897 mW |at most 24.1 mW (goal at 1.1 GHz): 23.947 mW |
-| Placed standard cells | about 50,000 | 74,901: 1.50 times the plan (66,607 at synthesis) | 74,918 | 74,918 | 74,968 (66,449 at synthesis) |77,254 (68,773 at synthesis) |
+| Target | Limit | Base ssbd (r17 = r18 = r14) | ECO ssbd_eco (r17 = r18 = r14, new capacitance) | Metal-only ssbd_meco (r17 = r18 = r14, new capacitance) | Tall ssbd_tall (r17 = r18, new capacitance) |Fast ssbd_fast (r19 = r20 = r21, layout a9, new capacitance) |Full-layer ssbd_feco (r22, new capacitance) |
+|---|---|---|---|---|---|---|---|
+| Core clock at SS, func | 1.000 ns | setup +30.6 ps, hold +40.9 ps | setup +23.2 ps, hold +41.4 ps | setup +23.2 ps, hold +41.4 ps | setup +31.9 ps, hold +39.1 ps |0.909 ns: setup +32.2 ps (target +27 ps), hold +39.3 ps |setup +23.2 ps, hold +41.4 ps |
+| Every mode and corner | slack at least 0; base +30 ps setup (SS func), +10 ps hold (FF) | worst setup +30.6 ps (func SS), hold +13.9 ps (func FF), +13.3 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +31.9 ps (func SS), hold +13.2 ps (func FF), +2.1 ps (shift FF, cand_credit, under the +10 ps target) |worst setup +32.2 ps (func SS, link inputs), hold +12.6 ps (func and shift FF) |worst setup +23.2 ps (func SS), hold +15.7 ps (func FF), +12.9 ps (shift FF, cand_credit) |
+| Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% derates | in the SDC; sdc passes | the same SDC | the same SDC | the same SDC |the same SDC, with the period and the link's shift reference as variables |the same SDC |
+| Sample bus, candidate link, result port | 1.8 ns on fe_clk; 650 ps; 400 ps | met; cand_credit is the worst setup path (+30.6 ps) | met | met | met; cand_credit is the worst setup path (+31.9 ps) |met; the link inputs are the worst setup paths (+32.2 ps), cand_credit +66.9 ps; the link counts from the clock pin in shift too |met |
+| Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench, workload run) | unchanged RTL | 1,152 cycles (cr1_workload) | 1,152 cycles (cr1_workload) |1,152 cycles (cr1_workload) |1,152 cycles (cr2_workload) |
+| Outline | 1.5:1, 52% starting utilization | 216.702 x 144.450 um (1.500:1), 52.0% at the floorplan (52.4% with the spares), 59.0% routed | the same outline, pins and macros | the same; base layers held | its own: width over height 0.660 to 0.673, at most 31,903 um2; 144.396 x 216.540 um (0.667, 31,267 um2), 52.0% at the floorplan, 59.2% routed |the base's slot (width over height 1.485 to 1.515, at most 31,903 um2): the base's die, 52.1% of cells and macros (52.7% with the spares), 59.8% routed |ssbd_meco's outline, ports, pins and pin order held |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | the same | the change on M2 to M7 and V1 to V6; V7 to M9 held | signals on M2 to M7, supply pins on M9 |signals on M2 to M7, supply pins on M9 |the change on M2 to M7 and V1 to V6; V7 to M9 held |
+| Static IR drop | 3% per rail | 2.24% | 2.24% | 2.24% | 2.15% |2.47% (macros at 2.2 and 1.65 mW) |2.24% |
+| SLVT share | at most 35% of cells | 4.8% | 4.8% | 4.8% | 5.7% |8.7% |4.8% |
+| DRC, LVS | no error beyond a stock block's; clean | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes |0 markers; LVS passes |0 markers; LVS passes |
+| Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,261-2,262), shift run passes | shift run passes | shift run passes; the spare flip-flop that holds the flag stays on its chain | 8 chains (183, 7 x 2,261-2,262), shift run passes |8 chains, shift run passes |8 chains (183, 2,261-2,262, chain 5 2,277), shift run passes |
+| Kit update | no banned cell, under 8% changed | 18 banned instances before the ECO | 0 banned, 42 of 74,901 cells changed (0.06%) | 0 banned; 0 cells added, removed or moved | built on the updated kit: 0 banned |built on the updated kit: 0 banned |0 banned; 121 cells added, 35 removed, 0 resized or moved (all in the region), 85 nets rerouted |
+| Hold buffers | at most 5,000 with hold at least +10 ps at FF (release 1.2) | 3,206 (release 1.1: 7,899) | 3,206 and the 17 that the ECO's hold repair added | as the ECO | 3,295 |3,249 |3,221 (one unloaded, from ssbd_meco) |
+| Spare cells | about 1% of the cell area, in reach of the logic | 1,092 cells in 39 groups, 122.8 um2 (1.0%) | unchanged | 7 used by CR-1 | 1,120 cells in 40 groups, 126.0 um2 (1.0%), every cell within 19.9 um of a group |1,092 cells in 39 groups, 122.8 um2 (1.0%), every cell within 20.5 um of a group |as ssbd_meco; none used by CR-2 |
+| Logic power | at most 21.9 mW (goal), aim 20.6 mW | 21.62 mW | 21.88 mW | 21.88 mW | 21.897 mW |at most 24.1 mW (goal at 1.1 GHz): 23.947 mW |21.883 mW (+1.2 uW) |
+| Placed standard cells | about 50,000 | 74,901: 1.50 times the plan (66,607 at synthesis) | 74,918 | 74,918 | 74,968 (66,449 at synthesis) |77,254 (68,773 at synthesis) |75,004 (67,925 at synthesis of the patched RTL) |
 
 Flat timing across a hierarchy does not apply: the block is flat.
 
@@ -179,12 +201,14 @@ Open, and written down rather than hidden:
   +55.3 ps by the flow). The same step after the global route stage's
   repair was not tried.
 - ssbd_fast's logic power is 23.947 mW, 153 uW under the 24.1 mW goal.
-- The flow repairs hold in func only. Trial a6 of ssbd_fast left a spare
-  flip-flop's SE pin at +8.5 ps of shift hold at FF; the kept layout has
-  +12.6 ps, but nothing in the flow guards the SE pins in shift.
+- The released designs' flow repairs hold in func only. Trial a6 of
+  ssbd_fast left a spare flip-flop's SE pin at +8.5 ps of shift hold at
+  FF; the kept layout has +12.6 ps, but nothing in their flow guards the
+  SE pins in shift. The full-layer change's stages repair and check both
+  modes.
 - ssbd_meco holds one hold buffer (hold14517) whose load the metal-only
   change moved, so it drives nothing; sign-off passes it, and the
-  hold-buffer count refuses ssbd_meco's netlist for it.
+  hold-buffer count now gives it a class of its own (unloaded).
 - ssbd_fast is over the planned size too: 68,773 cells at synthesis and
   77,254 placed, 2,299 and 2,336 more than ssbd_meco, from synthesis at
   0.909 ns.
@@ -220,8 +244,9 @@ Open, and written down rather than hidden:
   (make meco-eq) gives no answer (exit 2); the netlist rests on sign-off's
   equiv against the patched synthesis, which make meco proves equal to the
   patched RTL.
-- The wrap of the CR-1 lost counter at 2^16 is not reached by any bench
-  run.
+- The wrap of the CR-1 lost counter at 2^16 is reached only by cr2_sequence
+  on the bench copy (with CR-2's RTL); no run of the released bench reaches
+  it.
 - The design is over its planned size of about 50,000 placed cells
   (74,901). Four DMRS correlators come nearest; the corrected planned size
   is in doc/spec.rst.
@@ -238,8 +263,67 @@ Open, and written down rather than hidden:
   such as scan_en) that OpenROAD's command lacks; tools/README.rst names it.
   A portable flow needs a hook in tools/ in its place.
 
+- Release 1.5: the record run (r23) and the release run from a clean
+  checkout of the release commit. ssbd_feco is not signed off until both
+  pass.
+- ssbd_feco's direct proof against the patched RTL (make feco-eq) was not
+  run to an answer; its netlist rests on sign-off's equiv against the
+  patched synthesis, which make feco proves equal to the patched RTL, with
+  sign-off's rtl check beside them. Both proofs hold scan_en at 0, and
+  scan shift is covered by the shift run through every chain.
+- The layout tool times cand_credit's shift hold at FF at -7.1 ps on
+  ssbd_meco and ssbd_feco, where sign-off gives +12.2 and +12.9 ps; the
+  change's repair stage passes that one endpoint because its slack is the
+  start's, and fails any other hold miss.
+- The derivation's comparison of a final netlist with the synthesis is a
+  screen on 4,096 random states, not a proof: it passed trial t2, which
+  sign-off's equiv refused. Its pairing of CR-1's flag with the spare
+  flip-flop also rests on random states and is decided by equiv.
+- CR-2's wrap at 2^16 runs only on a copy of the bench whose command and
+  result tables hold 131,072 entries; the released bench holds 4,096.
+- ssbd_feco: the core reset's synchronizer output (_001_) and a branch of
+  it lost pins to the removed logic and were routed again whole, so 8,461
+  of 512,424 endpoint checks moved by more than 2 ps (each named with its
+  cause in make slack-moves); no worst slack moved. Keeping their wires
+  where a net only gains pins (trial t4) spared 5 of 85 rerouted nets and
+  was not kept; cutting only the removed cells' branches was not tried.
+- ssbd_feco's chain 5 holds 2,277 flip-flops against 2,261 to 2,262 for
+  the others (0.66% more shift cycles a pattern).
+
 The pending list is empty.
 
+
+## Release 1.5 (in preparation)
+
+Release 1.5 adds ssbd_feco beside the five designs of release 1.4, whose
+RTL, flows and settings it leaves as they were. Against release 1.4 it
+changes:
+
+- Change CR-2 (interface specification, change CR-2): every result carries
+  the number of results queued before it since rst_n, modulo 2^16, in
+  candidate beat 0 bits 23:8 and status beat 1 bits 53:38. Reason: the
+  search controller must see from the result stream alone that a result
+  went missing on its side. The RTL and model patches are eco/cr2/, on top
+  of CR-1; rtl/, model/ and the locked bench stay as released. Its runs are
+  twelve twins of the CR-1 runs on the released bench and one run to the
+  2^16 wrap on a bench copy with larger tables (doc/verification.rst).
+- ssbd_feco (new design): CR-2 as an ECO on every layer of ssbd_meco's
+  routed layout, with ports, pins, outline, top grid and every cell outside
+  the change's region held. Reason: CR-2 needs 16 registers and a clock
+  gate, more than the spare cells hold, and the spares stay for the next
+  metal-only change. The edits are derived by scripts/eco_derive.py from a
+  synthesis of the patched RTL; the plan was reviewed before the layout
+  was kept (doc/design_review.rst, F1 to F10).
+- The change's stages repair hold at FF in scan shift and in func and fail
+  on a new hold miss in either mode by the layout's own timing; the
+  released designs' stages are as they were.
+- Own checks: the hold-buffer count classes an unloaded buffer as such and
+  runs on ssbd_meco; layout-changes and slack-moves measure a change on
+  all layers against its start; the metal-change table reads the DEF's
+  units (its um figures were four times too small).
+- make signoff builds and signs off all six designs, make handoff builds
+  ssbd_feco's views, and CI runs the CR-2 runs on the patched RTL, the
+  CR-2 case on the CR-1 RTL and the derivation's bad case.
 
 ## Release 1.4
 
@@ -410,6 +494,10 @@ versions and the steps they run.
     make cr1-sim         # the CR-1 bench runs on the patched RTL (or NETLIST=)
     make cr1-sim-case    # the CR-1 bench runs on the released RTL, which must fail
     make meco            # metal-only change CR-1 on the ECO layout, GDS and its checks
+    make cr2             # RTL and model with CR-1 and CR-2, patched copies in build/cr2
+    make cr2-sim         # the CR-2 runs on the patched RTL (or NETLIST=), the wrap on the bench copy
+    make feco            # change CR-2 on all layers of ssbd_meco's layout, GDS and proofs
+    make feco-own        # the project's own scripts on ssbd_feco
     make hold-buffers    # hold buffers of the final layout by the endpoint they repair
     make tall-place      # the tall derivative ssbd_tall through placement repair
     make tall-check      # its floorplan check: outline, pin sides and the base's pin order
@@ -417,10 +505,10 @@ versions and the steps they run.
     make fast-place      # the 1.1 GHz speed grade ssbd_fast through placement repair
     make fast-gds        # ssbd_fast to GDS; make fast-own runs the project's scripts on it
     make fast-congestion # its congestion map at the global route stage's input
-    make handoff         # hand-off views of the closed, ECO, metal-only, tall and fast layouts
+    make handoff         # hand-off views of the closed, ECO, metal-only, full-layer, tall and fast layouts
     make records         # worst paths, clock tree, enables and scan enable of the last sign-off
     make power-table     # power by component, unit and clock network of a sign-off run
-    make signoff         # every level to GDS, five sign-offs, own scripts, hand-off
+    make signoff         # every level to GDS, six sign-offs, own scripts, hand-off
     make ci              # what CI runs
 
 `make signoff` records the sign-off figures into runs/signoff.csv; with
