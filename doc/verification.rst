@@ -716,12 +716,13 @@ coverage of the twelve twins alone                  ``CR-2 COVERAGE FAIL: not re
 mutants 23 and 35 against the twelve twins alone    both survive and their proofs fail, exit 1
 =================================================== ==================================================
 
-The CR-2 runs have not run on a netlist, because no CR-2 layout exists yet.
-``make cr2-sim NETLIST=... CR2=...`` was checked only as far as the commands
-that it gives (``make -n``): the twelve twins into build/cr2/sim_netlist and
-cr2_sequence into build/cr2/sim_netlist_wrap. ``make cr2`` was also run with
-a build folder outside the repository (CR2=/tmp/cr2x), twice, and wrote both
-design files there.
+The CR-2 runs ran on ssbd_feco's final netlist (make cr2-sim
+NETLIST=build/feco/final/ssbd.v, in make feco-own of run r22, layout of
+commit da733ec): the twelve twins passed in both builds from a random start,
+and cr2_sequence passed on the bench copy, the wrap at 2^16 included.
+Sign-off's gate-level check of ssbd_feco passed in the same run. make cr2
+was also run with a build folder outside the repository (CR2=/tmp/cr2x),
+twice, and wrote both design files there.
 
 Running
 -------
