@@ -284,3 +284,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 75,004
      - 59.0%
      - r22_feco.rst
+   * - r23
+     - 3cb1211
+     - release 1.5 record: make signoff with --record from a clean checkout on a newly set-up machine; SIGNOFF PASS on all six designs (record not applicable), ssbd_feco's rows written, the five released designs byte for byte as in r21, own scripts, hand-off views; the direct proof of ssbd_feco's netlist gives no answer
+     - +30.6 base, +23.2 ECO, metal-only and full-layer, +31.9 tall, +32.2 fast (sign-off, SS)
+     - 0
+     - +13.3 base, +12.2 ECO and metal-only, +12.9 full-layer (shift), +2.1 tall (shift), +12.6 fast (FF)
+     - 0
+     - 0 router, 0 deck
+     - 74,901, 74,918, 74,918, 75,004, 74,968 and 77,254
+     - 59.0%, 59.2% (tall) and 59.8% (fast)
+     - r23_release_record.rst

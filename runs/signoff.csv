@@ -48,6 +48,22 @@ ssbd_fast,setup_slack_ns,0.032179
 ssbd_fast,synth_cells,68773
 ssbd_fast,timed_endpoints,85424
 ssbd_fast,wire_length_um,381638
+ssbd_feco,bench_cycles_per_candidate,1152
+ssbd_feco,cell_area_um2,12212.4
+ssbd_feco,core_area_um2,29761.1
+ssbd_feco,die_area_um2,31302.6
+ssbd_feco,die_aspect,1.50019
+ssbd_feco,excepted_endpoints,68
+ssbd_feco,exceptions,9
+ssbd_feco,hold_slack_ns,0.012875
+ssbd_feco,logic_power_mw,21.8834
+ssbd_feco,max_delays_ns,1
+ssbd_feco,period_ns,1
+ssbd_feco,power_mw,57.9341
+ssbd_feco,setup_slack_ns,0.023172
+ssbd_feco,synth_cells,67925
+ssbd_feco,timed_endpoints,85504
+ssbd_feco,wire_length_um,373873
 ssbd_meco,bench_cycles_per_candidate,1152
 ssbd_meco,cell_area_um2,12199.9
 ssbd_meco,core_area_um2,29761.1

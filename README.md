@@ -64,18 +64,24 @@ The run records are in runs/.
 ## Status
 
 Release 1.5 is **in preparation**: ssbd_feco, change CR-2 on every layer of
-ssbd_meco's layout, joins the five designs of release 1.4. Its layout
-(make feco at commit da733ec, run r22, runs/r22_feco.rst) passed 30 checks
-of the whole sign-off against the base's locked limits and failed only the
-record check, since runs/signoff.csv had no row for it yet:
+ssbd_meco's layout, joins the five designs of release 1.4. The record run
+of all six designs (run r23, runs/r23_release_record.rst: one call of
+`make signoff SIGNOFF_RECORD=--record` in a fresh clone of 3cb1211, whose
+flow is da733ec's, exit 0 after 24,973 s) gave:
 
-    SIGNOFF FAIL ssbd_feco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ssbd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS ssbd_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS ssbd_meco: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS ssbd_tall: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS ssbd_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS ssbd_feco: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-The record run of all six designs from a clean checkout of da733ec
-(`make signoff SIGNOFF_RECORD=--record`, run r23) writes that row; the
-release run from a clean checkout of the release commit has not been run.
-Until it passes, release 1.4 is the signed-off release, and ssbd_feco is
-not signed off.
+and wrote ssbd_feco's rows into runs/signoff.csv. The five released
+designs came out byte for byte as in r21 and their rows are unchanged;
+ssbd_feco's figures equal those of its layout run r22. The release run with
+the release bars, from a clean checkout of the commit that carries r23's
+rows, has not been run: until it passes, release 1.4 is the signed-off
+release, and ssbd_feco is not signed off.
 
 Release 1.4 is **signed off**: commit 90a889e, with five designs, the
 speed grade ssbd_fast (1.1 GHz in the base's slot) beside the four of
@@ -140,7 +146,7 @@ at 1.1 GHz, 153 uW under its goal of 24.1 mW (the same energy per cycle). The po
 specification gives release 1.1's figures by component, unit and clock
 network.
 
-| Target | Limit | Base ssbd (r17 = r18 = r14) | ECO ssbd_eco (r17 = r18 = r14, new capacitance) | Metal-only ssbd_meco (r17 = r18 = r14, new capacitance) | Tall ssbd_tall (r17 = r18, new capacitance) |Fast ssbd_fast (r19 = r20 = r21, layout a9, new capacitance) |Full-layer ssbd_feco (r22, new capacitance) |
+| Target | Limit | Base ssbd (r17 = r18 = r14) | ECO ssbd_eco (r17 = r18 = r14, new capacitance) | Metal-only ssbd_meco (r17 = r18 = r14, new capacitance) | Tall ssbd_tall (r17 = r18, new capacitance) |Fast ssbd_fast (r19 = r20 = r21, layout a9, new capacitance) |Full-layer ssbd_feco (r22 = r23, new capacitance) |
 |---|---|---|---|---|---|---|---|
 | Core clock at SS, func | 1.000 ns | setup +30.6 ps, hold +40.9 ps | setup +23.2 ps, hold +41.4 ps | setup +23.2 ps, hold +41.4 ps | setup +31.9 ps, hold +39.1 ps |0.909 ns: setup +32.2 ps (target +27 ps), hold +39.3 ps |setup +23.2 ps, hold +41.4 ps |
 | Every mode and corner | slack at least 0; base +30 ps setup (SS func), +10 ps hold (FF) | worst setup +30.6 ps (func SS), hold +13.9 ps (func FF), +13.3 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +31.9 ps (func SS), hold +13.2 ps (func FF), +2.1 ps (shift FF, cand_credit, under the +10 ps target) |worst setup +32.2 ps (func SS, link inputs), hold +12.6 ps (func and shift FF) |worst setup +23.2 ps (func SS), hold +15.7 ps (func FF), +12.9 ps (shift FF, cand_credit) |
@@ -191,6 +197,15 @@ variables, trials a1 to a9 (runs/r19_fast.rst), the congestion map at
 global route, its whole sign-off, its own scripts and the comparison with
 ssbd_meco, with CI taking it through placement; release 1.4: its record
 (r20) and its release run (r21), all five designs from clean checkouts.
+Change CR-2 as a patch of RTL and model on top of CR-1, its case table in
+the interface, its bench runs (the patched RTL and ssbd_feco's netlist
+pass, the CR-1 RTL fails where CR-2 shows), its 36 mutants (all killed) and
+the coverage of its lines; the full-layer change ssbd_feco: its plan in
+the specification and the review of the plan (F1 to F10), the derivation
+script, the patch, repair and final stages, its whole sign-off, its own
+scripts against ssbd_meco (layout changes, slack moves, hold buffers by
+class, scan shift), its hand-off views, and its record with the five
+released designs from a clean checkout (r23).
 
 Open, and written down rather than hidden:
 
@@ -263,14 +278,15 @@ Open, and written down rather than hidden:
   such as scan_en) that OpenROAD's command lacks; tools/README.rst names it.
   A portable flow needs a hook in tools/ in its place.
 
-- Release 1.5: the record run (r23) and the release run from a clean
-  checkout of the release commit. ssbd_feco is not signed off until both
-  pass.
-- ssbd_feco's direct proof against the patched RTL (make feco-eq) was not
-  run to an answer; its netlist rests on sign-off's equiv against the
-  patched synthesis, which make feco proves equal to the patched RTL, with
-  sign-off's rtl check beside them. Both proofs hold scan_en at 0, and
-  scan shift is covered by the shift run through every chain.
+- Release 1.5: the release run from a clean checkout of the commit that
+  carries the record (r23). ssbd_feco is not signed off until it passes.
+- ssbd_feco's direct proof against the patched RTL (make feco-eq) gives no
+  answer (exit 2 after 1,026 s in r23's build). A second try with the reset named (rst_n at 0 for 4 ticks) gave no answer
+  after 1,989 s either. Its netlist
+  rests on sign-off's equiv against the patched synthesis, which make feco
+  proves equal to the patched RTL, with sign-off's rtl check beside them.
+  Both proofs hold scan_en at 0, and scan shift is covered by the shift
+  run through every chain.
 - The layout tool times cand_credit's shift hold at FF at -7.1 ps on
   ssbd_meco and ssbd_feco, where sign-off gives +12.2 and +12.9 ps; the
   change's repair stage passes that one endpoint because its slack is the
