@@ -112,9 +112,9 @@ Bits        Field
 
 A window is 768 beats (1,536 samples at 7.68 Msps). It starts at a beat with
 smp_window high, and beats are counted from that one. smp_window without
-smp_valid is ignored. The block accepts a marker only when the previous window
-has been written in full and 255 further fe_clk cycles have passed, or when it
-is the first marker after fe_rst_n. An accepted marker makes smp_accept high for
+smp_valid is ignored. The block accepts a marker only when it is sampled 257
+or more fe_clk edges after the previous window's 768th beat, or when it is the
+first marker after fe_rst_n. An accepted marker makes smp_accept high for
 exactly one fe_clk cycle: it rises at the first fe_clk edge after the edge that
 sampled the marker beat, and falls at the next edge. A marker that is not accepted is ignored
 with its beat, and so are beats after the 768th beat of a window until the next
@@ -135,7 +135,9 @@ candidate FIFO holds four packets. After rst_n rises, the block raises
 cand_credit for four consecutive cycles, then once for each packet that leaves
 the FIFO. A packet sent without a credit is dropped and counted as an overflow. A
 packet that arrives while the synchronized rst_n is low is dropped without
-being counted.
+being counted. A candidate that reaches the pins less than six clk cycles
+after its window's smp_accept rises may be lost, because the new window
+number has not yet crossed to the core.
 
 Candidate packet (cand_data[47:46] = 0):
 
@@ -187,7 +189,11 @@ Results
 A result is two beats on res_data, beat 0 first. A beat is an edge of clk with
 res_valid and res_ready both high. res_data and res_valid hold until the beat
 is taken, and the two beats of a result are never separated by a beat of
-another result. res_valid is low while rst_n is low.
+another result. res_valid and cand_credit are low from the third rising edge
+of clk at which rst_n is low until the reset ends, and smp_accept is low from
+the third rising edge of fe_clk at which fe_rst_n is low until that reset
+ends. A reset that falls within the setup or hold window of a clock edge can
+take effect one edge later.
 
 Candidate result, beat 0:
 
@@ -201,7 +207,8 @@ Bits        Field             Meaning
                               4, bits 43:42 give i_SSB and bit 44 is zero
 41:40       sector            the candidate's N_ID(2)
 39:36       window            the candidate's window
-35          lost              the window was overwritten or the front end reset
+35          lost              the window was overwritten or the front end reset;
+                              zero in a bad result
 34          bad               timing above 458 or sector 3
 33          detect_only       the candidate's flag
 32          new_combination   the SSS sums restarted with this candidate
@@ -225,9 +232,11 @@ Bits        Field             Meaning
                               2 pi 2^-20 rad per sample
 =========== ================= =====================================================
 
-A lost or bad result has nid1, ssb_index, both metrics and cfo_residual zero,
-and occasions as before the candidate. Lost and bad candidates always return a
-result. Other candidates return one only with want_result or detect_only.
+A lost or bad result has nid1, ssb_index, new_combination, dmrs_restart, both
+metrics and cfo_residual zero, and occasions as before the candidate (zero if
+no track candidate has been processed since rst_n). Lost and bad candidates
+always return a result. Other candidates return one only with want_result or
+detect_only.
 
 Status result (after a status read), beat 0:
 
@@ -250,8 +259,8 @@ Status result, beat 1:
 =========== ================= =====================================================
 Bits        Field             Meaning
 =========== ================= =====================================================
-63          lmax8             as configured
-62:60       track_shift       as configured
+63          lmax8             as configured when the status read entered the FIFO
+62:60       track_shift       as configured when the status read entered the FIFO
 59:56       window            the synchronized window number; 15 from fe_rst_n
                               until the first window after it is accepted
 55          window_valid      the core has a valid window
@@ -397,8 +406,10 @@ configuration between two candidates      the first keeps the old, the second th
 tone-buffer halves                        a candidate takes the half that the back end
                                           released last; no two candidates share one
 accumulator banks                         used by one back-end candidate at a time
-result FIFO full                          the back end stops, then frames stop at a
-                                          frame boundary, then credits stop
+result FIFO full (res_ready low)          five results are held, one at the port
+                                          and four in the FIFO; candidates already
+                                          started finish, then no frame starts, then
+                                          credits stop
 rst_n during traffic                      see Resets
 ========================================= ===================================================
 
@@ -418,7 +429,15 @@ the first within four clk cycles after rst_n rises.
 
 fe_rst_n alone stops the write side and restarts window numbering. The first
 beat that the write side takes is the one sampled at the second rising edge of
-fe_clk at which fe_rst_n is high. In the core, every queued candidate, and every started one whose window read
-has not ended, is marked lost. A candidate whose tones are already in the tone
-buffer returns a normal result. No candidate is started until the synchronized
-pointer shows the reset value and a new window has begun.
+fe_clk at which fe_rst_n is high, or the third if fe_rst_n rises within the
+setup or hold window of an fe_clk edge. A front end whose release is not timed
+to fe_clk sends its first marker at the third edge or later. In the core,
+every queued candidate, and every started one whose window read has not ended,
+is marked lost. A candidate whose tones are already in the tone buffer returns
+a normal result. No candidate is started until the synchronized pointer shows
+the reset value and a new window has begun.
+
+Either clock may stop while the other runs. A domain whose clock starts later
+is reset before use. While fe_clk is stopped, a candidate for the window in
+progress whose symbols are not yet written waits at the FIFO head until they
+are written or fe_rst_n is asserted.

@@ -130,7 +130,8 @@ exceptions are in the floorplan section under Register clock gating.
 
 In scan shift mode both clocks run at 100 MHz from the tester and scan_en is
 high. There is one chain on fe_clk and seven on clk, stitched by location, with
-no chain ending on a synchronizer's first stage.
+no chain ending on a synchronizer's first stage. Functional operation after
+scan shift begins with both resets.
 
 RTL freeze
 ----------

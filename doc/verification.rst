@@ -319,9 +319,10 @@ Where the note leaves room, the bench takes these readings:
 
 - smp_accept is high in the cycle that starts at the edge after the one at
   which the block's pin register samples the marker.
-- "res_valid is low while rst_n is low" is checked from the sixth edge of the
-  reset, because the reset reaches the port register through a two-flop
-  synchronizer.
+- res_valid and cand_credit are low from the third rising edge of clk at which
+  rst_n is low, and smp_accept from the third of fe_clk at which fe_rst_n is
+  low. The bench checks this from the sixth edge, as it starts every check,
+  so the third to fifth edges are not checked.
 - The credit count is a register on the searcher's side. A credit that
   cand_credit shows after edge k is counted at edge k+1, and the first packet
   that uses it is sampled at edge k+2.
@@ -333,9 +334,12 @@ Where the note leaves room, the bench takes these readings:
 - A packet sent while the searcher's count is zero is the case "sent without a
   credit". The block drops it, so it does not lower the count, and no credit
   may return for it.
-- "The first beat that the write side takes is the one sampled at the second
-  rising edge" means that a marker sampled at the first edge is not seen at
-  all. The next marker is then the first after fe_rst_n and is accepted.
+- The bench releases fe_rst_n at a falling edge of fe_clk, clear of the setup
+  and hold window, so the first beat that the write side takes is the one
+  sampled at the second rising edge, and a window that follows puts its
+  marker on exactly that beat. A marker sampled at the first edge is not seen
+  at all, and the next marker is then the first after fe_rst_n and is
+  accepted.
 
 Not checked
 -----------

@@ -66,7 +66,8 @@ overwrite of a word that it read.
 The pin registers have no reset. A beat sampled at the edge at which the
 logic behind them leaves reset is therefore taken. With the two-flop reset
 synchronizer at the top, that is the beat sampled at the second rising edge
-of fe_clk at which fe_rst_n is high. smp_accept comes from a register: it is
+of fe_clk at which fe_rst_n is high, or the third if fe_rst_n rises within the
+setup or hold window of an fe_clk edge. smp_accept comes from a register: it is
 high for one cycle, from the edge after the one that sampled the marker.
 
 Core pointer

@@ -140,7 +140,8 @@ CORDIC
 The phasor generator has two iterative CORDIC engines, one for P_old and one
 for P_tone, so a pair is made at once. Each has 18-bit x and y, an 18-bit angle
 in turns, 13 steps of two cycles (shift, then add) and the start value
-x = 9949 (2^14 over the CORDIC gain). A rotation beyond a quarter turn starts
+x = 9949 (2^14 over the CORDIC gain). The phasor's parts are the final x and
+y plus 2, shifted right by two bits. A rotation beyond a quarter turn starts
 from -x and half a turn less. The phase of symbol s is s x 274 x delta modulo
 one turn (27 bits), rounded to 18 bits and negated. The first engine also
 measures the SSS peak angle, and a zero peak gives angle zero.

@@ -28,7 +28,9 @@ a register. The unit keeps two counts:
   one for each packet that leaves the FIFO head. cand_credit is high in every
   cycle with a credit owed or a packet leaving, so the four credits after reset
   come on consecutive cycles, the first at the third clk edge after the pin
-  rst_n rises.
+  rst_n rises. A started candidate leaves the FIFO in frame cycle 1,151, so
+  its credit is high in frame cycle 0, one cycle later for each credit still
+  owed.
 - balance, the credits that the searcher can have spent by the packet in the
   pin register. A credit pulse counts from the cycle after it. A packet that
   finds the balance at zero is dropped and counted as an overflow, even if the
@@ -70,9 +72,9 @@ candidate is started, with frame_start high in cycle 0, when all of these hold:
   (timing + 1,077) / 2, the last word of symbol 3, so the read never waits
   for the front end;
 - a tone-buffer half is free;
-- the results already queued (including one written in this cycle) plus the
-  candidates in flight are fewer than four, so the result of every started
-  candidate has a place.
+- the results in the result FIFO (including one written in this cycle, but
+  not the one held at the port) plus the candidates in flight are fewer than
+  four, so the result of every started candidate has a place.
 
 When both halves are free, the candidate takes the one released last.
 frame_half, frame_cand and the half's descriptor (desc0 or desc1) are set with
@@ -109,7 +111,8 @@ processed               returned with want_result or detect_only; fields from th
                         back end, ssb_index bit 2 cleared when lmax8 is 0
 processed with be_lost  always returned, lost set, nid1, ssb_index, metrics and
                         cfo_residual zero, occasions as before the candidate
-lost or bad in the FIFO as above, queued when it leaves the FIFO
+lost or bad in the FIFO as above, queued when it leaves the FIFO; a bad candidate
+                        has bad set and lost clear
 ======================= ===========================================================
 
 The unit keeps the track's occasions from be_occasions of the last candidate
