@@ -32,6 +32,23 @@ foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# START HOLD MISSES
+# The repair stage passes a hold miss at FF only if the start had it with the
+# same slack, so the start's misses are taken here, before any edit, from
+# ssbd_meco's final database at the new capacitance.
+extract_parasitics -ext_model_file $::env(KIT_UPDATE_DIR)/rcx_patterns.rules
+write_spef $dir/start.spef
+read_spef $dir/start.spef
+set misses_file [open $dir/start_hold_misses.tsv w]
+foreach mode {func shift} {
+  read_sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
+  foreach path [find_timing_paths -path_delay min -scene fast -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    puts $misses_file [format "%s\t%s\t%.4f" $mode [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+}
+close $misses_file
+read_sdc $::env(SDC_FUNC)
+
 # EDITS
 # The derived edits create nets and cells, move the changed registers' D
 # pins and remove the logic that drives nothing after that.

@@ -144,7 +144,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Endpoints with negative hold at FF before the repair, by mode.
+# Endpoints with negative hold at FF, by mode.
 proc hold_misses {mode} {
   sdc $mode
   set misses [dict create]
@@ -153,11 +153,17 @@ proc hold_misses {mode} {
   }
   return $misses
 }
-set start_misses [dict create]
-foreach mode {func shift} {
-  dict set start_misses $mode [hold_misses $mode]
+# The start's misses, which the patch stage took from ssbd_meco's final
+# database before its edits.
+set start_misses [dict create func {} shift {}]
+set misses_file [open [file join [file dirname $::env(STAGE_INPUT)] start_hold_misses.tsv]]
+foreach line [split [read $misses_file] \n] {
+  if {$line ne ""} {
+    lassign [split $line \t] mode endpoint slack
+    dict set start_misses $mode $endpoint $slack
+  }
 }
-sdc func
+close $misses_file
 
 # SETUP REPAIR
 # The new counter's carry chain is mapped for area, so the change's cells
