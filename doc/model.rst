@@ -119,8 +119,12 @@ Where the interface note leaves room, the model takes these readings:
   when its FIFO holds four packets. The runs send one only into a FIFO that
   nothing can leave, where the two rules agree.
 - A candidate that is lost during its read gives the same result as one lost in
-  the FIFO. The runs make such candidates only without new_combination, so the
-  channel estimate's held exponent is the same either way.
+  the FIFO, and leaves the channel estimate's held exponent and its valid bit
+  as they were (specification, Channel estimate, Exponent). The runs of the
+  released bench make such candidates only without new_combination, because
+  the released RTL holds a lost candidate's exponent. The held_exponent runs
+  (cr1_held_exponent, cr2_held_exponent) make them with new_combination and
+  as the first candidate after rst_n.
 
 Change CR-1
 -----------

@@ -11,6 +11,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 PREFIX = "cr2_"
 TWIN_EXTRA = ["+test=cr2_discard"]
 WRAP_RUNS = ["+test=cr2_sequence"]
+HELD_EXPONENT_RUNS = ["+test=cr2_held_exponent"]
 BENCH_RUNS_MAX = 12                     # sign-off's bench check
 
 
@@ -49,6 +50,8 @@ def main():
     parser.add_argument("--wrap-bench", default="build/cr2/tb_wrap", help="copy of tb/ with the raised tables")
     parser.add_argument("--out", default="build/cr2/design.json")
     parser.add_argument("--wrap-out", default="build/cr2/design_wrap.json")
+    parser.add_argument("--held-exponent", action="store_true",
+                        help="also list the run of candidates lost under their read watch, in the wrap design")
     args = parser.parse_args()
 
     released = json.loads((ROOT / "design.json").read_text())
@@ -76,6 +79,11 @@ def main():
     wrap["bench"]["files"] = copied(released["bench"]["files"], "tb", args.wrap_bench)
     wrap["bench"]["plusargs"] = WRAP_RUNS
 
+    # The twin list is at sign-off's maximum, so the held-exponent run goes with the wrap run. Its
+    # results are the same on the bench copy, whose larger tables change nothing else.
+    if args.held_exponent:
+        wrap["bench"]["plusargs"] = WRAP_RUNS + HELD_EXPONENT_RUNS
+
     absent = missing(twins) + [path for path in missing(wrap) if path not in missing(twins)]
     if absent:
         sys.exit("CR-2 DESIGN FAIL: missing " + ", ".join(absent))
@@ -84,7 +92,8 @@ def main():
     write(wrap, args.wrap_out)
     print(f"{args.out}: {len(twins['files'])} RTL files from {args.rtl}, released bench, "
           f"{len(twins['bench']['plusargs'])} bench runs")
-    print(f"{args.wrap_out}: the same RTL, bench copy {args.wrap_bench}, {len(wrap['bench']['plusargs'])} bench run")
+    wrap_runs = len(wrap["bench"]["plusargs"])
+    print(f"{args.wrap_out}: the same RTL, bench copy {args.wrap_bench}, {wrap_runs} bench run{'s' if wrap_runs > 1 else ''}")
 
 
 if __name__ == "__main__":

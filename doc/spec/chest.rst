@@ -37,6 +37,8 @@ tb_rd_*        both  79    read port, see below
 sss_ready      out   2     see below
 pbch_ready     out   2     see below
 half_release   in    2     see below
+be_start,      in    1     dispatch to the back end and its lost flag, which
+be_lost                    commit the held exponent (held-exponent fix only)
 busy           out   1     from the first PSS bin of a candidate until its last
                            tone word is written
 ============== ===== ===== ======================================================
@@ -128,10 +130,24 @@ use for a candidate follows its flags:
 Candidate                             Exponent used       Held exponent after
 ===================================== =================== =====================
 detect_only                           E_own               unchanged
-new_combination, or the first after   E_own               E_own
-rst_n that is not detect_only
+lost (in the FIFO or under its read   by its other flags  unchanged
+watch)
+new_combination, or none held since   E_own               E_own
+rst_n, and not detect_only
 any other                             held                unchanged
 ===================================== =================== =====================
+
+A candidate's tones are equalized before the control unit knows whether its
+window survived its read, so the estimate keeps E_own pending and holds it
+only when the candidate is dispatched to the back end with be_lost low
+(be_start, be_lost). The dispatch comes before the next candidate's own
+exponent step, which an assertion checks. A lost candidate therefore leaves
+the held exponent and its valid bit as they were, and after rst_n they stay
+invalid until a candidate that is not lost holds its own. This is the
+held-exponent fix (eco/held_exponent/), which ssbd_feco, ssbd_tall and
+ssbd_fast carry. The released RTL of ssbd, ssbd_eco and ssbd_meco holds E_own
+at the exponent step, so there a candidate lost under its read watch sets the
+held exponent.
 
 A PBCH product Y conj(M) is shifted right by q = clamp(E - sh, 0, 31) and an
 SSS product by max(q - 8, 0), so the SSS tones sit 2^8 above the PBCH scale.
@@ -255,7 +271,8 @@ after its last bin.
 
 rst_n clears the valid flags of the pipeline, the estimate's sequencer, both
 ready flags of each half, the count of open candidates and the valid bit of
-the held exponent, so the first candidate after reset sets a new exponent.
+the held exponent (and, with the held-exponent fix, its pending commit), so
+the first candidate after reset sets a new exponent.
 Words already in the tone buffer are kept and are not marked ready.
 
 Register enables
