@@ -35,7 +35,10 @@ foreach inst [$block getInsts] {
 # START HOLD MISSES
 # The repair stage passes a hold miss at FF only if the start had it with the
 # same slack, so the start's misses are taken here, before any edit, from
-# ssbd_meco's final database at the new capacitance.
+# ssbd_meco's final database at the new capacitance, with the clocks
+# propagated as the repair stage times them.
+set ::clock_tree_built 1
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 extract_parasitics -ext_model_file $::env(KIT_UPDATE_DIR)/rcx_patterns.rules
 write_spef $dir/start.spef
 read_spef $dir/start.spef
@@ -47,6 +50,7 @@ foreach mode {func shift} {
   }
 }
 close $misses_file
+set ::clock_tree_built 0
 read_sdc $::env(SDC_FUNC)
 
 # EDITS
