@@ -24,7 +24,7 @@ help:
 	@echo "make ci               what CI runs"
 	@echo "make eco              kit-update ECO on the closed layout, GDS and its own checks"
 	@echo "make meco             metal-only change CR-1 on the ECO layout, GDS, proofs and its own checks"
-	@echo "make feco             change CR-2 on all layers of the metal-only change's layout, GDS and proofs; feco-own for its own scripts"
+	@echo "make feco-place       the tape-out layout ssbd_feco through placement; feco-gds to GDS, feco-own for its own scripts"
 	@echo "make handoff          hand-off views of the closed, the ECO, the metal-change, the full-layer change, the tall and the fast layout (doc/handoff.rst)"
 	@echo "make tall-place       the tall derivative ssbd_tall through placement; tall-gds to GDS"
 	@echo "make tall-own         the project's own scripts on the routed ssbd_tall"
@@ -34,8 +34,6 @@ help:
 	@echo "make picture-placement   cells by unit, macros and pins of the final layout into doc/placement.png"
 	@echo "make congestion-map   heat maps and usage by layer of the global route stage's input; tall-congestion for ssbd_tall"
 	@echo "make hold-buffers     hold buffers of the final layout by the endpoint class they repair"
-	@echo "make layout-changes   cells, nets and masks of a change on all layers against its start, and its region"
-	@echo "make slack-moves      endpoints whose slack moved between two sign-off runs, with the layout change behind each"
 	@echo "make signoff          every level from a clean checkout, then the whole sign-off"
 	@echo "make cr1              RTL and model with change CR-1 applied, in build/cr1, and its design file"
 	@echo "make cr1-model        CR-1 bench runs from the patched model into tests/cases/cr1_*, and their check"
@@ -49,6 +47,7 @@ help:
 	@echo "make cr2-sim-case     CR-2 bench runs on the CR-1 RTL, which must fail at the sequence numbers alone"
 	@echo "make cr2-mutants      mutants of the CR-2 logic, each against the CR-2 bench runs"
 	@echo "make cr2-coverage     line and toggle coverage of the lines that the CR-2 patch adds"
+	@echo "make held-exponent-case  the held-exponent run on the CR-1 and CR-2 RTL without the fix, which must fail"
 
 # MODEL
 model:
@@ -93,7 +92,10 @@ ci:
 	$(MAKE) cr1-sim-case
 	$(MAKE) cr2-sim
 	$(MAKE) cr2-sim-case
-	$(MAKE) feco-derive-case
+	$(MAKE) cr2-sim $(FECO_CR2)
+	$(MAKE) held-exponent-case
+	$(MAKE) feco-check
+	$(MAKE) feco-early
 	$(MAKE) tall-check
 	$(MAKE) tall-early
 	$(MAKE) fast-check
@@ -205,61 +207,11 @@ hold-buffers-case:
 		{ cat $(BUILD)/hold_buffers_unloaded.log; exit 1; }
 	@echo "hold buffer count rejects the bad netlists: $$(cat $(BUILD)/hold_buffers_case.log); $$(cat $(BUILD)/hold_buffers_unloaded.log)"
 
-# LAYOUT CHANGES
-# Cells, nets and masks that a change on all layers made, against the layout
-# it started from. Every cell that it moved, resized or removed, fill aside,
-# must lie in the boxes of REGION (one 'box x1 y1 x2 y2' line each, in um).
-START_DEF ?= $(BUILD)/meco/final/ssbd.def
-FINAL_DEF ?= $(BUILD)/feco/final/ssbd.def
-REGION ?= $(BUILD)/feco/patch/region.txt
-.PHONY: layout-changes layout-changes-case
-
-layout-changes:
-	$(PYTHON) scripts/check_layout_changes.py --start $(START_DEF) --final $(FINAL_DEF) --region $(REGION) \
-		--lef-dir $(CELL_LEF_DIR)
-
-# Passes only if the check rejects a small layout with a cell moved outside
-# the region.
-layout-changes-case:
-	@mkdir -p $(BUILD)
-	@if $(PYTHON) scripts/check_layout_changes.py --start tests/cases/layout_changes_bad/start.def \
-		--final tests/cases/layout_changes_bad/final.def --region tests/cases/layout_changes_bad/region.txt \
-		--lef-dir $(CELL_LEF_DIR) > $(BUILD)/layout_changes_case.log 2>&1; then \
-		echo "layout change check passed a cell moved outside the region"; exit 1; \
-	fi
-	@grep -q "^LAYOUT CHANGES FAIL: moved outside the region, logic (1): u_b$$" $(BUILD)/layout_changes_case.log || \
-		{ cat $(BUILD)/layout_changes_case.log; exit 1; }
-	@echo "layout change check rejects the bad layout: $$(tail -1 $(BUILD)/layout_changes_case.log)"
-
-# SLACK MOVES
-# Endpoints whose slack moved by more than 2 ps between the sign-off run of
-# START_DEF's layout and that of FINAL_DEF's, each with its cause in the layout.
-BEFORE_RUN ?= $(BUILD)/signoff_meco
-AFTER_RUN ?= $(BUILD)/signoff_feco
-.PHONY: slack-moves slack-moves-case
-
-slack-moves:
-	$(PYTHON) scripts/slack_moves.py --before $(BEFORE_RUN) --after $(AFTER_RUN) --start-def $(START_DEF) \
-		--final-def $(FINAL_DEF) --lef-dir $(CELL_LEF_DIR) --list $(BUILD)/slack_moves.tsv
-
-# Passes only if the comparison refuses a run whose slack table stops before
-# its end line.
-slack-moves-case:
-	@mkdir -p $(BUILD)
-	@if $(PYTHON) scripts/slack_moves.py --before tests/cases/slack_moves_bad/before --after tests/cases/slack_moves_bad/after \
-		--start-def tests/cases/layout_changes_bad/start.def --final-def tests/cases/layout_changes_bad/final.def \
-		--lef-dir $(CELL_LEF_DIR) > $(BUILD)/slack_moves_case.log 2>&1; then \
-		echo "slack comparison passed a cut slack table"; exit 1; \
-	fi
-	@grep -q "^SLACK MOVES FAIL: .*slack_moves_bad/after/timing/func/SS/sta.tsv stops before its end line" \
-		$(BUILD)/slack_moves_case.log || { cat $(BUILD)/slack_moves_case.log; exit 1; }
-	@echo "slack comparison rejects the bad run: $$(tail -1 $(BUILD)/slack_moves_case.log)"
-
 # HAND-OFF VIEWS
 HANDOFF = $(MAKE) --no-print-directory -f tools/handoff.mk
 .PHONY: handoff handoff-base pin-order-case records records-case scan-enable-report
 
-handoff: handoff-base tall-handoff fast-handoff
+handoff: handoff-base feco-handoff tall-handoff fast-handoff
 
 handoff-base:
 	$(FLOW) gds THREADS=$(THREADS)
@@ -269,9 +221,6 @@ handoff-base:
 		HANDOFF_VIEW_DIR=$(BUILD)/flow/views
 	$(MAKE) meco
 	$(HANDOFF) HANDOFF_FLOW_DIR=$(BUILD)/meco HANDOFF_NAME=ssbd_meco HANDOFF_RULES=$(BUILD)/kit_update/rcx_patterns.rules \
-		HANDOFF_VIEW_DIR=$(BUILD)/flow/views
-	$(MAKE) feco
-	$(HANDOFF) HANDOFF_FLOW_DIR=$(BUILD)/feco HANDOFF_NAME=ssbd_feco HANDOFF_RULES=$(BUILD)/kit_update/rcx_patterns.rules \
 		HANDOFF_VIEW_DIR=$(BUILD)/flow/views
 
 pin-order-case:
@@ -305,63 +254,64 @@ meco: cr1
 meco-cases:
 	$(MECO) meco-check-case
 
-# FULL-LAYER CHANGE
-# CR-2 on every layer of the metal-only change's layout in build/meco, with
-# the patched RTL that make cr2 writes.
-FECO = $(MAKE) --no-print-directory -f tools/feco.mk
-FECO_NETLIST = $(BUILD)/feco/final/ssbd.v
-FECO_LIBERTY = "$(FLOW_HOME)/platforms/asap7/lib/NLDM/*_SS_nldm_*.lib*" "$(BUILD)/flow/views/*.lib"
-.PHONY: feco feco-own feco-compare feco-compare-case feco-derive-case
+# TAPE-OUT LAYOUT
+# ssbd_feco: the base's function with CR-1, CR-2 and the held-exponent fix in
+# the base's slot on the updated kit at 1.0 GHz, the layout that would tape
+# out. Its flow is the base's with flow/feco_layout_settings.mk, in
+# build/feco, on its own copy of the patched RTL, and it takes the base's pin
+# order from the base's pin placement.
+FECO_DIR = $(BUILD)/feco
+FECO = $(FLOW) SETTINGS=flow/feco_layout_settings.mk FLOW_DIR=$(FECO_DIR) NETLIST=$(FECO_DIR)/synth/ssbd.v
+FECO_NETLIST = $(FECO_DIR)/final/ssbd.v
+FECO_TARGETS = --aspect 1.485 1.515
+FECO_CR2 = CR2=$(FECO_DIR)/cr2 CR2_PATCHES="$(HELD_CR2_PATCHES)" CR2_DESIGN_ARGS="$(HELD_CR2_DESIGN_ARGS)"
+.PHONY: feco-inputs feco-place feco-gds feco-early feco-check feco-report feco-own feco-handoff signoff-feco
 
-feco: cr2
-	$(FECO) feco
+feco-inputs:
+	$(MAKE) cr2 $(FECO_CR2)
+	$(FLOW) pin-order
+	$(ECO) kit-update
 
-# Every register's next state and every output of the final netlist against
-# the patched synthesis, from random states.
-feco-compare:
-	$(PYTHON) scripts/eco_derive.py compare --new $(BUILD)/cr2/synth/ssbd.v --layout $(FECO_NETLIST) --liberty $(FECO_LIBERTY)
+feco-place: feco-inputs
+	$(FECO) place
 
-# Passes only if the comparison rejects the start's netlist, which lacks CR-2.
-feco-compare-case:
-	@mkdir -p $(BUILD)/feco
-	@if $(PYTHON) scripts/eco_derive.py compare --new $(BUILD)/cr2/synth/ssbd.v --layout $(BUILD)/meco/final/ssbd.v \
-		--liberty $(FECO_LIBERTY) > $(BUILD)/feco/compare_case.log 2>&1; then \
-		echo "the comparison passed the netlist without CR-2"; exit 1; fi
-	@grep -q "^ECO COMPARE FAIL: 48 differences" $(BUILD)/feco/compare_case.log || { tail -3 $(BUILD)/feco/compare_case.log; exit 1; }
-	@echo "the comparison rejects the netlist without CR-2: $$(tail -1 $(BUILD)/feco/compare_case.log)"
+feco-gds: feco-inputs
+	$(FECO) gds THREADS=$(THREADS)
 
-# Passes only if the derivation refuses a net that agrees with the wanted one
-# on random states alone (the reset ANDed with a wide OR of registers) and
-# copies the wanted cell instead.
-feco-derive-case:
-	@mkdir -p $(BUILD)/feco
-	$(PYTHON) scripts/eco_derive.py derive --new tests/cases/eco_derive_bad/new.v --layout tests/cases/eco_derive_bad/layout.v \
-		--liberty $(FECO_LIBERTY) --edits $(BUILD)/feco/derive_case.txt --summary $(BUILD)/feco/derive_case.json \
-		> $(BUILD)/feco/derive_case.log 2>&1 || { cat $(BUILD)/feco/derive_case.log; exit 1; }
-	@grep -q "copy of u2$$" $(BUILD)/feco/derive_case.txt || { cat $(BUILD)/feco/derive_case.txt; exit 1; }
-	@if grep -q "=trap\|=other" $(BUILD)/feco/derive_case.txt; then echo "the derivation took a net that differs"; exit 1; fi
-	@echo "the derivation refuses the net that agrees on random states alone: $$(head -1 $(BUILD)/feco/derive_case.log)"
+feco-early: feco-place
+	$(SIGNOFF) run signoff/ssbd_feco.toml --early $(FECO_DIR)/place/ssbd.def --out $(BUILD)/signoff_feco_early
 
-# The project's own scripts on the changed layout: the comparison above, the
-# CR-2 runs on the patched RTL, on the CR-1 RTL and on its netlist, scan shift with the chain lengths, targets, the
-# four-state reset run, hold buffers by class, the layout's changes against
-# the start within the change's region, and the endpoints whose slack moved
-# against the start's sign-off run.
+feco-check: feco-place
+	$(FECO) check
+
+feco-report: feco-inputs
+	$(FECO) report REPORT_STAGE=$(or $(REPORT_STAGE),final)
+
+# The project's own scripts on the routed layout: scan shift, the CR-2 runs
+# on its RTL and on its netlist, targets, the four-state reset run, the
+# floorplan check, hold buffers by class, the banned-cell count and the
+# distance from every cell to its nearest spare group.
 feco-own:
-	$(MAKE) feco-compare
-	$(MAKE) feco-compare-case
-	$(MAKE) feco-derive-case
-	$(MAKE) cr2-sim
-	$(MAKE) cr2-sim-case
-	$(MAKE) cr2-sim NETLIST=$(FECO_NETLIST)
 	$(MAKE) scan-shift NETLIST=$(FECO_NETLIST) SCAN_DIR=$(BUILD)/scan_feco
-	$(MAKE) targets DEF=$(BUILD)/feco/final/ssbd.def NETLIST=$(FECO_NETLIST) TARGETS_BENCH=$(BUILD)/cr2/sim
+	$(MAKE) cr2-sim $(FECO_CR2)
+	$(MAKE) cr2-sim NETLIST=$(FECO_NETLIST) $(FECO_CR2)
+	$(MAKE) held-exponent-case
+	$(PYTHON) scripts/check_targets.py --def $(FECO_DIR)/final/ssbd.def --netlist $(FECO_NETLIST) \
+		--settings flow/feco_layout_settings.mk --bench $(FECO_DIR)/cr2/sim $(FECO_TARGETS)
 	$(MAKE) xcheck XCHECK_NETLIST=$(FECO_NETLIST) XCHECK_DIR=$(BUILD)/xcheck_feco
+	$(MAKE) feco-check
 	$(MAKE) hold-buffers NETLIST=$(FECO_NETLIST) HOLD_LIST=$(BUILD)/hold_buffers_feco.txt
-	$(MAKE) layout-changes
-	$(MAKE) layout-changes-case
-	$(MAKE) slack-moves
-	$(MAKE) slack-moves-case
+	$(PYTHON) scripts/check_banned.py --banned $(BUILD)/kit_update/banned.txt $(FECO_NETLIST)
+	$(PYTHON) scripts/spare_reach.py --spares $(FECO_DIR)/spares/spares.tsv --def $(FECO_DIR)/final/ssbd.def
+
+feco-handoff: feco-gds
+	$(HANDOFF) HANDOFF_FLOW_DIR=$(FECO_DIR) HANDOFF_NAME=ssbd_feco HANDOFF_RULES=$(BUILD)/kit_update/rcx_patterns.rules
+
+signoff-feco:
+	$(MAKE) feco-gds
+	$(SIGNOFF_ONE) run signoff/ssbd_feco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_feco
+	$(MAKE) feco-own
+	$(MAKE) feco-handoff
 
 # POWER
 # Tables of a sign-off run's power, and the register shares of the workload
@@ -437,9 +387,10 @@ SIGNOFF_RECORD ?= --record
 SIGNOFF_ONE = flock $(BUILD)/.signoff.lock $(SIGNOFF)
 
 signoff:
+	$(MAKE) feco-inputs
 	$(MAKE) tall-inputs
 	$(MAKE) fast-inputs
-	$(MAKE) -j2 --output-sync=recurse signoff-base signoff-derivatives
+	$(MAKE) -j3 --output-sync=recurse signoff-base signoff-feco signoff-derivatives
 
 # The derivative and the speed grade take turns beside the base, so that no
 # more than two layouts run at once.
@@ -476,10 +427,32 @@ signoff-base:
 	$(MAKE) cr1-sim-case
 	$(MAKE) cr1-sim NETLIST=$(BUILD)/meco/final/ssbd.v
 	$(MAKE) meco-cases
-	$(MAKE) feco
-	$(SIGNOFF_ONE) run signoff/ssbd_feco.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff_feco
-	$(MAKE) feco-own
 	$(MAKE) handoff-base
+
+# HELD-EXPONENT FIX
+# A candidate that is lost under its read watch leaves the channel
+# estimate's held exponent as it was. The fix is a patch on top of CR-1, or
+# of CR-1 and CR-2, applied to the copies of the designs that carry it
+# (ssbd_feco, ssbd_tall and ssbd_fast); rtl/ stays as released.
+# Its run, held_exponent, is written by the patched model. design.json of
+# CR-1 is at sign-off's maximum of runs, so the run has a design file of its
+# own there; with CR-2 it joins the wrap run.
+HELD_PATCHES = eco/held_exponent/rtl.patch eco/held_exponent/model.patch
+HELD_CR1_PATCHES = $(CR1_PATCHES) $(HELD_PATCHES)
+HELD_CR2_PATCHES = $(CR2_PATCHES) $(HELD_PATCHES)
+HELD_CR2_DESIGN_ARGS = --held-exponent
+.PHONY: held-exponent-case
+
+# Passes only if the held-exponent run fails on the CR-1 and CR-2 RTL without
+# the fix, at the track's occasions after the lost candidate and at the
+# result after rst_n.
+held-exponent-case:
+	$(MAKE) --no-print-directory cr1 CR1=$(BUILD)/held_exponent/cr1 CR1_DESIGN_ARGS="--held-out $(BUILD)/held_exponent/cr1/design_held.json"
+	$(MAKE) --no-print-directory cr2 CR2=$(BUILD)/held_exponent/cr2 CR2_DESIGN_ARGS=--held-exponent
+	$(PYTHON) scripts/held_exponent_case.py --design $(BUILD)/held_exponent/cr1/design_held.json \
+		--build $(BUILD)/held_exponent/cr1/case --threads $(CR1_THREADS)
+	$(PYTHON) scripts/held_exponent_case.py --design $(BUILD)/held_exponent/cr2/design_wrap.json \
+		--build $(BUILD)/held_exponent/cr2/case --threads $(CR2_THREADS)
 
 # TALL DERIVATIVE
 # ssbd_tall: the base's function with CR-1 on a tall outline, on the updated
@@ -490,10 +463,11 @@ TALL_DIR = $(BUILD)/tall
 TALL = $(FLOW) SETTINGS=flow/tall_settings.mk FLOW_DIR=$(TALL_DIR) NETLIST=$(TALL_DIR)/synth/ssbd.v
 TALL_NETLIST = $(TALL_DIR)/final/ssbd.v
 TALL_TARGETS = --aspect 0.660 0.673
+TALL_CR1 = CR1=$(TALL_DIR)/cr1 CR1_PATCHES="$(HELD_CR1_PATCHES)" CR1_HELD=$(TALL_DIR)/cr1/design_held.json
 .PHONY: tall-inputs tall-place tall-gds tall-early tall-check tall-report tall-own tall-handoff tall-congestion
 
 tall-inputs:
-	$(MAKE) cr1 CR1=$(TALL_DIR)/cr1
+	$(MAKE) cr1 $(TALL_CR1)
 	$(FLOW) pin-order
 	$(ECO) kit-update
 
@@ -523,8 +497,8 @@ tall-congestion: tall-inputs
 # distance from every cell to its nearest spare group.
 tall-own:
 	$(MAKE) scan-shift NETLIST=$(TALL_NETLIST) SCAN_DIR=$(BUILD)/scan_tall
-	$(MAKE) cr1-sim CR1=$(TALL_DIR)/cr1
-	$(MAKE) cr1-sim NETLIST=$(TALL_NETLIST) CR1=$(TALL_DIR)/cr1
+	$(MAKE) cr1-sim $(TALL_CR1)
+	$(MAKE) cr1-sim NETLIST=$(TALL_NETLIST) $(TALL_CR1)
 	$(PYTHON) scripts/check_targets.py --def $(TALL_DIR)/final/ssbd.def --netlist $(TALL_NETLIST) \
 		--settings flow/tall_settings.mk --bench $(TALL_DIR)/cr1/sim $(TALL_TARGETS)
 	$(MAKE) xcheck XCHECK_NETLIST=$(TALL_NETLIST) XCHECK_DIR=$(BUILD)/xcheck_tall
@@ -551,10 +525,11 @@ FAST_DIR = $(BUILD)/fast
 FAST = $(FLOW) SETTINGS=flow/fast_settings.mk FLOW_DIR=$(FAST_DIR) NETLIST=$(FAST_DIR)/synth/ssbd.v
 FAST_NETLIST = $(FAST_DIR)/final/ssbd.v
 FAST_TARGETS = --aspect 1.485 1.515
+FAST_CR1 = CR1=$(FAST_DIR)/cr1 CR1_PATCHES="$(HELD_CR1_PATCHES)" CR1_HELD=$(FAST_DIR)/cr1/design_held.json
 .PHONY: compare-case fast-inputs fast-synth fast-place fast-gds fast-early fast-check fast-report fast-own fast-handoff fast-congestion
 
 fast-inputs:
-	$(MAKE) cr1 CR1=$(FAST_DIR)/cr1
+	$(MAKE) cr1 $(FAST_CR1)
 	$(FLOW) pin-order
 	$(ECO) kit-update
 
@@ -584,8 +559,8 @@ fast-congestion: fast-inputs
 # The project's own scripts on the routed grade, as for ssbd_tall.
 fast-own:
 	$(MAKE) scan-shift NETLIST=$(FAST_NETLIST) SCAN_DIR=$(BUILD)/scan_fast
-	$(MAKE) cr1-sim CR1=$(FAST_DIR)/cr1
-	$(MAKE) cr1-sim NETLIST=$(FAST_NETLIST) CR1=$(FAST_DIR)/cr1
+	$(MAKE) cr1-sim $(FAST_CR1)
+	$(MAKE) cr1-sim NETLIST=$(FAST_NETLIST) $(FAST_CR1)
 	$(PYTHON) scripts/check_targets.py --def $(FAST_DIR)/final/ssbd.def --netlist $(FAST_NETLIST) \
 		--settings flow/fast_settings.mk --bench $(FAST_DIR)/cr1/sim $(FAST_TARGETS)
 	$(MAKE) xcheck XCHECK_NETLIST=$(FAST_NETLIST) XCHECK_DIR=$(BUILD)/xcheck_fast
@@ -630,6 +605,8 @@ signoff-fast:
 CR1 = $(BUILD)/cr1
 CR1_PATCHES = eco/cr1/rtl.patch eco/cr1/model.patch
 CR1_THREADS ?= 2
+CR1_DESIGN_ARGS ?=
+CR1_HELD ?=
 
 .PHONY: cr1 cr1-patch cr1-model cr1-sim cr1-sim-case cr1-mutants cr1-coverage
 
@@ -641,8 +618,10 @@ cr1-patch:
 	for patch in $(CR1_PATCHES); do patch -d $(CR1) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
 
 cr1: cr1-patch
-	$(PYTHON) scripts/cr1_design.py --rtl $(CR1)/rtl --model $(CR1)/model --out $(CR1)/design.json
+	$(PYTHON) scripts/cr1_design.py --rtl $(CR1)/rtl --model $(CR1)/model --out $(CR1)/design.json \
+		$(CR1_DESIGN_ARGS) $(if $(CR1_HELD),--held-out $(CR1_HELD))
 
+cr1-model: CR1_PATCHES += eco/held_exponent/model.patch
 cr1-model: cr1-patch
 	PYTHONPATH=$(CR1)/model $(PYTHON) $(CR1)/model/gen_cases.py --out tests/cases
 	PYTHONPATH=$(CR1)/model $(PYTHON) $(CR1)/model/check_model.py --cases tests/cases
@@ -650,9 +629,15 @@ cr1-model: cr1-patch
 # On a netlist the runs start from a random state, with four correlators.
 CR1_NETLIST = $(if $(filter command line,$(origin NETLIST)),--netlist $(NETLIST))
 
+# With CR1_HELD, the held-exponent run follows; the target fails if either
+# part does.
 cr1-sim: cr1
+	status=0; \
 	$(PYTHON) scripts/run_bench.py --design $(CR1)/design.json --build $(CR1)/sim$(if $(CR1_NETLIST),_netlist) \
-		--threads $(CR1_THREADS) $(CR1_NETLIST)
+		--threads $(CR1_THREADS) $(CR1_NETLIST) || status=1; \
+	$(if $(CR1_HELD),$(PYTHON) scripts/run_bench.py --design $(CR1_HELD) --build $(CR1)/sim_held$(if $(CR1_NETLIST),_netlist) \
+		--threads $(CR1_THREADS) $(CR1_NETLIST) || status=1;) \
+	exit $$status
 
 # Passes only if the CR-1 runs fail on the released RTL exactly where the
 # patched model's results differ from the released ones.
@@ -676,6 +661,7 @@ cr1-coverage: cr1
 CR2 = $(BUILD)/cr2
 CR2_PATCHES = eco/cr1/rtl.patch eco/cr1/model.patch eco/cr2/rtl.patch eco/cr2/model.patch eco/cr2/bench.patch
 CR2_THREADS ?= 2
+CR2_DESIGN_ARGS ?=
 CR2_DESIGNS = --design $(CR2)/design.json --design $(CR2)/design_wrap.json
 
 .PHONY: cr2 cr2-patch cr2-model cr2-sim cr2-sim-case cr2-mutants cr2-coverage
@@ -698,8 +684,9 @@ cr2-patch:
 
 cr2: cr2-patch
 	$(PYTHON) scripts/cr2_design.py --rtl $(CR2)/rtl --model $(CR2)/model --wrap-bench $(CR2)/tb_wrap \
-		--out $(CR2)/design.json --wrap-out $(CR2)/design_wrap.json
+		--out $(CR2)/design.json --wrap-out $(CR2)/design_wrap.json $(CR2_DESIGN_ARGS)
 
+cr2-model: CR2_PATCHES += eco/held_exponent/model.patch
 cr2-model: cr2-patch
 	PYTHONPATH=$(CR2)/model $(PYTHON) $(CR2)/model/gen_cases.py --out tests/cases
 	PYTHONPATH=$(CR2)/model $(PYTHON) $(CR2)/model/check_model.py --cases tests/cases

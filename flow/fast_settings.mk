@@ -68,3 +68,9 @@ CTS_CREDIT_BUFFER = BUFx16f_ASAP7_75t_SL
 # the SLVT padding at +55.3 ps with hold unchanged (trial a3).
 HOLD_PAD_REGISTERS = u_ctrl.u_candidates.pin_*
 HOLD_PAD_BUFFERS = BUF*_ASAP7_75t_SL
+
+# GLOBAL ROUTE
+# Setup is repaired up to the grade's +27 ps target and a little over, since
+# the base's margin of 20 ps left a scan input's first hop at +25.2 ps by
+# sign-off, with its hold padding 21 ps over the hold target.
+ROUTE_SETUP_MARGIN = 30

@@ -42,11 +42,14 @@ PIN_ORDER = build/flow/pins/pin_order.csv
 
 # CLOCK TREE
 # On the raised capacitance the credit register's window (func setup against
-# the clock pin, shift hold against the mean arrival) is about 9 ps short of
-# both targets. A BUFx4 at the head of its branch, 4.5 ps slower at SS than
-# the BUFx16f and lighter on its tap, brings it 2 ps later, which keeps
-# setup above +30 ps, and saves 11 uW of clock power (trial A3, run r16).
-CTS_CREDIT_BUFFER = BUFx4_ASAP7_75t_SL
+# the clock pin, shift hold against the mean arrival) is too short for both
+# targets. The branch hangs on the tree net that brings it by 225 ps behind
+# a BUFx2, which is lighter on its tap than the BUFx16f: +20.6 ps of setup
+# and +13.0 ps of shift hold at FF (layout t2 of run r24). The same net
+# behind a BUFx4 gave +8.5 and +18.7 ps (t1), and the next net up leaves
+# about 30 ps less hold, under the +10 ps target.
+CTS_CREDIT_LATENCY = 225
+CTS_CREDIT_BUFFER = BUFx2_ASAP7_75t_SL
 
 # FLOORPLAN CHECK
 # The derivative's outline targets and the base's pin order.

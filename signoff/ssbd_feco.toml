@@ -1,20 +1,15 @@
 include = "signoff/ssbd.limits.toml"
 design = "$cr2/design.json"
 
-# The metal-only change's layout that CR-2 starts from, the change's build
-# folder, the RTL with CR-1 and CR-2 and its synthesis, the closed flow's
-# macro views and the updated kit's derived files.
+# The layout, the patched RTL with CR-1, CR-2 and the held-exponent fix, and
+# the updated kit's derived files.
 [vars]
-closed = "build/flow"
-meco = "build/meco"
 feco = "build/feco"
-cr2 = "build/cr2"
+cr2 = "build/feco/cr2"
 kit = "build/kit_update"
 
-# The patched RTL synthesized with the closed design's script and settings,
-# which equiv compares with the changed layout.
 [files]
-synth = "$cr2/synth/ssbd.v"
+synth = "$feco/synth/ssbd.v"
 def = "$feco/final/ssbd.def"
 gds = "$feco/final/ssbd.gds"
 
@@ -27,39 +22,22 @@ name = "shift"
 sdc = ["flow/constraints/ssbd_shift.sdc"]
 
 # UPDATED KIT
-# The change is timed at the updated kit's conditions, as the kit-update ECO.
-# Every corner takes the extraction rules with the raised wire capacitance.
-# The Liberty is the kit's, banned cells included, because the frozen logic
-# check reads the closed layout's cells by their functions: with the banned
-# cells left out of the Liberty it took each swapped cell as removed. The
-# ECO's own banned-cell check rejects a banned instance instead.
+# Every corner takes the restricted Liberty, without the banned cells, and
+# the extraction rules with the raised wire capacitance.
 [[corner]]
 name = "SS"
-lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_SS_nldm_211120.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_SS_nldm_211120.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_SS_nldm_211120.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib"]
+lib = ["$kit/lib/asap7sc7p5t_AO_*VT_SS_nldm_211120.lib.gz", "$kit/lib/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz", "$kit/lib/asap7sc7p5t_OA_*VT_SS_nldm_211120.lib.gz", "$kit/lib/asap7sc7p5t_SIMPLE_*VT_SS_nldm_211120.lib.gz", "$kit/lib/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib"]
 rcx = "$kit/rcx_patterns.rules"
 
 [[corner]]
 name = "TT"
-lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_TT_nldm_211120.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_TT_nldm_220122.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_TT_nldm_211120.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_TT_nldm_211120.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib"]
+lib = ["$kit/lib/asap7sc7p5t_AO_*VT_TT_nldm_211120.lib.gz", "$kit/lib/asap7sc7p5t_INVBUF_*VT_TT_nldm_220122.lib.gz", "$kit/lib/asap7sc7p5t_OA_*VT_TT_nldm_211120.lib.gz", "$kit/lib/asap7sc7p5t_SIMPLE_*VT_TT_nldm_211120.lib.gz", "$kit/lib/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib"]
 rcx = "$kit/rcx_patterns.rules"
 
 [[corner]]
 name = "FF"
-lib = ["$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_FF_nldm_220122.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_FF_nldm_211120.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_FF_nldm_211120.lib.gz", "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib"]
+lib = ["$kit/lib/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz", "$kit/lib/asap7sc7p5t_INVBUF_*VT_FF_nldm_220122.lib.gz", "$kit/lib/asap7sc7p5t_OA_*VT_FF_nldm_211120.lib.gz", "$kit/lib/asap7sc7p5t_SIMPLE_*VT_FF_nldm_211120.lib.gz", "$kit/lib/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib"]
 rcx = "$kit/rcx_patterns.rules"
-
-# WHAT THE CHANGE KEEPS
-# CR-2 adds registers, so it is made on every layer of the layout that would
-# tape out, with the rest held: ports, pins, their order and the outline
-# stay, and the top grid alone is on V7, M8, V8 and M9, which are held shape
-# for shape. Cells are added, removed and moved in the change's region,
-# which the project's own layout-change check counts. The logic differs by
-# CR-2, which equiv and rtl prove against the patched RTL.
-[frozen]
-start = "$meco/final/ssbd.def"
-keep = ["ports", "outline", "pins", "pin_order"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "CR-2 is a change on all layers below the top grid of the metal-only change's layout: ports, pins, pin order, outline and top grid stay as they would tape out"
 
 # The macros' own Liberty states placeholder power, which sign-off would add
 # to power.macro_mw, so each macro is timed and counted by the flow's view
@@ -67,22 +45,22 @@ reason = "CR-2 is a change on all layers below the top grid of the metal-only ch
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/models/fakeregfile_128x64.sv"]
-lib = { slow = "$closed/views/fakeregfile_128x64.lib", typical = "$closed/views/fakeregfile_128x64.lib", fast = "$closed/views/fakeregfile_128x64.lib" }
+lib = { slow = "$feco/views/fakeregfile_128x64.lib", typical = "$feco/views/fakeregfile_128x64.lib", fast = "$feco/views/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/models/fakeregfile_64x64.sv"]
-lib = { slow = "$closed/views/fakeregfile_64x64.lib", typical = "$closed/views/fakeregfile_64x64.lib", fast = "$closed/views/fakeregfile_64x64.lib" }
+lib = { slow = "$feco/views/fakeregfile_64x64.lib", typical = "$feco/views/fakeregfile_64x64.lib", fast = "$feco/views/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/models/fakeregfile_32x46.sv"]
-lib = { slow = "$closed/views/fakeregfile_32x46.lib", typical = "$closed/views/fakeregfile_32x46.lib", fast = "$closed/views/fakeregfile_32x46.lib" }
+lib = { slow = "$feco/views/fakeregfile_32x46.lib", typical = "$feco/views/fakeregfile_32x46.lib", fast = "$feco/views/fakeregfile_32x46.lib" }
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/models/fakeram7_128x64.sv"]
-lib = { slow = "$closed/views/fakeram7_128x64.lib", typical = "$closed/views/fakeram7_128x64.lib", fast = "$closed/views/fakeram7_128x64.lib" }
+lib = { slow = "$feco/views/fakeram7_128x64.lib", typical = "$feco/views/fakeram7_128x64.lib", fast = "$feco/views/fakeram7_128x64.lib" }
 
 # The modem's grid lands on the block's M9 straps at points 20 um apart
 # along each strap, and the straps of one net are 21.6 um apart, so no spot
@@ -157,12 +135,7 @@ patch = "tests/faults/credit_no_reset.patch"
 command = "make xcheck"
 says = "XCHECK FAIL"
 
-# The closed design's outline, which the change keeps.
-[[goal]]
-figure = "die_area_um2"
-max = 31303
-
-# Logic power on the workload run, 15% below release 1.0's 25.8 mW.
+# Logic power on the workload run, as for the base.
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
