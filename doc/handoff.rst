@@ -4,9 +4,9 @@ Hand-off views
 Chip integration takes ssbd as one hard block. The views below are built by
 make from the routed layout of a run, and nothing in them is edited by hand.
 We build them for the closed design, for the kit-update ECO, for the
-metal-only change CR-1 on the ECO's layout, for the full-layer change CR-2
-on that layout (ssbd_feco), for the tall derivative ssbd_tall and for the
-speed grade ssbd_fast, from the same scripts:
+metal-only change CR-1 on the ECO's layout, for ssbd_feco (CR-1, CR-2 and
+the held-exponent fix, laid out in the base's slot), for the tall derivative
+ssbd_tall and for the speed grade ssbd_fast, from the same scripts:
 
 ::
 
@@ -16,15 +16,13 @@ speed grade ssbd_fast, from the same scripts:
 
 make handoff builds the closed design's views into build/handoff/ssbd,
 after the ECO the ECO design's into build/handoff/ssbd_eco, after the
-metal-only change its views into build/handoff/ssbd_meco, after the
-full-layer change its views into build/handoff/ssbd_feco, and then the tall
+metal-only change its views into build/handoff/ssbd_meco, and then
+ssbd_feco's into build/handoff/ssbd_feco (make feco-handoff alone), the tall
 derivative's into build/handoff/ssbd_tall (make tall-handoff alone) and the
 speed grade's into build/handoff/ssbd_fast (make fast-handoff alone). The ECO layout is
-the base, ssbd_meco differs from it in metal and via masks alone, on the
-layers that the specification's section on the metal-only change names, and
-ssbd_feco differs from ssbd_meco on every layer below the top grid, within
-the region that the specification's section on the full-layer change
-gives. ssbd_feco is the layout that tapes out.
+the base, and ssbd_meco differs from it in metal and via masks alone, on the
+layers that the specification's section on the metal-only change names.
+ssbd_feco is the layout that tapes out.
 HANDOFF_FLOW_DIR names the folder whose final/ stage is taken, and
 HANDOFF_OUT the output folder (build/handoff/ssbd by default). The ECO and
 the metal-only change also give the scaled extraction rules and the closed
@@ -211,17 +209,22 @@ A top level takes one of the designs by its clock:
 Design       clk          fe_clk       Slot
 ============ ============ ============ =========================================
 ssbd_feco    1.0 GHz      245.76 MHz   the base's (216.702 x 144.450 um); the
-                                       layout that tapes out, with CR-1 and
-                                       CR-2
+                                       layout that tapes out, with CR-1, CR-2
+                                       and the held-exponent fix
 ssbd_tall    1.0 GHz      245.76 MHz   tall (144.396 x 216.540 um), with CR-1
-ssbd_fast    1.1 GHz      245.76 MHz   the base's, with CR-1
+                                       and the held-exponent fix
+ssbd_fast    1.1 GHz      245.76 MHz   the base's, with CR-1 and the
+                                       held-exponent fix
 ============ ============ ============ =========================================
 
-A top level in the base's slot at 1.0 GHz takes ssbd_feco, whose pins,
-order, outline and top grid are ssbd_meco's, so a top level built around
-ssbd_meco takes it without change; its results carry CR-2's sequence
-numbers. ssbd_meco (CR-1 alone) stays as released. ssbd and ssbd_eco have
-the base's slot and clocks without CR-1. ssbd_fast's
+A top level in the base's slot at 1.0 GHz takes ssbd_feco, whose outline,
+pins and pin order are the base's, so a top level built around ssbd_meco
+takes it without change; its results carry CR-2's sequence numbers. ssbd,
+ssbd_eco and ssbd_meco stay as released, with the released RTL, in which a
+candidate lost under its read watch sets the channel estimate's held
+exponent (specification, Channel estimate, Exponent), so a top level should
+not take them. ssbd and ssbd_eco have the base's slot and clocks without
+CR-1. ssbd_fast's
 views come from the same scripts with its own layout (build/fast), the
 scaled extraction rules and its constraint variables, which the copied
 constraints carry in their first lines (``set ::env(SSBD_CLK_PERIOD) 909``

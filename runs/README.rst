@@ -295,3 +295,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 74,901, 74,918, 74,918, 75,004, 74,968 and 77,254
      - 59.0%, 59.2% (tall) and 59.8% (fast)
      - r23_release_record.rst
+   * - r24
+     - 8e6ca34
+     - the held-exponent fix: ssbd_feco laid out afresh, ssbd_tall and ssbd_fast laid out again (two layouts each), whole sign-off of ssbd_feco (PASS) and ssbd_tall (FAIL, logic power 22.04 mW)
+     - +37.3 feco, +20.6 tall, +40.4 fast (sign-off, SS)
+     - 0
+     - +12.0 feco, +11.6 tall, +11.8 fast (FF)
+     - 0
+     - 0 router, 0 deck (feco, tall)
+     - 75,301 feco, 75,287 tall
+     - 59.1% feco, 59.2% tall
+     - r24_held_exponent.rst

@@ -22,29 +22,36 @@ Six designs come from one RTL and one layout flow:
   existing cells, at the updated kit's conditions. The changed RTL and
   model are a patch (eco/cr1/) that the build applies to copies; rtl/ stays
   as released.
-- **ssbd_feco**, change CR-2 of the control unit (a sequence number in every
-  result) on top of CR-1, made as an ECO on every layer of ssbd_meco's
-  routed layout with the rest held: 16 new registers and their clock gate,
-  logic derived by a script from a synthesis of the patched RTL, placed in
-  the free space by the result registers, hung on a leaf of the existing
-  clock tree and stitched into a scan chain. This is the layout that would
-  tape out. Its patches are eco/cr2/.
+- **ssbd_feco**, the layout that would tape out: the base's function with
+  change CR-1, change CR-2 of the control unit (a sequence number in every
+  result) and the held-exponent fix (a candidate lost under its read watch
+  leaves the channel estimate's held exponent as it was), laid out afresh in
+  the base's slot (die, macro row and pin order) on the updated kit at
+  1.0 GHz from synthesis on. Its settings are flow/feco_layout_settings.mk,
+  and its patches eco/cr1/, eco/cr2/ and eco/held_exponent/. Release 1.5's
+  earlier ssbd_feco, CR-2 made as an ECO on every layer of ssbd_meco's
+  layout, is no longer built: its scripts stay in the tree (flow/feco_*.tcl,
+  tools/feco.mk, scripts/eco_derive.py, scripts/check_layout_changes.py,
+  scripts/slack_moves.py) and run with make feco at commit 11baddd.
 - **ssbd_tall**, a derivative for a top level whose slot is taller than
-  wide: the same function with CR-1, laid out afresh on a die 1.5 times as
+  wide: the same function with CR-1 and the held-exponent fix, laid out afresh on a die 1.5 times as
   high as wide (144.396 x 216.540 um) on the updated kit from synthesis on,
   with every interface on its edge in the base's pin order. Its settings
   are flow/tall_settings.mk, and its layout runs the base's stage scripts.
 - **ssbd_fast**, a faster speed grade for a higher-tier modem: the same
-  function with CR-1 in the base's slot (the base's die, macro row and pin
+  function with CR-1 and the held-exponent fix in the base's slot (the base's die, macro row and pin
   order), closed at 1.1 GHz (0.909 ns) at SS on the updated kit from
   synthesis on. The candidate link counts from the clock pin in both modes.
   Its settings are flow/fast_settings.mk and two constraint variables
   (SSBD_CLK_PERIOD, SSBD_CAND_SHIFT_REFERENCE) that the released designs
   leave unset.
 
-A top level takes ssbd, ssbd_eco, ssbd_meco or ssbd_feco (ssbd_feco, with
-CR-1 and CR-2, is the one that would tape out) or ssbd_tall with clk at 1.0 GHz, and ssbd_fast with
-clk at 1.1 GHz; fe_clk is 245.76 MHz for all (doc/handoff.rst).
+A top level takes ssbd_feco (the one that would tape out) or ssbd_tall with
+clk at 1.0 GHz, and ssbd_fast with clk at 1.1 GHz; fe_clk is 245.76 MHz for
+all (doc/handoff.rst). ssbd, ssbd_eco and ssbd_meco keep the released RTL,
+in which a candidate lost under its read watch sets the held exponent, so
+that every later occasion of its track is equalized at the lost window's
+level; they stay buildable as released, not for a new top level.
 
 ![routed layout](doc/layout.png)
 
@@ -63,25 +70,25 @@ The run records are in runs/.
 
 ## Status
 
-Release 1.5 is **in preparation**: ssbd_feco, change CR-2 on every layer of
-ssbd_meco's layout, joins the five designs of release 1.4. The record run
-of all six designs (run r23, runs/r23_release_record.rst: one call of
-`make signoff SIGNOFF_RECORD=--record` in a fresh clone of 3cb1211, whose
-flow is da733ec's, exit 0 after 24,973 s) gave:
+Release 1.5 is **in preparation**, at this commit's parent's flow
+(8e6ca34). A candidate that is lost under its read watch set the channel
+estimate's held exponent in every design, so the layouts that a top level
+takes (ssbd_feco, ssbd_tall and ssbd_fast) are built again with the
+held-exponent fix. Run r24 (runs/r24_held_exponent.rst) laid them out and
+ran sign-off on each, without the record or release bars:
 
-    SIGNOFF PASS ssbd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    SIGNOFF PASS ssbd_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
-    SIGNOFF PASS ssbd_meco: 30 passed; not applicable: antenna, rebuilt, levels, record
-    SIGNOFF PASS ssbd_tall: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    SIGNOFF PASS ssbd_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    SIGNOFF PASS ssbd_feco: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS ssbd_feco: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF FAIL ssbd_tall (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels
 
-and wrote ssbd_feco's rows into runs/signoff.csv. The five released
-designs came out byte for byte as in r21 and their rows are unchanged;
-ssbd_feco's figures equal those of its layout run r22. The release run with
-the release bars, from a clean checkout of the commit that carries r23's
-rows, has not been run: until it passes, release 1.4 is the signed-off
-release, and ssbd_feco is not signed off.
+ssbd_tall fails its logic power goal (22.04 mW against 21.9 mW), which
+stands in signoff/pending. ssbd_fast's whole sign-off and the project's own
+scripts on ssbd_tall and ssbd_fast were not run in r24. The record run and
+the release run of all six designs have not been run, so release 1.5 is not
+signed off and release 1.4 is the signed-off release. Run r23, which
+recorded release 1.5's earlier ssbd_feco (CR-2 as an ECO on every layer of
+ssbd_meco's layout, without the fix), is superseded; its rows for ssbd_feco
+in runs/signoff.csv are that design's and will be rewritten by the next
+record.
 
 Release 1.4 is **signed off**: commit 90a889e, with five designs, the
 speed grade ssbd_fast (1.1 GHz in the base's slot) beside the four of
@@ -146,24 +153,24 @@ at 1.1 GHz, 153 uW under its goal of 24.1 mW (the same energy per cycle). The po
 specification gives release 1.1's figures by component, unit and clock
 network.
 
-| Target | Limit | Base ssbd (r17 = r18 = r14) | ECO ssbd_eco (r17 = r18 = r14, new capacitance) | Metal-only ssbd_meco (r17 = r18 = r14, new capacitance) | Tall ssbd_tall (r17 = r18, new capacitance) |Fast ssbd_fast (r19 = r20 = r21, layout a9, new capacitance) |Full-layer ssbd_feco (r22 = r23, new capacitance) |
+| Target | Limit | Base ssbd (r17 = r18 = r14) | ECO ssbd_eco (r17 = r18 = r14, new capacitance) | Metal-only ssbd_meco (r17 = r18 = r14, new capacitance) | Tall ssbd_tall (r24 layout t2, with the fix, new capacitance) | Fast ssbd_fast (r24 layout t2, with the fix, new capacitance) | ssbd_feco (r24, with CR-1, CR-2 and the fix, new capacitance) |
 |---|---|---|---|---|---|---|---|
-| Core clock at SS, func | 1.000 ns | setup +30.6 ps, hold +40.9 ps | setup +23.2 ps, hold +41.4 ps | setup +23.2 ps, hold +41.4 ps | setup +31.9 ps, hold +39.1 ps |0.909 ns: setup +32.2 ps (target +27 ps), hold +39.3 ps |setup +23.2 ps, hold +41.4 ps |
-| Every mode and corner | slack at least 0; base +30 ps setup (SS func), +10 ps hold (FF) | worst setup +30.6 ps (func SS), hold +13.9 ps (func FF), +13.3 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +31.9 ps (func SS), hold +13.2 ps (func FF), +2.1 ps (shift FF, cand_credit, under the +10 ps target) |worst setup +32.2 ps (func SS, link inputs), hold +12.6 ps (func and shift FF) |worst setup +23.2 ps (func SS), hold +15.7 ps (func FF), +12.9 ps (shift FF, cand_credit) |
-| Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% derates | in the SDC; sdc passes | the same SDC | the same SDC | the same SDC |the same SDC, with the period and the link's shift reference as variables |the same SDC |
-| Sample bus, candidate link, result port | 1.8 ns on fe_clk; 650 ps; 400 ps | met; cand_credit is the worst setup path (+30.6 ps) | met | met | met; cand_credit is the worst setup path (+31.9 ps) |met; the link inputs are the worst setup paths (+32.2 ps), cand_credit +66.9 ps; the link counts from the clock pin in shift too |met |
-| Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench, workload run) | unchanged RTL | 1,152 cycles (cr1_workload) | 1,152 cycles (cr1_workload) |1,152 cycles (cr1_workload) |1,152 cycles (cr2_workload) |
-| Outline | 1.5:1, 52% starting utilization | 216.702 x 144.450 um (1.500:1), 52.0% at the floorplan (52.4% with the spares), 59.0% routed | the same outline, pins and macros | the same; base layers held | its own: width over height 0.660 to 0.673, at most 31,903 um2; 144.396 x 216.540 um (0.667, 31,267 um2), 52.0% at the floorplan, 59.2% routed |the base's slot (width over height 1.485 to 1.515, at most 31,903 um2): the base's die, 52.1% of cells and macros (52.7% with the spares), 59.8% routed |ssbd_meco's outline, ports, pins and pin order held |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | the same | the change on M2 to M7 and V1 to V6; V7 to M9 held | signals on M2 to M7, supply pins on M9 |signals on M2 to M7, supply pins on M9 |the change on M2 to M7 and V1 to V6; V7 to M9 held |
-| Static IR drop | 3% per rail | 2.24% | 2.24% | 2.24% | 2.15% |2.47% (macros at 2.2 and 1.65 mW) |2.24% |
-| SLVT share | at most 35% of cells | 4.8% | 4.8% | 4.8% | 5.7% |8.7% |4.8% |
-| DRC, LVS | no error beyond a stock block's; clean | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes |0 markers; LVS passes |0 markers; LVS passes |
-| Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,261-2,262), shift run passes | shift run passes | shift run passes; the spare flip-flop that holds the flag stays on its chain | 8 chains (183, 7 x 2,261-2,262), shift run passes |8 chains, shift run passes |8 chains (183, 2,261-2,262, chain 5 2,277), shift run passes |
-| Kit update | no banned cell, under 8% changed | 18 banned instances before the ECO | 0 banned, 42 of 74,901 cells changed (0.06%) | 0 banned; 0 cells added, removed or moved | built on the updated kit: 0 banned |built on the updated kit: 0 banned |0 banned; 121 cells added, 35 removed, 0 resized or moved (all in the region), 85 nets rerouted |
-| Hold buffers | at most 5,000 with hold at least +10 ps at FF (release 1.2) | 3,206 (release 1.1: 7,899) | 3,206 and the 17 that the ECO's hold repair added | as the ECO | 3,295 |3,249 |3,221 (one unloaded, from ssbd_meco) |
-| Spare cells | about 1% of the cell area, in reach of the logic | 1,092 cells in 39 groups, 122.8 um2 (1.0%) | unchanged | 7 used by CR-1 | 1,120 cells in 40 groups, 126.0 um2 (1.0%), every cell within 19.9 um of a group |1,092 cells in 39 groups, 122.8 um2 (1.0%), every cell within 20.5 um of a group |as ssbd_meco; none used by CR-2 |
-| Logic power | at most 21.9 mW (goal), aim 20.6 mW | 21.62 mW | 21.88 mW | 21.88 mW | 21.897 mW |at most 24.1 mW (goal at 1.1 GHz): 23.947 mW |21.883 mW (+1.2 uW) |
-| Placed standard cells | about 50,000 | 74,901: 1.50 times the plan (66,607 at synthesis) | 74,918 | 74,918 | 74,968 (66,449 at synthesis) |77,254 (68,773 at synthesis) |75,004 (67,925 at synthesis of the patched RTL) |
+| Core clock at SS, func | 1.000 ns | setup +30.6 ps, hold +40.9 ps | setup +23.2 ps, hold +41.4 ps | setup +23.2 ps, hold +41.4 ps | setup +20.6 ps (cand_credit, under the +30 ps target) | 0.909 ns: setup +40.4 ps (target +27 ps), from sign-off's timing checks alone | setup +37.3 ps (cand_credit), hold +39.4 ps |
+| Every mode and corner | slack at least 0; base +30 ps setup (SS func), +10 ps hold (FF) | worst setup +30.6 ps (func SS), hold +13.9 ps (func FF), +13.3 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +20.6 ps (func SS), hold +11.6 ps (func and shift FF), cand_credit +13.0 ps (shift FF) | worst setup +40.4 ps (func SS, link inputs), hold +11.8 ps (func and shift FF) | worst setup +37.3 ps (func SS), hold +12.0 ps (func and shift FF), cand_credit +12.3 ps (shift FF) |
+| Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% derates | in the SDC; sdc passes | the same SDC | the same SDC | the same SDC | the same SDC, with the period and the link's shift reference as variables | the same SDC |
+| Sample bus, candidate link, result port | 1.8 ns on fe_clk; 650 ps; 400 ps | met; cand_credit is the worst setup path (+30.6 ps) | met | met | met; cand_credit is the worst setup path (+20.6 ps) | met; the link inputs are the worst setup paths | met; cand_credit is the worst setup path |
+| Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench, workload run) | unchanged RTL | 1,152 cycles (cr1_workload) | 1,152 cycles (cr1_workload, sign-off bench) | not run in r24 | 1,152 cycles (cr2_workload) |
+| Outline | 1.5:1, 52% starting utilization | 216.702 x 144.450 um (1.500:1), 52.0% at the floorplan (52.4% with the spares), 59.0% routed | the same outline, pins and macros | the same; base layers held | 144.396 x 216.540 um (0.667, 31,268 um2), 59.2% routed | not run in r24 | the base's die, macro row and pin order, 59.1% routed |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | the same | the change on M2 to M7 and V1 to V6; V7 to M9 held | signals on M2 to M7, supply pins on M9 | not run in r24 | signals on M2 to M7, supply pins on M9 |
+| Static IR drop | 3% per rail | 2.24% | 2.24% | 2.24% | 2.15% | not run in r24 | 2.24% |
+| SLVT share | at most 35% of cells | 4.8% | 4.8% | 4.8% | not run in r24 | not run in r24 | not run in r24 |
+| DRC, LVS | no error beyond a stock block's; clean | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | not run in r24 | 0 markers; LVS passes |
+| Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,261-2,262), shift run passes | shift run passes | shift run passes; the spare flip-flop that holds the flag stays on its chain | not run in r24 | not run in r24 | not run in r24 |
+| Kit update | no banned cell, under 8% changed | 18 banned instances before the ECO | 0 banned, 42 of 74,901 cells changed (0.06%) | 0 banned; 0 cells added, removed or moved | built on the updated kit | not run in r24 | built on the updated kit |
+| Hold buffers | at most 5,000 with hold at least +10 ps at FF (release 1.2) | 3,206 (release 1.1: 7,899) | 3,206 and the 17 that the ECO's hold repair added | as the ECO | not run in r24 | not run in r24 | not run in r24 |
+| Spare cells | about 1% of the cell area, in reach of the logic | 1,092 cells in 39 groups, 122.8 um2 (1.0%) | unchanged | 7 used by CR-1 | not run in r24 | not run in r24 | not run in r24 |
+| Logic power | at most 21.9 mW (goal), aim 20.6 mW | 21.62 mW | 21.88 mW | 21.88 mW | 22.04 mW, over the 21.9 mW goal (signoff/pending) | not run in r24 | 21.885 mW (goal 21.9 mW) |
+| Placed standard cells | about 50,000 | 74,901: 1.50 times the plan (66,607 at synthesis) | 74,918 | 74,918 | 75,287 (66,603 at synthesis) | not run in r24 | 75,301 (66,732 at synthesis) |
 
 Flat timing across a hierarchy does not apply: the block is flat.
 
@@ -200,12 +207,12 @@ ssbd_meco, with CI taking it through placement; release 1.4: its record
 Change CR-2 as a patch of RTL and model on top of CR-1, its case table in
 the interface, its bench runs (the patched RTL and ssbd_feco's netlist
 pass, the CR-1 RTL fails where CR-2 shows), its 36 mutants (all killed) and
-the coverage of its lines; the full-layer change ssbd_feco: its plan in
-the specification and the review of the plan (F1 to F10), the derivation
-script, the patch, repair and final stages, its whole sign-off, its own
-scripts against ssbd_meco (layout changes, slack moves, hold buffers by
-class, scan shift), its hand-off views, and its record with the five
-released designs from a clean checkout (r23).
+the coverage of its lines. The held-exponent fix as a patch of RTL and
+model, its run (held_exponent) that fails on the CR-1 and CR-2 RTL and passes
+with the fix, and ssbd_feco laid out afresh with CR-1, CR-2 and the fix, with
+SIGNOFF PASS in r24 (without the record and release bars). The full-layer
+ECO of CR-2 on ssbd_meco's layout (plan, review F1 to F10, stages, sign-off
+and record r23) is superseded by that layout; its scripts run at 11baddd.
 
 Open, and written down rather than hidden:
 
@@ -215,7 +222,8 @@ Open, and written down rather than hidden:
   too, and the link inputs are the worst class (+32.2 ps against a3's
   +55.3 ps by the flow). The same step after the global route stage's
   repair was not tried.
-- ssbd_fast's logic power is 23.947 mW, 153 uW under the 24.1 mW goal.
+- ssbd_fast's logic power was 23.947 mW in release 1.4's layout (a9), 153 uW
+  under the 24.1 mW goal; r24's layout t2 has not been measured.
 - The released designs' flow repairs hold in func only. Trial a6 of
   ssbd_fast left a spare flip-flop's SE pin at +8.5 ps of shift hold at
   FF; the kept layout has +12.6 ps, but nothing in their flow guards the
@@ -228,17 +236,6 @@ Open, and written down rather than hidden:
   77,254 placed, 2,299 and 2,336 more than ssbd_meco, from synthesis at
   0.909 ns.
 
-- ssbd_tall's shift hold at FF on cand_credit is +2.1 ps against the +10 ps
-  target (every other endpoint has +13.2 ps or more). The credit register's
-  func setup counts from the clock pin and its shift hold from the mean
-  arrival, and on the raised capacitance the window between them is about
-  9 ps short of both targets (ssbd_eco: 3 ps). Three layouts were tried
-  (runs/r16_tall.rst): the base's branch settings (+1.7 ps), the clock on
-  M5 to M7 (+0.8 ps) and a slower head buffer on the credit branch, kept
-  (+2.1 ps, setup +31.9 ps). Delay that does not scale between corners on
-  the credit branch or its output was not tried.
-- ssbd_tall's logic power is 21.897 mW, 3 uW under the 21.9 mW goal, which
-  any later change of its layout can use up.
 - ssbd_tall's floorplan was judged at global route without a congestion
   map, since the layout's router reports overflowing edges only and found
   none. The map was drawn after the layout (make tall-congestion, on r17's
@@ -278,42 +275,41 @@ Open, and written down rather than hidden:
   such as scan_en) that OpenROAD's command lacks; tools/README.rst names it.
   A portable flow needs a hook in tools/ in its place.
 
-- Release 1.5: the release run from a clean checkout of the commit that
-  carries the record (r23). ssbd_feco is not signed off until it passes.
-- ssbd_feco's direct proof against the patched RTL (make feco-eq) gives no
-  answer (exit 2 after 1,026 s in r23's build). A second try with the reset named (rst_n at 0 for 4 ticks) gave no answer
-  after 1,989 s either. Its netlist
-  rests on sign-off's equiv against the patched synthesis, which make feco
-  proves equal to the patched RTL, with sign-off's rtl check beside them.
-  Both proofs hold scan_en at 0, and scan shift is covered by the shift
-  run through every chain.
-- The layout tool times cand_credit's shift hold at FF at -7.1 ps on
-  ssbd_meco and ssbd_feco, where sign-off gives +12.2 and +12.9 ps; the
-  change's repair stage passes that one endpoint because its slack is the
-  start's, and fails any other hold miss.
-- The derivation's comparison of a final netlist with the synthesis is a
-  screen on 4,096 random states, not a proof: it passed trial t2, which
-  sign-off's equiv refused. Its pairing of CR-1's flag with the spare
-  flip-flop also rests on random states and is decided by equiv.
-- CR-2's wrap at 2^16 runs only on a copy of the bench whose command and
-  result tables hold 131,072 entries; the released bench holds 4,096.
-- ssbd_feco: the core reset's synchronizer output (_001_) and a branch of
-  it lost pins to the removed logic and were routed again whole, so 8,461
-  of 512,424 endpoint checks moved by more than 2 ps (each named with its
-  cause in make slack-moves); no worst slack moved. Keeping their wires
-  where a net only gains pins (trial t4) spared 5 of 85 rerouted nets and
-  was not kept; cutting only the removed cells' branches was not tried.
-- ssbd_feco's chain 5 holds 2,277 flip-flops against 2,261 to 2,262 for
-  the others (0.66% more shift cycles a pattern).
+- Release 1.5: the record run and then the release run of all six designs,
+  each from a clean checkout, have not been run with the held-exponent fix.
+- ssbd_tall's logic power is 22.04 mW against the 21.9 mW goal (r24, layout
+  t2), 143 uW more than release 1.4's layout, and stands in signoff/pending.
+  No power recovery was tried on it yet.
+- ssbd_tall's func setup at SS on cand_credit is +20.6 ps against the +30 ps
+  target (shift hold +13.0 ps at FF). The credit register's window does not
+  hold both targets on the raised capacitance: release 1.4's layout kept
+  setup (+31.9 ps) and missed shift hold (+2.1 ps), and r24's t1 gave +8.5
+  and +18.7 ps. The next tree net up leaves about 30 ps less hold.
+- ssbd_fast's whole sign-off and the own scripts of ssbd_tall and ssbd_fast
+  (scan shift, targets with the SLVT share, the four-state run, hold buffers,
+  spare reach, the CR-1 runs on their netlists) were not run in r24; the
+  table gives "not run in r24" for what they measure.
+- ssbd, ssbd_eco and ssbd_meco keep the released RTL, which sets the held
+  exponent for a candidate lost under its read watch. They stay as released
+  and are not for a new top level.
+- The held-exponent run is not among sign-off's bench runs, since the CR-1
+  and CR-2 design files are at sign-off's maximum of twelve; make cr1-sim and
+  make cr2-sim run it on the patched RTL and on each netlist, and the unit
+  bench of the channel estimate runs on the released RTL only.
+- The full-layer change's corrected repair stage (its reference misses from
+  ssbd_meco's final database) ran once, at 11baddd on a rebuild at 4 threads:
+  its start list held cand_credit's shift hold at FF (-7.1 ps by the layout's
+  timing), and the stage passed with the same slack at its end. It is no
+  longer part of any design's build.
 
-The pending list is empty.
+The pending list holds ssbd_tall's logic power.
 
 
 ## Release 1.5 (in preparation)
 
-Release 1.5 adds ssbd_feco beside the five designs of release 1.4, whose
-RTL, flows and settings it leaves as they were. Against release 1.4 it
-changes:
+Release 1.5 builds ssbd_feco beside the five designs of release 1.4. The
+RTL, flows and settings of ssbd, ssbd_eco and ssbd_meco stay as released.
+Against release 1.4 it changes:
 
 - Change CR-2 (interface specification, change CR-2): every result carries
   the number of results queued before it since rst_n, modulo 2^16, in
@@ -323,23 +319,25 @@ changes:
   of CR-1; rtl/, model/ and the locked bench stay as released. Its runs are
   twelve twins of the CR-1 runs on the released bench and one run to the
   2^16 wrap on a bench copy with larger tables (doc/verification.rst).
-- ssbd_feco (new design): CR-2 as an ECO on every layer of ssbd_meco's
-  routed layout, with ports, pins, outline, top grid and every cell outside
-  the change's region held. Reason: CR-2 needs 16 registers and a clock
-  gate, more than the spare cells hold, and the spares stay for the next
-  metal-only change. The edits are derived by scripts/eco_derive.py from a
-  synthesis of the patched RTL; the plan was reviewed before the layout
-  was kept (doc/design_review.rst, F1 to F10).
-- The change's stages repair hold at FF in scan shift and in func and fail
-  on a new hold miss in either mode by the layout's own timing; the
-  released designs' stages are as they were.
-- Own checks: the hold-buffer count classes an unloaded buffer as such and
-  runs on ssbd_meco; layout-changes and slack-moves measure a change on
-  all layers against its start; the metal-change table reads the DEF's
-  units (its um figures were four times too small).
-- make signoff builds and signs off all six designs, make handoff builds
-  ssbd_feco's views, and CI runs the CR-2 runs on the patched RTL, the
-  CR-2 case on the CR-1 RTL and the derivation's bad case.
+- The held-exponent fix (eco/held_exponent/): the channel estimate holds a
+  candidate's exponent only when the candidate is dispatched to the back end
+  neither lost nor detect-only. Reason: a candidate lost under its read
+  watch set the held exponent, so the later occasions of its track were
+  equalized at the lost window's level (about ten exponent steps off in the
+  failing case), and a lost first candidate after rst_n left the next
+  track's metric at zero. ssbd_tall and ssbd_fast are laid out again with it.
+- ssbd_feco (new design): the base's function with CR-1, CR-2 and the fix,
+  laid out afresh in the base's slot on the updated kit at 1.0 GHz. Reason:
+  it is the layout that would tape out, and it needs both the new registers
+  of CR-2 and the fix. An ECO of CR-2 on every layer of ssbd_meco's layout
+  was built and recorded first (r22, r23); it lacked the fix and is no longer
+  built, and its scripts run at 11baddd.
+- Flow: ssbd_tall's credit branch hangs behind a BUFx2 (setup +20.6 ps,
+  shift hold +13.0 ps), and ssbd_fast repairs setup at global route to a
+  30 ps margin, over its +27 ps target.
+- make signoff builds the base's branch, ssbd_feco and the two derivatives
+  side by side; CI runs the CR-2 runs on ssbd_feco's copy and the
+  held-exponent case on the RTL without the fix.
 
 ## Release 1.4
 
