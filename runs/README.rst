@@ -297,12 +297,12 @@ count. Area is the standard-cell area over the core, with macros.
      - r23_release_record.rst
    * - r24
      - 8e6ca34
-     - the held-exponent fix: ssbd_feco laid out afresh, ssbd_tall and ssbd_fast laid out again (two layouts each), whole sign-off of ssbd_feco (PASS) and ssbd_tall (FAIL, logic power 22.04 mW)
+     - the held-exponent fix: ssbd_feco laid out afresh, ssbd_tall and ssbd_fast laid out again (two layouts each), whole sign-off of ssbd_feco (PASS), ssbd_fast (PASS) and ssbd_tall (FAIL, logic power 22.04 mW)
      - +37.3 feco, +20.6 tall, +40.4 fast (sign-off, SS)
      - 0
      - +12.0 feco, +11.6 tall, +11.8 fast (FF)
      - 0
-     - 0 router, 0 deck (feco, tall)
-     - 75,301 feco, 75,287 tall
-     - 59.1% feco, 59.2% tall
+     - 0 router, 0 deck
+     - 75,301 feco, 75,287 tall, 77,912 fast
+     - 59.1% feco, 59.2% tall, 60.0% fast
      - r24_held_exponent.rst

@@ -60,6 +60,7 @@ Whole sign-off runs, without the record or release bars::
 
   SIGNOFF PASS ssbd_feco: 30 passed; not applicable: frozen, antenna, rebuilt, levels
   SIGNOFF FAIL ssbd_tall (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS ssbd_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 ssbd_feco: logic power 21.885 mW (clock 5.684, sequential 9.261,
 combinational 6.940, leakage 0.078 mW), IR drop 2.24%, 75,301 placed cells
@@ -67,10 +68,15 @@ combinational 6.940, leakage 0.078 mW), IR drop 2.24%, 75,301 placed cells
 markers beyond the stock blocks'. ssbd_tall: logic power 22.04 mW against
 the 21.9 mW goal (release 1.4's layout: 21.897 mW), combinational 7.131 and
 leakage 0.092 mW, IR drop 2.15%, 75,287 placed cells. The miss stands in
-signoff/pending; no power recovery was tried in r24.
+signoff/pending; no power recovery was tried in r24. ssbd_fast: logic power
+24.018 mW against its 24.1 mW goal (clock 6.164, sequential 10.090,
+combinational 7.763, leakage 0.087 mW), IR drop 2.47%, 77,912 placed cells
+(69,064 at synthesis), 60.0% utilization, 0 router violations.
 
-Not run in r24: ssbd_fast's whole sign-off, the own scripts of ssbd_tall
-and ssbd_fast, the record run and the release run.
+Not run in r24: the own scripts of ssbd_tall and ssbd_fast, the record run
+and the release run. make feco-own on ssbd_feco was started after its
+sign-off; its scan shift passed, and the rest had not ended when this
+record was written.
 
 The full-layer change's repair stage
 ------------------------------------

@@ -79,10 +79,11 @@ ran sign-off on each, without the record or release bars:
 
     SIGNOFF PASS ssbd_feco: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF FAIL ssbd_tall (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ssbd_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 ssbd_tall fails its logic power goal (22.04 mW against 21.9 mW), which
-stands in signoff/pending. ssbd_fast's whole sign-off and the project's own
-scripts on ssbd_tall and ssbd_fast were not run in r24. The record run and
+stands in signoff/pending. The project's own scripts on ssbd_tall and
+ssbd_fast were not run in r24. The record run and
 the release run of all six designs have not been run, so release 1.5 is not
 signed off and release 1.4 is the signed-off release. Run r23, which
 recorded release 1.5's earlier ssbd_feco (CR-2 as an ECO on every layer of
@@ -159,18 +160,18 @@ network.
 | Every mode and corner | slack at least 0; base +30 ps setup (SS func), +10 ps hold (FF) | worst setup +30.6 ps (func SS), hold +13.9 ps (func FF), +13.3 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +20.6 ps (func SS), hold +11.6 ps (func and shift FF), cand_credit +13.0 ps (shift FF) | worst setup +40.4 ps (func SS, link inputs), hold +11.8 ps (func and shift FF) | worst setup +37.3 ps (func SS), hold +12.0 ps (func and shift FF), cand_credit +12.3 ps (shift FF) |
 | Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% derates | in the SDC; sdc passes | the same SDC | the same SDC | the same SDC | the same SDC, with the period and the link's shift reference as variables | the same SDC |
 | Sample bus, candidate link, result port | 1.8 ns on fe_clk; 650 ps; 400 ps | met; cand_credit is the worst setup path (+30.6 ps) | met | met | met; cand_credit is the worst setup path (+20.6 ps) | met; the link inputs are the worst setup paths | met; cand_credit is the worst setup path |
-| Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench, workload run) | unchanged RTL | 1,152 cycles (cr1_workload) | 1,152 cycles (cr1_workload, sign-off bench) | not run in r24 | 1,152 cycles (cr2_workload) |
-| Outline | 1.5:1, 52% starting utilization | 216.702 x 144.450 um (1.500:1), 52.0% at the floorplan (52.4% with the spares), 59.0% routed | the same outline, pins and macros | the same; base layers held | 144.396 x 216.540 um (0.667, 31,268 um2), 59.2% routed | not run in r24 | the base's die, macro row and pin order, 59.1% routed |
-| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | the same | the change on M2 to M7 and V1 to V6; V7 to M9 held | signals on M2 to M7, supply pins on M9 | not run in r24 | signals on M2 to M7, supply pins on M9 |
-| Static IR drop | 3% per rail | 2.24% | 2.24% | 2.24% | 2.15% | not run in r24 | 2.24% |
+| Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench, workload run) | unchanged RTL | 1,152 cycles (cr1_workload) | 1,152 cycles (cr1_workload, sign-off bench) | 1,152 cycles (cr1_workload, sign-off bench) | 1,152 cycles (cr2_workload) |
+| Outline | 1.5:1, 52% starting utilization | 216.702 x 144.450 um (1.500:1), 52.0% at the floorplan (52.4% with the spares), 59.0% routed | the same outline, pins and macros | the same; base layers held | 144.396 x 216.540 um (0.667, 31,268 um2), 59.2% routed | the base's die, macro row and pin order, 60.0% routed | the base's die, macro row and pin order, 59.1% routed |
+| Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | the same | the change on M2 to M7 and V1 to V6; V7 to M9 held | signals on M2 to M7, supply pins on M9 | signals on M2 to M7, supply pins on M9 | signals on M2 to M7, supply pins on M9 |
+| Static IR drop | 3% per rail | 2.24% | 2.24% | 2.24% | 2.15% | 2.47% (macros at 2.2 and 1.65 mW) | 2.24% |
 | SLVT share | at most 35% of cells | 4.8% | 4.8% | 4.8% | not run in r24 | not run in r24 | not run in r24 |
-| DRC, LVS | no error beyond a stock block's; clean | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | not run in r24 | 0 markers; LVS passes |
+| DRC, LVS | no error beyond a stock block's; clean | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes |
 | Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,261-2,262), shift run passes | shift run passes | shift run passes; the spare flip-flop that holds the flag stays on its chain | not run in r24 | not run in r24 | not run in r24 |
-| Kit update | no banned cell, under 8% changed | 18 banned instances before the ECO | 0 banned, 42 of 74,901 cells changed (0.06%) | 0 banned; 0 cells added, removed or moved | built on the updated kit | not run in r24 | built on the updated kit |
+| Kit update | no banned cell, under 8% changed | 18 banned instances before the ECO | 0 banned, 42 of 74,901 cells changed (0.06%) | 0 banned; 0 cells added, removed or moved | built on the updated kit | built on the updated kit | built on the updated kit |
 | Hold buffers | at most 5,000 with hold at least +10 ps at FF (release 1.2) | 3,206 (release 1.1: 7,899) | 3,206 and the 17 that the ECO's hold repair added | as the ECO | not run in r24 | not run in r24 | not run in r24 |
 | Spare cells | about 1% of the cell area, in reach of the logic | 1,092 cells in 39 groups, 122.8 um2 (1.0%) | unchanged | 7 used by CR-1 | not run in r24 | not run in r24 | not run in r24 |
-| Logic power | at most 21.9 mW (goal), aim 20.6 mW | 21.62 mW | 21.88 mW | 21.88 mW | 22.04 mW, over the 21.9 mW goal (signoff/pending) | not run in r24 | 21.885 mW (goal 21.9 mW) |
-| Placed standard cells | about 50,000 | 74,901: 1.50 times the plan (66,607 at synthesis) | 74,918 | 74,918 | 75,287 (66,603 at synthesis) | not run in r24 | 75,301 (66,732 at synthesis) |
+| Logic power | at most 21.9 mW (goal), aim 20.6 mW | 21.62 mW | 21.88 mW | 21.88 mW | 22.04 mW, over the 21.9 mW goal (signoff/pending) | at most 24.1 mW (goal at 1.1 GHz): 24.018 mW | 21.885 mW (goal 21.9 mW) |
+| Placed standard cells | about 50,000 | 74,901: 1.50 times the plan (66,607 at synthesis) | 74,918 | 74,918 | 75,287 (66,603 at synthesis) | 77,912 (69,064 at synthesis) | 75,301 (66,732 at synthesis) |
 
 Flat timing across a hierarchy does not apply: the block is flat.
 
@@ -218,12 +219,13 @@ Open, and written down rather than hidden:
 
 - ssbd_fast: the clock repair stage lays the link's hold padding from SLVT
   buffers, but the global route stage's repair takes part of it out and pads
-  again from every buffer, so 41 of the 44 link paths end with RVT buffers
-  too, and the link inputs are the worst class (+32.2 ps against a3's
-  +55.3 ps by the flow). The same step after the global route stage's
-  repair was not tried.
-- ssbd_fast's logic power was 23.947 mW in release 1.4's layout (a9), 153 uW
-  under the 24.1 mW goal; r24's layout t2 has not been measured.
+  again from every buffer, so in release 1.4's layout (a9) 41 of the 44
+  link paths ended with RVT buffers too, and the link inputs were the worst
+  class (+32.2 ps against a3's +55.3 ps by the flow); in r24's t2 they are
+  the worst class at +40.4 ps. The same step after the global route
+  stage's repair was not tried.
+- ssbd_fast's logic power is 24.018 mW (r24, layout t2), 82 uW under the
+  24.1 mW goal (release 1.4's layout: 23.947 mW).
 - The released designs' flow repairs hold in func only. Trial a6 of
   ssbd_fast left a spare flip-flop's SE pin at +8.5 ps of shift hold at
   FF; the kept layout has +12.6 ps, but nothing in their flow guards the
@@ -232,9 +234,8 @@ Open, and written down rather than hidden:
 - ssbd_meco holds one hold buffer (hold14517) whose load the metal-only
   change moved, so it drives nothing; sign-off passes it, and the
   hold-buffer count now gives it a class of its own (unloaded).
-- ssbd_fast is over the planned size too: 68,773 cells at synthesis and
-  77,254 placed, 2,299 and 2,336 more than ssbd_meco, from synthesis at
-  0.909 ns.
+- ssbd_fast is over the planned size too: 69,064 cells at synthesis and
+  77,912 placed (r24), from synthesis at 0.909 ns.
 
 - ssbd_tall's floorplan was judged at global route without a congestion
   map, since the layout's router reports overflowing edges only and found
@@ -285,7 +286,7 @@ Open, and written down rather than hidden:
   hold both targets on the raised capacitance: release 1.4's layout kept
   setup (+31.9 ps) and missed shift hold (+2.1 ps), and r24's t1 gave +8.5
   and +18.7 ps. The next tree net up leaves about 30 ps less hold.
-- ssbd_fast's whole sign-off and the own scripts of ssbd_tall and ssbd_fast
+- The own scripts of ssbd_tall and ssbd_fast
   (scan shift, targets with the SLVT share, the four-state run, hold buffers,
   spare reach, the CR-1 runs on their netlists) were not run in r24; the
   table gives "not run in r24" for what they measure.
