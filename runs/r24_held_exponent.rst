@@ -74,9 +74,20 @@ combinational 7.763, leakage 0.087 mW), IR drop 2.47%, 77,912 placed cells
 (69,064 at synthesis), 60.0% utilization, 0 router violations.
 
 Not run in r24: the own scripts of ssbd_tall and ssbd_fast, the record run
-and the release run. make feco-own on ssbd_feco was started after its
-sign-off; its scan shift passed, and the rest had not ended when this
-record was written.
+and the release run.
+
+make feco-own on ssbd_feco passed in full::
+
+  SCAN PASS        8 chains: 183 (fe_clk), 2,263 to 2,264 (clk), 0 bits wrong
+  CR-2 runs        12 twins on the fixed RTL and on the final netlist, and
+                   cr2_sequence and cr2_held_exponent on the bench copy, pass
+  HELD EXPONENT CASE PASS on the CR-1 and CR-2 RTL without the fix
+  TARGETS PASS     SLVT 5.7% of 75,301 cells, combiner loop assertion in 24 runs
+  XCHECK PASS      no unknown control output after reset
+  floorplan check  0 failed
+  HOLD BUFFERS PASS: 2,931 classified
+  BANNED PASS      no banned instance
+  spare reach      39 groups, nearest group centre at most 20.5 um
 
 The full-layer change's repair stage
 ------------------------------------
