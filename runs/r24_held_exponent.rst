@@ -100,3 +100,8 @@ stage then refused cand_credit's shift hold (-7.1 ps by the layout's timing).
 With the clocks propagated (11baddd) the start list holds that one miss
 (-7.07 ps) and the stage passed with -7.1 ps at its end. No design is built
 by this stage any more.
+
+make feco-handoff built ssbd_feco's views from this layout, and its pin
+order check passed (204 signal pins, the abstract agrees). CI's script
+(.ci/run with an empty HOME) passed on 2af435e, whose code is that of
+8e6ca34, in about 40 minutes beside the runs above.

@@ -290,8 +290,9 @@ Open, and written down rather than hidden:
 - The own scripts of ssbd_tall and ssbd_fast had not ended for r24
   (scan shift, targets with the SLVT share, the four-state run, hold buffers,
   spare reach, the CR-1 runs on their netlists); the table gives "not run
-  in r24" for what they measure. The hand-off views of the three layouts
-  were not built in r24.
+  in r24" for what they measure. ssbd_feco's hand-off views were built
+  (make feco-handoff, pin order check passed); those of ssbd_tall and
+  ssbd_fast were not built in r24.
 - ssbd, ssbd_eco and ssbd_meco keep the released RTL, which sets the held
   exponent for a candidate lost under its read watch. They stay as released
   and are not for a new top level.
