@@ -73,8 +73,8 @@ signoff/pending; no power recovery was tried in r24. ssbd_fast: logic power
 combinational 7.763, leakage 0.087 mW), IR drop 2.47%, 77,912 placed cells
 (69,064 at synthesis), 60.0% utilization, 0 router violations.
 
-Not run in r24: the own scripts of ssbd_tall and ssbd_fast, the record run
-and the release run.
+Not run in r24: the hand-off views of ssbd_tall and ssbd_fast, the record
+run and the release run.
 
 make feco-own on ssbd_feco passed in full::
 
@@ -105,3 +105,10 @@ make feco-handoff built ssbd_feco's views from this layout, and its pin
 order check passed (204 signal pins, the abstract agrees). CI's script
 (.ci/run with an empty HOME) passed on 2af435e, whose code is that of
 8e6ca34, in about 40 minutes beside the runs above.
+
+make tall-own and make fast-own passed in full: scan shift through 8 chains
+(183; 2,261 to 2,262) with 0 bits wrong, the CR-1 runs and cr1_held_exponent
+on the fixed RTL and on each final netlist, TARGETS PASS (SLVT 8.0% and
+7.6%), XCHECK PASS, the floorplan check (0 failed), HOLD BUFFERS PASS (3,077
+and 3,509 classified), BANNED PASS, and spare reach (40 groups within
+19.6 um, 39 groups within 21.2 um), with ssbd_fast's comparison bad case.

@@ -82,8 +82,7 @@ ran sign-off on each, without the record or release bars:
     SIGNOFF PASS ssbd_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 ssbd_tall fails its logic power goal (22.04 mW against 21.9 mW), which
-stands in signoff/pending. The project's own scripts on ssbd_tall and
-ssbd_fast had not ended when this was written; ssbd_feco's passed in full
+stands in signoff/pending. The project's own scripts passed on all three
 (runs/r24_held_exponent.rst). The record run and
 the release run of all six designs have not been run, so release 1.5 is not
 signed off and release 1.4 is the signed-off release. Run r23, which
@@ -165,12 +164,12 @@ network.
 | Outline | 1.5:1, 52% starting utilization | 216.702 x 144.450 um (1.500:1), 52.0% at the floorplan (52.4% with the spares), 59.0% routed | the same outline, pins and macros | the same; base layers held | 144.396 x 216.540 um (0.667, 31,268 um2), 59.2% routed | the base's die, macro row and pin order, 60.0% routed | the base's die, macro row and pin order, 59.1% routed |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | the same | the change on M2 to M7 and V1 to V6; V7 to M9 held | signals on M2 to M7, supply pins on M9 | signals on M2 to M7, supply pins on M9 | signals on M2 to M7, supply pins on M9 |
 | Static IR drop | 3% per rail | 2.24% | 2.24% | 2.24% | 2.15% | 2.47% (macros at 2.2 and 1.65 mW) | 2.24% |
-| SLVT share | at most 35% of cells | 4.8% | 4.8% | 4.8% | not run in r24 | not run in r24 | 5.7% |
+| SLVT share | at most 35% of cells | 4.8% | 4.8% | 4.8% | 8.0% | 7.6% | 5.7% |
 | DRC, LVS | no error beyond a stock block's; clean | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes |
-| Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,261-2,262), shift run passes | shift run passes | shift run passes; the spare flip-flop that holds the flag stays on its chain | not run in r24 | not run in r24 | 8 chains (183, 2,263-2,264), shift run passes |
+| Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,261-2,262), shift run passes | shift run passes | shift run passes; the spare flip-flop that holds the flag stays on its chain | 8 chains (183, 2,261-2,262), shift run passes | 8 chains (183, 2,261-2,262), shift run passes | 8 chains (183, 2,263-2,264), shift run passes |
 | Kit update | no banned cell, under 8% changed | 18 banned instances before the ECO | 0 banned, 42 of 74,901 cells changed (0.06%) | 0 banned; 0 cells added, removed or moved | built on the updated kit | built on the updated kit | built on the updated kit |
-| Hold buffers | at most 5,000 with hold at least +10 ps at FF (release 1.2) | 3,206 (release 1.1: 7,899) | 3,206 and the 17 that the ECO's hold repair added | as the ECO | not run in r24 | not run in r24 | 2,931 |
-| Spare cells | about 1% of the cell area, in reach of the logic | 1,092 cells in 39 groups, 122.8 um2 (1.0%) | unchanged | 7 used by CR-1 | not run in r24 | not run in r24 | 39 groups, every cell within 20.5 um of a group; none used |
+| Hold buffers | at most 5,000 with hold at least +10 ps at FF (release 1.2) | 3,206 (release 1.1: 7,899) | 3,206 and the 17 that the ECO's hold repair added | as the ECO | 3,077 | 3,509 | 2,931 |
+| Spare cells | about 1% of the cell area, in reach of the logic | 1,092 cells in 39 groups, 122.8 um2 (1.0%) | unchanged | 7 used by CR-1 | 40 groups, every cell within 19.6 um of a group | 39 groups, every cell within 21.2 um of a group | 39 groups, every cell within 20.5 um of a group; none used |
 | Logic power | at most 21.9 mW (goal), aim 20.6 mW | 21.62 mW | 21.88 mW | 21.88 mW | 22.04 mW, over the 21.9 mW goal (signoff/pending) | at most 24.1 mW (goal at 1.1 GHz): 24.018 mW | 21.885 mW (goal 21.9 mW) |
 | Placed standard cells | about 50,000 | 74,901: 1.50 times the plan (66,607 at synthesis) | 74,918 | 74,918 | 75,287 (66,603 at synthesis) | 77,912 (69,064 at synthesis) | 75,301 (66,732 at synthesis) |
 
@@ -287,12 +286,8 @@ Open, and written down rather than hidden:
   hold both targets on the raised capacitance: release 1.4's layout kept
   setup (+31.9 ps) and missed shift hold (+2.1 ps), and r24's t1 gave +8.5
   and +18.7 ps. The next tree net up leaves about 30 ps less hold.
-- The own scripts of ssbd_tall and ssbd_fast had not ended for r24
-  (scan shift, targets with the SLVT share, the four-state run, hold buffers,
-  spare reach, the CR-1 runs on their netlists); the table gives "not run
-  in r24" for what they measure. ssbd_feco's hand-off views were built
-  (make feco-handoff, pin order check passed); those of ssbd_tall and
-  ssbd_fast were not built in r24.
+- ssbd_feco's hand-off views were built in r24 (make feco-handoff, pin
+  order check passed); those of ssbd_tall and ssbd_fast were not.
 - ssbd, ssbd_eco and ssbd_meco keep the released RTL, which sets the held
   exponent for a candidate lost under its read watch. They stay as released
   and are not for a new top level.
