@@ -72,6 +72,7 @@ foreach iterm $shallow_pins {
 # checks it: its case analysis stays lifted while slew is repaired.
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 read_sdc $::env(SDC_FUNC)
+skip_setup_repair
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 
 # Hold repair keeps the setup margin too. Without it, the padding behind the

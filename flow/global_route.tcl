@@ -32,6 +32,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
 read_sdc $::env(SDC_FUNC)
+skip_setup_repair
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ROUTE_SETUP_MARGIN)
 detailed_placement

@@ -14,6 +14,37 @@ proc corner_libs {corner} {
   return $libs
 }
 
+# SETUP REPAIR
+# The output ports in REPAIR_SKIP_OUTPUTS are left out of setup repair
+# before detailed routing (a false path for setup alone, in the repair
+# stage's own session). Such a port's setup is set by its register's clock
+# branch, which the tree fixes. The port's driver becomes
+# REPAIR_SKIP_DRIVER, which must have the driver's function, and neither it
+# nor the register behind it is changed by repair. Sign-off and the final
+# stage time the port with the constraints as written.
+proc skip_setup_repair {} {
+  if {![info exists ::env(REPAIR_SKIP_OUTPUTS)] || $::env(REPAIR_SKIP_OUTPUTS) eq ""} {
+    return
+  }
+  set ports [get_ports $::env(REPAIR_SKIP_OUTPUTS)]
+  set_false_path -setup -to $ports
+  foreach port $ports {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      if {[get_name [get_lib_cells -of_objects $cell]] ne $::env(REPAIR_SKIP_DRIVER)} {
+        replace_cell $cell [lindex [get_lib_cells */$::env(REPAIR_SKIP_DRIVER)] 0]
+      }
+      set_dont_touch $cell
+      foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+        foreach source [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"] {
+          set_dont_touch [get_cells -of_objects $source]
+        }
+      }
+      puts "setup repair leaves [get_full_name $port] out, and keeps [get_full_name $cell] ([get_name [get_lib_cells -of_objects $cell]])"
+    }
+  }
+}
+
 read_lef $::env(TECH_LEF)
 foreach vt $::env(VT_TAGS) {
   read_lef [glob $::env(LEF_DIR)/asap7sc7p5t_28_${vt}_1x_*.lef]

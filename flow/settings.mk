@@ -175,6 +175,10 @@ PORT_BUFFER = BUFx4_ASAP7_75t_R
 ROUTING_ADJUSTMENT = 0.3
 CLOCK_ROUTING_LAYERS =
 ROUTE_SETUP_MARGIN = 20
+# Output ports whose setup the repairs before detailed routing leave out, and
+# the cell that their drivers keep (flow/load.tcl, skip_setup_repair).
+REPAIR_SKIP_OUTPUTS =
+REPAIR_SKIP_DRIVER =
 
 # DETAILED ROUTE
 # A route that has not closed in this time (s) stops with its faults left.

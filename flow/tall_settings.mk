@@ -44,12 +44,27 @@ PIN_ORDER = build/flow/pins/pin_order.csv
 # On the raised capacitance the credit register's window (func setup against
 # the clock pin, shift hold against the mean arrival) is too short for both
 # targets. The branch hangs on the tree net that brings it by 225 ps behind
-# a BUFx2, which is lighter on its tap than the BUFx16f: +20.6 ps of setup
-# and +13.0 ps of shift hold at FF (layout t2 of run r24). The same net
-# behind a BUFx4 gave +8.5 and +18.7 ps (t1), and the next net up leaves
-# about 30 ps less hold, under the +10 ps target.
+# a BUFx2, which is lighter on its tap than the BUFx16f: +18.4 ps of setup
+# and +13.4 ps of shift hold at FF (trial p5 of run r25; +20.6 and +13.0 ps
+# in run r24 before the setup repair below). The same net behind a BUFx4
+# gave +8.5 and +18.7 ps (r24, t1), and the next net up leaves about 30 ps
+# less hold, under the +10 ps target.
 CTS_CREDIT_LATENCY = 225
 CTS_CREDIT_BUFFER = BUFx2_ASAP7_75t_SL
+
+# SETUP REPAIR
+# Before detailed routing the estimate reads the credit branch about 28 ps
+# later than extraction does (223 against 194 ps at SS), so cand_credit
+# failed at the global route's repair as its one failing end, and that
+# repair then sized every cell for it: the layout ended with 6,003 SLVT
+# cells against the 4,566 that the tree's repair left, and 22.04 mW. The
+# port is left out of the repairs before detailed routing, with its driver
+# held at an INVx4 SLVT: the global route's repair then finds no failing
+# end, and the layout ends with 4,255 SLVT cells and 21.854 mW (run r25,
+# trial p5). The INVx5 that repair chose loads the register's output more
+# and gave 3.4 ps less setup (trial p3).
+REPAIR_SKIP_OUTPUTS = cand_credit
+REPAIR_SKIP_DRIVER = INVx4_ASAP7_75t_SL
 
 # FLOORPLAN CHECK
 # The derivative's outline targets and the base's pin order.
