@@ -306,3 +306,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 75,301 feco, 75,287 tall, 77,912 fast
      - 59.1% feco, 59.2% tall, 60.0% fast
      - r24_held_exponent.rst
+   * - r25
+     - 6322137 (p0); 69b92c5 holds p5's settings
+     - ssbd_tall's logic power: the rebuilt r24 layout (p0) and trials p1 to p5 of its setup repair, routed to GDS; sign-off's power, goals and slack checks on p0, p3 and p5
+     - +20.6 p0, +15.0 p3, +18.4 p5 (sign-off, SS, cand_credit)
+     - 0
+     - +11.6 p0, +11.3 p3, +13.3 p5 (FF)
+     - no congestion report written
+     - 0 router
+     - 75,137 p5 (without fill, decap and taps)
+     - 59.3% p5
+     - r25_tall_power.rst
