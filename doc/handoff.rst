@@ -187,8 +187,7 @@ base's order, so the pin order file differs from the base's in the positions
 alone. The floorplan check compares the placed pins with the base's order
 on every edge, and the views' own check compares them with the abstract.
 Its supply pins are the M9 straps, seven of VDD and six of VSS, 216.5 um
-long. The build of layout A3 (run r16), the layout that release 1.3
-records, gave::
+long. The build in run r26, release 1.5's record, gave::
 
   PIN ORDER PASS: 204 signal pins match the layout (west 69, north 52, east 66, south 17), abstract agrees
   Liberty views ordered slow > typical > fast at cand_credit
@@ -196,8 +195,8 @@ records, gave::
 ================================= ========== ========== ==========
 cand_credit from clk (ps), tall   slow       typical    fast
 ================================= ========== ========== ==========
-late, clock-to-output             264.8      207.6      176.7
-early, clock-to-output            252.8      198.7      169.0
+late, clock-to-output             282.9      219.7      184.7
+early, clock-to-output            268.5      208.9      175.9
 ================================= ========== ========== ==========
 
 Speed grade
@@ -231,8 +230,8 @@ constraints carry in their first lines (``set ::env(SSBD_CLK_PERIOD) 909``
 and ``set ::env(SSBD_CAND_SHIFT_REFERENCE) pin``), so that they read as
 signed off without the project's settings. The resolved constraints state
 the 909 ps period, and in shift they time the candidate link from the clock
-pin. Its pins are the base's in the base's order. The build of layout a9
-(run r19) gave::
+pin. Its pins are the base's in the base's order. The build in run r26,
+release 1.5's record, gave::
 
   PIN ORDER PASS: 204 signal pins match the layout (west 69, north 52, east 66, south 17), abstract agrees
   Liberty views ordered slow > typical > fast at cand_credit
@@ -240,13 +239,13 @@ pin. Its pins are the base's in the base's order. The build of layout a9
 ================================= ========== ========== ==========
 cand_credit from clk (ps), fast   slow       typical    fast
 ================================= ========== ========== ==========
-late, clock-to-output             152.6      111.5      87.9
-early, clock-to-output            141.3      105.5      84.6
+late, clock-to-output             146.7      108.4      86.8
+early, clock-to-output            137.1      103.5      83.3
 ================================= ========== ========== ==========
 
 At 0.909 ns the searcher's channel takes 650 ps of the 909 ps, and the
-slow view's 152.6 ps leaves 76 ps after the 30 ps uncertainty, without the
-derates (sign-off: +66.9 ps).
+slow view's 146.7 ps leaves 82 ps after the 30 ps uncertainty, without the
+derates.
 
 Known limits
 ------------

@@ -70,26 +70,31 @@ The run records are in runs/.
 
 ## Status
 
-Release 1.5 is **in preparation**, at this commit's parent's flow
-(8e6ca34). A candidate that is lost under its read watch set the channel
-estimate's held exponent in every design, so the layouts that a top level
-takes (ssbd_feco, ssbd_tall and ssbd_fast) are built again with the
-held-exponent fix. Run r24 (runs/r24_held_exponent.rst) laid them out and
-ran sign-off on each, without the record or release bars:
+Release 1.5 is **recorded, not yet signed off**: the flow of its six
+designs is at 69b92c5, and run r26 recorded their figures
+(runs/signoff.csv, runs/r26_release_record.rst). A candidate that is lost under its read
+watch set the channel estimate's held exponent in every design, so the
+layouts that a top level takes (ssbd_feco, ssbd_tall and ssbd_fast) are
+built again with the held-exponent fix, and ssbd_tall's repairs before
+detailed routing leave cand_credit out of setup repair (run r25,
+runs/r25_tall_power.rst). One call of
+`make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh clone of
+c4b2907, with build/ linked to an empty folder and the locked limits
+beside it, rebuilt all six designs from the RTL to GDS, ran the project's
+own scripts and the hand-off views of each, wrote runs/signoff.csv and
+gave (exit 0 after 11,452 s):
 
-    SIGNOFF PASS ssbd_feco: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-    SIGNOFF FAIL ssbd_tall (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels
-    SIGNOFF PASS ssbd_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ssbd_feco: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS ssbd_tall: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS ssbd_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS ssbd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS ssbd_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS ssbd_meco: 30 passed; not applicable: antenna, rebuilt, levels, record
 
-ssbd_tall fails its logic power goal (22.04 mW against 21.9 mW), which
-stands in signoff/pending. The project's own scripts passed on all three
-(runs/r24_held_exponent.rst). The record run and
-the release run of all six designs have not been run, so release 1.5 is not
-signed off and release 1.4 is the signed-off release. Run r23, which
-recorded release 1.5's earlier ssbd_feco (CR-2 as an ECO on every layer of
-ssbd_meco's layout, without the fix), is superseded; its rows for ssbd_feco
-in runs/signoff.csv are that design's and will be rewritten by the next
-record.
+The record check is not applicable in a run that writes the record. The
+base, ssbd_eco and ssbd_meco came out byte for byte as in release 1.4's
+runs. The release run, which compares every figure with this record, has
+not been run, so release 1.4 is the signed-off release.
 
 Release 1.4 is **signed off**: commit 90a889e, with five designs, the
 speed grade ssbd_fast (1.1 GHz in the base's slot) beside the four of
@@ -154,24 +159,24 @@ at 1.1 GHz, 153 uW under its goal of 24.1 mW (the same energy per cycle). The po
 specification gives release 1.1's figures by component, unit and clock
 network.
 
-| Target | Limit | Base ssbd (r17 = r18 = r14) | ECO ssbd_eco (r17 = r18 = r14, new capacitance) | Metal-only ssbd_meco (r17 = r18 = r14, new capacitance) | Tall ssbd_tall (r24 layout t2, with the fix, new capacitance) | Fast ssbd_fast (r24 layout t2, with the fix, new capacitance) | ssbd_feco (r24, with CR-1, CR-2 and the fix, new capacitance) |
+| Target | Limit | Base ssbd (r17 = r18 = r14) | ECO ssbd_eco (r17 = r18 = r14, new capacitance) | Metal-only ssbd_meco (r17 = r18 = r14, new capacitance) | Tall ssbd_tall (r26 record = r25 trial p5, with the fix, new capacitance) | Fast ssbd_fast (r26 record = r24 layout t2, with the fix, new capacitance) | ssbd_feco (r26 record = r24, with CR-1, CR-2 and the fix, new capacitance) |
 |---|---|---|---|---|---|---|---|
-| Core clock at SS, func | 1.000 ns | setup +30.6 ps, hold +40.9 ps | setup +23.2 ps, hold +41.4 ps | setup +23.2 ps, hold +41.4 ps | setup +20.6 ps (cand_credit, under the +30 ps target) | 0.909 ns: setup +40.4 ps (target +27 ps), from sign-off's timing checks alone | setup +37.3 ps (cand_credit), hold +39.4 ps |
-| Every mode and corner | slack at least 0; base +30 ps setup (SS func), +10 ps hold (FF) | worst setup +30.6 ps (func SS), hold +13.9 ps (func FF), +13.3 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +20.6 ps (func SS), hold +11.6 ps (func and shift FF), cand_credit +13.0 ps (shift FF) | worst setup +40.4 ps (func SS, link inputs), hold +11.8 ps (func and shift FF) | worst setup +37.3 ps (func SS), hold +12.0 ps (func and shift FF), cand_credit +12.3 ps (shift FF) |
+| Core clock at SS, func | 1.000 ns | setup +30.6 ps, hold +40.9 ps | setup +23.2 ps, hold +41.4 ps | setup +23.2 ps, hold +41.4 ps | setup +18.4 ps (cand_credit, under the +30 ps target) | 0.909 ns: setup +40.4 ps (target +27 ps), from sign-off's timing checks alone | setup +37.3 ps (cand_credit), hold +39.4 ps |
+| Every mode and corner | slack at least 0; base +30 ps setup (SS func), +10 ps hold (FF) | worst setup +30.6 ps (func SS), hold +13.9 ps (func FF), +13.3 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +18.4 ps (func SS), hold +13.3 ps (func and shift FF), cand_credit +13.4 ps (shift FF) | worst setup +40.4 ps (func SS, link inputs), hold +11.8 ps (func and shift FF) | worst setup +37.3 ps (func SS), hold +12.0 ps (func and shift FF), cand_credit +12.3 ps (shift FF) |
 | Uncertainty, OCV | 30 ps setup, 10 ps hold, 5% derates | in the SDC; sdc passes | the same SDC | the same SDC | the same SDC | the same SDC, with the period and the link's shift reference as variables | the same SDC |
-| Sample bus, candidate link, result port | 1.8 ns on fe_clk; 650 ps; 400 ps | met; cand_credit is the worst setup path (+30.6 ps) | met | met | met; cand_credit is the worst setup path (+20.6 ps) | met; the link inputs are the worst setup paths | met; cand_credit is the worst setup path |
+| Sample bus, candidate link, result port | 1.8 ns on fe_clk; 650 ps; 400 ps | met; cand_credit is the worst setup path (+30.6 ps) | met | met | met; cand_credit is the worst setup path (+18.4 ps) | met; the link inputs are the worst setup paths | met; cand_credit is the worst setup path |
 | Throughput | one candidate per 1,152 cycles | 1,152 cycles (bench, workload run) | unchanged RTL | 1,152 cycles (cr1_workload) | 1,152 cycles (cr1_workload, sign-off bench) | 1,152 cycles (cr1_workload, sign-off bench) | 1,152 cycles (cr2_workload) |
-| Outline | 1.5:1, 52% starting utilization | 216.702 x 144.450 um (1.500:1), 52.0% at the floorplan (52.4% with the spares), 59.0% routed | the same outline, pins and macros | the same; base layers held | 144.396 x 216.540 um (0.667, 31,268 um2), 59.2% routed | the base's die, macro row and pin order, 60.0% routed | the base's die, macro row and pin order, 59.1% routed |
+| Outline | 1.5:1, 52% starting utilization | 216.702 x 144.450 um (1.500:1), 52.0% at the floorplan (52.4% with the spares), 59.0% routed | the same outline, pins and macros | the same; base layers held | 144.396 x 216.540 um (0.667, 31,268 um2), 59.1% routed | the base's die, macro row and pin order, 60.0% routed | the base's die, macro row and pin order, 59.1% routed |
 | Routing layers | signals M1 to M7, power M8 and M9 | signals on M2 to M7, supply pins on M9 | the same | the change on M2 to M7 and V1 to V6; V7 to M9 held | signals on M2 to M7, supply pins on M9 | signals on M2 to M7, supply pins on M9 | signals on M2 to M7, supply pins on M9 |
 | Static IR drop | 3% per rail | 2.24% | 2.24% | 2.24% | 2.15% | 2.47% (macros at 2.2 and 1.65 mW) | 2.24% |
-| SLVT share | at most 35% of cells | 4.8% | 4.8% | 4.8% | 8.0% | 7.6% | 5.7% |
+| SLVT share | at most 35% of cells | 4.8% | 4.8% | 4.8% | 5.7% | 7.6% | 5.7% |
 | DRC, LVS | no error beyond a stock block's; clean | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes | 0 markers; LVS passes |
 | Scan | every flop on a chain, shift through each | 8 chains (183, 7 x 2,261-2,262), shift run passes | shift run passes | shift run passes; the spare flip-flop that holds the flag stays on its chain | 8 chains (183, 2,261-2,262), shift run passes | 8 chains (183, 2,261-2,262), shift run passes | 8 chains (183, 2,263-2,264), shift run passes |
 | Kit update | no banned cell, under 8% changed | 18 banned instances before the ECO | 0 banned, 42 of 74,901 cells changed (0.06%) | 0 banned; 0 cells added, removed or moved | built on the updated kit | built on the updated kit | built on the updated kit |
-| Hold buffers | at most 5,000 with hold at least +10 ps at FF (release 1.2) | 3,206 (release 1.1: 7,899) | 3,206 and the 17 that the ECO's hold repair added | as the ECO | 3,077 | 3,509 | 2,931 |
+| Hold buffers | at most 5,000 with hold at least +10 ps at FF (release 1.2) | 3,206 (release 1.1: 7,899) | 3,206 and the 17 that the ECO's hold repair added | as the ECO | 3,124 | 3,509 | 2,931 |
 | Spare cells | about 1% of the cell area, in reach of the logic | 1,092 cells in 39 groups, 122.8 um2 (1.0%) | unchanged | 7 used by CR-1 | 40 groups, every cell within 19.6 um of a group | 39 groups, every cell within 21.2 um of a group | 39 groups, every cell within 20.5 um of a group; none used |
-| Logic power | at most 21.9 mW (goal), aim 20.6 mW | 21.62 mW | 21.88 mW | 21.88 mW | 22.04 mW, over the 21.9 mW goal (signoff/pending) | at most 24.1 mW (goal at 1.1 GHz): 24.018 mW | 21.885 mW (goal 21.9 mW) |
-| Placed standard cells | about 50,000 | 74,901: 1.50 times the plan (66,607 at synthesis) | 74,918 | 74,918 | 75,287 (66,603 at synthesis) | 77,912 (69,064 at synthesis) | 75,301 (66,732 at synthesis) |
+| Logic power | at most 21.9 mW (goal), aim 20.6 mW | 21.62 mW | 21.88 mW | 21.88 mW | 21.854 mW (goal 21.9 mW) | at most 24.1 mW (goal at 1.1 GHz): 24.018 mW | 21.885 mW (goal 21.9 mW) |
+| Placed standard cells | about 50,000 | 74,901: 1.50 times the plan (66,607 at synthesis) | 74,918 | 74,918 | 75,118 (66,603 at synthesis) | 77,912 (69,064 at synthesis) | 75,301 (66,732 at synthesis) |
 
 Flat timing across a hierarchy does not apply: the block is flat.
 
@@ -210,8 +215,10 @@ the interface, its bench runs (the patched RTL and ssbd_feco's netlist
 pass, the CR-1 RTL fails where CR-2 shows), its 36 mutants (all killed) and
 the coverage of its lines. The held-exponent fix as a patch of RTL and
 model, its run (held_exponent) that fails on the CR-1 and CR-2 RTL and passes
-with the fix, and ssbd_feco laid out afresh with CR-1, CR-2 and the fix, with
-SIGNOFF PASS in r24 (without the record and release bars). The full-layer
+with the fix, and ssbd_feco laid out afresh with CR-1, CR-2 and the fix;
+ssbd_tall and ssbd_fast laid out again with the fix, ssbd_tall under its
+power goal (r25); release 1.5's record (r26): SIGNOFF PASS on all six
+designs from a clean checkout, their own scripts and hand-off views. The full-layer
 ECO of CR-2 on ssbd_meco's layout (plan, review F1 to F10, stages, sign-off
 and record r23) is superseded by that layout; its scripts run at 11baddd.
 
@@ -276,18 +283,20 @@ Open, and written down rather than hidden:
   such as scan_en) that OpenROAD's command lacks; tools/README.rst names it.
   A portable flow needs a hook in tools/ in its place.
 
-- Release 1.5: the record run and then the release run of all six designs,
-  each from a clean checkout, have not been run with the held-exponent fix.
-- ssbd_tall's logic power is 22.04 mW against the 21.9 mW goal (r24, layout
-  t2), 143 uW more than release 1.4's layout, and stands in signoff/pending.
-  No power recovery was tried on it yet.
-- ssbd_tall's func setup at SS on cand_credit is +20.6 ps against the +30 ps
-  target (shift hold +13.0 ps at FF). The credit register's window does not
-  hold both targets on the raised capacitance: release 1.4's layout kept
-  setup (+31.9 ps) and missed shift hold (+2.1 ps), and r24's t1 gave +8.5
-  and +18.7 ps. The next tree net up leaves about 30 ps less hold.
-- ssbd_feco's hand-off views were built in r24 (make feco-handoff, pin
-  order check passed); those of ssbd_tall and ssbd_fast were not.
+- Release 1.5: the record run passed (r26); the release run of all six
+  designs from a clean checkout of the commit that carries the record has
+  not been run.
+- ssbd_tall's func setup at SS on cand_credit is +18.4 ps against the +30 ps
+  target (shift hold +13.4 ps at FF, r26). The credit register's window
+  does not hold both targets on the raised capacitance: release 1.4's
+  layout kept setup (+31.9 ps) and missed shift hold (+2.1 ps), r24's t1
+  gave +8.5 and +18.7 ps, and the next tree net up leaves about 30 ps less
+  hold. Its limits count the link in scan shift from the mean clock
+  arrival, as the base's do; ssbd_fast's count it from the clock pin.
+- ssbd_tall's logic power is 21.854 mW, 46 uW under its 21.9 mW goal (r26).
+  Its repairs before detailed routing leave cand_credit's setup to the
+  clock branch and a fixed INVx4 SLVT driver: a change there is seen only
+  by the final stage's timing and by sign-off.
 - ssbd, ssbd_eco and ssbd_meco keep the released RTL, which sets the held
   exponent for a candidate lost under its read watch. They stay as released
   and are not for a new top level.
@@ -301,7 +310,7 @@ Open, and written down rather than hidden:
   timing), and the stage passed with the same slack at its end. It is no
   longer part of any design's build.
 
-The pending list holds ssbd_tall's logic power.
+The pending list is empty.
 
 
 ## Release 1.5 (in preparation)
@@ -331,9 +340,16 @@ Against release 1.4 it changes:
   of CR-2 and the fix. An ECO of CR-2 on every layer of ssbd_meco's layout
   was built and recorded first (r22, r23); it lacked the fix and is no longer
   built, and its scripts run at 11baddd.
-- Flow: ssbd_tall's credit branch hangs behind a BUFx2 (setup +20.6 ps,
-  shift hold +13.0 ps), and ssbd_fast repairs setup at global route to a
-  30 ps margin, over its +27 ps target.
+- Flow: ssbd_tall's credit branch hangs behind a BUFx2, and its repairs
+  before detailed routing leave cand_credit out of setup repair with the
+  port's driver held at an INVx4 SLVT (flow/load.tcl, skip_setup_repair;
+  REPAIR_SKIP_OUTPUTS and REPAIR_SKIP_DRIVER, empty for the other designs).
+  Reason: the estimate before detailed routing reads the credit branch
+  28 ps later than extraction, so the port was the one failing end at the
+  global route's repair, which then sized every cell for it and left
+  1,437 more SLVT cells and 22.04 mW against the 21.9 mW goal (run r25).
+  ssbd_fast repairs setup at global route to a 30 ps margin, over its
+  +27 ps target.
 - make signoff builds the base's branch, ssbd_feco and the two derivatives
   side by side; CI runs the CR-2 runs on ssbd_feco's copy and the
   held-exponent case on the RTL without the fix.
@@ -509,7 +525,7 @@ versions and the steps they run.
     make meco            # metal-only change CR-1 on the ECO layout, GDS and its checks
     make cr2             # RTL and model with CR-1 and CR-2, patched copies in build/cr2
     make cr2-sim         # the CR-2 runs on the patched RTL (or NETLIST=), the wrap on the bench copy
-    make feco            # change CR-2 on all layers of ssbd_meco's layout, GDS and proofs
+    make feco-gds        # ssbd_feco (CR-1, CR-2 and the fix) laid out afresh to GDS
     make feco-own        # the project's own scripts on ssbd_feco
     make hold-buffers    # hold buffers of the final layout by the endpoint they repair
     make tall-place      # the tall derivative ssbd_tall through placement repair
