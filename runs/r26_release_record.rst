@@ -132,5 +132,11 @@ Not run
 -------
 
 The release run with the release bars, which compares every figure with
-this record, was not run in this session. CI's script was not run by hand
-on this commit.
+this record, was not run in this session.
+
+CI
+--
+
+.ci/run on a clean clone of 964763a (the commit that carries this record),
+with an empty HOME and the locked limits beside it, ended with exit 0
+after 1,394 s, with nothing else on the machine.

@@ -94,7 +94,9 @@ gave (exit 0 after 11,452 s):
 The record check is not applicable in a run that writes the record. The
 base, ssbd_eco and ssbd_meco came out byte for byte as in release 1.4's
 runs. The release run, which compares every figure with this record, has
-not been run, so release 1.4 is the signed-off release.
+not been run, so release 1.4 is the signed-off release. .ci/run with an
+empty HOME passed on 964763a, the commit that carries the record, in
+1,394 s.
 
 Release 1.4 is **signed off**: commit 90a889e, with five designs, the
 speed grade ssbd_fast (1.1 GHz in the base's slot) beside the four of
