@@ -128,37 +128,37 @@ target passes only if the check rejects it.
   10 fF. Its late and early arrivals must fall from slow to typical to fast.
   tests/cases/liberty_order_bad holds three small views out of that order.
 
-Results of r09
+Results of r27
 --------------
 
-The run r09 (make signoff from a clean checkout of commit dfe4792, release
-1.1's design) built the views of both designs, and the checks gave::
+Run r27, release 1.5's release run (make signoff with the release bars from
+a clean checkout of d384ce0), built the views of all six designs. Every
+build passed both checks::
 
   PIN ORDER PASS: 204 signal pins match the layout (west 69, north 52, east 66, south 17), abstract agrees
   Liberty views ordered slow > typical > fast at cand_credit
 
-================================= ========== ========== ==========
-cand_credit from clk (ps), closed slow       typical    fast
-================================= ========== ========== ==========
-late, clock-to-output             264.6      206.6      176.4
-early, clock-to-output            251.0      196.2      167.1
-================================= ========== ========== ==========
+cand_credit from clk (ps), clock-to-output, in each design's views:
 
-The ECO design's views (build/handoff/ssbd_eco) passed the same two checks.
-Its wires carry the raised capacitance:
+============ ===== ======= ===== ===== ======= =====
+Design       late                early
+------------ ------------------- -------------------
+\            slow  typical fast  slow  typical fast
+============ ===== ======= ===== ===== ======= =====
+ssbd         268.3 211.2   181.4 255.3 201.6   172.7
+ssbd_eco     274.4 216.2   185.7 261.4 206.6   177.1
+ssbd_meco    274.4 216.2   185.7 261.4 206.6   177.1
+ssbd_feco    266.0 209.0   178.8 252.5 198.7   169.9
+ssbd_tall    282.9 219.7   184.7 268.5 208.9   175.9
+ssbd_fast    146.7 108.4   86.8  137.1 103.5   83.3
+============ ===== ======= ===== ===== ======= =====
 
-================================= ========== ========== ==========
-cand_credit from clk (ps), ECO    slow       typical    fast
-================================= ========== ========== ==========
-late, clock-to-output             272.0      212.5      181.4
-early, clock-to-output            258.7      202.1      172.2
-================================= ========== ========== ==========
-
-Release 1.0's views (run r07, commit bf90a58) gave 265.0, 204.7 and 173.1 ps
-late at cand_credit for the closed design, with the same pins and order.
+ssbd_eco's and ssbd_meco's wires carry the raised capacitance of the kit
+update, and ssbd_feco, ssbd_tall and ssbd_fast are laid out on the updated
+kit. ssbd_meco differs from ssbd_eco in metal alone, away from this port.
 
 Cross-checks made on the views of r04 with the same scripts (commits
-3df6b47 and f91bccd), not repeated on r07 or r09:
+3df6b47 and f91bccd), not repeated on later runs:
 
 * The SPEF is the same file, line for line after the header, as the
   parasitics of the whole sign-off run of r04 (50.44 pF of wire on 88,060
@@ -187,17 +187,7 @@ base's order, so the pin order file differs from the base's in the positions
 alone. The floorplan check compares the placed pins with the base's order
 on every edge, and the views' own check compares them with the abstract.
 Its supply pins are the M9 straps, seven of VDD and six of VSS, 216.5 um
-long. The build in run r26, release 1.5's record, gave::
-
-  PIN ORDER PASS: 204 signal pins match the layout (west 69, north 52, east 66, south 17), abstract agrees
-  Liberty views ordered slow > typical > fast at cand_credit
-
-================================= ========== ========== ==========
-cand_credit from clk (ps), tall   slow       typical    fast
-================================= ========== ========== ==========
-late, clock-to-output             282.9      219.7      184.7
-early, clock-to-output            268.5      208.9      175.9
-================================= ========== ========== ==========
+long.
 
 Speed grade
 -----------
@@ -230,21 +220,9 @@ constraints carry in their first lines (``set ::env(SSBD_CLK_PERIOD) 909``
 and ``set ::env(SSBD_CAND_SHIFT_REFERENCE) pin``), so that they read as
 signed off without the project's settings. The resolved constraints state
 the 909 ps period, and in shift they time the candidate link from the clock
-pin. Its pins are the base's in the base's order. The build in run r26,
-release 1.5's record, gave::
-
-  PIN ORDER PASS: 204 signal pins match the layout (west 69, north 52, east 66, south 17), abstract agrees
-  Liberty views ordered slow > typical > fast at cand_credit
-
-================================= ========== ========== ==========
-cand_credit from clk (ps), fast   slow       typical    fast
-================================= ========== ========== ==========
-late, clock-to-output             146.7      108.4      86.8
-early, clock-to-output            137.1      103.5      83.3
-================================= ========== ========== ==========
-
-At 0.909 ns the searcher's channel takes 650 ps of the 909 ps, and the
-slow view's 146.7 ps leaves 82 ps after the 30 ps uncertainty, without the
+pin. Its pins are the base's in the base's order. At 0.909 ns the
+searcher's channel takes 650 ps of the 909 ps, and the slow view's 146.7 ps
+at cand_credit leaves 82 ps after the 30 ps uncertainty, without the
 derates.
 
 Known limits

@@ -328,3 +328,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 74,901, 74,918, 74,918, 75,301, 75,118 and 77,912
      - 59.0%, 59.1% (feco and tall) and 60.0% (fast)
      - r26_release_record.rst
+   * - r27
+     - d384ce0
+     - release 1.5: make signoff with --release from a clean checkout; SIGNOFF PASS on all six designs with lock and record checks passed, all six layouts byte for byte as in r26, own scripts, hand-off views of all six
+     - +30.6 base, +23.2 ECO and metal-only, +37.3 feco, +18.4 tall, +40.4 fast (sign-off, SS)
+     - 0
+     - +13.3 base, +12.2 ECO and metal-only, +12.0 feco, +13.3 tall, +11.8 fast (FF)
+     - 0
+     - 0 router, 0 deck
+     - 74,901, 74,918, 74,918, 75,301, 75,118 and 77,912
+     - 59.0%, 59.1% (feco and tall) and 60.0% (fast)
+     - r27_release.rst

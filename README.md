@@ -70,98 +70,55 @@ The run records are in runs/.
 
 ## Status
 
-Release 1.5 is **recorded, not yet signed off**: the flow of its six
-designs is at 69b92c5, and run r26 recorded their figures
-(runs/signoff.csv, runs/r26_release_record.rst). A candidate that is lost under its read
-watch set the channel estimate's held exponent in every design, so the
-layouts that a top level takes (ssbd_feco, ssbd_tall and ssbd_fast) are
-built again with the held-exponent fix, and ssbd_tall's repairs before
-detailed routing leave cand_credit out of setup repair (run r25,
-runs/r25_tall_power.rst). One call of
-`make signoff THREADS=8 SIGNOFF_RECORD=--record` in a fresh clone of
-c4b2907, with build/ linked to an empty folder and the locked limits
-beside it, rebuilt all six designs from the RTL to GDS, ran the project's
-own scripts and the hand-off views of each, wrote runs/signoff.csv and
-gave (exit 0 after 11,452 s):
+Release 1.5 is **signed off**: commit d384ce0, with six designs, ssbd_feco
+(the layout that would tape out) beside the five of release 1.4, and
+ssbd_feco, ssbd_tall and ssbd_fast built with the held-exponent fix. One
+call of `make signoff THREADS=8 SIGNOFF_RECORD=--release` in a fresh clone
+of that commit, with build/ linked to an empty folder and the locked
+limits beside it, rebuilt all six designs from the RTL to GDS, ran the
+project's own scripts and the hand-off views of each, and gave (run r27,
+runs/r27_release.rst, exit 0 after 10,669 s):
 
-    SIGNOFF PASS ssbd_feco: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    SIGNOFF PASS ssbd_tall: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    SIGNOFF PASS ssbd_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    SIGNOFF PASS ssbd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
-    SIGNOFF PASS ssbd_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
-    SIGNOFF PASS ssbd_meco: 30 passed; not applicable: antenna, rebuilt, levels, record
-
-The record check is not applicable in a run that writes the record. The
-base, ssbd_eco and ssbd_meco came out byte for byte as in release 1.4's
-runs. The release run, which compares every figure with this record, has
-not been run, so release 1.4 is the signed-off release. .ci/run with an
-empty HOME passed on 964763a, the commit that carries the record, in
-1,394 s.
-
-Release 1.4 is **signed off**: commit 90a889e, with five designs, the
-speed grade ssbd_fast (1.1 GHz in the base's slot) beside the four of
-release 1.3. One call of `make signoff SIGNOFF_RECORD=--release` in a fresh
-clone of that commit, with build/ linked to an empty folder and the locked
-limits beside it, rebuilt all five designs from the RTL to GDS, ran the
-project's own scripts and the hand-off views of each, and gave (run r21,
-runs/r21_release.rst, exit 0 after 9,107 s):
-
-    SIGNOFF PASS ssbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-    SIGNOFF PASS ssbd_eco: 31 passed; not applicable: antenna, rebuilt, levels
-    SIGNOFF PASS ssbd_meco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ssbd_feco: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS ssbd_tall: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS ssbd_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-
-The lock check compared the bench and the limits, ssbd_fast's among them,
-with the locked copies, and the record check compared every figure with
-runs/signoff.csv, which run r20 (runs/r20_release_record.rst,
-`make signoff SIGNOFF_RECORD=--record` from a clean checkout of f3d47cd)
-wrote; every one came out the same. r20 rebuilt the four released designs
-byte for byte as in r17 and r18, and ssbd_fast byte for byte as layout a9
-of run r19 (runs/r19_fast.rst). The figures below are r17's for the four
-released designs and r19's for ssbd_fast, reproduced by r20 and r21.
-Commits after 90a889e hold documents and records, not the designs.
-
-Release 1.3 is signed off as well: commit ac24f34, with four designs. One call
-of `make signoff SIGNOFF_RECORD=--release` in a fresh clone of that commit,
-with build/ linked to an empty folder and the locked limits beside it,
-rebuilt the base from the RTL to GDS with its kit-update ECO and the
-metal-only change CR-1, and beside them the tall derivative ssbd_tall, ran
-the project's own scripts and the hand-off views of all four, and gave
-(run r18, runs/r18_release.rst, exit 0 after 7,975 s):
-
     SIGNOFF PASS ssbd: 30 passed; not applicable: frozen, antenna, rebuilt, levels
     SIGNOFF PASS ssbd_eco: 31 passed; not applicable: antenna, rebuilt, levels
     SIGNOFF PASS ssbd_meco: 31 passed; not applicable: antenna, rebuilt, levels
-    SIGNOFF PASS ssbd_tall: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 The lock check compared the bench and the limits with the locked copies,
 and the record check compared every figure with runs/signoff.csv, which
-run r17 (runs/r17_release_record.rst, `make signoff SIGNOFF_RECORD=--record`
-from a clean checkout of 2e39d49) wrote; every one came out the same, and
-the four layouts came out byte for byte as in r17. The base, ssbd_eco and
-ssbd_meco are byte for byte release 1.2's (runs r14 and r15), and release
-1.4 rebuilt all four byte for byte (r20).
+run r26 (runs/r26_release_record.rst, `make signoff SIGNOFF_RECORD=--record`
+from a clean checkout of c4b2907, the same flow) wrote; every one came out
+the same, and all six layouts came out byte for byte as in r26. The base,
+ssbd_eco and ssbd_meco are byte for byte release 1.4's (r21). The figures
+below are r26's, reproduced by r27.
 
-In r17 and r18 scan shift, targets, the four-state reset run, the floorplan
-check, the hold-buffer count, the ECO's banned-cell and changed-cell checks,
-the metal-change check, the CR-1 runs on the patched RTL and on the netlists
-of ssbd_meco and ssbd_tall, the CR-1 runs on the released RTL (which fail as
-they must), ssbd_tall's banned-cell count and spare reach, and every bad
-case passed; in r20 and r21 the same passed, and ssbd_fast's own: scan
-shift, targets, the four-state reset run, the floorplan check, the
-hold-buffer count, the banned-cell count, spare reach, the CR-1 runs on its
-netlist and the comparison's bad case. The RTL is frozen at f65191b; CR-1 lives in eco/cr1/.
+Releases 1.0 to 1.4 were signed off the same way, each from its own
+commit (Rebuilding a release, below): 1.4 at 90a889e with five designs
+(run r21), 1.3 at ac24f34 with four (r18), 1.2 at 3464064 (r15), 1.1 at
+dd2955d (r10) and 1.0 at bf90a58 (r07).
+
+In r26 and r27 every own script passed on every design it applies to:
+scan shift through every chain, the targets report, the four-state reset
+run, the floorplan check, the hold-buffer count, the banned-cell count,
+the ECO's changed-cell check, the metal-change check, spare reach, the
+CR-1 runs on the patched RTL and on the netlists of ssbd_meco, ssbd_tall
+and ssbd_fast, the CR-2 runs on the patched RTL and on ssbd_feco's
+netlist, the held-exponent case (the runs fail without the fix, as they
+must), the CR-1 case on the released RTL, the pin order check of every
+hand-off build. Every bad case was rejected. The RTL is frozen at f65191b; CR-1,
+CR-2 and the held-exponent fix live in eco/.
 
 Logic power on the workload run (sign-off's figure less the macros at the
-specification's 2.0 and 1.5 mW) is 21.62 mW on the base, 21.88 mW on the
-ECO and on ssbd_meco, and 21.897 mW on ssbd_tall, under the goal of 21.9 mW
-(ssbd_tall by 3 uW) and above the aim of 20.6 mW. ssbd_fast's is 23.947 mW
-at 1.1 GHz, 153 uW under its goal of 24.1 mW (the same energy per cycle). The power section of the
-specification gives release 1.1's figures by component, unit and clock
-network.
+specification's 2.0 and 1.5 mW) is 21.623 mW on the base, 21.882 mW on the
+ECO and on ssbd_meco, 21.885 mW on ssbd_feco and 21.854 mW on ssbd_tall,
+under the goal of 21.9 mW and above the aim of 20.6 mW. ssbd_fast's is
+24.018 mW at 1.1 GHz, 82 uW under its goal of 24.1 mW (the same energy
+per cycle). The power section of the specification gives release 1.1's
+figures by component, unit and clock network.
 
-| Target | Limit | Base ssbd (r17 = r18 = r14) | ECO ssbd_eco (r17 = r18 = r14, new capacitance) | Metal-only ssbd_meco (r17 = r18 = r14, new capacitance) | Tall ssbd_tall (r26 record = r25 trial p5, with the fix, new capacitance) | Fast ssbd_fast (r26 record = r24 layout t2, with the fix, new capacitance) | ssbd_feco (r26 record = r24, with CR-1, CR-2 and the fix, new capacitance) |
+| Target | Limit | Base ssbd (r27 = r26 = r14) | ECO ssbd_eco (r27 = r26 = r14, new capacitance) | Metal-only ssbd_meco (r27 = r26 = r14, new capacitance) | Tall ssbd_tall (r27 = r26 = r25 trial p5, with the fix, new capacitance) | Fast ssbd_fast (r27 = r26 = r24 layout t2, with the fix, new capacitance) | ssbd_feco (r27 = r26 = r24, with CR-1, CR-2 and the fix, new capacitance) |
 |---|---|---|---|---|---|---|---|
 | Core clock at SS, func | 1.000 ns | setup +30.6 ps, hold +40.9 ps | setup +23.2 ps, hold +41.4 ps | setup +23.2 ps, hold +41.4 ps | setup +18.4 ps (cand_credit, under the +30 ps target) | 0.909 ns: setup +40.4 ps (target +27 ps), from sign-off's timing checks alone | setup +37.3 ps (cand_credit), hold +39.4 ps |
 | Every mode and corner | slack at least 0; base +30 ps setup (SS func), +10 ps hold (FF) | worst setup +30.6 ps (func SS), hold +13.9 ps (func FF), +13.3 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +23.2 ps, hold +15.7 ps (func FF), +12.2 ps (shift FF) | worst setup +18.4 ps (func SS), hold +13.3 ps (func and shift FF), cand_credit +13.4 ps (shift FF) | worst setup +40.4 ps (func SS, link inputs), hold +11.8 ps (func and shift FF) | worst setup +37.3 ps (func SS), hold +12.0 ps (func and shift FF), cand_credit +12.3 ps (shift FF) |
@@ -219,8 +176,9 @@ the coverage of its lines. The held-exponent fix as a patch of RTL and
 model, its run (held_exponent) that fails on the CR-1 and CR-2 RTL and passes
 with the fix, and ssbd_feco laid out afresh with CR-1, CR-2 and the fix;
 ssbd_tall and ssbd_fast laid out again with the fix, ssbd_tall under its
-power goal (r25); release 1.5's record (r26): SIGNOFF PASS on all six
-designs from a clean checkout, their own scripts and hand-off views. The full-layer
+power goal (r25); release 1.5: its record (r26) and its release run (r27),
+SIGNOFF PASS on all six designs from clean checkouts, with their own
+scripts and hand-off views. The full-layer
 ECO of CR-2 on ssbd_meco's layout (plan, review F1 to F10, stages, sign-off
 and record r23) is superseded by that layout; its scripts run at 11baddd.
 
@@ -285,9 +243,6 @@ Open, and written down rather than hidden:
   such as scan_en) that OpenROAD's command lacks; tools/README.rst names it.
   A portable flow needs a hook in tools/ in its place.
 
-- Release 1.5: the record run passed (r26); the release run of all six
-  designs from a clean checkout of the commit that carries the record has
-  not been run.
 - ssbd_tall's func setup at SS on cand_credit is +18.4 ps against the +30 ps
   target (shift hold +13.4 ps at FF, r26). The credit register's window
   does not hold both targets on the raised capacitance: release 1.4's
@@ -315,9 +270,15 @@ Open, and written down rather than hidden:
 The pending list is empty.
 
 
-## Release 1.5 (in preparation)
+## Release 1.5
 
-Release 1.5 builds ssbd_feco beside the five designs of release 1.4. The
+Release 1.5 is commit d384ce0. It carries run r26's figures in
+runs/signoff.csv (r26 recorded them from a clean checkout of c4b2907; the
+commits between hold its record, the README and the hand-off note), and
+run r27 signed it off with the release bars from a clean checkout (SIGNOFF
+PASS on all six designs, every figure as recorded, every layout byte for
+byte as in r26). Release 1.5 builds ssbd_feco beside the five designs of
+release 1.4. The
 RTL, flows and settings of ssbd, ssbd_eco and ssbd_meco stay as released.
 Against release 1.4 it changes:
 
@@ -490,7 +451,7 @@ whole sign-off with the release bars, which compares every figure with that
 commit's runs/signoff.csv:
 
     git clone REPOSITORY ssbd-1.1 && cd ssbd-1.1
-    git checkout dd2955d          # release 1.1; bf90a58 for 1.0, 3464064 for 1.2, ac24f34 for 1.3, 90a889e for 1.4
+    git checkout dd2955d          # release 1.1; bf90a58 for 1.0, 3464064 for 1.2, ac24f34 for 1.3, 90a889e for 1.4, d384ce0 for 1.5
     ln -s /path/to/empty/folder build
     make signoff THREADS=8 SIGNOFF_RECORD=--release
 
@@ -500,7 +461,8 @@ minutes) and release 1.2 (commit 3464064) on its three designs in run r15
 (runs/r15_release.rst, 9,804 s), and release 1.3 (commit ac24f34) on its
 four designs in run r18 (runs/r18_release.rst, 7,975 s), and release 1.4
 (commit 90a889e) on its five designs in run r21 (runs/r21_release.rst,
-9,107 s). Releases 1.0 and
+9,107 s), and release 1.5 (commit d384ce0) on its six designs in run r27
+(runs/r27_release.rst, 10,669 s). Releases 1.0 and
 1.1 were not rebuilt again for release 1.3; r17 and r18, from release
 1.3's commits, rebuilt the three designs of release 1.2 byte for byte.
 Each release's commit holds its own Makefile and scripts, so its checkout
