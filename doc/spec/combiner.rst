@@ -144,7 +144,9 @@ x = 9949 (2^14 over the CORDIC gain). The phasor's parts are the final x and
 y plus 2, shifted right by two bits. A rotation beyond a quarter turn starts
 from -x and half a turn less. The phase of symbol s is s x 274 x delta modulo
 one turn (27 bits), rounded to 18 bits and negated. The first engine also
-measures the SSS peak angle, and a zero peak gives angle zero.
+measures the SSS peak angle, and a zero peak gives angle zero. In
+vectoring, a peak with a negative x starts from -x and -y at half a turn,
+and a step turns clockwise and adds its angle when y is zero or positive.
 
 Pipeline
 ~~~~~~~~
