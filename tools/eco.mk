@@ -42,7 +42,7 @@ eco-$(1): $(if $(filter kit,$(3)),kit-update,eco-$(3))
 endef
 
 $(eval $(call eco_stage,swap,eco_swap,kit,$(ECO_CLOSED)/final/$(DESIGN).odb,$(FILL_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_TIME_LIMIT),LOAD_SDC=0))
-$(eval $(call eco_stage,repair,eco_repair,swap,$(ECO_DIR)/swap/$(DESIGN).odb,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLEW_MARGIN) $(CTS_WIRE_LAYER),LOAD_CORNERS="slow fast"))
+$(eval $(call eco_stage,repair,eco_repair,swap,$(ECO_DIR)/swap/$(DESIGN).odb,$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SLEW_MARGIN) $(CTS_WIRE_LAYER) $(REPAIR_DESIGN_OPTIONS),LOAD_CORNERS="slow fast"))
 $(eval $(call eco_stage,fill,fill,repair,$(ECO_DIR)/repair/$(DESIGN).odb,$(FILL_CELLS)))
 $(eval $(call eco_stage,route,eco_route,fill,$(ECO_DIR)/fill/$(DESIGN).odb,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_TIME_LIMIT),LOAD_CORNERS="slow fast"))
 $(eval $(call eco_stage,final,eco_final,route,$(ECO_DIR)/route/$(DESIGN).odb,$(FILL_CELLS),LOAD_CORNERS="slow fast"))

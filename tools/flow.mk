@@ -20,6 +20,12 @@ export DESIGN RTL_FILES UNITS SDC_FUNC SDC_SHIFT THREADS PLATFORM_DIR LIB_DIR LE
 	CTS_CREDIT_REGISTERS CTS_CREDIT_LATENCY CTS_CREDIT_BUFFER \
 	CTS_SETUP_MARGIN HOLD_MARGIN HOLD_PAD_REGISTERS HOLD_PAD_BUFFERS SLEW_MARGIN PORT_BUFFER ROUTING_ADJUSTMENT CLOCK_ROUTING_LAYERS ROUTE_SETUP_MARGIN REPAIR_SKIP_OUTPUTS REPAIR_SKIP_DRIVER ROUTE_TIME_LIMIT FILL_CELLS
 
+# The layout tool's repair_design leaves nets behind ports under case
+# analysis (scan_en) alone unless it is given -case_ports. The layout
+# scripts pass REPAIR_DESIGN_OPTIONS to every repair_design call.
+REPAIR_DESIGN_OPTIONS = -case_ports
+export REPAIR_DESIGN_OPTIONS
+
 # The constraints' variables (SDC_VARIABLES, exported by a speed grade's
 # settings) count among every stage's settings.
 KIT_SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(MACROS) $(DONT_USE_CELLS) $(SITE) $(SDC_VARIABLES)
@@ -69,10 +75,10 @@ $(eval $(call stage,scan,scan_swap,grid,$(FLOW_DIR)/grid/$(DESIGN).odb,,LOAD_SDC
 $(eval $(call stage,gplace,global_place,scan,$(FLOW_DIR)/scan/$(DESIGN).odb,$(PLACE_DENSITY) $(PLACE_SEED)))
 $(eval $(call stage,spares,spares,gplace,$(FLOW_DIR)/gplace/$(DESIGN).odb,$(SPARE_COLUMNS) $(SPARE_ROWS) $(SPARE_MIN_FILL) $(SPARE_UNITS) $(SPARE_GROUP_WIDTH) $(SPARE_TIE) $(SPARE_MIX),LOAD_SDC=0))
 $(eval $(call stage,stitch,stitch,spares,$(FLOW_DIR)/spares/$(DESIGN).odb,$(SCAN_CHAINS_CORE),LOAD_SDC=0))
-$(eval $(call stage,place,repair,stitch,$(FLOW_DIR)/stitch/$(DESIGN).odb,$(SETUP_MARGIN),LOAD_CORNERS="slow fast"))
+$(eval $(call stage,place,repair,stitch,$(FLOW_DIR)/stitch/$(DESIGN).odb,$(SETUP_MARGIN) $(REPAIR_DESIGN_OPTIONS),LOAD_CORNERS="slow fast"))
 $(eval $(call stage,cts,clock_tree,place,$(FLOW_DIR)/place/$(DESIGN).odb,$(CTS_WIRE_LAYER) $(CTS_BUFFER) $(CTS_LEAF_BUFFER) $(CTS_MAX_SKEW) $(CTS_PIN_REGISTERS) $(CTS_PIN_LATENCY) $(CTS_CREDIT_REGISTERS) $(CTS_CREDIT_LATENCY) $(CTS_CREDIT_BUFFER),LOAD_CORNERS="slow fast"))
-$(eval $(call stage,cts_repair,clock_repair,cts,$(FLOW_DIR)/cts/$(DESIGN).odb,$(CTS_WIRE_LAYER) $(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_PAD_REGISTERS) $(HOLD_PAD_BUFFERS) $(SLEW_MARGIN) $(PORT_BUFFER) $(REPAIR_SKIP_OUTPUTS) $(REPAIR_SKIP_DRIVER),LOAD_CORNERS="slow fast"))
-$(eval $(call stage,groute,global_route,cts_repair,$(FLOW_DIR)/cts_repair/$(DESIGN).odb,$(CTS_WIRE_LAYER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(CLOCK_ROUTING_LAYERS) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(REPAIR_SKIP_OUTPUTS) $(REPAIR_SKIP_DRIVER),LOAD_CORNERS="slow fast"))
+$(eval $(call stage,cts_repair,clock_repair,cts,$(FLOW_DIR)/cts/$(DESIGN).odb,$(CTS_WIRE_LAYER) $(CTS_SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_PAD_REGISTERS) $(HOLD_PAD_BUFFERS) $(SLEW_MARGIN) $(PORT_BUFFER) $(REPAIR_SKIP_OUTPUTS) $(REPAIR_SKIP_DRIVER) $(REPAIR_DESIGN_OPTIONS),LOAD_CORNERS="slow fast"))
+$(eval $(call stage,groute,global_route,cts_repair,$(FLOW_DIR)/cts_repair/$(DESIGN).odb,$(CTS_WIRE_LAYER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTING_ADJUSTMENT) $(CLOCK_ROUTING_LAYERS) $(ROUTE_SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) $(REPAIR_SKIP_OUTPUTS) $(REPAIR_SKIP_DRIVER) $(REPAIR_DESIGN_OPTIONS),LOAD_CORNERS="slow fast"))
 $(eval $(call stage,fill,fill,groute,$(FLOW_DIR)/groute/$(DESIGN).odb,$(FILL_CELLS)))
 $(eval $(call stage,route,detail_route,fill,$(FLOW_DIR)/fill/$(DESIGN).odb,$(CTS_WIRE_LAYER) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_TIME_LIMIT),LOAD_CORNERS="slow fast"))
 $(eval $(call stage,final,final,route,$(FLOW_DIR)/route/$(DESIGN).odb,$(FILL_CELLS) $(RCX_RULES),LOAD_CORNERS="slow fast",$(RCX_RULES)))
