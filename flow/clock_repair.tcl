@@ -70,7 +70,7 @@ foreach iterm $shallow_pins {
 # fast corner without breaking setup at the slow one. scan_en is constant
 # in both modes, so the timer sees no slew on its buffer tree while sign-off
 # checks it: its case analysis stays lifted while slew is repaired.
-repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
+repair_design {*}$::env(REPAIR_DESIGN_OPTIONS) -slew_margin $::env(SLEW_MARGIN)
 read_sdc $::env(SDC_FUNC)
 skip_setup_repair
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)

@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
+repair_design {*}$::env(REPAIR_DESIGN_OPTIONS) -slew_margin $::env(SLEW_MARGIN)
 read_sdc $::env(SDC_FUNC)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "size vt_swap" -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal

@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 read_sdc $::env(SDC_FUNC)
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
+repair_design {*}$::env(REPAIR_DESIGN_OPTIONS) -slew_margin $::env(SLEW_MARGIN)
 read_sdc $::env(SDC_FUNC)
 skip_setup_repair
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] load.tcl]
 set_thread_count $::env(THREADS)
 check_setup -verbose
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design {*}$::env(REPAIR_DESIGN_OPTIONS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 optimize_mirroring
