@@ -339,3 +339,14 @@ count. Area is the standard-cell area over the core, with macros.
      - 74,901, 74,918, 74,918, 75,301, 75,118 and 77,912
      - 59.0%, 59.1% (feco and tall) and 60.0% (fast)
      - r27_release.rst
+   * - r28
+     - 99aa61a
+     - the layout tool's repair option moved into its make include: the six layouts rebuilt from a clean checkout, every synthesis netlist, final DEF and final netlist byte for byte as in r27, GDS equal apart from date stamps; no sign-off run
+     - as r27
+     - 0
+     - as r27
+     - not run
+     - as r27
+     - as r27
+     - as r27
+     - r28_rebuild.rst

@@ -92,7 +92,11 @@ run r26 (runs/r26_release_record.rst, `make signoff SIGNOFF_RECORD=--record`
 from a clean checkout of c4b2907, the same flow) wrote; every one came out
 the same, and all six layouts came out byte for byte as in r26. The base,
 ssbd_eco and ssbd_meco are byte for byte release 1.4's (r21). The figures
-below are r26's, reproduced by r27.
+below are r26's, reproduced by r27. The commits after d384ce0 hold
+records, documents and the move of the layout tool's repair option from
+the layout scripts into its make include; the six layouts of the moved
+flow (99aa61a) came out byte for byte as in r27 (run r28,
+runs/r28_rebuild.rst), with no sign-off run.
 
 Releases 1.0 to 1.4 were signed off the same way, each from its own
 commit (Rebuilding a release, below): 1.4 at 90a889e with five designs
@@ -181,6 +185,9 @@ SIGNOFF PASS on all six designs from clean checkouts, with their own
 scripts and hand-off views. The full-layer
 ECO of CR-2 on ssbd_meco's layout (plan, review F1 to F10, stages, sign-off
 and record r23) is superseded by that layout; its scripts run at 11baddd.
+The layout scripts name no option of the layout tool's own: its repair
+option stands in the layout make include, and the six layouts rebuild byte
+for byte (r28).
 
 Open, and written down rather than hidden:
 
@@ -238,10 +245,11 @@ Open, and written down rather than hidden:
   power-only enable, which only the FFT unit bench's hold check sees.
 - The rtl check rests 1,531 of 50,347 compare points on random cycles, most
   of them products of the split multipliers.
-- Four layout scripts call repair_design with an option of the layout tool's
-  own (-case_ports, which repairs nets behind ports held by case analysis,
-  such as scan_en) that OpenROAD's command lacks; tools/README.rst names it.
-  A portable flow needs a hook in tools/ in its place.
+- The layout tool's repair_design buffers the nets behind ports held by
+  case analysis (scan_en) only with an option of its own, which the layout
+  make include passes in REPAIR_DESIGN_OPTIONS (tools/README.rst). With
+  OpenROAD alone that variable is empty, and whether scan_en then gets its
+  buffer tree has not been tried.
 
 - ssbd_tall's func setup at SS on cand_credit is +18.4 ps against the +30 ps
   target (shift hold +13.4 ps at FF, r26). The credit register's window
