@@ -33,6 +33,14 @@ records set to zero, each equals r27's. That comparison was a one-off
 script outside the project; it told ssbd's GDS from ssbd_eco's, and
 ssbd_eco's from ssbd_meco's, as different.
 
+CI
+--
+
+.ci/run on a clean clone of 1241f2b (the commit that carries this record),
+with an empty HOME and the locked limits beside it, ended with exit 0
+after 1,179 s, with nothing else on the machine. It takes the base,
+ssbd_feco, ssbd_tall and ssbd_fast through placement on the moved option.
+
 Not run
 -------
 

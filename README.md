@@ -96,7 +96,8 @@ below are r26's, reproduced by r27. The commits after d384ce0 hold
 records, documents and the move of the layout tool's repair option from
 the layout scripts into its make include; the six layouts of the moved
 flow (99aa61a) came out byte for byte as in r27 (run r28,
-runs/r28_rebuild.rst), with no sign-off run.
+runs/r28_rebuild.rst), with no sign-off run. .ci/run with an empty HOME
+passed on 1241f2b, which carries r28, in 1,179 s.
 
 Releases 1.0 to 1.4 were signed off the same way, each from its own
 commit (Rebuilding a release, below): 1.4 at 90a889e with five designs
